@@ -1,0 +1,193 @@
+SSB verifier specification
+==========================
+
+``ssbv`` checks each beam of the radio unit's own SSB sweep through the observation receiver. Samples enter on the west edge at 7.68 Msps and leave unchanged for the uplink framer on the east edge three cycles later. Two half-band stages decimate them to 3.84 Msps for the capture ring and to 1.92 Msps for the PSS search, where nine correlator lanes test three N_ID2 at six frequency bins in every 128-sample window. A peak starts the decode chain. The FFT unit takes the SSB's symbols from the capture ring, removes the frequency offset, matches the SSS and measures timing and frequency. The PBCH unit estimates the channel, decodes the MIB's polar code, checks its CRC and measures EVM. The report unit sends one 64-bit record per SSB east and keeps statistics for each sweep, which software reads through the register file.
+
+The block is hardened flat in IHP SG13G2 at the long-life grade: 125 C, a 6% aging derate on top of 5% OCV, 1.0 ns data and 0.4 ns clock transition limits. What is seen at the ports and registers is defined in the interface description (Interface of the SSB verifier). This document covers how the block works inside.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 130 MHz and ``clk_cfg`` at 65 MHz from the same source, with aligned rising edges. They are timed as one synchronous system, so a transfer between the domains has one core period. There are no clock-domain synchronizers on data.
+
+Because ``clk_cfg`` samples only every second core edge, the core keeps a phase flag. A flop in the register domain toggles on every ``clk_cfg`` edge, and the core registers it twice. The two copies differ exactly in the core cycles whose closing edge is also a ``clk_cfg`` edge. We call those cycles *phase* cycles.
+
+- A core event for the register side (sweep done, overrun, trigger drop, record, CRC fail) is held in a flop until the next phase cycle and presented for exactly that cycle, so the register side samples it once. Events are pulses with a reset value of 0, never toggles, so a reset of either domain cannot create a false event.
+- A register-side strobe (a CMD bit, a bank access request) stays high for one ``clk_cfg`` cycle, which is two core cycles. The core acts on it only in the phase cycle.
+
+Each domain has a reset synchronizer (``ssbv_reset_sync``) of two flops that takes the reset port on its data input, so the domain's reset rises and falls on its own clock edges. Every flop of the domain that has a reset takes it through its data input, and a clock gate is open while its domain is in reset. With ``scan_mode`` high the synchronizer is bypassed and the port drives the reset directly. A flop that drives a port or the other domain therefore only changes on a clock edge, and every path from a reset to an output is timed. Large data pipelines (delay lines, sample buffers) have no reset and are cleared by their valid bits.
+
+The core's reset state reaches the register side as STATUS.CORE_RESET, through one register in each domain. Any register access that needs the core completes with SLVERR while it is set.
+
+PSS search
+----------
+
+Ingress
+~~~~~~~
+
+``ssbv_ingress`` registers ``obs_tvalid`` and ``obs_tdata`` at the west pins, passes them through a register at the die centre and a register at the east pins, and drives ``fwd_tvalid`` and ``fwd_tdata`` from the last one. It also measures the spacing between accepted samples with a counter that saturates at 16 and drops overrun samples from the filter path.
+
+Half-band filters
+~~~~~~~~~~~~~~~~~
+
+HB1 (``u_hb1``) decimates from 7.68 to 3.84 Msps. It is a 71-tap half-band filter that passes 1.8 MHz within 0.06 dB and rejects 2.04 MHz and above by 44 dB, so that PDSCH in the same symbols of a 5 MHz carrier (out to 2.25 MHz) does not fold onto the PBCH at -1.8 MHz. The coefficients are in Q17. Its centre tap is 65,536, and the taps at distance *d* = 1, 3, 5 and so on up to 35 on either side are:
+
+====  =======  ====  =======  ====  =======
+*d*   tap      *d*   tap      *d*   tap
+====  =======  ====  =======  ====  =======
+1     41,678   13    2,680    25    818
+3     -13,777  15    -2,184   27    -662
+5     8,129    17    1,794    29    531
+7     -5,661   19    -1,479   31    -419
+9     4,257    21    1,219    33    326
+11    -3,337   23    -1,001   35    -552
+====  =======  ====  =======  ====  =======
+
+The taps at even distances other than 0 are zero. For output *m* the filter takes inputs 2\ *m* - 69 to 2\ *m* + 1 with centre *c* = 2\ *m* - 34, computes
+
+  acc = 65,536 x[c] + sum over *d* of tap(*d*) (x[c - *d*] + x[c + *d*])
+
+separately for I and Q, and outputs (acc + 2\ :sup:`16`) >> 17 (arithmetic shift) saturated to 16 bits. Inputs before index 0 are zero. The 18 products are formed one a cycle on a shared multiplier for each of I and Q, after a pre-add of the symmetric pair, so an output takes about 20 cycles of the 32 or more between outputs.
+
+HB2 (``u_hb2``) decimates from 3.84 to 1.92 Msps with 11 taps (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3) / 512. For window sample *n* it takes HB1 outputs 2\ *n* - 9 to 2\ *n* + 1 with centre *c* = 2\ *n* - 4, computes
+
+  acc = 256 y[c] + 150 (y[c-1] + y[c+1]) - 25 (y[c-3] + y[c+3]) + 3 (y[c-5] + y[c+5])
+
+and outputs (acc + 256) >> 9 saturated to 16 bits. The constants are shifts and adds, in two pipeline stages.
+
+Both filters are one module, ``ssbv_halfband``, with the taps as a parameter.
+
+Window and lanes
+~~~~~~~~~~~~~~~~
+
+``ssbv_window`` keeps the last 128 window samples and the window energy
+
+  E(*n*) = sum of I\ :sup:`2` + Q\ :sup:`2` over samples *n* - 127 to *n*
+
+exactly (39 bits, updated by adding the new sample's power and subtracting the oldest). It broadcasts four samples a cycle to every lane, registered at the window and again every second lane along each lane row.
+
+Each lane (``ssbv_lane``) holds one reference bank (``ssbv_sram_256x32``). A bank word holds four taps, tap *t* in bits 8\ *t* + 7 to 8\ *t*, with I in the low four bits and Q in the high four, two's complement. Word 32\ *s* + *w* of the bank holds taps 4\ *w* to 4\ *w* + 3 of rotation slot *s* (0 to 7). The bank holds each reference already conjugated, so the lane forms the plain complex product p = x r of sample and tap.
+
+In window *n*, tap *k* meets sample *n* - 127 + *k*. A lane computes for each of its two rotations the four segment sums
+
+  S(*j*) = sum of p over taps 32\ *j* to 32\ *j* + 31, *j* = 0 to 3
+
+exactly, rounds each component as s = (S + 512) >> 10 (arithmetic shift, 16 bits), and combines them non-coherently:
+
+  P = sum over *j* of s\ :sub:`I`\ (*j*)\ :sup:`2` + s\ :sub:`Q`\ (*j*)\ :sup:`2` (32 bits, unsigned)
+
+The lane's best is the larger of its two rotations' P, the first rotation on a tie.
+
+The lane schedule keeps within the PSS report budget. Words 0 to 30 (taps 0 to 123) use samples up to *n* - 4, which are already in the window before sample *n* arrives. A lane therefore runs those 62 words of both rotations while it waits, holds the open last segment of each, and runs word 31 of both rotations when sample *n* arrives. A lane issues 64 words per window, and windows are at least 64 cycles apart, so the lanes are never late. The broadcast gives each word's control three cycles ahead of its samples, so that a lane can read its bank in time.
+
+Hypotheses
+~~~~~~~~~~
+
+There are 18 hypotheses, *h* = 6 N_ID2 + *b* for N_ID2 = 0 to 2 and bin *b* = 0 to 5. The search runs in steps, ceil(18 / (2 LANES)) of them (one at LANES = 9, three at LANES = 3). In step *t*, lane *L* tests hypotheses *h* = 2 (*t* LANES + *L*) + *r* with its rotation slot 2\ *t* + *r*, for *r* = 0 and 1. A lane whose *h* is 18 or more is idle in that step, and its clock gate is closed. The step advances when a sweep closes, so at LANES = 3 every hypothesis is tested once every three sweeps. Software loads each slot with the matching reference.
+
+Peak tracker
+~~~~~~~~~~~~
+
+``ssbv_peak`` takes the largest lane best of each window (the lowest lane on a tie) and compares it with the window energy. The window *detects* when
+
+  P x 2\ :sup:`12` >= *thr* x (E >> 8)
+
+with *thr* from THRESHOLD. A span opens at the first detecting window. Each window of the span whose P is larger than every earlier P of the span sends a PSS report and becomes the span's peak. The span closes after SPAN windows in a row without a new peak, whether or not they detect, and its peak goes to the trigger queue with its window index, hypothesis and the winning rotation's four rounded segment sums. SPAN is at most 64 windows, far below the 822 windows between two SSBs six symbols apart, so one span never swallows the next SSB.
+
+The trigger queue holds two peaks. A peak that finds it full is dropped and raises TRIGGER_DROP.
+
+PSS report latency
+~~~~~~~~~~~~~~~~~~
+
+The budget of 80 cycles runs from the completing observation sample to ``pss_tvalid``.
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+Port register and sample spacing check      1
+HB1, 18 products and rounding               22
+HB2                                         2
+Window write and broadcast registers        3
+Word 31 of both rotations                   2
+Multiply, add tree and segment sum          3
+Segment power and combining                 3
+Lane best and maximum over lanes            3
+Threshold and span decision                 2
+Transport east and output register          2
+Total                                       43
+==========================================  ======
+
+Decode chain
+------------
+
+The decode chain has 30,000 cycles for each SSB, counted from the last sample of the SSB's fourth symbol, which keeps it ahead of SSBs six symbols (55,700 cycles) apart.
+
+Frequency correction
+~~~~~~~~~~~~~~~~~~~~
+
+The lanes choose among bins several kHz apart, so the offset left after the best bin would cause an EVM floor above 10% and can break SSS and CRC. The peak therefore carries the winning rotation's four segment sums s(0) to s(3). The phase of
+
+  z = sum over *j* = 0 to 2 of s(*j* + 1) conj(s(*j*))
+
+is the rotation over 32 window samples, unambiguous to 30 kHz. With that phase in units of 2\ :sup:`20` per turn, the residual increment is the phase divided by 64 (rounded), and the record's residual field is the increment >> 4.
+
+The FFT unit removes bin and residual with an NCO and a complex multiplier as it reads the ring. The NCO phase is zero at the PSS start *m*\ :sub:`0` and advances by the increment for every HB1 sample. Before the first FFT the unit also correlates the cyclic prefix of symbol 1 with the end of that symbol. The phase of that sum, in units of 2\ :sup:`20` per turn divided by 256, is the refinement, which is added to the increment for all three symbols.
+
+FFT, SSS and timing
+~~~~~~~~~~~~~~~~~~~
+
+SSB symbol *l* (0 to 3, the PSS being symbol 0) has its FFT window at HB1 samples *m*\ :sub:`0` + 274 *l* to *m*\ :sub:`0` + 274 *l* + 255. The unit waits until the ring holds the last of them. It then transforms symbols 1, 2 and 3 with a 256-point FFT into the work buffer, where SSB subcarrier *k* (0 to 239) is FFT bin (*k* - 120) mod 256.
+
+The SSS occupies subcarriers 56 to 182 of symbol 2. For each N_ID1 the SSS unit forms four segment correlations over subcarriers 56 to 87, 88 to 119, 120 to 151 and 152 to 182 with the SSS sequence of N_ID1 and the peak's N_ID2, and sums their powers. It tests several hypotheses on each pass over the bins, so that the 336 hypotheses take 8,000 cycles at most. The best N_ID1 wins (the lowest on a tie). The SSS is found when the best metric is at least four times the mean over all 336.
+
+The timing field is *m*\ :sub:`0` of the peak window.
+
+PBCH
+~~~~
+
+The PBCH unit tests the eight DMRS hypotheses of 38.211 (section 7.4.1.4.1) for the cell's N_ID with non-coherent sums over groups of 12 DMRS, estimates the channel at the DMRS by least squares, interpolates it to the data subcarriers, equalizes, descrambles (38.211 section 7.3.3.1, with v from the beam index) and recovers 512 LLRs from the 864 received bits by combining repeats and undoing the sub-block interleaver (38.212 section 5.4.1). A successive-cancellation decoder (``ssbv_polar_sc``) decodes the N = 512, K = 56 polar code of 38.212 section 5.3.1 with the PBCH input interleaver. The unit then checks CRC24C over the 32 payload bits, re-encodes the decoded word, maps it back to QPSK and accumulates the EVM against the equalized symbols.
+
+Decode budget
+~~~~~~~~~~~~~
+
+The 512x64 work buffer can only be read every second cycle, so the steps share the 30,000 cycles as follows.
+
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+Frequency correction and FFT of three symbols          8,000
+SSS over 336 hypotheses                                8,000
+DMRS search, channel estimate, equalizer, rate recovery 5,000
+SC decoder and CRC                                     5,000
+Re-encoding, EVM and record                            2,000
+Margin                                                 2,000
+=====================================================  ======
+
+Report and statistics
+---------------------
+
+``ssbv_report`` assembles the record and sends it east from a register at the east pins. It counts records, CRC passes and EVM per beam, searched windows, completed correlations, dropped peaks and overruns for the current sweep.
+
+A sweep is closed by a timer, so that a missing beam or a silent transmitter is still reported. The timer counts window samples while the search runs and closes a sweep every SWEEP_PERIOD samples. It starts unaligned when the search is enabled. At the first peak after that, it is set so that the sweep opened SWEEP_GUARD windows before the peak's window, and it is then aligned until REALIGN or the next enable. When a sweep closes, the counts are copied to the snapshot registers, the expected beams of BEAM_MASK without a record are marked missing, the live counts are cleared, the search step advances and SWEEP_DONE is raised. SWEEP_CLOSE closes a sweep at once in the same way.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Instances
+     - Macro
+     - Use
+   * - one bank in each lane
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 8 rotations x 32 words. One read a cycle by its lane. Written from the register file only while the search is stopped. Clocked ahead of the lane's clock gate, so that loads reach a disabled lane
+   * - four ring macros in ``ssbv_capture``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4,096 HB1 samples (1.07 ms), two to a word with the even sample in bits 31:0. Written by HB1, read by the FFT unit
+   * - work buffer in ``ssbv_fft``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Three FFT symbols (words 0 to 383, two bins a word), LLRs and scratch
+
+The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.69 and 7.13 ns with the 11% late derate, against 7.46 ns of period less setup uncertainty. Every SRAM output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never reads a 512x64 macro in two consecutive cycles and captures its output exactly two cycles after the read. The constraints carry a two-cycle multicycle path from those macros, and a testbench assertion checks the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.
