@@ -95,7 +95,7 @@ A sample taken on ``obs_tdata`` in cycle *t* (``obs_tvalid`` high) appears on ``
 Sample numbering
 ----------------
 
-The DFE delivers one sample every 16.9 cycles on average. A sample that arrives fewer than 16 cycles after the previous accepted sample (counting from one ``obs_tvalid`` cycle to the next) is an overrun. It is still forwarded, but it does not enter the half-band filters, and it raises the overrun event.
+The DFE delivers one sample every 16.9 cycles on average. A sample that arrives fewer than 16 cycles after the previous sample taken at the port (counting from one ``obs_tvalid`` cycle to the next, whether that sample was an overrun or not) is an overrun. It is still forwarded, but it does not enter the half-band filters, and it raises the overrun event. The first sample after the core leaves reset is never an overrun.
 
 Counting starts when the core leaves reset. The *k*-th sample that enters the filters has input index *k* = 0, 1, 2 and so on. The first half-band stage (HB1) produces output *m* when input 2\ *m* + 1 arrives, and the second stage (HB2) produces window sample *n* when HB1 output 2\ *n* + 1 arrives. Window *n* is the 128 window samples *n* - 127 to *n*, and the observation sample that completes it is input 4\ *n* + 3. Window *n* is searched only when *n* is at least 127.
 
@@ -206,7 +206,7 @@ Registers marked *core* are served by the core domain. While the core is in rese
    * - 0x018
      - THRESHOLD
      - RW
-     - 0x0200
+     - 0x0100
      - [15:0] PSS threshold *thr*
    * - 0x01C
      - SPAN

@@ -53,7 +53,7 @@ HB2 (``u_hb2``) decimates from 3.84 to 1.92 Msps with 11 taps (3, 0, -25, 0, 150
 
   acc = 256 y[c] + 150 (y[c-1] + y[c+1]) - 25 (y[c-3] + y[c+3]) + 3 (y[c-5] + y[c+5])
 
-and outputs (acc + 256) >> 9 saturated to 16 bits. The constants are shifts and adds, in two pipeline stages.
+and outputs (acc + 256) >> 9 saturated to 16 bits, again with zeros before index 0. The constants are shifts and adds, in two pipeline stages.
 
 Both filters are one module, ``ssbv_halfband``, with the taps as a parameter.
 
@@ -129,7 +129,7 @@ The lanes choose among bins several kHz apart, so the offset left after the best
 
   z = sum over *j* = 0 to 2 of s(*j* + 1) conj(s(*j*))
 
-is the rotation over 32 window samples, unambiguous to 30 kHz. With that phase in units of 2\ :sup:`20` per turn, the residual increment is the phase divided by 64 (rounded), and the record's residual field is the increment >> 4.
+is the rotation over 32 window samples, unambiguous to 30 kHz. With that phase in units of 2\ :sup:`20` per turn, the residual increment is the phase divided by 64 (rounded), and the record's residual field is the increment >> 4, which wraps at half a turn.
 
 The FFT unit removes bin and residual with an NCO and a complex multiplier as it reads the ring. The NCO phase is zero at the PSS start *m*\ :sub:`0` and advances by the increment for every HB1 sample. Before the first FFT the unit also correlates the cyclic prefix of symbol 1 with the end of that symbol. The phase of that sum, in units of 2\ :sup:`20` per turn divided by 256, is the refinement, which is added to the increment for all three symbols.
 

@@ -1,0 +1,340 @@
+Reference model and test stimulus
+=================================
+
+The testbench checks the block against two references. The PSS search path, from the observation port to the PSS reports and the peaks handed to the decode chain, is checked bit for bit against a SystemVerilog model (``model/ssbv_model_pkg.sv``). The decode chain is checked against the truth that the stimulus generator (``tests/gen/ssb_gen.py``) writes with every case: cell ID, beam, half frame and CRC exactly, frequency and EVM within the tolerances derived below. Both were written from the specification alone, without the RTL.
+
+API
+---
+
+The testbench uses the model through package ``ssbv_model_pkg`` and its class ``ssbv_search_model``. The members below marked *added* go beyond the interface that was planned for the testbench. Nothing planned was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Member
+     - Use
+   * - ``new(int lanes)``
+     - Model for LANES lanes, search off, THRESHOLD and SPAN at their reset values
+   * - ``load_bank(int lane, int word, logic [31:0] data)``
+     - Bank write, as through BANK_ADDR and BANK_DATA
+   * - ``set_search(bit enable, longint cycle)``
+     - SEARCH_EN from this core cycle on. Pass the cycle in which the CTRL write is accepted
+   * - ``set_threshold(int thr)``, ``set_span(int span)``
+     - THRESHOLD and SPAN, clamped as the registers clamp them
+   * - ``set_step(int step)`` (added)
+     - Search step for LANES other than 9, from the next window on
+   * - ``core_reset(longint cycle)``
+     - The core entered reset in this cycle. Numbering restarts at the next pushed sample
+   * - ``push_obs(longint cycle, logic [31:0] data)``
+     - Every sample that the core accepts (``obs_tvalid`` high while the core is out of reset). The model applies the spacing rule itself
+   * - ``pss_q``, ``trig_q``
+     - Expected PSS reports and span peaks, in order
+   * - ``pss_unknown_q``, ``trig_unknown_q`` (added)
+     - Reports and peaks that the block may or may not deliver, because a disable or a core reset came within 80 cycles of their window
+   * - ``unknown_window_q`` (added)
+     - Windows next to an enable, a disable or a core reset that the block may or may not search
+   * - ``windows_searched``, ``correlations``, ``overruns``
+     - Counts since construction. Core resets do not clear them
+   * - ``unknown_windows``, ``unknown_detections`` (added)
+     - Number of windows in ``unknown_window_q``, and how many of them would have detected
+   * - ``span_rule_divergences`` (added)
+     - Windows where the two readings of the span rule differ (see The search model)
+   * - ``first_compared_window()`` (added)
+     - First compared window after the latest enable or core reset, -1 until it completes
+
+``pss_report_t.complete_cycle`` is the cycle of the observation sample that completes the window (input 4\ *n* + 3), from which the 80-cycle report budget is measured. ``trigger_t.complete_cycle`` is the completing cycle of the window that closed the span. ``trig_q`` lists every span peak, and the two-entry trigger queue and its drops are left to the testbench.
+
+The testbench should enable, disable and reset only in quiet stretches of a case. ``unknown_detections`` is then 0, the unknown queues stay empty, and SNAP_WINDOWS for a sweep lies between the model's count and that count plus the unknown windows of the sweep.
+
+Stimulus
+--------
+
+Every case is one stream of 16-bit I/Q samples at 7.68 Msps, built as a base station would send it and then passed through a simple channel.
+
+SSB
+~~~
+
+Each SSB follows the NR physical layer specifications (3GPP TS 38.211, *NR; Physical channels and modulation*, and TS 38.212, *NR; Multiplexing and channel coding*) at 15 kHz subcarrier spacing:
+
+- PSS and SSS of N_ID2 and N_ID1 (38.211, sections 7.4.2.2 and 7.4.2.3), on SSB subcarriers 56 to 182 of symbols 0 and 2.
+- PBCH DMRS (38.211, section 7.4.1.4.1) with ī_SSB = i_SSB + 4 n_hf for L_max 4 and ī_SSB = i_SSB for L_max 8, on every fourth subcarrier from N_ID mod 4.
+- A 32-bit payload *a*\ :sub:`0` to *a*\ :sub:`31`, drawn at random. For L_max 8, *a*\ :sub:`0` is n_hf and *a*\ :sub:`31` its complement, so that a decoder that takes n_hf from the wrong end of the payload fails. The MIB structure and the payload scrambling of 38.212 section 7.1.2 are not applied, since the block checks only the CRC.
+- CRC24C with the register starting at zero (38.212, section 5.1), the input interleaver for K = 56 (section 5.3.1.1), polar encoding with N = 512 and the 56 most reliable positions of the polar sequence (section 5.3.1.2), sub-block interleaving and repetition to E = 864 (sections 5.4.1.1 and 5.4.1.2).
+- Scrambling with c_init = N_ID from bit 864 *v* (38.211, section 7.3.3.1), *v* = i_SSB mod 4 for L_max 4 and i_SSB mod 8 for L_max 8, QPSK, and the mapping of 38.211 section 7.4.3.1 onto 240 subcarriers by 4 symbols.
+
+Every occupied subcarrier has unit power. The standard's tables (polar sequence, input interleaver pattern, sub-block pattern) are typed into ``tests/gen/nr.py`` with their table numbers.
+
+OFDM and timing
+~~~~~~~~~~~~~~~
+
+SSB subcarrier *k* is sent at (*k* - 120) x 15 kHz, on bin (*k* - 120) mod 512 of a unitary 512-point IFFT. The cyclic prefix is 36 samples, and 40 for symbols 0 and 7 of each half subframe. SSBs sit at the case A positions: beam *i* starts in symbol 2, 8, 16, 22, 30, 36, 44 or 50 of its half frame, so SSB symbols never have the long prefix. A case is cut out of that timeline with a noise-only lead of 700 to 806 samples before the first SSB.
+
+Channel
+~~~~~~~
+
+- Frequency offset: each SSB, with its neighbours, is multiplied by e\ :sup:`+j2πft` with *t* the sample index over 7.68 MHz.
+- Neighbours: random QPSK on baseband subcarriers -150 to -121 and 120 to 150 (1.8 to 2.25 MHz on both sides) in the four SSB symbols, at the SSB's power per subcarrier. They stand for PDSCH of a 5 MHz carrier and exercise HB1's stopband.
+- Noise: white complex Gaussian noise over the whole stream. The SNR is the SSB power per subcarrier over the noise power per subcarrier of the 512-point FFT.
+- Level: one gain per case puts the rms of the SSB symbols (signal, neighbours and noise) at -18 dBFS, 4,125 in magnitude against a full scale of 32,768. The noise-only stretches are then near -40 dBFS at 25 dB SNR and -35 dBFS at 20 dB, and the largest sample of all cases is 13,526. Samples are rounded half up, and the generator stops if any sample would clip.
+
+Expected EVM
+~~~~~~~~~~~~
+
+For each SSB the generator computes the EVM that an ideal receiver would measure. It removes the true frequency offset from the rounded samples, takes the 512-point FFT at the true windows of symbols 1 to 3, and compares the 432 PBCH data subcarriers with the symbols sent. This includes the noise and the rounding, and nothing of channel estimation, residual offset or the block's own arithmetic.
+
+Reference banks and bin frequencies
+-----------------------------------
+
+Hypothesis *h* = 6 N_ID2 + *b* is the PSS of N_ID2 as a 128-sample symbol at 1.92 Msps, subcarrier *k* (56 to 182) at (*k* - 120) x 15 kHz without a prefix, rotated by the bin frequency *f*\ :sub:`b` = (*b* - 2.5) x 5 kHz and conjugated:
+
+  r\ :sub:`h`\ (*t*) = conj( sum over *k* of d\ :sub:`PSS`\ (*k* - 56) e\ :sup:`j2π(k-120)t/128` e\ :sup:`j2πf_b t/1.92 MHz` ), *t* = 0 to 127
+
+One scale serves all 18 references, so that their metrics compare fairly. The largest I or Q magnitude over all of them is scaled to 7.45, and I and Q are rounded half up to 4-bit two's complement, so the taps span -7 to 7. The words follow the bank format of the specification (word 32 *s* + *w* holds taps 4 *w* to 4 *w* + 3 of slot *s*, tap *t* in bits 8 *t* + 7 to 8 *t*, I in the low nibble).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``bank_lanes9.hex``
+     - LANES = 9. Lane *L* slot *r* holds *h* = 2 *L* + *r*, and slots 2 to 7 are zero
+   * - ``bank_lanes3.hex``
+     - LANES = 3. Lane *L* slot 2 *t* + *r* holds *h* = 2 (3 *t* + *L*) + *r* for step *t* = 0 to 2, and slots 6 and 7 are zero
+   * - ``bin_freq.hex``
+     - BIN_FREQ0 to BIN_FREQ5 as written to the registers, round(*f*\ :sub:`b` / 3.84 MHz x 2\ :sup:`20`) in bits 15:0
+
+The bin frequencies are -3,413, -2,048, -683, 683, 2,048 and 3,413 (0xF2AB, 0xF800, 0xFD55, 0x02AB, 0x0800, 0x0D55).
+
+Cases
+-----
+
+All cases use seed 5101 and are written by ``python3 tests/gen/ssb_gen.py``. The PSS phase is (*s* + 550) mod 4 for the PSS window start *s*: at 0 a window lines up with the PSS exactly, at 2 the PSS falls halfway between two window samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 7 7 16 11 6 6 9 27
+
+   * - Case
+     - L_max
+     - N_ID
+     - Beams
+     - Offset (kHz)
+     - SNR (dB)
+     - PSS phase
+     - Samples
+     - Use
+   * - ``sweep4``
+     - 4
+     - 301
+     - 0 to 3 in symbols 2, 8, 16, 22
+     - +4.5
+     - 25
+     - 0
+     - 15,866
+     - Sweep of four beams, 2.0 kHz from the nearest bin centre
+   * - ``offsets``
+     - 4
+     - 512
+     - 0, 2 in symbols 2, 16
+     - -7.5, +10.0
+     - 25
+     - 1
+     - 12,575
+     - One SSB at a bin centre, one half a bin spacing off
+   * - ``two_ssb``
+     - 4
+     - 1007
+     - 0, 1 in symbols 2, 8
+     - -11.0
+     - 20
+     - 2
+     - 8,188
+     - Two SSBs six symbols apart
+   * - ``halfframe``
+     - 4
+     - 0
+     - 0, 1 in symbols 2, 8 of half frame 1
+     - +1.0
+     - 25
+     - 3
+     - 8,189
+     - Second half frame, DMRS hypotheses 4 and 5
+   * - ``lmax8``
+     - 8
+     - 744
+     - 5, 6 in symbols 36, 44 of half frame 1
+     - -3.7
+     - 20
+     - 0
+     - 9,386
+     - L_max 8, n_hf = 1 in the payload
+   * - ``missing``
+     - 4
+     - 89
+     - 0 to 2 in symbols 2, 8, 16
+     - +12.0
+     - 25
+     - 1
+     - 18,479
+     - Beam 3 absent, then 0.6 ms of noise for a sweep without SSBs
+   * - ``short``
+     - 4
+     - 155
+     - 0 in symbol 2
+     - +6.3
+     - 25
+     - 2
+     - 3,840
+     - One SSB in 0.5 ms, for reset and register runs
+
+Each case ends at least 2,000 samples after its last SSB, which is more than the 30,000 cycles of decode time at the nominal sample spacing (``short`` ends 948 samples after it, so a run must keep the clock going after its last sample). ``sweep4`` lasts 2.07 ms, because the four beams at the case A positions span 1.7 ms by themselves. The directory ``tests/cases`` holds 719,273 bytes.
+
+File formats
+------------
+
+``samples.hex`` has one ``obs_tdata`` word per line in eight hex digits, Q in bits 31:16 and I in bits 15:0, and nothing else. Line *k* is sample *k* of the case. With no overrun and a reset before the first sample, it is also input index *k*.
+
+``truth.txt`` has a comment line naming the fields and then one line per SSB, in time order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning
+   * - ``pss_window_start``
+     - Sample index of the first sample of the PSS symbol's FFT window (after its prefix), at 7.68 Msps
+   * - ``nid``
+     - N_ID
+   * - ``i_ssb``
+     - Beam index
+   * - ``n_hf``
+     - Half-frame bit
+   * - ``lmax``
+     - 4 or 8
+   * - ``payload_hex``
+     - The payload, *a*\ :sub:`i` in bit *i*, eight hex digits without a prefix
+   * - ``freq_offset_hz``
+     - Frequency offset in Hz
+   * - ``snr_db``
+     - SNR per subcarrier in dB
+   * - ``expected_evm_pct``
+     - EVM of the ideal receiver, in percent
+
+The bank images and ``bin_freq.hex`` begin with a ``//`` comment line that ``$readmemh`` skips. Data line 256 *L* + *a* of a bank image, counted from 0 after the comment line, is word *a* of lane *L*.
+
+The search model
+----------------
+
+The model computes what the specification and the interface description define for the search path, in integers:
+
+- The spacing rule, sample numbering and decimation phases. Input *k* gives HB1 output *m* at *k* = 2 *m* + 1 and window sample *n* at HB1 output 2 *n* + 1, so window *n* completes at input 4 *n* + 3. Windows are searched from *n* = 127.
+- HB1 with its 71 Q17 taps, rounding and saturation, and HB2 with its 11 taps.
+- The window energy over samples *n* - 127 to *n*.
+- For each lane and rotation of the current step, the four segment sums, their rounding (*S* + 512) >> 10 and the metric *P*.
+- The lane best (first rotation on a tie) and the maximum over lanes (lowest lane on a tie).
+- The detection rule *P* x 2\ :sup:`12` >= *thr* x (*E* >> 8), the span and report rules and the report word.
+- The peak's window, hypothesis, rounded segment sums, *m*\ :sub:`0` = 2 *n* - 258 and bin *h* mod 6.
+
+The residual field is the one part in floating point: the phase of *z* = sum of s(*j* + 1) conj(s(*j*)) from ``$atan2``, times 2\ :sup:`20` per turn, divided by 64 and rounded, then shifted right by 4. Since the block computes the angle its own way, the testbench compares this field within a tolerance.
+
+Where the specification leaves a choice, the model takes the reading below. Each is a question for the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reading in the model
+   * - New peak in an open span
+     - A window reports when it detects and its *P* is larger than the *P* of every earlier window of the span, detecting or not. Comparing with the current peak alone gives a different result only when a window that did not detect had a larger *P* than the peak. ``span_rule_divergences`` counts such windows, and it stayed 0 on every case at thresholds from 20 to 256 and SPAN 8 and 64
+   * - Window that closes a span
+     - It belongs to the closing span. A new span opens at the next detecting window
+   * - Overrun spacing
+     - Counted from the previous accepted sample, overrun or not. A sample 15 cycles after a regular one is an overrun, and so is the next regular sample if it follows the overrun within 16 cycles
+   * - First sample after a core reset
+     - Never an overrun (the spacing counter comes out of reset saturated)
+   * - HB2 inputs before HB1 output 0
+     - Zero, as for HB1
+   * - Residual at +π
+     - The 10-bit field wraps, so +π and -π give -512
+   * - n_hf for L_max 8
+     - "Bit 0 of the decoded payload" is *a*\ :sub:`0`, the first bit into the CRC
+
+Windows near an enable, disable or core reset are classified as follows. Window *n* is compared when the search is on at its completing sample and the previous window completed at least 16 cycles after the enable. Windows completing while the search is off are not searched, except those within 16 cycles after a disable. Windows in between, and windows that completed up to 80 cycles before an enable, are unknown. A disable or core reset moves the reports and peaks of windows that completed in the 80 cycles before it to the unknown queues, and drops the open span.
+
+With LANES = 9 the model takes about 71 ms of run time per 10,000 samples with the search on and 3 ms with it off (Verilator 5.046, default ``--binary --timing`` build, 369,580 samples of ``missing`` pushed 20 times in 2.62 s).
+
+Checks against the truth
+------------------------
+
+The decode chain is not modelled. The testbench pairs each SSB record with the model's span peak that started the decode and checks it against the model and the truth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Record field
+     - Expected
+     - Tolerance
+   * - N_ID, i_SSB, n_hf, CRC passed, SSS found
+     - Truth, CRC passed and SSS found for every SSB of the cases
+     - Exact
+   * - Timing
+     - *m*\ :sub:`0` of the model's peak, modulo 65,536
+     - Exact
+   * - Bin
+     - Bin of the model's peak
+     - Exact
+   * - Residual
+     - ``residual_field`` of the model's peak
+     - ±2 LSB
+   * - Refinement
+     - BIN_FREQ[*b*] + 16 x residual + refinement against the true offset / 3.662 Hz, with the record's own bin and residual
+     - ±200 units (732 Hz)
+   * - EVM code
+     - *E*\ :sub:`0` = ``expected_evm_pct``, code / 10.24 in percent
+     - 0.9 *E*\ :sub:`0` to 1.5 *E*\ :sub:`0` + 2.0
+
+The residual tolerance allows an angle error of up to 2\ :sup:`-10` turn (0.35 degrees) in the block's arctangent, which moves the rounded increment by up to 16 LSB, plus one LSB where the increment sits next to a multiple of 16 and the shift by 4 goes either way.
+
+The refinement cannot be predicted bit for bit without a model of the FFT unit, so we check the total offset. Its error is set by the residual estimate and by the cyclic prefix of symbol 1, which at 3.84 Msps is 18 samples long and shorter than HB1's impulse response. We simulated the method in floating point behind the bit-true front end (HB1 output, NCO with bin and increment, correlation of the full 18-sample prefix with the end of symbol 1) on 1,250 single SSBs at random offsets and PSS phases, at SNRs of 20, 25 and 30 dB. The error of the record's total offset had an rms of 94 Hz at 25 dB and 106 Hz at 20 dB, and the worst of all runs was 519 Hz, so 732 Hz leaves some room for the block's fixed-point arithmetic. The check finds a refinement with the wrong scale or a large error, but not one with the wrong sign or one that is always zero, because the residual leaves only about 100 Hz and those faults change the total by less than the tolerance.
+
+The EVM band follows from what the ideal receiver leaves out. The block estimates the channel from the DMRS, and an estimate from one or two DMRS per data subcarrier adds between half and all of the noise power again (1.22 to 1.41 times *E*\ :sub:`0`). A remaining offset of 300 Hz leaves intercarrier interference of about (π x 300 / 15,000)\ :sup:`2` / 3, or 3.6% rms. Together they stay below 1.5 *E*\ :sub:`0` + 2.0 at the SNRs of the cases. On the lower side, the noise on the 432 data subcarriers is what it is, and 0.9 *E*\ :sub:`0` allows for how the block's estimate correlates with it and for the code's 0.1% steps. A plain receiver in floating point (DMRS averaged over ±6 subcarriers) measured 1.11 to 1.20 times *E*\ :sub:`0` on every SSB of the cases.
+
+Settings for the cases
+----------------------
+
+The detection rule compares *P* with the window energy, so a window's margin is best stated as the largest threshold at which it still detects, *P* x 2\ :sup:`12` / (*E* >> 8). From the model on the committed cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Windows
+     - Largest detecting threshold
+   * - PSS peak, phase 0 (``sweep4``, ``lmax8``)
+     - 649 to 666
+   * - PSS peak, phase 1 or 3 (``offsets``, ``halfframe``, ``missing``)
+     - 549 to 560
+   * - PSS peak, phase 2 (``two_ssb``, ``short``)
+     - 310 to 322
+   * - Any other window (prefix of the PSS alone in the window, SSS and PBCH symbols, noise)
+     - 209 at most
+
+THRESHOLD = 0x100 with SPAN = 8 gives exactly one report and one peak per SSB on every case, at the window nearest (*s* + 550) / 4 (at phase 2, either neighbour), with the right N_ID2. The reset value 0x200 misses the SSBs of ``two_ssb`` and ``short``: a PSS that falls halfway between window samples loses about 3 dB to the misalignment and reaches only about 310, so at the reset value the block would miss an SSB whose timing falls near that phase. For a run that stresses the report path, THRESHOLD = 0x40 with SPAN = 64 gives spans with several reports and many false peaks (26 peaks on ``sweep4``), which also fills the trigger queue.
+
+How the model and the cases were checked
+----------------------------------------
+
+These checks were run on scratch drivers outside the repository.
+
+- A second implementation of the search path in numpy, written separately from the model, gave the same reports (window, hypothesis and report word) and the same peaks (window, hypothesis, bin, *m*\ :sub:`0` and residual) on all seven cases at THRESHOLD 100 and SPAN 8, 111 lines in all.
+- Scenario runs of the model on ``sweep4``: an overrun sample leaves the results unchanged and counts once, a regular sample within 16 cycles of an overrun is an overrun too, an enable in a quiet stretch gives the same later results with two unknown windows, a disable drops the open span, a core reset restarts the numbering and gives the results of a fresh run from that sample, LANES = 3 in step 1 gives the LANES = 9 results with 6 correlations per window, and step 0 finds nothing. The report word was checked at 2,047, 2,048 and 2\ :sup:`31`.
+- At THRESHOLD 0x100 every SSB of the cases gave one peak within one window of (*s* + 550) / 4, with N_ID2 right and bin plus residual within 445 Hz of the true offset. The same check failed on a bank with negated Q taps.
+- A plain floating-point receiver, given only the true timing and offset, found N_ID through the SSS, ī_SSB through the DMRS, and decoded every payload of the cases with a passing CRC by successive cancellation. It also failed when a truth payload was changed.
+- The polar sequence was compared with two public implementations and the two interleaver patterns with one, and they agreed.
+
+What was not checked: the PBCH chain was not compared with an outside test vector, so a misreading of the standard that the encoder and the scratch receiver share would go unseen. The decode chain of the block has no bit-true model, and the refinement check is weak as described above. ``span_rule_divergences`` was never seen other than 0, and LANES values other than 3 and 9 were not run.

@@ -1,0 +1,55 @@
+Register file details
+=====================
+
+The interface description (Interface of the SSB verifier, sections Registers and AXI4-Lite behaviour) defines the registers. This note records how the register file and the report unit settle the cases that it leaves open, so that a testbench can check them.
+
+Access order
+------------
+
+The slave takes a write when both ``cfg_awvalid`` and ``cfg_wvalid`` are high, and a read when ``cfg_arvalid`` is high, each with a registered ready that is high for one cycle. It then carries out one access at a time, in the order of acceptance, the write first when both were accepted in the same cycle. A read therefore always sees every write accepted before it, including a bank write that the core is still carrying out, and never one accepted after it.
+
+A register-side access answers two clk_cfg cycles after its acceptance. A core access leaves as a request that the core takes in its next phase cycle (see the specification, Clocks and resets) and takes two to four clk_cfg cycles more.
+
+Addresses and strobes
+---------------------
+
+The low two address bits are decoded. An address that is not a multiple of four is not listed, so it completes with SLVERR like any other unlisted address. A read that completes with SLVERR returns zero.
+
+WSTRB applies to the read-write registers on the register side: CTRL, IRQ_ENABLE, THRESHOLD, SPAN, SWEEP_PERIOD, SWEEP_GUARD, BEAM_MASK, BIN_FREQ0 to 5 and BANK_ADDR. The clamps of SPAN and SWEEP_PERIOD act on the value after the strobes are applied. BANK_DATA takes the whole word, because the banks are written without byte masks, and so do CMD and IRQ_STATUS.
+
+A write to ID or STATUS completes with OKAY and changes nothing. So does a write to a statistics register (0x100 to 0x17C), unless STATUS.CORE_RESET is 1, when it completes with SLVERR.
+
+Core accesses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Bank access while CTRL.SEARCH_EN is 1 and STATUS.SEARCHING still reads 0
+     - SLVERR. The search starts one core cycle after SEARCH_EN is written, so the bank access is refused as soon as SEARCH_EN is set rather than when STATUS shows it
+   * - Core reset before the core has taken the request
+     - SLVERR, and the access has no effect
+   * - Core reset after the core has carried out the access
+     - OKAY. A bank write is carried out when the lane registers it with the core out of reset, a read when the core has captured its data, and a CMD write when its strobes leave the register file
+   * - Register reset during a core access
+     - No response. A request that the core has already taken is still carried out
+   * - Handshake at the clk_cfg edge at which the register reset takes effect
+     - Cancelled like a pending transfer. The ready outputs are registered, so they fall at that edge and stay low until the reset ends
+
+An event in the cycle in which software clears its IRQ_STATUS bit leaves the bit set. A core reset never loses an event that the core raised before it, and never raises one.
+
+STATUS fields other than CORE_RESET are copies that are one clk_cfg cycle old. STATUS.SEARCHING is the search enable as the core sees it, which is SEARCH_EN one core cycle later and 0 while the core is in reset.
+
+Sweeps and statistics
+---------------------
+
+The sweep timer counts window samples (HB2 outputs) while the search runs and holds while it is stopped. Enabling the search restarts the count and clears STATUS.ALIGNED. The first trigger of the peak tracker after that, or after REALIGN, sets the count to the age of the peak's window plus SWEEP_GUARD. A sweep closes at the window sample that brings the count to SWEEP_PERIOD, so with the reset values a sweep aligned to a peak in window *n* closes when window sample *n* + 38,336 arrives. If the count is already at or past SWEEP_PERIOD, for example after SWEEP_PERIOD is lowered, the sweep closes at the next window sample.
+
+A close takes effect one core cycle after the timer or SWEEP_CLOSE asks for it. A SWEEP_CLOSE that arrives in the cycle of a timer close, or in the cycle after it, gives one sweep. A record, window or other counted event in the closing cycle counts in the new sweep. Every close advances the search step, also while the search is stopped.
+
+STATS_CLEAR clears the live counts and the sweep count (SNAP_SWEEPS and STATUS bits 15:8). It leaves the snapshot registers as they are. A CMD write with both SWEEP_CLOSE and STATS_CLEAR closes the sweep first and then clears, so the snapshot holds the closed sweep and SNAP_SWEEPS reads 0.
+
+SNAP_BEAM\ *b* and SNAP_CELL\ *b* read 0 when beam *b* had no record in the last closed sweep. Otherwise SNAP_CELL\ *b* holds the N_ID and timing of the beam's last record in that sweep.
