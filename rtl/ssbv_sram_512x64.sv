@@ -1,0 +1,37 @@
+// Capture ring and work buffer wrapper, 512 words of 64 bits
+module ssbv_sram_512x64 (
+    input  logic        clk,
+    input  logic        en,
+    input  logic        we,
+    input  logic [8:0]  addr,
+    input  logic [63:0] wdata,
+    output logic [63:0] rdata
+);
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (en),
+        .A_WEN       (we),
+        .A_REN       (~we),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // The macro's read takes longer than a period, and the constraints give
+    // its outputs a two-cycle path. That only holds while reads are at least
+    // two cycles apart.
+    read_spacing : assert property (@(posedge clk) (en && !we) |=> !(en && !we))
+        else $error("ssbv_sram_512x64: read in two consecutive cycles");
+
+endmodule
