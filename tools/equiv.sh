@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# Equivalence of a netlist of the flow with the RTL: tools/equiv.sh NETLIST
+set -uo pipefail
+
+fail() {
+    echo "equiv: FAIL: $*" >&2
+    exit 1
+}
+
+(( $# == 1 )) || fail "usage: tools/equiv.sh NETLIST"
+netlist=$1
+build=${BUILD:-build/ssbv}
+hints=${EQUIV_HINTS:-$build/1_synth_hints}
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET_S:-1800}
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
+srams=${SRAM_DIR:-${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram}
+template=tools/equiv.yaml
+
+[[ -f design.json ]] || fail "design.json not found; run from the repository root"
+[[ -f $template ]] || fail "$template not found"
+[[ -s $netlist ]] || fail "netlist $netlist not found or empty"
+[[ -f $hints/hints.lec ]] || fail "no synthesis hints in $hints"
+synth=${SYNTH:-gatesyn}
+checker=${EQUIV:-eqcheck}
+command -v "$synth" > /dev/null || fail "$synth not found"
+command -v "$checker" > /dev/null || fail "$checker not found"
+
+json() {
+    python3 -c "import json, sys; print(eval(sys.argv[1], {'d': json.load(open('design.json'))}))" "$1" | grep .
+}
+top=$(json 'd["top"]')
+mapfile -t files < <(json '"\n".join(d["files"] or [])')
+mapfile -t includes < <(json '"\n".join(d["inc"] or [])')
+mapfile -t clocks < <(json '"\n".join(c["port"] for c in d["clocks"])')
+mapfile -t macros < <(json '"\n".join(d["macros"] or [])')
+(( ${#files[@]} > 0 )) || fail "design.json lists no RTL files"
+(( ${#clocks[@]} > 0 )) || fail "design.json lists no clocks"
+
+libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for macro in "${macros[@]}"; do
+    libraries+=("$srams/lib/${macro}_slow_1p08V_125C.lib")
+done
+for library in "${libraries[@]}"; do
+    [[ -f $library ]] || fail "missing library $library"
+done
+
+# Work folder
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the resolved build folder with its inputs in in/.
+real_build=$(realpath -e "$build") || fail "build folder $build not found"
+work=$real_build/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# Reference without the scan outputs
+reference=("$synth" ref --top "$top" --remove-port scan_out --threads "$threads"
+    -o "$work/in/ref.v" --findings "$work/in/ref.findings")
+for library in "${libraries[@]}"; do
+    reference+=(--lib "$library")
+done
+for folder in "${includes[@]}"; do
+    reference+=(-I "$folder")
+done
+"${reference[@]}" "${files[@]}" > "$work/ref.log" 2>&1 || fail "reference not written, see $work/ref.log"
+[[ -s $work/in/ref.v && -f $work/in/ref.v.boxes ]] || fail "reference incomplete, see $work/ref.log"
+
+# An x in the reference (a read past the end of an array, say) lets the
+# netlist take any value there, so the job has to say so.
+golden_x=free
+if grep -q -E "^(x|undriven|full_case|parallel_case|z) " "$work/in/ref.findings"; then
+    golden_x=dont_care
+    echo "equiv: the reference holds x, golden_x dont_care:"
+    grep -E "^(x|undriven|full_case|parallel_case|z) " "$work/in/ref.findings" | sed 's/^/  /'
+fi
+
+# Netlist copy with the scan outputs made internal
+python3 - "$netlist" "$work/in/net.v" <<'PY' || fail "scan outputs not found in $netlist"
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");") + 2
+header = re.sub(r",\s*scan_out\b", "", text[:header_end], count=1)
+body, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"\1wire\2 scan_out;",
+                      text[header_end:], count=1, flags=re.M)
+if header == text[:header_end] or count != 1:
+    sys.exit(1)
+open(sys.argv[2], "w").write(header + body)
+PY
+
+# Hints, linked where the file system allows it
+cp -rl "$hints" "$work/in/hints" 2> /dev/null || cp -r "$hints" "$work/in/hints" || fail "hints not copied"
+
+# Job
+quote_list() {
+    local item out=""
+    for item in "$@"; do
+        out+="${out:+, }'$item'"
+    done
+    echo "$out"
+}
+sed -e "s|@TOP@|$top|" \
+    -e "s|@LIBERTY@|$(quote_list "${libraries[@]}")|" \
+    -e "s|@CLOCKS@|$(quote_list "${clocks[@]}")|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
+    -e "s|@THREADS@|$threads|" \
+    -e "s|@BUDGET@|$budget|" \
+    "$template" > "$work/job.yaml"
+while read -r setting; do
+    grep -q -x -F "$setting" "$work/job.yaml" || fail "the hints need '$setting' in the job"
+done < <(sed -n 's/^# the job needs //p' "$hints/hints.lec")
+
+# Run
+# Exit 0 is the only pass; 2 (no answer) can hide a real difference.
+start=$SECONDS
+(cd "$work" && timeout $(( budget + 600 )) "$checker" --config job.yaml) > "$work/run.log" 2>&1
+status=$?
+elapsed=$(( SECONDS - start ))
+tail -5 "$work/run.log"
+case $status in
+    0) echo "equiv: PASS in ${elapsed}s, $netlist against the RTL" ;;
+    1) fail "not equivalent after ${elapsed}s, see $work/run.log" ;;
+    2) fail "no answer after ${elapsed}s, see $work/run.log" ;;
+    124) fail "timed out after ${elapsed}s" ;;
+    *) fail "$checker exit $status after ${elapsed}s, see $work/run.log" ;;
+esac
