@@ -1,0 +1,219 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design ssbv
+read_sdc constraints/ssbv_func.sdc
+
+# Synthesis buffers go; placement buffers each net again for its own wires
+remove_buffers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+# Scan twins of the flops that synthesis maps to
+set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Outline
+# Cells are counted with every flop at its scan twin's area and the core is
+# sized for 62% utilization with the macros, about twice as wide as tall. It
+# is never narrower than the ring row with its halos.
+set target_utilization 0.62
+set halo 40.0
+set site_width 0.48
+set row_height 3.78
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $scan_twin $name]} {
+        set master [$db findMaster [dict get $scan_twin $name]]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+
+set ring_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
+set ring_row [expr {4 * $ring_width + 3 * $halo + 2 * $halo}]
+
+set core_width [expr {max(sqrt(2.0 * $core_area), $ring_row)}]
+set core_height [expr {max($core_area / $core_width, $core_width / 2.2)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Margins on the routing grid keep the core's corner on the tracks
+set margin_x [expr {42 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
+    $die_width $die_height $core_width $core_height $cell_area $macro_area]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+source [file dirname [info script]]/regions.tcl
+
+# Macros
+# Each macro keeps inside the core and on the placement grid. IHP's SRAM pins
+# lie on the bottom edge in R0, so MX turns them north.
+proc place {inst x y orient} {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($::dbu)}]
+    set height [expr {[$master getHeight] / double($::dbu)}]
+    set core [$::block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] / double($::dbu)), [$core xMax] / double($::dbu) - $width)}]
+    set y [expr {min(max($y, [$core yMin] / double($::dbu)), [$core yMax] / double($::dbu) - $height)}]
+    set x [expr {round($x / $::site_width) * $::site_width}]
+    set y [expr {round($y / 0.42) * 0.42}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# Capture ring along the south edge, pins north to the capture strip
+lassign [region ring_row] x0 x1 y0 y1
+set ring_gap [expr {($x1 - $x0 - 4 * $ring_width) / 3}]
+for {set k 0} {$k < 4} {incr k} {
+    set inst [macro RM_IHPSG13_1P_512x64_c2_bm_bist "u_capture.g_ring\[$k\]."]
+    place $inst [expr {$x0 + $k * ($ring_width + $ring_gap)}] $y0 MX
+}
+
+# Reference banks back to back: banks 0 to 4 face the north lanes, banks 5 to
+# 8 face the south lanes, and the gaps line up in both rows.
+lassign [region bank_rows] x0 x1 y0 y1
+set bank_master [$db findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_gap [expr {($x1 - $x0 - 5 * $bank_width) / 4}]
+set middle [expr {($y0 + $y1) / 2}]
+for {set lane 0} {$lane < 9} {incr lane} {
+    set inst [macro RM_IHPSG13_1P_256x32_c2_bm_bist "g_lane\[$lane\]."]
+    set column [expr {$lane % 5}]
+    set x [expr {$x0 + $column * ($bank_width + $bank_gap)}]
+    if {$lane < 5} {
+        place $inst $x [expr {$middle + 1.26}] MX
+    } else {
+        place $inst $x [expr {$middle - 1.26 - $bank_height}] R0
+    }
+}
+
+# Work buffer in the north-east corner, pins south to the FFT
+lassign [region work_buffer] x0 x1 y0 y1
+set inst [macro RM_IHPSG13_1P_512x64_c2_bm_bist "u_fft."]
+place $inst $x0 [expr {$y1 - [[$inst getMaster] getHeight] / double($dbu)}] R0
+
+# Halos and channels
+# Rows are cut 40 um around every macro. A strip of rows narrower than 40 um
+# that is left between halos, or between a halo and the core edge, gets a soft
+# blockage, so that global placement does not crowd its mouth.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set core [$block getCoreArea]
+set boxes [list \
+    [list [expr {[$core xMin] - 1}] [$core yMin] [$core xMin] [$core yMax]] \
+    [list [$core xMax] [$core yMin] [expr {[$core xMax] + 1}] [$core yMax]] \
+    [list [$core xMin] [expr {[$core yMin] - 1}] [$core xMax] [$core yMin]] \
+    [list [$core xMin] [$core yMax] [$core xMax] [expr {[$core yMax] + 1}]]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
+        [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]]
+}
+set channels 0
+foreach a $boxes {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $boxes {
+        lassign $b bx0 by0 bx1 by1
+        set ylo [expr {max($ay0, $by0, [$core yMin])}]
+        set yhi [expr {min($ay1, $by1, [$core yMax])}]
+        if {$yhi > $ylo && $bx0 > $ax1 && $bx0 - $ax1 < [um $halo]} {
+            [odb::dbBlockage_create $block $ax1 $ylo $bx0 $yhi] setSoft
+            incr channels
+        }
+        set xlo [expr {max($ax0, $bx0, [$core xMin])}]
+        set xhi [expr {min($ax1, $bx1, [$core xMax])}]
+        if {$xhi > $xlo && $by0 > $ay1 && $by0 - $ay1 < [um $halo]} {
+            [odb::dbBlockage_create $block $xlo $ay1 $xhi $by0] setSoft
+            incr channels
+        }
+    }
+}
+puts "floorplan: $channels channels under $halo um blocked softly"
+
+# Pins
+# Samples enter on the west edge and leave on the east edge, next to the front
+# end and the report registers. The register interface, clocks, resets and
+# scan sit in a group above the register file.
+set west [get_ports {obs_tvalid obs_tdata[*]}]
+set east [get_ports {fwd_tvalid fwd_tdata[*] pss_tvalid pss_tdata[*] rpt_tvalid rpt_tdata[*]}]
+set north [get_ports {cfg_* clk_core clk_cfg rst_core_n rst_cfg_n scan_*}]
+lassign [region front_end] x0 x1 y0 y1
+set_io_pin_constraint -region left:[expr {int($y0)}]-[expr {int($y1)}] -pin_names $west
+lassign [region east_field] x0 x1 y0 y1
+set_io_pin_constraint -region right:[expr {int($y0)}]-[expr {int($y1)}] -pin_names $east
+lassign [region register_pins] x0 x1 y0 y1
+set_io_pin_constraint -region top:[expr {int($x0)}]-[expr {int($x1)}] -pin_names $north
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# Scan flops
+# Every flop becomes its scan twin now, before the power grid. Shift enable
+# reaches each flop and each inferred clock gate; the scan data inputs are
+# stitched by location after a first global placement.
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $scan_twin $name]} {
+        set instance_name [$inst getName]
+        set nets {}
+        foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend nets [[$pin getMTerm] getName] [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $name]] $instance_name]
+        foreach {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        incr swapped
+    }
+    if {[[$inst getMaster] getName] in [concat [dict values $scan_twin] sg13g2_slgcp_1]} {
+        set pin [$inst findITerm SCE]
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        $pin connect $scan_enable
+    }
+}
+puts "floorplan: $swapped flops swapped to scan flops"
+
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "floorplan: utilization %.1f%% of the core after the scan swap" \
+    [expr {100.0 * $used / ($core_width * $core_height)}]]
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

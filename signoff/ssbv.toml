@@ -1,0 +1,50 @@
+include = "signoff/ssbv.limits.toml"
+design = "design.json"
+
+# Tools' time-outs for a flat block of about 100,000 cells and 14 SRAMs
+patience = 4
+
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/ssbv/1_synth.v"
+def = "build/ssbv/6_final.def"
+gds = "build/ssbv/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ssbv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssbv_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into chains after the first placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and enters a two-stage synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "the register reset is asynchronous at the pin and enters a two-stage synchronizer on clk_cfg"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives each domain's reset directly and holds it while shifting"
