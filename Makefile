@@ -90,3 +90,4 @@ FORCE:
 
 # Own checks of the block beside the flow
 -include checks.mk
+-include ci.mk
