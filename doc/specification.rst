@@ -190,4 +190,4 @@ Memories
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - Three FFT symbols (words 0 to 383, two bins a word), LLRs and scratch
 
-The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.69 and 7.13 ns with the 11% late derate, against 7.46 ns of period less setup uncertainty. Every SRAM output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never reads a 512x64 macro in two consecutive cycles and captures its output exactly two cycles after the read. The constraints carry a two-cycle multicycle path from those macros, and a testbench assertion checks the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.
+The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.69 and 7.13 ns with the 11% late derate, against 7.46 ns of period less setup uncertainty. Every bank output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never reads a 512x64 macro in two consecutive cycles and captures its output exactly two cycles after the read. Within those two cycles the ring's output passes one four-way select. The constraints carry a two-cycle multicycle path from those macros, and a testbench assertion checks the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.

@@ -1,8 +1,8 @@
-// Capture ring: the last 4,096 HB1 samples in four 512x64 macros.
-// Two samples make a word, the even one in the low half. A finished word
-// waits in a holding register for a cycle without an FFT read, and reads
-// are never refused. Read data comes from the addressed macro two cycles
-// after the read, through a select that is held for those two cycles.
+// Capture ring of the last 4,096 HB1 samples in four 512x64 macros.
+// Two samples go to a word, the even one in bits 31:0, and a word is written
+// in the first cycle without a read, so reads are never held up. A read
+// reaches the macro in the cycle of rd_en, and rd_data carries the addressed
+// macro's output two cycles later, with rd_valid.
 module ssbv_capture (
     input  logic        clk,
     input  logic        rst,
@@ -17,89 +17,106 @@ module ssbv_capture (
 
     localparam int MACROS = 4;
 
+    logic        odd;
     logic [31:0] even_sample;
-    logic        write_pending;
-    logic [10:0] write_addr;
     logic [63:0] write_word;
+    logic        write_pending;
     logic        write_now;
-    logic [1:0]  read_select;
-    logic        read_stage;
+    logic [10:0] write_addr;
+    logic [1:0]  read_macro;
+    logic [1:0]  write_macro;
 
     logic [MACROS-1:0] macro_en;
-    logic [MACROS-1:0] macro_we;
-    logic [8:0]        macro_addr [MACROS];
+    logic [8:0]        macro_addr;
     logic [63:0]       macro_rdata [MACROS];
+    logic              read_delay;
+    logic [1:0]        output_macro;
 
-    // Sample count and word packing
+    // Pair the samples into words
     always_ff @(posedge clk) begin
         if (rst) begin
-            sample_count <= 32'd0;
+            odd <= 1'b0;
         end else if (hb_valid) begin
-            sample_count <= sample_count + 32'd1;
+            odd <= ~odd;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (hb_valid && !sample_count[0]) begin
+        if (hb_valid && !odd) begin
             even_sample <= hb_data;
         end
     end
 
-    // Holding register for one word
+    always_ff @(posedge clk) begin
+        if (hb_valid && odd) begin
+            write_word <= {hb_data, even_sample};
+        end
+    end
+
+    // The next word to write is sample_count / 2, modulo the ring
+    assign write_addr = sample_count[11:1];
     assign write_now = write_pending && !rd_en;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             write_pending <= 1'b0;
-        end else if (hb_valid && sample_count[0]) begin
-            write_pending <= 1'b1;
-        end else if (write_now) begin
-            write_pending <= 1'b0;
+            sample_count <= '0;
+        end else begin
+            if (hb_valid && odd) begin
+                write_pending <= 1'b1;
+            end else if (write_now) begin
+                write_pending <= 1'b0;
+            end
+            if (write_now) begin
+                sample_count <= sample_count + 32'd2;
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (hb_valid && sample_count[0]) begin
-            write_addr <= sample_count[11:1];
-            write_word <= {hb_data, even_sample};
+    // Macro access, reads first
+    assign read_macro = rd_addr[10:9];
+    assign write_macro = write_addr[10:9];
+    assign macro_addr = rd_en ? rd_addr[8:0] : write_addr[8:0];
+
+    always_comb begin
+        for (int k = 0; k < MACROS; k++) begin
+            macro_en[k] = rd_en ? read_macro == 2'(k) : write_now && write_macro == 2'(k);
         end
     end
 
-    // Macro ports
     for (genvar k = 0; k < MACROS; k++) begin : g_ring
-        assign macro_en[k] = (rd_en && rd_addr[10:9] == 2'(k)) || (write_now && write_addr[10:9] == 2'(k));
-        assign macro_we[k] = !rd_en;
-        assign macro_addr[k] = rd_en ? rd_addr[8:0] : write_addr[8:0];
-
         ssbv_sram_512x64 u_ram (
             .clk   (clk),
             .en    (macro_en[k]),
-            .we    (macro_we[k]),
-            .addr  (macro_addr[k]),
+            .we    (!rd_en),
+            .addr  (macro_addr),
             .wdata (write_word),
             .rdata (macro_rdata[k])
         );
     end
 
-    // Read return
+    // Read return. The macro outputs have two cycles (a multicycle path in
+    // the constraints), so the select sits between them and the user's flop.
     always_ff @(posedge clk) begin
         if (rd_en) begin
-            read_select <= rd_addr[10:9];
+            output_macro <= read_macro;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            read_stage <= 1'b0;
+            read_delay <= 1'b0;
             rd_valid <= 1'b0;
         end else begin
-            read_stage <= rd_en;
-            rd_valid <= read_stage;
+            read_delay <= rd_en;
+            rd_valid <= read_delay;
         end
     end
 
-    // The macros' outputs have two cycles (a multicycle path in the
-    // constraints), so the select may sit between them and the user's flop.
-    assign rd_data = macro_rdata[read_select];
+    assign rd_data = macro_rdata[output_macro];
+
+    // Writes only find a free cycle if reads are at least two cycles apart
+    read_spacing : assert property (@(posedge clk) disable iff (rst) rd_en |=> !rd_en)
+        else $error("ssbv_capture: rd_en in two consecutive cycles");
 
 endmodule

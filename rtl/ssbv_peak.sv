@@ -56,7 +56,6 @@ module ssbv_peak #(
     logic [31:0]      window;
     logic [1:0]       window_step;
     logic [30:0]      energy_scaled;
-    logic [15:0]      window_threshold;
     logic [LANES-1:0] expected;
     logic [LANES-1:0] reported;
     logic             waiting;
@@ -67,7 +66,6 @@ module ssbv_peak #(
             window <= win_index;
             window_step <= step;
             energy_scaled <= win_energy[38:8];
-            window_threshold <= threshold;
             for (int lane = 0; lane < LANES; lane++) begin
                 expected[lane] <= 32'(step) * LANES + lane < LANE_SLOTS;
             end
@@ -90,15 +88,31 @@ module ssbv_peak #(
         end
     end
 
-    // Detection limit thr x (E >> 8), in two halves
-    logic [31:0] limit_low;
-    logic [30:0] limit_high;
+    // Detection limit thr x (E >> 8), four bits of the threshold a cycle from
+    // the top. Lanes report ten or more cycles after win_done, so the limit
+    // is ready well before the decision.
     logic [46:0] limit;
+    logic [15:0] threshold_left;
+    logic [2:0]  digits_left;
 
     always_ff @(posedge clk) begin
-        limit_low <= window_threshold * energy_scaled[15:0];
-        limit_high <= window_threshold * energy_scaled[30:16];
-        limit <= {limit_high, 16'd0} + 47'(limit_low);
+        if (rst) begin
+            digits_left <= '0;
+        end else if (win_done) begin
+            digits_left <= 3'd4;
+        end else if (digits_left != '0) begin
+            digits_left <= digits_left - 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (win_done) begin
+            limit <= '0;
+            threshold_left <= threshold;
+        end else if (digits_left != '0) begin
+            limit <= {limit[42:0], 4'd0} + 47'(threshold_left[15:12] * energy_scaled);
+            threshold_left <= {threshold_left[11:0], 4'd0};
+        end
     end
 
     // Maximum over lanes, by groups of four and then over the groups

@@ -418,7 +418,7 @@ module ssbv_regs #(
             ctrl_search_en <= 1'b0;
             lmax4 <= 1'b0;
             irq_enable <= 5'd0;
-            threshold <= 16'h0200;
+            threshold <= 16'h0100;
             span <= 7'd8;
             sweep_period <= 20'd38400;
             sweep_guard <= 16'd64;

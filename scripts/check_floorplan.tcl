@@ -153,7 +153,10 @@ check pin_sides [expr {[llength $sides] == 0}] "[llength $sides] misplaced: [lra
 # Routing layers
 set low [$block getMinRoutingLayer]
 set high [$block getMaxRoutingLayer]
-set layers [lmap level [list $low $high] { [[$db getTech] findRoutingLayer $level] getName }]
+set layers [lmap level [list $low $high] {
+    set layer [[$db getTech] findRoutingLayer $level]
+    expr {$layer eq "NULL" ? "unset" : [$layer getName]}
+}]
 check routing_layers [expr {$low >= 1 && $high <= 5}] "signals on [join $layers { to }] (Metal1 to Metal5)"
 
 # Scan chains
