@@ -62,9 +62,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ssbv_tb",
+    "files": [
+      "model/ssbv_model_pkg.sv",
+      "tb/ssbv_tb_axil_master.sv",
+      "tb/ssbv_tb_protocol.sv",
+      "tb/ssbv_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=offsets +seed=2",
+      "+test=two_ssb +seed=3",
+      "+test=halfframe +seed=4",
+      "+test=lmax8 +seed=5",
+      "+test=missing +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_sweep +seed=8",
+      "+test=phases +seed=9",
+      "+test=regs +seed=10",
+      "+test=overrun +seed=11",
+      "+test=stress +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/ssbv_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
