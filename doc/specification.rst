@@ -15,6 +15,17 @@ Because ``clk_cfg`` samples only every second core edge, the core keeps a phase 
 - A core event for the register side (sweep done, overrun, trigger drop, record, CRC fail) is held in a flop until the next phase cycle and presented for exactly that cycle, so the register side samples it once. Events are pulses with a reset value of 0, never toggles, so a reset of either domain cannot create a false event.
 - A register-side strobe (a CMD bit, a bank access request) stays high for one ``clk_cfg`` cycle, which is two core cycles. The core acts on it only in the phase cycle.
 
+Phase flag circuit
+~~~~~~~~~~~~~~~~~~
+
+The register file holds one flop on ``clk_cfg`` that toggles on every edge and is cleared by the register reset. Two flops on ``clk_core`` copy it in turn, and the phase flag is the exclusive OR of the two copies. It is high in the core cycle whose closing edge is also a ``clk_cfg`` edge. The copies have no reset, so a core reset never hides a phase cycle.
+
+A register-side request (a CMD write, a bank access, a statistics read) is a ``clk_cfg`` flop that is high for one ``clk_cfg`` cycle. The core takes it into a ``clk_core`` flop only when the phase flag is high, so it acts once.
+
+A core event, and the done flag of a core access, set a hold flop on ``clk_core``. The phase flag clears the hold flop at the end of the next phase cycle, which is the ``clk_cfg`` edge at which the register side samples it, so the register side sees it once. Only a core copy of the register reset clears the hold flops. An event that the core raised before a core reset is therefore still delivered, and an access that the core carried out before the reset still answers OKAY.
+
+While the register domain is in reset the toggle stops and the phase flag stays low. The flag never rises in a wrong cycle, because the toggle only stops and never changes on a core-only edge. Events raised during a register reset are cleared by the core copy of that reset and are lost, as the interface description states, rather than delivered after it.
+
 Each domain has a reset synchronizer (``ssbv_reset_sync``) of two flops that takes the reset port on its data input, so the domain's reset rises and falls on its own clock edges. Every flop of the domain that has a reset takes it through its data input, and a clock gate is open while its domain is in reset. With ``scan_mode`` high the synchronizer is bypassed and the port drives the reset directly. A flop that drives a port or the other domain therefore only changes on a clock edge, and every path from a reset to an output is timed. Large data pipelines (delay lines, sample buffers) have no reset and are cleared by their valid bits.
 
 The core's reset state reaches the register side as STATUS.CORE_RESET, through one register in each domain. Any register access that needs the core completes with SLVERR while it is set.
@@ -191,3 +202,43 @@ Memories
      - Three FFT symbols (words 0 to 383, two bins a word), LLRs and scratch
 
 The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.69 and 7.13 ns with the 11% late derate, against 7.46 ns of period less setup uncertainty. Every bank output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never reads a 512x64 macro in two consecutive cycles and captures its output exactly two cycles after the read. Within those two cycles the ring's output passes one four-way select. The constraints carry a two-cycle multicycle path from those macros, and a testbench assertion checks the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.
+
+Size
+----
+
+The first synthesis of the full RTL at LANES = 9 (commit 490797c, slow corner, inferred clock gates, every register kept) gives 147,492 cells, of which 125,307 are logic cells without buffers, and 23,736 registers. The plan's estimate of about 108,000 cells was low, mostly in the lanes, whose 16-by-4-bit multipliers, two sets of segment accumulators and broadcast registers come to 7,800 cells each rather than 5,500. Nothing was padded or cut, so the planned size is corrected here.
+
+==================  ==========  =========  =========
+Unit                Estimate    Cells      Registers
+==================  ==========  =========  =========
+Lanes (nine)        49,500      70,563     7,083
+Broadcast stages                428        417
+Window              8,000       10,003     4,411
+HB1 and HB2         5,000       10,211     2,472
+Ingress             500         235        104
+Capture             1,500       599        134
+Peak tracker        2,000       5,941      913
+FFT, SSS, sync      15,000      19,614     2,917
+PBCH, polar         20,000      21,577     3,507
+Report              3,000       4,093      1,350
+Register file       4,000       2,106      424
+Top-level buffers               2,116
+Total               108,500     147,492    23,736
+==================  ==========  =========  =========
+
+HB1 is larger than the plan allowed because its 71 taps need a 71-sample delay line, which the plan's 5,000 cells for both filters did not foresee.
+
+Floorplan
+---------
+
+The outline follows the plan's region table, scaled to the synthesized netlist. Every flop is counted at the scan-flop area, which gives 2.74 mm2 of cells and 1.20 mm2 of macros. At 62% starting utilization that makes a core of 3,565 x 1,784 um and a die of 3,605 x 1,807 um (6.51 mm2, aspect 2.00). The core is wider than the ring row with its halos (3,338 um). The four ring macros stand along the south edge in MX with their pins facing north, the nine banks form two rows back to back in the middle third (banks 0 to 4 in MX facing north, banks 5 to 8 in R0 facing south), and the work buffer sits in the north-east corner with its pins facing south. Samples enter on the west edge, the three east streams leave on the east edge, and AXI4-Lite, clocks, resets and scan enter near the middle of the north edge. Each lane is placed against its bank's pin edge, the front end and window on the west side, and the decode chain in the east field and the eastern north band.
+
+Scan
+----
+
+Flops become scan flops after the floorplan and are stitched by location into 16 chains after the first global placement, each chain in one clock domain. The register side holds only 324 flops, so its chain is far shorter than the 15 core chains of about 1,570 flops. The plan's target of lengths within 10% cannot be met while every chain stays in one domain, and the miss is listed as open.
+
+Related documents
+-----------------
+
+The ports, registers and their rules are in the interface description (Interface of the SSB verifier). The units' buses are in Unit interfaces, the search path's pipeline in PSS search path as built, the decode chain's arithmetic in FFT unit and PBCH decoding, the register file's finer points in Register file details, the reference model and stimulus in Reference model and test stimulus, and the test plan in the testbench description.
