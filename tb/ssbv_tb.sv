@@ -322,7 +322,6 @@ module ssbv_tb;
   longint previous_accept = 0;
   bit have_previous = 1'b0;
   longint bench_overruns = 0;
-  longint samples_offered = 0;
   longint samples_refused = 0;
   longint core_resets = 0;
 
@@ -350,7 +349,6 @@ module ssbv_tb;
   function automatic void drive_sample(longint c, logic [31:0] data, int line);
     obs_tvalid = 1'b1;
     obs_tdata = data;
-    samples_offered++;
     if (core_reset_at(c + 1)) begin
       samples_refused++;
       return;
@@ -614,7 +612,7 @@ module ssbv_tb;
       fail($sformatf("record for window %0d before the last sample of its symbol 3", trig.window));
     end
 
-    // The PSS start m0 is HB1 sample 2 m0 - 34 of the input, the first sample of the PSS FFT window
+    // HB1 sample m0 is centred on input 2 m0 - 34, the first sample of the PSS FFT window
     first_index = 2 * trig.m0 - 34;
     if (first_index < 0 || first_index >= index_line.size() || index_line[first_index] < 0) begin
       fail($sformatf("record PSS start %0d outside the case samples", trig.m0));
@@ -1241,7 +1239,7 @@ module ssbv_tb;
     reg_read(STATUS, status);
     if (status[3]) fail($sformatf("STATUS %h: still ALIGNED after REALIGN", status));
 
-    // pass 2: a register reset in the noise after the SSB, both alignments to clk_cfg
+    // pass 2: a register reset in the noise after the SSB
     wait (stream_position >= 3500 || stream_position < 300);
     cfg_reset_with_access(1'b0);
     model.set_search(1'b0, cycle - 4);
@@ -1275,6 +1273,10 @@ module ssbv_tb;
     cfg_reset_with_access(1'b1);
     model.set_search(1'b0, cycle - 4);
     reg_expect(CTRL, 0, '1, "CTRL after a register reset");
+
+    // LMAX4 is restored at once, long before the PBCH step of this decode, because the
+    // specification does not say which L_max a decode uses across a register reset
+    reg_write(CTRL, {30'h0, lmax4_setting, 1'b0});
     wait_record(found, 60000);
     reg_expect(IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS.RECORD for a record after a register reset");
     stream_on = 1'b0;

@@ -1,0 +1,232 @@
+Testbench
+=========
+
+The testbench ``ssbv_tb`` drives the block through its ports only, as the observation receiver, the uplink framer and software would. It checks every output against three references. The search path is checked bit for bit against the reference model (Reference model and test stimulus). The decode chain is checked against the generator's truth for each case, within the tolerances that the same document derives under Checks against the truth. Everything else is checked against the rules of the interface description (Interface of the SSB verifier). The sign-off command builds the testbench with Verilator and runs it once per run below. A run passes when its last line is ``BENCH PASS``.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/ssbv_tb.sv``
+     - Top level: clocks, resets, the block as ``dut``, the sample stream, the checks of every output and one task per run
+   * - ``tb/ssbv_tb_axil_master.sv``
+     - AXI4-Lite master: write, read, and a write and a read presented together. Random skew between the address and data channels and random response stalls
+   * - ``tb/ssbv_tb_protocol.sv``
+     - Protocol checks on the stream outputs and the register port
+   * - ``tb/sg13g2_slgcp_1.sv``
+     - Behavioural model of the kit's clock gate, for the LANES = 3 build only. The sign-off brings its own cell models
+   * - ``tb/run_lanes3.sh``
+     - Builds the testbench with ``ssbv #(.LANES(3)) dut`` and runs ``+test=lanes3``
+
+The sign-off bench lists ``model/ssbv_model_pkg.sv``, ``tb/ssbv_tb_axil_master.sv``, ``tb/ssbv_tb_protocol.sv`` and ``tb/ssbv_tb.sv``, with ``tests/cases`` as data. The default build instantiates ``ssbv dut`` without a parameter override. The define ``SSBV_TB_LANES3`` selects the LANES = 3 instance.
+
+How the bench drives and samples
+--------------------------------
+
+The two clocks come from one process, so ``clk_cfg`` rises on every second rising edge of ``clk_core``. With ``+period_ns=7.692`` they run at 7.692 and 15.384 ns. The bench drives every input at the falling edge of ``clk_core`` and samples every output a quarter period later. It never reads a signal at an edge where it changes, so the same bench serves the RTL and the netlists. Register transfers are driven at the falling edge before a ``clk_cfg`` edge. Cycle numbers count rising edges of ``clk_core``, and a latency is the difference between the cycle in which an input was driven and the cycle in which the output was seen. A forwarded sample therefore counts 3.
+
+Samples follow the DFE's spacing: 17 cycles, with every 16th gap 16 cycles (16.94 cycles on average). A run can shorten one gap to make an overrun, or place a sample in a chosen cycle.
+
+The bench keeps the reset state of each domain as the interface description defines it (Resets). The flops of a domain are reset at edge *e* when its port was low at edge *e* - 2 of the same clock. From that it knows which samples the core takes, which forwarded samples a core reset drops, and when the register port must keep its ready outputs low. Outputs are judged only after the first reset has acted, so that a random start state is never read.
+
+Checks
+------
+
+Every run applies these checks all the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output
+     - Check
+   * - ``fwd_tdata``
+     - Every sample that the core takes appears exactly 3 cycles later, bit for bit. There is no extra or missing beat, and a sample is dropped only when a core reset reaches it in the pipeline
+   * - ``pss_tdata``
+     - Every report equals the model's, in the same order, at most 80 cycles after the completing sample of its window. Reports that the model marks as unknown (within 80 cycles of a disable or a core reset, or next to an enable) may come or not. Any other report, missing or extra, fails
+   * - ``rpt_tdata``
+     - Each record belongs to the model's next peak: its timing equals *m*\ :sub:`0` modulo 65,536, and its bin and residual match. It is paired with the SSB of the case whose PSS window start lies within 8 samples of 2 *m*\ :sub:`0` - 34. N_ID, i_SSB and n_hf must then match the truth, CRC passed and SSS found must be set, and EVM and total offset must be within tolerance. The decode time, from the last sample of the SSB's symbol 3 to the record, is at most 30,000 cycles
+   * - Protocol
+     - No unknown value on any ``tvalid``, ready, response valid or ``cfg_irq`` after reset. ``pss_tvalid`` and ``rpt_tvalid`` are never high in two consecutive cycles. No stream beat while the core is in reset, and no ready, response or interrupt while the register domain is in reset. ``cfg_awready`` equals ``cfg_wready`` and is high for one ``clk_cfg`` cycle at a time. At most one write and one read are in flight, every response has an accepted request, and a response holds until it is taken
+   * - Watchdog
+     - Every run has a limit of simulated ``clk_core`` cycles, set from its case length, and every register transfer times out after 400 ``clk_cfg`` cycles
+
+Runs
+----
+
+All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference model description gives as the setting that yields one report and one peak for each SSB of the cases. Every search run first loads all banks through BANK_ADDR and BANK_DATA with the search stopped, reads one word of every lane back, and writes the six BIN_FREQ registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Drives
+     - Checks and covers
+   * - ``workload``
+     - Case ``sweep4`` (four beams) at the DFE rate. SWEEP_GUARD = 64, and SWEEP_PERIOD is sized so that the timer closes the sweep after the last record
+     - The sustained workload. Every output as above. The sweep closes on the timer SWEEP_PERIOD windows after it opened, SWEEP_GUARD windows before the first peak. All snapshot registers then match the records of the sweep: SNAP_SWEEPS, SNAP_RECORDS, SNAP_MISSING, SNAP_DROPS, SNAP_OVERRUNS, SNAP_BEAM and SNAP_CELL for every beam. SNAP_WINDOWS lies within the model's count, SNAP_CORRELATIONS is 18 for each window, and STATUS shows ALIGNED and the sweep count. IRQ_STATUS shows RECORD and no CRC_FAIL. Loading every bank with the lanes stopped and then finding the PSS covers R4
+   * - ``offsets``
+     - Case ``offsets``: one SSB at a bin centre, one half a bin spacing off
+     - As ``workload``, with EVM, CRC and total offset against the truth (R1)
+   * - ``two_ssb``
+     - Case ``two_ssb``: two SSBs six symbols apart, PSS halfway between window samples
+     - As ``workload``. Both SSBs give their own span and record (R11)
+   * - ``halfframe``
+     - Case ``halfframe``, LMAX4 = 1
+     - As ``workload``, with n_hf = 1 from DMRS hypotheses 4 and 5 (S2)
+   * - ``lmax8``
+     - Case ``lmax8``, LMAX4 = 0, beams 5 and 6
+     - As ``workload``, with i_SSB from the DMRS and n_hf from the payload (S2)
+   * - ``missing``
+     - Case ``missing`` with BEAM_MASK = 0x0F, then the noise after the last SSB replayed for a second sweep
+     - The first sweep shows beam 3 missing, and the second, without SSBs, shows all four beams missing with SNAP_WINDOWS equal to SWEEP_PERIOD. Both close on the timer at the predicted window (S3)
+   * - ``resets``
+     - Case ``short`` in a loop with the search on, from a random start state. Pass 1: a core reset long enough to hold a core access, then a core reset of the minimum 8 cycles. Pass 2: a register reset of the minimum 4 ``clk_cfg`` cycles, then CTRL restored and the search enabled again. At the end of pass 2: both resets together. Pass 3: a register reset half a ``clk_cfg`` period later than the first, while the pass's SSB is being decoded
+     - Each reset alone and both together in mid-traffic (R3, S1). A core access inside a core reset gets SLVERR, and STATUS.CORE_RESET reads 1. A sample or a register access is placed in the first cycle after each reset ends. The search starts again by itself after a core reset. A register reset returns every setting to its reset value and stops the search. Each pass still finds and decodes its SSB. The decode in progress across a register reset finishes and sends its record. REALIGN clears STATUS.ALIGNED
+   * - ``reset_sweep``
+     - Case ``short`` with the search off, from a random start state. A bank write, a bank read and a statistics read, each with a core reset, a register reset or both at the minimum length, starting in every ``clk_core`` cycle from the start of the access to 4 cycles after its response
+     - 189 trials: three accesses, three kinds of reset and every starting cycle (R3). Nothing hangs. A core reset never cancels an access. An OKAY write is in the bank and moved BANK_ADDR on, and an SLVERR write changed neither. A bank read returns the word or SLVERR. SNAP_SWEEPS reads its old value or 0. The next access, in the first register cycle after the reset, completes. Samples offered during a reset are not forwarded
+   * - ``phases``
+     - Case ``short`` with the search off. A core reset released on either ``clk_core`` edge between two ``clk_cfg`` edges, then SWEEP_CLOSE three times, STATS_CLEAR, and overruns captured on edges shared with ``clk_cfg`` and on the others. Then each reset alone after one and after two events
+     - Each SWEEP_CLOSE adds exactly one to SNAP_SWEEPS and STATUS's sweep count, and raises SWEEP_DONE. Each overrun raises OVERRUN whichever core phase it falls in, and SNAP_OVERRUNS counts them all (R9). No IRQ_STATUS bit and no ``cfg_irq`` appears after a reset following an odd or an even number of events (S6)
+   * - ``regs``
+     - Register accesses only
+     - Reset values of every register and of the statistics. Read-write fields and reserved bits. WSTRB on THRESHOLD, and the whole word for IRQ_STATUS and CMD. SPAN clamping (0 stores 1, above 64 stores 64) and the SWEEP_PERIOD minimum of 256. SLVERR for 11 unmapped addresses, for a read of CMD, for bank accesses while SEARCHING, and for lanes 9 to 15, which alias no real lane. IRQ_STATUS is write-one-to-clear, and ``cfg_irq`` follows the enabled bits. All 2,304 bank words are written with random data and read back, and the word address wraps from 255 to 0. A write and a read presented together are accepted in the same cycle and the read returns the value after the write: THRESHOLD, IRQ_STATUS, SNAP_SWEEPS with a SWEEP_CLOSE, and BANK_DATA, whose read returns the word after the incremented address
+   * - ``overrun``
+     - Case ``short`` with the search on, with gaps of 10, 15 and 16 cycles and then two gaps of 10 in a row
+     - Every overrun sample is forwarded. The bench, the model and SNAP_OVERRUNS count 4 overruns, and IRQ_STATUS shows OVERRUN. The search results after them still match the model, and the SSB is decoded
+   * - ``stress``
+     - Case ``sweep4`` with THRESHOLD = 0x40 and SPAN = 64
+     - Spans with several reports (61 reports, all against the model) and 26 peaks, most of them false. The bench replays the two-entry trigger queue from the peaks' arrivals and the records. Records must come in queue order, and SNAP_DROPS must equal the replay's drops. TRIGGER_DROP, RECORD and CRC_FAIL are raised. A peak whose symbols run past the end of the case keeps STATUS.DECODING at 1
+   * - ``lanes3`` (``tb/run_lanes3.sh``)
+     - LANES = 3 build, case ``short``. SWEEP_CLOSE steps the search to the step of the case's N_ID2, then the search runs
+     - STATUS shows the steps 0, 1, 2, 0 as sweeps close. The search matches the model in that step, and the SSB is decoded. SNAP_CORRELATIONS / SNAP_WINDOWS is 6 (R2)
+
+Figures
+-------
+
+Each run prints its figures before the verdict. Every run that forwards samples prints ``fwd_min_cycles`` and ``fwd_max_cycles``, and every run with PSS reports prints ``pss_cycles``. Only ``workload`` prints ``hyp_per_window`` and ``decode_cycles``. The values below come from the twelve runs of the sign-off bench on the RTL with LANES = 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - Figure
+     - Meaning
+     - Value
+     - Run
+   * - ``fwd_min_cycles``
+     - Shortest forward latency
+     - 3
+     - every run except ``regs``
+   * - ``fwd_max_cycles``
+     - Longest forward latency
+     - 3
+     - every run except ``regs``
+   * - ``pss_cycles``
+     - Longest PSS report latency, from the completing sample
+     - 43
+     - the nine runs with reports
+   * - ``hyp_per_window``
+     - SNAP_CORRELATIONS / SNAP_WINDOWS of the closed sweep
+     - 18
+     - ``workload``
+   * - ``decode_cycles``
+     - Longest decode time, from the last sample of symbol 3 to the record
+     - 13,780
+     - ``workload``
+
+The LANES = 3 run gave ``hyp_per_window`` 6 and ``pss_cycles`` 41.
+
+Results
+-------
+
+The twelve runs were run by the sign-off's bench check on the RTL, and all passed. Together they took 17.3 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Run
+     - Cycles
+     - Time (s)
+     - Outputs checked
+   * - ``workload``
+     - 300,133
+     - 2.1
+     - 15,775 samples, 4 reports, 4 records
+   * - ``offsets``
+     - 244,381
+     - 1.6
+     - 12,483 samples, 2 reports, 2 records
+   * - ``two_ssb``
+     - 170,073
+     - 2.0
+     - 8,095 samples, 2 reports, 2 records
+   * - ``halfframe``
+     - 170,121
+     - 1.3
+     - 8,099 samples, 2 reports, 2 records
+   * - ``lmax8``
+     - 190,399
+     - 1.1
+     - 9,296 samples, 2 reports, 2 records
+   * - ``missing``
+     - 437,869
+     - 2.9
+     - 23,906 samples, 3 reports, 3 records, 2 sweeps
+   * - ``resets``
+     - 226,489
+     - 1.5
+     - 11,418 samples, 3 reports, 3 records, 3 core resets
+   * - ``reset_sweep``
+     - 30,053
+     - 0.2
+     - 1,686 samples, 189 trials, 126 core resets
+   * - ``phases``
+     - 2,867
+     - 0.03
+     - 163 samples, 110 register transfers
+   * - ``regs``
+     - 116,271
+     - 0.8
+     - 7,218 register transfers
+   * - ``overrun``
+     - 98,709
+     - 1.1
+     - 3,840 samples, 1 report, 1 record
+   * - ``stress``
+     - 392,035
+     - 3.0
+     - 15,866 samples, 61 reports, 13 records, 12 drops
+   * - ``lanes3``
+     - 77,303
+     - outside the sign-off
+     - 3,840 samples, 1 report, 1 record
+
+Checks seen to fail
+-------------------
+
+Each class of check was seen to fail on a bad input. A behavioural model of the top, kept out of the repository, carried one injected fault at a time: a forwarded bit flipped (``phases`` failed on the forwarded sample), a PSS report 85 cycles late and one with a wrong metric bit (``overrun`` failed on latency and on the report word), a SWEEP_CLOSE that acted twice (``phases`` failed on SNAP_SWEEPS and STATUS), and an ``arready`` during the register reset (``reset_sweep`` failed on the protocol check). The same model's own faults were also caught: an OKAY for writes to unmapped statistics addresses, a stale request after a register reset, and records sent before the last sample of symbol 3. On the RTL, ``regs`` failed on THRESHOLD's reset value of 0x200, before the register file took the value 0x100 of the interface description.
+
+Known misses and weaknesses
+---------------------------
+
+- SWEEP_CLOSE in the same cycle as a timer close (Where requests meet) is not hit. The meeting cycle cannot be aimed from the ports.
+- REALIGN is checked only as far as STATUS.ALIGNED going to 0. The new alignment to the next SSB is not measured.
+- The rule that a 512x64 macro is never read in two consecutive cycles is checked by the assertion in its wrapper, not by the bench, which does not reach inside the block. The capture two cycles after the read is checked by nothing but the decoded results.
+- The response to a write to a read-only register is not specified, so only the absence of an effect is checked. Byte addresses that are not word addresses, and SPAN or SWEEP_PERIOD writes above their field width, are not tested, because the interface description leaves their outcome open.
+- A record for a beam outside BEAM_MASK, and a peak whose SSB has left the capture ring, are not produced by any case.
+- The decode chain has no bit-true model. The refinement is checked only through the total offset, which the reference model description shows to be weak.
+- The interface description does not say which L_max a decode uses when a register reset falls inside it. ``resets`` writes LMAX4 again right after the reset. Without that write the block used the reset value (L_max 8) and took n_hf from the payload.
+- A decode waits for the ring to hold the SSB's last symbol, so a peak near the end of a stream that stops holds the decode chain, and STATUS.DECODING, until more samples come or the core is reset (seen in ``stress``).
+- The X checks mean something only in a four-state simulator. Verilator has two states.
+- Two runs start from a random state (``+verilator+rand+reset+2`` with seeds 7 and 8). Over 16 seeds, seeds 4 and 9 stopped in cycle 1 or 2, before the first reset acted, on the RTL's own assertions ``read_spacing`` of the work buffer wrapper and ``sample_spacing`` of the window. Those assertions are not held off until reset.
+- A LANES = 9 build with Verilator's default ``--x-assign`` and the kit's SRAM models decoded the SSB of ``short`` with a refinement of 840 and a failed CRC. The sign-off's build, and the same build with ``--x-assign unique --x-initial unique``, decoded it correctly. Random start states did not change the result. The cause was not found. The RTL has no X assignments, so an evaluation-order dependence is suspected, and ``tb/run_lanes3.sh`` uses the sign-off's options.
+- LANES values other than 3 and 9 are not run, and the LANES = 3 run is outside the sign-off.
