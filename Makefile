@@ -5,6 +5,7 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
+include tools/hooks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -23,13 +24,17 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 export TOP BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC RTL_FILES RTL_INCLUDES
 export SYNTH_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place check-floorplan early pictures clean FORCE
+.PHONY: synth floorplan pdn place cts route finish gds check-floorplan early pictures clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
+cts: $(BUILD)/5_cts.odb $(BUILD)/5_cts.png
+route: $(BUILD)/6_route.odb $(BUILD)/6_route_congestion.png
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+gds: $(BUILD)/6_final.gds
 
 # Stages are redone when the content of their inputs changes. Each stamp holds
 # the checksums of a stage's inputs and is rewritten only when they differ.
@@ -52,6 +57,15 @@ $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/regions.tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk)
 
+$(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/cts.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+
+$(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/route.tcl flow/route_layers.tcl tools/route_repair.tcl tools/trunk_layers.tcl tools/hooks.mk flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+
+$(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/finish.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	tclsh scripts/unit_cells.tcl $@ $(SLOW_LIB) > $(BUILD)/synth_unit_cells.txt
@@ -68,6 +82,33 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	$(PNR_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@grep -E "^(scan|worst slack|tns)" $(LOGS)/place.log
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	$(PNR_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	@grep -E "^(clock|worst slack|tns|limits)" $(LOGS)/cts.log
+
+$(BUILD)/6_route.odb: $(STAMPS)/route
+	$(PNR_RUN) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+	@grep -E "^(clock|worst slack|tns|limits)|GRT-9010|GRT-0119|Number of violations = |ANT-000" $(LOGS)/route.log | tail -20
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish
+	$(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+	@grep -E "^(clock|worst slack|tns|limits)|ANT-000" $(LOGS)/finish.log
+
+# GDS from the final DEF with the kit's cell and SRAM layouts
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef) \
+		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds) \
+		--allow-empty RM_IHPSG13_1P_BITKIT_ \
+		$(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@tail -1 $(LOGS)/gds.log
+
+# Overfull gcells of the global route over the die and its macros
+$(BUILD)/6_route_congestion.png: $(BUILD)/6_route.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --def $(BUILD)/5_cts.def --lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef) \
+		--report $(BUILD)/6_route_congestion.rpt $@
 
 # Layout pictures
 $(BUILD)/%.png: $(BUILD)/%.odb
