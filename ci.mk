@@ -15,7 +15,7 @@ early-check: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # The whole sequence that every landing runs
-ci: function place early-check check-floorplan equiv
+ci: function place early-check check-floorplan equiv route
 
 # Every level from a clean checkout, then the whole sign-off
 signoff-all:

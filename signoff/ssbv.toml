@@ -48,3 +48,7 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, so the tester drives each domain's reset directly and holds it while shifting"
+
+# The kit's extra DRC rules run on one core for over an hour at this size; a release run applies them
+[decks]
+extra_rules = false
