@@ -74,8 +74,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
-# Hold into the SRAMs is read from their own Liberty and misses by more at the
-# fast corner than the flops do, so hold gets 0.1 ns in hand.
+# Hold is repaired to 0.1 ns, as the SRAMs' inputs need, because extraction
+# later takes back about 30 ps of it.
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
