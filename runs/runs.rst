@@ -27,3 +27,13 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      -
      - 2.92
      - Synthesis and placement, first full run
+   * - R1
+     - 3c77b7b
+     - GDS, whole sign-off
+     - +0.057
+     - 0
+     - -0.156
+     - 163
+     - 0
+     - 3.02
+     - Routed layout and whole sign-off run 1
