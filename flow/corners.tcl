@@ -23,5 +23,5 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 
-source $platform/setRC.tcl
+source [file dirname [info script]]/via_resistance.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules

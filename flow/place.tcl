@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build/3_pdn.odb
-read_sdc constraints/ssbv_func.sdc
+read_sdc constraints/ssbv_flow.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # First placement, by wire length alone and from the plan's arrangement, to
@@ -13,14 +13,20 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Port buffers, scan ports included
 buffer_ports -inputs -outputs
 
+# Tie cells
+# Synthesis leaves one tie-high cell for the reset pins of every flop without
+# a reset, the SRAMs' bit masks and other constant pins. The timer takes these
+# nets as constants and checks no slew on them, so repair would buffer them
+# blindly. Each load gets its own tie cell next to it instead.
+repair_tie_fanout
+
 # Timed placement with the chains in place
 global_placement -timing_driven -density 0.68 -skip_initial_place
 
 # Repair
-# The shift enable is held by case analysis in the functional constraints, so
-# its net is named here to get its buffer tree.
+# The flow's constraints leave scan_en free, so its net gets a buffer tree here
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,10 @@
+# ssbv layout flow: the functional constraints, with the shift paths timed too
+# The flow repairs against one set of constraints. Leaving scan_en free gives
+# its net a buffer tree and times the scan inputs of the flops for hold, and
+# timing hold from the reset ports covers the paths that shift mode times,
+# where the tester drives the resets directly. The sign-off modes stay as
+# they are.
+source [file dirname [info script]]/ssbv_func.sdc
+
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_cfg_n}]
