@@ -31,6 +31,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after the first placement"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the register port answers only OKAY (0b00) and SLVERR (0b10), so the low response bit is always 0; AXI4-Lite has no exclusive access, and every address decodes"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wstrb[3]"]
+reason = "no read-write register has a field in bits 31:24, so the strobe of byte lane 3 selects nothing; the other registers take the whole word"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
@@ -43,11 +53,10 @@ from = ["rst_cfg_n"]
 modes = ["func"]
 reason = "the register reset is asynchronous at the pin and enters a two-stage synchronizer on clk_cfg"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "scan mode bypasses the reset synchronizers, so the tester drives each domain's reset directly and holds it while shifting"
+# Scan mode bypasses both reset synchronizers, and the tester drives each
+# reset directly and holds it while shifting. The sign-off searches no
+# crossings in the shift mode, which only shifts the chains, so that mode
+# needs no entry of its own; the shift constraints time the reset ports.
 
 # The kit's extra DRC rules run on one core for over an hour at this size; a release run applies them
 [decks]
