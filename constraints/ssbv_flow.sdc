@@ -8,3 +8,8 @@ source [file dirname [info script]]/ssbv_func.sdc
 
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# Data slew is built to 0.8 ns, a fifth inside the grade's limit, because the
+# sign-off extraction reads long routed nets up to 15% slower than the
+# flow's own, and repair after routing acts only on a broken limit
+set_max_transition 0.8 [current_design]

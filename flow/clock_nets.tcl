@@ -41,9 +41,11 @@ proc clock_nets {{ports {clk_core clk_cfg}}} {
     return [dict keys $found]
 }
 
+# An antenna diode that routing put on a clock net is no sink
 proc drives_clock_sink {net} {
     foreach pin [clock_loads $net] {
-        if {![passes_clock [$pin getInst]]} {
+        set inst [$pin getInst]
+        if {![passes_clock $inst] && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
             return 1
         }
     }

@@ -44,6 +44,42 @@ detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer Metal1 -
 if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
     source $::env(ROUTE_REPAIR_TCL)
 }
+# Trunk mending
+# The router narrows a trunk to the default width next to a pin, and where
+# repair routed a trunk again it left a few longer narrow runs (58 um of
+# Metal4 on one net). Every trunk with a narrow Metal4 or Metal5 run over
+# 3 um is routed again on its own.
+source [file dirname [info script]]/clock_nets.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shape [odb::dbShape]
+set narrow_trunks {}
+foreach net [clock_nets] {
+    if {[drives_clock_sink $net] || [$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set layer [$shape getTechLayer]
+        if {[$layer getName] ni {Metal4 Metal5}} continue
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
+        if {$width < 2 * [$layer getWidth] && $length > 3 * $dbu} {
+            lappend narrow_trunks $net
+            break
+        }
+    }
+}
+puts "route: [llength $narrow_trunks] trunk nets with narrow runs routed again"
+if {[llength $narrow_trunks]} {
+    global_route -start_incremental
+    foreach net $narrow_trunks {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}
+
 check_antennas -report_file $build/6_route_antennas.rpt
 detailed_route -check_only -output_drc $build/6_route_drc.rpt
 
