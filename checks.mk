@@ -1,8 +1,8 @@
 # Own checks of the block: four-state simulation, equivalence, scan shift
 CHECKS := $(BUILD)/checks
 
-# The last layout of the flow and its netlist
-LAST_LAYOUT ?= $(BUILD)/4_place.odb
+# The last layout of the flow (the routed one) and its netlist
+LAST_LAYOUT ?= $(BUILD)/6_final.odb
 LAST_NETLIST := $(CHECKS)/$(basename $(notdir $(LAST_LAYOUT))).v
 EQUIV_NETLIST ?= $(LAST_NETLIST)
 

@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: bench function early-check ci signoff-all
+.PHONY: bench function early-check check-route ci signoff-all
 
 # Testbench on the RTL, with mutants
 bench:
@@ -14,8 +14,18 @@ function:
 early-check: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)/early
 
+# Routed layout: constraints of both modes, slack, macros, supplies, wires and
+# router violations; a miss fails unless signoff/pending lists it
+ROUTE_CHECK_LOG := $(BUILD)/checks/check_route
+check-route: $(BUILD)/6_final.odb
+	@mkdir -p $(dir $(ROUTE_CHECK_LOG))
+	@status=0; for mode in func shift; do \
+		CHECK_MODE=$$mode $(PNR_RUN) scripts/check_route.tcl > $(ROUTE_CHECK_LOG)_$$mode.log 2>&1 || status=1; \
+		grep -E "^(check|PASS|FAIL|unparsed)" $(ROUTE_CHECK_LOG)_$$mode.log || status=1; \
+	done; exit $$status
+
 # The whole sequence that every landing runs
-ci: function place early-check check-floorplan equiv route
+ci: function early-check check-floorplan gds check-route equiv scan-shift four-state
 
 # Every level from a clean checkout, then the whole sign-off
 signoff-all:
