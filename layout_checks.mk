@@ -1,0 +1,133 @@
+# Post-layout checks of the final layout: clock tree, clock trunks, supply
+# current density and TopMetal2 spacing
+
+# Inputs, the final layout by default
+CHECK_ODB ?= $(BUILD)/6_final.odb
+CHECK_SPEF ?= $(BUILD)/6_final.spef
+CHECK_GDS ?= $(BUILD)/6_final.gds
+CURRENT_LIMITS ?= $(BUILD)/grade_current_limits.csv
+LAYOUT_CHECKS ?= $(BUILD)/checks
+
+CHECK_THREADS := 4
+CHECK_TIMEOUT ?= 1200
+
+# Clock limits
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_MODES := func shift
+CLOCK_SLOW_CORNER := slow_1p08V_125C
+CLOCK_INSERTION_LIMIT ?= 3.0
+CLOCK_SKEW_LIMIT ?= 0.6
+CLOCK_SLEW_LIMIT ?= 0.4
+CLOCK_SLEW_TARGET ?= 0.2
+
+# Trunk pin access: segment length, and share of the wire below Metal4 on
+# nets longer than TRUNK_SHARE_FROM_UM
+TRUNK_STUB_UM ?= 3.0
+TRUNK_LOWER_SHARE_PCT ?= 10
+TRUNK_SHARE_FROM_UM ?= 50
+TRUNK_PIN_REACH_UM ?= 10
+
+# Supply current at the slow corner, fed at the block's supply pins
+limits_key = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb"))[sys.argv[1]][sys.argv[2]])' $(1) $(2) 2>/dev/null)
+CURRENT_PIN_LAYER := $(call limits_key,routing,top_supply_layer)
+CURRENT_CORNER := slow_1p08V_125C
+CURRENT_SUPPLY ?= 1.08
+CURRENT_ACTIVITY ?= 0.1
+
+export CHECK_ODB CHECK_SPEF CLOCK_SLOW_CORNER CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT CLOCK_SLEW_LIMIT CLOCK_SLEW_TARGET
+export TRUNK_STUB_UM TRUNK_LOWER_SHARE_PCT TRUNK_SHARE_FROM_UM TRUNK_PIN_REACH_UM
+export CURRENT_LIMITS CURRENT_PIN_LAYER CURRENT_CORNER CURRENT_SUPPLY CURRENT_ACTIVITY
+
+CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-run-$(corner)-$(mode)))
+
+.PHONY: layout-checks check-clocks check-trunks check-current check-tm2 layout-checks-selftest $(CLOCK_RUNS)
+
+layout-checks: check-clocks check-trunks check-current check-tm2
+
+# Runs a check with a time-out into a log, shows its verdict lines, and passes
+# only on exit 0 with a PASS line at the end
+# $(1) log, $(2) command, $(3) first word of the verdict lines
+define run_check
+	@mkdir -p $(dir $(1))
+	@timeout $(CHECK_TIMEOUT) $(2) > $(1) 2>&1; status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(3): timed out after $(CHECK_TIMEOUT) s" >> $(1); fi; \
+	grep -E "^(PASS|FAIL|$(3):)" $(1); \
+	if [ $$status -eq 0 ] && ! tail -1 $(1) | grep -q "^PASS"; then echo "FAIL $(3): no verdict in $(1)"; status=1; fi; \
+	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(1); then echo "FAIL $(3): stopped with exit status $$status, see $(1)"; tail -3 $(1); fi; \
+	exit $$status
+endef
+
+# Clock tree, one session for each corner and mode, two at a time
+$(CLOCK_RUNS): THREADS = $(CHECK_THREADS)
+$(CLOCK_RUNS): clock-run-%:
+	$(call run_check,$(LAYOUT_CHECKS)/clocks/$*.log,env CLOCK_CORNER=$(word 1,$(subst -, ,$*)) CLOCK_MODE=$(word 2,$(subst -, ,$*)) $(PNR_RUN) scripts/check_clocks.tcl,clocks)
+
+check-clocks:
+	@rm -f $(LAYOUT_CHECKS)/clocks/*.log
+	@$(MAKE) --no-print-directory -k -j 2 $(CLOCK_RUNS) > /dev/null 2>&1; \
+	status=0; \
+	for run in $(CLOCK_RUNS:clock-run-%=%); do \
+		log=$(LAYOUT_CHECKS)/clocks/$$run.log; \
+		grep -hE "^(PASS|FAIL) (insertion|skew|slew)|^(insertion|slew target) |^FAIL clocks" $$log 2>/dev/null \
+			|| echo "FAIL clocks $$run: no report"; \
+		tail -1 $$log 2>/dev/null | grep -q "^PASS clocks" || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS clocks: every corner and mode"; else echo "FAIL clocks: see $(LAYOUT_CHECKS)/clocks"; fi; \
+	exit $$status
+
+# Trunk rule and layers
+check-trunks: THREADS = $(CHECK_THREADS)
+check-trunks:
+	$(call run_check,$(LAYOUT_CHECKS)/trunks.log,env TRUNK_REPORT=$(LAYOUT_CHECKS)/trunks.rpt $(PNR_RUN) scripts/check_trunks.tcl,trunks)
+
+# Current density of the supply grid
+check-current: THREADS = $(CHECK_THREADS)
+check-current:
+	$(call run_check,$(LAYOUT_CHECKS)/current.log,env CURRENT_WORK=$(LAYOUT_CHECKS)/current $(PNR_RUN) scripts/check_current.tcl,current)
+
+# TopMetal2 wide-line spacing
+check-tm2:
+	$(call run_check,$(LAYOUT_CHECKS)/tm2.log,$(PYTHON) scripts/check_tm2.py $(CHECK_GDS) --report $(LAYOUT_CHECKS)/tm2.rpt,tm2)
+
+# Self-test: each check must fail on a layout made bad on purpose, and on a
+# missing input, with the expected message
+SELFTEST := $(LAYOUT_CHECKS)/selftest
+
+# $(1) target, $(2) variables, $(3) expected messages separated by |, $(4) log name
+define expect_failure
+	@log=$(SELFTEST)/$(4).log; \
+	if $(MAKE) --no-print-directory $(1) $(2) LAYOUT_CHECKS=$(SELFTEST)/$(4) > $$log 2>&1; then \
+		echo "FAIL selftest $(4): $(1) passed"; exit 1; \
+	fi; \
+	missing=$$(echo "$(3)" | tr '|' '\n' | while read -r message; do grep -qF "$$message" $$log || echo "$$message"; done); \
+	if [ -n "$$missing" ]; then \
+		echo "FAIL selftest $(4): $(1) failed without '$$missing'"; tail -5 $$log; exit 1; \
+	fi; \
+	echo "PASS selftest $(4): $(1) failed with '$(3)'"
+endef
+
+layout-checks-selftest: THREADS = $(CHECK_THREADS)
+layout-checks-selftest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/bad
+	@BAD_ODB=$(SELFTEST)/bad/clocks.odb $(PNR_RUN) scripts/bad_clocks.tcl > $(SELFTEST)/bad/clocks.log 2>&1 \
+		|| (echo "FAIL selftest: no bad layout for clocks"; tail -5 $(SELFTEST)/bad/clocks.log; exit 1)
+	@tail -1 $(SELFTEST)/bad/clocks.log
+	@BAD_ODB=$(SELFTEST)/bad/trunks.odb $(PNR_RUN) scripts/bad_trunks.tcl > $(SELFTEST)/bad/trunks.log 2>&1 \
+		|| (echo "FAIL selftest: no bad layout for trunks"; tail -5 $(SELFTEST)/bad/trunks.log; exit 1)
+	@tail -1 $(SELFTEST)/bad/trunks.log
+	@BAD_ODB=$(SELFTEST)/bad/current.odb $(PNR_RUN) scripts/bad_current.tcl > $(SELFTEST)/bad/current.log 2>&1 \
+		|| (echo "FAIL selftest: no bad layout for current"; tail -5 $(SELFTEST)/bad/current.log; exit 1)
+	@tail -1 $(SELFTEST)/bad/current.log
+	@$(PYTHON) scripts/bad_tm2.py $(CHECK_GDS) $(SELFTEST)/bad/tm2.gds
+	@head -c 1000000 $(CHECK_ODB) > $(SELFTEST)/bad/truncated.odb
+	$(call expect_failure,check-clocks,CHECK_ODB=$(SELFTEST)/bad/clocks.odb,FAIL slew slow_1p08V_125C func,clocks)
+	$(call expect_failure,check-trunks,CHECK_ODB=$(SELFTEST)/bad/trunks.odb,FAIL trunk clk_cfg: no trunk rule|12.00 um of Metal5 at 0.200 um wide|2.00 um of Metal5 at 0.200 um wide and away from vias|20.00 um segment on Metal1 to Metal3|% of the wire on Metal1 to Metal3,trunks)
+	$(call expect_failure,check-current,CHECK_ODB=$(SELFTEST)/bad/current.odb,FAIL current VDD Metal1|FAIL current VDD TopVia1,current)
+	$(call expect_failure,check-tm2,CHECK_GDS=$(SELFTEST)/bad/tm2.gds,FAIL tm2: space 3.000 um over 100.00 um,tm2)
+	$(call expect_failure,check-clocks,CHECK_SPEF=$(SELFTEST)/missing.spef,cannot read $(SELFTEST)/missing.spef,clocks_missing)
+	$(call expect_failure,check-trunks,CHECK_ODB=$(SELFTEST)/missing.odb,cannot read $(SELFTEST)/missing.odb,trunks_missing)
+	$(call expect_failure,check-current,CURRENT_LIMITS=$(SELFTEST)/missing.csv,cannot read $(SELFTEST)/missing.csv,current_missing)
+	$(call expect_failure,check-tm2,CHECK_GDS=$(SELFTEST)/missing.gds,cannot read $(SELFTEST)/missing.gds,tm2_missing)
+	$(call expect_failure,check-trunks,CHECK_ODB=$(SELFTEST)/bad/truncated.odb,FAIL trunks: stopped with exit status,trunks_truncated)
+	$(call expect_failure,check-current,CHECK_TIMEOUT=1,FAIL current: timed out after 1 s,current_timeout)
+	@echo "PASS layout-checks-selftest"
