@@ -24,7 +24,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 export TOP BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC RTL_FILES RTL_INCLUDES
 export SYNTH_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place cts route finish gds check-floorplan early pictures clean FORCE
+.PHONY: synth floorplan pdn place cts route finish gds views handoff check-floorplan early pictures clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -49,22 +49,22 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/regions.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl tools/tools.mk)
 
 $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk)
+	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk)
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/regions.tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk)
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/cts.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/cts.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
 
 $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/route.tcl flow/route_layers.tcl tools/route_repair.tcl tools/trunk_layers.tcl tools/hooks.mk flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/route.tcl flow/route_layers.tcl flow/clock_nets.tcl tools/route_repair.tcl tools/trunk_layers.tcl tools/hooks.mk flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
 
 $(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/finish.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/finish.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
@@ -105,6 +105,33 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 		$(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	@tail -1 $(LOGS)/gds.log
 
+# Hand-off views: abstract LEF and Liberty at each corner, one session a corner
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/ssbv_%.lib)
+VIEW_INPUTS := $(BUILD)/6_final.odb flow/views.tcl constraints/ssbv_views.sdc $(SDC_FILES)
+
+$(VIEWS)/ssbv_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEWS=$(VIEWS) \
+		$(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/ssbv.lef: $(VIEWS)/ssbv_slow_1p08V_125C.lib
+
+views: $(VIEW_LIBS) $(VIEWS)/ssbv.lef
+
+# Everything that chip integration takes, in one folder
+HANDOFF := build/handoff
+handoff: views $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/ssbv.gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/ssbv.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/ssbv.spef
+	cp $(BUILD)/6_final.def $(HANDOFF)/ssbv.def
+	cp $(VIEWS)/ssbv.lef $(VIEW_LIBS) $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+
 # Overfull gcells of the global route over the die and its macros
 $(BUILD)/6_route_congestion.png: $(BUILD)/6_route.odb flow/congestion_map.py
 	python3 flow/congestion_map.py --def $(BUILD)/5_cts.def --lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef) \
@@ -132,3 +159,4 @@ FORCE:
 # Own checks of the block beside the flow
 -include checks.mk
 -include ci.mk
+-include layout_checks.mk

@@ -7,9 +7,12 @@ set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bresp[*] cfg_bvalid cfg_a
     cfg_rresp[*] cfg_rvalid cfg_irq}]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
-set_load 0.020 $stream_outputs
+# The block's timing views leave them to the parent design
+if {![info exists views_only]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    set_load 0.010 [all_outputs]
+    set_load 0.020 $stream_outputs
+}
 
 # Delays count from the mean clock arrival at the registers once the tree is built
 source /opt/signoff/sdc.tcl
