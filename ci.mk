@@ -25,7 +25,7 @@ check-route: $(BUILD)/6_final.odb
 	done; exit $$status
 
 # The whole sequence that every landing runs
-ci: function early-check check-floorplan gds check-route equiv scan-shift four-state
+ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state views
 
 # Every level from a clean checkout, then the whole sign-off
 signoff-all:
