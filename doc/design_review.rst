@@ -1,120 +1,140 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second set of cases came from another reading of the plan and the requirements. The table keeps each finding, the fix that is now in the specification, and the test or run that covers it. The last column says whether that test has run.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second set of cases came from another reading of the plan and the requirements. The table keeps each finding, the fix that is now in the specification, and the test or run that covers it. The last column says whether that test has run, and in which run.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 32 25
+   :widths: 5 24 8 24 19 20
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - The lanes choose among bins several kHz apart and nothing removed the remaining offset before the FFT. 1 kHz from a bin centre leaves an EVM floor near 12%, and 7.5 kHz loses the wanted bin by 3.9 dB and breaks SSS and CRC.
      - serious
      - The peak carries the winning rotation's four segment sums. Their phase step gives the residual, and the NCO removes bin and residual before the FFT. A cyclic-prefix correlation adds a refinement. The record reports all three.
      - Testbench run ``offsets`` (bin centre and half a bin off, EVM and CRC against the generator's truth)
+     - Run ``offsets`` passes in the sign-off bench (whole sign-off run 2)
    * - R2
      - Choosing LANES nearest 103,000 cells gives 8 on the plan's own estimates, with 16 correlations per window against 18 hypotheses and 13 macros.
      - serious
      - LANES stays at 9, the only value that gives 14 macros and 18 hypotheses per window. The first synthesis count is reported against the estimate. Other values build and step through the hypotheses over several sweeps.
      - First synthesis count in the plan, ``hyp_per_window`` in the workload run, and a run at LANES = 3 outside the sign-off bench
+     - First synthesis count in the plan (Size). ``hyp_per_window`` 18 in the workload run of whole sign-off run 2. The LANES = 3 run gave 6 (testbench description)
    * - R3
      - Resets asserted asynchronously while the other clock runs clear settings at an arbitrary instant, hit a bank write's setup window, drop ``fwd_tvalid`` mid-cycle and hang AXI4-Lite accesses that reach a core in reset.
      - serious
      - Each reset is asserted and released on its own clock by its synchronizer, and flops are reset through their data inputs. Core accesses complete with SLVERR while STATUS.CORE_RESET is set.
      - Testbench reset runs: each reset alone and both together, mid-traffic, at the minimum length, in each cycle of a bank write and a statistics read
+     - Runs ``resets`` and ``reset_sweep`` pass in the sign-off bench (whole sign-off run 2)
    * - R4
      - Bank loads behind the lane's clock gate are lost while the lane is disabled, and the search never finds a PSS.
      - serious
      - The bank is clocked ahead of the lane's gate.
      - Testbench run loading every bank with the search disabled, then searching
+     - Run ``workload`` passes in the sign-off bench (whole sign-off run 2)
    * - R5
      - The floorplan as drawn did not fit the kit's macro sizes, and the east field held two thirds of the decode chain.
      - serious
      - A to-scale region table for a 3,450 x 1,725 um die, with the decode chain in the east field and the eastern north band.
      - Placement run of the full netlist with the region script, picture and utilization per region
+     - Placement run P1: the region picture and the utilization of each region are in its record
    * - R6
      - An outline sized from the synthesized netlist counts plain flops. The scan swap adds 0.33 mm2 and makes 68%, and the ring row is wider than that core.
      - serious
      - Flops are counted at the scan-flop area, and the width is at least the ring row with its halos.
      - Floorplan check script after the scan swap, in CI
+     - The floorplan check runs in CI: 61.9% after the scan swap, 3,602 x 1,807 um (flow run 6)
    * - R7
      - A clock tree built to the grade's 0.4 ns at the slow corner fails the sign-off limit of 150 ps at registers' clock pins at the typical corner.
      - serious
      - The tree is built to 0.2 ns at the slow corner, and a clock gate drives at most about 30 fF before a buffer.
      - Clock slew script on the routed layout at every corner and mode, and the sign-off clocks check
+     - Clock slew check at every corner and mode on flow run 6: worst 0.234 ns at the slow corner against 0.4, 34 tree pins over the 0.2 ns build target. The sign-off clocks check passes (whole sign-off run 2)
    * - R8
      - Clock trunks cannot cross the bank rows on Metal5, which runs east-west, and a bank leaves no straight Metal4 track.
      - minor
      - North-south nets cross in aligned gaps kept as Metal4 corridors, or around the row ends.
      - Trunk layer script and the congestion map of the first routing
+     - Trunk check on flow run 6: 3,613 trunk nets on the rule and on Metal4 and Metal5. Congestion map in run record R2: one gcell one track over at the east end of the north bank row
    * - R9
      - A one-cycle core event launched on a core edge that is not a ``clk_cfg`` edge is never sampled, and a one-cycle register strobe is seen in two core cycles and acts twice.
      - minor
      - The core keeps a phase flag. Events are held to the next phase cycle, and strobes act only in the phase cycle.
      - Testbench run with events in each core phase and a counting strobe
+     - Run ``phases`` passes in the sign-off bench (whole sign-off run 2)
    * - R10
      - A serial SSS search of one hypothesis per pass takes 43,008 cycles, more than the whole decode budget.
      - minor
      - The 30,000 cycles are split between the steps, and the SSS unit tests several hypotheses per pass.
      - Decode time figure of the workload run against the split
+     - Decode time 13,780 cycles in the workload run (whole sign-off run 1)
    * - R11
      - A span of 822 windows or more swallows the next SSB's PSS six symbols later.
      - minor
      - SPAN is bounded at 64 windows.
      - Testbench run with two SSBs six symbols apart
+     - Run ``two_ssb`` passes in the sign-off bench (whole sign-off run 2)
    * - R12
      - At LANES = 7 or fewer a 2:1 outline at 62% is narrower than the ring row.
      - minor
      - The width is the larger of the 2:1 width and the ring row with its halos.
      - Floorplan script at LANES = 3, placement only
+     - Not run: no LANES = 3 floorplan is in the run records
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 32 25
+   :widths: 5 24 8 24 19 20
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - S1
      - A flop reset through its asynchronous pin changes when the reset tree arrives, about 4 ns after the edge, so ``fwd_tvalid`` and flops that feed the other domain move outside their timed window on paths that timing analysis does not follow past the recovery check.
      - serious
      - Every flop is reset through its data input from its domain's synchronizer, and clock gates open while the domain is in reset. The reset port reaches only the synchronizer's first flop.
      - Timing of the reset nets as ordinary data paths, and the testbench reset runs
+     - The sign-off slack check passes at every corner and mode (whole sign-off run 2), and the reset runs pass
    * - S2
      - With L_max = 4 the PBCH DMRS is seeded with i_SSB + 4 n_hf, so beam 1 in the second half frame matches hypothesis 5. Treating the hypothesis as the beam index names beam 5 and descrambles from the wrong offset, and the CRC fails on a healthy beam.
      - serious
      - LMAX4 selects L_max. For L_max = 4 the beam is the hypothesis modulo 4 and n_hf the hypothesis divided by 4, and descrambling uses the beam. The generator covers both half frames and both L_max values.
      - Testbench runs ``halfframe`` and ``lmax8``
+     - Runs ``halfframe`` and ``lmax8`` pass in the sign-off bench (whole sign-off run 2)
    * - S3
      - Nothing defined the end of a sweep. Counting records mixes two periods when a beam is missing, and closing on the beam index wrap never closes when the transmitter stops.
      - serious
      - A free-running sweep timer with a programmable period, aligned once to a detected SSB, closes every sweep and marks expected beams without a record as missing.
      - Testbench run ``missing`` with one missing beam and then total loss
+     - Run ``missing`` passes in the sign-off bench (whole sign-off run 2)
    * - S4
      - HB1 had no stopband requirement. Loaded subcarriers out to 2.25 MHz fold onto the PBCH at -1.8 MHz after decimation, and stimulus with only an SSB and noise hides it.
      - serious
      - HB1 passes 1.8 MHz and rejects 2.04 MHz and above by 44 dB with 71 taps, time-shared within the PSS latency budget. The stimulus carries loaded neighbouring subcarriers.
      - Response in the specification, and every testbench case with neighbours
+     - Every case carries loaded neighbours; the bench passes (whole sign-off run 2)
    * - S5
      - The east output budget ignored the clock insertion delay, which would leave 0.26 ns for the output register after a 3.0 ns tree.
      - serious
      - Port budgets count from the mean clock arrival at the registers, as the framer's clock is aligned to it, so the insertion delay is not charged to the output path.
      - Output delay in the constraints and the post-layout timing run
+     - The sign-off sdc and slack checks pass with the port budgets counted from the mean arrival (whole sign-off run 2)
    * - S6
      - Toggle crossings for core events make a false event when one domain alone is reset after an odd number of events.
      - serious
      - Events are pulses held to the next phase cycle with a reset value of 0, never toggles.
      - Testbench run with each reset alone after odd and even event counts
+     - Run ``phases`` passes in the sign-off bench (whole sign-off run 2)

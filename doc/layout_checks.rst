@@ -125,10 +125,10 @@ TopMetal2 spacing
 
 The PDK's rule TM2.bR asks for 5.0 um of space where a TopMetal2 line wider than 5.0 um runs beside another TopMetal2 shape for more than 50.0 um. The PDK's DRC deck counts it among its recommended rules, which a DRC run can leave out. The check reads the merged GDS with KLayout and takes the layer (``TopMetal2.drawing``, 134/0) from the PDK's layer properties and the three values from its rule-deck settings. An opening by half the width keeps the lines wider than 5.0 um. A separation check between all TopMetal2 and those wide lines then reports every pair closer than 5.0 um whose projection is over 50.0 um, with its box in microns. Shielding is off, because every wide line is also in the first input and would otherwise hide its own neighbours. The power grid places its 10 um straps 10 um apart.
 
-Results on R1
--------------
+Results on flow run 6
+---------------------
 
-Each target was run once with its variables on a copy of the R1 final layout. The clock figures at the slow corner agree with the R1 flow report (2.381 ns and 0.392 ns). The two modes gave the same clock figures at every corner.
+Each target was run on the final layout of flow run 6, the layout of whole sign-off run 2. The two modes gave the same clock figures at every corner. On R1, an earlier layout, the four checks also passed (insertion 2.381 ns, skew 0.392 ns).
 
 .. list-table::
    :header-rows: 1
@@ -140,15 +140,15 @@ Each target was run once with its variables on a copy of the R1 final layout. Th
      - Time
    * - check-clocks
      - pass
-     - Insertion 2.381 ns at the slow corner (mean 2.237 ns on ``clk_core`` registers, 2.257 ns on ``clk_cfg``, 2.055 ns on the SRAMs). Skew 0.392, 0.284 and 0.238 ns at the slow, typical and fast corners. Worst slew 0.332, 0.248 and 0.203 ns over 41,557 pins, the worst at ``clkbuf_2_2__f_clk_core/A``. 25 pins over 0.2 ns at the slow corner
-     - 14 s
+     - Insertion 2.550 ns at the slow corner, 1.697 and 1.206 ns at the typical and fast corners. Skew 0.448, 0.333 and 0.273 ns. Worst slew 0.234, 0.212 and 0.200 ns over 40,254 pins. 34 pins over 0.2 ns at the slow corner
+     - 15 s
    * - check-trunks
      - pass
-     - 4,105 nets, 256,849 um of wire, 3.5% of it on Metal1 to Metal3. Longest lower piece 1.80 um, worst share 8.4%. 7,721 narrow pieces next to vias, the longest 1.47 um
+     - 3,613 nets, 253,367 um of wire, 3.4% of it on Metal1 to Metal3. Longest lower piece 2.16 um, worst share 7.7%. 7,384 narrow pieces next to vias or pins, the longest 1.47 um
      - 1 s
    * - check-current
      - pass
-     - 291.0 mW. Highest use 53% (VSS Metal5, 0.854 of 1.6 mA/um, in a via stack on a Metal1 rail). Vias at most 33% (VSS Via1 to Via4, 0.106 of 0.32 mA/cut). TopMetal1 0.94 of 12 mA/um, TopVia2 0.53 of 8 mA/cut
+     - 295.0 mW. Highest use 62.7% (VDD Metal1, 0.502 of 0.8 mA/um); VSS at most 44.9% (Metal5, 0.719 of 1.6 mA/um)
      - 7 s
    * - check-tm2
      - pass
@@ -158,7 +158,7 @@ Each target was run once with its variables on a copy of the R1 final layout. Th
 Self-test
 ---------
 
-``make layout-checks-selftest`` makes a bad copy of each input from the real one under ``checks/selftest/bad/``, runs each check on it and passes only if the check fails with the expected message. It also runs each check on a missing input, the trunk check on a cut-off database, and the current check with a 1 s time-out.
+``make layout-checks-selftest`` makes a bad copy of each input from the real one under ``checks/selftest/bad/``, runs each check on it and passes only if the check fails with the expected message. It also runs each check on a missing input, the trunk check on a cut-off database, and the current check with a 1 s time-out. On flow run 6 every bad input failed as expected (54 s).
 
 .. list-table::
    :header-rows: 1
@@ -186,5 +186,5 @@ Limits of the checks
 - The current densities rest on the timer's propagated input activity, not on a workload. The testbench's workload was not replayed on the netlist.
 - The TopMetal2 straps are taken as fed along their whole length, so their own current is not checked.
 - Insertion delay and skew are late arrivals with the grade's derate at every corner, as the flow's clock report has them. Early arrivals are not reported.
-- The trunk bounds of 3.0 um and 10% are this check's own, set from R1 with some margin, and not the specification's.
+- The trunk bounds of 3.0 um, 10% and 10 um near pins are this check's own, set from the routed layouts with some margin, and not the specification's.
 - The current per cut assumes that a via array shares its current evenly.

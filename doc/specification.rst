@@ -228,15 +228,34 @@ Total               108,500     147,492    23,736
 
 HB1 is larger than the plan allowed because its 71 taps need a 71-sample delay line, which the plan's 5,000 cells for both filters did not foresee.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of commit 490797c is frozen. The layout runs since then (R1 to R3 in the run records) called for no RTL change, and a later change needs a reason from a report, a review or a failing test. Measured on the frozen RTL, synthesis gives 2.43 mm2 of standard cells with plain flops and 2.74 mm2 with every flop at the scan-flop area, and the 14 macros take 1.20 mm2. At 62% starting utilization that makes the outline below: a core of 3,562 x 1,784 um and a die of 3,602 x 1,807 um (6.51 mm2). After the clock tree, repair, tie cells and routing the cells take 3.06 mm2, 67% of the core (flow run 6).
+
 Floorplan
 ---------
 
 The outline follows the plan's region table, scaled to the synthesized netlist. Every flop is counted at the scan-flop area, which gives 2.74 mm2 of cells and 1.20 mm2 of macros. At 62% starting utilization that makes a core of 3,565 x 1,784 um and a die of 3,605 x 1,807 um (6.51 mm2, aspect 2.00). The core is wider than the ring row with its halos (3,338 um). The four ring macros stand along the south edge in MX with their pins facing north, the nine banks form two rows back to back in the middle third (banks 0 to 4 in MX facing north, banks 5 to 8 in R0 facing south), and the work buffer sits in the north-east corner with its pins facing south. Samples enter on the west edge, the three east streams leave on the east edge, and AXI4-Lite, clocks, resets and scan enter near the middle of the north edge. Each lane is placed against its bank's pin edge, the front end and window on the west side, and the decode chain in the east field and the eastern north band.
 
+Clock tree and power grid
+-------------------------
+
+Both clock trees start at their north pins and are built together to one insertion delay of at most 3.0 ns at the slow corner, with at most 0.6 ns of skew over both trees and the SRAMs' clock pins. The grade allows 0.4 ns of slew on clock nets at every corner, but the sign-off holds register clock pins to 150 ps at the typical corner, so the tree is built to 0.2 ns at the slow corner. A clock gate comes in drive 1 only and drives at most about 30 fF before a buffer. The ``clk_cfg`` tree has only 324 registers, so a chain of buffers at its root brings its mean latency to that of ``clk_core``.
+
+The trunk nets, from each root down to the last buffer level, carry a rule of twice the width and twice the spacing on Metal4 and Metal5 and run on those layers, apart from pin access. The leaf nets use the default rule.
+
+The grid has Metal1 rails, TopMetal1 and TopMetal2 straps, and the block's supply pins on TopMetal2. Metal5 straps over every SRAM join its Metal4 supply pins up to TopMetal1. At the long-life grade the grid's DC current density stays within 80% of the technology LEF's limits, which we take as the 125 C values. TopMetal2 lines wider than 5 um keep 5 um of space to their neighbours where they run side by side for more than 50 um (rule TM2.bR). The project's own layout checks measure all of these on the routed layout (Post-layout checks).
+
+Timing constraints
+------------------
+
+Each sign-off mode has one SDC. ``ssbv_func.sdc`` holds ``scan_en`` and ``scan_mode`` at 0 and gives the clocks 7.692 and 15.384 ns and the port budgets, which count from the mean clock arrival at the registers once the tree is built. ``ssbv_shift.sdc`` holds both at 1, runs both clocks at 40 ns and gives every port 40% of its period. The layout flow repairs against ``ssbv_flow.sdc``, which is the functional SDC with ``scan_en`` left free and hold timed from the reset ports, so that one repair covers the scan enable tree and the shift paths. It also builds data slew to 0.8 ns, because the sign-off extraction reads long routed nets up to 15% slower than the flow's own. The hand-off timing views are written from ``ssbv_views.sdc``, the functional SDC without port drivers and loads, which the parent design brings.
+
 Scan
 ----
 
-Flops become scan flops after the floorplan and are stitched by location into 16 chains after the first global placement, each chain in one clock domain. The register side holds only 324 flops, so its chain is far shorter than the 15 core chains of about 1,570 flops. The plan's target of lengths within 10% cannot be met while every chain stays in one domain, and the miss is listed as open.
+Flops become scan flops after the floorplan and are stitched by location into 16 chains after the first global placement, each chain in one clock domain. The register side holds only 324 flops, so its chain is far shorter than the 15 core chains of about 1,570 flops. The plan's target of lengths within 10% cannot be met while every chain stays in one domain, and the miss is listed as open. A clock mux that gives the register side ``clk_core`` while ``scan_mode`` is high would put every flop in one shift domain and let all 16 chains reach about 1,480 flops, but the frozen RTL has no such mux.
 
 Related documents
 -----------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Slack is at the slow corner (1.08 V, 125 C) with the grade's derates (1.11 late, 0.95 early) and 0.23 ns setup uncertainty, hold at the fast corner with 0.05 ns. Overflow is the global router's count of tracks over the adjusted capacity, and DRC the detailed router's violations. Area is the standard-cell area after the stage. Figures are the flow's own reports, not the sign-off command's, unless the row says so.
+Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Slack is at the slow corner (1.08 V, 125 C) with the grade's derates (1.11 late, 0.95 early) and 0.23 ns setup uncertainty, hold at the fast corner with 0.05 ns. Overflow is the global router's count of tracks over the adjusted capacity, and DRC the detailed router's violations. Area is the standard-cell area after the stage. Figures are the flow's own reports, not the sign-off command's, unless the row says so. Area from F2 on counts the tie cells that each tied pin now gets. Rows marked not kept had their log replaced by the next run before the figure was copied.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +37,53 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 0
      - 3.02
      - Routed layout and whole sign-off run 1
+   * - F2
+     - 65d09db
+     - GDS, sign-off --only
+     - +0.406
+     - 0
+     - +0.100
+     - 10
+     - 0
+     - not kept
+     - R2: cut resistance from the LEF, flow SDC with scan_en free
+   * - F3
+     - 65d09db
+     - GDS, sign-off --only
+     - +0.344
+     - 0
+     - +0.100
+     - not kept
+     - 0
+     - not kept
+     - R2: a tie cell for each load
+   * - F4
+     - 9e4abdf
+     - GDS, sign-off --only
+     - +0.340
+     - 0
+     - +0.100
+     - 8
+     - 0
+     - not kept
+     - R2: data slew built to 0.8 ns, trunks with narrow runs routed again
+   * - F5
+     - 42da657 with Metal3 at 0.15
+     - GDS
+     - +0.362
+     - 0
+     - +0.100
+     - 2
+     - 0
+     - 3.06
+     - R2: Metal2 at full global-route capacity
+   * - F6
+     - 42da657
+     - GDS, whole sign-off
+     - +0.273
+     - 0
+     - +0.100
+     - 1
+     - 0
+     - 3.06
+     - R2, and R3 for whole sign-off run 2
