@@ -11,7 +11,7 @@ Three more causes showed in ``--only`` runs of the sign-off between flow runs:
 - Synthesis leaves one tie-high cell for 24,368 pins (flop reset pins without a reset, SRAM bit masks). The timer takes tie nets as constants and checks no slew on them, so repair had buffered them blindly (1.62 ns on flop reset pins, 1.42 ns on an SRAM's ``A_BM[15]``). Each tied pin now gets its own tie cell before the timed placement.
 - A 300 um net in ``u_peak`` driven by a repair inverter read 1.017 ns in the sign-off and 0.90 ns in the flow, and routed-timing repair acts only on a broken limit. The flow now builds data slew to 0.8 ns.
 
-The post-layout trunk check found four trunk nets with default-width runs after routed-timing repair (58 um of Metal4 on ``clknet_leaf_109_clk_core``), so the route stage now routes every trunk with a narrow run over 3 um again on its own. On flow run 4 one net was routed again and the check passed. On flow run 4 the global router still overflowed by one track in 8 gcells at the macro edges inside the gaps between banks, which carry every north-south net across the bank rows. Metal2 now keeps its whole capacity there, which left one gcell over on Metal3 in the north-west (flow run 5), and Metal3 now holds back a tenth instead of 0.15, which leaves one gcell one track over at the east end of the north bank row (flow run 6). Flow run 6 was signed off whole (R3).
+The post-layout trunk check found four trunk nets with default-width runs after routed-timing repair (58 um of Metal4 on ``clknet_leaf_109_clk_core``), so the route stage now routes every trunk with a narrow run over 3 um again on its own. On flow run 4 one net was routed again and the check passed. On flow run 4 the global router still overflowed by one track in 8 gcells at the macro edges inside the gaps between banks, which carry every north-south net across the bank rows. Metal2 now keeps its whole capacity there, which left one gcell over on Metal3 in the north-west (flow run 5), and Metal3 now holds back a tenth instead of 0.15, which leaves one gcell one track over at the east end of the north bank row (flow run 6). Flow run 7 held back 5% of Metal3, and the one gcell over moved to the window region at (590, 1728) um instead of going away, while the worst register clock slew in the flow rose from 0.202 to 0.239 ns, so the settings of flow run 6 were kept. The router reports that gcell with 13 of 30 tracks used, so the overflow lies on one of its edges. Flow run 6 was signed off whole (R3).
 
 .. list-table::
    :header-rows: 1

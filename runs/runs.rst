@@ -87,3 +87,13 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 0
      - 3.06
      - R2, and R3 for whole sign-off run 2
+   * - F7
+     - 2eb0917 with Metal3 at 0.05
+     - GDS
+     - +0.195
+     - 0
+     - +0.100
+     - 1
+     - 0
+     - not kept
+     - R2: the one gcell over moved, settings of F6 kept
