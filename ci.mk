@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: bench function early-check check-route ci signoff-all
+.PHONY: bench function early-check check-route ci signoff signoff-all
 
 # Testbench on the RTL, with mutants
 bench:
@@ -26,6 +26,10 @@ check-route: $(BUILD)/6_final.odb
 
 # The whole sequence that every landing runs
 ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state views
+
+# The block's sign-off: the project's own checks of the routed layout, which
+# fail on a clock slew over 0.4 ns among others, then the whole sign-off run
+signoff: gds check-route layout-checks signoff-all
 
 # Every level from a clean checkout, then the whole sign-off
 signoff-all:
