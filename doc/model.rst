@@ -1,7 +1,7 @@
 Reference model and test stimulus
 =================================
 
-The testbench checks the block against two references. The PSS search path, from the observation port to the PSS reports and the peaks handed to the decode chain, is checked bit for bit against a SystemVerilog model (``model/ssbv_model_pkg.sv``). The decode chain is checked against the truth that the stimulus generator (``tests/gen/ssb_gen.py``) writes with every case: cell ID, beam, half frame and CRC exactly, frequency and EVM within the tolerances derived below. Both were written from the specification alone, without the RTL.
+The testbench checks the block against three references. The PSS search path, from the observation port to the PSS reports and the peaks handed to the decode chain, is checked bit for bit against a SystemVerilog model (``model/ssbv_model_pkg.sv``). The decode chain is checked against a second model in the same package, which follows the arithmetic of FFT unit and PBCH decoding and predicts every field of the SSB record. It is also checked against the truth that the stimulus generator (``tests/gen/ssb_gen.py``) writes with every case: cell ID, beam, half frame and CRC exactly, frequency and EVM within the tolerances derived below. The models and the generator were written from the documents alone, without the RTL.
 
 API
 ---
@@ -42,8 +42,12 @@ The testbench uses the model through package ``ssbv_model_pkg`` and its class ``
      - Windows where the two readings of the span rule differ (see The search model)
    * - ``first_compared_window()`` (added)
      - First compared window after the latest enable or core reset, -1 until it completes
+   * - ``hb1_history_i``, ``hb1_history_q`` (added)
+     - Every HB1 output since the latest core reset, indexed by *m*. The decode model reads the SSB's ring samples from here
 
 ``pss_report_t.complete_cycle`` is the cycle of the observation sample that completes the window (input 4\ *n* + 3), from which the 80-cycle report budget is measured. ``trigger_t.complete_cycle`` is the completing cycle of the window that closed the span. ``trig_q`` lists every span peak, and the two-entry trigger queue and its drops are left to the testbench.
+
+The decode chain has its own class, ``ssbv_decode_model``, described under The decode model.
 
 The testbench should enable, disable and reset only in quiet stretches of a case. ``unknown_detections`` is then 0, the unknown queues stay empty, and SNAP_WINDOWS for a sweep lies between the model's count and that count plus the unknown windows of the sweep.
 
@@ -76,7 +80,7 @@ Channel
 - Frequency offset: each SSB, with its neighbours, is multiplied by e\ :sup:`+j2πft` with *t* the sample index over 7.68 MHz.
 - Neighbours: random QPSK on baseband subcarriers -150 to -121 and 120 to 150 (1.8 to 2.25 MHz on both sides) in the four SSB symbols, at the SSB's power per subcarrier. They stand for PDSCH of a 5 MHz carrier and exercise HB1's stopband.
 - Noise: white complex Gaussian noise over the whole stream. The SNR is the SSB power per subcarrier over the noise power per subcarrier of the 512-point FFT.
-- Level: one gain per case puts the rms of the SSB symbols (signal, neighbours and noise) at -18 dBFS, 4,125 in magnitude against a full scale of 32,768. The noise-only stretches are then near -40 dBFS at 25 dB SNR and -35 dBFS at 20 dB, and the largest sample of all cases is 13,526. Samples are rounded half up, and the generator stops if any sample would clip.
+- Level: one gain per case puts the rms of the SSB symbols (signal, neighbours and noise) at -18 dBFS, 4,125 in magnitude against a full scale of 32,768. The noise-only stretches are then near -40 dBFS at 25 dB SNR and -35 dBFS at 20 dB, and the largest sample of all cases is 13,526. Samples are rounded half up, and the generator stops if any sample would clip. A case may set another level, and an SSB may be sent weaker than the others of its case (``faint``), which lowers its own SNR by as much.
 
 Expected EVM
 ~~~~~~~~~~~~
@@ -188,8 +192,19 @@ All cases use seed 5101 and are written by ``python3 tests/gen/ssb_gen.py``. The
      - 2
      - 3,840
      - One SSB in 0.5 ms, for reset and register runs
+   * - ``faint``
+     - 4
+     - 418
+     - 0, 1 in symbols 2, 8
+     - -5.2
+     - 30, 24
+     - 2
+     - 8,192
+     - SSBs at -42 and -48 dBFS, so that the FFT and the channel estimate work on small values
 
-Each case ends at least 2,000 samples after its last SSB, which is more than the 30,000 cycles of decode time at the nominal sample spacing (``short`` ends 948 samples after it, so a run must keep the clock going after its last sample). ``sweep4`` lasts 2.07 ms, because the four beams at the case A positions span 1.7 ms by themselves. The directory ``tests/cases`` holds 719,273 bytes.
+Each case ends at least 2,000 samples after its last SSB, which is more than the 30,000 cycles of decode time at the nominal sample spacing (``short`` ends 948 samples after it, so a run must keep the clock going after its last sample). ``sweep4`` lasts 2.07 ms, because the four beams at the case A positions span 1.7 ms by themselves. The directory ``tests/cases`` holds 794,844 bytes.
+
+In ``faint`` the case level is -44 dBFS and the second SSB is sent 6 dB below the first, so the SSBs land near -42 and -48 dBFS. At -48 dBFS the DMRS columns of the channel estimate stay below 1,024, so the estimate's scaling (PBCH decoding, Channel estimate) takes a shift that no SSB at -18 dBFS needs. The FFT's roundings weigh far more against such small values, so a fault of one LSB in the FFT unit moves the EVM code.
 
 File formats
 ------------
@@ -223,7 +238,9 @@ File formats
    * - ``expected_evm_pct``
      - EVM of the ideal receiver, in percent
 
-The bank images and ``bin_freq.hex`` begin with a ``//`` comment line that ``$readmemh`` skips. Data line 256 *L* + *a* of a bank image, counted from 0 after the comment line, is word *a* of lane *L*.
+``pbch_tables.hex`` holds 144 words for the decode model: the 56 positions of the information set of the N = 512, K = 56 polar code in ascending order, the input interleaver pattern for K = 56 (Π(*k*), *k* = 0 to 55) and the 32 entries of the sub-block interleaver pattern. The generator derives them from the tables in ``tests/gen/nr.py``.
+
+The bank images, ``bin_freq.hex`` and ``pbch_tables.hex`` begin with a ``//`` comment line that ``$readmemh`` skips. Data line 256 *L* + *a* of a bank image, counted from 0 after the comment line, is word *a* of lane *L*.
 
 The search model
 ----------------
@@ -267,10 +284,56 @@ Windows near an enable, disable or core reset are classified as follows. Window 
 
 With LANES = 9 the model takes about 71 ms of run time per 10,000 samples with the search on and 3 ms with it off (Verilator 5.046, default ``--binary --timing`` build, 369,580 samples of ``missing`` pushed 20 times in 2.62 s).
 
+The decode model
+----------------
+
+``ssbv_decode_model`` computes the SSB record from the HB1 outputs, in integers, as FFT unit and PBCH decoding give the arithmetic. It reads the ring samples from the search model's ``hb1_history_i`` and ``hb1_history_q``, so both models see the same HB1 output that the block writes to its capture ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Member
+     - Use
+   * - ``new()``
+     - Model with the quarter-wave table Q(*k*) = round(16,384 sin(2π *k* / 256)), *k* = 0 to 64
+   * - ``set_tables(logic [31:0] words[$])``
+     - The 144 words of ``pbch_tables.hex``
+   * - ``refinement(search, m0, start_increment)``
+     - Refinement for the NCO start *i*\ :sub:`0` = BIN_FREQ[*b*] + 16 x residual, from the cyclic prefix of symbol 1
+   * - ``decode(search, m0, hyp, increment, lmax4, result)``
+     - One SSB with the NCO at the given increment: N_ID, SSS found, DMRS hypothesis, i_SSB, n_hf, CRC and EVM code in ``result``, which also counts LLRs at ±63 and rate-recovered LLRs of 0
+
+The model follows the documents step by step:
+
+- NCO phasor from the table with its first-order correction, and derotation y = floor((x P + 8,192) / 2\ :sup:`14`) of every sample of symbols 1 to 3.
+- The four radix-4 passes of each 256-point FFT, with the twiddles from the same table, every butterfly output halved, rounded half up and saturated to 16 bits.
+- The SSS metrics of all 336 N_ID1 with the peak's N_ID2, the lowest N_ID1 on a tie, and the found rule 84 x best >= sum.
+- The eight DMRS hypotheses with the group sums cut by 128, the channel estimate C(*j*) from symbols 1 and 3, its scaling by 2\ :sup:`σ` and the straight lines between columns, extrapolated at both edges.
+- LLRs with the saturation to ±63, descrambling, rate recovery, and plain successive cancellation with min-sum f and g saturated to ±511.
+- CRC24C of the payload against the decoded parity, n_hf from the DMRS hypothesis or from *a*\ :sub:`0`, re-encoding, and the EVM code from E and R.
+
+The phase of the cyclic-prefix correlation is the one value in floating point (``$atan2``). The FFT unit's CORDIC is within 2.2 units of 2\ :sup:`-20` turn of the exact phase (FFT unit, CORDIC precision), and an error that small moves floor((*d* + 128) / 256) by at most one, so the testbench takes the refinement within one LSB. Everything after it is exact, because the model derotates with the increment that the record reports, BIN_FREQ[*b*] + 16 x residual + refinement, and FFT unit states that this is the increment the block applied. The model fails the run if a derotated sample needs more than 17 bits, which the documents do not cover. It never happened.
+
+Each record is then checked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Record field
+     - Against the decode model
+   * - Refinement
+     - ``refinement()`` with the record's own bin and residual, ±1 LSB
+   * - N_ID, SSS found, i_SSB, n_hf, CRC passed, EVM code
+     - ``decode()``, exact
+
+The model matched every record of the twelve sign-off runs: 88 records, 62 of them from false peaks of ``stress`` and ``lmax8`` whose SSS search found a cell in noise and whose CRC failed. No rotated sample needed more than 17 bits.
+
 Checks against the truth
 ------------------------
 
-The decode chain is not modelled. The testbench pairs each SSB record with the model's span peak that started the decode and checks it against the model and the truth.
+The testbench pairs each SSB record with the search model's span peak that started the decode and checks it against that peak and the truth, on top of the decode model's checks.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +363,11 @@ The decode chain is not modelled. The testbench pairs each SSB record with the m
 
 The residual tolerance allows an angle error of up to 2\ :sup:`-10` turn (0.35 degrees) in the block's arctangent, which moves the rounded increment by up to 16 LSB, plus one LSB where the increment sits next to a multiple of 16 and the shift by 4 goes either way.
 
-The refinement cannot be predicted bit for bit without a model of the FFT unit, so we check the total offset. Its error is set by the residual estimate and by the cyclic prefix of symbol 1, which at 3.84 Msps is 18 samples long and shorter than HB1's impulse response. We simulated the method in floating point behind the bit-true front end (HB1 output, NCO with bin and increment, correlation of the full 18-sample prefix with the end of symbol 1) on 1,250 single SSBs at random offsets and PSS phases, at SNRs of 20, 25 and 30 dB. The error of the record's total offset had an rms of 94 Hz at 25 dB and 106 Hz at 20 dB, and the worst of all runs was 519 Hz, so 732 Hz leaves some room for the block's fixed-point arithmetic. The check finds a refinement with the wrong scale or a large error, but not one with the wrong sign or one that is always zero, because the residual leaves only about 100 Hz and those faults change the total by less than the tolerance.
+The total offset is checked against the true offset as well, which also covers the residual. Its error is set by the residual estimate and by the cyclic prefix of symbol 1, which at 3.84 Msps is 18 samples long and shorter than HB1's impulse response. We simulated the method in floating point behind the bit-true front end (HB1 output, NCO with bin and increment, correlation of the full 18-sample prefix with the end of symbol 1) on 1,250 single SSBs at random offsets and PSS phases, at SNRs of 20, 25 and 30 dB. The error of the record's total offset had an rms of 94 Hz at 25 dB and 106 Hz at 20 dB, and the worst of all runs was 519 Hz, so 732 Hz leaves some room for the block's fixed-point arithmetic. This check alone would not find a refinement with the wrong sign or one that is always zero, because the residual leaves only about 100 Hz and those faults change the total by less than the tolerance. The decode model's check of the refinement finds them.
 
 The EVM band follows from what the ideal receiver leaves out. The block estimates the channel from the DMRS, and an estimate from one or two DMRS per data subcarrier adds between half and all of the noise power again (1.22 to 1.41 times *E*\ :sub:`0`). A remaining offset of 300 Hz leaves intercarrier interference of about (π x 300 / 15,000)\ :sup:`2` / 3, or 3.6% rms. Together they stay below 1.5 *E*\ :sub:`0` + 2.0 at the SNRs of the cases. On the lower side, the noise on the 432 data subcarriers is what it is, and 0.9 *E*\ :sub:`0` allows for how the block's estimate correlates with it and for the code's 0.1% steps. A plain receiver in floating point (DMRS averaged over ±6 subcarriers) measured 1.11 to 1.20 times *E*\ :sub:`0` on every SSB of the cases.
+
+The band does not hold at high SNR. In a scratch run of ``halfframe`` on a variant of ``faint`` at 50 dB SNR, an SSB at -18 dBFS gave code 39 (3.8%) against an *E*\ :sub:`0` of 0.3%, and the decode model gave 39 as well. The block's own floor, which the model reproduces, is above the additive 2.0, so the cases stay at 30 dB or below. The cause of the floor was not looked into.
 
 Settings for the cases
 ----------------------
@@ -319,12 +384,12 @@ The detection rule compares *P* with the window energy, so a window's margin is 
      - 649 to 666
    * - PSS peak, phase 1 or 3 (``offsets``, ``halfframe``, ``missing``)
      - 549 to 560
-   * - PSS peak, phase 2 (``two_ssb``, ``short``)
+   * - PSS peak, phase 2 (``two_ssb``, ``short``; ``faint`` was not measured)
      - 310 to 322
    * - Any other window (prefix of the PSS alone in the window, SSS and PBCH symbols, noise)
      - 209 at most
 
-THRESHOLD = 0x100 with SPAN = 8 gives exactly one report and one peak per SSB on every case, at the window nearest (*s* + 550) / 4 (at phase 2, either neighbour), with the right N_ID2. The reset value 0x200 misses the SSBs of ``two_ssb`` and ``short``: a PSS that falls halfway between window samples loses about 3 dB to the misalignment and reaches only about 310, so at the reset value the block would miss an SSB whose timing falls near that phase. For a run that stresses the report path, THRESHOLD = 0x40 with SPAN = 64 gives spans with several reports and many false peaks (26 peaks on ``sweep4``), which also fills the trigger queue.
+THRESHOLD = 0x100 with SPAN = 8 gives exactly one peak per SSB on every case, and one report per SSB except in ``faint``, where one SSB's span has two, at the window nearest (*s* + 550) / 4 (at phase 2, either neighbour), with the right N_ID2. The reset value 0x200 misses the SSBs of ``two_ssb`` and ``short``: a PSS that falls halfway between window samples loses about 3 dB to the misalignment and reaches only about 310, so at the reset value the block would miss an SSB whose timing falls near that phase. For a run that stresses the report path, THRESHOLD = 0x40 with SPAN = 64 gives spans with several reports and many false peaks (26 peaks on ``sweep4``), which also fills the trigger queue.
 
 How the model and the cases were checked
 ----------------------------------------
@@ -336,5 +401,7 @@ These checks were run on scratch drivers outside the repository.
 - At THRESHOLD 0x100 every SSB of the cases gave one peak within one window of (*s* + 550) / 4, with N_ID2 right and bin plus residual within 445 Hz of the true offset. The same check failed on a bank with negated Q taps.
 - A plain floating-point receiver, given only the true timing and offset, found N_ID through the SSS, ī_SSB through the DMRS, and decoded every payload of the cases with a passing CRC by successive cancellation. It also failed when a truth payload was changed.
 - The polar sequence was compared with two public implementations and the two interleaver patterns with one, and they agreed.
+- The pass structure of the decode model's FFT, taken literally from FFT unit (FFT) but in floating point without the halving's rounding, equalled numpy's FFT / 16 of random input to 1.2 x 10\ :sup:`-15`.
+- The decode model's checks fail on faulty blocks. In the sign-off's mutant check they caught faults in the NCO's phasor, the FFT butterfly, the FFT unit's work-buffer sample select, the PBCH multiplier, the channel estimate's scaling, the DMRS search, a polar decoder lane, the rate recovery and the refinement's saturation, none of which the earlier checks had found (Testbench, Mutants).
 
-What was not checked: the PBCH chain was not compared with an outside test vector, so a misreading of the standard that the encoder and the scratch receiver share would go unseen. The decode chain of the block has no bit-true model, and the refinement check is weak as described above. ``span_rule_divergences`` was never seen other than 0, and LANES values other than 3 and 9 were not run.
+What was not checked: the PBCH chain was not compared with an outside test vector, so a misreading of the standard that the encoder, the scratch receiver and the decode model share would go unseen. The decode model was written from the same documents as the block, so a step that both documents and block get wrong in the same way is not found either. The record's half-frame bit for L_max 8 with a failed CRC, a refinement at its lower limit of -1,024 and a trigger hypothesis above 17 were never produced. ``span_rule_divergences`` was never seen other than 0, and LANES values other than 3 and 9 were not run.

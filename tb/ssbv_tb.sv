@@ -300,6 +300,9 @@ module ssbv_tb;
   // ---------------------------------------------------------------------------
 
   ssbv_search_model model = new(LANES_EXPECTED);
+  ssbv_decode_model decoder = new();
+  bit decoder_ready = 1'b0;
+  int decoded_records = 0;
   int lanes = LANES_EXPECTED;
 
   typedef struct {
@@ -507,6 +510,8 @@ module ssbv_tb;
 
   record_t live_records[$];
   int records_seen = 0;
+  int last_refinement = 0;
+  int crc_failures = 0;
 
   // With many false peaks the trigger queue overflows: peaks without a record are drops
   bit stress = 1'b0;
@@ -520,6 +525,7 @@ module ssbv_tb;
   // model description derives them: residual 2 LSB, total offset 200 units of 3.662 Hz,
   // EVM from 0.9 to 1.5 times the ideal receiver's plus 2.0 percent.
   localparam int RESIDUAL_TOLERANCE = 2;
+  localparam int REFINEMENT_TOLERANCE = 1;
   localparam int OFFSET_TOLERANCE = 200;
   localparam longint TIMING_TOLERANCE = 8;
 
@@ -528,6 +534,46 @@ module ssbv_tb;
     v = longint'(value) & ((64'd1 << width) - 1);
     if (v >= (64'd1 << (width - 1))) v -= (64'd1 << width);
     return int'(v);
+  endfunction
+
+  // Record against the bit-true decode model. The NCO runs at the increment that the
+  // record reports, so the refinement is checked first against the model's own.
+  function automatic void check_decode(logic [63:0] rec, trigger_t trig);
+    decode_t expected;
+    longint start_increment;
+    int expected_refinement;
+    int refinement;
+    int residual;
+    int bin;
+
+    bin = int'(rec[25:23]);
+    residual = signed_field(rec >> 13, 10);
+    refinement = signed_field(rec >> 2, 11);
+    if (!decoder_ready) begin
+      fail("decode model has no tables");
+      return;
+    end
+    if (bin > 5 || trig.m0 < 0 || trig.m0 + SSB_LAST_SAMPLE >= model.hb1_history_i.size()) begin
+      fail($sformatf("record for PSS start %0d: the ring samples are not all known to the model", trig.m0));
+      return;
+    end
+    start_increment = longint'($signed(bin_freq[bin])) + 16 * residual;
+    expected_refinement = decoder.refinement(model, trig.m0, start_increment);
+    if (refinement - expected_refinement > REFINEMENT_TOLERANCE || expected_refinement - refinement > REFINEMENT_TOLERANCE)
+      fail($sformatf("record refinement %0d, model %0d", refinement, expected_refinement));
+    decoder.decode(model, trig.m0, trig.hyp, start_increment + refinement, lmax4_setting, expected);
+    decoded_records++;
+    note($sformatf("decode model: N_ID %0d sss %b DMRS %0d beam %0d n_hf %0d crc %b evm %0d refinement %0d, %0d LLRs saturated, %0d zero after rate recovery",
+                   expected.nid, expected.sss_found, expected.dmrs_hypothesis, expected.i_ssb, expected.n_hf,
+                   expected.crc, expected.evm, expected_refinement, expected.saturated_llrs, expected.zero_llrs));
+    if (expected.wide_products != 0)
+      fail($sformatf("decode model: %0d rotated samples beyond 17 bits", expected.wide_products));
+    if (rec[60:51] != 10'(expected.nid)) fail($sformatf("record N_ID %0d, model %0d", rec[60:51], expected.nid));
+    if (rec[0] != expected.sss_found) fail($sformatf("record SSS found %b, model %b", rec[0], expected.sss_found));
+    if (rec[63:61] != 3'(expected.i_ssb)) fail($sformatf("record i_SSB %0d, model %0d", rec[63:61], expected.i_ssb));
+    if (rec[1] != 1'(expected.n_hf)) fail($sformatf("record n_hf %b, model %0d", rec[1], expected.n_hf));
+    if (rec[50] != expected.crc) fail($sformatf("record CRC %b, model %b", rec[50], expected.crc));
+    if (rec[49:42] != 8'(expected.evm)) fail($sformatf("record EVM code %0d, model %0d", rec[49:42], expected.evm));
   endfunction
 
   function automatic void check_record(longint e, logic [63:0] rec);
@@ -562,6 +608,8 @@ module ssbv_tb;
     n_hf = rec[1];
     sss = rec[0];
     records_seen++;
+    last_refinement = refinement;
+    if (!crc) crc_failures++;
     note($sformatf("record %h: beam %0d N_ID %0d crc %b evm %0d timing %0d bin %0d residual %0d refinement %0d n_hf %b sss %b",
                    rec, i_ssb, nid, crc, evm, timing, bin, residual, refinement, n_hf, sss));
     live_records.push_back('{e, i_ssb, nid, crc, evm, timing});
@@ -596,6 +644,7 @@ module ssbv_tb;
     if (bin != trig.bin) fail($sformatf("record bin %0d, model bin %0d", bin, trig.bin));
     if (residual - trig.residual_field > RESIDUAL_TOLERANCE || trig.residual_field - residual > RESIDUAL_TOLERANCE)
       fail($sformatf("record residual %0d, model %0d", residual, trig.residual_field));
+    check_decode(rec, trig);
 
     // decode time from the last sample of symbol 3, which queued peaks may exceed
     last_index = 2 * (trig.m0 + 1077) + 1;
@@ -812,6 +861,7 @@ module ssbv_tb;
 
   task automatic load_banks();
     logic [31:0] bin_words[$];
+    logic [31:0] table_words[$];
     string path;
     bit jitter;
     path = $sformatf("tests/cases/bank_lanes%0d.hex", lanes);
@@ -820,6 +870,13 @@ module ssbv_tb;
       fail($sformatf("%s holds %0d words, expected %0d", path, bank_image.size(), lanes * 256));
       finish_run();
     end
+    read_words("tests/cases/pbch_tables.hex", table_words);
+    if (table_words.size() != 2 * POLAR_K + 32) begin
+      fail($sformatf("tests/cases/pbch_tables.hex holds %0d words, expected %0d", table_words.size(), 2 * POLAR_K + 32));
+      finish_run();
+    end
+    decoder.set_tables(table_words);
+    decoder_ready = 1'b1;
     read_words("tests/cases/bin_freq.hex", bin_words);
     if (bin_words.size() != 6) begin
       fail($sformatf("tests/cases/bin_freq.hex holds %0d words, expected 6", bin_words.size()));
@@ -1063,7 +1120,7 @@ module ssbv_tb;
     end
     beam_mask_setting = mask;
     lmax4_setting = lmax4;
-    max_cycles = 64'(samples.size()) * 17 + 200000;
+    max_cycles = cycle + 64'(samples.size()) * 17 + 200000;
 
     bring_up();
     load_banks();
@@ -1716,6 +1773,10 @@ module ssbv_tb;
   // Overruns
   // ---------------------------------------------------------------------------
 
+  // The short case's refinement is 10, so this shift asks for 1,030. Saturation leaves
+  // 7 units (26 Hz), which neither the offset check nor the EVM band notices.
+  localparam int CLAMP_SHIFT = 1020;
+
   task automatic run_overrun();
     longint close_cycle;
     longint windows;
@@ -1727,6 +1788,13 @@ module ssbv_tb;
     max_cycles = 64'(samples.size()) * 17 + 150000;
     bring_up();
     load_banks();
+
+    // BIN_FREQ below the banks' own bin frequencies, so that the refinement has to
+    // make up more than its field holds and saturates at 1,023
+    for (int b = 0; b < 6; b++) begin
+      bin_freq[b] = bin_freq[b] - 16'(CLAMP_SHIFT);
+      reg_write(BIN_FREQ0 + 16'(4 * b), {16'h0, bin_freq[b]});
+    end
     configure_search();
     reg_write(IRQ_ENABLE, 32'h1);
     set_search(1'b1);
@@ -1748,6 +1816,9 @@ module ssbv_tb;
     reg_expect(IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.OVERRUN");
 
     wait_record(0, 64'(samples.size()) * 17 + 40000);
+    if (last_refinement != 1023)
+      fail($sformatf("refinement %0d with BIN_FREQ %0d units low, expected the saturated 1023", last_refinement,
+                     CLAMP_SHIFT));
     wait_core_cycles(2000);
     close_sweep_now(close_cycle);
     check_snapshot(close_cycle, -1, bench_overruns, windows, correlations);
@@ -1807,20 +1878,42 @@ module ssbv_tb;
     if (next_record != record_cycle.size()) fail("records left over after the trigger queue replay");
   endfunction
 
-  task automatic run_stress();
+  // Roughly Gaussian, 590 rms, from four uniform draws
+  function automatic logic [15:0] noise_component();
+    int sum;
+    sum = 0;
+    repeat (4) sum += int'($urandom_range(1023, 0)) - 512;
+    return 16'(sum);
+  endfunction
+
+  // Noise after the lmax8 case, for more false-peak decodes at L_max 8
+  localparam int NOISE_SAMPLES = 50000;
+
+  // With fill_queue clear, the run need not overflow the trigger queue, and IRQ_STATUS is
+  // expected to show TRIGGER_DROP and CRC_FAIL only when a drop and a failed CRC occurred.
+  // Noise samples appended to the case give false peaks far from any SSB.
+  task automatic run_stress(string name, bit lmax4, bit fill_queue, int noise_samples = 0);
     longint close_cycle;
     longint windows;
     longint correlations;
     longint peaks_dropped;
     bit decoding;
+    logic [31:0] events;
 
-    load_case("sweep4");
+    load_case(name);
+    repeat (noise_samples) samples.push_back({noise_component(), noise_component()});
     stress = 1'b1;
     threshold_setting = 16'h0040;
     span_setting = 64;
-    lmax4_setting = 1'b1;
+    sweep_period_setting = 38400;
+    sweep_guard_setting = 64;
+    lmax4_setting = lmax4;
     beam_mask_setting = 8'h0F;
-    max_cycles = 64'(samples.size()) * 17 + 300000;
+    max_cycles = cycle + 64'(samples.size()) * 17 + 300000;
+    peak_log.delete();
+    record_peak.delete();
+    record_cycle.delete();
+    crc_failures = 0;
     bring_up();
     load_banks();
     configure_search();
@@ -1836,8 +1929,10 @@ module ssbv_tb;
     replay_trigger_queue(peaks_dropped, decoding);
     note($sformatf("%0d PSS reports, %0d peaks, %0d records, %0d peaks dropped", pss_beats, peak_log.size(),
                    records_seen, peaks_dropped));
-    if (peaks_dropped == 0) fail("no peak was dropped, the trigger queue never filled");
-    reg_expect(IRQ_STATUS, 32'h1C, 32'h1C, "IRQ_STATUS.TRIGGER_DROP, RECORD and CRC_FAIL");
+    if (fill_queue && peaks_dropped == 0) fail("no peak was dropped, the trigger queue never filled");
+    events = {27'h0, crc_failures > 0, 1'b1, peaks_dropped > 0, 2'b00};
+    if (fill_queue) events = 32'h1C;
+    reg_expect(IRQ_STATUS, events, 32'h1C, "IRQ_STATUS.TRIGGER_DROP, RECORD and CRC_FAIL");
     reg_expect(STATUS, decoding ? 32'h4 : 32'h0, 32'h4, "STATUS.DECODING at the end");
     close_sweep_now(close_cycle);
     check_snapshot(close_cycle, -1, 0, windows, correlations, peaks_dropped);
@@ -1907,6 +2002,7 @@ module ssbv_tb;
     if (pss_beats > 0) $display("FIGURE pss_cycles %0d", pss_max);
     note($sformatf("%0d samples forwarded, %0d PSS reports compared and %0d not, %0d records, %0d register transfers",
                    fwd_beats, pss_beats, pss_skipped, records_seen, master.transfers));
+    note($sformatf("%0d records checked against the decode model", decoded_records));
     total = errors + protocol.errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -1928,15 +2024,21 @@ module ssbv_tb;
       "workload": run_sweep_case("sweep4", 1'b1, 1'b1);
       "offsets": run_sweep_case("offsets", 1'b1, 1'b0);
       "two_ssb": run_sweep_case("two_ssb", 1'b1, 1'b0);
-      "halfframe": run_sweep_case("halfframe", 1'b1, 1'b0);
-      "lmax8": run_sweep_case("lmax8", 1'b0, 1'b0);
+      "halfframe": begin
+        run_sweep_case("halfframe", 1'b1, 1'b0);
+        run_sweep_case("faint", 1'b1, 1'b0);
+      end
+      "lmax8": begin
+        run_sweep_case("lmax8", 1'b0, 1'b0);
+        run_stress("lmax8", 1'b0, 1'b0, NOISE_SAMPLES);
+      end
       "missing": run_missing();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
       "phases": run_phases();
       "regs": run_regs();
       "overrun": run_overrun();
-      "stress": run_stress();
+      "stress": run_stress("sweep4", 1'b1, 1'b1);
       "lanes3": run_lanes3();
       default: fail({"unknown test ", test_name});
     endcase

@@ -64,6 +64,24 @@ module ssbv_tb_axil_master (
     return jitter ? int'($urandom_range(limit, 0)) : 0;
   endfunction
 
+  // Address, data and strobes are don't-care while their valid is low, so they change
+  // at once after the handshake. A slave must have registered them by then.
+  task automatic idle_write_address();
+    awvalid = 1'b0;
+    awaddr = 16'($urandom);
+  endtask
+
+  task automatic idle_write_data();
+    wvalid = 1'b0;
+    wdata = $urandom;
+    wstrb = 4'($urandom);
+  endtask
+
+  task automatic idle_read_address();
+    arvalid = 1'b0;
+    araddr = 16'($urandom);
+  endtask
+
   // Wait out the register domain's reset after a cancelled transfer
   task automatic drop_all();
     awvalid = 1'b0;
@@ -96,8 +114,8 @@ module ssbv_tb_axil_master (
       if (aw_wait > 0) aw_wait--;
       if (w_wait > 0) w_wait--;
       tick();
-      if (aw_done) awvalid = 1'b0;
-      if (w_done) wvalid = 1'b0;
+      if (aw_done) idle_write_address();
+      if (w_done) idle_write_data();
       if (rst_cfg_n === 1'b0) begin
         drop_all();
         resp = CANCELLED;
@@ -154,7 +172,7 @@ module ssbv_tb_axil_master (
         read_accept_cycle = cycle + 1;
       end
       tick();
-      if (ar_done) arvalid = 1'b0;
+      if (ar_done) idle_read_address();
       if (rst_cfg_n === 1'b0) begin
         drop_all();
         resp = CANCELLED;
@@ -239,10 +257,10 @@ module ssbv_tb_axil_master (
       end
       tick();
       if (aw_done) begin
-        awvalid = 1'b0;
-        wvalid = 1'b0;
+        idle_write_address();
+        idle_write_data();
       end
-      if (ar_done) arvalid = 1'b0;
+      if (ar_done) idle_read_address();
       if (b_done) bready = 1'b0;
       if (r_done) rready = 1'b0;
       if (++ticks > timeout_ticks) break;
