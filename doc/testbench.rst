@@ -218,7 +218,7 @@ Each class of check was seen to fail on a bad input. A behavioural model of the 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20 (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4`` on this testbench), so both bars are met. The three control mutants that the sign-off proved equivalent are not counted. The check itself still reported FAIL in that run, only because the sign-off's list of open items still holds a row for it.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20 (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4`` on this testbench), so both bars are met. The three control mutants that the sign-off proved equivalent are not counted. Whole sign-off run 3 drew the same mutants and passed the check with the same counts.
 
 .. list-table::
    :header-rows: 1

@@ -86,7 +86,7 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 1
      - 0
      - 3.06
-     - R2, and R3 for whole sign-off run 2
+     - R2; R3 and R4 for whole sign-off runs 2 and 3 (SIGNOFF PASS)
    * - F7
      - 2eb0917 with Metal3 at 0.05
      - GDS

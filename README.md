@@ -4,7 +4,7 @@
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The whole sign-off run 2 on the routed layout of flow run 6 (layout from commit 42da657, run on commit 449c226) passed 28 checks, among them bench, coverage, gate-level simulation, equivalence, crossings, slack at every corner in both modes, clocks, electrical, DRC, LVS, antennas, routing, power grid and IR drop. It ended SIGNOFF FAIL on two items: the mutant score of the committed testbench (60%, open in `signoff/pending`) and the run record, which that run wrote for the first time (`runs/signoff.csv`, now committed, so the row is gone). Figures below are from that run unless the last column names another.
+**Status: SIGNOFF PASS.** The whole sign-off run 3 on commit 458c926, with the routed layout of flow run 6 (layout scripts of commit 42da657), passed all 30 checks that apply: bench, coverage, mutants, gate-level simulation on both netlists, equivalence, RTL comparison, crossings, structure, slack at every corner in both modes, clocks, electrical, placement, routing, antennas, DRC, LVS, power grid, IR drop, power and the run record. Two targets that the sign-off does not judge stay open and listed in `signoff/pending`: the scan chain balance and one global-route gcell. Figures below are from whole sign-off run 2 or 3 on that layout unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,25 +26,25 @@
 | Global route | no overflow | 1 track over in one gcell, open | flow run 6 |
 | DRC and LVS | clean | clean (the kit's extra rules not run) | whole sign-off run 2 |
 | Power | reported | 150.4 mW on the workload, typical corner | whole sign-off run 2 |
-| Coverage | 90% of lines and branches | 99.2%, 98.6% | whole sign-off run 2 |
-| Mutants | 85% of all, 70% of control | 60%, open; control 90% | whole sign-off run 2 |
+| Coverage | 90% of lines and branches | 99.2%, 98.6% | whole sign-off run 3 |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), control 100% | whole sign-off run 3 |
 | Scan chains | 16, each in one domain, within 10% | 16, 324 to 1,561 flops, open | floorplan check, flow run 6 |
 
 ## What is closed and what is open
 
-Closed: the full RTL at LANES = 9, frozen at commit 490797c (the specification's RTL freeze section gives the measured areas and the outline); its testbench with bench, coverage and gate-level simulation on the synthesized and the routed netlists; equivalence of the synthesized and the routed netlists with the RTL; a routed GDS with no router violation, antenna fault, DRC or LVS error; the power grid and IR drop; setup and hold at the slow, typical and fast corners in both modes with the grade's derates; slew, capacitance and fanout; the clock trees; crossings and structure; and the project's own checks: the routed-layout check of both modes, the post-layout checks of clocks, trunks, grid current and TopMetal2 spacing with their bad inputs, the scan shift through all 16 chains of the routed netlist, the four-state simulation and the floorplan check.
+Closed: the full RTL at LANES = 9, frozen at commit 490797c (the specification's RTL freeze section gives the measured areas and the outline); its testbench with bench, coverage, mutants (26 of 30 and 20 of 20, each survivor explained in the test plan) and gate-level simulation on the synthesized and the routed netlists; equivalence of the synthesized and the routed netlists with the RTL; a routed GDS with no router violation, antenna fault, DRC or LVS error; the power grid and IR drop; setup and hold at the slow, typical and fast corners in both modes with the grade's derates; slew, capacitance and fanout; the clock trees; crossings and structure; and the project's own checks: the routed-layout check of both modes, the post-layout checks of clocks, trunks, grid current and TopMetal2 spacing with their bad inputs, the scan shift through all 16 chains of the routed netlist, the four-state simulation and the floorplan check.
 
 Open:
 
-- Mutants: the committed testbench catches 18 of 30 drawn mutants (bar 85%), listed in `signoff/pending`.
 - Scan chain balance: the register side has 324 flops and every chain stays in one clock domain, so its chain is a fifth of the others' length. A scan-mode clock mux for the register side would close it, but the frozen RTL has none. Listed in `signoff/pending` as a floorplan item.
-- Global route: one gcell at the east end of the north bank row is one track over its adjusted capacity, which the detailed router routes without violation.
+- Global route: one gcell at the north-east corner of the last bank is one track over its adjusted capacity, which the detailed router routes without violation. Listed in `signoff/pending`.
 - The kit's extra DRC rules and the density check are left to a release run, since they run on one core for over an hour at this size.
 - The grid current check uses a uniform input toggle rate, not the workload's activity.
+- The testbench's twelve runs took 40.0 s together in whole sign-off run 3 on a busy machine (30.2 s in a bench-only run), at the sign-off's limit for them.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks and their bad inputs, equivalence of the routed netlist, the scan shift simulation through every chain of the routed netlist, the four-state simulation and the hand-off views. `make gds` rebuilds the routed layout from a clean checkout in about six minutes on 8 threads, `make handoff` gathers GDS, netlist, SPEF, DEF, LEF, Liberty at three corners and the SDC files in `build/handoff/`, and `make signoff-all` runs the whole sign-off. `build/` may be a link to a cache folder.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks and their bad inputs, equivalence of the routed netlist, the scan shift simulation through every chain of the routed netlist, the four-state simulation and the hand-off views. `make gds` rebuilds the routed layout from a clean checkout in about six minutes on 8 threads, `make handoff` gathers GDS, netlist, SPEF, DEF, LEF, Liberty at three corners and the SDC files in `build/handoff/`, and `make signoff` runs the routed-layout and post-layout checks and then the whole sign-off, which takes about an hour. `build/` may be a link to a cache folder.
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the TopMetal2 check, Verilator, Python 3 with NumPy for the stimulus generator, and the IHP SG13G2 PDK in `$PDK_ROOT`. The SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`, so a parent design that reads them needs it too.
 
