@@ -44,7 +44,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks and their bad inputs, equivalence of the routed netlist, the scan shift simulation through every chain of the routed netlist, the four-state simulation and the hand-off views. `make gds` rebuilds the routed layout from a clean checkout in about six minutes on 8 threads, `make handoff` gathers GDS, netlist, SPEF, DEF, LEF, Liberty at three corners and the SDC files in `build/handoff/`, and `make signoff` runs the routed-layout and post-layout checks and then the whole sign-off, which takes about an hour. `build/` may be a link to a cache folder.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks and their bad inputs, equivalence of the routed netlist, the scan shift simulation through every chain of the routed netlist, the four-state simulation and the hand-off views. `make gds` rebuilds the routed layout from a clean checkout in about six minutes on 8 threads, `make handoff` gathers GDS, netlist, SPEF, DEF, LEF, Liberty at three corners and the SDC files in `build/handoff/`, and `make signoff` runs the routed-layout and post-layout checks and then the whole sign-off, which takes about an hour. `build/` may be a link to a cache folder. On commit 3fbd212, `.ci/run` in a clean clone passed in 17 minutes on 8 threads and built a final DEF identical byte for byte to the one signed off.
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the TopMetal2 check, Verilator, Python 3 with NumPy for the stimulus generator, and the IHP SG13G2 PDK in `$PDK_ROOT`. The SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`, so a parent design that reads them needs it too.
 
