@@ -126,7 +126,7 @@ The hardware decodes u in blocks of 32. Blocks without information bits are skip
 
 The decoded information bits in increasing u index are c'\ :sub:`0` to c'\ :sub:`55`. The input interleaver gives c\ :sub:`Π(k)` = c'\ :sub:`k`, where c\ :sub:`0` to c\ :sub:`31` is the payload a\ :sub:`0` to a\ :sub:`31` and c\ :sub:`32` to c\ :sub:`55` its CRC24C. The CRC passes when CRC24C of a\ :sub:`0` to a\ :sub:`31`, with a zero register at the start and a\ :sub:`0` first, equals c\ :sub:`32` to c\ :sub:`55`. The hardware checks the same thing as a syndrome over c', built as the bits are decided.
 
-Note that the all-zero word passes this CRC, since PBCH uses no preset. An input with no signal decodes to all zeros, so its record shows CRC pass together with EVM code 255 (zero reference power).
+Note that the all-zero word passes this CRC, since PBCH uses no preset, and an input with no signal decodes to all zeros. The record's CRC flag is therefore set only when the CRC passes and the reference power R (Re-encoding and EVM) is not zero. A decode with R = 0 reports CRC fail with EVM code 255.
 
 For L_max = 8, n_hf is a\ :sub:`0` = c\ :sub:`0`, which the interleaver places at c'\ :sub:`0`, the first information bit (u 247). It is reported whether or not the CRC passed. For L_max = 4, n_hf = floor(*i*\* / 4) and i_SSB = *i*\* mod 4.
 

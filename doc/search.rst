@@ -121,7 +121,7 @@ The lane is clock gated as a whole. The gate is open in reset, while the search 
 Peak tracker
 ------------
 
-The peak tracker takes up a window at ``win_done``. It latches ``win_index``, ``win_step`` and *E* >> 8 and forms the limit *thr* x (*E* >> 8) four threshold bits a cycle, so ``threshold`` is taken in the ``win_done`` cycle. It then waits until every lane with a hypothesis in the window's step has pulsed ``best_valid``, takes the maximum over those lanes in two cycles (groups of four lanes, then the groups), and decides in the next cycle. With *K* the most broadcast stages in front of a lane that takes part, the last ``best_valid`` comes in cycle *A* + 13 + *K* and the decision in cycle *A* + 15 + *K*. ``span`` is taken in the decision cycle.
+The peak tracker takes up a window at ``win_done``. It latches ``win_index``, ``win_step``, *E* >> 8 and whether *E* >= 4,096, and forms the limit *thr* x (*E* >> 8) four threshold bits a cycle, so ``threshold`` is taken in the ``win_done`` cycle. It then waits until every lane with a hypothesis in the window's step has pulsed ``best_valid``, takes the maximum over those lanes in two cycles (groups of four lanes, then the groups), and decides in the next cycle. With *K* the most broadcast stages in front of a lane that takes part, the last ``best_valid`` comes in cycle *A* + 13 + *K* and the decision in cycle *A* + 15 + *K*. ``span`` is taken in the decision cycle.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ The peak tracker takes up a window at ``win_done``. It latches ``win_index``, ``
      - two entries
      - ``trig_valid`` shows entry 0, and ``trig_ready`` with it takes it
 
-In the decision cycle a window detects when *P* x 2\ :sup:`12` >= *thr* x (*E* >> 8). It reports when it detects and either no span is open or *P* > ``span_max``. A report opens a span if none is open, makes the window the span peak and clears ``quiet``. Otherwise, in an open span, ``quiet`` counts up, and when it reaches SPAN the span closes after this window and its peak is pushed into the trigger queue. The closing window belongs to the closing span, so a new span can open from the next window on. A push into a full queue is dropped and pulses ``trig_drop``, unless ``trig_ready`` takes entry 0 in the same cycle.
+In the decision cycle a window detects when *E* >= 4,096 and *P* x 2\ :sup:`12` > *thr* x (*E* >> 8). It reports when it detects and either no span is open or *P* > ``span_max``. A report opens a span if none is open, makes the window the span peak and clears ``quiet``. Otherwise, in an open span, ``quiet`` counts up, and when it reaches SPAN the span closes after this window and its peak is pushed into the trigger queue. The closing window belongs to the closing span, so a new span can open from the next window on. A push into a full queue is dropped and pulses ``trig_drop``, unless ``trig_ready`` takes entry 0 in the same cycle.
 
 For example, with SPAN = 2: window 200 detects with *P* = 900 and reports (span opens). Window 201 detects with *P* = 950 and reports. Window 202 does not detect but has *P* = 1,000, so ``span_max`` becomes 1,000 and ``quiet`` is 1. Window 203 detects with *P* = 980, which is not above 1,000, so it does not report and ``quiet`` reaches 2. The span closes after window 203 and window 201 goes to the trigger queue.
 

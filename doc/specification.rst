@@ -101,9 +101,9 @@ Peak tracker
 
 ``ssbv_peak`` takes the largest lane best of each window (the lowest lane on a tie) and compares it with the window energy. The window *detects* when
 
-  P x 2\ :sup:`12` >= *thr* x (E >> 8)
+  E >= 4096 and P x 2\ :sup:`12` > *thr* x (E >> 8)
 
-with *thr* from THRESHOLD. A span opens at the first detecting window. Each window of the span whose P is larger than every earlier P of the span sends a PSS report and becomes the span's peak. The span closes after SPAN windows in a row without a new peak, whether or not they detect, and its peak goes to the trigger queue with its window index, hypothesis and the winning rotation's four rounded segment sums. SPAN is at most 64 windows, far below the 822 windows between two SSBs six symbols apart, so one span never swallows the next SSB.
+with *thr* from THRESHOLD. The energy floor of 4,096 is a mean power of 32 per sample, about 4 LSB rms on I and on Q, or 78 dB below a full-scale sine. Below it the window holds no more than quantization noise, and E >> 8 is under 16, so the limit would be coarser than a sixteenth of *thr*. Without the floor, digital silence gives a limit of 0 that every window meets, and a dead observation path would report a PSS and a peak every span and hide the missing beams. The strict comparison keeps a metric of 0 from detecting at any energy. A span opens at the first detecting window. Each window of the span whose P is larger than every earlier P of the span sends a PSS report and becomes the span's peak. The span closes after SPAN windows in a row without a new peak, whether or not they detect, and its peak goes to the trigger queue with its window index, hypothesis and the winning rotation's four rounded segment sums. SPAN is at most 64 windows, far below the 822 windows between two SSBs six symbols apart, so one span never swallows the next SSB.
 
 The trigger queue holds two peaks. A peak that finds it full is dropped and raises TRIGGER_DROP.
 

@@ -87,6 +87,7 @@ module ssbv_capture (
     for (genvar k = 0; k < MACROS; k++) begin : g_ring
         ssbv_sram_512x64 u_ram (
             .clk   (clk),
+            .rst   (rst),
             .en    (macro_en[k]),
             .we    (!rd_en),
             .addr  (macro_addr),
@@ -115,8 +116,17 @@ module ssbv_capture (
 
     assign rd_data = macro_rdata[output_macro];
 
+    // Assertions wait for the first reset, since a random start state can break them before it
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Writes only find a free cycle if reads are at least two cycles apart
-    read_spacing : assert property (@(posedge clk) disable iff (rst) rd_en |=> !rd_en)
+    read_spacing : assert property (@(posedge clk) disable iff (rst || !reset_seen) rd_en |=> !rd_en)
         else $error("ssbv_capture: rd_en in two consecutive cycles");
 
 endmodule

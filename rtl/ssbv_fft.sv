@@ -585,6 +585,7 @@ module ssbv_fft (
 
   ssbv_sram_512x64 u_work (
     .clk   (clk),
+    .rst   (rst),
     .en    (work_en),
     .we    (work_we),
     .addr  (work_address),

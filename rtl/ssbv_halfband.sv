@@ -286,9 +286,18 @@ module ssbv_halfband #(
             end
         end
 
+        // Assertions wait for the first reset, since a random start state can break them before it
+        logic reset_seen = 1'b0;
+
+        always @(posedge clk) begin
+            if (rst) begin
+                reset_seen <= 1'b1;
+            end
+        end
+
         // The pairs are read from the odd line until the last one, so the next
         // odd input must not come before that
-        odd_spacing : assert property (@(posedge clk) disable iff (rst) start |-> !busy)
+        odd_spacing : assert property (@(posedge clk) disable iff (rst || !reset_seen) start |-> !busy)
             else $error("ssbv_halfband: odd input while the pairs are still read");
 
     end else begin : g_parallel

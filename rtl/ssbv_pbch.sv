@@ -505,7 +505,7 @@ module ssbv_pbch (
         end else begin
             rec_valid <= state == EVM_CODE && evm_done;
             if (state == EVM_CODE && evm_done) begin
-                rec_data <= {beam, cell_id, crc_ok, evm_code, cell_timing, cell_bin, cell_residual,
+                rec_data <= {beam, cell_id, crc_ok && reference_power != '0, evm_code, cell_timing, cell_bin, cell_residual,
                              cell_refinement, half_frame_bit, cell_sss};
             end
         end

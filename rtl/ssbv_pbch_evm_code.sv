@@ -106,8 +106,17 @@ module ssbv_pbch_evm_code (
         endcase
     end
 
+    // Assertions wait for the first reset, since a random start state can break them before it
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // The remainder stays below the reference, so a kept difference fits 34 bits
-    remainder_fits : assert property (@(posedge clk) disable iff (rst) state == DIVIDE && !reduced[35] |-> !reduced[34])
+    remainder_fits : assert property (@(posedge clk) disable iff (rst || !reset_seen) state == DIVIDE && !reduced[35] |-> !reduced[34])
         else $error("ssbv_pbch_evm_code: remainder outgrew the reference");
 
 endmodule

@@ -138,10 +138,19 @@ module ssbv_pbch_llr_pack (
 
     assign idle = group == 7'(GROUPS) && !wr_pending;
 
+    // Assertions wait for the first reset, since a random start state can break them before it
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // A finished word must find the last one written and its repeat partner read
-    write_free : assert property (@(posedge clk) disable iff (rst) complete |-> !wr_pending || wr_taken)
+    write_free : assert property (@(posedge clk) disable iff (rst || !reset_seen) complete |-> !wr_pending || wr_taken)
         else $error("ssbv_pbch_llr_pack: LLR word finished before the last one was written");
-    partner_ready : assert property (@(posedge clk) disable iff (rst) complete && repeat_group |-> queued != 2'd0)
+    partner_ready : assert property (@(posedge clk) disable iff (rst || !reset_seen) complete && repeat_group |-> queued != 2'd0)
         else $error("ssbv_pbch_llr_pack: repeat word finished before its partner was read");
 
 endmodule

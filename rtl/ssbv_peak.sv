@@ -3,7 +3,8 @@
 // hypothesis in its step has reported; the maximum over those lanes is then
 // tested against the threshold and the open span. A window that detects and
 // beats every earlier metric of the span is reported and becomes the span's
-// peak, and the peak goes to the trigger queue when the span closes.
+// peak, and the peak goes to the trigger queue when the span closes. A window
+// under the energy floor never detects, so that silence reports nothing.
 module ssbv_peak #(
     parameter int LANES = 9
 ) (
@@ -56,6 +57,7 @@ module ssbv_peak #(
     logic [31:0]      window;
     logic [1:0]       window_step;
     logic [30:0]      energy_scaled;
+    logic             energy_floor;
     logic [LANES-1:0] expected;
     logic [LANES-1:0] reported;
     logic             waiting;
@@ -66,6 +68,7 @@ module ssbv_peak #(
             window <= win_index;
             window_step <= step;
             energy_scaled <= win_energy[38:8];
+            energy_floor <= win_energy[38:12] != '0;
             for (int lane = 0; lane < LANES; lane++) begin
                 expected[lane] <= 32'(step) * LANES + lane < LANE_SLOTS;
             end
@@ -197,7 +200,7 @@ module ssbv_peak #(
     logic [4:0]   peak_hyp;
     logic [127:0] peak_seg;
 
-    assign detect = {3'd0, winner_metric, 12'd0} >= limit;
+    assign detect = energy_floor && {3'd0, winner_metric, 12'd0} > limit;
     assign report = detect && (!span_open || winner_metric > span_max);
     assign close = span_open && !report && 7'(quiet + 1'b1) >= span;
     assign hypothesis = 5'(2 * (32'(window_step) * LANES + 32'(winner_lane)) + 32'(winner_rot));

@@ -1,6 +1,7 @@
 // Capture ring and work buffer wrapper, 512 words of 64 bits
 module ssbv_sram_512x64 (
     input  logic        clk,
+    input  logic        rst,
     input  logic        en,
     input  logic        we,
     input  logic [8:0]  addr,
@@ -28,10 +29,19 @@ module ssbv_sram_512x64 (
         .A_BIST_BM   (64'd0)
     );
 
+    // Assertions wait for the first reset, since a random start state can break them before it
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // The macro's read takes longer than a period, and the constraints give
     // its outputs a two-cycle path. That only holds while reads are at least
     // two cycles apart.
-    read_spacing : assert property (@(posedge clk) (en && !we) |=> !(en && !we))
+    read_spacing : assert property (@(posedge clk) disable iff (rst || !reset_seen) (en && !we) |=> !(en && !we))
         else $error("ssbv_sram_512x64: read in two consecutive cycles");
 
 endmodule

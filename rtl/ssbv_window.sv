@@ -270,9 +270,18 @@ module ssbv_window (
     assign win_index = window_index;
     assign win_energy = energy;
 
+    // Assertions wait for the first reset, since a random start state can break them before it
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Windows are at least 64 cycles apart, so a job's words are all out
     // before the next sample arrives
-    sample_spacing : assert property (@(posedge clk) disable iff (rst) hb_valid |-> !pre_busy && !start_pre)
+    sample_spacing : assert property (@(posedge clk) disable iff (rst || !reset_seen) hb_valid |-> !pre_busy && !start_pre)
         else $error("ssbv_window: sample arrived while a job was still broadcast");
 
 endmodule
