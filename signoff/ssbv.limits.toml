@@ -59,10 +59,12 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# Outline: within 7 mm2, about 2:1 with the long axis east-west.
+# Outline: within 7 mm2, about 2:1 with the long axis east-west. At RTL freeze the
+# frozen netlist at 62% starting utilization gives a die of 3,601.92 x 1,806.84 um
+# (6,508,090 um2); the bound allows 0.5% for resynthesis under tighter constraints.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6540000
 
 [[goal]]
 figure = "die_aspect"
