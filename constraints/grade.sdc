@@ -1,6 +1,8 @@
-# Long-life grade: 5% OCV and 6% aging on late paths, 5% OCV on early ones
-set_timing_derate -late -cell_delay 1.11
-set_timing_derate -late -net_delay 1.11
+# Long-life grade
+# Aging stacks on OCV, so the late derate is their product, 1.05 x 1.06 =
+# 1.113, not their sum; early paths take the 5% OCV alone.
+set_timing_derate -late -cell_delay 1.113
+set_timing_derate -late -net_delay 1.113
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 

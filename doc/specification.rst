@@ -3,7 +3,7 @@ SSB verifier specification
 
 ``ssbv`` checks each beam of the radio unit's own SSB sweep through the observation receiver. Samples enter on the west edge at 7.68 Msps and leave unchanged for the uplink framer on the east edge three cycles later. Two half-band stages decimate them to 3.84 Msps for the capture ring and to 1.92 Msps for the PSS search, where nine correlator lanes test three N_ID2 at six frequency bins in every 128-sample window. A peak starts the decode chain. The FFT unit takes the SSB's symbols from the capture ring, removes the frequency offset, matches the SSS and measures timing and frequency. The PBCH unit estimates the channel, decodes the MIB's polar code, checks its CRC and measures EVM. The report unit sends one 64-bit record per SSB east and keeps statistics for each sweep, which software reads through the register file.
 
-The block is hardened flat in IHP SG13G2 at the long-life grade: 125 C, a 6% aging derate on top of 5% OCV, 1.0 ns data and 0.4 ns clock transition limits. What is seen at the ports and registers is defined in the interface description (Interface of the SSB verifier). This document covers how the block works inside.
+The block is hardened flat in IHP SG13G2 at the long-life grade: 125 C, a 6% aging derate stacked on 5% OCV (late derate 1.05 x 1.06 = 1.113, early 0.95), 1.0 ns data and 0.4 ns clock transition limits. What is seen at the ports and registers is defined in the interface description (Interface of the SSB verifier). This document covers how the block works inside.
 
 Clocks and resets
 -----------------
@@ -201,7 +201,7 @@ Memories
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - Three FFT symbols (words 0 to 383, two bins a word), LLRs and scratch
 
-The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.69 and 7.13 ns with the 11% late derate, against 7.46 ns of period less setup uncertainty. Every bank output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never reads a 512x64 macro in two consecutive cycles and captures its output exactly two cycles after the read. Within those two cycles the ring's output passes one four-way select. The constraints carry a two-cycle multicycle path from those macros, and a testbench assertion checks the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.
+The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.71 and 7.15 ns with the late derate of 1.113, against 7.46 ns of period less setup uncertainty. Every bank output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never reads a 512x64 macro in two consecutive cycles and captures its output exactly two cycles after the read. Within those two cycles the ring's output passes one four-way select. The constraints carry a two-cycle multicycle path from those macros, and a testbench assertion checks the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.
 
 Size
 ----
