@@ -39,12 +39,18 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_edge -max [expr {0.4 * $cfg_period}] [get_ports rst_cfg_n]
 set_input_delay {*}$cfg_edge -min 0.0 [get_ports rst_cfg_n]
 
-# Scan chains, north edge; each chain shifts on the clock of its own domain
-foreach {clock_edge period chains} [list $core_edge $core_period $core_scan_chains $cfg_edge $cfg_period $cfg_scan_chains] {
-    foreach chain $chains {
-        set_input_delay {*}$clock_edge -max [expr {0.4 * $period}] [get_ports scan_in[$chain]]
-        set_input_delay {*}$clock_edge -min 0.0 [get_ports scan_in[$chain]]
-        set_output_delay {*}$clock_edge -max [expr {0.4 * $period}] [get_ports scan_out[$chain]]
-        set_output_delay {*}$clock_edge -min 0.0 [get_ports scan_out[$chain]]
+# Scan chains, north edge
+# A scan input takes the clock of its chain's first flop, and a scan output
+# that of its last.
+foreach chain [concat $core_scan_chains $mixed_scan_chain] {
+    set in_edge $core_edge
+    set in_period $core_period
+    if {$chain == $mixed_scan_chain} {
+        set in_edge $cfg_edge
+        set in_period $cfg_period
     }
+    set_input_delay {*}$in_edge -max [expr {0.4 * $in_period}] [get_ports scan_in[$chain]]
+    set_input_delay {*}$in_edge -min 0.0 [get_ports scan_in[$chain]]
+    set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_out[$chain]]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out[$chain]]
 }

@@ -39,7 +39,8 @@ set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
 set die_area [expr {$die_width * $die_height}]
 set aspect [expr {$die_width / $die_height}]
-check outline_area [expr {$die_area <= 7.0e6}] [format "die %.0f x %.0f um, %.3f mm2 (at most 7)" $die_width $die_height [expr {$die_area / 1e6}]]
+# The RTL freeze outline, 6,508,090 um2, with 0.5% for resynthesis
+check outline_area [expr {$die_area <= 6.54e6}] [format "die %.2f x %.2f um, %.0f um2 (at most 6,540,000)" $die_width $die_height $die_area]
 check aspect [expr {$aspect >= 1.8 && $aspect <= 2.2}] [format "width over height %.2f (1.8 to 2.2, long axis east-west)" $aspect]
 
 set ring_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
@@ -161,11 +162,14 @@ check routing_layers [expr {$low >= 1 && $high <= 5}] "signals on [join $layers 
 
 # Scan chains
 # Each chain is followed from its scan input through the flops' scan data pins
-# to its scan output. Chains hold every flop, keep to one clock and are within
-# 10% of each other in length.
+# to its scan output. Chains hold every flop and are within 10% of each other
+# in length. A chain keeps to clk_core, except chain 15, which starts on the
+# register side's clk_cfg flops and changes to clk_core once, through a
+# lockup latch on the clock net of the flop that feeds it.
 source flow/scan_trace.tcl
 source constraints/scan.sdc
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set lockup_latches {sg13g2_dllrq_1}
 set all_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_flops} {
@@ -175,41 +179,59 @@ foreach inst [$block getInsts] {
 set lengths {}
 set chained 0
 set problems {}
-foreach {clock indexes} [list clk_core $core_scan_chains clk_cfg $cfg_scan_chains] {
-    foreach index $indexes {
-        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-        set end [[$block findBTerm "scan_out\[$index\]"] getNet]
-        set length 0
-        set last ""
-        while {$net ne "NULL" && $net ne $end} {
-            set next ""
-            lassign [tree_loads $net] loads nets
-            foreach pin $loads {
-                if {[[$pin getMTerm] getName] eq "SCD"} {
-                    set next [$pin getInst]
-                }
+foreach index [concat $core_scan_chains $mixed_scan_chain] {
+    set clock [expr {$index == $mixed_scan_chain ? "clk_cfg" : "clk_core"}]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set end [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set length 0
+    set latches 0
+    set last ""
+    while {$net ne "NULL" && $net ne $end} {
+        set next ""
+        set latch ""
+        lassign [tree_loads $net] loads nets
+        foreach pin $loads {
+            set master [[$pin getInst] getMaster]
+            if {[[$pin getMTerm] getName] eq "SCD"} {
+                set next [$pin getInst]
+            } elseif {[[$pin getMTerm] getName] eq "D" && [$master getName] in $lockup_latches} {
+                set latch [$pin getInst]
             }
-            if {$end in $nets} {
-                set net $end
-                break
-            }
-            if {$next eq ""} {
-                lappend problems "chain $index breaks after [expr {$last eq {} ? {its input} : [$last getName]}]"
-                break
-            }
-            if {[clock_source [$next findITerm CLK]] ne $clock} {
-                lappend problems "chain $index leaves $clock at [$next getName]"
-            }
-            incr length
-            set last $next
-            set net [[$next findITerm Q] getNet]
         }
-        if {$last ne "" && [first_stage $last]} {
-            lappend problems "chain $index ends on the synchronizer stage [$last getName]"
+        if {$end in $nets} {
+            set net $end
+            break
         }
-        lappend lengths $length
-        incr chained $length
+        if {$latch ne "" && $next eq ""} {
+            incr latches
+            set gate [$latch findITerm GATE_N]
+            if {$index != $mixed_scan_chain || $clock ne "clk_cfg" || $last eq ""
+                    || [$gate getNet] ne [[$last findITerm CLK] getNet]} {
+                lappend problems "chain $index has the latch [$latch getName] out of place"
+            }
+            set clock clk_core
+            set net [[$latch findITerm Q] getNet]
+            continue
+        }
+        if {$next eq ""} {
+            lappend problems "chain $index breaks after [expr {$last eq {} ? {its input} : [$last getName]}]"
+            break
+        }
+        if {[clock_source [$next findITerm CLK]] ne $clock} {
+            lappend problems "chain $index leaves $clock at [$next getName]"
+        }
+        incr length
+        set last $next
+        set net [[$next findITerm Q] getNet]
     }
+    if {$latches != ($index == $mixed_scan_chain ? 1 : 0)} {
+        lappend problems "chain $index passes $latches lockup latches"
+    }
+    if {$last ne "" && [first_stage $last]} {
+        lappend problems "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+    incr chained $length
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -29,7 +29,7 @@ chains=16
 
 # Chain lengths
 # Stitching prints one line per chain ("scan: chain 3 on clk_core, 1491 flops").
-mapfile -t lengths < <(sed -n 's/^scan: chain \([0-9]*\) on [a-z_]*, \([0-9]*\) flops$/\1 \2/p' "$stitch_log" | sort -n)
+mapfile -t lengths < <(sed -n 's/^scan: chain \([0-9]*\) on [a-z_ ]*, \([0-9]*\) flops$/\1 \2/p' "$stitch_log" | sort -n)
 (( ${#lengths[@]} == chains )) || fail "$stitch_log reports ${#lengths[@]} chains, not $chains"
 plusargs=()
 for index in $(seq 0 $(( chains - 1 ))); do

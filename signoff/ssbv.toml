@@ -32,6 +32,11 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after the first placement"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch of scan chain 15, open while clk_cfg is low: it passes the register side's last flop to the clk_core flops of the same chain, and with scan_en low its output feeds only a scan data pin that the flop does not select"
+
+[[allow]]
 what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the register port answers only OKAY (0b00) and SLVERR (0b10), so the low response bit is always 0; AXI4-Lite has no exclusive access, and every address decodes"
