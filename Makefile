@@ -33,7 +33,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
 cts: $(BUILD)/5_cts.odb $(BUILD)/5_cts.png
 route: $(BUILD)/6_route.odb $(BUILD)/6_route_congestion.png
-finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png $(BUILD)/6_final_units.png
 gds: $(BUILD)/6_final.gds
 
 # Stages are redone when the content of their inputs changes. Each stamp holds
@@ -141,6 +141,10 @@ $(BUILD)/6_route_congestion.png: $(BUILD)/6_route.odb flow/congestion_map.py
 $(BUILD)/%.png: $(BUILD)/%.odb
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3 \
 		$(VIEWER_RUN) flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1 || (tail -20 $(LOGS)/$*_picture.log; exit 1)
+
+# Final layout by unit, with the pins
+$(BUILD)/6_final_units.png: $(BUILD)/6_final.odb flow/layout_picture.tcl flow/unit_map.tcl
+	$(PNR_RUN) flow/layout_picture.tcl > $(LOGS)/6_final_units.log 2>&1 || (tail -20 $(LOGS)/6_final_units.log; exit 1)
 
 # Own check of the placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/4_place.odb $(BUILD)/2_floorplan.odb

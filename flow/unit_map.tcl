@@ -1,9 +1,9 @@
-# Picture of the placement with each unit in its own colour and the macros in
-# grey, with the colours listed in a text file beside it
+# Picture of a layout with each unit in its own colour, the macros in grey and
+# the pins in white, with the colours listed in a text file beside it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set scale 0.3
+set scale [expr {[info exists unit_map_scale] ? $unit_map_scale : 0.3}]
 set width [expr {int([$die dx] * $scale / $dbu) + 1}]
 set height [expr {int([$die dy] * $scale / $dbu) + 1}]
 
@@ -16,8 +16,10 @@ set colours [dict create background {0 0 0} macro {110 110 110}]
 set pixels [lrepeat [expr {$width * $height}] 0]
 set index [dict create background 0 macro 1]
 
+# Fill, taps and antenna diodes carry no logic and would cover the units
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^sg13g2_(fill|decap|antennanp)} [[$inst getMaster] getName]]} continue
     if {[[$inst getMaster] isBlock]} {
         set unit macro
     } elseif {[string first . $name] < 0} {
@@ -38,6 +40,25 @@ foreach inst [$block getInsts] {
     for {set y [expr {max($y0, 0)}]} {$y <= $y1 && $y < $height} {incr y} {
         for {set x $x0} {$x <= $x1 && $x < $width} {incr x} {
             lset pixels [expr {$y * $width + $x}] $code
+        }
+    }
+}
+
+# Pins as white squares of 3 pixels
+dict set index pin [dict size $index]
+dict set colours pin {255 255 255}
+set code [dict get $index pin]
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        set box [$pin getBBox]
+        set x [expr {int(([$box xMin] + [$box xMax]) / 2 * $scale / $dbu)}]
+        set y [expr {$height - 1 - int(([$box yMin] + [$box yMax]) / 2 * $scale / $dbu)}]
+        for {set dy -1} {$dy <= 1} {incr dy} {
+            for {set dx -1} {$dx <= 1} {incr dx} {
+                set px [expr {min(max($x + $dx, 0), $width - 1)}]
+                set py [expr {min(max($y + $dy, 0), $height - 1)}]
+                lset pixels [expr {$py * $width + $px}] $code
+            }
         }
     }
 }
