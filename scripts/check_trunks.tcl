@@ -71,6 +71,47 @@ set total_length 0.0
 set total_lower 0.0
 set landings 0
 set longest_landing 0
+# Whether a box lies wholly inside the union of others, tested cell by cell
+# on the grid of their edges
+proc covered {box boxes} {
+    lassign $box x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    set clipped {}
+    foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        set cx0 [expr {max($x0, $ox0)}]
+        set cy0 [expr {max($y0, $oy0)}]
+        set cx1 [expr {min($x1, $ox1)}]
+        set cy1 [expr {min($y1, $oy1)}]
+        if {$cx0 >= $cx1 || $cy0 >= $cy1} continue
+        lappend clipped [list $cx0 $cy0 $cx1 $cy1]
+        lappend xs $cx0 $cx1
+        lappend ys $cy0 $cy1
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+        for {set j 1} {$j < [llength $ys]} {incr j} {
+            set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+            set inside 0
+            foreach cell $clipped {
+                lassign $cell cx0 cy0 cx1 cy1
+                if {$x > $cx0 && $x < $cx1 && $y > $cy0 && $y < $cy1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set patches 0
 foreach net $trunks {
     set name [$net getName]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -94,6 +135,7 @@ foreach net $trunks {
         $shapes begin $wire
         set via_boxes {}
         set narrow {}
+        array unset wide_boxes
         while {[$shapes next $shape]} {
             if {[$shape isVia]} {
                 lappend via_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -108,6 +150,9 @@ foreach net $trunks {
                 set stub [expr {max($stub, $segment)}]
             } elseif {$layer in $trunk_layers} {
                 incr upper $segment
+                if {$width >= $wide_width($layer)} {
+                    lappend wide_boxes($layer) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
                 if {$width < $wide_width($layer) && $segment <= $stub_limit * $dbu} {
                     lappend narrow [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $segment]
                 } elseif {$width < $wide_width($layer)} {
@@ -126,8 +171,14 @@ foreach net $trunks {
         set reach [expr {round($stub_limit * $dbu)}]
         set pin_reach [expr {round($pin_reach_um * $dbu)}]
         set pin_boxes [lmap pin [$net getITerms] { [$pin getInst] getBBox }]
+        # A patch that lies wholly inside the net's own wide wire on its layer,
+        # as the router leaves at a one-track jog, narrows nothing
         foreach piece $narrow {
             lassign $piece layer x0 y0 x1 y1 segment
+            if {[info exists wide_boxes($layer)] && [covered [list $x0 $y0 $x1 $y1] $wide_boxes($layer)]} {
+                incr patches
+                continue
+            }
             set landed 0
             foreach box $pin_boxes {
                 if {$x0 - $pin_reach <= [$box xMax] && $x1 + $pin_reach >= [$box xMin]
@@ -188,6 +239,7 @@ puts [format "trunks: %d nets, %.0f um of wire, %.1f%% of it on Metal1 to Metal3
     [llength $trunks] $total_length [expr {100.0 * $total_lower / $total_length}]]
 puts [format "trunks: %d narrow Metal4 and Metal5 pieces next to vias or pins, the longest %.2f um (at most %.1f)" \
     $landings [expr {double($longest_landing) / $dbu}] $stub_limit]
+puts "trunks: $patches narrow patches inside their net's own wide wire"
 puts [format "trunks: longest Metal1 to Metal3 segment %.2f um (at most %.1f), worst share %.1f%% on nets over %g um (at most %g%%)" \
     $worst_stub $stub_limit $worst_share $share_from $share_limit]
 if {$failed} {
