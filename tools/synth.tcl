@@ -32,7 +32,7 @@ set includes {}
 foreach folder $::env(RTL_INCLUDES) {
     lappend includes -include $folder
 }
-read_rtl -top $top {*}$includes {*}$::env(RTL_FILES)
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}$includes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Five points of late derate over the grade's leave room for the wires and
