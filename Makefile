@@ -1,6 +1,9 @@
 DESIGN := ssbv
 TOP := ssbv
-BUILD := build/$(DESIGN)
+
+# Lanes other than the planned 9 build in a folder of their own
+LANES ?= 9
+BUILD := build/$(DESIGN)$(if $(filter-out 9,$(LANES)),_lanes$(LANES))
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
@@ -21,7 +24,7 @@ RTL_INCLUDES := $(call design_key,inc)
 SYNTH_SDC := constraints/ssbv_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-export TOP BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC RTL_FILES RTL_INCLUDES
+export TOP LANES BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC RTL_FILES RTL_INCLUDES
 export SYNTH_DIR := $(BUILD)
 
 .PHONY: synth floorplan pdn place cts route finish gds views handoff check-floorplan early pictures clean FORCE

@@ -64,6 +64,9 @@ initialize_floorplan -site CoreSite \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
     $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "outline: width %s, 2:1 width %.2f um, ring row %.2f um" \
+    [expr {$ring_row > sqrt(2.0 * $core_area) ? "from the ring row" : "from 2:1"}] \
+    [expr {sqrt(2.0 * $core_area)}] $ring_row]
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -97,21 +100,24 @@ for {set k 0} {$k < 4} {incr k} {
     place $inst [expr {$x0 + $k * ($ring_width + $ring_gap)}] $y0 MX
 }
 
-# Reference banks back to back: banks 0 to 4 face the north lanes, banks 5 to
-# 8 face the south lanes, and the gaps line up in both rows.
+# Reference banks back to back: the north row faces the north lanes, the south
+# row the south lanes, and the gaps line up in both rows. The rows keep the
+# plan's five columns from the west end at any LANES up to 10, so a smaller
+# build leaves the eastern columns to logic and the broadcast stays short.
 lassign [region bank_rows] x0 x1 y0 y1
 set bank_master [$db findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
-set bank_gap [expr {($x1 - $x0 - 5 * $bank_width) / 4}]
+set columns [expr {max(5, $north_banks)}]
+set bank_gap [expr {($x1 - $x0 - $columns * $bank_width) / ($columns - 1)}]
 set middle [expr {($y0 + $y1) / 2}]
-for {set lane 0} {$lane < 9} {incr lane} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
     set inst [macro RM_IHPSG13_1P_256x32_c2_bm_bist "g_lane\[$lane\]."]
-    set column [expr {$lane % 5}]
-    set x [expr {$x0 + $column * ($bank_width + $bank_gap)}]
-    if {$lane < 5} {
+    if {$lane < $north_banks} {
+        set x [expr {$x0 + $lane * ($bank_width + $bank_gap)}]
         place $inst $x [expr {$middle + 1.26}] MX
     } else {
+        set x [expr {$x0 + ($lane - $north_banks) * ($bank_width + $bank_gap)}]
         place $inst $x [expr {$middle - 1.26 - $bank_height}] R0
     }
 }

@@ -14,6 +14,11 @@ set regions {
     east_field {2620 3450 231 1494}
 }
 
+# Lanes of this build. The top puts the first (LANES + 1) / 2 lanes in the
+# north row, as the plan's banks 0 to 4 at LANES = 9.
+set lanes $::env(LANES)
+set north_banks [expr {($lanes + 1) / 2}]
+
 # A box in the plan's coordinates, or a region by name, scaled to this die,
 # in um: x0 x1 y0 y1
 proc plan_box {box} {

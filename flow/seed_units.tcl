@@ -24,11 +24,11 @@ set seeds [dict create \
 ]
 lassign [region north_lanes] - - north_y0 north_y1
 lassign [region south_lanes] - - south_y0 south_y1
-for {set lane 0} {$lane < 9} {incr lane} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
     set bank [[macro RM_IHPSG13_1P_256x32_c2_bm_bist "g_lane\[$lane\]."] getBBox]
     set x0 [expr {[$bank xMin] / double($dbu)}]
     set x1 [expr {[$bank xMax] / double($dbu)}]
-    if {$lane < 5} {
+    if {$lane < $north_banks} {
         dict set seeds "g_lane\[$lane\]" [list $x0 $x1 $north_y0 $north_y1]
     } else {
         dict set seeds "g_lane\[$lane\]" [list $x0 $x1 $south_y0 $south_y1]

@@ -73,7 +73,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-check macro_count [expr {[llength $macros] == 14}] "[llength $macros] macros (14)"
+# One bank a lane, four ring macros and the work buffer
+set expected [expr {$::env(LANES) + 5}]
+check macro_count [expr {[llength $macros] == $expected}] "[llength $macros] macros ($expected)"
 set turned [lmap inst $macros { expr {[$inst getOrient] in {R0 MX} ? [continue] : [$inst getName]} }]
 check macro_orientation [expr {[llength $turned] == 0}] "not R0 or MX: [llength $turned] $turned"
 set unfixed [lmap inst $macros { expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} ? [continue] : [$inst getName]} }]
