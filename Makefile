@@ -108,32 +108,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 		$(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	@tail -1 $(LOGS)/gds.log
 
-# Hand-off views: abstract LEF and Liberty at each corner, one session a corner
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/ssbv_%.lib)
-VIEW_INPUTS := $(BUILD)/6_final.odb flow/views.tcl constraints/ssbv_views.sdc $(SDC_FILES)
-
-$(VIEWS)/ssbv_%.lib: $(VIEW_INPUTS)
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEWS=$(VIEWS) \
-		$(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
-
-$(VIEWS)/ssbv.lef: $(VIEWS)/ssbv_slow_1p08V_125C.lib
-
-views: $(VIEW_LIBS) $(VIEWS)/ssbv.lef
-
-# Everything that chip integration takes, in one folder
-HANDOFF := build/handoff
-handoff: views $(BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.gds $(HANDOFF)/ssbv.gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/ssbv.v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/ssbv.spef
-	cp $(BUILD)/6_final.def $(HANDOFF)/ssbv.def
-	cp $(VIEWS)/ssbv.lef $(VIEW_LIBS) $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+include handoff.mk
 
 # Overfull gcells of the global route over the die and its macros
 $(BUILD)/6_route_congestion.png: $(BUILD)/6_route.odb flow/congestion_map.py

@@ -1,12 +1,17 @@
-# Hand-off views of the routed block: abstract LEF, and Liberty for one corner
+# Hand-off views of the routed block: Liberty for one mode and corner, or the abstract LEF
 # Each corner is written in a session of its own, because with several corners
 # loaded the fast view takes the slow corner's clock-to-output delays.
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set macros $::env(MACROS)
-set corner $::env(VIEW_CORNER)
 set build $::env(BUILD)
-set views $::env(VIEWS)
+set output $::env(VIEW_OUTPUT)
+
+foreach input [list $build/6_final.odb constraints/ssbv_views.sdc] {
+    if {![file exists $input]} {
+        error "views: no $input"
+    }
+}
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -14,22 +19,34 @@ foreach macro $macros {
     read_lef $sram/lef/$macro.lef
 }
 
-# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro $macros {
-    read_liberty $sram/lib/${macro}_$sram_corner.lib
-}
-set_thread_count $::env(THREADS)
+# Abstract LEF
+# Every layer that the block uses is closed over the whole die. The hand-off
+# script then opens TopMetal2 again apart from the supply pins.
+if {[file extension $output] eq ".lef"} {
+    read_db $build/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $output
+} else {
+    set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
+    set spef $::env(VIEW_SPEF)
+    if {![file exists $spef]} {
+        error "views: no $spef"
+    }
 
-read_db $build/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/ssbv_views.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+    # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C
+    set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C
+        fast_1p32V_m40C fast_1p32V_m55C} $corner]
+    read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+    foreach macro $macros {
+        read_liberty $sram/lib/${macro}_$sram_corner.lib
+    }
+    set_thread_count $::env(THREADS)
 
-write_timing_model -library_name ssbv_$cell_corner $views/ssbv_$cell_corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef $views/ssbv.lef
+    read_db $build/6_final.odb
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/ssbv_views.sdc
+    set_propagated_clock [all_clocks]
+
+    write_timing_model -library_name ssbv_${mode}_$corner $output
 }

@@ -1,0 +1,372 @@
+Integrating the SSB verifier
+============================
+
+``ssbv`` is delivered as a flat hard block of 3,601.92 x 1,806.84 um in IHP SG13G2. It has one supply pair on TopMetal2, signal pins on Metal2 and Metal3 along three edges, and two clocks from one source. This note tells the chip team what the block needs from its parent and which files describe it. Figures come from the runs named beside them. Flow run 6 is the signed-off layout, and whole sign-off runs 2 and 3 judged it (run records R3 and R4). Hand-off run H1 built and checked the hand-off set from it on commit a7ddbb2, and hand-off run H2 did the same with the constraints of commit 9d61b6c.
+
+The hand-off set
+----------------
+
+``make handoff`` builds the set in ``build/handoff`` from the final layout in ``build/ssbv``, so it follows the layout whenever the flow runs again. Every file is named after the block, and ``ssbv_manifest.csv`` lists each with its kind, corner or mode, SHA-256 and the script that wrote it. ``make handoff-check`` times the ports through the views and compares them with the block's own timing (Port timing through the views), and ``make handoff-selftest`` feeds each hand-off script a missing or bad input, which must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``ssbv.gds``
+     - Layout with the kit's cell and SRAM layouts merged in
+   * - ``ssbv.def``, ``ssbv.v``
+     - Routed layout, and its netlist without fill cells
+   * - ``ssbv.lef``
+     - Abstract: pins, supply pins and obstructions
+   * - ``ssbv_CORNER.spef``
+     - Parasitics of each extraction corner
+   * - ``ssbv_MODE_CORNER.lib``
+     - Timing view of the block in mode ``func`` or ``shift``, without port drivers and loads
+   * - ``ssbv_MODE_CORNER.sdc``
+     - The block's constraints with every port delay resolved to a number
+   * - ``ssbv_grade.tcl``
+     - The long-life grade as three procedures: derates and limits, the clock trunk rule and the current-density limits
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The SRAMs' fast views are characterized at -55 C and were used at the fast corner. Every SDC and the grade script read nothing outside the set, and the manifest step fails if one of them sources a file or names a path of the machine.
+
+Which view at which corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Parasitics
+     - Liberty
+     - Used for
+   * - Slow, 1.08 V, 125 C
+     - max RC, capacitance x 1.12
+     - ``ssbv_func_slow_1p08V_125C.lib``
+     - Setup, slew and capacitance
+   * - Typical, 1.20 V, 25 C
+     - nominal
+     - ``ssbv_func_typ_1p20V_25C.lib``
+     - Power and clock-pin slew
+   * - Fast, 1.32 V, -40 C
+     - min RC, capacitance x 0.88
+     - ``ssbv_func_fast_1p32V_m40C.lib``
+     - Hold
+
+The ``shift`` views stand in for the ``func`` ones while the parent times scan shift. The kit's extraction rules hold one nominal model, so the corner SPEFs scale every capacitance of the flow's own extraction by 1.12 and 0.88. These are the factors of the sign-off's extraction corners (wire capacitance 2,099, 1,874 and 1,649 pF in whole sign-off run 3). Resistance stays nominal at every corner.
+
+The views' delay arcs are nominal, while their setup and hold arcs already hold the block's derated internal paths. A parent therefore applies the grade's derates (``ssbv_grade_timing``) to the whole design, the ``ssbv`` cell included. That is how the port check of run H1 read them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - Pin
+     - Function mode
+     - Scan shift
+     - Note
+   * - ``clk_core``
+     - 130 MHz (7.692 ns)
+     - 25 MHz (40 ns)
+     - North edge, Metal2
+   * - ``clk_cfg``
+     - 65 MHz (15.384 ns)
+     - 25 MHz (40 ns)
+     - Half the core rate from the same source, rising edges aligned
+
+Transfers between the two domains are timed as synchronous with one core period, and the block has no synchronizer on data. The parent must therefore bring both clocks from one source and deliver their rising edges to the two pins together. The block's register transfers between the domains (hand-off run H2, hand-off SPEFs, 0.23 ns setup and 0.05 ns hold uncertainty already counted) leave this much for a misalignment at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``clk_cfg`` edge against ``clk_core``
+     - Binding path and corner
+     - Slack left
+   * - Later
+     - core to cfg hold, fast
+     - 0.114 ns
+   * - Earlier
+     - cfg to core hold, fast
+     - 0.159 ns
+
+We ask the parent to hold the two pins within 0.10 ns of each other at every corner, with its own on-chip variation included. The setup side binds later (0.578 ns, cfg to core at the slow corner).
+
+The parent balances its tree against the block's insertion delay, which is the mean clock arrival at the block's registers after the edge at its pin. The port budgets below count from that arrival too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean register arrival
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 2.256 ns
+     - 1.456 ns
+     - 1.002 ns
+   * - ``clk_cfg``
+     - 2.214 ns
+     - 1.382 ns
+     - 0.925 ns
+
+These are the sign-off's figures from whole sign-off run 3. Within the block the largest insertion is 2.550 ns and the skew over both trees and the SRAMs is 0.448 ns (clock check, flow run 6). The Liberty views also carry the trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+Resets
+------
+
+Both resets are asynchronous at the pin and enter a two-stage synchronizer on their own clock. The clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Pin
+     - Minimum low time
+     - Function mode
+     - Scan shift
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - Bounded to one core period, no hold check
+     - Bypasses the synchronizer. 40% of the period, hold timed
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - Bounded to one register period, no hold check
+     - Bypasses the synchronizer. 40% of the period, hold timed
+
+In scan shift the tester drives each reset directly and holds it through the shift.
+
+Ports and budgets
+-----------------
+
+Every input of the block is driven in its constraints by an ``sg13g2_buf_4``, and every output drives the load below. The budget is the time that the parent may use outside the block. An input budget of 2.7 ns means that the data must reach the pin within 2.7 ns of the mean register arrival of its clock, and an output budget of 4.2 ns means that the parent's capturing register needs the data 4.2 ns before the next such arrival. The minimum of each input and output delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 11 18 11 10 13
+
+   * - Ports
+     - Clock
+     - Edge
+     - Position (um)
+     - Layer
+     - Budget
+     - Load
+   * - ``obs_tvalid``, ``obs_tdata[31:0]``
+     - clk_core
+     - west
+     - y 580 to 712
+     - Metal3
+     - 2.7 ns in
+     -
+   * - ``fwd_tvalid``, ``fwd_tdata[31:0]``
+     - clk_core
+     - east
+     - y 598 to 706
+     - Metal3
+     - 4.2 ns out
+     - 20 fF
+   * - ``pss_tvalid``, ``pss_tdata[31:0]``
+     - clk_core
+     - east
+     - y 859 to 1,147
+     - Metal3
+     - 4.2 ns out
+     - 20 fF
+   * - ``rpt_tvalid``, ``rpt_tdata[63:0]``
+     - clk_core
+     - east
+     - y 1,225 to 1,552
+     - Metal3
+     - 4.2 ns out
+     - 20 fF
+   * - AXI4-Lite inputs (``cfg_aw*``, ``cfg_w*``, ``cfg_bready``, ``cfg_ar*``, ``cfg_rready``)
+     - clk_cfg
+     - north
+     - x 1,582 to 1,982
+     - Metal2
+     - 6.9 ns in
+     -
+   * - AXI4-Lite outputs and ``cfg_irq``
+     - clk_cfg
+     - north
+     - x 1,582 to 1,982
+     - Metal2
+     - 6.9 ns out
+     - 10 fF
+   * - ``clk_core``, ``clk_cfg``
+     -
+     - north
+     - x 1,644 to 1,706
+     - Metal2
+     -
+     -
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - own clock
+     - north
+     - x 1,934 to 1,935
+     - Metal2
+     - 40% in
+     -
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - see Scan
+     - north
+     - x 1,567 to 1,936
+     - Metal2
+     - 40% in shift
+     - 10 fF
+
+Positions are the pin centres along the edge, from the block's origin. Every AXI4-Lite output and every east output leaves from a register, and no path runs through the block from an input pin to an output pin.
+
+In the resolved SDC files each delay counts from the clock edge at the block's pin instead. For ``obs_tdata[0]`` at the slow corner, the maximum input delay is 2.7 ns plus the late arrival of 2.497 ns at the reference register, so 5.197 ns (hand-off run H1). An output delay loses the arrival instead, so ``fwd_tdata[0]`` has a maximum output delay of 4.2 - 2.137 = 2.063 ns, taken with the early arrival at which setup is captured. The reference registers and their arrivals are listed at the top of each SDC file. These numbers change with every layout, which is why the set is rebuilt from the layout and not kept by hand.
+
+Port timing through the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` builds a parent that holds only an instance of ``ssbv``, reads the hand-off LEF, Liberty, SDC and grade script in it, and takes the worst setup and hold slack through 25 sample ports at each corner. The block is timed on its routed layout with the project's own constraints, once as signed off and once without clock reconvergence credit. A view cannot carry that credit, because it arises where a port path and the reference register share clock buffers inside the block. The check fails where the view and the block without credit differ by more than 30 ps, or where a slack is negative. In run H1 all 150 paths passed. In run H2 only ``scan_out[15]`` failed, on hold (see Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Group
+     - Largest difference
+     - Credit lost, at most
+     - Least setup slack in the views
+     - Least hold slack in the views
+   * - obs inputs
+     - 0.6 ps
+     - 0
+     - 2.659 ns (slow)
+     - 0.161 ns (fast)
+   * - fwd, pss, rpt outputs
+     - 4.5 ps
+     - 128 ps
+     - 0.539 ns (slow)
+     - 0.109 ns (fast)
+   * - AXI4-Lite inputs
+     - 0.6 ps
+     - 0
+     - 6.500 ns (slow)
+     - 0.113 ns (fast)
+   * - AXI4-Lite outputs
+     - 1.7 ps
+     - 280 ps
+     - 7.018 ns (slow)
+     - 0.023 ns (fast)
+   * - scan inputs, shift
+     - 22 ps
+     - 0
+     - 20.471 ns (slow)
+     - 0.135 ns (fast)
+   * - scan outputs, shift
+     - 3.4 ps
+     - 280 ps
+     - 21.484 ns (slow)
+     - 0.019 ns (fast)
+
+The outputs on ``clk_cfg`` lose the most, because that tree starts with a chain of buffers that a launching register and the reference register share. A parent timed with the views therefore sees less hold margin on those outputs than the block has, down to about 20 ps at the fast corner. Their true margin is the block's own, 0.14 ns for ``cfg_rdata[0]`` and 0.13 ns for ``scan_out[15]``.
+
+Scan
+----
+
+Scan shift holds ``scan_en`` and ``scan_mode`` high, runs both clocks at 40 ns and gives every port 40% of the period. ``scan_mode`` also bypasses both reset synchronizers. ``scan_in[i]`` feeds chain *i*, which leaves on ``scan_out[i]``. A scan input is timed on the clock of its chain's first flop and a scan output on that of its last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 14
+     - clk_core
+     - 1,560 or 1,561
+   * - 15
+     - clk_cfg
+     - 324
+
+The lengths are those of flow run 6 (placement log) and will be refreshed with the next layout. Since commit 56f11a5 the flow stitches 16 chains within 10% of each other, and chain 15 starts with the register side's flops and passes into ``clk_core`` flops through a lockup latch. Its input then shifts on ``clk_cfg`` and its output on ``clk_core``, and every other chain stays on ``clk_core``. The constraints already say so, while the layout of flow run 6 still ends chain 15 on ``clk_cfg``. Timed with those constraints on that layout, ``scan_out[15]`` misses hold by 30 ps at the fast corner (hand-off run H2), which the restitched layout removes. With the chains of flow run 6 the longest chain sets the shift time, 1,561 cycles of 40 ns or 62.4 us a pattern load.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Pin
+     - Layer
+     - Shapes
+   * - ``VDD``
+     - TopMetal2
+     - 18 straps, 10 um wide, x 20.16 to 3,581.76, centred at y 61.34 and every 100 um up to 1,761.34
+   * - ``VSS``
+     - TopMetal2
+     - 18 straps, 10 um wide, same length, centred at y 41.34 and every 100 um up to 1,741.34
+
+On the workload of the testbench the block takes 150.4 mW at the typical corner (whole sign-off run 3), which is 125 mA at 1.2 V. Leakage is 0.04 mW of that at the typical corner. The static IR drop inside the block is 0.081% on VDD (0.974 mV) and 0.068% on VSS (0.814 mV), with every strap held at its ideal voltage along its whole length (whole sign-off run 3). That leaves 2.92% of the 3% budget, 35 mV, for the parent's grid and package. The block's figure leaves out the drop along its own straps, so the parent's share must cover it, and the parent must join every one of the 36 straps.
+
+The grid's DC current density stays within 80% of the technology LEF's limits, at most 62.7% of the derated limit on VDD Metal1 with a uniform input toggle rate of 0.1 (current check, flow run 6). ``ssbv_grade_current_limits`` returns the same derated limits from the parent's copy of the technology LEF.
+
+Layers, keep-outs and halos
+---------------------------
+
+The block routes its signals on Metal1 to Metal5 and its grid on Metal1 rails, Metal4 and Metal5 over the SRAMs, TopMetal1 and TopMetal2. The abstract closes Metal1 to Metal5 and TopMetal1 over the whole die, and leaves TopMetal2 open apart from the supply straps. The parent can route TopMetal2 across the block between the straps, keeping 5 um from them (rule TM2.bR applies beside the 10 um straps). Nothing of the parent may be placed or routed over the block on Metal1 to TopMetal1.
+
+The block's own rows start 20.16 um inside its west and east edges and 11.34 um or more inside the north and south edges, and its straps end 20.16 um short of the west and east edges. The signal pins are 0.2 um wide, 0.72 um deep and lie on the die edge. The densest run is on the north edge, about 150 pins in 416 um (2.7 um apart on average) against the Metal2 pitch of 0.48 um, so the parent needs no halo for access beyond its router's own spacing to the block's edge. Its cells may abut the block.
+
+The trunks of both clock trees inside the block use a rule of twice the width and twice the spacing on Metal4 and Metal5 (``ssbv_grade_trunk_rule``). The parent's tree that feeds the two clock pins should carry the same rule.
+
+SRAM pins tied inside
+---------------------
+
+Each of the 14 SRAMs (nine ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and five ``RM_IHPSG13_1P_512x64_c2_bm_bist``) has its BIST inputs held inactive, ``A_DLY`` tied high and ``A_BM`` tied to all ones in the RTL. No BIST pin reaches the block's edge, so a memory BIST of the chip cannot reach these SRAMs.
+
+Grade set-up
+------------
+
+``ssbv_grade.tcl`` defines three procedures and runs nothing when sourced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Procedure
+     - Sets
+   * - ``ssbv_grade_timing``
+     - Late and early derates on cells and nets, data slew 1.0 ns, clock slew 0.4 ns and fanout 8
+   * - ``ssbv_grade_trunk_rule``
+     - Non-default rule ``clock_trunk`` on a loaded layout
+   * - ``ssbv_grade_current_limits TECH_LEF``
+     - List of layer, type, LEF limit, 80% limit and unit
+
+The derates are taken from the grade's constraints of the commit that builds the set. Since commit a17dc18 the late derate is 1.113 (1.05 x 1.06, stacked) and the early one 0.95. Run H1 was built on commit a7ddbb2 with the earlier late derate of 1.11, and its figures above are from that build.
+
+Known misses and weaknesses
+---------------------------
+
+The block carries these items, which concern its parent:
+
+- The scan chains of flow run 6 are 324 to 1,561 flops long against the plan's 10%, until the restitched layout (see Scan).
+- One global-route gcell at the north-east corner of the last bank row is one track over its adjusted capacity. The detailed route is clean there.
+- The kit's extra DRC rules and the density check have not been run on the block, so the chip's release run must run them.
+- The grid current check uses a uniform toggle rate, not the workload's activity.
+- The two-cycle rule for the 512x64 SRAMs is checked by an assertion inside the block, and the capture two cycles after the read only through the decoded results.
+- A decode waits for the capture ring to hold the SSB's last symbol, so a stream that stops after a peak holds STATUS.DECODING until more samples come or the core is reset.
+- The RTL's own assertions ``read_spacing`` and ``sample_spacing`` can fire in the first two cycles from a random start state, before a reset acts. A chip simulation should hold them off until reset.
+
+The hand-off views carry these:
+
+- The views lose the clock reconvergence credit of the port paths, up to 280 ps on ``clk_cfg`` outputs (Port timing through the views). They are pessimistic there, never optimistic by more than the 30 ps tolerance.
+- The max and min RC corners scale capacitance only. No extraction of the block at a real max or min RC model was made, because the kit holds none.
+- The views leave out path exceptions with ``-through`` or ``-to``. The only such exception, the 512x64 SRAMs' two-cycle path, lies inside the block and touches no port.
+- The resolved SDC files still name the SRAMs' output pins for that exception. A parent that reads them with only the Liberty view gets a warning for each pin, and the exception does nothing there.
+- The port check samples 25 ports of the 317, a few from each group. The resets, ``scan_en`` and ``scan_mode`` were not sampled.
+- The abstract was checked against the DEF by the project's script. No router of a parent has used it yet.
