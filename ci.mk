@@ -25,7 +25,7 @@ check-route: $(BUILD)/6_final.odb
 	done; exit $$status
 
 # The whole sequence that every landing runs
-ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state views
+ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest
 
 # The block's sign-off: the project's own checks of the routed layout, which
 # fail on a clock slew over 0.4 ns among others, then the whole sign-off run
