@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Pins as white squares of 3 pixels
+# Pins as white squares of 5 pixels
 dict set index pin [dict size $index]
 dict set colours pin {255 255 255}
 set code [dict get $index pin]
@@ -53,8 +53,8 @@ foreach port [$block getBTerms] {
         set box [$pin getBBox]
         set x [expr {int(([$box xMin] + [$box xMax]) / 2 * $scale / $dbu)}]
         set y [expr {$height - 1 - int(([$box yMin] + [$box yMax]) / 2 * $scale / $dbu)}]
-        for {set dy -1} {$dy <= 1} {incr dy} {
-            for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -2} {$dy <= 2} {incr dy} {
+            for {set dx -2} {$dx <= 2} {incr dx} {
                 set px [expr {min(max($x + $dx, 0), $width - 1)}]
                 set py [expr {min(max($y + $dy, 0), $height - 1)}]
                 lset pixels [expr {$py * $width + $px}] $code
