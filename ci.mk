@@ -29,8 +29,13 @@ ci: function early-check check-floorplan gds check-route layout-checks layout-ch
 
 # The block's sign-off: the project's own checks of the routed layout, which
 # fail on a clock slew over 0.4 ns among others, then the whole sign-off run
-signoff: gds check-route layout-checks signoff-all
+# with the release bars, and last the grid current check on that run's IR
+# analysis
+signoff: gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest signoff-all
+	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DESIGN)
 
-# Every level from a clean checkout, then the whole sign-off
+# Every level from a clean checkout, then the whole sign-off; SIGNOFF_FLAGS
+# may add --record
+SIGNOFF_FLAGS ?=
 signoff-all:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)

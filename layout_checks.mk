@@ -27,22 +27,24 @@ TRUNK_LOWER_SHARE_PCT ?= 10
 TRUNK_SHARE_FROM_UM ?= 50
 TRUNK_PIN_REACH_UM ?= 10
 
-# Supply current at the slow corner, fed at the block's supply pins
-limits_key = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb"))[sys.argv[1]][sys.argv[2]])' $(1) $(2) 2>/dev/null)
-CURRENT_PIN_LAYER := $(call limits_key,routing,top_supply_layer)
-CURRENT_CORNER := slow_1p08V_125C
-CURRENT_SUPPLY ?= 1.08
-CURRENT_ACTIVITY ?= 0.1
+# Supply current at the workload's power, from the sign-off's IR analysis of
+# the layout in build/. Given on the command line, CURRENT_IR names a
+# finished sign-off output folder and no analysis is run.
+CURRENT_IR ?= $(LAYOUT_CHECKS)/current/signoff
+CURRENT_DEF ?= $(CHECK_ODB:.odb=.def)
+CURRENT_IR_TIMEOUT ?= 5400
 
 export CHECK_ODB CHECK_SPEF CLOCK_SLOW_CORNER CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT CLOCK_SLEW_LIMIT CLOCK_SLEW_TARGET
 export TRUNK_STUB_UM TRUNK_LOWER_SHARE_PCT TRUNK_SHARE_FROM_UM TRUNK_PIN_REACH_UM
-export CURRENT_LIMITS CURRENT_PIN_LAYER CURRENT_CORNER CURRENT_SUPPLY CURRENT_ACTIVITY
 
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-run-$(corner)-$(mode)))
 
-.PHONY: layout-checks check-clocks check-trunks check-current check-tm2 layout-checks-selftest $(CLOCK_RUNS)
+.PHONY: layout-checks check-clocks check-trunks check-current current-ir check-tm2 layout-checks-selftest current-selftest $(CLOCK_RUNS)
 
-layout-checks: check-clocks check-trunks check-current check-tm2
+# The current check reads the sign-off's IR analysis, which takes about 25
+# minutes of its own, so it runs apart: make signoff runs it on the whole
+# run's output folder afterwards.
+layout-checks: check-clocks check-trunks check-tm2
 
 # Runs a check with a time-out into a log, shows its verdict lines, and passes
 # only on exit 0 with a PASS line at the end
@@ -81,9 +83,16 @@ check-trunks:
 	$(call run_check,$(LAYOUT_CHECKS)/trunks.log,env TRUNK_REPORT=$(LAYOUT_CHECKS)/trunks.rpt $(PNR_RUN) scripts/check_trunks.tcl,trunks)
 
 # Current density of the supply grid
+current-ir:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@timeout $(CURRENT_IR_TIMEOUT) signoff run signoff/$(DESIGN).toml --only ir --out $(CURRENT_IR) > $(LAYOUT_CHECKS)/current_ir.log 2>&1 \
+		|| (echo "FAIL current: the sign-off's ir run stopped with exit status $$?, see $(LAYOUT_CHECKS)/current_ir.log"; \
+			tail -3 $(LAYOUT_CHECKS)/current_ir.log; exit 1)
+	@grep -E "^[A-Z/]+ +(power|ir) " $(LAYOUT_CHECKS)/current_ir.log
+
 check-current: THREADS = $(CHECK_THREADS)
-check-current:
-	$(call run_check,$(LAYOUT_CHECKS)/current.log,env CURRENT_WORK=$(LAYOUT_CHECKS)/current $(PNR_RUN) scripts/check_current.tcl,current)
+check-current: $(if $(filter file,$(origin CURRENT_IR)),current-ir)
+	$(call run_check,$(LAYOUT_CHECKS)/current.log,$(PYTHON) scripts/check_current.py --ir $(CURRENT_IR) --limits $(CURRENT_LIMITS) --def $(CURRENT_DEF) --odb $(CHECK_ODB) --work $(LAYOUT_CHECKS)/current --dump "$(PNR_RUN)",current)
 
 # TopMetal2 wide-line spacing
 check-tm2:
@@ -115,19 +124,31 @@ layout-checks-selftest:
 	@BAD_ODB=$(SELFTEST)/bad/trunks.odb $(PNR_RUN) scripts/bad_trunks.tcl > $(SELFTEST)/bad/trunks.log 2>&1 \
 		|| (echo "FAIL selftest: no bad layout for trunks"; tail -5 $(SELFTEST)/bad/trunks.log; exit 1)
 	@tail -1 $(SELFTEST)/bad/trunks.log
-	@BAD_ODB=$(SELFTEST)/bad/current.odb $(PNR_RUN) scripts/bad_current.tcl > $(SELFTEST)/bad/current.log 2>&1 \
-		|| (echo "FAIL selftest: no bad layout for current"; tail -5 $(SELFTEST)/bad/current.log; exit 1)
-	@tail -1 $(SELFTEST)/bad/current.log
 	@$(PYTHON) scripts/bad_tm2.py $(CHECK_GDS) $(SELFTEST)/bad/tm2.gds
 	@head -c 1000000 $(CHECK_ODB) > $(SELFTEST)/bad/truncated.odb
 	$(call expect_failure,check-clocks,CHECK_ODB=$(SELFTEST)/bad/clocks.odb,FAIL slew slow_1p08V_125C func,clocks)
 	$(call expect_failure,check-trunks,CHECK_ODB=$(SELFTEST)/bad/trunks.odb,FAIL trunk clk_cfg: no trunk rule|12.00 um of Metal5 at 0.200 um wide|2.00 um of Metal5 at 0.200 um wide and away from vias|20.00 um segment on Metal1 to Metal3|% of the wire on Metal1 to Metal3,trunks)
-	$(call expect_failure,check-current,CHECK_ODB=$(SELFTEST)/bad/current.odb,FAIL current VDD Metal1|FAIL current VDD TopVia1,current)
 	$(call expect_failure,check-tm2,CHECK_GDS=$(SELFTEST)/bad/tm2.gds,FAIL tm2: space 3.000 um over 100.00 um,tm2)
 	$(call expect_failure,check-clocks,CHECK_SPEF=$(SELFTEST)/missing.spef,cannot read $(SELFTEST)/missing.spef,clocks_missing)
 	$(call expect_failure,check-trunks,CHECK_ODB=$(SELFTEST)/missing.odb,cannot read $(SELFTEST)/missing.odb,trunks_missing)
-	$(call expect_failure,check-current,CURRENT_LIMITS=$(SELFTEST)/missing.csv,cannot read $(SELFTEST)/missing.csv,current_missing)
 	$(call expect_failure,check-tm2,CHECK_GDS=$(SELFTEST)/missing.gds,cannot read $(SELFTEST)/missing.gds,tm2_missing)
 	$(call expect_failure,check-trunks,CHECK_ODB=$(SELFTEST)/bad/truncated.odb,FAIL trunks: stopped with exit status,trunks_truncated)
-	$(call expect_failure,check-current,CHECK_TIMEOUT=1,FAIL current: timed out after 1 s,current_timeout)
 	@echo "PASS layout-checks-selftest"
+
+# Self-test of the current check, on bad copies of an IR output folder
+current-selftest:
+	@mkdir -p $(SELFTEST)/bad
+	@$(PYTHON) scripts/bad_current.py $(CURRENT_IR) $(SELFTEST)/bad/current > $(SELFTEST)/bad/current.log 2>&1 \
+		|| (echo "FAIL selftest: no bad ir output for current"; tail -5 $(SELFTEST)/bad/current.log; exit 1)
+	@tail -1 $(SELFTEST)/bad/current.log
+	@grep -v "^TopMetal2," $(CURRENT_LIMITS) > $(SELFTEST)/bad/current_limits.csv
+	$(call expect_failure,check-current,CURRENT_IR=$(SELFTEST)/bad/current/over,FAIL current VDD Metal1|VDD over the limit in 1 wire pieces and 0 vias|VSS over the limit in 0 wire pieces and 0 vias,current)
+	@segment=$$(cat $(SELFTEST)/bad/current/over/segment.txt); \
+	if grep -F "FAIL current VDD Metal1: " $(SELFTEST)/current.log | grep -qF "$$segment"; then \
+		echo "PASS selftest current: the worst VDD Metal1 piece is the raised one, $$segment"; \
+	else echo "FAIL selftest current: the raised piece $$segment is not the one reported"; exit 1; fi
+	$(call expect_failure,check-current,CURRENT_IR=$(SELFTEST)/bad/current/garbled,cannot read line 2 of $(SELFTEST)/bad/current/garbled/ir/VDD.current.csv,current_garbled)
+	$(call expect_failure,check-current,CURRENT_IR=$(CURRENT_IR) CURRENT_LIMITS=$(SELFTEST)/bad/current_limits.csv,has no limit for TopMetal2,current_limit)
+	$(call expect_failure,check-current,CURRENT_IR=$(SELFTEST)/missing,cannot read $(SELFTEST)/missing/ir/VDD.current.csv,current_missing)
+	$(call expect_failure,check-current,CURRENT_IR=$(CURRENT_IR) CHECK_TIMEOUT=1,FAIL current: timed out after 1 s,current_timeout)
+	@echo "PASS current-selftest"

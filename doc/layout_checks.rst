@@ -20,15 +20,15 @@ The routed ``ssbv`` block gets four checks of our own beside the sign-off comman
      - Database
      - ``trunks.rpt`` (one line a net), ``trunks.log``
    * - ``check-current``
-     - ``scripts/check_current.tcl``
-     - Database, parasitics, slow Liberty, current limits
-     - ``current/current.rpt``, ``current.log``
+     - ``scripts/check_current.py``, ``scripts/check_current.tcl``
+     - The sign-off's IR output and ``report.json``, database, current limits
+     - ``current/current.rpt``, ``current.log``, ``current_ir.log``
    * - ``check-tm2``
      - ``scripts/check_tm2.py``
      - Merged GDS, the PDK's KLayout layer and rule files
      - ``tm2.rpt``, ``tm2.log``
 
-``make layout-checks`` runs all four. The inputs are make variables, so the checks can run on a copy of a layout while ``build/`` is being rebuilt, for example ``make check-trunks CHECK_ODB=/tmp/copy/6_final.odb LAYOUT_CHECKS=/tmp/copy/checks``.
+``make layout-checks`` runs the clock, trunk and TopMetal2 checks. The current check reads the sign-off's IR analysis, which takes about 25 minutes, so ``make signoff`` runs it last, on the output folder of the whole run, and ``make ci`` does not run it. The inputs are make variables, so the checks can run on a copy of a layout while ``build/`` is being rebuilt, for example ``make check-trunks CHECK_ODB=/tmp/copy/6_final.odb LAYOUT_CHECKS=/tmp/copy/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -42,12 +42,21 @@ The routed ``ssbv`` block gets four checks of our own beside the sign-off comman
      - clocks, trunks, current
    * - ``CHECK_SPEF``
      - ``$(BUILD)/6_final.spef``
-     - clocks, current
+     - clocks
    * - ``CHECK_GDS``
      - ``$(BUILD)/6_final.gds``
      - tm2
    * - ``CURRENT_LIMITS``
      - ``$(BUILD)/grade_current_limits.csv``
+     - current
+   * - ``CURRENT_IR``
+     - ``$(LAYOUT_CHECKS)/current/signoff``, made by ``current-ir``
+     - current
+   * - ``CURRENT_DEF``
+     - ``CHECK_ODB`` with ``.def`` in place of ``.odb``
+     - current, for its checksum
+   * - ``CURRENT_IR_TIMEOUT``
+     - 5400 s for the sign-off's ir run
      - current
    * - ``LAYOUT_CHECKS``
      - ``$(BUILD)/checks``
@@ -56,7 +65,7 @@ The routed ``ssbv`` block gets four checks of our own beside the sign-off comman
      - 1200 s for each layout session
      - all
 
-None of the checks reads the final DEF or the routed netlist. Every layout session runs on 4 threads.
+Apart from the checksum that the current check takes of the final DEF, none of the checks reads the final DEF or the routed netlist. Every layout session runs on 4 threads.
 
 Clock tree
 ----------
@@ -114,11 +123,129 @@ The bounds were set from the R1 layout, whose longest Metal1 to Metal3 piece is 
 Supply current density
 ----------------------
 
-The current check runs at the slow corner (1.08 V, 125 C) with the functional constraints and the extracted parasitics. No workload activity is read. Every input toggles in 10% of the clock cycles (``CURRENT_ACTIVITY``) at a duty of 0.5 and the timer spreads that through the logic, while the clocks toggle at their own rate. This gives 291.0 mW on the R1 layout. The specification gives no power figure to compare with, so the report states the power it used.
+The current check judges the supply grid at the power of the testbench's workload. It takes the current of every grid resistor from the sign-off's own IR analysis, so that the currents rest on the same workload, instance power and grid model as the sign-off's ir check. That analysis runs the workload (``test=workload``, seed 1) on the final netlist, takes the power of each instance at the typical corner (1.20 V, 25 C) in the functional mode, and solves VDD and VSS with the sources on their 18 TopMetal2 pins each. The sign-off writes ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` to its output folder. Each line holds the two nodes of one resistor (layer, x and y in microns) and its current in amperes, about 930,000 lines a net on flow run 6.
 
-The layout tool's power grid analysis solves VDD and VSS with the electromigration output on. Each net is fed along every pin on the supply layer that the sign-off limits file names (TopMetal2), with one source per pin width. The check then takes the current of every resistor of the grid. The current of a wire piece is divided by the width, across the current, of the widest grid shape that holds both its ends, whether strap, rail, via enclosure or SRAM pin. The resistors inside one via array are summed and divided by its cut count. The worst piece and via of each layer are compared with the limits that the power grid stage writes to ``grade_current_limits.csv``: 80% of the technology LEF's DC average current density, taken as the 125 C value. A layer over its limit fails, and so do a layer without resistors and a resistor that matches no shape.
+The sign-off writes these files only while it runs. ``make signoff`` therefore runs ``check-current`` and its self-test after the whole run, with ``CURRENT_IR=build/signoff/ssbv``, so that the check reads the IR analysis of the run that signs the layout off. Run alone, ``check-current`` first runs a step of its own, the ``current-ir`` target:
+
+.. code-block:: sh
+
+   signoff run signoff/ssbv.toml --only ir --out build/ssbv/checks/current/signoff
+
+It reads the layout in ``build/`` that the configuration names, writes its verdict lines to ``current_ir.log`` and fails on any exit status but 0 or after ``CURRENT_IR_TIMEOUT``. On flow run 6 it took 22 and 29 minutes in two runs, about half of that to build and run the workload simulation on the routed netlist. To read a finished folder instead, give it on the command line, for example ``make check-current CURRENT_IR=build/signoff/ssbv`` after a whole run. No analysis is then run.
+
+Before it reads a current, the check makes sure that the folder belongs to the layout it measures. The ir check in ``report.json`` must be ``pass``, and the checksum of the DEF that the run read must equal that of ``CURRENT_DEF``, the final DEF that was written with ``CHECK_ODB``. The power it reports is the sum of the sign-off's instance power table (``power/instances.tsv``), which the analysis was fed with, because a run with ``--only ir`` lists no power check in ``report.json``.
+
+The current files hold no widths. The layout tool writes the VDD and VSS shapes of ``CHECK_ODB`` to ``current/shapes.csv``: the special wires, every via array with its cut count and enclosures, and the supply pins of every cell and SRAM. The check places each resistor on these shapes:
+
+- A wire piece is divided by the width across the current of the widest shape that holds both its ends. For a diagonal piece that is the shorter side of the shape.
+- The analysis also joins a rail node to a node of a cell supply pin that overlaps the rail. We take such a hop at the narrower of the two shapes, which overstates its density.
+- A via resistor belongs to the nearest array of its cut layer, measured from either end, within 5 um. The currents of one array are summed and divided by its cut count.
+
+The worst piece and via of each layer are compared with the limits that the power grid stage writes to ``grade_current_limits.csv``. These are 80% of the technology LEF's DC average current density, which we take as the 125 C value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Layers
+     - LEF
+     - Limit
+     - Unit
+   * - Metal1
+     - 1
+     - 0.8
+     - mA/um of width
+   * - Metal2 to Metal5
+     - 2
+     - 1.6
+     - mA/um of width
+   * - Via1 to Via4
+     - 0.4
+     - 0.32
+     - mA per cut
+   * - TopVia1
+     - 1.4
+     - 1.12
+     - mA per cut
+   * - TopMetal1
+     - 15
+     - 12
+     - mA/um of width
+   * - TopVia2
+     - 10
+     - 8
+     - mA per cut
+   * - TopMetal2
+     - 16
+     - 12.8
+     - mA/um of width
+
+A layer over its limit fails the check. So do a resistor that lies on no shape, a via resistor with no array in reach, a layer that holds grid wires or pins but no resistor, a missing file, a line that cannot be parsed, a layer missing from the limits and a time-out. Metal2 and Metal3 hold no wire of the grid, only the pads of the via stacks from Metal1 to Metal4, so the analysis puts no resistor on them and the report lists them as via pads only.
 
 The TopMetal2 straps hold the sources, so they carry no current in this model. How the parent design feeds them is left to the parent's own grid analysis.
+
+The table gives the worst piece or via of each layer on flow run 6, from the ir output of whole sign-off run 3 (150.4 mW). Use is the share of the limit above. The check's own ``current-ir`` step on the same layout wrote current files that are identical, byte for byte, to those of whole sign-off run 3, and the check gave the same table from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 18 12 24
+
+   * - Layer
+     - VDD worst
+     - Use
+     - VSS worst
+     - Use
+     - Size at the worst
+   * - Metal1
+     - 0.155
+     - 19.4%
+     - 0.200
+     - 25.0%
+     - 0.26 um (cell pin)
+   * - Via1 to Via4
+     - 0.0062
+     - 1.9%
+     - 0.0062
+     - 1.9%
+     - 10 cuts
+   * - Metal4
+     - 0.020
+     - 1.2%
+     - 0.025
+     - 1.6%
+     - 2.81 um (SRAM pin)
+   * - Metal5
+     - 0.036
+     - 2.3%
+     - 0.028
+     - 1.8%
+     - 2.00 um
+   * - TopVia1
+     - 0.021
+     - 1.9%
+     - 0.017
+     - 1.5%
+     - 4 cuts
+   * - TopMetal1
+     - 0.064
+     - 0.5%
+     - 0.061
+     - 0.5%
+     - 4.00 um
+   * - TopVia2
+     - 0.046
+     - 0.6%
+     - 0.042
+     - 0.5%
+     - 10 cuts
+   * - TopMetal2
+     - 0.000
+     - 0.0%
+     - 0.000
+     - 0.0%
+     - 10.00 um
+
+Densities are in mA/um for wires and mA per cut for vias. Both Metal1 worsts are diagonal resistors inside a cell's supply pin, taken at the pin's 0.26 um side. The worst straight piece of a 0.44 um rail carries 0.128 mA/um on VDD and 0.131 mA/um on VSS. Every via resistor on that output lies within 3.00 um of its array.
 
 TopMetal2 spacing
 -----------------
@@ -148,8 +275,8 @@ Each target was run on the final layout of flow run 6, the layout of whole sign-
      - 1 s
    * - check-current
      - pass
-     - 295.0 mW. Highest use 62.7% (VDD Metal1, 0.502 of 0.8 mA/um); VSS at most 44.9% (Metal5, 0.719 of 1.6 mA/um)
-     - 7 s
+     - Workload power 150.4 mW, from the ir output of whole sign-off run 3. Highest use 25.0% (VSS Metal1, 0.200 of 0.8 mA/um) and 19.4% on VDD (Metal1, 0.155 mA/um). Every other layer at most 2.3%
+     - 31 s, after 22 to 29 min for ``current-ir``
    * - check-tm2
      - pass
      - 36 TopMetal2 polygons, all wider than 5 um. Closest wide parallel run 10.000 um over 3,561.6 um
@@ -158,7 +285,7 @@ Each target was run on the final layout of flow run 6, the layout of whole sign-
 Self-test
 ---------
 
-``make layout-checks-selftest`` makes a bad copy of each input from the real one under ``checks/selftest/bad/``, runs each check on it and passes only if the check fails with the expected message. It also runs each check on a missing input, the trunk check on a cut-off database, and the current check with a 1 s time-out. On flow run 6 every bad input failed as expected (54 s).
+``make layout-checks-selftest`` makes a bad copy of each input from the real one under ``checks/selftest/bad/``, runs each check on it and passes only if the check fails with the expected message. It also runs each check on a missing input and the trunk check on a cut-off database. ``make current-selftest`` does the same for the current check from the IR output folder in ``CURRENT_IR``, and adds a cut-off line, limits without TopMetal2 and a 1 s time-out. ``make signoff`` runs it after ``check-current`` on the whole run's folder; ``make ci`` runs neither. On flow run 6, with the output of the check's own ``current-ir`` step, every bad input failed as expected (95 s).
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +301,8 @@ Self-test
      - ``scripts/bad_trunks.tcl`` drops the rule from ``clk_cfg``, adds a 20 um Metal2 run, a 12 um default-width Metal5 run and a 2 um one 40 um away to ``clknet_0_clk_core``, and thirty 2.5 um Metal3 stubs to ``clk_core`` (12.3% of its wire)
      - ``no trunk rule``, ``12.00 um of Metal5 at 0.200 um wide``, ``away from vias``, ``20.00 um segment``, ``% of the wire on Metal1 to Metal3``
    * - current
-     - ``scripts/bad_current.tcl`` removes the TopVia2 arrays of VDD (792 of 810) except those on the TopMetal1 strap nearest the die centre. On R1 Metal1 reached 1.737 mA/um, Metal5 5.155 mA/um and TopVia1 2.806 mA/cut
-     - ``FAIL current VDD Metal1``, ``FAIL current VDD TopVia1``
+     - ``scripts/bad_current.py`` copies the ir output and sets the first straight Metal1 piece of VDD to 10 mA, which is over the limit on any rail narrower than 12.5 um. On flow run 6 that piece, (20.2950, 1716.1200) to (20.5550, 1716.1200), reached 11.05 mA/um, and the self-test also checks that the failure names it. A second copy cuts the first line of ``VDD.current.csv`` short
+     - ``FAIL current VDD Metal1``, ``VDD over the limit in 1 wire pieces and 0 vias``, ``cannot read line 2 of``, ``has no limit for TopMetal2``
    * - tm2
      - ``scripts/bad_tm2.py`` adds a 100 x 6 um TopMetal2 line 3 um above the northernmost strap (VDD on R1)
      - ``FAIL tm2: space 3.000 um over 100.00 um``
@@ -183,7 +310,9 @@ Self-test
 Limits of the checks
 --------------------
 
-- The current densities rest on the timer's propagated input activity, not on a workload. The testbench's workload was not replayed on the netlist.
+- The currents come from one workload run (``test=workload``, seed 1) at the typical corner, and are its average over the run. Peak and RMS currents are not checked, and neither is the power at the slow corner.
+- The power is the typical corner's (25 C), while the limits stand for 125 C. The LEF gives one limit a layer with no temperature, and the specification takes it as the 125 C value.
+- The widths come from our own placing of the sign-off's resistors on the layout's shapes, not from the analysis itself. A hop between a rail and a cell pin is taken at the narrower shape.
 - The TopMetal2 straps are taken as fed along their whole length, so their own current is not checked.
 - Insertion delay and skew are late arrivals with the grade's derate at every corner, as the flow's clock report has them. Early arrivals are not reported.
 - The trunk bounds of 3.0 um, 10% and 10 um near pins are this check's own, set from the routed layouts with some margin, and not the specification's.
