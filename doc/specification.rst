@@ -250,7 +250,7 @@ The grid has Metal1 rails, TopMetal1 and TopMetal2 straps, and the block's suppl
 Timing constraints
 ------------------
 
-Each sign-off mode has one SDC. ``ssbv_func.sdc`` holds ``scan_en`` and ``scan_mode`` at 0 and gives the clocks 7.692 and 15.384 ns and the port budgets, which count from the mean clock arrival at the registers once the tree is built. ``ssbv_shift.sdc`` holds both at 1, runs both clocks at 40 ns and gives every port 40% of its period. The layout flow repairs against ``ssbv_flow.sdc``, which is the functional SDC with ``scan_en`` left free and hold timed from the reset ports, so that one repair covers the scan enable tree and the shift paths. It also builds data slew to 0.8 ns, because the sign-off extraction reads long routed nets up to 15% slower than the flow's own. The hand-off timing views are written from ``ssbv_views.sdc``, which reads the functional or the shift SDC without port drivers and loads (the parent design brings them), one session for each mode and corner. The hand-off also carries each mode's constraints as the timer resolved them on the routed layout (Integration of the SSB verifier).
+Each sign-off mode has one SDC. ``ssbv_func.sdc`` holds ``scan_en`` and ``scan_mode`` at 0 and gives the clocks 7.692 and 15.384 ns and the port budgets, which count from the mean clock arrival at the registers once the tree is built. ``ssbv_shift.sdc`` holds both at 1, runs both clocks at 40 ns and gives every port 40% of its period. The layout flow repairs against ``ssbv_flow.sdc``, which is the functional SDC with ``scan_en`` left free and hold timed from the reset ports, so that one repair covers the scan enable tree and the shift paths. It also builds data slew to 0.8 ns, because the sign-off extraction reads long routed nets up to 15% slower than the flow's own. The hand-off timing views are written from ``ssbv_views.sdc``, which reads the functional or the shift SDC without port drivers and loads (the parent design brings them), one session for each mode and corner. The hand-off also carries each mode's constraints as the timer resolved them on the routed layout (Integrating the SSB verifier).
 
 Scan
 ----
