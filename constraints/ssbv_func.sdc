@@ -25,7 +25,7 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
-# The RTL never reads a 512x64 macro in two consecutive cycles and captures
+# The RTL never accesses a 512x64 macro in the cycle after a read and captures
 # its output exactly two cycles after the read; a testbench assertion checks that rule.
 set wide_memories [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
 set wide_memory_outputs [get_pins -of_objects $wide_memories -filter "direction == output"]

@@ -183,7 +183,7 @@ Work buffer and handshakes
 
 The unit owns the work buffer from the cycle after it accepts a trigger until ``fft_done``. From the cycle of ``fft_done`` on, and while it is idle, the buffer belongs to the PBCH unit through ``wb_en``, ``wb_we``, ``wb_addr``, ``wb_wdata`` and ``wb_rdata``, which pass straight to the wrapper. The PBCH unit must raise ``pbch_busy`` within two cycles after ``fft_done``. The unit becomes idle at the first cycle, three or more cycles after ``fft_done``, in which ``pbch_busy`` is low, and takes the buffer back only with the next trigger. ``trig_ready`` is registered and high only while the unit is idle and ``pbch_busy`` was low in the cycle before, so a new trigger is never taken while the PBCH unit holds the buffer. Every change of owner lies several cycles after the last access of the previous owner, so no one reads the buffer in two consecutive cycles across it.
 
-The unit itself reads the work buffer at most every fourth cycle in a pass and every second cycle in the search, and captures the data exactly two cycles after the read. Pass writes fall in the cycles between reads. Ring reads come at most every second cycle.
+The unit itself reads the work buffer at most every fourth cycle in a pass and every second cycle in the search, and captures the data exactly two cycles after the read. A pass write is held one cycle, so that it reaches the macro on the edge that captures the read before it and never in the cycle after a read. An assertion in the unit checks that a held write never takes the cycle of a read. Ring reads come at most every second cycle.
 
 ``busy`` is high from the cycle after a trigger is accepted through the ``fft_done`` cycle.
 

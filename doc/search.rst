@@ -172,4 +172,4 @@ Total                                          43
 Capture ring
 ------------
 
-``ssbv_capture`` pairs HB1 outputs into words, the even sample in bits 31:0, and writes a word in the cycle after the odd sample arrives, or one cycle later if ``rd_en`` is high then. ``sample_count`` rises by two in the cycle after that write, so every sample below it can be read. A read with ``rd_en`` in cycle *r* reaches the macro at the end of that cycle, and the macro's output passes a four-way select to ``rd_data`` with ``rd_valid`` in cycle *r* + 2. The user takes it there, so the macro output has the two cycles of the multicycle path in the constraints. ``rd_en`` must not be high in two consecutive cycles, which assertions in the unit and in each ring macro's wrapper check.
+``ssbv_capture`` pairs HB1 outputs into words, the even sample in bits 31:0, and writes a word in the first cycle after the odd sample arrives in which ``rd_en`` is low and no read was issued in the cycle before, so that a macro is never accessed between a read and its capture. An assertion checks that a word is never completed while the one before is still waiting. ``sample_count`` rises by two in the cycle after that write, so every sample below it can be read. A read with ``rd_en`` in cycle *r* reaches the macro at the end of that cycle, and the macro's output passes a four-way select to ``rd_data`` with ``rd_valid`` in cycle *r* + 2. The user takes it there, so the macro output has the two cycles of the multicycle path in the constraints. ``rd_en`` must not be high in two consecutive cycles, and a ring macro takes no access at all in the cycle after a read, which assertions in the unit and in each ring macro's wrapper check.

@@ -201,7 +201,7 @@ Memories
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - Three FFT symbols (words 0 to 383, two bins a word), LLRs and scratch
 
-The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.71 and 7.15 ns with the late derate of 1.113, against 7.46 ns of period less setup uncertainty. Every bank output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never reads a 512x64 macro in two consecutive cycles and captures its output exactly two cycles after the read. Within those two cycles the ring's output passes one four-way select. The constraints carry a two-cycle multicycle path from those macros, and a testbench assertion checks the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.
+The slow Liberty gives a clock-to-output time of 5.13 ns for the bank and 6.42 ns for the 512x64 macro, 5.71 and 7.15 ns with the late derate of 1.113, against 7.46 ns of period less setup uncertainty. Every bank output therefore goes straight to a flop beside the macro. A 512x64 read cannot fit one cycle, so the RTL never accesses a 512x64 macro in the cycle after a read, neither to read nor to write, and captures its output exactly two cycles after the read. The kit's model holds the output through a write, but its datasheet does not say so and its Liberty arc from the clock to the output has no condition, so a write there would launch a new output inside the two-cycle path. Within those two cycles the ring's output passes one four-way select. The constraints carry a two-cycle multicycle path from those macros, and testbench assertions in the macro wrapper check the rule. A_DLY is tied high, the BIST inputs are held inactive, and A_BM is all ones.
 
 Size
 ----

@@ -1,6 +1,7 @@
 // Capture ring of the last 4,096 HB1 samples in four 512x64 macros.
 // Two samples go to a word, the even one in bits 31:0, and a word is written
-// in the first cycle without a read, so reads are never held up. A read
+// in the first cycle that neither reads nor follows a read, so reads are never
+// held up and a macro's output stays put until the read is captured. A read
 // reaches the macro in the cycle of rd_en, and rd_data carries the addressed
 // macro's output two cycles later, with rd_valid.
 module ssbv_capture (
@@ -55,7 +56,7 @@ module ssbv_capture (
 
     // The next word to write is sample_count / 2, modulo the ring
     assign write_addr = sample_count[11:1];
-    assign write_now = write_pending && !rd_en;
+    assign write_now = write_pending && !rd_en && !read_delay;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -125,7 +126,12 @@ module ssbv_capture (
         end
     end
 
-    // Writes only find a free cycle if reads are at least two cycles apart
+    // A completed word must find the last one written, since writes now also
+    // wait out the cycle after each read
+    word_kept : assert property (@(posedge clk) disable iff (rst || !reset_seen) hb_valid && odd |-> !write_pending || write_now)
+        else $error("ssbv_capture: word completed while the last one was still waiting");
+
+    // Reads at least two cycles apart, for the two-cycle path from the macros
     read_spacing : assert property (@(posedge clk) disable iff (rst || !reset_seen) rd_en |=> !rd_en)
         else $error("ssbv_capture: rd_en in two consecutive cycles");
 

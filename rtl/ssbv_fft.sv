@@ -541,16 +541,31 @@ module ssbv_fft (
   logic        pass_we;
   logic [8:0]  pass_address;
   logic [63:0] pass_wdata;
+  logic        write_held;
+  logic [8:0]  write_held_address;
+  logic [63:0] write_held_data;
+
+  // A pass write waits one cycle, so that it reaches the macro on the edge that
+  // captures the preceding read and never between that read and its capture.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= writing;
+    end
+    write_held_address <= {symbol - 2'd1, write_word_index};
+    write_held_data <= write_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_en <= 1'b0;
     end else begin
-      pass_en <= (sample_issue && !loading && !slot[0]) || writing;
+      pass_en <= (sample_issue && !loading && !slot[0]) || write_held;
     end
-    pass_we <= writing;
-    pass_address <= writing ? {symbol - 2'd1, write_word_index} : {symbol - 2'd1, work_word_index};
-    pass_wdata <= write_data;
+    pass_we <= write_held;
+    pass_address <= write_held ? write_held_address : {symbol - 2'd1, work_word_index};
+    pass_wdata <= write_held_data;
   end
 
   // Work buffer owner: the PBCH unit while idle or lent, the SSS search, else the
@@ -610,5 +625,19 @@ module ssbv_fft (
       work_word <= work_rdata;
     end
   end
+
+  // Assertions wait for the first reset, since a random start state can break them before it
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A held pass write must never take the cycle of a pass read
+  write_slot : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      !(write_held && sample_issue && !loading && !slot[0]))
+    else $error("ssbv_fft: held write in the cycle of a work buffer read");
 
 endmodule

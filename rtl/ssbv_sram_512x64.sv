@@ -44,4 +44,10 @@ module ssbv_sram_512x64 (
     read_spacing : assert property (@(posedge clk) disable iff (rst || !reset_seen) (en && !we) |=> !(en && !we))
         else $error("ssbv_sram_512x64: read in two consecutive cycles");
 
+    // The read data is taken two cycles after the read, so the macro must not be
+    // written in between either. The kit's model holds A_DOUT through a write with
+    // A_REN low, but the datasheet does not say so and the Liberty arc is unconditional.
+    read_hold : assert property (@(posedge clk) disable iff (rst || !reset_seen) (en && !we) |=> !en)
+        else $error("ssbv_sram_512x64: access in the cycle after a read");
+
 endmodule
