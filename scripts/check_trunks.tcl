@@ -71,9 +71,10 @@ set total_length 0.0
 set total_lower 0.0
 set landings 0
 set longest_landing 0
-# Whether a box lies wholly inside the union of others, tested cell by cell
-# on the grid of their edges
-proc covered {box boxes} {
+# The part of a box that the union of others leaves uncovered, as its
+# bounding box, tested cell by cell on the grid of their edges; empty when
+# the box is covered
+proc uncovered {box boxes} {
     lassign $box x0 y0 x1 y1
     set xs [list $x0 $x1]
     set ys [list $y0 $y1]
@@ -91,6 +92,7 @@ proc covered {box boxes} {
     }
     set xs [lsort -integer -unique $xs]
     set ys [lsort -integer -unique $ys]
+    set left {}
     for {set i 1} {$i < [llength $xs]} {incr i} {
         set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
         for {set j 1} {$j < [llength $ys]} {incr j} {
@@ -103,12 +105,18 @@ proc covered {box boxes} {
                     break
                 }
             }
-            if {!$inside} {
-                return 0
+            if {$inside} continue
+            set cell [list [lindex $xs $i-1] [lindex $ys $j-1] [lindex $xs $i] [lindex $ys $j]]
+            if {$left eq ""} {
+                set left $cell
+            } else {
+                lassign $left lx0 ly0 lx1 ly1
+                lassign $cell cx0 cy0 cx1 cy1
+                set left [list [expr {min($lx0, $cx0)}] [expr {min($ly0, $cy0)}] [expr {max($lx1, $cx1)}] [expr {max($ly1, $cy1)}]]
             }
         }
     }
-    return 1
+    return $left
 }
 
 set patches 0
@@ -171,13 +179,20 @@ foreach net $trunks {
         set reach [expr {round($stub_limit * $dbu)}]
         set pin_reach [expr {round($pin_reach_um * $dbu)}]
         set pin_boxes [lmap pin [$net getITerms] { [$pin getInst] getBBox }]
-        # A patch that lies wholly inside the net's own wide wire on its layer,
-        # as the router leaves at a one-track jog, narrows nothing
+        # Where a trunk steps one track over, the router joins the two wide
+        # runs with default-width patches. A patch whose part outside the
+        # net's own wide wire fits within one pitch of its layer both ways
+        # narrows no run, and passes as such.
         foreach piece $narrow {
             lassign $piece layer x0 y0 x1 y1 segment
-            if {[info exists wide_boxes($layer)] && [covered [list $x0 $y0 $x1 $y1] $wide_boxes($layer)]} {
-                incr patches
-                continue
+            if {[info exists wide_boxes($layer)]} {
+                set left [uncovered [list $x0 $y0 $x1 $y1] $wide_boxes($layer)]
+                set pitch [[[$block getTech] findLayer $layer] getPitch]
+                if {$left eq "" || ([lindex $left 2] - [lindex $left 0] <= $pitch
+                        && [lindex $left 3] - [lindex $left 1] <= $pitch)} {
+                    incr patches
+                    continue
+                }
             }
             set landed 0
             foreach box $pin_boxes {
@@ -239,7 +254,7 @@ puts [format "trunks: %d nets, %.0f um of wire, %.1f%% of it on Metal1 to Metal3
     [llength $trunks] $total_length [expr {100.0 * $total_lower / $total_length}]]
 puts [format "trunks: %d narrow Metal4 and Metal5 pieces next to vias or pins, the longest %.2f um (at most %.1f)" \
     $landings [expr {double($longest_landing) / $dbu}] $stub_limit]
-puts "trunks: $patches narrow patches inside their net's own wide wire"
+puts "trunks: $patches narrow patches within a pitch of their net's own wide wire"
 puts [format "trunks: longest Metal1 to Metal3 segment %.2f um (at most %.1f), worst share %.1f%% on nets over %g um (at most %g%%)" \
     $worst_stub $stub_limit $worst_share $share_from $share_limit]
 if {$failed} {
