@@ -165,6 +165,16 @@ foreach a $boxes {
 }
 puts "floorplan: $channels channels under $halo um blocked softly"
 
+# North bank row's east corner
+# The last bank of the north row has pins up to its north-east corner, and
+# cells in the first rows east of its halo pull their nets along the pin edge
+# into the corner gcell (one track over at global route, flow runs 6 and 8).
+# Those rows stay empty beside the bank and its halo.
+set last_bank [macro RM_IHPSG13_1P_256x32_c2_bm_bist "g_lane\[[expr {$north_banks - 1}]\]."]
+set box [$last_bank getBBox]
+odb::dbBlockage_create $block [expr {[$box xMax] + [um $halo]}] [$box yMin] \
+    [expr {[$box xMax] + 2 * [um $halo]}] [expr {[$box yMax] + [um $halo]}]
+
 # Pins
 # Samples enter on the west edge and leave on the east edge, next to the front
 # end and the report registers. The register interface, clocks, resets and

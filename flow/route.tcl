@@ -47,8 +47,11 @@ if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
 # Trunk mending
 # The router narrows a trunk to the default width next to a pin, and where
 # repair routed a trunk again it left a few longer narrow runs (58 um of
-# Metal4 on one net). Every trunk with a narrow Metal4 or Metal5 run over
-# 3 um is routed again on its own.
+# Metal4 on one net). Now and then it also runs a trunk below Metal4 for more
+# than 3 um on its way to a pin (3.36 um of Metal1 to Metal3 on one net of
+# flow run 9 before mending). Every trunk with a narrow Metal4 or Metal5 run
+# or a Metal1 to Metal3 run over 3 um is routed again on its own; routed
+# alone, that net kept to both rules.
 source [file dirname [info script]]/clock_nets.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,16 +64,20 @@ foreach net [clock_nets] {
     while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
         set layer [$shape getTechLayer]
-        if {[$layer getName] ni {Metal4 Metal5}} continue
         set width [expr {min([$shape getDX], [$shape getDY])}]
         set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
+        if {[$layer getName] in {Metal1 Metal2 Metal3} && $length > 3 * $dbu} {
+            lappend narrow_trunks $net
+            break
+        }
+        if {[$layer getName] ni {Metal4 Metal5}} continue
         if {$width < 2 * [$layer getWidth] && $length > 3 * $dbu} {
             lappend narrow_trunks $net
             break
         }
     }
 }
-puts "route: [llength $narrow_trunks] trunk nets with narrow runs routed again"
+puts "route: [llength $narrow_trunks] trunk nets with narrow or low runs routed again"
 if {[llength $narrow_trunks]} {
     global_route -start_incremental
     foreach net $narrow_trunks {
