@@ -82,10 +82,10 @@
       "+test=halfframe +seed=4",
       "+test=lmax8 +seed=5",
       "+test=missing +seed=6",
-      "+test=resets +seed=7",
-      "+test=reset_sweep +seed=8",
-      "+test=phases +seed=9",
-      "+test=regs +seed=10",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=phases +seed=9 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=regs +seed=10 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=overrun +seed=11",
       "+test=stress +seed=12"
     ],

@@ -252,7 +252,7 @@ The model computes what the specification and the interface description define f
 - The window energy over samples *n* - 127 to *n*.
 - For each lane and rotation of the current step, the four segment sums, their rounding (*S* + 512) >> 10 and the metric *P*.
 - The lane best (first rotation on a tie) and the maximum over lanes (lowest lane on a tie).
-- The detection rule *P* x 2\ :sup:`12` >= *thr* x (*E* >> 8), the span and report rules and the report word.
+- The detection rule, *E* >= 4,096 and *P* x 2\ :sup:`12` > *thr* x (*E* >> 8), the span and report rules and the report word. Digital silence and noise of a few LSB therefore never detect.
 - The peak's window, hypothesis, rounded segment sums, *m*\ :sub:`0` = 2 *n* - 258 and bin *h* mod 6.
 
 The residual field is the one part in floating point: the phase of *z* = sum of s(*j* + 1) conj(s(*j*)) from ``$atan2``, times 2\ :sup:`20` per turn, divided by 64 and rounded, then shifted right by 4. Since the block computes the angle its own way, the testbench compares this field within a tolerance.
@@ -311,7 +311,7 @@ The model follows the documents step by step:
 - The SSS metrics of all 336 N_ID1 with the peak's N_ID2, the lowest N_ID1 on a tie, and the found rule 84 x best >= sum.
 - The eight DMRS hypotheses with the group sums cut by 128, the channel estimate C(*j*) from symbols 1 and 3, its scaling by 2\ :sup:`σ` and the straight lines between columns, extrapolated at both edges.
 - LLRs with the saturation to ±63, descrambling, rate recovery, and plain successive cancellation with min-sum f and g saturated to ±511.
-- CRC24C of the payload against the decoded parity, n_hf from the DMRS hypothesis or from *a*\ :sub:`0`, re-encoding, and the EVM code from E and R.
+- CRC24C of the payload against the decoded parity, n_hf from the DMRS hypothesis or from *a*\ :sub:`0`, re-encoding, and the EVM code from E and R. The CRC flag is cleared when R is 0, because an input without signal decodes to the all-zero word, which passes CRC24C.
 
 The phase of the cyclic-prefix correlation is the one value in floating point (``$atan2``). The FFT unit's CORDIC is within 2.2 units of 2\ :sup:`-20` turn of the exact phase (FFT unit, CORDIC precision), and an error that small moves floor((*d* + 128) / 256) by at most one, so the testbench takes the refinement within one LSB. Everything after it is exact, because the model derotates with the increment that the record reports, BIN_FREQ[*b*] + 16 x residual + refinement, and FFT unit states that this is the increment the block applied. The model fails the run if a derotated sample needs more than 17 bits, which the documents do not cover. It never happened.
 
@@ -372,14 +372,14 @@ The band does not hold at high SNR. In a scratch run of ``halfframe`` on a varia
 Settings for the cases
 ----------------------
 
-The detection rule compares *P* with the window energy, so a window's margin is best stated as the largest threshold at which it still detects, *P* x 2\ :sup:`12` / (*E* >> 8). From the model on the committed cases:
+The detection rule compares *P* with the window energy, so a window's margin is best stated as the threshold below which it detects, *P* x 2\ :sup:`12` / (*E* >> 8). From the model on the committed cases:
 
 .. list-table::
    :header-rows: 1
    :widths: 48 52
 
    * - Windows
-     - Largest detecting threshold
+     - *P* x 2\ :sup:`12` / (*E* >> 8)
    * - PSS peak, phase 0 (``sweep4``, ``lmax8``)
      - 649 to 666
    * - PSS peak, phase 1 or 3 (``offsets``, ``halfframe``, ``missing``)

@@ -32,7 +32,7 @@ The two clocks come from one process, so ``clk_cfg`` rises on every second risin
 
 Samples follow the DFE's spacing: 17 cycles, with every 16th gap 16 cycles (16.94 cycles on average). A run can shorten one gap to make an overrun, or place a sample in a chosen cycle.
 
-The bench keeps the reset state of each domain as the interface description defines it (Resets). The flops of a domain are reset at edge *e* when its port was low at edge *e* - 2 of the same clock. From that it knows which samples the core takes, which forwarded samples a core reset drops, and when the register port must keep its ready outputs low. Outputs are judged only after the first reset has acted, so that a random start state is never read.
+The bench keeps the reset state of each domain as the interface description defines it (Resets). The flops of a domain are reset at edge *e* when its port was low at edge *e* - 2 of the same clock. From that it knows which samples the core takes, which forwarded samples a core reset drops, and when the register port must keep its ready outputs low. Outputs are judged only after the first reset has acted, so that a random start state is never read. Four runs start from a random state, with the simulator's random reset (``+verilator+rand+reset+2``) and their own seed: ``resets`` 7, ``reset_sweep`` 8, ``phases`` 4 and ``regs`` 9. Seeds 4 and 9 are the two that stopped on the RTL's assertions before reset, before those assertions were held off until their domain's reset has been seen.
 
 Checks
 ------
@@ -59,7 +59,9 @@ Every run applies these checks all the time.
 Runs
 ----
 
-All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference model description gives as the setting that yields one report and one peak for each SSB of the cases. Every search run first loads all banks through BANK_ADDR and BANK_DATA with the search stopped, reads one word of every lane back, and writes the six BIN_FREQ registers.
+All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference model description gives as the setting that yields one report and one peak for each SSB of the cases. Every search run first loads the banks through BANK_ADDR and BANK_DATA with the search stopped, reads one loaded word of every lane back, and writes the six BIN_FREQ registers. It loads the slots that the search steps read, which are slots 0 and 1 (words 0 to 63) of every lane at LANES = 9 and slots 0 to 5 (words 0 to 191) at LANES = 3. ``regs`` writes and reads all 2,304 words.
+
+A sweep run sizes SWEEP_PERIOD so that the timer would close the sweep a whole decode budget after the last SSB. Once every SSB of the case has its record, it lowers SWEEP_PERIOD so that the timer closes the sweep 24 windows later, which is a timer close as long as the count is still below the new period (Register file details, Sweeps and statistics). A record that does not come leaves the period as it was.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,7 @@ All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference m
      - Drives
      - Checks and covers
    * - ``workload``
-     - Case ``sweep4`` (four beams) at the DFE rate. SWEEP_GUARD = 64, and SWEEP_PERIOD is sized so that the timer closes the sweep after the last record
+     - Case ``sweep4`` (four beams) at the DFE rate. SWEEP_GUARD = 64, and SWEEP_PERIOD as above
      - The sustained workload. Every output as above. The sweep closes on the timer SWEEP_PERIOD windows after it opened, SWEEP_GUARD windows before the first peak. All snapshot registers then match the records of the sweep: SNAP_SWEEPS, SNAP_RECORDS, SNAP_MISSING, SNAP_DROPS, SNAP_OVERRUNS, SNAP_BEAM and SNAP_CELL for every beam. SNAP_WINDOWS lies within the model's count, SNAP_CORRELATIONS is 18 for each window, and STATUS shows ALIGNED and the sweep count. IRQ_STATUS shows RECORD and no CRC_FAIL. Loading every bank with the lanes stopped and then finding the PSS covers R4
    * - ``offsets``
      - Case ``offsets``: one SSB at a bin centre, one half a bin spacing off
@@ -81,11 +83,11 @@ All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference m
      - Case ``halfframe``, LMAX4 = 1, then after a fresh bring-up case ``faint``, LMAX4 = 1
      - As ``workload``, with n_hf = 1 from DMRS hypotheses 4 and 5 (S2). In ``faint`` the decode chain works on SSBs at -42 and -48 dBFS, where an LSB of the FFT or of the channel estimate's scaling moves the EVM code
    * - ``lmax8``
-     - Case ``lmax8``, LMAX4 = 0, beams 5 and 6. Then, after a fresh bring-up, the same case followed by 50,000 samples of the bench's own noise (590 rms, from the run's seed), with THRESHOLD = 0x40 and SPAN = 64
+     - Case ``lmax8``, LMAX4 = 0, beams 5 and 6. Then, after a fresh bring-up, the same case followed by 50,000 samples of the bench's own noise (590 rms, from the run's seed), with THRESHOLD = 0x40 and SPAN = 64. This run loads all 256 words of every bank and keeps the first sweep at its full length, so that the noise, drawn after them from the same random sequence, stays the noise on which mutant 22 was caught
      - As ``workload``, with i_SSB from the DMRS and n_hf from the payload (S2). The second pass decodes about 50 false peaks at L_max 8. Their CRC fails, but n_hf is still the first information bit that the polar decoder decided, so the decode model's n_hf checks the decoder on noise. The trigger queue is replayed as in ``stress``, without the demand that it overflow, and IRQ_STATUS must show TRIGGER_DROP and CRC_FAIL exactly when a drop and a failed CRC occurred
    * - ``missing``
-     - Case ``missing`` with BEAM_MASK = 0x0F, then the noise after the last SSB replayed for a second sweep
-     - The first sweep shows beam 3 missing, and the second, without SSBs, shows all four beams missing with SNAP_WINDOWS equal to SWEEP_PERIOD. Both close on the timer at the predicted window (S3)
+     - Case ``missing`` with BEAM_MASK = 0x0F. Then SWEEP_PERIOD = 512 for a second sweep of the noise after the last SSB, replayed. 192 windows before that sweep closes, the samples become zero, and SWEEP_PERIOD = 256 gives a third sweep of digital silence. At its close the samples become noise of one LSB (I and Q each -1, 0 or 1) for a fourth sweep of 256 windows
+     - The first sweep shows beam 3 missing. The three sweeps without SSBs show all four beams missing with SNAP_WINDOWS equal to SWEEP_PERIOD, and all four sweeps close on the timer at the predicted window (S3). No PSS report and no record comes after the first sweep. The model's window energy is 0 in every window of the third sweep, and in the fourth it is at most 255 and somewhere above 0, so *E* >> 8 is 0 and the limit of the old rule was 0 (Peak tracker). After the fourth sweep STATUS shows SEARCHING and not DECODING, and IRQ_STATUS shows no OVERRUN, TRIGGER_DROP, RECORD or CRC_FAIL since the second
    * - ``resets``
      - Case ``short`` in a loop with the search on, from a random start state. Pass 1: a core reset long enough to hold a core access, then a core reset of the minimum 8 cycles. Pass 2: a register reset of the minimum 4 ``clk_cfg`` cycles, then CTRL restored and the search enabled again. At the end of pass 2: both resets together. Pass 3: a register reset half a ``clk_cfg`` period later than the first, while the pass's SSB is being decoded
      - Each reset alone and both together in mid-traffic (R3, S1). A core access inside a core reset gets SLVERR, and STATUS.CORE_RESET reads 1. A sample or a register access is placed in the first cycle after each reset ends. The search starts again by itself after a core reset. A register reset returns every setting to its reset value and stops the search. Each pass still finds and decodes its SSB. The decode in progress across a register reset finishes and sends its record. REALIGN clears STATUS.ALIGNED
@@ -93,16 +95,16 @@ All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference m
      - Case ``short`` with the search off, from a random start state. A bank write, a bank read and a statistics read, each with a core reset, a register reset or both at the minimum length, starting in every ``clk_core`` cycle from the start of the access to 4 cycles after its response
      - 189 trials: three accesses, three kinds of reset and every starting cycle (R3). Nothing hangs. A core reset never cancels an access. An OKAY write is in the bank and moved BANK_ADDR on, and an SLVERR write changed neither. A bank read returns the word or SLVERR. SNAP_SWEEPS reads its old value or 0. The next access, in the first register cycle after the reset, completes. Samples offered during a reset are not forwarded
    * - ``phases``
-     - Case ``short`` with the search off. A core reset released on either ``clk_core`` edge between two ``clk_cfg`` edges, then SWEEP_CLOSE three times, STATS_CLEAR, and overruns captured on edges shared with ``clk_cfg`` and on the others. Then each reset alone after one and after two events
+     - Case ``short`` with the search off, from a random start state. A core reset released on either ``clk_core`` edge between two ``clk_cfg`` edges, then SWEEP_CLOSE three times, STATS_CLEAR, and overruns captured on edges shared with ``clk_cfg`` and on the others. Then each reset alone after one and after two events
      - Each SWEEP_CLOSE adds exactly one to SNAP_SWEEPS and STATUS's sweep count, and raises SWEEP_DONE. Each overrun raises OVERRUN whichever core phase it falls in, and SNAP_OVERRUNS counts them all (R9). No IRQ_STATUS bit and no ``cfg_irq`` appears after a reset following an odd or an even number of events (S6)
    * - ``regs``
-     - Register accesses only
+     - Register accesses only, from a random start state
      - Reset values of every register and of the statistics. Read-write fields and reserved bits. WSTRB on THRESHOLD, and the whole word for IRQ_STATUS and CMD. SPAN clamping (0 stores 1, above 64 stores 64) and the SWEEP_PERIOD minimum of 256. SLVERR for 11 unmapped addresses, for a read of CMD, for bank accesses while SEARCHING, and for lanes 9 to 15, which alias no real lane. IRQ_STATUS is write-one-to-clear, and ``cfg_irq`` follows the enabled bits. All 2,304 bank words are written with random data and read back, and the word address wraps from 255 to 0. A write and a read presented together are accepted in the same cycle and the read returns the value after the write: THRESHOLD, IRQ_STATUS, SNAP_SWEEPS with a SWEEP_CLOSE, and BANK_DATA, whose read returns the word after the incremented address
    * - ``overrun``
      - Case ``short`` with the search on, with gaps of 10, 15 and 16 cycles and then two gaps of 10 in a row. All six BIN_FREQ registers are written 1,020 units below the banks' bin frequencies
      - Every overrun sample is forwarded. The bench, the model and SNAP_OVERRUNS count 4 overruns, and IRQ_STATUS shows OVERRUN. The search results after them still match the model, and the SSB is decoded. The refinement has to make up 1,030 units and must read 1,023, saturated (FFT unit, Refinement)
    * - ``stress``
-     - Case ``sweep4`` with THRESHOLD = 0x40 and SPAN = 64
+     - Case ``sweep4`` with THRESHOLD = 0x40 and SPAN = 64. After the last sample the run waits until a whole decode budget (30,000 cycles) has passed without a record, because a queued decode ends within one budget of the record before it
      - Spans with several reports (61 reports, all against the model) and 26 peaks, most of them false. The 9 records of false peaks are checked against the decode model like the others, so the SSS, DMRS search and decoder are compared on noise as well. The bench replays the two-entry trigger queue from the peaks' arrivals and the records. Records must come in queue order, and SNAP_DROPS must equal the replay's drops. TRIGGER_DROP, RECORD and CRC_FAIL are raised. A peak whose symbols run past the end of the case keeps STATUS.DECODING at 1
    * - ``lanes3`` (``tb/run_lanes3.sh``)
      - LANES = 3 build, case ``short``. SWEEP_CLOSE steps the search to the step of the case's N_ID2, then the search runs
@@ -111,7 +113,7 @@ All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference m
 Figures
 -------
 
-Each run prints its figures before the verdict. Every run that forwards samples prints ``fwd_min_cycles`` and ``fwd_max_cycles``, and every run with PSS reports prints ``pss_cycles``. Only ``workload`` prints ``hyp_per_window`` and ``decode_cycles``. The values below come from the twelve runs of the sign-off bench on the RTL with LANES = 9, and the bench run under Results gave the same values.
+Each run prints its figures before the verdict. Every run that forwards samples prints ``fwd_min_cycles`` and ``fwd_max_cycles``, and every run with PSS reports prints ``pss_cycles``. Only ``workload`` prints ``hyp_per_window`` and ``decode_cycles``. The values below come from the sign-off run under Results, on the RTL with LANES = 9.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +149,7 @@ The LANES = 3 run gave ``hyp_per_window`` 6 and ``pss_cycles`` 41.
 Results
 -------
 
-The twelve runs were run by the bench check of the sign-off run that gave the mutant result below (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4``), and all passed. Together they took 31.8 s of simulation, against 17.3 s before the decode model, ``faint`` and the second pass of ``lmax8`` were added. The times below are wall-clock times of each run with four runs in parallel on a machine shared with other jobs. All 88 records were checked against the decode model.
+The twelve runs were run by the bench check of ``signoff run signoff/ssbv.toml --only lock,design,bench,coverage -j 4`` on this testbench and the RTL with the energy floor, and all passed. The sign-off's figure ``rtl_simulation_s`` was 27.0 s, with four runs in parallel while the coverage check ran beside them. The times below are the wall-clock times of each run in that check. All 88 records were checked against the decode model. The coverage check of the same run reached 99.64% of the RTL's lines (2,773 of 2,783) and 99.19% of its branches (1,342 of 1,353).
 
 .. list-table::
    :header-rows: 1
@@ -158,32 +160,32 @@ The twelve runs were run by the bench check of the sign-off run that gave the mu
      - Time (s)
      - Outputs checked
    * - ``workload``
-     - 300,137
-     - 2.6
-     - 15,775 samples, 4 reports, 4 records
+     - 260,031
+     - 2.5
+     - 14,835 samples, 4 reports, 4 records
    * - ``offsets``
-     - 244,367
-     - 2.3
-     - 12,483 samples, 2 reports, 2 records
+     - 204,265
+     - 2.1
+     - 11,543 samples, 2 reports, 2 records
    * - ``two_ssb``
-     - 170,067
-     - 1.5
-     - 8,095 samples, 2 reports, 2 records
+     - 129,965
+     - 0.8
+     - 7,155 samples, 2 reports, 2 records
    * - ``halfframe``
-     - 340,257
-     - 3.4
-     - 16,198 samples, 5 reports, 4 records
+     - 260,181
+     - 3.3
+     - 14,328 samples, 5 reports, 4 records
    * - ``lmax8``
-     - 1,319,561
-     - 11.0
+     - 1,273,059
+     - 9.4
      - 68,682 samples, 154 reports, 56 records (53 of false peaks), 42 drops
    * - ``missing``
-     - 437,885
-     - 3.4
-     - 23,907 samples, 3 reports, 3 records, 2 sweeps
+     - 273,739
+     - 2.8
+     - 15,645 samples, 3 reports, 3 records, 4 sweeps
    * - ``resets``
-     - 226,473
-     - 1.7
+     - 202,301
+     - 1.5
      - 11,418 samples, 3 reports, 3 records, 3 core resets
    * - ``reset_sweep``
      - 30,051
@@ -195,30 +197,66 @@ The twelve runs were run by the bench check of the sign-off run that gave the mu
      - 163 samples, 110 register transfers
    * - ``regs``
      - 116,273
-     - 0.7
+     - 1.0
      - 7,218 register transfers
    * - ``overrun``
-     - 98,777
-     - 1.2
+     - 74,625
+     - 0.8
      - 3,840 samples, 1 report, 1 record
    * - ``stress``
-     - 392,053
-     - 4.1
+     - 325,351
+     - 2.5
      - 15,866 samples, 61 reports, 13 records (9 of false peaks), 12 drops
    * - ``lanes3``
-     - 77,305
-     - 0.6, outside the sign-off
-     - 3,840 samples, 1 report, 1 record, also against the decode model. Built with the options of ``tb/run_lanes3.sh`` but four compile jobs
+     - 74,627
+     - 0.3, outside the sign-off
+     - 3,840 samples, 1 report, 1 record, also against the decode model. Built with the options of ``tb/run_lanes3.sh`` but four compile jobs and four output groups
+
+The silent sweeps added 35,000 cycles to ``missing``. Against that, the search runs load only the bank slots that they read, the sweep runs lower SWEEP_PERIOD once their last record is in, ``missing`` runs its noise sweep for 512 windows rather than a whole sweep period, and ``stress`` and ``lmax8`` wait for their last decodes by the decode budget rather than for a fixed 90,000 cycles. The twelve runs now take 3.15 million cycles, against 3.68 million before, and ``lmax8`` is 40% of them.
+
+Wall-clock times on this machine spread by a third between repeats, because other jobs share it. The runs were therefore also timed outside the sign-off, with the sign-off's builds of the previous and of this testbench, four runs at a time as the sign-off runs them, the two testbenches one right after the other. "Busy" means eight more busy-looping processes on the 15 cores, on top of the other jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Machine
+     - Previous testbench (s)
+     - This testbench (s)
+   * - Quiet (load average 2 to 4)
+     - 39.9, 40.6
+     - 27.1, 25.6
+   * - Quiet, and busy with the added processes
+     - 34.7, 34.0
+     - 31.7, 26.9
+   * - Shared with other jobs (load average about 10)
+     - 32.8, 34.3
+     - 25.6, 23.4
+   * - Shared, and busy with the added processes (load average 11 to 16 before them)
+     - 56.5, 33.8, 29.2, 29.0
+     - 41.7, 32.2, 35.5, 28.1
+
+The times do not even order by load, so only the pairs are comparable. In every pair but one this testbench was faster, by up to 37%. On a busy machine it still took 27 to 42 s, so an aim of 30 s there is not shown to be met. Most of the remaining time is ``lmax8``, which was left as it is (Known misses and weaknesses).
 
 Checks seen to fail
 -------------------
 
 Each class of check was seen to fail on a bad input. A behavioural model of the top, kept out of the repository, carried one injected fault at a time: a forwarded bit flipped (``phases`` failed on the forwarded sample), a PSS report 85 cycles late and one with a wrong metric bit (``overrun`` failed on latency and on the report word), a SWEEP_CLOSE that acted twice (``phases`` failed on SNAP_SWEEPS and STATUS), and an ``arready`` during the register reset (``reset_sweep`` failed on the protocol check). The same model's own faults were also caught: an OKAY for writes to unmapped statistics addresses, a stale request after a register reset, and records sent before the last sample of symbol 3. On the RTL, ``regs`` failed on THRESHOLD's reset value of 0x200, before the register file took the value 0x100 of the interface description. The checks added with the decode model were seen to fail on the sign-off's mutants (see Mutants): the EVM code, N_ID, i_SSB and n_hf comparisons, the refinement comparison, and the register reads with the master's changed idle address. In scratch runs during their development the EVM band failed on an SSB at 50 dB SNR and on a saturated refinement that left 47 units of offset, which is why ``faint`` stays at 30 dB and ``overrun`` shifts BIN_FREQ by 1,020 units rather than more.
 
+The silent sweeps of ``missing`` were run on the RTL as it was before the energy floor and the strict comparison (peak tracker, record and assertions of that version, built with the sign-off's options). The run failed with 69 errors, the first where the samples had been zero for 40 windows at the end of the noise sweep:
+
+.. code-block:: text
+
+   [234911] ERROR PSS report 050a0000 (hypothesis 0, window 3338) that the model does not send
+   [238599] ERROR SNAP_DROPS at 0110 reads 00000002, expected 00000000 (mask ffffffff)
+   BENCH FAIL 69 errors in test missing, first: PSS report 050a0000 (hypothesis 0, window 3338) that the model does not send
+
+Every ninth window reported with a metric of 0, the spans' peaks filled the trigger queue, and the drops were counted. The same bench on the current RTL passes ``missing`` with one-LSB window energies from 0 to 76. On that earlier RTL the random starts of ``phases`` (seed 4) and ``regs`` (seed 9) stopped on the assertions ``read_spacing`` of the work-buffer wrapper and ``sample_spacing`` of the window, and both pass now.
+
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20 (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4`` on this testbench), so both bars are met. The three control mutants that the sign-off proved equivalent are not counted. Whole sign-off run 3 drew the same mutants and passed the check with the same counts.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20 (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4`` on this testbench), so both bars are met. The three control mutants that the sign-off proved equivalent are not counted. Whole sign-off run 3 drew the same mutants and passed the check with the same counts. The mutant check has not been run on the bench with the silent sweeps, the random starts and the shorter runs. ``lmax8`` gives the same 56 records as before, field for field, so the catch of mutant 22 should stand.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +329,11 @@ Known misses and weaknesses
 - The interface description does not say which L_max a decode uses when a register reset falls inside it. ``resets`` writes LMAX4 again right after the reset. Without that write the block used the reset value (L_max 8) and took n_hf from the payload.
 - A decode waits for the ring to hold the SSB's last symbol, so a peak near the end of a stream that stops holds the decode chain, and STATUS.DECODING, until more samples come or the core is reset (seen in ``stress``).
 - The X checks mean something only in a four-state simulator. Verilator has two states.
-- Two runs start from a random state (``+verilator+rand+reset+2`` with seeds 7 and 8). Over 16 seeds, seeds 4 and 9 stopped in cycle 1 or 2, before the first reset acted, on the RTL's own assertions ``read_spacing`` of the work buffer wrapper and ``sample_spacing`` of the window. Those assertions are not held off until reset.
+- Four runs start from a random state, each from one seed. Other seeds were not run with this bench. The random reset also fills the bench's own variables that have no initial value, which the bench sets before use.
+- Each window of the silent sweeps of ``missing`` is below the energy floor and, as long as its window samples stay within one LSB, has a metric of 0 (32 such samples give a segment sum of at most 448, which rounds to 0). The strict comparison alone then also keeps it from detecting, so a fault that removed only the floor or only the strict comparison would pass. A window with *P* > 0 under the floor is not produced by any run. In a scratch run of the search model alone, the first SSB of ``sweep4`` scaled to 1/440 to 1/515 of its level gave window energies of 3,210 to 4,423 and no window where the limit alone would have detected, so a real PSS does not give one. It would take a signal matched more closely to one segment of a reference.
+- The record's CRC flag at zero reference power (PBCH decoding, Polar decoder) is not exercised. Since silence no longer detects, no run gives a decode with R = 0, so neither the block's rule nor the decode model's is tested.
+- The search runs leave the bank slots that no step reads unwritten (2 to 7 at LANES = 9), so those words hold the simulator's start state (zero, or random in the four runs from a random state). A fault that makes a lane read those slots would see that content rather than the zeros of the bank image.
+- ``lmax8`` keeps its full bank load and the full length of its first sweep only to keep its noise, on which the catch of mutant 22 depends. It is the longest run by far.
+- On a busy machine the twelve runs took 27 to 42 s (Results), above the 30 s aimed at. One of the four busy measurements, 41.7 s, was also above the 40 s that the sign-off allows all runs together.
 - A LANES = 9 build with Verilator's default ``--x-assign`` and the kit's SRAM models decoded the SSB of ``short`` with a refinement of 840 and a failed CRC. The sign-off's build, and the same build with ``--x-assign unique --x-initial unique``, decoded it correctly. Random start states did not change the result. The cause was not found. The RTL has no X assignments, so an evaluation-order dependence is suspected, and ``tb/run_lanes3.sh`` uses the sign-off's options.
 - LANES values other than 3 and 9 are not run, and the LANES = 3 run is outside the sign-off.

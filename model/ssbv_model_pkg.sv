@@ -447,7 +447,8 @@ package ssbv_model_pkg;
       if (best_hyp < 0)
         return 0;
 
-      detect = (best_metric << 12) >= longint'(threshold) * (energy >> 8);
+      // Silence must not detect, so the floor and the strict limit both apply
+      detect = energy >= 4096 && (best_metric << 12) > longint'(threshold) * (energy >> 8);
       if (!compared)
         return detect;
       correlations += active;
@@ -1088,6 +1089,9 @@ package ssbv_model_pkg;
         error_power += e_i * e_i + e_q * e_q;
         reference_power += 2 * (h_i[q] * h_i[q] + h_q[q] * h_q[q]);
       end
+      // The all-zero word passes CRC24C, so a decode without reference power fails
+      if (reference_power == 0)
+        result.crc = 0;
       if (reference_power == 0 || 16 * error_power >= reference_power)
         result.evm = 255;
       else

@@ -858,12 +858,16 @@ module ssbv_tb;
   int beam_mask_setting = 8'h0F;
   bit lmax4_setting = 1'b1;
   bit search_setting = 1'b0;
+  // Full bank loads and sweeps that last the whole decode budget. The noise of a later pass
+  // is drawn from the random sequence after them, and lmax8's noise decodes depend on it.
+  bit keep_sequence = 1'b0;
 
   task automatic load_banks();
     logic [31:0] bin_words[$];
     logic [31:0] table_words[$];
     string path;
     bit jitter;
+    int used_words;
     path = $sformatf("tests/cases/bank_lanes%0d.hex", lanes);
     read_words(path, bank_image);
     if (bank_image.size() != lanes * 256) begin
@@ -883,22 +887,26 @@ module ssbv_tb;
       finish_run();
     end
 
-    // Bulk loads go without channel skew to keep the runs short
+    // Bulk loads go without channel skew to keep the runs short. The search reads slots
+    // 2 t and 2 t + 1 in step t, so slots beyond the last step are left as they are; the
+    // model takes the whole image, whose unused slots are zero.
+    used_words = 64 * ((18 + 2 * lanes - 1) / (2 * lanes));
+    if (used_words > 256 || keep_sequence) used_words = 256;
     jitter = master.jitter;
     master.jitter = 1'b0;
     for (int lane = 0; lane < lanes; lane++) begin
       reg_write(BANK_ADDR, lane << 8);
       for (int word = 0; word < 256; word++) begin
-        reg_write(BANK_DATA, bank_image[lane * 256 + word]);
+        if (word < used_words) reg_write(BANK_DATA, bank_image[lane * 256 + word]);
         model.load_bank(lane, word, bank_image[lane * 256 + word]);
       end
     end
     master.jitter = jitter;
 
-    // one word of every lane read back
+    // one loaded word of every lane read back
     for (int lane = 0; lane < lanes; lane++) begin
       int word;
-      word = $urandom_range(255, 0);
+      word = $urandom_range(used_words - 1, 0);
       reg_write(BANK_ADDR, (lane << 8) | word);
       reg_expect(BANK_DATA, bank_image[lane * 256 + word], '1, $sformatf("bank lane %0d word %0d", lane, word));
     end
@@ -1071,6 +1079,30 @@ module ssbv_tb;
                      close_window));
   endfunction
 
+  // Once every SSB of the case has its record, SWEEP_PERIOD is lowered so that the timer
+  // closes the sweep CLOSE_MARGIN windows later rather than a whole decode budget after the
+  // last SSB. A missing record leaves the period as it was.
+  localparam int CLOSE_MARGIN = 24;
+
+  function automatic bit every_ssb_found();
+    foreach (truth[i])
+      if (truth[i].found == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic shorten_sweep(longint open_window, inout longint close_window);
+    longint count;
+    if (keep_sequence) return;
+    while (!every_ssb_found() && model.window_count < close_window - 2 * CLOSE_MARGIN)
+      wait_cfg_cycles(16);
+    if (!every_ssb_found()) return;
+    count = model.window_count - 1 - open_window;
+    if (count + CLOSE_MARGIN >= sweep_period_setting) return;
+    sweep_period_setting = int'(count) + CLOSE_MARGIN;
+    reg_write(SWEEP_PERIOD, sweep_period_setting);
+    close_window = open_window + sweep_period_setting;
+  endtask
+
   // The SSBs of the case are found, decoded once each, and every model peak has its record
   function automatic void check_all_found(int expected_each);
     foreach (truth[i])
@@ -1128,6 +1160,7 @@ module ssbv_tb;
     reg_write(IRQ_ENABLE, 32'h1);
     set_search(1'b1);
     start_stream();
+    shorten_sweep(first_window - sweep_guard_setting, close_window);
 
     wait_sweep(64'(samples.size()) * 17 + 40000, close_cycle);
     if (close_cycle < 0) finish_run();
@@ -1155,14 +1188,61 @@ module ssbv_tb;
     wait_core_cycles(100);
   endtask
 
-  // Beam 3 absent from the first sweep, then a sweep of noise alone, both closed by the timer
+  // Window energy range in the model over a span of windows
+  longint energy_first = -1;
+  longint energy_last = -1;
+  longint energy_low = 0;
+  longint energy_high = 0;
+  bit energy_seen = 1'b0;
+
+  always @(posedge probe) begin
+    longint n;
+    n = model.window_count - 1;
+    if (energy_first >= 0 && n >= energy_first && n <= energy_last) begin
+      if (!energy_seen || model.energy < energy_low) energy_low = model.energy;
+      if (!energy_seen || model.energy > energy_high) energy_high = model.energy;
+      energy_seen = 1'b1;
+    end
+  end
+
+  function automatic void watch_energy(longint first, longint last);
+    energy_first = first;
+    energy_last = last;
+    energy_seen = 1'b0;
+  endfunction
+
+  // Overwrites the case, so that the looping stream plays silence or one-LSB noise from here on
+  function automatic void replace_samples(bit lsb_noise);
+    foreach (samples[i])
+      samples[i] = lsb_noise ? {16'($urandom_range(2, 0)) - 16'd1, 16'($urandom_range(2, 0)) - 16'd1} : 32'h0;
+  endfunction
+
+  // A sweep with nothing to find closes on the timer with every beam missing, and the
+  // search reports nothing during it
+  task automatic check_empty_sweep(longint close_cycle, longint close_window, int period, int reports_before,
+                                   string what);
+    longint windows;
+    longint correlations;
+    check_close_timing(close_cycle, close_window);
+    check_snapshot(close_cycle, period, 0, windows, correlations);
+    if (pss_beats + pss_skipped != reports_before)
+      fail($sformatf("%0d PSS reports during %s", pss_beats + pss_skipped - reports_before, what));
+  endtask
+
+  // Beam 3 absent from the first sweep, then sweeps of noise alone, of digital silence and
+  // of noise of about one LSB, all closed by the timer
+  localparam int NOISE_SWEEP = 512;
+  localparam int SILENT_SWEEP = 256;
+
   task automatic run_missing();
     longint first_window;
     longint last_window;
     longint close_window;
-    longint close_cycle [2];
+    longint close_cycle [4];
     longint windows;
     longint correlations;
+    int reports_before;
+    logic [31:0] status;
 
     load_case("missing");
     first_window = window_of_line(truth[0].index);
@@ -1172,7 +1252,7 @@ module ssbv_tb;
     close_window = first_window - sweep_guard_setting + sweep_period_setting;
     beam_mask_setting = 8'h0F;
     lmax4_setting = 1'b1;
-    max_cycles = (4 * (close_window + sweep_period_setting) + 400) * 17 + 100000;
+    max_cycles = (4 * (close_window + NOISE_SWEEP + 2 * SILENT_SWEEP) + 400) * 17 + 100000;
 
     bring_up();
     load_banks();
@@ -1182,6 +1262,7 @@ module ssbv_tb;
 
     // Noise after the last SSB is replayed for the second sweep
     start_stream(0, int'(truth[truth.size() - 1].index) + 2192 + 400);
+    shorten_sweep(first_window - sweep_guard_setting, close_window);
 
     wait_sweep(max_cycles, close_cycle[0]);
     if (close_cycle[0] < 0) finish_run();
@@ -1189,11 +1270,53 @@ module ssbv_tb;
     check_snapshot(close_cycle[0], -1, 0, windows, correlations);
     check_all_found(1);
 
-    wait_sweep(64'(sweep_period_setting) * 68 + 4000, close_cycle[1]);
+    // A shorter period from the second sweep on, written while its count is still low
+    sweep_period_setting = NOISE_SWEEP;
+    reg_write(SWEEP_PERIOD, sweep_period_setting);
+    close_window += NOISE_SWEEP;
+    reports_before = pss_beats + pss_skipped;
+
+    // Silence reaches the window 152 windows after the last sample of noise (HB1, HB2 and
+    // 128 window samples), so it starts 192 windows ahead of the third sweep
+    while (model.window_count < close_window - 192) @(negedge clk_core);
+    replace_samples(1'b0);
+    wait_sweep(64'(NOISE_SWEEP) * 68 + 4000, close_cycle[1]);
     if (close_cycle[1] < 0) finish_run();
-    check_close_timing(close_cycle[1], close_window + sweep_period_setting);
-    check_snapshot(close_cycle[1], sweep_period_setting, 0, windows, correlations);
+    check_empty_sweep(close_cycle[1], close_window, NOISE_SWEEP, reports_before, "the noise sweep");
     if (records_seen != 3) fail($sformatf("%0d records, expected 3", records_seen));
+    reg_write(IRQ_STATUS, 32'h1F);
+
+    // digital silence for a whole sweep
+    sweep_period_setting = SILENT_SWEEP;
+    reg_write(SWEEP_PERIOD, sweep_period_setting);
+    watch_energy(close_window + 1, close_window + SILENT_SWEEP);
+    close_window += SILENT_SWEEP;
+    wait_sweep(64'(SILENT_SWEEP) * 68 + 4000, close_cycle[2]);
+    if (close_cycle[2] < 0) finish_run();
+    if (!energy_seen || energy_high != 0)
+      fail($sformatf("window energy up to %0d in the silent sweep, expected 0", energy_high));
+    check_empty_sweep(close_cycle[2], close_window, SILENT_SWEEP, reports_before, "digital silence");
+
+    // noise of one LSB, whose window energy stays below 256 so that E >> 8 is 0
+    replace_samples(1'b1);
+    watch_energy(close_window + 1, close_window + SILENT_SWEEP);
+    close_window += SILENT_SWEEP;
+    wait_sweep(64'(SILENT_SWEEP) * 68 + 4000, close_cycle[3]);
+    if (close_cycle[3] < 0) finish_run();
+    if (!energy_seen || energy_high == 0 || energy_high >= 256)
+      fail($sformatf("window energy %0d to %0d in the one-LSB sweep, expected above 0 and below 256", energy_low,
+                     energy_high));
+    check_empty_sweep(close_cycle[3], close_window, SILENT_SWEEP, reports_before, "noise of one LSB");
+    note($sformatf("one-LSB sweep: window energy %0d to %0d", energy_low, energy_high));
+
+    if (records_seen != 3) fail($sformatf("%0d records, expected 3", records_seen));
+    if (model.pss_q.size() != 0 || model.trig_q.size() != 0)
+      fail($sformatf("model holds %0d reports and %0d peaks after the silent sweeps", model.pss_q.size(),
+                     model.trig_q.size()));
+    reg_expect(IRQ_STATUS, 32'h0, 32'h1E, "IRQ_STATUS after the silent sweeps");
+    reg_read(STATUS, status);
+    if (status[2] !== 1'b0) fail($sformatf("STATUS %h: DECODING after the silent sweeps", status));
+    if (status[1] !== 1'b1) fail($sformatf("STATUS %h: not SEARCHING after the silent sweeps", status));
     stream_on = 1'b0;
     wait_core_cycles(100);
   endtask
@@ -1878,6 +2001,25 @@ module ssbv_tb;
     if (next_record != record_cycle.size()) fail("records left over after the trigger queue replay");
   endfunction
 
+  // Each queued decode ends within one budget of the record before it, and the last peak
+  // within one budget of the end of the stream. A whole budget without a record therefore
+  // means the chain is idle or held by a peak whose symbols never arrive.
+  task automatic wait_decodes_done();
+    longint quiet_since;
+    longint start;
+    int seen;
+    start = cycle;
+    quiet_since = cycle;
+    seen = records_seen;
+    while (cycle - quiet_since <= DECODE_BUDGET && cycle - start < 3 * DECODE_BUDGET) begin
+      wait_core_cycles(500);
+      if (records_seen != seen) begin
+        seen = records_seen;
+        quiet_since = cycle;
+      end
+    end
+  endtask
+
   // Roughly Gaussian, 590 rms, from four uniform draws
   function automatic logic [15:0] noise_component();
     int sum;
@@ -1923,7 +2065,7 @@ module ssbv_tb;
     wait (stream_position >= samples.size());
 
     // A peak whose symbols run past the last sample holds the decode chain, which waits for them
-    wait_core_cycles(3 * 30000);
+    wait_decodes_done();
     foreach (model.trig_q[i]) peak_log.push_back(model.trig_q[i]);
     model.trig_q.delete();
     replay_trigger_queue(peaks_dropped, decoding);
@@ -2029,6 +2171,7 @@ module ssbv_tb;
         run_sweep_case("faint", 1'b1, 1'b0);
       end
       "lmax8": begin
+        keep_sequence = 1'b1;
         run_sweep_case("lmax8", 1'b0, 1'b0);
         run_stress("lmax8", 1'b0, 1'b0, NOISE_SAMPLES);
       end
