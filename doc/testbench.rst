@@ -218,7 +218,9 @@ Each class of check was seen to fail on a bad input. A behavioural model of the 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20 (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4`` on this testbench), so both bars are met. The three control mutants that the sign-off proved equivalent are not counted. Whole sign-off run 3 drew the same mutants and passed the check with the same counts.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20, and whole sign-off run 3 drew the same mutants with the same counts.
+
+The RTL change for design review finding C3 (energy floor and strict limit in the peak tracker, CRC flag at zero reference power) did not change the draw over all modules. It holds the same 30 mutants by their descriptions, three of them at moved line numbers. The control draw gained one mutant on the record's CRC flag (the condition of the record assembly stuck at 1), which the sign-off proved equivalent, so the control mutants after it moved up by one number. On that RTL the check caught 26 of 30 and 20 of 20 with this testbench before ``weak_pbch``, and 28 of 30 and 20 of 20 with it (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4``). The four control mutants that the sign-off proved equivalent are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +236,12 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
      - EVM code of a ``faint`` SSB against the decode model
    * - 6
      - FFT butterfly, bit 4 of an intermediate Q stuck at 1
-     - ``offsets``
+     - ``workload``
      - EVM code against the decode model
+   * - 12
+     - Polar decoder, the stage 2 partial sum from the codeword of block 12 inverted for lane 7, which the g operations of blocks 14 and 15 use
+     - ``two_ssb``
+     - CRC flag of ``weak_pbch`` SSBs against the decode model
    * - 16
      - Channel estimate, bit 1 of the highest set bit inverted when it is below bit 10
      - ``halfframe``
@@ -244,37 +250,150 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
      - NCO, bit 10 of the negated sine stuck at 0
      - ``overrun``
      - EVM code against the decode model (every run with a record)
+   * - 19
+     - Polar decoder, processing element 3 of the leaf tree clears bit 3 of b - a
+     - ``two_ssb``
+     - CRC flag of ``weak_pbch`` SSBs against the decode model
    * - 22
      - Rate recovery, LSB of the first copy of one LLR field stuck at 0
-     - ``lmax8``
-     - n_hf of one of the 53 noise decodes at L_max 8
+     - ``two_ssb``
+     - n_hf and CRC flag of ``weak_pbch`` SSBs against the decode model. Before the case, ``lmax8`` caught it on n_hf of one of its 53 noise decodes
    * - 24
      - PBCH multiplier, product bit 18 stuck at 0
      - ``overrun``
      - EVM code against the decode model (every run with a record)
    * - 26
      - Polar decoder lane 5 takes the channel LLR in stage 2
-     - ``lmax8``
-     - n_hf of a false-peak decode at L_max 8
+     - ``two_ssb``
+     - CRC flag of two ``weak_pbch`` SSBs against the decode model. Before the case, ``lmax8`` caught it on n_hf of a false-peak decode at L_max 8
    * - 28
      - DMRS search, imaginary term always from the sum
      - ``stress``
      - i_SSB of a false-peak decode
-   * - 109
+   * - 110
      - Register file takes the read address while no read is accepted
      - ``phases``
      - SNAP_SWEEPS read back, with the master's address changed after the handshake
-   * - 111
+   * - 112
      - Refinement no longer saturated at 1,023
      - ``overrun``
      - Refinement against the decode model and against 1,023
 
-Four mutants of the "all" draw survive. We found no test at the ports for them:
+The sign-off names one failing run for each mutant, so a mutant that several runs catch is listed under one of them.
 
-- 9: lane 8's accumulator takes each word one cycle early, together with the word index and product of the word before. The lane's words come in back-to-back bursts, and the broadcast holds the last word between bursts, so every pair stays consistent and the last word of a burst is added when the next burst starts, before its segment is closed. Every run passed with it, and the PSS latency stayed 43 cycles in ``offsets`` and ``stress``, where lane 8 holds the winning hypothesis of an SSB.
-- 12: one partial-sum bit of the polar decoder's upper stages is inverted. It comes from the codeword of one of the last blocks of u and steers only the decode of the blocks after it. No record changed on the cases, nor in scratch runs at 0 and -3 dB SNR. With a failed CRC the record shows only the first decided bit (n_hf at L_max 8), which is decided before that block. The one scratch stimulus that exposed it, PBCH data sent 30 dB below the DMRS, also makes the correct block fail the CRC on another SSB, which the truth checks do not allow.
-- 19: processing element 3 of the decoder's leaf tree clears bit 3 of b - a. That never changes a sign, only lowers a positive value by 8, so a decision moves only when a later f or g lands within 8 of zero. No record changed on the cases, on the 53 noise decodes of ``lmax8``, or in 18 scratch variants of ``lmax8`` with PBCH data 10 to 40 dB below the DMRS, which give the decoder small LLRs.
-- 25: lane 6's clock gate stays open while the search is stopped. The lane's control flops are held in reset by the stopped search either way, and the data registers that keep shifting are rewritten before they are used, so only the power changes. The sign-off sets such a mutant aside only when the test pin is held low, and this one forces it high.
+Decoder faults near the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 12, 19 and 22 move a decision of the polar decoder only when an LLR inside it is close to zero. A changed decision reaches the record only through the CRC flag, when one of the two decodes passes, or through n_hf at L_max 8. The EVM code does not show it near the decoding threshold, because the code saturates at 255 from 25% EVM on. On the cases at 20 to 30 dB the decoder never comes near the threshold, and on noise the CRC fails either way.
+
+``two_ssb`` therefore runs a second case after a fresh bring-up. In ``weak_pbch`` the PBCH data is sent 27 to 32 dB below the DMRS and the synchronization signals, at L_max 8 and 20 dB SNR. PSS, SSS, DMRS and the offset are found as in the other cases, while the decoder works on LLRs of a few units (on most SSBs about 60 of the 512 rate-recovered LLRs are 0) and passes the CRC on 49 of the 128 SSBs of the pools below. The run checks every record against the decode model as usual. Against the truth it checks N_ID, i_SSB, the SSS flag and the total offset, and n_hf only where the CRC passed. It fails if all SSBs or none pass the CRC, since the case then no longer sits at the threshold.
+
+A randomly drawn SSB at this level rarely shows one of these faults. The generator (``python3 tests/gen/ssb_gen.py``, seed 5101) therefore builds four pools of 32 SSBs with seeds 510108 to 510111, at data levels from -27 to -32 dB in 1 dB steps, and the case keeps seven of them. Each kept SSB is cut out of its pool with 252 samples before it and 48 after its symbol 3, so its decode stays bit for bit the one in the pool (the decode model's results were compared for all seven). The seven were chosen by fault simulation. Each fault was applied by hand to a copy of the RTL, and the bench was run on each pool with and without it. The table gives the decodes that changed, out of 32 per pool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Pool
+     - CRC passed
+     - Mutant 12
+     - Mutant 19
+     - Mutant 22
+   * - 0
+     - 13
+     - 4
+     - 2
+     - 1
+   * - 1
+     - 11
+     - 3
+     - 0
+     - 1
+   * - 2
+     - 10
+     - 2
+     - 2
+     - 2
+   * - 3
+     - 15
+     - 5
+     - 0
+     - 2
+
+The case then gave the results below, in the same fault simulation with ``+test=two_ssb +seed=3``. Every fault changes three of the seven records, so no catch rests on one decode. In the sign-off run above, the sign-off's own mutants 12, 19 and 22 failed on the same three records each, in the same cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 16 16 16 16
+
+   * - SSB
+     - Pool, index
+     - Level (dB)
+     - Model's CRC
+     - Mutant 12
+     - Mutant 19
+     - Mutant 22
+   * - 0
+     - 0, 2
+     - -29
+     - pass
+     - CRC fails
+     -
+     -
+   * - 1
+     - 0, 3
+     - -30
+     - fail
+     -
+     -
+     - n_hf
+   * - 2
+     - 0, 20
+     - -29
+     - pass
+     -
+     - CRC fails
+     -
+   * - 3
+     - 0, 30
+     - -27
+     - pass
+     - CRC fails
+     - CRC fails
+     -
+   * - 4
+     - 2, 7
+     - -28
+     - pass
+     -
+     - CRC fails
+     - CRC fails
+   * - 5
+     - 3, 6
+     - -27
+     - pass
+     - CRC fails
+     -
+     -
+   * - 6
+     - 3, 14
+     - -29
+     - fail
+     -
+     -
+     - n_hf
+
+The case adds 349,595 cycles to ``two_ssb`` (519,662 against 170,067). Run alone three times in turn with the sign-off's build from before the case, on a machine shared with other jobs, ``two_ssb`` took 3.3 to 5.1 s against 1.0 to 1.3 s. The twelve runs of the sign-off run above took 28.8 s of simulation together, against 26.5 s in the sign-off run before the case, both on a busy machine.
+
+A first attempt without the pools, with 16 SSBs per level at data levels from -18 to -42 dB and DMRS SNRs from 20 to 50 dB, changed at most 6 of 16 records for mutant 12, 1 of 16 for mutant 19 and 4 of 16 for mutant 22, and mutant 19 changed no record at all at most settings. The seven SSBs were picked against these three faults. They sample the decoder near its threshold narrowly, so another fault in the same logic can still pass them.
+
+Survivors
+~~~~~~~~~
+
+Two mutants of the draw over all modules survive. Neither changes any port, so no test at the ports can catch them.
+
+- 9: one stage of lane 8's word pipeline comes a cycle early. The sign-off describes it as an inverted constant bit of a ``stage_valid`` index. Read as the accumulator step (``stage_valid[4]`` from ``stage_valid[2]``), each word is added together with the word index, rotation and product of the word before. Read as the segment step (``stage_valid[5]`` from ``stage_valid[3]``), each segment closes on the word index of the word before. Either way the pairs stay consistent. A window's words reach a lane in bursts that run from the two final words of one window to word 30 of rotation 1 of the next, and every register that the early step reads (word index, rotation, product, and behind them the tap and sample registers) holds its value until the next burst. The last word of a burst is therefore added when the next burst starts, and the next burst always starts with word 31 of rotation 0, before the segment of word 30 closes. A burst ends elsewhere only when the search stops or the core is reset, which drops the window in the peak tracker. The stale word that is then added at the restart lands in an accumulator, segment and metric that the first window rewrites, and a stray ``best_valid`` comes while the peak tracker is not waiting. Every run passed with both readings applied by hand. In a variant of the bench with sample gaps drawn at random from 16 to 56 cycles, outside the repository, all twelve runs printed the same log with and without either reading. Ten of those runs failed, with and without the mutant alike, on time-outs and overrun checks that assume the DFE spacing. Up to that point every PSS report and record had been compared, and none differed.
+- 25: lane 6's clock gate stays open while the search is stopped. The lane's control flops are held in reset by the stopped search either way, and the only registers that keep shifting are the word index and rotation of the pipeline, which a word rewrites before its own stage reads them. The lane's outputs, and bank reads on the free-running clock, are the same either way, so only the power changes. A check that the gated clock stands still would have to reach inside the block, which the sign-off does not allow a bench to do. The sign-off sets such a mutant aside only when the test pin is held low, and this one forces it high. Every run passed with it applied by hand.
 
 Known misses and weaknesses
 ---------------------------

@@ -684,6 +684,7 @@ module ssbv_tb;
       return;
     end
     truth[best].found++;
+    if (weak_record(best, rec)) return;
     if (nid != truth[best].nid) fail($sformatf("SSB %0d: N_ID %0d, expected %0d", best, nid, truth[best].nid));
     if (i_ssb != truth[best].i_ssb) fail($sformatf("SSB %0d: i_SSB %0d, expected %0d", best, i_ssb, truth[best].i_ssb));
     if (n_hf != truth[best].n_hf[0]) fail($sformatf("SSB %0d: n_hf %b, expected %0d", best, n_hf, truth[best].n_hf));
@@ -1942,6 +1943,74 @@ module ssbv_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // PBCH data near the decoding threshold
+  // ---------------------------------------------------------------------------
+
+  // The case sends its PBCH data 27 to 32 dB below the DMRS and the synchronization
+  // signals, so the decoder works on LLRs of a few units and passes the CRC on only part
+  // of the SSBs. Each record must still equal the decode model bit for bit. Against the
+  // truth it is held only to what the strong signals carry, and to its payload's
+  // half-frame bit when the CRC passed.
+  bit weak_data = 1'b0;
+  int weak_records = 0;
+  int weak_passes = 0;
+
+  // Truth checks of a record of the weak case, which replace the usual ones
+  function automatic bit weak_record(int best, logic [63:0] rec);
+    int offset;
+    real true_offset;
+
+    if (!weak_data) return 1'b0;
+    weak_records++;
+    if (rec[60:51] != 10'(truth[best].nid))
+      fail($sformatf("SSB %0d: N_ID %0d, expected %0d", best, rec[60:51], truth[best].nid));
+    if (rec[63:61] != 3'(truth[best].i_ssb))
+      fail($sformatf("SSB %0d: i_SSB %0d, expected %0d", best, rec[63:61], truth[best].i_ssb));
+    if (!rec[0]) fail($sformatf("SSB %0d: SSS not found", best));
+    if (rec[50]) begin
+      weak_passes++;
+      if (rec[1] != truth[best].n_hf[0])
+        fail($sformatf("SSB %0d: n_hf %b with a passing CRC, expected %0d", best, rec[1], truth[best].n_hf));
+    end
+    offset = int'($signed(bin_freq[rec[25:23]])) + 16 * signed_field(rec >> 13, 10) + signed_field(rec >> 2, 11);
+    true_offset = truth[best].freq_hz * 1048576.0 / 3840000.0;
+    if (real'(offset) - true_offset > OFFSET_TOLERANCE || true_offset - real'(offset) > OFFSET_TOLERANCE)
+      fail($sformatf("SSB %0d: offset %0d units, truth %0.1f units", best, offset, true_offset));
+    return 1'b1;
+  endfunction
+
+  task automatic run_weak_pbch();
+    longint start;
+
+    load_case("weak_pbch");
+    threshold_setting = 16'h0100;
+    span_setting = 8;
+    lmax4_setting = 1'b0;
+    beam_mask_setting = 8'hFF;
+    max_cycles = cycle + 64'(samples.size()) * 17 + 100000;
+    weak_data = 1'b1;
+    weak_records = 0;
+    weak_passes = 0;
+    bring_up();
+    load_banks();
+    configure_search();
+    set_search(1'b1);
+    start_stream();
+    wait (stream_position >= samples.size());
+
+    start = cycle;
+    while (weak_records < truth.size() && cycle - start < DECODE_BUDGET) wait_core_cycles(100);
+    check_all_found(1);
+    note($sformatf("weak PBCH data: %0d records, %0d with a passing CRC", weak_records, weak_passes));
+    if (weak_passes == 0 || weak_passes == weak_records)
+      fail($sformatf("CRC passed on %0d of %0d SSBs: the case is not at the decoding threshold", weak_passes,
+                     weak_records));
+    weak_data = 1'b0;
+    stream_on = 1'b0;
+    wait_core_cycles(100);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Hypothesis steps at LANES = 3
   // ---------------------------------------------------------------------------
 
@@ -2023,7 +2092,10 @@ module ssbv_tb;
     case (test_name)
       "workload": run_sweep_case("sweep4", 1'b1, 1'b1);
       "offsets": run_sweep_case("offsets", 1'b1, 1'b0);
-      "two_ssb": run_sweep_case("two_ssb", 1'b1, 1'b0);
+      "two_ssb": begin
+        run_sweep_case("two_ssb", 1'b1, 1'b0);
+        run_weak_pbch();
+      end
       "halfframe": begin
         run_sweep_case("halfframe", 1'b1, 1'b0);
         run_sweep_case("faint", 1'b1, 1'b0);

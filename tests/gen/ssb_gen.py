@@ -171,11 +171,15 @@ def build_case(case, seed):
     snr_db = case["snr_db"]
 
     placements = []
-    for entry in case["ssbs"]:
+    for number, entry in enumerate(case["ssbs"]):
         half_frame, i_ssb, frequency = entry[:3]
         options = entry[3] if len(entry) > 3 else {}
         first = CASE_A_SYMBOLS[i_ssb]
-        placements.append((half_frame * HALF_FRAME + symbol_start(first), half_frame, i_ssb, frequency, options))
+        position = half_frame * HALF_FRAME + symbol_start(first)
+        if "spacing" in case:
+            # Evenly spaced SSBs, denser than the case A pattern allows
+            position = number * case["spacing"]
+        placements.append((position, half_frame, i_ssb, frequency, options))
     origin = placements[0][0] - case["lead"]
     last_end = placements[-1][0] + 4 * (FFT_SIZE + 36) - origin
     length = last_end + case["tail"]
@@ -193,6 +197,9 @@ def build_case(case, seed):
             v = i_ssb % 8
         payload = random_payload(rng, lmax, n_hf)
         grid, data_positions = nr.ssb_grid(nid, ibar_ssb, v, payload)
+        data_gain = 10 ** (options.get("data_level_db", 0.0) / 20)
+        for symbol, k in data_positions:
+            grid[symbol, k] *= data_gain
 
         start = position - origin
         burst = []
@@ -250,8 +257,34 @@ def build_case(case, seed):
     return sample_i, sample_q, ssb_records
 
 
+def pick_case(case, seed):
+    """SSBs picked from generated pools, each with the stretch of stream just before it."""
+    pools = [build_case(dict(case, ssbs=case["pool_ssbs"]), seed + number) for number in range(case["pools"])]
+    pieces_i = []
+    pieces_q = []
+    records = []
+    cursor = 0
+    for pool, index in case["keep"]:
+        sample_i, sample_q, pool_records = pools[pool]
+        record = dict(pool_records[index])
+        first = record["start"] - (case["before"] if records else case["lead"])
+        # HB1 reaches 35 samples past the end of symbol 3, so the piece must run on a little
+        # further, or the cut would change the SSB's last ring samples and its decode
+        last = record["start"] + 4 * (FFT_SIZE + 36) + case["after"]
+        if (pool, index) == case["keep"][-1]:
+            last += case["tail"]
+        if first < 0 or last > len(sample_i):
+            raise RuntimeError("%s: SSB %d of pool %d lies too close to the pool's ends" % (case["name"], index, pool))
+        record["windows"] = [w - first + cursor for w in record["windows"]]
+        pieces_i.append(sample_i[first:last])
+        pieces_q.append(sample_q[first:last])
+        records.append(record)
+        cursor += last - first
+    return np.concatenate(pieces_i), np.concatenate(pieces_q), records
+
+
 def write_case(out_dir, case, seed):
-    sample_i, sample_q, records = build_case(case, seed)
+    sample_i, sample_q, records = (pick_case if "keep" in case else build_case)(case, seed)
     directory = os.path.join(out_dir, case["name"])
     os.makedirs(directory, exist_ok=True)
 
@@ -272,6 +305,9 @@ def write_case(out_dir, case, seed):
 
 def case_list():
     missing_tail = (symbol_start(25) + FFT_SIZE + 36 - (symbol_start(19) + FFT_SIZE + 36)) + 4608
+    weak_levels = [-27.0, -28.0, -29.0, -30.0, -31.0, -32.0]
+    weak_pool = [((n // 8) % 2, n % 8, 2300.0 if n % 2 else -4100.0, {"data_level_db": weak_levels[n % 6]})
+                 for n in range(32)]
     return [
         dict(name="sweep4", purpose="L_max 4 sweep of four beams in one half frame, 2.0 kHz from a bin centre",
              lmax=4, nid=301, snr_db=25.0, lead=702, tail=2000,
@@ -297,6 +333,12 @@ def case_list():
         dict(name="faint", purpose="Two SSBs at -42 and -48 dBFS, where the decode chain works on small values",
              lmax=4, nid=418, snr_db=30.0, lead=708, tail=2000, level_dbfs=-44.0,
              ssbs=[(0, 0, -5200.0), (0, 1, -5200.0, {"level_db": -6.0})]),
+        # The seven SSBs kept from the pools are those whose record changed in fault simulations
+        # of the decoder (a flipped partial sum, a leaf-tree error, an LLR's lost LSB), three for
+        # each fault. No fault changed more than five of the 32 decodes of a pool.
+        dict(name="weak_pbch", purpose="PBCH data 27 to 32 dB below the DMRS, the CRC passing on part of the SSBs",
+             lmax=8, nid=633, snr_db=20.0, lead=702, tail=300, spacing=2192, pool_ssbs=weak_pool, pools=4,
+             before=252, after=48, keep=[(0, 2), (0, 3), (0, 20), (0, 30), (2, 7), (3, 6), (3, 14)]),
     ]
 
 
