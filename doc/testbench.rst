@@ -77,8 +77,8 @@ A sweep run sizes SWEEP_PERIOD so that the timer would close the sweep a whole d
      - Case ``offsets``: one SSB at a bin centre, one half a bin spacing off
      - As ``workload``, with EVM, CRC and total offset against the truth (R1)
    * - ``two_ssb``
-     - Case ``two_ssb``: two SSBs six symbols apart, PSS halfway between window samples
-     - As ``workload``. Both SSBs give their own span and record (R11)
+     - Case ``two_ssb``: two SSBs six symbols apart, PSS halfway between window samples. Then, after a fresh bring-up, case ``weak_pbch``: seven SSBs at L_max 8 with the PBCH data 27 to 32 dB below the DMRS
+     - As ``workload``. Both SSBs give their own span and record (R11). The seven weak decodes sit at the decoder's threshold and are checked bit for bit against the decode model (see Mutants)
    * - ``halfframe``
      - Case ``halfframe``, LMAX4 = 1, then after a fresh bring-up case ``faint``, LMAX4 = 1
      - As ``workload``, with n_hf = 1 from DMRS hypotheses 4 and 5 (S2). In ``faint`` the decode chain works on SSBs at -42 and -48 dBFS, where an LSB of the FFT or of the channel estimate's scaling moves the EVM code
@@ -170,7 +170,7 @@ The twelve runs were run by the bench check of ``signoff run signoff/ssbv.toml -
    * - ``two_ssb``
      - 129,965
      - 0.8
-     - 7,155 samples, 2 reports, 2 records
+     - 7,155 samples, 2 reports, 2 records; ``weak_pbch`` (about 350,000 more cycles and 7 records) was added after this run
    * - ``halfframe``
      - 260,181
      - 3.3
@@ -256,7 +256,9 @@ Every ninth window reported with a metric of 0, the spans' peaks filled the trig
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20 (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4`` on this testbench), so both bars are met. The three control mutants that the sign-off proved equivalent are not counted. Whole sign-off run 3 drew the same mutants and passed the check with the same counts. The mutant check has not been run on the bench with the silent sweeps, the random starts and the shorter runs. ``lmax8`` gives the same 56 records as before, field for field, so the catch of mutant 22 should stand.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and passes at 26 and 14 caught. The whole sign-off run that preceded the decode model caught 18 of 30 and 18 of 20. With the decode model, the ``faint`` case, the saturated refinement in ``overrun``, the noise decodes at L_max 8 in ``lmax8`` and the AXI4-Lite master's idle values, the check caught 26 of 30 and 20 of 20, and whole sign-off run 3 drew the same mutants with the same counts.
+
+The RTL change for design review finding C3 (energy floor and strict limit in the peak tracker, CRC flag at zero reference power) did not change the draw over all modules. It holds the same 30 mutants by their descriptions, three of them at moved line numbers. The control draw gained one mutant on the record's CRC flag (the condition of the record assembly stuck at 1), which the sign-off proved equivalent, so the control mutants after it moved up by one number. On that RTL the check caught 26 of 30 and 20 of 20 with this testbench before ``weak_pbch``, and 28 of 30 and 20 of 20 with it (``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4``). The four control mutants that the sign-off proved equivalent are not counted. These counts were taken with the testbench of that time, before the silent sweeps, the random starts and the shorter runs. The whole sign-off run on the final layout repeats the check on the bench as it stands (run records).
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +274,12 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
      - EVM code of a ``faint`` SSB against the decode model
    * - 6
      - FFT butterfly, bit 4 of an intermediate Q stuck at 1
-     - ``offsets``
+     - ``workload``
      - EVM code against the decode model
+   * - 12
+     - Polar decoder, the stage 2 partial sum from the codeword of block 12 inverted for lane 7, which the g operations of blocks 14 and 15 use
+     - ``two_ssb``
+     - CRC flag of ``weak_pbch`` SSBs against the decode model
    * - 16
      - Channel estimate, bit 1 of the highest set bit inverted when it is below bit 10
      - ``halfframe``
@@ -282,37 +288,150 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
      - NCO, bit 10 of the negated sine stuck at 0
      - ``overrun``
      - EVM code against the decode model (every run with a record)
+   * - 19
+     - Polar decoder, processing element 3 of the leaf tree clears bit 3 of b - a
+     - ``two_ssb``
+     - CRC flag of ``weak_pbch`` SSBs against the decode model
    * - 22
      - Rate recovery, LSB of the first copy of one LLR field stuck at 0
-     - ``lmax8``
-     - n_hf of one of the 53 noise decodes at L_max 8
+     - ``two_ssb``
+     - n_hf and CRC flag of ``weak_pbch`` SSBs against the decode model. Before the case, ``lmax8`` caught it on n_hf of one of its 53 noise decodes
    * - 24
      - PBCH multiplier, product bit 18 stuck at 0
      - ``overrun``
      - EVM code against the decode model (every run with a record)
    * - 26
      - Polar decoder lane 5 takes the channel LLR in stage 2
-     - ``lmax8``
-     - n_hf of a false-peak decode at L_max 8
+     - ``two_ssb``
+     - CRC flag of two ``weak_pbch`` SSBs against the decode model. Before the case, ``lmax8`` caught it on n_hf of a false-peak decode at L_max 8
    * - 28
      - DMRS search, imaginary term always from the sum
      - ``stress``
      - i_SSB of a false-peak decode
-   * - 109
+   * - 110
      - Register file takes the read address while no read is accepted
      - ``phases``
      - SNAP_SWEEPS read back, with the master's address changed after the handshake
-   * - 111
+   * - 112
      - Refinement no longer saturated at 1,023
      - ``overrun``
      - Refinement against the decode model and against 1,023
 
-Four mutants of the "all" draw survive. We found no test at the ports for them:
+The sign-off names one failing run for each mutant, so a mutant that several runs catch is listed under one of them.
 
-- 9: lane 8's accumulator takes each word one cycle early, together with the word index and product of the word before. The lane's words come in back-to-back bursts, and the broadcast holds the last word between bursts, so every pair stays consistent and the last word of a burst is added when the next burst starts, before its segment is closed. Every run passed with it, and the PSS latency stayed 43 cycles in ``offsets`` and ``stress``, where lane 8 holds the winning hypothesis of an SSB.
-- 12: one partial-sum bit of the polar decoder's upper stages is inverted. It comes from the codeword of one of the last blocks of u and steers only the decode of the blocks after it. No record changed on the cases, nor in scratch runs at 0 and -3 dB SNR. With a failed CRC the record shows only the first decided bit (n_hf at L_max 8), which is decided before that block. The one scratch stimulus that exposed it, PBCH data sent 30 dB below the DMRS, also makes the correct block fail the CRC on another SSB, which the truth checks do not allow.
-- 19: processing element 3 of the decoder's leaf tree clears bit 3 of b - a. That never changes a sign, only lowers a positive value by 8, so a decision moves only when a later f or g lands within 8 of zero. No record changed on the cases, on the 53 noise decodes of ``lmax8``, or in 18 scratch variants of ``lmax8`` with PBCH data 10 to 40 dB below the DMRS, which give the decoder small LLRs.
-- 25: lane 6's clock gate stays open while the search is stopped. The lane's control flops are held in reset by the stopped search either way, and the data registers that keep shifting are rewritten before they are used, so only the power changes. The sign-off sets such a mutant aside only when the test pin is held low, and this one forces it high.
+Decoder faults near the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 12, 19 and 22 move a decision of the polar decoder only when an LLR inside it is close to zero. A changed decision reaches the record only through the CRC flag, when one of the two decodes passes, or through n_hf at L_max 8. The EVM code does not show it near the decoding threshold, because the code saturates at 255 from 25% EVM on. On the cases at 20 to 30 dB the decoder never comes near the threshold, and on noise the CRC fails either way.
+
+``two_ssb`` therefore runs a second case after a fresh bring-up. In ``weak_pbch`` the PBCH data is sent 27 to 32 dB below the DMRS and the synchronization signals, at L_max 8 and 20 dB SNR. PSS, SSS, DMRS and the offset are found as in the other cases, while the decoder works on LLRs of a few units (on most SSBs about 60 of the 512 rate-recovered LLRs are 0) and passes the CRC on 49 of the 128 SSBs of the pools below. The run checks every record against the decode model as usual. Against the truth it checks N_ID, i_SSB, the SSS flag and the total offset, and n_hf only where the CRC passed. It fails if all SSBs or none pass the CRC, since the case then no longer sits at the threshold.
+
+A randomly drawn SSB at this level rarely shows one of these faults. The generator (``python3 tests/gen/ssb_gen.py``, seed 5101) therefore builds four pools of 32 SSBs with seeds 510108 to 510111, at data levels from -27 to -32 dB in 1 dB steps, and the case keeps seven of them. Each kept SSB is cut out of its pool with 252 samples before it and 48 after its symbol 3, so its decode stays bit for bit the one in the pool (the decode model's results were compared for all seven). The seven were chosen by fault simulation. Each fault was applied by hand to a copy of the RTL, and the bench was run on each pool with and without it. The table gives the decodes that changed, out of 32 per pool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Pool
+     - CRC passed
+     - Mutant 12
+     - Mutant 19
+     - Mutant 22
+   * - 0
+     - 13
+     - 4
+     - 2
+     - 1
+   * - 1
+     - 11
+     - 3
+     - 0
+     - 1
+   * - 2
+     - 10
+     - 2
+     - 2
+     - 2
+   * - 3
+     - 15
+     - 5
+     - 0
+     - 2
+
+The case then gave the results below, in the same fault simulation with ``+test=two_ssb +seed=3``. Every fault changes three of the seven records, so no catch rests on one decode. In the sign-off run above, the sign-off's own mutants 12, 19 and 22 failed on the same three records each, in the same cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 16 16 16 16
+
+   * - SSB
+     - Pool, index
+     - Level (dB)
+     - Model's CRC
+     - Mutant 12
+     - Mutant 19
+     - Mutant 22
+   * - 0
+     - 0, 2
+     - -29
+     - pass
+     - CRC fails
+     -
+     -
+   * - 1
+     - 0, 3
+     - -30
+     - fail
+     -
+     -
+     - n_hf
+   * - 2
+     - 0, 20
+     - -29
+     - pass
+     -
+     - CRC fails
+     -
+   * - 3
+     - 0, 30
+     - -27
+     - pass
+     - CRC fails
+     - CRC fails
+     -
+   * - 4
+     - 2, 7
+     - -28
+     - pass
+     -
+     - CRC fails
+     - CRC fails
+   * - 5
+     - 3, 6
+     - -27
+     - pass
+     - CRC fails
+     -
+     -
+   * - 6
+     - 3, 14
+     - -29
+     - fail
+     -
+     -
+     - n_hf
+
+The case adds 349,595 cycles to ``two_ssb`` (519,662 against 170,067). Run alone three times in turn with the sign-off's build from before the case, on a machine shared with other jobs, ``two_ssb`` took 3.3 to 5.1 s against 1.0 to 1.3 s. The twelve runs of the sign-off run above took 28.8 s of simulation together, against 26.5 s in the sign-off run before the case, both on a busy machine.
+
+A first attempt without the pools, with 16 SSBs per level at data levels from -18 to -42 dB and DMRS SNRs from 20 to 50 dB, changed at most 6 of 16 records for mutant 12, 1 of 16 for mutant 19 and 4 of 16 for mutant 22, and mutant 19 changed no record at all at most settings. The seven SSBs were picked against these three faults. They sample the decoder near its threshold narrowly, so another fault in the same logic can still pass them.
+
+Survivors
+~~~~~~~~~
+
+Two mutants of the draw over all modules survive. Neither changes any port, so no test at the ports can catch them.
+
+- 9: one stage of lane 8's word pipeline comes a cycle early. The sign-off describes it as an inverted constant bit of a ``stage_valid`` index. Read as the accumulator step (``stage_valid[4]`` from ``stage_valid[2]``), each word is added together with the word index, rotation and product of the word before. Read as the segment step (``stage_valid[5]`` from ``stage_valid[3]``), each segment closes on the word index of the word before. Either way the pairs stay consistent. A window's words reach a lane in bursts that run from the two final words of one window to word 30 of rotation 1 of the next, and every register that the early step reads (word index, rotation, product, and behind them the tap and sample registers) holds its value until the next burst. The last word of a burst is therefore added when the next burst starts, and the next burst always starts with word 31 of rotation 0, before the segment of word 30 closes. A burst ends elsewhere only when the search stops or the core is reset, which drops the window in the peak tracker. The stale word that is then added at the restart lands in an accumulator, segment and metric that the first window rewrites, and a stray ``best_valid`` comes while the peak tracker is not waiting. Every run passed with both readings applied by hand. In a variant of the bench with sample gaps drawn at random from 16 to 56 cycles, outside the repository, all twelve runs printed the same log with and without either reading. Ten of those runs failed, with and without the mutant alike, on time-outs and overrun checks that assume the DFE spacing. Up to that point every PSS report and record had been compared, and none differed.
+- 25: lane 6's clock gate stays open while the search is stopped. The lane's control flops are held in reset by the stopped search either way, and the only registers that keep shifting are the word index and rotation of the pipeline, which a word rewrites before its own stage reads them. The lane's outputs, and bank reads on the free-running clock, are the same either way, so only the power changes. A check that the gated clock stands still would have to reach inside the block, which the sign-off does not allow a bench to do. The sign-off sets such a mutant aside only when the test pin is held low, and this one forces it high. Every run passed with it applied by hand.
 
 Known misses and weaknesses
 ---------------------------
@@ -325,7 +444,7 @@ Known misses and weaknesses
 - The decode model was written from the same documents as the block. A step that the documents describe wrongly would be wrong in both and pass.
 - The EVM band against the truth does not hold at high SNR. In a scratch run at 50 dB the block's own floor of 3.8%, matched by the decode model, exceeded 1.5 *E*\ :sub:`0` + 2.0. The cases stay at 30 dB or below, where the band held.
 - The decoded payload is seen only through the CRC flag, the EVM code and, at L_max 8, n_hf. A decoder fault that changes only later bits of a word whose CRC fails anyway is not seen.
-- Mutant 22 (an LLR's LSB in the rate recovery) is caught by a single noise decode of ``lmax8`` among 53. It moves only LLRs that are within one of zero after rate recovery, and in 18 scratch variants of ``lmax8`` with weak PBCH data it showed three times. A change to the bench's noise or to the run's seed can lose the catch, and the second pass was made longer (50,000 noise samples rather than 10,000, at which it was not caught) to get it.
+- Mutants 12, 19 and 22 are caught by three of the seven ``weak_pbch`` decodes each, and those SSBs were picked against these three faults, so another fault in the same decoder logic can still pass them.
 - The interface description does not say which L_max a decode uses when a register reset falls inside it. ``resets`` writes LMAX4 again right after the reset. Without that write the block used the reset value (L_max 8) and took n_hf from the payload.
 - A decode waits for the ring to hold the SSB's last symbol, so a peak near the end of a stream that stops holds the decode chain, and STATUS.DECODING, until more samples come or the core is reset (seen in ``stress``).
 - The X checks mean something only in a four-state simulator. Verilator has two states.
@@ -333,7 +452,7 @@ Known misses and weaknesses
 - Each window of the silent sweeps of ``missing`` is below the energy floor and, as long as its window samples stay within one LSB, has a metric of 0 (32 such samples give a segment sum of at most 448, which rounds to 0). The strict comparison alone then also keeps it from detecting, so a fault that removed only the floor or only the strict comparison would pass. A window with *P* > 0 under the floor is not produced by any run. In a scratch run of the search model alone, the first SSB of ``sweep4`` scaled to 1/440 to 1/515 of its level gave window energies of 3,210 to 4,423 and no window where the limit alone would have detected, so a real PSS does not give one. It would take a signal matched more closely to one segment of a reference.
 - The record's CRC flag at zero reference power (PBCH decoding, Polar decoder) is not exercised. Since silence no longer detects, no run gives a decode with R = 0, so neither the block's rule nor the decode model's is tested.
 - The search runs leave the bank slots that no step reads unwritten (2 to 7 at LANES = 9), so those words hold the simulator's start state (zero, or random in the four runs from a random state). A fault that makes a lane read those slots would see that content rather than the zeros of the bank image.
-- ``lmax8`` keeps its full bank load and the full length of its first sweep only to keep its noise, on which the catch of mutant 22 depends. It is the longest run by far.
+- ``lmax8`` keeps its full bank load, the full length of its first sweep and 50,000 noise samples, which were chosen to catch mutant 22 before ``weak_pbch`` caught it three times. It is the longest run by far and could now be shortened; that was not done.
 - On a busy machine the twelve runs took 27 to 42 s (Results), above the 30 s aimed at. One of the four busy measurements, 41.7 s, was also above the 40 s that the sign-off allows all runs together.
 - A LANES = 9 build with Verilator's default ``--x-assign`` and the kit's SRAM models decoded the SSB of ``short`` with a refinement of 840 and a failed CRC. The sign-off's build, and the same build with ``--x-assign unique --x-initial unique``, decoded it correctly. Random start states did not change the result. The cause was not found. The RTL has no X assignments, so an evaluation-order dependence is suspected, and ``tb/run_lanes3.sh`` uses the sign-off's options.
 - LANES values other than 3 and 9 are not run, and the LANES = 3 run is outside the sign-off.
