@@ -231,7 +231,7 @@ HB1 is larger than the plan allowed because its 71 taps need a 71-sample delay l
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of commit 490797c is frozen. The layout runs R1 to R3 called for no RTL change, and a later change needs a reason from a report, a review or a failing test. One change has been made since, on review finding C3 (Design review, Corrections after the first full pass): a window detects only above an energy floor, and a decode without reference power reports CRC fail. It added one flop and left the outline of flow run 7 at 3,600.00 x 1,803.06 um (6.49 mm2). Measured on the frozen RTL, synthesis gives 2.43 mm2 of standard cells with plain flops and 2.74 mm2 with every flop at the scan-flop area, and the 14 macros take 1.20 mm2. At 62% starting utilization that makes the outline below: a core of 3,562 x 1,784 um and a die of 3,602 x 1,807 um (6.51 mm2). After the clock tree, repair, tie cells and routing the cells take 3.06 mm2, 67% of the core (flow run 6).
+The RTL of commit 490797c is frozen. The layout runs R1 to R3 called for no RTL change, and a later change needs a reason from a report, a review or a failing test. Two changes have followed: one on review finding C3 (a window detects only above an energy floor, and a decode without reference power reports CRC fail), and one on run record R6 (no 512x64 access between a read and its capture, 74 flops). Flow run F12 on that RTL has a die of 3,603.84 x 1,806.84 um (6.51 mm2) at 61.9% after the scan swap. Measured on the frozen RTL, synthesis gives 2.43 mm2 of standard cells with plain flops and 2.74 mm2 with every flop at the scan-flop area, and the 14 macros take 1.20 mm2. At 62% starting utilization that makes the outline below: a core of 3,562 x 1,784 um and a die of 3,602 x 1,807 um (6.51 mm2). After the clock tree, repair, tie cells and routing the cells take 3.06 mm2, 67% of the core (flow run 6).
 
 Floorplan
 ---------
@@ -255,7 +255,7 @@ Each sign-off mode has one SDC. ``ssbv_func.sdc`` holds ``scan_en`` and ``scan_m
 Scan
 ----
 
-Flops become scan flops after the floorplan and are stitched by location into 16 chains after the first global placement. The register side holds only 324 flops, a fifth of a chain, so its flops head chain 15, which then passes into ``clk_core`` flops through a lockup latch (``scan_lockup_15``, ``sg13g2_dllrq_1`` with its reset tied off). The latch sits on the clock net of the last ``clk_cfg`` flop and is open while ``clk_cfg`` is low, so it holds that flop's data for half a cycle and the first ``clk_core`` flop behind it has half a shift cycle of hold margin whatever the skew between the two trees. The other 15 chains stay on ``clk_core``, and no chain ends on a synchronizer's first stage. Each chain takes its ``clk_core`` flops from a vertical strip, chain 15 the strip under the register side, and walks it in rows of 20 um from south to north, so that every chain ends near the scan pins. On flow run 7 the chains hold 1,483 to 1,484 flops. ``scan_in[15]`` is timed on ``clk_cfg`` and every scan output on ``clk_core``. With ``scan_en`` low the latch feeds only a scan data pin that its flop does not select.
+Flops become scan flops after the floorplan and are stitched by location into 16 chains after the first global placement. The register side holds only 324 flops, a fifth of a chain, so its flops head chain 15, which then passes into ``clk_core`` flops through a lockup latch (``scan_lockup_15``, ``sg13g2_dllrq_1`` with its reset tied off). The latch sits on the clock net of the last ``clk_cfg`` flop and is open while ``clk_cfg`` is low, so it holds that flop's data for half a cycle and the first ``clk_core`` flop behind it has half a shift cycle of hold margin whatever the skew between the two trees. The other 15 chains stay on ``clk_core``, and no chain ends on a synchronizer's first stage. Each chain takes its ``clk_core`` flops from a vertical strip, chain 15 the strip under the register side, and walks it in rows of 20 um from south to north, so that every chain ends near the scan pins. On flow run F12 the chains hold 1,488 to 1,489 flops. ``scan_in[15]`` is timed on ``clk_cfg`` and every scan output on ``clk_core``. With ``scan_en`` low the latch feeds only a scan data pin that its flop does not select.
 
 Related documents
 -----------------

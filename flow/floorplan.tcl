@@ -168,7 +168,7 @@ puts "floorplan: $channels channels under $halo um blocked softly"
 # North bank row's east corner
 # The last bank of the north row has pins up to its north-east corner, and
 # cells in the first rows east of its halo pull their nets along the pin edge
-# into the corner gcell (one track over at global route, flow runs 6 and 8).
+# into the corner gcell (one track over at global route, flow runs F6 and F9).
 # Those rows stay empty beside the bank and its halo.
 set last_bank [macro RM_IHPSG13_1P_256x32_c2_bm_bist "g_lane\[[expr {$north_banks - 1}]\]."]
 set box [$last_bank getBBox]

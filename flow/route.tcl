@@ -49,7 +49,7 @@ if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
 # repair routed a trunk again it left a few longer narrow runs (58 um of
 # Metal4 on one net). Now and then it also runs a trunk below Metal4 for more
 # than 3 um on its way to a pin (3.36 um of Metal1 to Metal3 on one net of
-# flow run 9 before mending). Every trunk with a narrow Metal4 or Metal5 run
+# flow run F11 before mending). Every trunk with a narrow Metal4 or Metal5 run
 # or a Metal1 to Metal3 run over 3 um is routed again on its own; routed
 # alone, that net kept to both rules.
 source [file dirname [info script]]/clock_nets.tcl

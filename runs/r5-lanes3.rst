@@ -31,13 +31,13 @@ The banks keep the plan's five columns from the west end of the bank rows. As in
 Results
 -------
 
-The LANES = 9 column is flow run 7. A LANES = 9 build with the changed scripts gave the same netlist and byte-identical DEF files after floorplan, power grid and placement.
+The LANES = 9 column is flow run F8. A LANES = 9 build with the changed scripts gave the same netlist and byte-identical DEF files after floorplan, power grid and placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - LANES = 9 (run 7)
+     - LANES = 9 (flow run F8)
      - LANES = 3
    * - Cells after synthesis, registers
      - 147,070, 23,737

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Slack is at the slow corner (1.08 V, 125 C) with the grade's derates (1.11 late, 0.95 early) and 0.23 ns setup uncertainty, hold at the fast corner with 0.05 ns. Overflow is the global router's count of tracks over the adjusted capacity, and DRC the detailed router's violations. Area is the standard-cell area after the stage. Figures are the flow's own reports, not the sign-off command's, unless the row says so. Area from F2 on counts the tie cells that each tied pin now gets. Rows marked not kept had their log replaced by the next run before the figure was copied.
+Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Slack is at the slow corner (1.08 V, 125 C) with the grade's derates (1.11 late up to F7 and 1.113 from F8, 0.95 early) and 0.23 ns setup uncertainty, hold at the fast corner with 0.05 ns. Overflow is the global router's count of tracks over the adjusted capacity, and DRC the detailed router's violations. Area is the standard-cell area after the stage. Figures are the flow's own reports, not the sign-off command's, unless the row says so. Area from F2 on counts the tie cells that each tied pin now gets. Rows marked not kept had their log replaced by the next run before the figure was copied.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,55 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 0
      - not kept
      - R2: the one gcell over moved, settings of F6 kept
+   * - F8
+     - 523775b
+     - GDS, sign-off --only
+     - +0.549
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - not kept
+     - R7: RTL with the energy floor (C3), late derate 1.113 (C2), chain 15 through a lockup latch (C1)
+   * - F9
+     - 577688c
+     - GDS, own checks
+     - +0.285
+     - 0
+     - +0.100
+     - 1
+     - 0
+     - not kept
+     - R6, R7: no 512x64 access between a read and its capture; the gcell over is back at the bank corner
+   * - F10
+     - 577688c with the ties of macro pins on the pin side
+     - route
+     - +0.255
+     - 0
+     - +0.100
+     - 1
+     - 0
+     - 3.05
+     - R7: tie placement, not kept
+   * - F11
+     - 577688c with the rows east of the bank corner blocked
+     - route
+     - +0.557
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 3.04
+     - R7: corner blockage; one trunk with 3.36 um below Metal4
+   * - F12
+     - f7ebb2c
+     - GDS, whole sign-off
+     - +0.557
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 3.04
+     - R7; R8 for whole sign-off run 4 (release)
+
+The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9. Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
