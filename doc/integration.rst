@@ -287,12 +287,12 @@ Scan shift holds ``scan_en`` and ``scan_mode`` high, runs both clocks at 40 ns a
      - Flops in each
    * - 0 to 14
      - clk_core
-     - 1,560 or 1,561
+     - 1,488 or 1,489
    * - 15
-     - clk_cfg
-     - 324
+     - clk_cfg, then clk_core behind the lockup latch ``scan_lockup_15``
+     - 1,488 (324 on clk_cfg)
 
-The lengths are those of flow run 6 (placement log) and will be refreshed with the next layout. Since commit 56f11a5 the flow stitches 16 chains within 10% of each other, and chain 15 starts with the register side's flops and passes into ``clk_core`` flops through a lockup latch. Its input then shifts on ``clk_cfg`` and its output on ``clk_core``, and every other chain stays on ``clk_core``. The constraints already say so, while the layout of flow run 6 still ends chain 15 on ``clk_cfg``. Timed with those constraints on that layout, ``scan_out[15]`` misses hold by 30 ps at the fast corner (hand-off run H2), which the restitched layout removes. With the chains of flow run 6 the longest chain sets the shift time, 1,561 cycles of 40 ns or 62.4 us a pattern load.
+The lengths are those of flow run F12 (placement log). Chain 15 starts with the register side's flops and passes into ``clk_core`` flops through a lockup latch that is open while ``clk_cfg`` is low. Its input shifts on ``clk_cfg`` and its output on ``clk_core``, and every other chain stays on ``clk_core``. The longest chain sets the shift time, 1,489 cycles of 40 ns or 59.6 us a pattern load.
 
 Supply
 ------
@@ -354,13 +354,11 @@ Known misses and weaknesses
 
 The block carries these items, which concern its parent:
 
-- The scan chains of flow run 6 are 324 to 1,561 flops long against the plan's 10%, until the restitched layout (see Scan).
-- One global-route gcell at the north-east corner of the last bank row is one track over its adjusted capacity. The detailed route is clean there.
-- The kit's extra DRC rules and the density check have not been run on the block, so the chip's release run must run them.
-- The grid current check uses a uniform toggle rate, not the workload's activity.
-- The two-cycle rule for the 512x64 SRAMs is checked by an assertion inside the block, and the capture two cycles after the read only through the decoded results.
+- The kit's extra DRC rules do not run in a release run of the sign-off at this size. They ran once on their own on flow runs F6 and F12 (run record R8).
+- The grid current check reads one workload run at the typical corner, averaged, against the 125 C limits. Peak and RMS currents are not checked.
+- The two-cycle rule for the 512x64 SRAMs is checked by assertions inside the block, and the capture two cycles after the read only through the decoded results.
 - A decode waits for the capture ring to hold the SSB's last symbol, so a stream that stops after a peak holds STATUS.DECODING until more samples come or the core is reset.
-- The RTL's own assertions ``read_spacing`` and ``sample_spacing`` can fire in the first two cycles from a random start state, before a reset acts. A chip simulation should hold them off until reset.
+- Three clock gates drive up to 37.7 fF on flow run F12, over the 30 fF that the plan allows a gate of drive 1; every clock slew limit is met.
 
 The hand-off views carry these:
 
