@@ -100,7 +100,7 @@ The grid current check reads each resistor's current at the workload from the si
 Testbench
 ---------
 
-The bench with the silent sweeps, four runs from random start states (seeds 7, 8, 4 and 9), shorter sweeps and bank loads, and the weak-PBCH decodes in ``two_ssb`` passed all twelve runs and the coverage check on the RTL of F12 (``signoff run signoff/ssbv.toml --only lock,design,bench,coverage,mutants -j 4``). With the weak-PBCH decodes the mutant check caught 28 of 30 and 20 of 20 on the RTL with the energy floor; mutants 12, 19 and 22 are each caught by three decodes. The bench's time was not brought under 30 s on a busy machine: with eight busy loops on the shared machine the twelve runs took 28 to 42 s before the weak-PBCH case was added, which adds about 2 to 4 s.
+The bench with the silent sweeps, four runs from random start states (seeds 7, 8, 4 and 9), shorter sweeps and bank loads, and the weak-PBCH decodes in ``two_ssb`` passed all twelve runs and the coverage check on the RTL of F12 (``signoff run signoff/ssbv.toml --only lock,design,bench,coverage,mutants -j 4``). The mutant check caught 28 of 30 and 20 of 20 (four control mutants proved equivalent); mutants 12, 19 and 22 are each caught by three decodes, and mutants 9 and 25 survive for the reasons in the test plan. The sign-off's ``rtl_simulation_s`` was 31.1 s in that run, with four runs in parallel on the shared machine. The bench's time was not brought under 30 s on a busy machine: with eight busy loops on the shared machine the twelve runs took 28 to 42 s before the weak-PBCH case was added, which adds about 2 to 4 s.
 
 What was not run
 ----------------
