@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: bench function early-check check-route ci signoff signoff-all
+.PHONY: bench function early-check check-route ci signoff signoff-all record
 
 # Testbench on the RTL, with mutants
 bench:
@@ -34,8 +34,14 @@ ci: function early-check check-floorplan gds check-route layout-checks layout-ch
 signoff: gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest signoff-all
 	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DESIGN)
 
-# Every level from a clean checkout, then the whole sign-off; SIGNOFF_FLAGS
-# may add --record
+# Every level from a clean checkout, then the whole sign-off with the release
+# bars, which compares its figures with runs/signoff.csv. SIGNOFF_FLAGS may
+# add -j.
 SIGNOFF_FLAGS ?=
 signoff-all:
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+# A whole run that writes its figures to runs/signoff.csv, after a change that
+# moves them; a release run cannot record
+record:
+	signoff run $(SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/record
