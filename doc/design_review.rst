@@ -159,13 +159,13 @@ A reading of the routed block against the plan found three more faults. None eas
      - minor
      - The register side's flops head chain 15, which passes into ``clk_core`` flops through a lockup latch on the launching clock. All 16 chains are within 10%.
      - Floorplan and scan check, scan shift through every chain of the routed netlist, shift-mode timing at every corner
-     - Flow run F12: 16 chains of 1,488 to 1,489 flops, scan shift passes through all 16; shift-mode slack at every corner in whole sign-off run 4
+     - Flow run F12: 16 chains of 1,488 to 1,489 flops, and the scan shift passes through all 16 on the routed netlist. Shift-mode slack at every corner in whole sign-off run 5, the release run (R8)
    * - C2
      - The grade's 6% aging stacks on the 5% OCV. Adding them (1.11) reads a late path 0.3% short of stacking them (1.113).
      - minor
      - Late derate 1.113 on cells and nets, early 0.95.
      - Whole sign-off run on the routed block with the changed constraints
-     - Whole sign-off run 4 on flow run F12, with the late derate of 1.113
+     - Whole sign-off run 5 on flow run F12, the release run (R8), with the late derate of 1.113: setup +0.491 ns at the slow corner in sign-off run 4b
    * - C3
      - A silent window detects. With digital silence or noise of about one LSB the limit *thr* x (*E* >> 8) is 0, every window detects, and the all-zero decode passes the CRC, so a dead observation path hides the missing beams.
      - serious

@@ -105,4 +105,4 @@ The bench with the silent sweeps, four runs from random start states (seeds 7, 8
 What was not run
 ----------------
 
-The kit's extra DRC rules ran on F6 and on F12 in runs of their own (R8). The clock gates drive up to 37.7 fF on F12, three of them over the 30 fF that the plan allows a gate of drive 1 before a buffer; no check holds them to it.
+The kit's extra DRC rules ran in part on F6 and did not run to the end on F12 (R8). The clock gates drive up to 37.7 fF on F12, three of them over the 30 fF that the plan allows a gate of drive 1 before a buffer; no check holds them to it.

@@ -146,6 +146,6 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 0
      - 0
      - 3.04
-     - R7; R8 for whole sign-off run 4 (release)
+     - R7; R8 for sign-off runs 4a and 4b (record) and whole sign-off run 5 (release 1.0)
 
 The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9. Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.

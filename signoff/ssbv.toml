@@ -63,6 +63,8 @@ reason = "the register reset is asynchronous at the pin and enters a two-stage s
 # crossings in the shift mode, which only shifts the chains, so that mode
 # needs no entry of its own; the shift constraints time the reset ports.
 
-# The kit's extra DRC rules run on one core for over an hour at this size; a release run applies them
+# The kit's extra DRC rules, which a release run over 10,000 cells leaves
+# out. They have not run to the end on the released layout, so every other
+# whole run applies them; at this size they take over two hours.
 [decks]
-extra_rules = false
+extra_rules = true
