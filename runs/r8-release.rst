@@ -6,7 +6,7 @@ Release 1.0 is flow run F12 (runs table), built from commit 71ba79c. ``make sign
 Recording the figures
 ---------------------
 
-A release run compares its figures with ``runs/signoff.csv`` and cannot write it, so the figures of F12 were recorded first, in a clean clone of commit d0a7fc3 with the same layout. The first attempt, a whole run with ``--record`` on 10 jobs (sign-off run 4a), was stopped by the kernel for lack of memory after 37 minutes, while the kit's extra DRC rules ran beside it on the same machine. Twelve checks had passed by then, slack among them (30 of 30 items). The figures were then recorded with ``--record --only bench,size,placement,slack,exceptions,constrained,sdc,power,routing,goals`` (sign-off run 4b, 20 figures), and committed as ``runs/signoff.csv`` in commit 71ba79c.
+A release run compares its figures with ``runs/signoff.csv`` and cannot write it, so the figures of F12 were recorded first, in a clean clone of commit d0a7fc3 with the same layout. The first attempt, a whole run with ``--record`` on 10 jobs (sign-off run 4a), was stopped by the kernel for lack of memory after 37 minutes, while the kit's extra DRC rules ran beside it on the same machine. Twelve checks had passed by then, slack among them (30 of 30 items). The figures were then recorded with ``--record --only bench,size,placement,slack,exceptions,constrained,sdc,power,routing,goals`` (sign-off run 4b, 20 figures), and committed as ``runs/signoff.csv`` in commit 71ba79c, whose message calls it whole sign-off run 4.
 
 .. code-block:: text
 
