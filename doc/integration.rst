@@ -1,7 +1,7 @@
 Integrating the SSB verifier
 ============================
 
-``ssbv`` is delivered as a flat hard block of 3,601.92 x 1,806.84 um in IHP SG13G2. It has one supply pair on TopMetal2, signal pins on Metal2 and Metal3 along three edges, and two clocks from one source. This note tells the chip team what the block needs from its parent and which files describe it. Figures come from the runs named beside them. Flow run 6 is the signed-off layout, and whole sign-off runs 2 and 3 judged it (run records R3 and R4). Hand-off run H1 built and checked the hand-off set from it on commit a7ddbb2, and hand-off run H2 did the same with the constraints of commit 9d61b6c.
+``ssbv`` is delivered as a flat hard block of 3,603.84 x 1,806.84 um (6,511,562 um2) in IHP SG13G2. It has one supply pair on TopMetal2, signal pins on Metal2 and Metal3 along three edges, and two clocks from one source. This note tells the chip team what the block needs from its parent and which files describe it. Figures come from the runs named beside them. Flow run F12 is the released layout, built with the scripts of commit f7ebb2c (run record R7). Sign-off run 4b recorded its figures (run record R8), with a setup slack of 0.491 ns at the slow corner, a hold slack of 0.045 ns at the fast corner and 156.8 mW on the testbench's workload. Whole sign-off run 5, the release run, passed on the same layout (run record R8). Hand-off run H3 built and checked the hand-off set from F12 in a clean clone of commit d0a7fc3.
 
 The hand-off set
 ----------------
@@ -55,9 +55,9 @@ Which view at which corner
      - ``ssbv_func_fast_1p32V_m40C.lib``
      - Hold
 
-The ``shift`` views stand in for the ``func`` ones while the parent times scan shift. The kit's extraction rules hold one nominal model, so the corner SPEFs scale every capacitance of the flow's own extraction by 1.12 and 0.88. These are the factors of the sign-off's extraction corners (wire capacitance 2,099, 1,874 and 1,649 pF in whole sign-off run 3). Resistance stays nominal at every corner.
+The ``shift`` views stand in for the ``func`` ones while the parent times scan shift. The kit's extraction rules hold one nominal model, so the corner SPEFs scale every capacitance of the flow's own extraction by 1.12 and 0.88. These are the factors of the sign-off's extraction corners (wire capacitance 2,071, 1,849 and 1,628 pF in whole sign-off run 5). Resistance stays nominal at every corner.
 
-The views' delay arcs are nominal, while their setup and hold arcs already hold the block's derated internal paths. A parent therefore applies the grade's derates (``ssbv_grade_timing``) to the whole design, the ``ssbv`` cell included. That is how the port check of run H1 read them.
+The views' delay arcs are nominal, while their setup and hold arcs already hold the block's derated internal paths. A parent therefore applies the grade's derates (``ssbv_grade_timing``) to the whole design, the ``ssbv`` cell included. That is how the port check of hand-off run H3 read them.
 
 Clocks
 ------
@@ -79,7 +79,7 @@ Clocks
      - 25 MHz (40 ns)
      - Half the core rate from the same source, rising edges aligned
 
-Transfers between the two domains are timed as synchronous with one core period, and the block has no synchronizer on data. The parent must therefore bring both clocks from one source and deliver their rising edges to the two pins together. The block's register transfers between the domains (hand-off run H2, hand-off SPEFs, 0.23 ns setup and 0.05 ns hold uncertainty already counted) leave this much for a misalignment at the pins:
+Transfers between the two domains are timed as synchronous with one core period, and the block has no synchronizer on data. The parent must therefore bring both clocks from one source and deliver their rising edges to the two pins together. The block's register transfers between the domains (hand-off run H3, hand-off SPEFs, 0.23 ns setup and 0.05 ns hold uncertainty already counted) leave this much for a misalignment at the pins:
 
 .. list-table::
    :header-rows: 1
@@ -90,12 +90,12 @@ Transfers between the two domains are timed as synchronous with one core period,
      - Slack left
    * - Later
      - core to cfg hold, fast
-     - 0.114 ns
+     - 0.102 ns
    * - Earlier
      - cfg to core hold, fast
-     - 0.159 ns
+     - 0.169 ns
 
-We ask the parent to hold the two pins within 0.10 ns of each other at every corner, with its own on-chip variation included. The setup side binds later (0.578 ns, cfg to core at the slow corner).
+We ask the parent to hold the two pins within 0.10 ns of each other at every corner, with its own on-chip variation included. Note that on F12 this leaves only 2 ps when ``clk_cfg`` arrives later. The setup side binds later (0.580 ns, cfg to core at the slow corner).
 
 The parent balances its tree against the block's insertion delay, which is the mean clock arrival at the block's registers after the edge at its pin. The port budgets below count from that arrival too.
 
@@ -108,15 +108,15 @@ The parent balances its tree against the block's insertion delay, which is the m
      - Typical
      - Fast
    * - ``clk_core``
-     - 2.256 ns
-     - 1.456 ns
-     - 1.002 ns
+     - 2.034 ns
+     - 1.330 ns
+     - 0.926 ns
    * - ``clk_cfg``
-     - 2.214 ns
-     - 1.382 ns
-     - 0.925 ns
+     - 1.988 ns
+     - 1.245 ns
+     - 0.838 ns
 
-These are the sign-off's figures from whole sign-off run 3. Within the block the largest insertion is 2.550 ns and the skew over both trees and the SRAMs is 0.448 ns (clock check, flow run 6). The Liberty views also carry the trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+These are the sign-off's figures from whole sign-off run 5, which gives a clock skew of 0.357 ns. The flow's clock check takes late arrivals with the grade's derate. It finds the largest insertion at 2.319 ns and a skew over both trees and the SRAMs of 0.479 ns, both at the slow corner (clock check, flow run F12). The Liberty views also carry the trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 Resets
 ------
@@ -161,75 +161,75 @@ Every input of the block is driven in its constraints by an ``sg13g2_buf_4``, an
    * - ``obs_tvalid``, ``obs_tdata[31:0]``
      - clk_core
      - west
-     - y 580 to 712
+     - y 811 to 905
      - Metal3
      - 2.7 ns in
      -
    * - ``fwd_tvalid``, ``fwd_tdata[31:0]``
      - clk_core
      - east
-     - y 598 to 706
+     - y 816 to 935
      - Metal3
      - 4.2 ns out
      - 20 fF
    * - ``pss_tvalid``, ``pss_tdata[31:0]``
      - clk_core
      - east
-     - y 859 to 1,147
+     - y 463 to 1,120
      - Metal3
      - 4.2 ns out
      - 20 fF
    * - ``rpt_tvalid``, ``rpt_tdata[63:0]``
      - clk_core
      - east
-     - y 1,225 to 1,552
+     - y 1,180 to 1,555
      - Metal3
      - 4.2 ns out
      - 20 fF
    * - AXI4-Lite inputs (``cfg_aw*``, ``cfg_w*``, ``cfg_bready``, ``cfg_ar*``, ``cfg_rready``)
      - clk_cfg
      - north
-     - x 1,582 to 1,982
+     - x 1,582 to 1,983
      - Metal2
      - 6.9 ns in
      -
    * - AXI4-Lite outputs and ``cfg_irq``
      - clk_cfg
      - north
-     - x 1,582 to 1,982
+     - x 1,630 to 1,977
      - Metal2
      - 6.9 ns out
      - 10 fF
    * - ``clk_core``, ``clk_cfg``
      -
      - north
-     - x 1,644 to 1,706
+     - x 1,706 to 1,767
      - Metal2
      -
      -
    * - ``rst_core_n``, ``rst_cfg_n``
      - own clock
      - north
-     - x 1,934 to 1,935
+     - x 1,904 to 1,905
      - Metal2
      - 40% in
      -
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - see Scan
      - north
-     - x 1,567 to 1,936
+     - x 1,567 to 1,906
      - Metal2
      - 40% in shift
      - 10 fF
 
-Positions are the pin centres along the edge, from the block's origin. Every AXI4-Lite output and every east output leaves from a register, and no path runs through the block from an input pin to an output pin.
+Positions are the pin centres along the edge, from the block's origin, as the abstract of hand-off run H3 places them. Every AXI4-Lite output and every east output leaves from a register, and no path runs through the block from an input pin to an output pin.
 
-In the resolved SDC files each delay counts from the clock edge at the block's pin instead. For ``obs_tdata[0]`` at the slow corner, the maximum input delay is 2.7 ns plus the late arrival of 2.497 ns at the reference register, so 5.197 ns (hand-off run H1). An output delay loses the arrival instead, so ``fwd_tdata[0]`` has a maximum output delay of 4.2 - 2.137 = 2.063 ns, taken with the early arrival at which setup is captured. The reference registers and their arrivals are listed at the top of each SDC file. These numbers change with every layout, which is why the set is rebuilt from the layout and not kept by hand.
+In the resolved SDC files each delay counts from the clock edge at the block's pin instead. For ``obs_tdata[0]`` at the slow corner, the maximum input delay is 2.7 ns plus the late arrival of 2.251 ns at the reference register, so 4.951 ns (hand-off run H3). An output delay loses the arrival instead, so ``fwd_tdata[0]`` has a maximum output delay of 4.2 - 1.921 = 2.279 ns, taken with the early arrival at which setup is captured. The reference registers and their arrivals are listed at the top of each SDC file. These numbers change with every layout, which is why the set is rebuilt from the layout and not kept by hand.
 
 Port timing through the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` builds a parent that holds only an instance of ``ssbv``, reads the hand-off LEF, Liberty, SDC and grade script in it, and takes the worst setup and hold slack through 25 sample ports at each corner. The block is timed on its routed layout with the project's own constraints, once as signed off and once without clock reconvergence credit. A view cannot carry that credit, because it arises where a port path and the reference register share clock buffers inside the block. The check fails where the view and the block without credit differ by more than 30 ps, or where a slack is negative. In run H1 all 150 paths passed. In run H2 only ``scan_out[15]`` failed, on hold (see Scan).
+``make handoff-check`` builds a parent that holds only an instance of ``ssbv``, reads the hand-off LEF, Liberty, SDC and grade script in it, and takes the worst setup and hold slack through 25 sample ports at each corner. The block is timed on its routed layout with the project's own constraints, once as signed off and once without clock reconvergence credit. A view cannot carry that credit, because it arises where a port path and the reference register share clock buffers inside the block. The check fails where the view and the block without credit differ by more than 30 ps, or where a slack is negative. In hand-off run H3 all 150 paths passed, and the largest difference was 4.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -241,37 +241,37 @@ Port timing through the views
      - Least setup slack in the views
      - Least hold slack in the views
    * - obs inputs
-     - 0.6 ps
-     - 0
-     - 2.659 ns (slow)
-     - 0.161 ns (fast)
-   * - fwd, pss, rpt outputs
-     - 4.5 ps
-     - 128 ps
-     - 0.539 ns (slow)
-     - 0.109 ns (fast)
-   * - AXI4-Lite inputs
-     - 0.6 ps
-     - 0
-     - 6.500 ns (slow)
-     - 0.113 ns (fast)
-   * - AXI4-Lite outputs
      - 1.7 ps
-     - 280 ps
-     - 7.018 ns (slow)
-     - 0.023 ns (fast)
-   * - scan inputs, shift
-     - 22 ps
      - 0
-     - 20.471 ns (slow)
-     - 0.135 ns (fast)
+     - 2.428 ns (slow)
+     - 0.133 ns (fast)
+   * - fwd, pss, rpt outputs
+     - 2.7 ps
+     - 157 ps
+     - 0.980 ns (slow)
+     - 0.145 ns (fast)
+   * - AXI4-Lite inputs
+     - 1.0 ps
+     - 0
+     - 6.180 ns (slow)
+     - 0.116 ns (fast)
+   * - AXI4-Lite outputs
+     - 1.6 ps
+     - 283 ps
+     - 7.213 ns (slow)
+     - 0.031 ns (fast)
+   * - scan inputs, shift
+     - 1.8 ps
+     - 0
+     - 20.569 ns (slow)
+     - 0.089 ns (fast)
    * - scan outputs, shift
-     - 3.4 ps
-     - 280 ps
-     - 21.484 ns (slow)
-     - 0.019 ns (fast)
+     - 4.0 ps
+     - 126 ps
+     - 21.059 ns (slow)
+     - 0.086 ns (fast)
 
-The outputs on ``clk_cfg`` lose the most, because that tree starts with a chain of buffers that a launching register and the reference register share. A parent timed with the views therefore sees less hold margin on those outputs than the block has, down to about 20 ps at the fast corner. Their true margin is the block's own, 0.14 ns for ``cfg_rdata[0]`` and 0.13 ns for ``scan_out[15]``.
+The outputs on ``clk_cfg`` lose the most, because that tree starts with a chain of buffers that a launching register and the reference register share. A parent timed with the views therefore sees less hold margin on those outputs than the block has, down to 31 ps at the fast corner (``cfg_irq``). Their true margin is the block's own, 0.146 ns for ``cfg_irq`` and 0.148 ns for ``cfg_rdata[0]``.
 
 Scan
 ----
@@ -306,21 +306,21 @@ Supply
      - Shapes
    * - ``VDD``
      - TopMetal2
-     - 18 straps, 10 um wide, x 20.16 to 3,581.76, centred at y 61.34 and every 100 um up to 1,761.34
+     - 18 straps, 10 um wide, x 20.16 to 3,583.68, centred at y 61.34 and every 100 um up to 1,761.34
    * - ``VSS``
      - TopMetal2
      - 18 straps, 10 um wide, same length, centred at y 41.34 and every 100 um up to 1,741.34
 
-On the workload of the testbench the block takes 150.4 mW at the typical corner (whole sign-off run 3), which is 125 mA at 1.2 V. Leakage is 0.04 mW of that at the typical corner. The static IR drop inside the block is 0.081% on VDD (0.974 mV) and 0.068% on VSS (0.814 mV), with every strap held at its ideal voltage along its whole length (whole sign-off run 3). That leaves 2.92% of the 3% budget, 35 mV, for the parent's grid and package. The block's figure leaves out the drop along its own straps, so the parent's share must cover it, and the parent must join every one of the 36 straps.
+On the workload of the testbench the block takes 156.8 mW at the typical corner (whole sign-off run 5), which is 131 mA at 1.2 V. Leakage is 0.04 mW of that at the typical corner. The static IR drop inside the block is 0.077% on VDD (0.925 mV) and 0.077% on VSS (0.926 mV), with every strap held at its ideal voltage along its whole length (whole sign-off run 5). That leaves 2.92% of the 3% budget, 35 mV, for the parent's grid and package. The block's figure leaves out the drop along its own straps, so the parent's share must cover it, and the parent must join every one of the 36 straps.
 
-The grid's DC current density stays within 80% of the technology LEF's limits, at most 62.7% of the derated limit on VDD Metal1 with a uniform input toggle rate of 0.1 (current check, flow run 6). ``ssbv_grade_current_limits`` returns the same derated limits from the parent's copy of the technology LEF.
+The grid's DC current density stays within 80% of the technology LEF's limits. At the workload's 156.8 mW the highest use is 27.9% of that derated limit on VSS Metal1 (0.224 of 0.8 mA/um) and 23.6% on VDD Metal1, and no other layer goes above 2.5% (current check on whole sign-off run 5). ``ssbv_grade_current_limits`` returns the same derated limits from the parent's copy of the technology LEF.
 
 Layers, keep-outs and halos
 ---------------------------
 
 The block routes its signals on Metal1 to Metal5 and its grid on Metal1 rails, Metal4 and Metal5 over the SRAMs, TopMetal1 and TopMetal2. The abstract closes Metal1 to Metal5 and TopMetal1 over the whole die, and leaves TopMetal2 open apart from the supply straps. The parent can route TopMetal2 across the block between the straps, keeping 5 um from them (rule TM2.bR applies beside the 10 um straps). Nothing of the parent may be placed or routed over the block on Metal1 to TopMetal1.
 
-The block's own rows start 20.16 um inside its west and east edges and 11.34 um or more inside the north and south edges, and its straps end 20.16 um short of the west and east edges. The signal pins are 0.2 um wide, 0.72 um deep and lie on the die edge. The densest run is on the north edge, about 150 pins in 416 um (2.7 um apart on average) against the Metal2 pitch of 0.48 um, so the parent needs no halo for access beyond its router's own spacing to the block's edge. Its cells may abut the block.
+The block's own rows start 20.16 um inside its west and east edges and 11.34 um or more inside the north and south edges, and its straps end 20.16 um short of the west and east edges. The signal pins are 0.2 um wide, 0.72 um deep and lie on the die edge. The densest run is on the north edge, 153 pins in 417 um (2.7 um apart on average) against the Metal2 pitch of 0.48 um, so the parent needs no halo for access beyond its router's own spacing to the block's edge. Its cells may abut the block.
 
 The trunks of both clock trees inside the block use a rule of twice the width and twice the spacing on Metal4 and Metal5 (``ssbv_grade_trunk_rule``). The parent's tree that feeds the two clock pins should carry the same rule.
 
@@ -347,14 +347,14 @@ Grade set-up
    * - ``ssbv_grade_current_limits TECH_LEF``
      - List of layer, type, LEF limit, 80% limit and unit
 
-The derates are taken from the grade's constraints of the commit that builds the set. Since commit a17dc18 the late derate is 1.113 (1.05 x 1.06, stacked) and the early one 0.95. Run H1 was built on commit a7ddbb2 with the earlier late derate of 1.11, and its figures above are from that build.
+The derates are taken from the grade's constraints of the commit that builds the set. Since commit a17dc18 the late derate is 1.113 (1.05 x 1.06, stacked) and the early one 0.95. Hand-off run H3 was built on commit d0a7fc3 with these derates, and the port figures above are from that build.
 
 Known misses and weaknesses
 ---------------------------
 
 The block carries these items, which concern its parent:
 
-- The kit's extra DRC rules do not run in a release run of the sign-off at this size. They ran once on their own on flow runs F6 and F12 (run record R8).
+- The kit's extra DRC rules do not run in a release run of the sign-off at this size. They were started on their own on flow runs F6 and F12 and ran to the end on neither, so the released layout has not been checked against them (run record R8).
 - The grid current check reads one workload run at the typical corner, averaged, against the 125 C limits. Peak and RMS currents are not checked.
 - The two-cycle rule for the 512x64 SRAMs is checked by assertions inside the block, and the capture two cycles after the read only through the decoded results.
 - A decode waits for the capture ring to hold the SSB's last symbol, so a stream that stops after a peak holds STATUS.DECODING until more samples come or the core is reset.
@@ -362,7 +362,7 @@ The block carries these items, which concern its parent:
 
 The hand-off views carry these:
 
-- The views lose the clock reconvergence credit of the port paths, up to 280 ps on ``clk_cfg`` outputs (Port timing through the views). They are pessimistic there, never optimistic by more than the 30 ps tolerance.
+- The views lose the clock reconvergence credit of the port paths, up to 283 ps on ``clk_cfg`` outputs in hand-off run H3 (Port timing through the views). They are pessimistic there, never optimistic by more than the 30 ps tolerance.
 - The max and min RC corners scale capacitance only. No extraction of the block at a real max or min RC model was made, because the kit holds none.
 - The views leave out path exceptions with ``-through`` or ``-to``. The only such exception, the 512x64 SRAMs' two-cycle path, lies inside the block and touches no port.
 - The resolved SDC files still name the SRAMs' output pins for that exception. A parent that reads them with only the Liberty view gets a warning for each pin, and the exception does nothing there.

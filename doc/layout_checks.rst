@@ -74,7 +74,7 @@ The clock check loads one corner in each session, because several corners in one
 
 It measures three things:
 
-- Insertion delay: the late arrival, with the grade's 1.11 derate, at every register clock pin of each clock and at the ``A_CLK`` pin of each SRAM, given as minimum, mean and maximum.
+- Insertion delay: the late arrival, with the grade's late derate (1.113), at every register clock pin of each clock and at the ``A_CLK`` pin of each SRAM, given as minimum, mean and maximum.
 - Skew: the latest less the earliest of all those arrivals, both trees and the macros together.
 - Slew: the larger of rise and fall slew at every pin of the clock network as ``clock_nets`` walks it from the clock ports. That takes in the ports, the inputs and outputs of every buffer, inverter and clock gate, the register and macro clock pins, and an antenna diode on the ``clk_core`` root net. The ten worst pins are listed.
 
