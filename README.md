@@ -4,7 +4,7 @@
 
 ![Final layout by unit](doc/layout.png)
 
-The picture is flow run F12 at 0.5 pixel per um: SRAMs in grey, pins in white, and standard cells coloured by unit: lanes (`g_lane`) green, lane-row registers (`g_row`) yellow, FFT orange, PBCH decoding lime, peak tracker pink, window pale green, report brown, register file lavender, HB1 purple, HB2 cyan, capture ring blue, ingress magenta, and top-level tree and repair buffers red. The black strip east of the north bank row's last bank is the placement blockage that keeps its corner routable (run record R7).
+The picture is flow run F12 at 0.5 pixel per um: SRAMs in grey, pins in white, and standard cells coloured by unit: lanes (`g_lane`) green, lane-row registers (`g_row`) yellow, FFT orange, PBCH decoding lime, peak tracker pink, window pale green, report brown, register file lavender, HB1 purple, HB2 cyan, capture ring blue, ingress magenta, east output register teal, and top-level tree and repair buffers red. The black strip east of the north bank row's last bank is the placement blockage that keeps its corner routable (run record R7).
 
 **Release 1.0, commit 71ba79c: SIGNOFF PASS.** `make signoff` in a clean clone of that commit, with an empty home folder, rebuilt the layout from synthesis (a final DEF identical to flow run F12's), passed every project check of the layout, and then the whole sign-off with the release bars, whole sign-off run 5, passed all 30 checks that apply: bench, coverage, mutants, gate-level simulation on both netlists, equivalence, RTL comparison, crossings, structure, slack at the slow, typical and fast corners in both modes, clocks, electrical, constraints, placement, macros, routing, antennas, DRC, LVS, power grid, IR drop, power, goals and the run record. The grid current check on that run's IR analysis passed last. Nothing is listed in `signoff/pending`. Figures below are from whole sign-off run 5 unless the last column names another run (run record R8). The kit's extra DRC rules, which a release run leaves out at this size, did not run to the end on this layout; that is the release's open item.
 
