@@ -124,5 +124,5 @@ Not run
 -------
 
 - The kit's extra DRC rules to the end on F12, and the density check (above).
-- ``make ci`` on the release commit. The release's ``make signoff`` ran every check of ``make ci`` except the function checks and the early sign-off, whose checks the release run itself makes.
+- ``make ci`` on the release commit itself. ``.ci/run`` in a clean clone of commit 1c3e928, which adds only records and documents to the release, passed in 1,101 s with an empty home folder. A first attempt stopped when the disk was full while the hand-off set was copied.
 - A parent design's router has not read the abstract LEF.

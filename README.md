@@ -44,7 +44,7 @@ Open:
 - The refinement-840 decode failure of an earlier build did not come back in any build, and its cause is unknown (R6).
 - The silence runs cannot tell the energy floor from the strict limit, and no run decodes with zero reference power (test plan).
 - Three clock gates drive up to 37.7 fF, over the plan's 30 fF for a gate of drive 1; every clock slew limit is met.
-- `make ci` was not run on the release commit; the release's clean-clone `make signoff` ran every check of `make ci` except the function checks and the early sign-off, which the release run itself covers.
+- `make ci` was not run on the release commit itself. `.ci/run` in a clean clone of commit 1c3e928 (the release and its records), with an empty home folder, passed in 18 minutes; a first attempt stopped at the hand-off copy when the disk was full.
 
 ## Building and testing
 
