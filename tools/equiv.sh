@@ -17,7 +17,7 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 srams=${SRAM_DIR:-${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram}
 template=tools/equiv.yaml
 
-[[ -f design.json ]] || fail "design.json not found; run from the repository root"
+[[ -f ${DESIGN_JSON:-design.json} ]] || fail "${DESIGN_JSON:-design.json} not found; run from the repository root"
 [[ -f $template ]] || fail "$template not found"
 [[ -s $netlist ]] || fail "netlist $netlist not found or empty"
 [[ -f $hints/hints.lec ]] || fail "no synthesis hints in $hints"
@@ -27,7 +27,7 @@ command -v "$synth" > /dev/null || fail "$synth not found"
 command -v "$checker" > /dev/null || fail "$checker not found"
 
 json() {
-    python3 -c "import json, sys; print(eval(sys.argv[1], {'d': json.load(open('design.json'))}))" "$1" | grep .
+    python3 -c "import json, os, sys; print(eval(sys.argv[1], {'d': json.load(open(os.environ.get('DESIGN_JSON', 'design.json')))}))" "$1" | grep .
 }
 top=$(json 'd["top"]')
 mapfile -t files < <(json '"\n".join(d["files"] or [])')
