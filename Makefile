@@ -109,6 +109,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 	@tail -1 $(LOGS)/gds.log
 
 include handoff.mk
+include eco.mk
 
 # Overfull gcells of the global route over the die and its macros
 $(BUILD)/6_route_congestion.png: $(BUILD)/6_route.odb flow/congestion_map.py

@@ -8,7 +8,7 @@ fail() {
 }
 
 design_key() {
-    python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))[sys.argv[1]] or []))' "$1" | grep .
+    python3 -c 'import json, os, sys; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))[sys.argv[1]] or []))' "$1" | grep .
 }
 
 sim_run=${SIM_RUN:-tools/sim.sh}
@@ -18,7 +18,7 @@ cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 bench=tb/ssbv_xprop_tb.sv
 
-[[ -f design.json ]] || fail "design.json not found; run from the repository root"
+[[ -f ${DESIGN_JSON:-design.json} ]] || fail "${DESIGN_JSON:-design.json} not found; run from the repository root"
 [[ -f $bench ]] || fail "$bench not found"
 [[ -x $sim_run ]] || fail "simulator command $sim_run not found"
 

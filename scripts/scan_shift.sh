@@ -8,7 +8,7 @@ fail() {
 }
 
 design_key() {
-    python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))[sys.argv[1]] or []))' "$1" | grep .
+    python3 -c 'import json, os, sys; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))[sys.argv[1]] or []))' "$1" | grep .
 }
 
 build=${BUILD:-build/ssbv}
@@ -21,7 +21,7 @@ srams=$kit/sg13g2_sram/verilog
 bench=tb/ssbv_scan_tb.sv
 chains=16
 
-[[ -f design.json ]] || fail "design.json not found; run from the repository root"
+[[ -f ${DESIGN_JSON:-design.json} ]] || fail "${DESIGN_JSON:-design.json} not found; run from the repository root"
 [[ -f $bench ]] || fail "$bench not found"
 [[ -s $layout ]] || fail "layout $layout not found"
 [[ -s $stitch_log ]] || fail "stitching report $stitch_log not found"

@@ -1,0 +1,567 @@
+# Functional ECO on the released final layout
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/scan_trace.tcl
+
+set release $::env(RELEASE_BUILD)
+set prefix $::env(ECO)
+read_db $release/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/ssbv_flow.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $build/eco_plan.tcl
+
+# Objects by their names as the netlists write them
+proc plain {name} {
+    string map {\\ {}} $name
+}
+set inst_by_name {}
+foreach inst [$block getInsts] {
+    dict set inst_by_name [plain [$inst getName]] $inst
+}
+set net_by_name {}
+foreach net [$block getNets] {
+    dict set net_by_name [plain [$net getName]] $net
+}
+proc find_inst {name} {
+    if {![dict exists $::inst_by_name $name]} {
+        error "no instance $name in the layout"
+    }
+    dict get $::inst_by_name $name
+}
+proc find_net {name} {
+    if {$name eq ""} {
+        error "empty net name in the plan"
+    }
+    if {![dict exists $::net_by_name $name]} {
+        dict set ::net_by_name $name [odb::dbNet_create $::block $name]
+        lappend ::created_nets $name
+    }
+    dict get $::net_by_name $name
+}
+proc new_inst {master name} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "no cell $master"
+    }
+    set inst [odb::dbInst_create $::block $cell $name]
+    dict set ::inst_by_name $name $inst
+    lappend ::added $inst
+    return $inst
+}
+proc attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin on [$inst getName]"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend ::touched [$old getName]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    lappend ::touched [$net getName]
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set created_nets {}
+set final_place {}
+set clock_pending {}
+set scan_pending {}
+set added {}
+set touched {}
+set released_insts [llength [$block getInsts]]
+
+# Released positions and cells without loads before the change
+set released_place {}
+set dangling_before {}
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && ![string match sg13g2_antenna* [[[$pin getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc output_nets {inst} {
+    set nets {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+        }
+    }
+    return $nets
+}
+foreach inst [$block getInsts] {
+    dict set released_place [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    set nets [output_nets $inst]
+    if {[llength $nets] && [tcl::mathop::+ {*}[lmap net $nets {loads $net}]] == 0} {
+        lappend dangling_before [$inst getName]
+    }
+}
+puts "eco: released layout $released_insts cells, [llength $dangling_before] without loads"
+
+# Scan chains of the released layout, as lists of flops with the pin of each
+# flop's scan input. Hold repair put delay cells on some links, so the trace
+# passes them as it passes buffers.
+proc scan_loads {net} {
+    set loads {}
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            } else {
+                lappend loads $pin
+            }
+        }
+    }
+    return [list $loads $nets]
+}
+source constraints/scan.sdc
+proc trace_chains {} {
+    set chains {}
+    foreach index [concat $::core_scan_chains $::mixed_scan_chain] {
+        set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+        set end [[$::block findBTerm "scan_out\[$index\]"] getNet]
+        set members {}
+        while {$net ne $end} {
+            lassign [scan_loads $net] pins nets
+            if {$end in $nets} {
+                break
+            }
+            set next ""
+            foreach pin $pins {
+                set name [[$pin getMTerm] getName]
+                if {$name eq "SCD" || ($name eq "D" && [[[$pin getInst] getMaster] getName] eq "sg13g2_dllrq_1")} {
+                    set next $pin
+                }
+            }
+            if {$next eq ""} {
+                error "chain $index breaks"
+            }
+            lappend members [list [$next getInst] $next]
+            set net [[[$next getInst] findITerm Q] getNet]
+        }
+        dict set chains $index $members
+    }
+    return $chains
+}
+set chains [trace_chains]
+
+# Cones of the patched synthesis
+foreach {name master pins} $eco_cells {
+    set inst [new_inst $master $name]
+    foreach {pin net} $pins {
+        attach $inst $pin [find_net $net]
+    }
+}
+
+# Changed registers take their new cones
+foreach {flop pin net} $eco_rewire {
+    attach [find_inst $flop] $pin [find_net $net]
+}
+
+# New clock gates, clocked once they are placed
+foreach {name master enable test leaves} $eco_gates {
+    set inst [new_inst $master $name]
+    attach $inst GATE [find_net $enable]
+    attach $inst SCE [find_net $test]
+    attach $inst GCLK [find_net ${name}_clock]
+    lappend clock_pending [list $inst CLK $leaves]
+}
+
+# New registers: scan flops clocked as the patched synthesis clocks them. A
+# register behind a new gate takes the gate's output; the others take the leaf
+# of their group's tree nearest to them, once they are placed.
+set new_flops {}
+foreach {flop master q data reset domain kind references} $eco_registers {
+    set inst [new_inst $master $flop]
+    attach $inst Q [find_net $q]
+    attach $inst D [find_net $data]
+    attach $inst RESET_B [find_net $reset]
+    if {$kind eq "gate"} {
+        attach $inst CLK [find_net [lindex $references 0]_clock]
+        lappend scan_pending [list $inst [find_inst [lindex $references 0]]]
+    } else {
+        lappend clock_pending [list $inst CLK $references]
+    }
+    lappend new_flops [list $inst $domain]
+}
+
+# Dead cells of the replaced cones
+set removed {}
+set sweep 1
+while {$sweep} {
+    set sweep 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {dfrbp|dllrq|^RM_} $master] || [$inst getName] in $dangling_before} {
+            continue
+        }
+        set nets [output_nets $inst]
+        if {[llength $nets] == 0 || [tcl::mathop::+ {*}[lmap net $nets {loads $net}]] > 0} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend touched [$net getName]
+            }
+        }
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                set load [$pin getInst]
+                if {$load ne $inst} {
+                    lappend removed [list [$load getName] [[$load getMaster] getName] "antenna diode of a removed net"]
+                    odb::dbInst_destroy $load
+                }
+            }
+        }
+        lappend removed [list [$inst getName] $master "cell of a replaced cone without loads"]
+        odb::dbInst_destroy $inst
+        set sweep 1
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [llength $added] cells added, [llength $removed] removed"
+
+# Placement of the new cells
+# Released cells stay FIRM from here until the route, so that neither the
+# placer nor the repair moves them.
+# Each new cell starts at the centre of the placed cells that it connects to,
+# in passes, so that a cell that only meets new cells follows them. The
+# fillers are taken out and the detailed placer moves only the new cells, with
+# every released cell held in place. Filling the rows again at the end gives
+# back every filler whose gap the change left alone, with its name and place.
+set unplaced $added
+for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
+    set waiting {}
+    set done {}
+    foreach inst $unplaced {
+        set xs {}
+        set ys {}
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE" || $cell in $unplaced} continue
+                lassign [$cell getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            lappend waiting $inst
+            continue
+        }
+        lappend done [list $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    foreach entry $done {
+        lassign $entry inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced $waiting
+}
+if {[llength $unplaced]} {
+    error "[llength $unplaced] new cells have no placed neighbour"
+}
+
+# Each new cell takes the run of adjacent fillers nearest to its start point
+# that is wide enough for it. The fillers of that run are removed and the cell
+# is put in their place, so that the detailed placer only has to check it.
+remove_fillers
+
+set held {}
+foreach inst [$block getInsts] {
+    if {$inst in $added} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released_place $name]
+            && [dict get $released_place $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    }
+}
+puts "eco: released cells moved $moved"
+if {$moved} {
+    error "the detailed placer moved released cells"
+}
+
+# Clock connection
+# Each new sink takes the clock net of the nearest register of its group, and
+# a leaf net takes at most two new sinks, so that its slew stays where the
+# tree left it.
+set added_sinks {}
+foreach entry $clock_pending {
+    lassign $entry inst pin references
+    set best ""
+    foreach name $references {
+        set other [find_inst $name]
+        set net [[$other findITerm CLK] getNet]
+        set count [expr {[dict exists $added_sinks [$net getName]] ? [dict get $added_sinks [$net getName]] : 0}]
+        if {$count >= 2} continue
+        if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
+            set best $other
+        }
+    }
+    if {$best eq ""} {
+        error "no clock leaf left for [$inst getName]"
+    }
+    set net [[$best findITerm CLK] getNet]
+    dict incr added_sinks [$net getName]
+    attach $inst $pin $net
+    attach $inst SCE [[$best findITerm SCE] getNet]
+    dict set clock_reference [$inst getName] $best
+}
+foreach entry $scan_pending {
+    lassign $entry inst gate
+    set reference [dict get $clock_reference [$gate getName]]
+    attach $inst SCE [[$reference findITerm SCE] getNet]
+}
+puts "eco: [dict size $added_sinks] clock nets take new sinks"
+
+# Scan stitching
+# New clk_cfg flops join chain 15 ahead of its lockup latch, in order of
+# distance from the last register-side flop. New clk_core flops are shared
+# among chains 0 to 14 in groups by position, each group entering its chain
+# ahead of the chain's flop nearest to the group.
+proc nearest_order {start insts} {
+    set order {}
+    set here $start
+    while {[llength $insts]} {
+        set best [lindex $insts 0]
+        foreach inst $insts {
+            if {[distance $here $inst] < [distance $here $best]} {
+                set best $inst
+            }
+        }
+        lappend order $best
+        set insts [lsearch -all -inline -not -exact $insts $best]
+        set here $best
+    }
+    return $order
+}
+# Put a row of new flops in front of a scan input pin
+proc insert_segment {target flops} {
+    set net [$target getNet]
+    foreach inst $flops {
+        attach $inst SCD $net
+        set net [[$inst findITerm Q] getNet]
+    }
+    attach [$target getInst] [[$target getMTerm] getName] $net
+}
+
+set cfg_flops {}
+set core_flops {}
+foreach entry $new_flops {
+    lassign $entry inst domain
+    if {$domain eq "clk_cfg"} {
+        lappend cfg_flops $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+set mixed [dict get $chains $mixed_scan_chain]
+set latch_index [lsearch -index 0 -regexp $mixed {.}]
+foreach member $mixed {
+    if {[[[lindex $member 0] getMaster] getName] eq "sg13g2_dllrq_1"} {
+        set latch_pin [lindex $member 1]
+        break
+    }
+    set last_cfg [lindex $member 0]
+}
+if {[llength $cfg_flops]} {
+    insert_segment $latch_pin [nearest_order $last_cfg $cfg_flops]
+}
+
+set groups [llength $core_scan_chains]
+set core_flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $core_flops]
+set size [expr {int(ceil(double([llength $core_flops]) / $groups))}]
+foreach index $core_scan_chains {
+    set group [lrange $core_flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    if {[llength $group] == 0} continue
+    set best ""
+    foreach member [dict get $chains $index] {
+        set inst [lindex $member 0]
+        if {$best eq "" || [distance $inst [lindex $group 0]] < [distance [lindex $best 0] [lindex $group 0]]} {
+            set best $member
+        }
+    }
+    insert_segment [lindex $best 1] [nearest_order [lindex $best 0] $group]
+}
+# Chain lengths after stitching, in the form that the scan shift check reads
+set lengths {}
+dict for {index members} [trace_chains] {
+    set flops [llength [lsearch -all -not -regexp [lmap member $members {[[lindex $member 0] getMaster] getName}] dllrq]]
+    set clock [expr {$index == $mixed_scan_chain ? "clk_cfg then clk_core" : "clk_core"}]
+    puts "scan: chain $index on $clock, $flops flops"
+    lappend lengths $flops
+}
+puts [format "scan: %d chains, %d to %d flops" [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+
+# Power connections of the new cells
+global_connect
+
+# Routing of the changed nets
+source [file dirname [info script]]/route_layers.tcl
+if {[info exists ::env(TRUNK_LAYERS_TCL)] && $::env(TRUNK_LAYERS_TCL) ne ""} {
+    source $::env(TRUNK_LAYERS_TCL)
+}
+set changed_nets {}
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend changed_nets $net
+    }
+}
+puts "eco: [llength $changed_nets] nets to route"
+
+global_route -start_incremental
+foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco: global route"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on the new logic alone: every released cell and every net that the
+# change did not touch is held, so repair can only size the new cells and
+# buffer the new and changed nets.
+set changed_names [lsort -unique $touched]
+foreach inst [$block getInsts] {
+    if {[dict exists $released_place [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [lsearch -sorted $changed_names [$net getName]] < 0} {
+        $net setDoNotTouch 1
+    }
+}
+# The new paths leave 0.3 ns of setup in hand on global routes: the first
+# ECO layouts lost all but 0.03 ns of it in detailed routing on the EVM_LIMIT
+# path from the register side to the alarm count.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.1
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $released_place [$inst getName]] && $inst ni $added} {
+        lappend repair_cells $inst
+        lappend added $inst
+    }
+}
+puts "eco: repair added [llength $repair_cells] cells"
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+detailed_placement
+foreach inst $repair_cells {
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+            lappend touched [[$pin getNet] getName]
+        }
+    }
+}
+
+# Antennas on the changed nets
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 30
+
+# Fill and detailed route
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match FILLER_* $name] && [dict exists $released_place $name]
+            && [dict get $released_place $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+        puts "eco: moved $name"
+        incr moved
+    }
+}
+if {$moved} {
+    error "$moved released cells moved"
+}
+detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $build/6_final_antennas.rpt
+detailed_route -check_only -output_drc $build/6_final_drc.rpt
+
+# Fillers that did not come back as they were
+foreach inst [$block getInsts] {
+    dict set final_place [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+dict for {name place} $released_place {
+    if {[string match FILLER_* $name] && (![dict exists $final_place $name] || [dict get $final_place $name] ne $place)} {
+        lappend removed [list $name filler "filler replaced, since new cells took sites of its gap"]
+    }
+}
+
+# Changed nets, and removed cells for the sign-off's frozen table
+set routed_file [open $build/eco_nets.txt w]
+foreach name [lsort -unique $touched] {
+    if {[$block findNet $name] ne "NULL"} {
+        puts $routed_file $name
+    }
+}
+close $routed_file
+set removed_file [open $build/eco_removed.txt w]
+foreach entry $removed {
+    puts $removed_file [join $entry "\t"]
+}
+close $removed_file
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
+
+extract_parasitics
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+set stage 6_final
+source [file dirname [info script]]/stage_report.tcl
+source [file dirname [info script]]/clock_report.tcl
