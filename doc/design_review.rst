@@ -173,3 +173,49 @@ A reading of the routed block against the plan found three more faults. None eas
      - Testbench runs with all-zero samples and with one-LSB noise
      - Run ``missing`` with a sweep of zeros and a sweep of one-LSB noise: no report, no record, every beam missing. It failed on the RTL before the change and passes after it (run record R7)
 
+
+Review of the release 1.1 change
+--------------------------------
+
+The beam-quality alarm of release 1.1 and the plan to add it as an ECO on the released layout were reviewed by one reviewer who had no part in the change. The review read the requirements, the plan, the interface description, the specification, the integration notes, and the report unit and register file RTL as built. Nothing was run for it. The fixes are now in the interface description and in the specification (SSB verifier specification, Release 1.1 ECO). None of the covering tests has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 24 19 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - An EVM_ALARM raised for each record cannot be tied to the snapshot that holds its beam. An alarm record in the cycle before a close counts in the closed sweep and one in the closing cycle counts in the next, yet both reach IRQ_STATUS at the ``clk_cfg`` edge of SWEEP_DONE. Software that reads SNAP_ALARMS then misses the second beam, and software that waits for the next close has lost the first sweep's bitmap.
+     - serious
+     - EVM_ALARM is raised by the close of a sweep whose live alarm count is not zero, at the same ``clk_cfg`` edge as SWEEP_DONE, and never inside a sweep.
+     - Testbench run ``alarm_close``, with an alarm record in the cycle before, in and after the closing cycle. EVM_ALARM and SNAP_ALARMS must agree with the model in each case
+     - Not run yet
+   * - E2
+     - With every new flop behind a clock gate, IRQ_STATUS[5] is clocked about 0.1 ns after its ungated siblings (a drive-1 gate at the fast corner). The tightest ``clk_core`` to ``clk_cfg`` hold at the fast corner leaves 0.102 ns on flow run F12 (hand-off run H3), and the integration notes allow chip assembly 0.10 ns between the clock pins. A hold repair to the sign-off's zero alone would lose the alarm once the parent uses that allowance.
+     - serious
+     - New flops keep the clocking that the patched synthesis gives them, so a flop with ungated siblings stays ungated. Every transfer between the clocks keeps at least 0.10 ns of hold slack at the fast corner by the project's own script, and the integration notes give the allowance again from the ECO's run.
+     - The project's cross-clock hold script on the ECO layout, seen to fail on a bad input, and the clock table of the integration notes
+     - Not run yet
+   * - E3
+     - The ECO had no target of its own that could fail. Its counts were only recorded, so an ECO that rebuilt the whole register file or rerouted hundreds of released nets would have passed.
+     - minor
+     - The ECO's own sign-off configuration sets goals: no released cell moved, and maxima on cells added, cells removed and nets rerouted. The maxima are set from the patched synthesis before the first ECO layout and are not raised after it.
+     - Whole sign-off of ``ssbv_eco1``, with its frozen table and goals
+     - Not run yet
+   * - E4
+     - New ``clk_cfg`` flops stitched by location can join a ``clk_core`` chain that has no lockup latch, which the floorplan check fails. Placed behind the latch of chain 15 they would need a second latch.
+     - minor
+     - New ``clk_cfg`` flops join chain 15 ahead of its lockup latch, and new ``clk_core`` flops join the other chains.
+     - Floorplan and scan check, and scan shift through every chain of the ECO netlist
+     - Not run yet
+   * - E5
+     - With the register table only in the patch, the committed interface description would still describe release 1.0 (SLVERR at 0x02C, ID revision 0x01) while the block handed off answers otherwise.
+     - minor
+     - The documents change in place, and every new field is marked with ID revision 0x02. The patch holds RTL, testbench and model only.
+     - Interface description and integration notes at release 1.1
+     - Not checked yet

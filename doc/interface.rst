@@ -162,6 +162,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Reserved bits read as zero and ignore writes. A write or read of an address that is not listed, and a read of a write-only register, completes with SLVERR. WSTRB applies to read-write registers, and the other registers take the whole word.
 
+In release 1.1 the revision field of ID reads 0x02. The fields marked "from revision 0x02" belong to the beam-quality alarm that this release adds. In release 1.0 (revision 0x01) those bits read 0, and the addresses 0x02C and 0x11C are not listed.
+
 Registers marked *core* are served by the core domain. While the core is in reset every access to them, pending or new, completes with SLVERR, and a write has no effect.
 
 .. list-table::
@@ -176,8 +178,8 @@ Registers marked *core* are served by the core domain. While the core is in rese
    * - 0x000
      - ID
      - RO
-     - 0x55B7_01xx
-     - Bits 7:0 give LANES
+     - 0x55B7_02xx
+     - [7:0] LANES. [15:8] revision, 0x02 (0x01 in release 1.0). [31:16] 0x55B7
    * - 0x004
      - CTRL
      - RW
@@ -197,12 +199,12 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] SWEEP_DONE. [1] OVERRUN. [2] TRIGGER_DROP. [3] RECORD. [4] CRC_FAIL
+     - [0] SWEEP_DONE. [1] OVERRUN. [2] TRIGGER_DROP. [3] RECORD. [4] CRC_FAIL. [5] EVM_ALARM (from revision 0x02)
    * - 0x014
      - IRQ_ENABLE
      - RW
      - 0
-     - One enable for each IRQ_STATUS bit. ``cfg_irq`` is the OR of the enabled status bits, registered
+     - One enable for each IRQ_STATUS bit, bit 5 from revision 0x02. ``cfg_irq`` is the OR of the six enabled status bits, registered
    * - 0x018
      - THRESHOLD
      - RW
@@ -228,6 +230,11 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - RW
      - 0x0F
      - [7:0] beams expected in every sweep
+   * - 0x02C
+     - EVM_LIMIT
+     - RW
+     - 0xFF
+     - [7:0] highest EVM code that raises no alarm (from revision 0x02)
    * - 0x030 to 0x044
      - BIN_FREQ0 to 5
      - RW
@@ -278,11 +285,16 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - RO, core
      - 0
      - Records sent, last sweep
+   * - 0x11C
+     - SNAP_ALARMS
+     - RO, core
+     - 0
+     - [7:0] alarms in the last sweep, saturating at 255. [15:8] beams with at least one alarm in the last sweep, bit *b* for beam *b* (from revision 0x02)
    * - 0x140 + 4 *b*
      - SNAP_BEAM0 to 7
      - RO, core
      - 0
-     - Beam *b* in the last sweep: [7:0] records, [15:8] CRC passes, [23:16] EVM code of its last record (saturating counts)
+     - Beam *b* in the last sweep: [7:0] records, [15:8] CRC passes, [23:16] EVM code of its last record (saturating counts). [31:24] worst (largest) EVM code among its records whose CRC passed, 0 if none passed (from revision 0x02)
    * - 0x160 + 4 *b*
      - SNAP_CELL0 to 7
      - RO, core
@@ -290,6 +302,15 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - Beam *b*, last record: [9:0] N_ID, [31:16] timing
 
 The ratio SNAP_CORRELATIONS / SNAP_WINDOWS is the number of hypotheses tested per window, 18 at LANES = 9.
+
+Beam-quality alarm
+~~~~~~~~~~~~~~~~~~
+
+From revision 0x02 the block flags records of poor quality. A record is an *alarm* when its CRC passed and its EVM code is strictly above EVM_LIMIT. A record whose CRC failed raises CRC_FAIL as before, is never an alarm and does not enter the worst EVM of SNAP_BEAM\ *b*. With EVM_LIMIT = 50 (about 5% rms), for example, a passing record with code 51 is an alarm and one with code 50 is not. At the reset value 0xFF no code can exceed the limit, so the alarm is off until software lowers it.
+
+Alarms are sweep statistics like the others. The close of a sweep copies its alarm count, its alarm beams and each beam's worst EVM to SNAP_ALARMS and SNAP_BEAM\ *b* [31:24]. If that sweep had at least one alarm, the close also raises EVM_ALARM, at the same ``clk_cfg`` edge as SWEEP_DONE. EVM_ALARM is never raised inside a sweep, so it always refers to the snapshot just taken, and software that takes the interrupt reads SNAP_ALARMS before the next close.
+
+EVM_LIMIT is held on the register side and reaches the core directly, as THRESHOLD does. A record is counted at the ``clk_core`` edge at which ``rpt_tvalid`` rises for it, and it is judged against the limit as the core holds it in the cycle before that edge.
 
 AXI4-Lite behaviour
 -------------------
@@ -339,4 +360,14 @@ Where requests meet
    * - SWEEP_CLOSE while a sweep is closing from its timer
      - One sweep closes
    * - A record for a beam outside BEAM_MASK
-     - Counted in its beam's statistics and in SNAP_RECORDS, but never listed as missing
+     - Counted in its beam's statistics and in SNAP_RECORDS, and in SNAP_ALARMS when it is an alarm, but never listed as missing
+   * - An alarm record in the closing cycle of a sweep (its ``rpt_tvalid`` rises at the edge at which the snapshot is taken)
+     - Counts in the new sweep, like any record in that cycle. The snapshot and the EVM_ALARM of this close cover only the closed sweep's earlier alarms, and the record is reported at the next close. An alarm record one cycle earlier counts in the closed sweep
+   * - An alarm record in the cycle in which STATS_CLEAR takes effect
+     - Counts after the clear, so the live figures restart with this record. The snapshot is unchanged, and the record is reported at the next close
+   * - An alarm record in the last core cycle before a core reset
+     - Sent and counted, then cleared with the live figures and the snapshot. No sweep closes in between, so it raises no EVM_ALARM. SNAP_ALARMS and SNAP_BEAM\ *b* complete with SLVERR during the reset and read 0 after it until the first close. A record is never counted while the core is in reset
+   * - A write of EVM_LIMIT while records are counted
+     - The new limit takes effect at the ``clk_cfg`` edge at which the write's BVALID rises. A record whose ``rpt_tvalid`` rises at that edge or earlier is judged against the old limit, and a later one against the new limit
+   * - A CMD write with SWEEP_CLOSE and STATS_CLEAR
+     - The sweep closes first. SNAP_ALARMS and SNAP_BEAM\ *b* [31:24] take the closed sweep's alarm figures, and EVM_ALARM is raised with SWEEP_DONE if it had an alarm. The clear then leaves the live figures empty and SNAP_SWEEPS at 0

@@ -15,9 +15,9 @@ Addresses and strobes
 
 The low two address bits are decoded. An address that is not a multiple of four is not listed, so it completes with SLVERR like any other unlisted address. A read that completes with SLVERR returns zero.
 
-WSTRB applies to the read-write registers on the register side: CTRL, IRQ_ENABLE, THRESHOLD, SPAN, SWEEP_PERIOD, SWEEP_GUARD, BEAM_MASK, BIN_FREQ0 to 5 and BANK_ADDR. The clamps of SPAN and SWEEP_PERIOD act on the value after the strobes are applied. BANK_DATA takes the whole word, because the banks are written without byte masks, and so do CMD and IRQ_STATUS.
+WSTRB applies to the read-write registers on the register side: CTRL, IRQ_ENABLE, THRESHOLD, SPAN, SWEEP_PERIOD, SWEEP_GUARD, BEAM_MASK, EVM_LIMIT (from revision 0x02, byte 0 only), BIN_FREQ0 to 5 and BANK_ADDR. The clamps of SPAN and SWEEP_PERIOD act on the value after the strobes are applied. BANK_DATA takes the whole word, because the banks are written without byte masks, and so do CMD and IRQ_STATUS.
 
-A write to ID or STATUS completes with OKAY and changes nothing. So does a write to a statistics register (0x100 to 0x17C), unless STATUS.CORE_RESET is 1, when it completes with SLVERR.
+A write to ID or STATUS completes with OKAY and changes nothing. So does a write to a statistics register (0x100 to 0x17C, SNAP_ALARMS at 0x11C included from revision 0x02), unless STATUS.CORE_RESET is 1, when it completes with SLVERR.
 
 Core accesses
 -------------
@@ -48,8 +48,17 @@ Sweeps and statistics
 
 The sweep timer counts window samples (HB2 outputs) while the search runs and holds while it is stopped. Enabling the search restarts the count and clears STATUS.ALIGNED. The first trigger of the peak tracker after that, or after REALIGN, sets the count to the age of the peak's window plus SWEEP_GUARD. A sweep closes at the window sample that brings the count to SWEEP_PERIOD, so with the reset values a sweep aligned to a peak in window *n* closes when window sample *n* + 38,336 arrives. If the count is already at or past SWEEP_PERIOD, for example after SWEEP_PERIOD is lowered, the sweep closes at the next window sample.
 
-A close takes effect one core cycle after the timer or SWEEP_CLOSE asks for it. A SWEEP_CLOSE that arrives in the cycle of a timer close, or in the cycle after it, gives one sweep. A record, window or other counted event in the closing cycle counts in the new sweep. Every close advances the search step, also while the search is stopped.
+A close takes effect one core cycle after the timer or SWEEP_CLOSE asks for it, and STATS_CLEAR likewise one core cycle after its strobe. A SWEEP_CLOSE that arrives in the cycle of a timer close, or in the cycle after it, gives one sweep. A record, window or other counted event in the closing cycle counts in the new sweep. Every close advances the search step, also while the search is stopped.
 
 STATS_CLEAR clears the live counts and the sweep count (SNAP_SWEEPS and STATUS bits 15:8). It leaves the snapshot registers as they are. A CMD write with both SWEEP_CLOSE and STATS_CLEAR closes the sweep first and then clears, so the snapshot holds the closed sweep and SNAP_SWEEPS reads 0.
 
 SNAP_BEAM\ *b* and SNAP_CELL\ *b* read 0 when beam *b* had no record in the last closed sweep. Otherwise SNAP_CELL\ *b* holds the N_ID and timing of the beam's last record in that sweep.
+
+Alarm figures
+~~~~~~~~~~~~~
+
+From revision 0x02 the report unit keeps three more live figures for the open sweep: the alarm count, which saturates at 255, the bitmap of beams with at least one alarm, and each beam's worst EVM code among its records whose CRC passed. They follow the rules above for the other live statistics. A close copies them to SNAP_ALARMS and SNAP_BEAM\ *b* [31:24] and clears them, and an alarm record in the closing cycle counts in the new sweep. STATS_CLEAR clears them and leaves the snapshot, and a CMD write with both SWEEP_CLOSE and STATS_CLEAR closes first, so the snapshot holds the closed sweep's alarms. A core reset clears the live figures and the snapshot, so SNAP_ALARMS and SNAP_BEAM\ *b* read 0 until the first close after it. No record is counted while the core is in reset.
+
+EVM_ALARM belongs to the close, not to the record. The close of a sweep whose alarm count is not zero raises it at the same ``clk_cfg`` edge as SWEEP_DONE, and no record raises it inside a sweep. Take two alarm records for beams 1 and 2, one in the cycle before a close and one in the closing cycle. Beam 1 appears in the SNAP_ALARMS of this close, which raises EVM_ALARM, and beam 2 in that of the next close, which raises EVM_ALARM again. A sweep with 300 alarms raises EVM_ALARM once and reads 255 in SNAP_ALARMS[7:0]. EVM_ALARM reaches IRQ_STATUS like the other core events, so a register reset loses one raised during it.
+
+A beam whose records all failed their CRC reads 0 in SNAP_BEAM\ *b* [31:24], while bits 23:16 still hold the EVM code of its last record.

@@ -12,7 +12,7 @@ Clocks and resets
 
 Because ``clk_cfg`` samples only every second core edge, the core keeps a phase flag. A flop in the register domain toggles on every ``clk_cfg`` edge, and the core registers it twice. The two copies differ exactly in the core cycles whose closing edge is also a ``clk_cfg`` edge. We call those cycles *phase* cycles.
 
-- A core event for the register side (sweep done, overrun, trigger drop, record, CRC fail) is held in a flop until the next phase cycle and presented for exactly that cycle, so the register side samples it once. Events are pulses with a reset value of 0, never toggles, so a reset of either domain cannot create a false event.
+- A core event for the register side (sweep done, overrun, trigger drop, record, CRC fail, and from release 1.1 the EVM alarm) is held in a flop until the next phase cycle and presented for exactly that cycle, so the register side samples it once. Events are pulses with a reset value of 0, never toggles, so a reset of either domain cannot create a false event.
 - A register-side strobe (a CMD bit, a bank access request) stays high for one ``clk_cfg`` cycle, which is two core cycles. The core acts on it only in the phase cycle.
 
 Phase flag circuit
@@ -163,16 +163,16 @@ Decode budget
 
 The 512x64 work buffer can only be read every second cycle, so the steps share the 30,000 cycles as follows.
 
-=====================================================  ======
-Step                                                   Cycles
-=====================================================  ======
-Frequency correction and FFT of three symbols          8,000
-SSS over 336 hypotheses                                8,000
-DMRS search, channel estimate, equalizer, rate recovery 5,000
-SC decoder and CRC                                     5,000
-Re-encoding, EVM and record                            2,000
-Margin                                                 2,000
-=====================================================  ======
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+Frequency correction and FFT of three symbols            8,000
+SSS over 336 hypotheses                                  8,000
+DMRS search, channel estimate, equalizer, rate recovery  5,000
+SC decoder and CRC                                       5,000
+Re-encoding, EVM and record                              2,000
+Margin                                                   2,000
+=======================================================  ======
 
 Report and statistics
 ---------------------
@@ -180,6 +180,8 @@ Report and statistics
 ``ssbv_report`` assembles the record and sends it east from a register at the east pins. It counts records, CRC passes and EVM per beam, searched windows, completed correlations, dropped peaks and overruns for the current sweep.
 
 A sweep is closed by a timer, so that a missing beam or a silent transmitter is still reported. The timer counts window samples while the search runs and closes a sweep every SWEEP_PERIOD samples. It starts unaligned when the search is enabled. At the first peak after that, it is set so that the sweep opened SWEEP_GUARD windows before the peak's window, and it is then aligned until REALIGN or the next enable. When a sweep closes, the counts are copied to the snapshot registers, the expected beams of BEAM_MASK without a record are marked missing, the live counts are cleared, the search step advances and SWEEP_DONE is raised. SWEEP_CLOSE closes a sweep at once in the same way.
+
+Release 1.1 (ID revision 0x02) adds the beam-quality alarm. The unit compares the EVM code of every record whose CRC passed with EVM_LIMIT, which comes straight from the register file as THRESHOLD does for the peak tracker, and a code above the limit is an alarm. For the open sweep it counts the alarms, marks the beams that had one and keeps each beam's worst passing EVM code. The close copies these with the other counts and raises EVM_ALARM together with SWEEP_DONE when the closed sweep had an alarm, so the event always matches the snapshot. The register file gains EVM_LIMIT, SNAP_ALARMS, IRQ bit 5 and the worst EVM in SNAP_BEAM\ *b*, as the interface description gives them.
 
 Memories
 --------
@@ -231,7 +233,7 @@ HB1 is larger than the plan allowed because its 71 taps need a 71-sample delay l
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of commit 490797c is frozen. The layout runs R1 to R3 called for no RTL change, and a later change needs a reason from a report, a review or a failing test. Two changes have followed: one on review finding C3 (a window detects only above an energy floor, and a decode without reference power reports CRC fail), and one on run record R6 (no 512x64 access between a read and its capture, 74 flops). Flow run F12 on that RTL has a die of 3,603.84 x 1,806.84 um (6.51 mm2) at 61.9% after the scan swap. Measured on the frozen RTL, synthesis gives 2.43 mm2 of standard cells with plain flops and 2.74 mm2 with every flop at the scan-flop area, and the 14 macros take 1.20 mm2. At 62% starting utilization that makes the outline below: a core of 3,562 x 1,784 um and a die of 3,602 x 1,807 um (6.51 mm2). After the clock tree, repair, tie cells and routing the cells take 3.06 mm2, 67% of the core (flow run 6).
+The RTL of commit 490797c is frozen. The layout runs R1 to R3 called for no RTL change, and a later change needs a reason from a report, a review or a failing test. Two changes have followed: one on review finding C3 (a window detects only above an energy floor, and a decode without reference power reports CRC fail), and one on run record R6 (no 512x64 access between a read and its capture, 74 flops). The beam-quality alarm of release 1.1 leaves this RTL as it is and comes as a patch (Release 1.1 ECO). Flow run F12 on that RTL has a die of 3,603.84 x 1,806.84 um (6.51 mm2) at 61.9% after the scan swap. Measured on the frozen RTL, synthesis gives 2.43 mm2 of standard cells with plain flops and 2.74 mm2 with every flop at the scan-flop area, and the 14 macros take 1.20 mm2. At 62% starting utilization that makes the outline below: a core of 3,562 x 1,784 um and a die of 3,602 x 1,807 um (6.51 mm2). After the clock tree, repair, tie cells and routing the cells take 3.06 mm2, 67% of the core (flow run 6).
 
 Floorplan
 ---------
@@ -256,6 +258,42 @@ Scan
 ----
 
 Flops become scan flops after the floorplan and are stitched by location into 16 chains after the first global placement. The register side holds only 324 flops, a fifth of a chain, so its flops head chain 15, which then passes into ``clk_core`` flops through a lockup latch (``scan_lockup_15``, ``sg13g2_dllrq_1`` with its reset tied off). The latch sits on the clock net of the last ``clk_cfg`` flop and is open while ``clk_cfg`` is low, so it holds that flop's data for half a cycle and the first ``clk_core`` flop behind it has half a shift cycle of hold margin whatever the skew between the two trees. The other 15 chains stay on ``clk_core``, and no chain ends on a synchronizer's first stage. Each chain takes its ``clk_core`` flops from a vertical strip, chain 15 the strip under the register side, and walks it in rows of 20 um from south to north, so that every chain ends near the scan pins. On flow run F12 the chains hold 1,488 to 1,489 flops. ``scan_in[15]`` is timed on ``clk_cfg`` and every scan output on ``clk_core``. With ``scan_en`` low the latch feeds only a scan data pin that its flop does not select.
+
+Release 1.1 ECO
+---------------
+
+Release 1.0 (commit 71ba79c, flow run F12, signed off in whole sign-off run 5) is with chip assembly, and the beam-quality alarm came after hand-off. Chip assembly keeps the block's pins, outline and power grid. We therefore make release 1.1 as a functional ECO on the released layout, not as a new layout, which would place and route every cell of the block again.
+
+The released RTL, testbench and flow scripts stay as they are, so that ``make`` still rebuilds the database of release 1.0 byte for byte. The RTL, testbench and model changes are a patch under ``eco/eco1/``, which ``make`` applies to a copy in ``build/ssbv_eco1/src``. The documents change in place instead, and every field that the change adds is marked with ID revision 0x02.
+
+Steps
+~~~~~
+
+The ECO is one scripted stage, ``make eco``. It starts from the released final database ``build/ssbv/6_final.odb`` of flow run F12 and writes to ``build/ssbv_eco1``.
+
+1. The patched RTL is synthesized with the release's synthesis script, with register names kept.
+2. The new netlist is compared with the released one register by register. The fan-in cones of the changed and added registers are replaced in the database, and gates left without a load are removed. Every other cell and net stays as it is.
+3. The new cells are placed in the free sites nearest their drivers and loads, with every released cell locked. New flops are scan flops and keep the clocking that the patched synthesis gives them. A flop whose siblings are ungated (IRQ_STATUS and the event hold flops) stays ungated. A gated group hangs from the existing gate of its group, or from a new gate on a leaf buffer of the same tree. New ``clk_cfg`` flops join scan chain 15 ahead of ``scan_lockup_15``, and new ``clk_core`` flops join the other chains, so that the 16 chains stay within 10% and the lockup latch stays the only one.
+4. The new and changed nets are routed, antennas and timing are repaired on those nets alone, the rows are filled again, and the netlist, parasitics, DEF and GDS are written.
+
+IRQ_STATUS[5] must not go behind a clock gate. A drive-1 gate would clock it about 0.1 ns after its ungated siblings at the fast corner, and the tightest ``clk_core`` to ``clk_cfg`` hold leaves only 0.102 ns on flow run F12 (hand-off run H3). That margin is what lets chip assembly leave 0.10 ns between the clock pins (review finding E2).
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/ssbv_eco1.toml``, with the block's locked limits unchanged. A ``[frozen]`` table holds it to its start: the pins, the pin order, the outline and the placement, with every removed cell listed with its reason. Its goals are its own:
+
+- no released cell moved
+- a maximum of cells added
+- a maximum of cells removed
+- a maximum of nets rerouted
+
+The three maxima are sized from the cones of the patched synthesis before the first ECO layout and are not raised after it, so that an ECO that grows beyond its change fails. At the fast corner, every transfer between ``clk_core`` and ``clk_cfg`` must keep at least 0.10 ns of hold slack, the clock-pin allowance that the integration notes give chip assembly (Integrating the SSB verifier, Clocks). It is measured by the project's own script.
+
+Figures
+~~~~~~~
+
+The ECO's figures are given in its run record.
 
 Related documents
 -----------------
