@@ -25,14 +25,18 @@ check-route: $(BUILD)/6_final.odb
 	done; exit $$status
 
 # The whole sequence that every landing runs
-ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest
+ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+	eco-function eco eco-checks
 
 # The block's sign-off: the project's own checks of the routed layout, which
 # fail on a clock slew over 0.4 ns among others, then the whole sign-off run
 # with the release bars, and last the grid current check on that run's IR
 # analysis
-signoff: gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest signoff-all
+signoff: gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+		eco eco-checks eco-handoff-compare signoff-all
 	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DESIGN)
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-check-current
 
 # Every level from a clean checkout, then the whole sign-off with the release
 # bars, which compares its figures with runs/signoff.csv. SIGNOFF_FLAGS may
@@ -45,3 +49,16 @@ signoff-all:
 # moves them; a release run cannot record
 record:
 	signoff run $(SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/record
+
+# The ECO's bench, mutants and its whole sign-off with the release bars
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+.PHONY: eco-function eco-signoff eco-record
+
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/eco_function
+
+eco-signoff: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco1
+
+eco-record: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco_record

@@ -83,7 +83,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
 
 # Own checks of the ECO layout, with the same scripts as the block's
 ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_NETLIST := $(ECO_CHECKS)/6_final.v
+ECO_NETLIST := $(ECO_CHECKS)/netlist/6_final.v
 CROSS_HOLD_ALLOWANCE ?= 0.10
 export CROSS_HOLD_ALLOWANCE
 
@@ -112,15 +112,21 @@ eco-check-route: $(ECO_BUILD)/6_final.odb
 eco-layout-checks: $(ECO_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory layout-checks layout-checks-selftest BUILD=$(ECO_BUILD)
 
-# Hold between the clocks at the fast corner, against the clock-pin allowance
+# Hold between the clocks at the fast corner, against the clock-pin allowance,
+# on the fast corner's hand-off parasitics as the integration notes take them
+ECO_FAST_SPEF := $(ECO_CHECKS)/ssbv_fast_1p32V_m40C.spef
+$(ECO_FAST_SPEF): $(ECO_BUILD)/6_final.odb scripts/handoff_spef.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_spef.py --corner fast_1p32V_m40C --scale $(CAP_SCALE_fast_1p32V_m40C) $(ECO_BUILD)/6_final.spef $@
+
 eco-cross-hold: THREADS = $(CHECK_THREADS)
-eco-cross-hold: $(ECO_BUILD)/6_final.odb
-	$(call run_check,$(ECO_CHECKS)/cross_hold.log,env CHECK_ODB=$< CHECK_SPEF=$(ECO_BUILD)/6_final.spef $(PNR_RUN) scripts/check_cross_hold.tcl,cross-hold)
+eco-cross-hold: $(ECO_BUILD)/6_final.odb $(ECO_FAST_SPEF)
+	$(call run_check,$(ECO_CHECKS)/cross_hold.log,env CHECK_ODB=$< CHECK_SPEF=$(ECO_FAST_SPEF) $(PNR_RUN) scripts/check_cross_hold.tcl,cross-hold)
 
 eco-cross-hold-selftest: THREADS = $(CHECK_THREADS)
-eco-cross-hold-selftest: $(ECO_BUILD)/6_final.odb
+eco-cross-hold-selftest: $(ECO_BUILD)/6_final.odb $(ECO_FAST_SPEF)
 	@mkdir -p $(ECO_CHECKS)/selftest
-	@if env CHECK_ODB=$< CHECK_SPEF=$(ECO_BUILD)/6_final.spef CROSS_HOLD_ALLOWANCE=0.5 $(PNR_RUN) scripts/check_cross_hold.tcl \
+	@if env CHECK_ODB=$< CHECK_SPEF=$(ECO_FAST_SPEF) CROSS_HOLD_ALLOWANCE=0.5 $(PNR_RUN) scripts/check_cross_hold.tcl \
 			> $(ECO_CHECKS)/selftest/cross_hold_allowance.log 2>&1; then \
 		echo "FAIL selftest cross-hold: passed with an allowance of 0.5 ns"; exit 1; fi
 	@grep -q "^FAIL cross-hold clk_" $(ECO_CHECKS)/selftest/cross_hold_allowance.log \

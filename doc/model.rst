@@ -330,6 +330,36 @@ Each record is then checked as follows.
 
 The model matched every record of the twelve sign-off runs: 88 records, 62 of them from false peaks of ``stress`` and ``lmax8`` whose SSS search found a cell in noise and whose CRC failed. No rotated sample needed more than 17 bits.
 
+The alarm model
+---------------
+
+From ID revision 0x02 the block raises an alarm for every record whose CRC passed and whose EVM code is above EVM_LIMIT, and keeps the worst passing code of each beam for the sweep. ``ssbv_alarm_model`` follows these counts for the live sweep and for the snapshot. The package also gives ``ID_REVISION`` (0x02) and ``EVM_LIMIT_RESET`` (255), which the testbench expects in ID and EVM_LIMIT after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Member
+     - Use
+   * - ``new()``
+     - Model after a core reset, with EVM_LIMIT at 255
+   * - ``set_limit(longint edge, int value)``
+     - EVM_LIMIT from this ``clk_core`` edge on, for a write (the edge at which its ``cfg_bvalid`` rose) or a register reset (255, at the edge at which the reset acts)
+   * - ``record(longint edge, int beam, bit crc, int evm)``
+     - A record counted in the live sweep at this edge. Returns whether it raised an alarm
+   * - ``close()``
+     - Sweep close: the snapshot takes the live counts, which are then cleared. Returns EVM_ALARM, set when the snapshot holds an alarm
+   * - ``clear()``
+     - STATS_CLEAR: the live counts are cleared and the snapshot is kept
+   * - ``core_reset()``
+     - Live counts and snapshot cleared. EVM_LIMIT is left as it is, because it sits in the register domain
+   * - ``snap_alarms_word()``, ``snap_alarms``, ``snap_beams``, ``snap_worst[8]``
+     - Expected SNAP_ALARMS (count in bits 7:0, beam bitmap in bits 15:8) and bits 31:24 of each SNAP_BEAM\ *b*
+
+A record is judged against the EVM_LIMIT that held before its edge, so a record counted at the very edge at which a write takes effect still sees the old value. The alarm count saturates at 255. The worst code of a beam is 0 until a record of that beam passes its CRC, and a failed CRC neither alarms nor changes it.
+
+The testbench feeds the model the records that it assigns to the closing sweep at each snapshot check, and the records before a STATS_CLEAR at the clear. It creates a new model at every bring-up.
+
 Checks against the truth
 ------------------------
 

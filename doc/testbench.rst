@@ -1,7 +1,7 @@
 Testbench
 =========
 
-The testbench ``ssbv_tb`` drives the block through its ports only, as the observation receiver, the uplink framer and software would. It checks every output against four references. The search path is checked bit for bit against the search model, and every SSB record against the decode model (Reference model and test stimulus, The search model and The decode model). The decode chain is also checked against the generator's truth for each case, within the tolerances that the same document derives under Checks against the truth. Everything else is checked against the rules of the interface description (Interface of the SSB verifier). The sign-off command builds the testbench with Verilator and runs it once per run below. A run passes when its last line is ``BENCH PASS``.
+The testbench ``ssbv_tb`` drives the block through its ports only, as the observation receiver, the uplink framer and software would. It checks every output against four references. The search path is checked bit for bit against the search model, and every SSB record against the decode model (Reference model and test stimulus, The search model and The decode model). The decode chain is also checked against the generator's truth for each case, within the tolerances that the same document derives under Checks against the truth. Everything else is checked against the rules of the interface description (Interface of the SSB verifier). The sign-off command builds the testbench with Verilator and runs it once for each of the twelve runs under Runs. A run is one simulation of one or more of the tests below, and it passes when its last line is ``BENCH PASS``.
 
 Files
 -----
@@ -13,7 +13,7 @@ Files
    * - File
      - Contents
    * - ``tb/ssbv_tb.sv``
-     - Top level: clocks, resets, the block as ``dut``, the sample stream, the checks of every output and one task per run
+     - Top level: clocks, resets, the block as ``dut``, the sample stream, the checks of every output and one task per test
    * - ``tb/ssbv_tb_axil_master.sv``
      - AXI4-Lite master: write, read, and a write and a read presented together. Random skew between the address and data channels and random response stalls. Address, data and strobes change to random values in the cycle after their handshake, so a slave that samples them late reads garbage
    * - ``tb/ssbv_tb_protocol.sv``
@@ -32,12 +32,12 @@ The two clocks come from one process, so ``clk_cfg`` rises on every second risin
 
 Samples follow the DFE's spacing: 17 cycles, with every 16th gap 16 cycles (16.94 cycles on average). A run can shorten one gap to make an overrun, or place a sample in a chosen cycle.
 
-The bench keeps the reset state of each domain as the interface description defines it (Resets). The flops of a domain are reset at edge *e* when its port was low at edge *e* - 2 of the same clock. From that it knows which samples the core takes, which forwarded samples a core reset drops, and when the register port must keep its ready outputs low. Outputs are judged only after the first reset has acted, so that a random start state is never read. Four runs start from a random state, with the simulator's random reset (``+verilator+rand+reset+2``) and their own seed: ``resets`` 7, ``reset_sweep`` 8, ``phases`` 4 and ``regs`` 9. Seeds 4 and 9 are the two that stopped on the RTL's assertions before reset, before those assertions were held off until their domain's reset has been seen.
+The bench keeps the reset state of each domain as the interface description defines it (Resets). The flops of a domain are reset at edge *e* when its port was low at edge *e* - 2 of the same clock. From that it knows which samples the core takes, which forwarded samples a core reset drops, and when the register port must keep its ready outputs low. Outputs are judged only after the first reset has acted, so that a random start state is never read. Four runs start from a random state, with the simulator's random reset (``+verilator+rand+reset+2``) and their own seed: ``resets`` 7, ``reset_sweep`` 8, ``phases`` 4 and ``regs`` 9. Only the first test of a run starts from that state. A test after it finds the block as the test before left it, and its bring-up resets both domains. Seeds 4 and 9 are the two that stopped on the RTL's assertions before reset, before those assertions were held off until their domain's reset has been seen.
 
 Checks
 ------
 
-Every run applies these checks all the time.
+Every test applies these checks all the time.
 
 .. list-table::
    :header-rows: 1
@@ -54,20 +54,73 @@ Every run applies these checks all the time.
    * - Protocol
      - No unknown value on any ``tvalid``, ready, response valid or ``cfg_irq`` after reset. ``pss_tvalid`` and ``rpt_tvalid`` are never high in two consecutive cycles. No stream beat while the core is in reset, and no ready, response or interrupt while the register domain is in reset. ``cfg_awready`` equals ``cfg_wready`` and is high for one ``clk_cfg`` cycle at a time. At most one write and one read are in flight, every response has an accepted request, and a response holds until it is taken
    * - Watchdog
-     - Every run has a limit of simulated ``clk_core`` cycles, set from its case length, and every register transfer times out after 400 ``clk_cfg`` cycles
+     - Every test has a limit of simulated ``clk_core`` cycles from its own start, set from its case length, and every register transfer times out after 400 ``clk_cfg`` cycles
 
 Runs
 ----
 
-All runs use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference model description gives as the setting that yields one report and one peak for each SSB of the cases. Every search run first loads the banks through BANK_ADDR and BANK_DATA with the search stopped, reads one loaded word of every lane back, and writes the six BIN_FREQ registers. It loads the slots that the search steps read, which are slots 0 and 1 (words 0 to 63) of every lane at LANES = 9 and slots 0 to 5 (words 0 to 191) at LANES = 3. ``regs`` writes and reads all 2,304 words.
+The sign-off's design check allows at most twelve runs, so a run can hold several tests. ``+test`` takes one test or a comma-separated list, and ``+seed`` takes one seed for each test in the same order (``+test=phases,alarm_close +seed=9,13``). The tests run one after the other in the same simulation, and a test can appear only once in a run. Before each test after the first, the bench returns its own settings, counts and queues to their initial values and restarts the watchdog. Every test seeds the random sequence with its own seed and brings the block up with both resets, as it does when it runs alone. The run prints ``BENCH PASS`` only when every test in it passed, and otherwise ``BENCH FAIL`` with the names of the tests that failed.
 
-A sweep run sizes SWEEP_PERIOD so that the timer would close the sweep a whole decode budget after the last SSB. Once every SSB of the case has its record, it lowers SWEEP_PERIOD so that the timer closes the sweep 24 windows later, which is a timer close as long as the count is still below the new period (Register file details, Sweeps and statistics). A record that does not come leaves the period as it was.
+A run of one test drives and checks the block as before the lists were introduced. In the bench check under Results, each of the nine runs of one test, and the first test of each merged run, printed the same log lines as in the check before the merge, at the same simulated times (the sign-off's reset figures and run lengths were equal to the picosecond). Only the cycle numbers were one higher, which means that the bench's cycle counter now takes the rising edge of ``clk_core`` at time 0. Each test now has a process of its own, which changes the processes that start at time 0. The cause was not looked into further.
+
+The three alarm tests of release 1.1 each follow one of the shortest release 1.0 tests, so that the runs stay balanced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Run
+     - Plusargs
+     - Tests
+   * - 1
+     - ``+test=workload +seed=1``
+     - ``workload``
+   * - 2
+     - ``+test=offsets +seed=2``
+     - ``offsets``
+   * - 3
+     - ``+test=two_ssb +seed=3``
+     - ``two_ssb``
+   * - 4
+     - ``+test=halfframe +seed=4``
+     - ``halfframe``
+   * - 5
+     - ``+test=lmax8 +seed=5``
+     - ``lmax8``
+   * - 6
+     - ``+test=missing +seed=6``
+     - ``missing``
+   * - 7
+     - ``+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
+     - ``resets``
+   * - 8
+     - ``+test=reset_sweep,alarm_beams +seed=8,14 +verilator+rand+reset+2 +verilator+seed+8``
+     - ``reset_sweep``, then ``alarm_beams``
+   * - 9
+     - ``+test=phases,alarm_close +seed=9,13 +verilator+rand+reset+2 +verilator+seed+4``
+     - ``phases``, then ``alarm_close``
+   * - 10
+     - ``+test=regs +seed=10 +verilator+rand+reset+2 +verilator+seed+9``
+     - ``regs``
+   * - 11
+     - ``+test=overrun,alarm_clear +seed=11,15``
+     - ``overrun``, then ``alarm_clear``
+   * - 12
+     - ``+test=stress +seed=12``
+     - ``stress``
+
+Tests
+~~~~~
+
+All tests use THRESHOLD = 0x100 and SPAN = 8 unless stated, which the reference model description gives as the setting that yields one report and one peak for each SSB of the cases. Every search test first loads the banks through BANK_ADDR and BANK_DATA with the search stopped, reads one loaded word of every lane back, and writes the six BIN_FREQ registers. It loads the slots that the search steps read, which are slots 0 and 1 (words 0 to 63) of every lane at LANES = 9 and slots 0 to 5 (words 0 to 191) at LANES = 3. ``regs`` writes and reads all 2,304 words.
+
+A sweep test sizes SWEEP_PERIOD so that the timer would close the sweep a whole decode budget after the last SSB. Once every SSB of the case has its record, it lowers SWEEP_PERIOD so that the timer closes the sweep 24 windows later, which is a timer close as long as the count is still below the new period (Register file details, Sweeps and statistics). A record that does not come leaves the period as it was.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
 
-   * - Run
+   * - Test
      - Drives
      - Checks and covers
    * - ``workload``
@@ -99,16 +152,27 @@ A sweep run sizes SWEEP_PERIOD so that the timer would close the sweep a whole d
      - Each SWEEP_CLOSE adds exactly one to SNAP_SWEEPS and STATUS's sweep count, and raises SWEEP_DONE. Each overrun raises OVERRUN whichever core phase it falls in, and SNAP_OVERRUNS counts them all (R9). No IRQ_STATUS bit and no ``cfg_irq`` appears after a reset following an odd or an even number of events (S6)
    * - ``regs``
      - Register accesses only, from a random start state
-     - Reset values of every register and of the statistics. Read-write fields and reserved bits. WSTRB on THRESHOLD, and the whole word for IRQ_STATUS and CMD. SPAN clamping (0 stores 1, above 64 stores 64) and the SWEEP_PERIOD minimum of 256. SLVERR for 11 unmapped addresses, for a read of CMD, for bank accesses while SEARCHING, and for lanes 9 to 15, which alias no real lane. IRQ_STATUS is write-one-to-clear, and ``cfg_irq`` follows the enabled bits. All 2,304 bank words are written with random data and read back, and the word address wraps from 255 to 0. A write and a read presented together are accepted in the same cycle and the read returns the value after the write: THRESHOLD, IRQ_STATUS, SNAP_SWEEPS with a SWEEP_CLOSE, and BANK_DATA, whose read returns the word after the incremented address
+     - Reset values of every register and of the statistics. Read-write fields and reserved bits. WSTRB on THRESHOLD, and the whole word for IRQ_STATUS and CMD. SPAN clamping (0 stores 1, above 64 stores 64) and the SWEEP_PERIOD minimum of 256. EVM_LIMIT keeps bits 7:0 and takes only byte 0 of WSTRB. SNAP_ALARMS reads 0 after reset and ignores a write that completes with OKAY. SLVERR for 11 unmapped addresses, for a read of CMD, for bank accesses while SEARCHING, and for lanes 9 to 15, which alias no real lane. IRQ_STATUS is write-one-to-clear, and ``cfg_irq`` follows the enabled bits. All 2,304 bank words are written with random data and read back, and the word address wraps from 255 to 0. A write and a read presented together are accepted in the same cycle and the read returns the value after the write: THRESHOLD, IRQ_STATUS, SNAP_SWEEPS with a SWEEP_CLOSE, and BANK_DATA, whose read returns the word after the incremented address
    * - ``overrun``
      - Case ``short`` with the search on, with gaps of 10, 15 and 16 cycles and then two gaps of 10 in a row. All six BIN_FREQ registers are written 1,020 units below the banks' bin frequencies
      - Every overrun sample is forwarded. The bench, the model and SNAP_OVERRUNS count 4 overruns, and IRQ_STATUS shows OVERRUN. The search results after them still match the model, and the SSB is decoded. The refinement has to make up 1,030 units and must read 1,023, saturated (FFT unit, Refinement)
    * - ``stress``
      - Case ``sweep4`` with THRESHOLD = 0x40 and SPAN = 64. After the last sample the run waits until a whole decode budget (30,000 cycles) has passed without a record, because a queued decode ends within one budget of the record before it
      - Spans with several reports (61 reports, all against the model) and 26 peaks, most of them false. The 9 records of false peaks are checked against the decode model like the others, so the SSS, DMRS search and decoder are compared on noise as well. The bench replays the two-entry trigger queue from the peaks' arrivals and the records. Records must come in queue order, and SNAP_DROPS must equal the replay's drops. TRIGGER_DROP, RECORD and CRC_FAIL are raised. A peak whose symbols run past the end of the case keeps STATUS.DECODING at 1
+   * - ``alarm_close`` (added in release 1.1, ID revision 0x02)
+     - Case ``short`` looped from sample 432 to 2,975, with the search on and SWEEP_PERIOD at its maximum. The loop is 159 rounds of the DFE spacing, so the SSB returns every 43,089 cycles, an odd number, and its record meets the ``clk_cfg`` edges in the other phase on each pass. The first pass runs with EVM_LIMIT at its reset value, the second with EVM_LIMIT equal to the record's EVM code, and the others with the code minus one. In those, a SWEEP_CLOSE without channel skew is timed to be accepted a chosen number of cycles before the predicted record, and a second SWEEP_CLOSE follows 2,000 cycles after the record
+     - No alarm at 0xFF or with the limit at the code, and one alarm at the code minus one. In each trial SNAP_RECORDS shows whether the record counted in the closing sweep or in the next one. SNAP_ALARMS, SNAP_BEAM0 with the worst EVM in bits 31:24, IRQ_STATUS.EVM_ALARM and ``cfg_irq`` of both closes must place it in the same sweep, and a later distance must never put the record in an earlier sweep. The distance is stepped until records in the last cycle of the closing sweep and in the first two cycles of the next sweep have been seen, which gives the cycle in which the close takes effect. The run fails if six trials do not find it
+   * - ``alarm_beams`` (added in release 1.1)
+     - Five SSB segments in one stream, each from 450 samples before its PSS window start to 2,250 after it: the beam 5 SSB of ``lmax8`` with 500 rms of noise added, the same SSB without it, SSBs 1 and 3 of ``weak_pbch`` (beams 3 and 6, EVM code 255), and the beam 6 SSB of ``lmax8`` with 1,500 more samples of its noise. LMAX4 = 0 and BEAM_MASK = 0x68. EVM_LIMIT is written to 0 after the first record and to 255 after the third. After the last record SWEEP_PERIOD is written to 256, below the count, so that the timer closes the sweep at the next window sample
+     - The five records are checked against the decode model as usual and against the truth as for ``weak_pbch``. In the one sweep at L_max 8, the first record is judged against the reset value and the second against 0, so only the second alarms. The third fails its CRC and raises no alarm, and the fourth and fifth pass at or below the limit and raise none. At the timer close SNAP_ALARMS reads 1 with beam 5 alone in its bitmap, and EVM_ALARM is raised once. SNAP_BEAM5 and SNAP_BEAM6 hold the worst EVM of their first record (203 and 255) rather than the code of the last (128 and 115), SNAP_BEAM3 holds a record with a worst EVM of 0, and the other beams read 0
+   * - ``alarm_clear`` (added in release 1.1)
+     - A loop as in ``alarm_close`` over SSB 1 of ``sweep4`` (beam 1), with EVM_LIMIT = 0 and noise of 350, 700 and 350 rms added to the first three passes. A SWEEP_CLOSE after the first record and a STATS_CLEAR after the second. After the fourth a register reset of the minimum length, the settings written again, and a SWEEP_CLOSE with STATS_CLEAR. After the fifth a core reset, with a write and a read of SNAP_ALARMS inside it, and a SWEEP_CLOSE
+     - STATS_CLEAR keeps the snapshot of the first close and raises no interrupt. The register reset returns EVM_LIMIT to 0xFF and keeps the two alarms of the live sweep, so the close that follows counts them, with the worst code of the two rather than that of the cleared record or of the last, and SNAP_SWEEPS reads 0. The core reset answers SLVERR to both accesses, SNAP_ALARMS and SNAP_BEAM0 read 0 after it, and the alarm that was live before it is not counted at the next close
    * - ``lanes3`` (``tb/run_lanes3.sh``)
      - LANES = 3 build, case ``short``. SWEEP_CLOSE steps the search to the step of the case's N_ID2, then the search runs
      - STATUS shows the steps 0, 1, 2, 0 as sweeps close. The search matches the model in that step, and the SSB is decoded. SNAP_CORRELATIONS / SNAP_WINDOWS is 6 (R2)
+
+From release 1.1 the bring-up of every test requires ID revision 0x02. The three alarm tests write IRQ_ENABLE with EVM_ALARM alone. ``cfg_irq`` must then rise within 200 cycles after a SWEEP_CLOSE is written and at no other time, exactly once for each close whose snapshot holds an alarm, and fall when the bit is cleared. Every snapshot check of every test compares SNAP_ALARMS, bits 31:24 of each SNAP_BEAM\ *b* and IRQ_STATUS.EVM_ALARM with the alarm model of the reference model package (``ssbv_alarm_model``). The model judges each record against EVM_LIMIT as it stood before the record's edge, taking a write at the edge at which its ``cfg_bvalid`` rose and a register reset at the edge at which it acts. In the release 1.0 tests EVM_LIMIT stays at 0xFF, so those checks expect no alarm and the worst EVM of each beam.
 
 Figures
 -------
@@ -238,6 +302,97 @@ Wall-clock times on this machine spread by a third between repeats, because othe
 
 The times do not even order by load, so only the pairs are comparable. In every pair but one this testbench was faster, by up to 37%. On a busy machine it still took 27 to 42 s, so an aim of 30 s there is not shown to be met. Most of the remaining time is ``lmax8``, which was left as it is (Known misses and weaknesses).
 
+Release 1.1
+~~~~~~~~~~~
+
+Before the alarm tests were merged into other runs, all fifteen runs passed in the bench check of ``signoff run signoff/ssbv.toml --only design,bench,mutants -j 4`` on the release 1.1 RTL (ID revision 0x02), with the mutant check running beside them. The design check of the same command failed on the number of runs (Known misses and weaknesses). ``rtl_simulation_s`` was 39.4 s. Each release 1.0 run took at most 60 cycles more than in the table above, for the reads of SNAP_ALARMS and IRQ_STATUS added to every snapshot check, except ``regs`` (220 more, for its new register checks) and ``two_ssb``, which now includes ``weak_pbch`` (455,385 cycles). The times are the CPU times that Verilator printed for each run, four runs in parallel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Test
+     - Cycles
+     - Time (s)
+     - Outputs checked
+   * - ``alarm_close``
+     - 283,398
+     - 2.3
+     - 16,214 samples, 7 reports, 6 records, 10 sweeps, 4 trials
+   * - ``alarm_beams``
+     - 252,790
+     - 3.2
+     - 14,408 samples, 5 reports, 5 records, 1 sweep
+   * - ``alarm_clear``
+     - 238,852
+     - 2.1
+     - 13,583 samples, 10 reports, 5 records, 3 sweeps, 1 core reset
+
+With the alarm tests merged into runs 8, 9 and 11 (Runs), all twelve runs passed in the bench check of ``signoff run signoff/ssbv.toml --only design,bench -v``, and the design check passed with ``bench/runs: 12 runs (at most 12)``. Every test took the same number of cycles as in its own run, and the cycle count of each run is one higher for the edge at time 0 (Runs). The twelve runs took 4,253,602 cycles against 4,253,590 for the fifteen. ``alarm_close`` placed its records 8, 7, 10 and 9 cycles after the accepted SWEEP_CLOSE, as in its own run. ``rtl_simulation_s`` was 42.5 s on a machine shared with other jobs. An identical check a quarter of an hour earlier, before comments in the testbench were reworded, gave 54.8 s, and a bench check of the fifteen separate runs on the same RTL and testbench just before the merge gave 45.3 s. The times below are the CPU times that Verilator printed in the last merged check, four runs in parallel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 18 16
+
+   * - Run
+     - Tests
+     - Cycles
+     - Time (s)
+   * - 1
+     - ``workload``
+     - 260,064
+     - 2.5
+   * - 2
+     - ``offsets``
+     - 204,292
+     - 2.4
+   * - 3
+     - ``two_ssb``
+     - 455,386
+     - 4.5
+   * - 4
+     - ``halfframe``
+     - 260,216
+     - 2.3
+   * - 5
+     - ``lmax8``
+     - 1,273,120
+     - 12.1
+   * - 6
+     - ``missing``
+     - 273,752
+     - 2.5
+   * - 7
+     - ``resets``
+     - 202,300
+     - 2.9
+   * - 8
+     - ``reset_sweep``, ``alarm_beams``
+     - 282,842
+     - 3.1
+   * - 9
+     - ``phases``, ``alarm_close``
+     - 286,252
+     - 3.2
+   * - 10
+     - ``regs``
+     - 116,494
+     - 0.9
+   * - 11
+     - ``overrun``, ``alarm_clear``
+     - 313,504
+     - 2.8
+   * - 12
+     - ``stress``
+     - 325,380
+     - 3.2
+   * - All
+     -
+     - 4,253,602
+     - 42.5
+
+Outside the sign-off, a build of this testbench with the sign-off's options (before the comments were reworded) was run four runs at a time, with the fifteen plusargs of the separate runs and the twelve of the merged ones alternately. The fifteen runs took 40.8, 49.3 and 45.0 s of CPU time (14.2, 17.3 and 15.2 s of wall clock), the twelve 43.7, 41.7 and 43.1 s (14.1, 14.2 and 15.0 s). The merge therefore adds no measurable time, and the spread between repeats is larger than any difference between the two.
+
 Checks seen to fail
 -------------------
 
@@ -252,6 +407,14 @@ The silent sweeps of ``missing`` were run on the RTL as it was before the energy
    BENCH FAIL 69 errors in test missing, first: PSS report 050a0000 (hypothesis 0, window 3338) that the model does not send
 
 Every ninth window reported with a metric of 0, the spans' peaks filled the trigger queue, and the drops were counted. The same bench on the current RTL passes ``missing`` with one-LSB window energies from 0 to 76. On that earlier RTL the random starts of ``phases`` (seed 4) and ``regs`` (seed 9) stopped on the assertions ``read_spacing`` of the work-buffer wrapper and ``sample_spacing`` of the window, and both pass now.
+
+The alarm checks were seen to fail on the release 1.0 RTL, built with this testbench and the same Verilator options outside the sign-off. ``alarm_close``, ``alarm_beams``, ``alarm_clear`` and ``regs`` failed with 27, 8, 17 and 16 errors. Each failed first on the ID revision and then on the SLVERR of EVM_LIMIT and SNAP_ALARMS, on SNAP_BEAM\ *b* bits 31:24 reading 0 and, in ``alarm_clear``, on EVM_ALARM missing at the close. The lines below are from ``alarm_clear``:
+
+.. code-block:: text
+
+   [66994] ERROR SNAP_BEAM1 at 0144 reads 009e0101, expected 9e9e0101 (mask ffffffff)
+   [67266] ERROR IRQ_STATUS.EVM_ALARM at 0010 reads 00000008, expected 00000020 (mask 00000020)
+   [67266] ERROR first close: cfg_irq rose 0 times for EVM_ALARM, expected 1
 
 Mutants
 -------
@@ -318,6 +481,27 @@ The RTL change for design review finding C3 (energy floor and strict limit in th
      - Refinement against the decode model and against 1,023
 
 The sign-off names one failing run for each mutant, so a mutant that several runs catch is listed under one of them.
+
+Mutants of the beam-quality alarm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.1 RTL the draw holds two mutants in the new logic, both in the control draw: 90 and 113 invert the comparison ``rec_evm > live_beam_worst[b]`` of the report unit for beams 1 and 6, so that a later passing record replaces the worst EVM when its code is not above it. Both survived the first mutant check of ``signoff run signoff/ssbv.toml --only design,bench,mutants -j 4`` on this RTL, which caught 28 of 30 and 18 of 20. At that time ``alarm_clear`` looped the SSB of ``short`` (beam 0), and beam 6 had one record in ``alarm_beams``, so no beam of the two saw a second passing record in a sweep. ``alarm_clear`` now loops SSB 1 of ``sweep4`` (beam 1), and ``alarm_beams`` ends with the beam 6 SSB of ``lmax8`` (code 115) after the beam 6 record at code 255. The same command then caught 28 of 30 and 20 of 20, with the four control mutants that the sign-off proved equivalent not counted. ``alarm_clear`` caught 90 and ``alarm_beams`` caught 113, each on the worst EVM of its beam:
+
+.. code-block:: text
+
+   [195172] ERROR SNAP_BEAM1 at 0144 reads 71710202, expected ab710202 (mask ffffffff)
+   [252576] ERROR SNAP_BEAM6 at 0158 reads 73730202, expected ff730202 (mask ffffffff)
+
+The two survivors of the draw over all modules are 9 and 25 of release 1.0 (Survivors). ``alarm_beams`` is now named for mutants 12, 19, 22 and 26, which fail on its two ``weak_pbch`` SSBs.
+
+With the alarm tests merged into runs 8, 9 and 11 (Runs), ``signoff run signoff/ssbv.toml --only mutants -j 4`` caught 28 of 30 and 20 of 20 again, with the same survivors 9 and 25 and the same four control mutants proved equivalent. It names run 11 (``overrun``, then ``alarm_clear``) for mutant 90, and run 8 (``reset_sweep``, then ``alarm_beams``) for 113 and for 12, 19, 22 and 26. In each of these the ``BENCH FAIL`` line names the alarm test alone. Mutants 90 and 113 failed on the same reads as above, 74,652 and 30,052 cycles later, where the alarm tests now start:
+
+.. code-block:: text
+
+   [269824] ERROR SNAP_BEAM1 at 0144 reads 71710202, expected ab710202 (mask ffffffff)
+   BENCH FAIL 1 errors in test alarm_clear, first: SNAP_BEAM1 at 0144 reads 71710202, expected ab710202 (mask ffffffff)
+   [282628] ERROR SNAP_BEAM6 at 0158 reads 73730202, expected ff730202 (mask ffffffff)
+   BENCH FAIL 1 errors in test alarm_beams, first: SNAP_BEAM6 at 0158 reads 73730202, expected ff730202 (mask ffffffff)
 
 Decoder faults near the threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,3 +640,11 @@ Known misses and weaknesses
 - On a busy machine the twelve runs took 27 to 42 s (Results), above the 30 s aimed at. One of the four busy measurements, 41.7 s, was also above the 40 s that the sign-off allows all runs together.
 - A LANES = 9 build with Verilator's default ``--x-assign`` and the kit's SRAM models decoded the SSB of ``short`` with a refinement of 840 and a failed CRC. The sign-off's build, and the same build with ``--x-assign unique --x-initial unique``, decoded it correctly. Random start states did not change the result. The cause was not found. The RTL has no X assignments, so an evaluation-order dependence is suspected, and ``tb/run_lanes3.sh`` uses the sign-off's options.
 - LANES values other than 3 and 9 are not run, and the LANES = 3 run is outside the sign-off.
+- The alarm count's saturation at 255 is not run. It needs 256 alarm records in one sweep, and at one record for each pass of the loop of ``alarm_close`` (43,089 cycles) that is about 11 million cycles, some 100 s of simulation. The bitmap and the worst EVM need no saturation.
+- EVM_ALARM at a timer close is produced once, at the end of ``alarm_beams``. An EVM_ALARM lost to a register reset, or arriving in the cycle in which software clears it, is not produced.
+- The worst EVM is compared on two passing records of different codes in one sweep for beams 1, 5 and 6 only. The per-beam logic of beams 0, 2, 3, 4 and 7 sees at most one passing record, or equal codes, in a sweep, so a fault in its comparison would pass.
+- The rule that a record counted at the edge at which the BVALID of an EVM_LIMIT write rises is still judged against the old value is not aimed at. In ``alarm_beams`` the two writes take effect 37 and 65 cycles after the record before them and about 45,000 cycles before the next.
+- ``alarm_close`` aims its trials with the record of the previous pass. In the run under Results each record came exactly one loop (43,089 cycles) after the one before, and the four trials placed records 8, 7, 10 and 9 cycles after the accepted SWEEP_CLOSE. Only the one at 7 counted in the closing sweep, so the close takes effect 8 cycles after acceptance. A trial still judges by the distance that it measured if a record moves.
+- The three alarm tests run only after another test. After the merge each printed the same log lines as in its own run, with the cycle numbers moved by its start, so the reset of the bench state and the reseeding at the start of a test made it independent of the test before. That was seen for these three pairs only. A test can appear only once in a run, because each test has a process of its own.
+- A test that stops the simulation (a watchdog, a missing case file or a sweep that never closes) ends its run, and a later test of the same run is then not run. The sign-off shows one verdict for each run, and only the ``BENCH FAIL`` line names the tests that failed.
+- The twelve runs took 42.5 and 54.8 s of simulation together (``rtl_simulation_s``) in the two bench checks under Results, on a machine shared with other jobs, and the fifteen separate runs took 45.3 s just before the merge, 39.4 s with the mutant check beside them and 37.0 s with an earlier form of ``alarm_beams`` and ``alarm_clear``. The merged runs simulate the same cycles, and in the paired runs under Results they took no more time than the separate ones, so the spread comes from the machine's load. All of these figures are above the 30 s of ``seconds`` in the design description, and three of them are above the 40 s that the sign-off allows all runs together. The three alarm tests take about 8 s of it and ``lmax8`` over a quarter.

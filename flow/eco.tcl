@@ -13,6 +13,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $build/eco_plan.tcl
 
+# Leaves that clock a register with less than 0.15 ns of hold on the released
+# layout take no new sink, since a new sink slows the leaf and its registers
+# capture later. One new sink on the leaf of u_regs.core_in_reset took its
+# clk_core to clk_cfg hold from 0.102 ns below the 0.10 ns allowance.
+read_spef $release/6_final.spef
+set protected_leaves {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.15 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        dict set protected_leaves [$net getName] 1
+    }
+}
+puts "eco: [dict size $protected_leaves] clock leaves protected"
+
 # Objects by their names as the netlists write them
 proc plain {name} {
     string map {\\ {}} $name
@@ -291,6 +308,32 @@ if {[llength $unplaced]} {
     error "[llength $unplaced] new cells have no placed neighbour"
 }
 
+# Relaxation: each new gate moves to the centre of all its neighbours, new
+# ones included, so that a chain of new gates gathers between its ends
+# instead of running back and forth between them. Flops and clock gates stay
+# by their own group, near the leaves that will clock them.
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $added {
+        if {[regexp {dfrbp|lgcp} [[$inst getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} continue
+                lassign [$cell getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        }
+    }
+}
+
 # Each new cell takes the run of adjacent fillers nearest to its start point
 # that is wide enough for it. The fillers of that run are removed and the cell
 # is put in their place, so that the detailed placer only has to check it.
@@ -319,18 +362,18 @@ if {$moved} {
 }
 
 # Clock connection
-# Each new sink takes the clock net of the nearest register of its group, and
-# a leaf net takes at most two new sinks, so that its slew stays where the
-# tree left it.
+# Each new sink takes the clock net of the nearest ungated register of its
+# clock, and a leaf net takes one new sink at most: two on a leaf slowed it enough to
+# take 75 ps of hold from the released registers on it.
 set added_sinks {}
 foreach entry $clock_pending {
     lassign $entry inst pin references
     set best ""
-    foreach name $references {
+    foreach name $eco_leaves([lindex $references 0]) {
         set other [find_inst $name]
         set net [[$other findITerm CLK] getNet]
         set count [expr {[dict exists $added_sinks [$net getName]] ? [dict get $added_sinks [$net getName]] : 0}]
-        if {$count >= 2} continue
+        if {$count >= 1 || [dict exists $protected_leaves [$net getName]]} continue
         if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
             set best $other
         }
@@ -473,12 +516,13 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-# The new paths leave 0.3 ns of setup in hand on global routes: the first
-# ECO layouts lost all but 0.03 ns of it in detailed routing on the EVM_LIMIT
-# path from the register side to the alarm count.
+# The new paths leave 0.3 ns of setup and 0.2 ns of hold in hand on global
+# routes. With 0.03 ns, an early ECO layout kept 0.03 ns of setup on the
+# EVM_LIMIT path after detailed routing; with 0.1 ns of hold, the sign-off
+# found 0.015 ns between the live and snapshot worst-EVM registers.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 set repair_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $released_place [$inst getName]] && $inst ni $added} {
@@ -487,6 +531,28 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: repair added [llength $repair_cells] cells"
+
+# Repair can leave a new cell without loads where it bypassed it
+set swept 0
+set sweep 1
+while {$sweep} {
+    set sweep 0
+    foreach inst [concat $added] {
+        if {[catch {$inst getName}] || [regexp {dfrbp} [[$inst getMaster] getName]]} continue
+        set nets [output_nets $inst]
+        if {[llength $nets] == 0 || [tcl::mathop::+ {*}[lmap net $nets {loads $net}]] > 0} continue
+        set added [lsearch -all -inline -not -exact $added $inst]
+        set repair_cells [lsearch -all -inline -not -exact $repair_cells $inst]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+        incr swept
+        set sweep 1
+        break
+    }
+}
+puts "eco: $swept new cells without loads after repair removed"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }

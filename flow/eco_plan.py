@@ -617,10 +617,7 @@ def main():
         domain = patched.clock_root(patched.cells[source][1]["CLK"])[1] if kind == "gate" else source
         unit = flop.split(".")[0]
         if kind == "port":
-            siblings = sorted(f for f in sinks[("port", source)] if base(f) == base(flop))
-            if not siblings:
-                siblings = sorted(f for f in sinks[("port", source)] if f.split(".")[0] == unit)
-            reference = ("ungated", siblings)
+            reference = ("ungated", [source])
         else:
             gate = patched.cells[source][1]
             key = (patched.signature(gate["GATE"]), patched.clock_root(gate["CLK"]))
@@ -630,20 +627,18 @@ def main():
                 released_gate = sorted(gate_sig[key])[0]
                 group = shared.setdefault(key, [])
                 if not group or group[-1][1] == 8:
-                    leaves = sorted(f for f in sinks[("port", domain)] if f.split(".")[0] == unit)
                     name = f"{args.prefix}_clockgate_{len(gates)}"
                     gates[(key, len(group))] = (name, layout.cells[released_gate][0],
                                                 layout.cells[released_gate][1]["GATE"],
-                                                layout.cells[released_gate][1]["SCE"], leaves)
+                                                layout.cells[released_gate][1]["SCE"], [domain])
                     group.append([name, 0])
                 group[-1][1] += 1
                 reference = ("gate", [group[-1][0]])
             else:
                 if source not in gates:
-                    leaves = sorted(f for f in sinks[("port", domain)] if f.split(".")[0] == unit)
                     gates[source] = (f"{args.prefix}_clockgate_{len(gates)}", patched.cells[source][0],
                                      map_net(gate["GATE"], (source, "GATE")),
-                                     map_net(gate["SCE"], (source, "SCE")), leaves)
+                                     map_net(gate["SCE"], (source, "SCE")), [domain])
                 reference = ("gate", [gates[source][0]])
         scan = master.replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")
         registers.append((flop, scan, new_net(pins["Q"]) if pins["Q"] not in patched.ports else pins["Q"],
@@ -673,7 +668,11 @@ def main():
         out.write("}\nset eco_gates {\n")
         for name, master, enable, test, leaf in gates.values():
             out.write(f"  {tcl(name)} {master} {tcl(enable or '')} {tcl(test or '')} {{{' '.join(tcl(x) for x in leaf)}}}\n")
-        out.write("}\nset eco_registers {\n")
+        out.write("}\n")
+        for clock in sorted({source for kind, source in sinks if kind == "port"}):
+            ungated = sorted(f for f in sinks[("port", clock)] if f in layout.cells)
+            out.write(f"set eco_leaves({clock}) {{" + " ".join(tcl(f) for f in ungated) + "}\n")
+        out.write("set eco_registers {\n")
         for flop, scan, q, data, reset, domain, reference in registers:
             out.write(f"  {tcl(flop)} {scan} {tcl(q)} {tcl(data or '')} {tcl(reset or '')} {domain} {reference[0]} {{{' '.join(tcl(x) for x in reference[1])}}}\n")
         out.write("}\n")

@@ -170,6 +170,33 @@ check routing_layers [expr {$low >= 1 && $high <= 5}] "signals on [join $layers 
 # lockup latch on the clock net of the flop that feeds it.
 source flow/scan_trace.tcl
 source constraints/scan.sdc
+
+# The loads of a chain link through buffers, inverters and the delay cells
+# that hold repair puts on scan paths of a routed layout
+proc chain_loads {net} {
+    set loads {}
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            } else {
+                lappend loads $pin
+            }
+        }
+    }
+    return [list $loads $nets]
+}
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set lockup_latches {sg13g2_dllrq_1}
 set all_flops 0
@@ -191,7 +218,7 @@ foreach index [concat $core_scan_chains $mixed_scan_chain] {
     while {$net ne "NULL" && $net ne $end} {
         set next ""
         set latch ""
-        lassign [tree_loads $net] loads nets
+        lassign [chain_loads $net] loads nets
         foreach pin $loads {
             set master [[$pin getInst] getMaster]
             if {[[$pin getMTerm] getName] eq "SCD"} {
