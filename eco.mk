@@ -90,8 +90,8 @@ export CROSS_HOLD_ALLOWANCE
 .PHONY: eco-checks eco-check-floorplan eco-check-route eco-layout-checks eco-cross-hold eco-cross-hold-selftest \
 	eco-equiv eco-scan-shift eco-four-state eco-check-current
 
-eco-checks: eco-check-floorplan eco-check-route eco-layout-checks eco-cross-hold eco-cross-hold-selftest \
-	eco-equiv eco-scan-shift eco-four-state
+eco-checks: eco-simulation eco-simulation-selftest eco-check-floorplan eco-check-route eco-layout-checks \
+	eco-cross-hold eco-cross-hold-selftest eco-equiv eco-scan-shift eco-four-state
 
 # Floorplan and scan targets on the ECO layout, against the released floorplan
 eco-check-floorplan: $(ECO_BUILD)/6_final.odb
@@ -139,6 +139,18 @@ eco-cross-hold-selftest: $(ECO_BUILD)/6_final.odb $(ECO_FAST_SPEF)
 		|| (echo "FAIL selftest cross-hold: no message for missing parasitics"; exit 1)
 	@echo "PASS selftest cross-hold: fails on a raised allowance and on missing parasitics"
 
+# Every register of the ECO layout against the patched synthesis, in random
+# simulation; the released layout, which lacks the change, must fail it
+.PHONY: eco-simulation eco-simulation-selftest
+eco-simulation: $(ECO_BUILD)/6_final.odb
+	python3 flow/eco_plan.py --check $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v
+
+eco-simulation-selftest: $(ECO_BUILD)/1_synth.v
+	@if python3 flow/eco_plan.py --check $(ECO_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v > $(ECO_LOGS)/simulation_selftest.log 2>&1; then \
+		echo "FAIL selftest eco-simulation: the released layout passed"; exit 1; fi
+	@grep -q "^FAIL eco-simulation" $(ECO_LOGS)/simulation_selftest.log || (echo "FAIL selftest eco-simulation: no verdict"; exit 1)
+	@echo "PASS selftest eco-simulation: $$(grep '^FAIL eco-simulation' $(ECO_LOGS)/simulation_selftest.log)"
+
 # Netlist of the ECO layout, equivalence with the patched synthesis and RTL,
 # scan shift through every chain and the four-state run of the patched RTL
 $(ECO_NETLIST): $(ECO_BUILD)/6_final.odb
@@ -173,3 +185,10 @@ eco-handoff-compare: eco-handoff
 	python3 scripts/handoff_releases.py --lef build/handoff/ssbv.lef $(ECO_HANDOFF)/ssbv.lef \
 		--checks $(RELEASE_BUILD)/checks/handoff $(ECO_BUILD)/checks/handoff > $(ECO_CHECKS)/releases.txt
 	@head -3 $(ECO_CHECKS)/releases.txt
+
+# Picture of the ECO layout with the added cells marked
+$(ECO_BUILD)/6_final_eco.png: $(ECO_BUILD)/6_final.odb flow/eco_picture.tcl
+	sed -n 's/^ *- \([^ ]*\) [^ ]* .*/\1/p' $(RELEASE_BUILD)/6_final.def | tr -d '\\' > $(ECO_BUILD)/released_cells.txt
+	ECO=$(ECO) ECO_LAYOUT=$< RELEASED_CELLS=$(ECO_BUILD)/released_cells.txt ECO_PICTURE=$@ \
+		$(PNR_RUN) flow/eco_picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || (tail -20 $(ECO_LOGS)/picture.log; exit 1)
+	@grep "^picture:" $(ECO_LOGS)/picture.log

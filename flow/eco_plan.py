@@ -410,7 +410,44 @@ def tcl(value):
     return "{" + value + "}"
 
 
+def check(patched_file, layout_file):
+    """Every register of the patched synthesis against its namesake in a
+    layout's netlist, by random simulation of its data, reset and enable."""
+    patched = Netlist(patched_file)
+    layout = Netlist(layout_file)
+    random.seed(2)
+    table = {}
+
+    def draw(name):
+        if name not in table:
+            table[name] = random.getrandbits(PATTERNS)
+        return table[name]
+
+    flops = sorted(c for c in patched.cells if patched.kind(c) == "flop")
+    differ = []
+    for flop in flops:
+        if flop not in layout.cells or layout.kind(flop) != "flop":
+            differ.append(f"{flop} missing")
+            continue
+        for pin in ("D", "RESET_B", "GATE"):
+            old = patched.end_net(flop, pin)
+            new = layout.end_net(flop, pin)
+            if (old is None) != (new is None):
+                differ.append(f"{flop} {pin} gated in one netlist only")
+            elif old is not None and patched.simulate(old, draw) != layout.simulate(new, draw):
+                differ.append(f"{flop} {pin}")
+    for line in differ[:20]:
+        print(f"differs: {line}")
+    verdict = "FAIL" if differ else "PASS"
+    print(f"{verdict} eco-simulation: {len(flops)} registers of {patched_file} against {layout_file} "
+          f"in {PATTERNS} random patterns, {len(differ)} differ")
+    return 1 if differ else 0
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--check":
+        sys.setrecursionlimit(10000)
+        sys.exit(check(sys.argv[2], sys.argv[3]))
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="released synthesis netlist")
     parser.add_argument("--patched", required=True, help="patched synthesis netlist")
@@ -514,14 +551,16 @@ def main():
                 if "DOUT" not in pin and patched.signature(net) != released.signature(released.cells[cell][1][pin]):
                     say(f"FAIL macro input {cell}/{pin} changed")
 
-    # Released nets that the layout still carries, by signature
+    # Nets of the released layout by the signature of their own cones there.
+    # Timing repair rebuilt some of the released synthesis's logic under the
+    # same names, so a net is reused only where the layout computes it.
     reusable = {}
-    for net, (cell, pin) in released.driver.items():
-        if layout.driver.get(net, (None,))[0] == cell and released.kind(cell) in ("logic", "flop", "macro"):
-            reusable.setdefault(released.signature(net), net)
-    for port, direction in released.ports.items():
+    for net, (cell, pin) in layout.driver.items():
+        if layout.kind(cell) in ("logic", "flop", "macro"):
+            reusable.setdefault(layout.signature(net), net)
+    for port, direction in layout.ports.items():
         if direction == "input":
-            reusable.setdefault(released.signature(port), port)
+            reusable.setdefault(layout.signature(port), port)
 
     # Boundary of a cone in the layout
     def layout_net(net):

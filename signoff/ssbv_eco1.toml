@@ -18,28 +18,23 @@ gds = "build/ssbv_eco1/6_final.gds"
 start = "build/ssbv/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 except = [
-    "fanout58632",
-    "fanout58728",
-    "fanout58730",
-    "rebuffer37098",
     "rebuffer37099",
     "rebuffer37103",
     "rebuffer38632",
     "rebuffer38640",
     "rebuffer38642",
     "rebuffer38644",
-    "rebuffer38649",
     "rebuffer38651",
+    "rebuffer38652",
+    "rebuffer38653",
     "rebuffer38656",
     "rebuffer38660",
-    "rebuffer38661",
     "rebuffer38662",
     "rebuffer38672",
     "rebuffer38677",
     "rebuffer38678",
     "rebuffer38683",
     "rebuffer38684",
-    "rebuffer39225",
     "rebuffer39848",
     "rebuffer39849",
     "rebuffer41504",
@@ -70,7 +65,6 @@ except = [
     "rebuffer54519",
     "rebuffer54886",
     "rebuffer55171",
-    "rebuffer55173",
     "rebuffer61618",
     "rebuffer61775",
     "rebuffer61879",
@@ -148,6 +142,8 @@ except = [
     "u_regs._3108_",
     "u_regs._3127_",
     "u_regs._3128_",
+    "u_report._3014_",
+    "u_report._3027_",
     "u_report._3085_",
     "u_report._3086_",
     "u_report._3087_",
@@ -175,6 +171,9 @@ except = [
     "u_report._3226_",
     "u_report._3227_",
     "u_report._3228_",
+    "u_report._3350_",
+    "u_report._3356_",
+    "u_report._3383_",
     "u_report._3400_",
     "u_report._3415_",
     "u_report._3416_",
