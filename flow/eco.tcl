@@ -396,7 +396,7 @@ puts "eco: [dict size $added_sinks] clock nets take new sinks"
 
 # Scan stitching
 # New clk_cfg flops join chain 15 ahead of its lockup latch, in order of
-# distance from the last register-side flop. New clk_core flops are shared
+# distance from the register-side flop where they enter. New clk_core flops are shared
 # among chains 0 to 14 in groups by position, each group entering its chain
 # ahead of the chain's flop nearest to the group.
 proc nearest_order {start insts} {
@@ -435,17 +435,20 @@ foreach entry $new_flops {
         lappend core_flops $inst
     }
 }
+# They enter ahead of the last register-side flop, which keeps feeding the
+# latch from the leaf that clocks the latch.
 set mixed [dict get $chains $mixed_scan_chain]
-set latch_index [lsearch -index 0 -regexp $mixed {.}]
+set before ""
+set last_cfg ""
 foreach member $mixed {
     if {[[[lindex $member 0] getMaster] getName] eq "sg13g2_dllrq_1"} {
-        set latch_pin [lindex $member 1]
         break
     }
-    set last_cfg [lindex $member 0]
+    set before $last_cfg
+    set last_cfg $member
 }
 if {[llength $cfg_flops]} {
-    insert_segment $latch_pin [nearest_order $last_cfg $cfg_flops]
+    insert_segment [lindex $last_cfg 1] [nearest_order [lindex $before 0] $cfg_flops]
 }
 
 set groups [llength $core_scan_chains]

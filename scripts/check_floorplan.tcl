@@ -167,7 +167,9 @@ check routing_layers [expr {$low >= 1 && $high <= 5}] "signals on [join $layers 
 # to its scan output. Chains hold every flop and are within 10% of each other
 # in length. A chain keeps to clk_core, except chain 15, which starts on the
 # register side's clk_cfg flops and changes to clk_core once, through a
-# lockup latch on the clock net of the flop that feeds it.
+# lockup latch on the clock of the flop that feeds it. Stitching puts the
+# latch on that flop's clock net; once the tree is built the two may hang on
+# different leaves of clk_cfg, and the shift mode's timing judges the pair.
 source flow/scan_trace.tcl
 source constraints/scan.sdc
 
@@ -235,7 +237,7 @@ foreach index [concat $core_scan_chains $mixed_scan_chain] {
             incr latches
             set gate [$latch findITerm GATE_N]
             if {$index != $mixed_scan_chain || $clock ne "clk_cfg" || $last eq ""
-                    || [$gate getNet] ne [[$last findITerm CLK] getNet]} {
+                    || [clock_source $gate] ne [clock_source [$last findITerm CLK]]} {
                 lappend problems "chain $index has the latch [$latch getName] out of place"
             }
             set clock clk_core
