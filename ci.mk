@@ -26,7 +26,7 @@ check-route: $(BUILD)/6_final.odb
 
 # The whole sequence that every landing runs
 ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
-	eco-function eco eco-checks
+	eco-bench eco eco-checks
 
 # The block's sign-off: the project's own checks of the routed layout, which
 # fail on a clock slew over 0.4 ns among others, then the whole sign-off run
@@ -52,7 +52,11 @@ record:
 
 # The ECO's bench, mutants and its whole sign-off with the release bars
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
-.PHONY: eco-function eco-signoff eco-record
+.PHONY: eco-bench eco-function eco-signoff eco-record
+
+# In CI the ECO's bench runs alone; its mutants run in the whole sign-off
+eco-bench: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
 
 eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/eco_function

@@ -3,6 +3,73 @@ Integrating the SSB verifier
 
 ``ssbv`` is delivered as a flat hard block of 3,603.84 x 1,806.84 um (6,511,562 um2) in IHP SG13G2. It has one supply pair on TopMetal2, signal pins on Metal2 and Metal3 along three edges, and two clocks from one source. This note tells the chip team what the block needs from its parent and which files describe it. Figures come from the runs named beside them. Flow run F12 is the released layout, built with the scripts of commit f7ebb2c (run record R7). Sign-off run 4b recorded its figures (run record R8), with a setup slack of 0.491 ns at the slow corner, a hold slack of 0.045 ns at the fast corner and 156.8 mW on the testbench's workload. Whole sign-off run 5, the release run, passed on the same layout (run record R8). Hand-off run H3 built and checked the hand-off set from F12 in a clean clone of commit d0a7fc3.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interface of the SSB verifier, Registers), made as a functional ECO on the released layout (SSB verifier specification, Release 1.1 ECO). Its layout is ECO layout X12 of run record R9, built from F12 by ``make eco``, and ``make eco-handoff`` builds its hand-off set in ``build/handoff_eco1`` with the same files, checks and manifest as release 1.0's. For chip assembly:
+
+- The pins, their order, the outline and the power grid are release 1.0's (sign-off check ``frozen`` on X12: pins, pin order, outline and the placement of every released cell unchanged). The abstracts of the two releases differ only in the antenna figures of 21 pins whose nets inside the block were routed again: ``cfg_rdata[0]`` to ``cfg_rdata[9]``, ``cfg_arvalid``, ``cfg_awaddr[1]``, ``cfg_wdata[1]``, ``cfg_wdata[9]``, ``cfg_wdata[17]``, ``cfg_wdata[21]``, ``cfg_wdata[25]``, ``cfg_wdata[27]``, ``cfg_wdata[29]``, ``cfg_wstrb[1]`` and ``scan_mode``. The parent's antenna check must read the new abstract.
+- Software sees ID revision 0x02, EVM_LIMIT at 0x02C, SNAP_ALARMS at 0x11C, IRQ bit 5 and the worst EVM code in SNAP_BEAM bits 31:24. No port and no record field changed.
+- Chain 15 holds 1,498 flops and the others 1,497 to 1,500, so a pattern load takes 1,500 shift cycles.
+- The clock-pin allowance stands at 0.10 ns. On X12, with the hand-off parasitics of the fast corner, the block's transfers between the clocks leave 0.106 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.core_in_reset``) and 0.181 ns when it arrives earlier (cfg to core hold at ``u_regs.bank_addr[6]``), against 0.102 ns and 0.169 ns on F12 (cross-clock hold check, R9).
+
+The port timing changed by at most 0.23 ns in any group, and every port still meets its budget in the parent's view (hand-off check of X12, all sampled paths within the 30 ps tolerance). The table gives each group's worst slack through the views of each release and the largest change of any sampled port, in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 16 16 30
+
+   * - Group
+     - Corner
+     - Check
+     - Release 1.0
+     - Release 1.1
+     - Largest change
+   * - ``cfg_*`` inputs
+     - fast
+     - hold
+     - 0.116 ns
+     - 0.128 ns
+     - +0.014 ns (``cfg_arvalid``)
+   * - ``cfg_*`` outputs
+     - fast
+     - hold
+     - 0.031 ns
+     - 0.016 ns
+     - +0.036 ns (``cfg_rdata[0]``)
+   * - ``cfg_*`` outputs
+     - slow
+     - setup
+     - 7.213 ns
+     - 7.096 ns
+     - -0.159 ns (``cfg_rdata[0]``)
+   * - ``obs_*`` inputs
+     - slow
+     - setup
+     - 2.428 ns
+     - 2.413 ns
+     - -0.015 ns (``obs_tvalid``)
+   * - ``obs_*`` inputs
+     - fast
+     - hold
+     - 0.133 ns
+     - 0.138 ns
+     - +0.004 ns (``obs_tdata[0]``)
+   * - East outputs
+     - slow
+     - setup
+     - 0.980 ns
+     - 0.971 ns
+     - -0.228 ns (``pss_tvalid``)
+   * - East outputs
+     - fast
+     - hold
+     - 0.145 ns
+     - 0.144 ns
+     - +0.061 ns (``pss_tvalid``)
+
+The slacks are the parent's view, so the ``cfg_*`` outputs' hold carries the lost reconvergence credit (Port timing through the views). Release 1.0's figures here are from the hand-off check of F12 in the working copy, which repeats hand-off run H3. ``make eco-handoff-compare`` writes the whole comparison, every corner and both modes, to ``build/ssbv_eco1/checks/releases.txt``.
+
 The hand-off set
 ----------------
 

@@ -63,7 +63,9 @@ proc new_inst {master name} {
     if {$cell eq "NULL"} {
         error "no cell $master"
     }
-    set inst [odb::dbInst_create $::block $cell $name]
+    # Bit selects in a name are escaped, as in the released cells' names, so
+    # that the DEF does not read them as buses
+    set inst [odb::dbInst_create $::block $cell [string map {[ \\[ ] \\]} $name]]
     dict set ::inst_by_name $name $inst
     lappend ::added $inst
     return $inst
