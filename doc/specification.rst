@@ -293,7 +293,28 @@ The three maxima are sized from the cones of the patched synthesis before the fi
 Figures
 ~~~~~~~
 
-The ECO's figures are given in its run record.
+The figures are those of ECO layout X14 (run record R9), on the release's floorplan and power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Registers
+     - 23,983, of which 172 new and 39 with a changed cone
+   * - Cells planned from the patched cones (with 24 new clock gates and 173 ties)
+     - 1,357
+   * - Cells added, removed, moved
+     - 2,393 (1,041 of them by repair), 389, 0
+   * - Nets changed by the stage
+     - 2,352
+   * - Scan chains
+     - 1,497 to 1,500 flops
+   * - Cross-clock hold at the fast corner, hand-off parasitics
+     - 0.106 ns core to cfg, 0.181 ns cfg to core
+
+The sign-off's figures of the ECO layout (slack, power, nets rerouted) are in run record R9.
 
 Related documents
 -----------------

@@ -1,7 +1,7 @@
 R9: release 1.1, the beam-quality alarm as ECO eco1 on flow run F12
 ===================================================================
 
-Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X12, built at 8 threads from commit d437730's scripts. Release 1.0 rebuilds as before (its stage inputs did not change).
+Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X14, built at 8 threads from the scripts of commit 298b783. Release 1.0 rebuilds as before (its stage inputs did not change).
 
 The plan
 --------
@@ -15,7 +15,7 @@ Synthesis of the patched RTL keeps every register name: 23,983 registers against
    cone cells 1161, new clock gates 24, ties 173, rewired pins 39
    bounds: planned cells 1357, released cone cells 788, touched nets 2464
 
-The cones of the 39 changed and 172 new registers are copied from the patched netlist. A net of a copied cone is not copied where the released layout already computes it, by the layout's own cone signature. The first plans matched on the released synthesis's signatures instead, and timing repair of the release had rebuilt some of those nets under the same names: 40 alarm registers of layout X9 were wired to wrong nets. The equivalence check was inconclusive there, and the project's simulation check of the ECO netlist, added then, found 88 differing register inputs. Both pass on X12.
+The cones of the 39 changed and 172 new registers are copied from the patched netlist. A net of a copied cone is not copied where the released layout already computes it, by the layout's own cone signature. The first plans matched on the released synthesis's signatures instead, and timing repair of the release had rebuilt some of those nets under the same names: 40 alarm registers of layout X9 were wired to wrong nets. The equivalence check was inconclusive there, and the project's simulation check of the ECO netlist, added then, found 88 differing register inputs. Both pass on X12 and later layouts.
 
 The stage
 ---------
@@ -28,11 +28,11 @@ The stage copies the cones, rewires the data pins of the changed registers and r
    eco: released cells moved 0
    eco: 68 clock nets take new sinks
    scan: 16 chains, 1497 to 1500 flops
-   eco: repair added 1043 cells
+   eco: repair added 1041 cells
    eco: 5 new cells without loads after repair removed
    [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 0.540
-   worst slack min 0.057
+   worst slack max 0.478
+   worst slack min 0.055
 
 .. image:: images/eco1_cells.png
 
@@ -75,6 +75,12 @@ How the stage got there
    * - X12
      - Reuse by the released synthesis's signatures had wired 40 alarm registers wrong (above)
      - Reuse by the layout's signatures; simulation check of every register
+   * - X13
+     - The floorplan check found the lockup latch fed by a new flop on another ``clk_cfg`` leaf
+     - New register-side flops enter ahead of the last released one; the check compares clock sources, since the latch and its flop hang on different leaves on release 1.0's final layout too
+   * - X14
+     - The sign-off's power check of X13 read the new registers' names as buses from the DEF (bit selects not escaped) and found no parasitics for them
+     - New cells' names escaped as the released ones are
 
 ECO figures
 -----------
@@ -85,10 +91,10 @@ ECO figures
 
    * - Figure
      - Released (F12)
-     - ECO layout X12
+     - ECO layout X14
    * - Cells in the layout
      - 368,279 with fillers
-     - 389 removed, 2,395 added (1,357 planned, 1,043 repair, 5 swept)
+     - 389 removed, 2,393 added (1,357 planned, 1,041 repair, 5 swept)
    * - Released cells moved or resized
      -
      - 0 and 0 (sign-off ``frozen``)
@@ -100,10 +106,10 @@ ECO figures
      - 1,497 to 1,500; scan shift passes through all 16
    * - Setup and hold, flow's own timing
      - +0.557 ns, +0.100 ns
-     - +0.540 ns, +0.057 ns
+     - +0.478 ns, +0.055 ns
    * - Cross-clock hold at the fast corner, hand-off parasitics
      - 0.102 ns core to cfg, 0.169 ns cfg to core
-     - 0.108 ns, 0.179 ns (cross-hold check)
+     - 0.106 ns, 0.181 ns (cross-hold check)
    * - Router violations
      - 0
      - 0
@@ -113,4 +119,4 @@ The goals of the ECO's configuration were set from the bounds of the plan of lay
 Worst paths through the new logic
 ---------------------------------
 
-On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the block's worst setup paths on X12 are released ones again.
+On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X14 are released ones again.

@@ -148,4 +148,86 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 3.04
      - R7; R8 for sign-off runs 4a and 4b (record) and whole sign-off run 5 (release 1.0)
 
-The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9. Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
+The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9.
+
+ECO eco1 on F12
+---------------
+
+ECO layouts (run record R9) start from F12's final database and change only the cells and nets of the alarm. WNS and hold are the flow's own at the end of the ECO stage, and area the standard-cell area with the ECO's cells. Layouts X2, X3, X5, X6, X8, X10 and X11 stopped in the stage or were replaced at once; R9 says why. The incremental global route reports overflow only before its own rerouting passes (31 on X14), so the overflow column gives no figure, and the detailed route's violations show the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 12 9 8 9 12 7 10 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - X1
+     - 23ab644 (draft)
+     - netlist update
+     -
+     -
+     -
+     -
+     -
+     -
+     - R9: the layout tool's own netlist update, not used
+   * - X4
+     - 23ab644 (draft)
+     - GDS
+     - +0.137
+     - 0
+     - -0.182
+     - 
+     - 0
+     - not kept
+     - R9: snapshot leaves loaded, hold lost
+   * - X7
+     - 23ab644 (draft)
+     - GDS
+     - +0.032
+     - 0
+     - +0.035
+     - 
+     - 0
+     - not kept
+     - R9: EVM_LIMIT compare spread over the die
+   * - X9
+     - 746ee22 (draft)
+     - GDS, sign-off --only slack
+     - +0.556
+     - 0
+     - +0.026
+     - 
+     - 0
+     - not kept
+     - R9: sign-off hold 0.015 ns; cross-clock hold 0.095 ns
+   * - X12
+     - d437730
+     - GDS, own checks
+     - +0.540
+     - 0
+     - +0.057
+     - 
+     - 0
+     - not kept
+     - R9: reuse by the layout's signatures, equivalence passes
+   * - X14
+     - 298b783
+     - GDS, sign-off
+     - +0.478
+     - 0
+     - +0.055
+     - 
+     - 0
+     - 3.07
+     - R9: release 1.1
+
+ Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
