@@ -178,7 +178,10 @@ ECO_HANDOFF := build/handoff_$(ECO)
 ECO_OLD_FILES := -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds
 
 .PHONY: eco-handoff eco-handoff-compare
+# The release's stage rules must not rebuild the ECO layout, so the sub-make
+# takes it as given (-o), and the views start afresh each time
 eco-handoff: $(ECO_BUILD)/6_final.gds
+	rm -rf $(ECO_BUILD)/views $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory handoff handoff-check handoff-selftest BUILD=$(ECO_BUILD) $(ECO_OLD_FILES)
 
 eco-handoff-compare: eco-handoff
