@@ -13,7 +13,7 @@ Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interf
 - Chain 15 holds 1,498 flops and the others 1,497 to 1,500, so a pattern load takes 1,500 shift cycles.
 - The clock-pin allowance stands at 0.10 ns. On X14, with the hand-off parasitics of the fast corner, the block's transfers between the clocks leave 0.106 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.core_in_reset``) and 0.181 ns when it arrives earlier (cfg to core hold at ``u_regs.bank_addr[6]``), against 0.102 ns and 0.169 ns on F12 (cross-clock hold check, R9).
 
-The port timing changed by at most 0.23 ns in any group, and every port still meets its budget in the parent's view (hand-off check of X14, all sampled paths within the 30 ps tolerance). The table gives each group's worst slack through the views of each release and the largest change of any sampled port, in the functional mode.
+The port timing changed by at most 0.23 ns in any group, and every port still meets its budget in the parent's view (hand-off check of X14: 150 sampled paths, the views within 4.0 ps of the block's own timing). The table gives each group's worst slack through the views of each release and the largest change of any sampled port, in the functional mode.
 
 .. list-table::
    :header-rows: 1

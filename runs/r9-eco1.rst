@@ -120,3 +120,51 @@ Worst paths through the new logic
 ---------------------------------
 
 On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X14 are released ones again.
+
+Sign-off
+--------
+
+The figures of ``ssbv_eco1`` were recorded on X14 with ``signoff run signoff/ssbv_eco1.toml --record --only bench,size,placement,slack,exceptions,constrained,sdc,power,routing,goals,frozen`` (sign-off record run E1, 11 of 11 checks passed, 20 figures written to ``runs/signoff.csv`` beside the block's). The same run on X13 had failed its power check, because the DEF named the new registers as buses (X14 above); its slack check had then read no parasitics for them and reported a hold slack of 0.007 ns on a new scan link.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 355 s
+           note: placement: frozen.except allows 389 changes
+   PASS  slack        30 of 30 items passed, 450 s
+   PASS  goals        12 of 12 items passed, 0 s
+   cells_moved 0 (at most 0)
+   cells_added 2393 (at most 2780)
+   cells_removed 389 (at most 788)
+   nets_rerouted 5595 (at most 7491)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (F12, run 4b)
+     - Release 1.1 (X14, run E1)
+   * - Setup, slow corner, func
+     - +0.491 ns
+     - +0.331 ns (``u_report.close`` to ``u_report.live_beam_worst[45]``, a new path)
+   * - Hold, fast corner
+     - +0.045 ns
+     - +0.042 ns (``u_capture.write_word[0]`` to a capture SRAM, a released path)
+   * - Hold, slow and typical corners
+     - 
+     - +0.122 ns, +0.104 ns
+   * - Power on the workload, typical corner
+     - 156.8 mW
+     - 157.8 mW
+   * - Standard-cell area
+     - 3.040 mm2
+     - 3.069 mm2
+   * - Wire length
+     - 11.76 m
+     - 12.20 m
+   * - Timed endpoints
+     - 105,199
+     - 105,936
+   * - Bench, all runs
+     - 27.6 s (run 5)
+     - 46.1 s; the sign-off notes that over 40 s slows gate-level simulation and mutants
