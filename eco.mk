@@ -62,7 +62,7 @@ $(ECO_BUILD)/eco_plan.tcl: $(ECO_STAMPS)/plan
 
 # The ECO stage on the released final database
 $(ECO_STAMPS)/eco: $(ECO_BUILD)/eco_plan.tcl FORCE
-	@sha256sum $< $(RELEASE_BUILD)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/corners.tcl flow/scan_trace.tcl \
+	@sha256sum $< $(RELEASE_BUILD)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/corners.tcl flow/scan_trace.tcl flow/clock_nets.tcl \
 		flow/route_layers.tcl flow/via_resistance.tcl flow/stage_report.tcl flow/clock_report.tcl \
 		tools/trunk_layers.tcl tools/tools.mk > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
@@ -110,7 +110,8 @@ eco-check-route: $(ECO_BUILD)/6_final.odb
 # Clocks at every corner and mode, trunks and TopMetal2 spacing, with their
 # self-tests on bad copies of the ECO layout
 eco-layout-checks: $(ECO_BUILD)/6_final.gds
-	$(MAKE) --no-print-directory layout-checks layout-checks-selftest BUILD=$(ECO_BUILD)
+	$(MAKE) --no-print-directory layout-checks layout-checks-selftest BUILD=$(ECO_BUILD) \
+		CHECK_ODB=$(ECO_BUILD)/6_final.odb CHECK_SPEF=$(ECO_BUILD)/6_final.spef CHECK_GDS=$(ECO_BUILD)/6_final.gds
 
 # Hold between the clocks at the fast corner, against the clock-pin allowance,
 # on the fast corner's hand-off parasitics as the integration notes take them
@@ -170,6 +171,7 @@ eco-four-state: $(ECO_DESIGN)
 # Grid current from the ECO's own sign-off IR analysis
 eco-check-current:
 	$(MAKE) --no-print-directory check-current current-selftest BUILD=$(ECO_BUILD) \
+		CHECK_ODB=$(ECO_BUILD)/6_final.odb CURRENT_DEF=$(ECO_BUILD)/6_final.def \
 		CURRENT_LIMITS=$(RELEASE_BUILD)/grade_current_limits.csv CURRENT_IR=$(SIGNOFF_OUT)/$(DESIGN)_$(ECO)
 
 # Hand-off set of the ECO layout, its checks, and its comparison with the

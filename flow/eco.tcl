@@ -1,6 +1,7 @@
 # Functional ECO on the released final layout
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/scan_trace.tcl
+source [file dirname [info script]]/clock_nets.tcl
 
 set release $::env(RELEASE_BUILD)
 set prefix $::env(ECO)
@@ -28,7 +29,29 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.15 -group_path_coun
         dict set protected_leaves [$net getName] 1
     }
 }
-puts "eco: [dict size $protected_leaves] clock leaves protected"
+# The registers that capture a transfer between the clocks keep their whole
+# clock path: no net from the root to their leaf takes a new sink, so that
+# the clock-pin allowance of the integration notes stands.
+foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+            -slack_max 0.25 -group_path_count 10000 -endpoint_path_count 1] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_property $path endpoint] instance]]]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            dict set protected_leaves [$net getName] 1
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+puts "eco: [dict size $protected_leaves] clock nets protected"
 
 # Objects by their names as the netlists write them
 proc plain {name} {
@@ -339,6 +362,29 @@ for {set round 0} {$round < 20} {incr round} {
 # Each new cell takes the run of adjacent fillers nearest to its start point
 # that is wide enough for it. The fillers of that run are removed and the cell
 # is put in their place, so that the detailed placer only has to check it.
+# A new gate and its flops gather at the flops' centre, so that the gated
+# clock net stays short: placed by their data alone, the four to eight flops
+# of one gate spread over up to 740 um and their clock slew reached 1.26 ns.
+foreach inst $added {
+    if {![regexp {lgcp} [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    set flops {}
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$pin getInst] eq $inst} continue
+        lappend flops [$pin getInst]
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $flops] == 0} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach cell [concat $inst $flops] {
+        $cell setLocation $x $y
+    }
+}
+
 remove_fillers
 
 set held {}
@@ -364,35 +410,84 @@ if {$moved} {
 }
 
 # Clock connection
-# Each new sink takes the clock net of the nearest ungated register of its
-# clock, and a leaf net takes one new sink at most: two on a leaf slowed it enough to
-# take 75 ps of hold from the released registers on it.
-set added_sinks {}
-foreach entry $clock_pending {
-    lassign $entry inst pin references
+# Each new sink takes the nearest net of its clock's ungated tree that drives
+# fewer than eight pins (the kit's fanout limit binds the tree too), one new
+# sink a net at most, and never a leaf of registers with under 0.15 ns of hold
+# on the released layout. Its scan enable comes the same way from the scan
+# enable tree.
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+proc tree_nets {port} {
+    set queue [list [[$::block findBTerm $port] getNet]]
+    set found {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach pin [clock_loads $net] {
+            set inst [$pin getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+proc spare_nets {nets} {
+    set spare {}
+    foreach net $nets {
+        set driver [driver_of $net]
+        if {$driver eq "" || [llength [clock_loads $net]] >= 8
+                || [dict exists $::protected_leaves [$net getName]]} continue
+        lappend spare [list $net $driver]
+    }
+    return $spare
+}
+proc nearest_spare {inst candidates} {
     set best ""
-    foreach name $eco_leaves([lindex $references 0]) {
-        set other [find_inst $name]
-        set net [[$other findITerm CLK] getNet]
-        set count [expr {[dict exists $added_sinks [$net getName]] ? [dict get $added_sinks [$net getName]] : 0}]
-        if {$count >= 1 || [dict exists $protected_leaves [$net getName]]} continue
-        if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
-            set best $other
+    foreach entry $candidates {
+        lassign $entry net driver
+        if {[dict exists $::added_sinks [$net getName]]} continue
+        if {$best eq "" || [distance $inst $driver] < [distance $inst [lindex $best 1]]} {
+            set best $entry
         }
     }
     if {$best eq ""} {
-        error "no clock leaf left for [$inst getName]"
+        error "no net with room for [$inst getName]"
     }
-    set net [[$best findITerm CLK] getNet]
-    dict incr added_sinks [$net getName]
-    attach $inst $pin $net
-    attach $inst SCE [[$best findITerm SCE] getNet]
-    dict set clock_reference [$inst getName] $best
+    dict set ::added_sinks [[lindex $best 0] getName] 1
+    return [lindex $best 0]
+}
+set added_sinks {}
+foreach clock {clk_core clk_cfg} {
+    set clock_spare($clock) [spare_nets [tree_nets $clock]]
+}
+set enable_nets {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} {
+        dict set enable_nets [[$inst findITerm SCE] getNet] 1
+    }
+}
+set enable_spare [spare_nets [dict keys $enable_nets]]
+puts "eco: [llength $clock_spare(clk_core)] clk_core and [llength $clock_spare(clk_cfg)] clk_cfg tree nets and [llength $enable_spare] scan enable nets with room"
+foreach entry $clock_pending {
+    lassign $entry inst pin references
+    attach $inst $pin [nearest_spare $inst $clock_spare([lindex $references 0])]
+    attach $inst SCE [nearest_spare $inst $enable_spare]
 }
 foreach entry $scan_pending {
     lassign $entry inst gate
-    set reference [dict get $clock_reference [$gate getName]]
-    attach $inst SCE [[$reference findITerm SCE] getNet]
+    attach $inst SCE [nearest_spare $inst $enable_spare]
 }
 puts "eco: [dict size $added_sinks] clock nets take new sinks"
 
