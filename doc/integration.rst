@@ -6,12 +6,12 @@ Integrating the SSB verifier
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interface of the SSB verifier, Registers), made as a functional ECO on the released layout (SSB verifier specification, Release 1.1 ECO). Its layout is ECO layout X14 of run record R9, built from F12 by ``make eco``, and ``make eco-handoff`` builds its hand-off set in ``build/handoff_eco1`` with the same files, checks and manifest as release 1.0's. For chip assembly:
+Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interface of the SSB verifier, Registers), made as a functional ECO on the released layout (SSB verifier specification, Release 1.1 ECO). Its layout is ECO layout X17 of run record R9, built from F12 by ``make eco``, and ``make eco-handoff`` builds its hand-off set in ``build/handoff_eco1`` with the same files, checks and manifest as release 1.0's. For chip assembly:
 
-- The pins, their order, the outline and the power grid are release 1.0's (sign-off check ``frozen`` on X14: pins, pin order, outline and the placement of every released cell unchanged). The abstracts of the two releases differ only in the antenna figures of 21 pins whose nets inside the block were routed again: ``cfg_rdata[0]`` to ``cfg_rdata[9]``, ``cfg_arvalid``, ``cfg_awaddr[1]``, ``cfg_wdata[1]``, ``cfg_wdata[9]``, ``cfg_wdata[17]``, ``cfg_wdata[21]``, ``cfg_wdata[25]``, ``cfg_wdata[27]``, ``cfg_wdata[29]``, ``cfg_wstrb[1]`` and ``scan_mode``. The parent's antenna check must read the new abstract.
+- The pins, their order, the outline and the power grid are release 1.0's (sign-off check ``frozen`` on X17: pins, pin order, outline and the placement of every released cell unchanged). The abstracts of the two releases differ only in the antenna figures of 21 pins whose nets inside the block were routed again: ``cfg_rdata[0]`` to ``cfg_rdata[9]``, ``cfg_arvalid``, ``cfg_awaddr[1]``, ``cfg_wdata[1]``, ``cfg_wdata[9]``, ``cfg_wdata[17]``, ``cfg_wdata[21]``, ``cfg_wdata[25]``, ``cfg_wdata[27]``, ``cfg_wdata[29]``, ``cfg_wstrb[1]`` and ``scan_mode``. The parent's antenna check must read the new abstract.
 - Software sees ID revision 0x02, EVM_LIMIT at 0x02C, SNAP_ALARMS at 0x11C, IRQ bit 5 and the worst EVM code in SNAP_BEAM bits 31:24. No port and no record field changed.
 - Chain 15 holds 1,498 flops and the others 1,497 to 1,500, so a pattern load takes 1,500 shift cycles.
-- The clock-pin allowance stands at 0.10 ns. On X14, with the hand-off parasitics of the fast corner, the block's transfers between the clocks leave 0.106 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.core_in_reset``) and 0.181 ns when it arrives earlier (cfg to core hold at ``u_regs.bank_addr[6]``), against 0.102 ns and 0.169 ns on F12 (cross-clock hold check, R9).
+- The clock-pin allowance stands at 0.10 ns. On X17, with the hand-off parasitics of the fast corner, the block's transfers between the clocks leave 0.104 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.core_in_reset``) and 0.184 ns when it arrives earlier (cfg to core hold at ``u_regs.cmd_clear``), against 0.102 ns and 0.169 ns on F12 (cross-clock hold check, R9).
 
 The port timing changed by at most 0.23 ns in any group, and every port still meets its budget in the parent's view (hand-off check of X14: 150 sampled paths, the views within 4.0 ps of the block's own timing). The table gives each group's worst slack through the views of each release and the largest change of any sampled port, in the functional mode.
 

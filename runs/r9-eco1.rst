@@ -1,7 +1,7 @@
 R9: release 1.1, the beam-quality alarm as ECO eco1 on flow run F12
 ===================================================================
 
-Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X14, built at 8 threads from the scripts of commit 298b783. Release 1.0 rebuilds as before (its stage inputs did not change).
+Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X17, built at 8 threads from the scripts of commit 3d1a1fe. Release 1.0 rebuilds as before (its stage inputs did not change).
 
 The plan
 --------
@@ -20,19 +20,21 @@ The cones of the 39 changed and 172 new registers are copied from the patched ne
 The stage
 ---------
 
-The stage copies the cones, rewires the data pins of the changed registers and removes the 389 released cells that then drive nothing. It takes the fillers out, puts each new cell at the centre of its neighbours and relaxes the new gates among themselves, so that the EVM_LIMIT compare gathers between its two ends. The detailed placer then places only the new cells while every released cell is held FIRM. Clocking follows the patched synthesis. New ungated flops (EVM_LIMIT, IRQ_STATUS[5], IRQ_ENABLE[5], the event hold, the alarm counts) take the nearest ungated leaf of their clock, one new sink a leaf at most and none on a leaf whose registers have under 0.15 ns of hold on the released layout. New gated groups get new gates on such leaves, and the snapshot registers' group takes the enable of the released snapshot gate, one gate for every eight flops. The 10 new ``clk_cfg`` flops enter chain 15 ahead of its lockup latch and the 162 new ``clk_core`` flops the other chains, in 15 groups by position. Repair works on the new cells and nets alone, with every released cell and untouched net held, to 0.3 ns of setup and 0.2 ns of hold on global routes. The rows are filled again, which gives back every filler whose gap the change left alone under its old name, and the changed nets are routed.
+The stage copies the cones, rewires the data pins of the changed registers and removes the 389 released cells that then drive nothing. It takes the fillers out, puts each new cell at the centre of its neighbours and relaxes the new gates among themselves, so that the EVM_LIMIT compare gathers between its two ends. Each new clock gate and its flops gather at the flops' centre. The detailed placer then places only the new cells while every released cell is held FIRM. Clocking follows the patched synthesis. New ungated flops (EVM_LIMIT, IRQ_STATUS[5], IRQ_ENABLE[5], the event hold, the alarm counts) and the new gates take the nearest net of their clock's ungated tree that drives fewer than eight pins (the kit's fanout limit), one new sink a net. No new sink goes on a leaf whose registers have under 0.15 ns of hold on the released layout, nor on any net between the root and a register that captures a transfer between the clocks. The snapshot registers' group gets new gates with the enable of the released snapshot gate, one gate for every eight flops. Scan enables come from the nearest net of the scan enable tree with room. The 10 new ``clk_cfg`` flops enter chain 15 ahead of its lockup latch and the 162 new ``clk_core`` flops the other chains, in 15 groups by position. Repair works on the new cells and nets alone, with every released cell and untouched net held, to 0.3 ns of setup and 0.2 ns of hold on global routes. The rows are filled again, which gives back every filler whose gap the change left alone under its old name, and the changed nets are routed.
 
 .. code-block:: text
 
+   eco: 2521 clock nets protected
    eco: 1357 cells added, 389 removed
    eco: released cells moved 0
-   eco: 68 clock nets take new sinks
+   eco: 694 clk_core and 12 clk_cfg tree nets and 1938 scan enable nets with room
+   eco: 264 clock nets take new sinks
    scan: 16 chains, 1497 to 1500 flops
-   eco: repair added 1041 cells
-   eco: 5 new cells without loads after repair removed
+   eco: repair added 843 cells
+   eco: 1 new cells without loads after repair removed
    [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 0.478
-   worst slack min 0.055
+   worst slack max 0.543
+   worst slack min 0.065
 
 .. image:: images/eco1_cells.png
 
@@ -81,6 +83,18 @@ How the stage got there
    * - X14
      - The sign-off's power check of X13 read the new registers' names as buses from the DEF (bit selects not escaped) and found no parasitics for them
      - New cells' names escaped as the released ones are
+   * - X14, whole sign-off run E2
+     - ``electrical`` failed: 67 clock leaves at a fanout of 9 (the kit's limit is 8), and 97 clock pins of new gated flops at up to 1.258 ns of slew, since the four to eight flops of each new gate lay up to 740 um apart. The project's own clock check had passed, because the ECO's post-layout checks read the released layout (the parent make passed its layout down). The run was stopped there
+     - Checks given the ECO layout; gates gathered with their flops; new sinks only on tree nets with fewer than eight pins
+   * - X15
+     - No leaf with room was left for the new gates
+     - Any net of the ungated tree with room, the nearest first
+   * - X16
+     - Cross-clock hold 0.084 ns: a new ``clk_cfg`` sink on a net above the leaf of ``u_regs.core_in_reset``
+     - No new sink on a net between the root and a cross-clock capture register
+   * - X17
+     - Cross-clock hold 0.104 and 0.184 ns
+     - Release 1.1
 
 ECO figures
 -----------
@@ -91,25 +105,25 @@ ECO figures
 
    * - Figure
      - Released (F12)
-     - ECO layout X14
+     - ECO layout X17
    * - Cells in the layout
      - 368,279 with fillers
-     - 389 removed, 2,393 added (1,357 planned, 1,041 repair, 5 swept)
+     - 389 removed, 2,199 added (1,357 planned, 843 repair, 1 swept)
    * - Released cells moved or resized
      -
      - 0 and 0 (sign-off ``frozen``)
    * - Nets rerouted
      -
-     - 5,577 (sign-off ``frozen``); 2,352 of them changed by the stage, the rest moved by the router
+     - @@REROUTED@@ (sign-off ``frozen``); 2,482 of them changed by the stage, the rest moved by the router
    * - Scan chains
      - 1,488 to 1,489
      - 1,497 to 1,500; scan shift passes through all 16
    * - Setup and hold, flow's own timing
      - +0.557 ns, +0.100 ns
-     - +0.478 ns, +0.055 ns
+     - +0.543 ns, +0.065 ns
    * - Cross-clock hold at the fast corner, hand-off parasitics
      - 0.102 ns core to cfg, 0.169 ns cfg to core
-     - 0.106 ns, 0.181 ns (cross-hold check)
+     - 0.104 ns, 0.184 ns (cross-hold check)
    * - Router violations
      - 0
      - 0
@@ -119,7 +133,7 @@ The goals of the ECO's configuration were set from the bounds of the plan of lay
 Worst paths through the new logic
 ---------------------------------
 
-On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X14 are released ones again.
+On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X17 are released ones again.
 
 Sign-off
 --------
