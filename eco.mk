@@ -103,7 +103,8 @@ eco-check-floorplan: $(ECO_BUILD)/6_final.odb
 eco-check-route: $(ECO_BUILD)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)
 	@status=0; for mode in func shift; do \
-		BUILD=$(ECO_BUILD) CHECK_MODE=$$mode $(PNR_RUN) scripts/check_route.tcl > $(ECO_CHECKS)/check_route_$$mode.log 2>&1 || status=1; \
+		BUILD=$(ECO_BUILD) CHECK_ROUTED=$< CHECK_SPEF=$(ECO_BUILD)/6_final.spef CHECK_DRC=$(ECO_BUILD)/6_final_drc.rpt \
+			CHECK_MODE=$$mode $(PNR_RUN) scripts/check_route.tcl > $(ECO_CHECKS)/check_route_$$mode.log 2>&1 || status=1; \
 		grep -E "^(check|PASS|FAIL|unparsed)" $(ECO_CHECKS)/check_route_$$mode.log || status=1; \
 	done; exit $$status
 

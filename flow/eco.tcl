@@ -410,11 +410,14 @@ if {$moved} {
 }
 
 # Clock connection
-# Each new sink takes the nearest net of its clock's ungated tree that drives
-# fewer than eight pins (the kit's fanout limit binds the tree too), one new
-# sink a net at most, and never a leaf of registers with under 0.15 ns of hold
-# on the released layout. Its scan enable comes the same way from the scan
-# enable tree.
+# A new flop or gate takes a new leaf buffer, like the tree's own, on the
+# nearest branch net of its clock's ungated tree that drives fewer than eight
+# buffers (the kit's fanout limit binds the tree too). The leaf sits at its
+# first sink and takes up to eight within 60 um, so new sinks arrive with
+# their neighbours and released leaves keep their load. No branch between the
+# root and a register with under 0.15 ns of hold, or one that captures a
+# transfer between the clocks, takes a new leaf. Scan enables come from the
+# nearest net of the scan enable tree with room.
 proc driver_of {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
@@ -433,7 +436,7 @@ proc tree_nets {port} {
         dict set found $net 1
         foreach pin [clock_loads $net] {
             set inst [$pin getInst]
-            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend queue [$out getNet]
@@ -443,16 +446,62 @@ proc tree_nets {port} {
     }
     return [dict keys $found]
 }
-proc spare_nets {nets} {
+
+# Nets of a tree whose loads are all buffers, with room for one more
+proc branch_nets {nets} {
     set spare {}
     foreach net $nets {
         set driver [driver_of $net]
-        if {$driver eq "" || [llength [clock_loads $net]] >= 8
-                || [dict exists $::protected_leaves [$net getName]]} continue
-        lappend spare [list $net $driver]
+        set loads [clock_loads $net]
+        if {$driver eq "" || [llength $loads] >= 8 || [dict exists $::protected_leaves [$net getName]]} continue
+        set buffers 1
+        foreach pin $loads {
+            if {![regexp {^sg13g2_buf_} [[[$pin getInst] getMaster] getName]]} {
+                set buffers 0
+            }
+        }
+        if {$buffers} {
+            lappend spare [list $net $driver]
+        }
     }
     return $spare
 }
+
+# A new leaf: a buffer like the tree's leaf buffers on the nearest branch net
+# with room, at the sink, for up to eight new sinks within 60 um of it
+set new_leaves {}
+proc leaf_for {inst clock} {
+    lassign [$inst getLocation] x y
+    foreach entry $::new_leaves {
+        lassign $entry leaf net domain
+        if {$domain ne $clock || [llength [clock_loads $net]] >= 8} continue
+        if {[distance $inst $leaf] < 60 * $::dbu} {
+            return $net
+        }
+    }
+    set best ""
+    foreach entry $::branch_spare($clock) {
+        lassign $entry net driver
+        if {[dict exists $::added_sinks [$net getName]]} continue
+        if {$best eq "" || [distance $inst $driver] < [distance $inst [lindex $best 1]]} {
+            set best $entry
+        }
+    }
+    if {$best eq ""} {
+        error "no branch net with room for [$inst getName]"
+    }
+    lassign $best parent driver
+    dict set ::added_sinks [$parent getName] 1
+    set leaf [new_inst [[$driver getMaster] getName] ${::prefix}_clockbuf_[llength $::new_leaves]]
+    set net [find_net ${::prefix}_clocknet_[llength $::new_leaves]]
+    attach $leaf A $parent
+    attach $leaf X $net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    lappend ::new_leaves [list $leaf $net $clock]
+    return $net
+}
+
 proc nearest_spare {inst candidates} {
     set best ""
     foreach entry $candidates {
@@ -470,25 +519,58 @@ proc nearest_spare {inst candidates} {
 }
 set added_sinks {}
 foreach clock {clk_core clk_cfg} {
-    set clock_spare($clock) [spare_nets [tree_nets $clock]]
+    set branch_spare($clock) [branch_nets [tree_nets $clock]]
+}
+
+# Scan enables from nets on released flops' scan enable pins that carry
+# scan_en itself: some nets on scan enable pins carry its complement
+proc carries_scan_enable {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [expr {[$port getName] eq "scan_en" && !$inverted}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_buf_} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 set enable_nets {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} {
-        dict set enable_nets [[$inst findITerm SCE] getNet] 1
+    if {![regexp {dfrbp} [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SCE]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        dict set enable_nets [$pin getNet] 1
     }
 }
-set enable_spare [spare_nets [dict keys $enable_nets]]
-puts "eco: [llength $clock_spare(clk_core)] clk_core and [llength $clock_spare(clk_cfg)] clk_cfg tree nets and [llength $enable_spare] scan enable nets with room"
+set enable_spare {}
+foreach net [dict keys $enable_nets] {
+    set driver [driver_of $net]
+    if {$driver ne "" && [llength [clock_loads $net]] < 8 && [carries_scan_enable $net]} {
+        lappend enable_spare [list $net $driver]
+    }
+}
+puts "eco: [llength $branch_spare(clk_core)] clk_core and [llength $branch_spare(clk_cfg)] clk_cfg branch nets and [llength $enable_spare] scan enable nets with room"
 foreach entry $clock_pending {
     lassign $entry inst pin references
-    attach $inst $pin [nearest_spare $inst $clock_spare([lindex $references 0])]
+    attach $inst $pin [leaf_for $inst [lindex $references 0]]
     attach $inst SCE [nearest_spare $inst $enable_spare]
 }
 foreach entry $scan_pending {
     lassign $entry inst gate
     attach $inst SCE [nearest_spare $inst $enable_spare]
 }
+puts "eco: [llength $new_leaves] new leaf buffers"
+detailed_placement
 puts "eco: [dict size $added_sinks] clock nets take new sinks"
 
 # Scan stitching
