@@ -273,7 +273,7 @@ The ECO is one scripted stage, ``make eco``. It starts from the released final d
 
 1. The patched RTL is synthesized with the release's synthesis script, with register names kept.
 2. The new netlist is compared with the released one register by register. Synthesis of the patched RTL restructures logic all over the block, so the comparison takes three steps. A register whose fan-in cone has the same structure in both netlists (buffers, inverter pairs and the choice between NAND and AND cells aside) is unchanged. The others are simulated on 4,096 random patterns with their cut points shared, and a difference there marks a changed register. Those that agree are proved equal by a SAT proof of their cones where a cone has up to 150 cells, and the larger ones (arithmetic in the lanes, the FFT and the decoder, whose RTL did not change) rest on the simulation and on the equivalence check of the final netlist. The fan-in cones of the changed and added registers are then copied into the database, reusing every released net whose cone matches, and cells left without a load are removed. Every other cell and net stays as it is.
-3. The new cells are placed in the free sites nearest their drivers and loads, with every released cell locked. New flops are scan flops and keep the clocking that the patched synthesis gives them. A flop whose siblings are ungated (IRQ_STATUS and the event hold flops) stays ungated and takes the nearest ungated leaf of its clock's tree. A gated group hangs from a new gate on such a leaf. Where the released design already has a gate with the group's enable (the snapshot registers, which all load at a sweep close), the new gate takes that gate's enable, one gate for every eight flops, because two new sinks on each released snapshot leaf slowed those leaves enough to break hold from the live counts by up to 0.18 ns in the first ECO layouts. A leaf takes one new sink at most, and none where a register on it has under 0.15 ns of hold on the released layout, so that the released registers keep their hold and the clock-pin allowance stands. New ``clk_cfg`` flops join scan chain 15 ahead of ``scan_lockup_15``, and new ``clk_core`` flops join the other chains, so that the 16 chains stay within 10% and the lockup latch stays the only one.
+3. The new cells are placed in the free sites nearest their drivers and loads, with every released cell locked. New flops are scan flops and keep the clocking that the patched synthesis gives them. A flop whose siblings are ungated (IRQ_STATUS and the event hold flops) stays ungated and takes a new leaf buffer on the nearest branch of its clock's ungated tree with room under the kit's fanout limit of eight. A gated group hangs from a new gate on such a leaf. Where the released design already has a gate with the group's enable (the snapshot registers, which all load at a sweep close), the new gate takes that gate's enable, one gate for every eight flops, because two new sinks on each released snapshot leaf slowed those leaves enough to break hold from the live counts by up to 0.18 ns in the first ECO layouts. No branch takes a new leaf where a register below it has under 0.15 ns of hold on the released layout or captures a transfer between the clocks, so that the released registers keep their hold and the clock-pin allowance stands. The new leaves sit higher in the tree than the released ones, which is why the skew and slew of release 1.1 miss their limits (Figures). New ``clk_cfg`` flops join scan chain 15 ahead of ``scan_lockup_15``, and new ``clk_core`` flops join the other chains, so that the 16 chains stay within 10% and the lockup latch stays the only one.
 4. The new and changed nets are routed, antennas and timing are repaired on those nets alone, the rows are filled again, and the netlist, parasitics, DEF and GDS are written.
 
 IRQ_STATUS[5] must not go behind a clock gate. A drive-1 gate would clock it about 0.1 ns after its ungated siblings at the fast corner, and the tightest ``clk_core`` to ``clk_cfg`` hold leaves only 0.102 ns on flow run F12 (hand-off run H3). That margin is what lets chip assembly leave 0.10 ns between the clock pins (review finding E2).
@@ -293,7 +293,7 @@ The three maxima are sized from the cones of the patched synthesis before the fi
 Figures
 ~~~~~~~
 
-The figures are those of ECO layout X14 (run record R9), on the release's floorplan and power grid.
+The figures are those of ECO layout X18 (run record R9), on the release's floorplan and power grid.
 
 .. list-table::
    :header-rows: 1
@@ -305,14 +305,16 @@ The figures are those of ECO layout X14 (run record R9), on the release's floorp
      - 23,983, of which 172 new and 39 with a changed cone
    * - Cells planned from the patched cones (with 24 new clock gates and 173 ties)
      - 1,357
-   * - Cells added, removed, moved
-     - 2,393 (1,041 of them by repair), 389, 0
+   * - Cells added by the stage, removed, moved
+     - 2,274 (29 new clock leaf buffers, 893 by repair), 389, 0
    * - Nets changed by the stage
-     - 2,352
+     - 3,362 (2,474 before repair)
    * - Scan chains
      - 1,497 to 1,500 flops
    * - Cross-clock hold at the fast corner, hand-off parasitics
-     - 0.106 ns core to cfg, 0.181 ns cfg to core
+     - 0.103 ns core to cfg, 0.185 ns cfg to core
+   * - Clock skew and slew at the slow corner (own clock check)
+     - 1.104 ns and 0.461 ns, over the plan's 0.6 ns and the grade's 0.4 ns
 
 The sign-off's figures of the ECO layout (slack, power, nets rerouted) are in run record R9.
 

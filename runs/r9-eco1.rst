@@ -1,7 +1,7 @@
 R9: release 1.1, the beam-quality alarm as ECO eco1 on flow run F12
 ===================================================================
 
-Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X17, built at 8 threads from the scripts of commit 3d1a1fe. Release 1.0 rebuilds as before (its stage inputs did not change).
+Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X18, built at 8 threads from the scripts of commit 2c942c8. Release 1.0 rebuilds as before (its stage inputs did not change).
 
 The plan
 --------
@@ -20,21 +20,22 @@ The cones of the 39 changed and 172 new registers are copied from the patched ne
 The stage
 ---------
 
-The stage copies the cones, rewires the data pins of the changed registers and removes the 389 released cells that then drive nothing. It takes the fillers out, puts each new cell at the centre of its neighbours and relaxes the new gates among themselves, so that the EVM_LIMIT compare gathers between its two ends. Each new clock gate and its flops gather at the flops' centre. The detailed placer then places only the new cells while every released cell is held FIRM. Clocking follows the patched synthesis. New ungated flops (EVM_LIMIT, IRQ_STATUS[5], IRQ_ENABLE[5], the event hold, the alarm counts) and the new gates take the nearest net of their clock's ungated tree that drives fewer than eight pins (the kit's fanout limit), one new sink a net. No new sink goes on a leaf whose registers have under 0.15 ns of hold on the released layout, nor on any net between the root and a register that captures a transfer between the clocks. The snapshot registers' group gets new gates with the enable of the released snapshot gate, one gate for every eight flops. Scan enables come from the nearest net of the scan enable tree with room. The 10 new ``clk_cfg`` flops enter chain 15 ahead of its lockup latch and the 162 new ``clk_core`` flops the other chains, in 15 groups by position. Repair works on the new cells and nets alone, with every released cell and untouched net held, to 0.3 ns of setup and 0.2 ns of hold on global routes. The rows are filled again, which gives back every filler whose gap the change left alone under its old name, and the changed nets are routed.
+The stage copies the cones, rewires the data pins of the changed registers and removes the 389 released cells that then drive nothing. It takes the fillers out, puts each new cell at the centre of its neighbours and relaxes the new gates among themselves, so that the EVM_LIMIT compare gathers between its two ends. Each new clock gate and its flops gather at the flops' centre. The detailed placer then places only the new cells while every released cell is held FIRM. Clocking follows the patched synthesis. New ungated flops (EVM_LIMIT, IRQ_STATUS[5], IRQ_ENABLE[5], the event hold, the alarm counts) and the new gates take one of 29 new leaf buffers, each on the nearest branch net of their clock's ungated tree that drives fewer than eight buffers (the kit's fanout limit), and placed at its first sink. No branch takes a new leaf where a register below it has under 0.15 ns of hold on the released layout or captures a transfer between the clocks. The snapshot registers' group gets new gates with the enable of the released snapshot gate, one gate for every eight flops. Scan enables come from the nearest net with room that carries scan_en itself. The 10 new ``clk_cfg`` flops enter chain 15 ahead of its lockup latch and the 162 new ``clk_core`` flops the other chains, in 15 groups by position. Repair works on the new cells and nets alone, with every released cell and untouched net held, to 0.3 ns of setup and 0.2 ns of hold on global routes. The rows are filled again, which gives back every filler whose gap the change left alone under its old name, and the changed nets are routed.
 
 .. code-block:: text
 
    eco: 2521 clock nets protected
    eco: 1357 cells added, 389 removed
    eco: released cells moved 0
-   eco: 694 clk_core and 12 clk_cfg tree nets and 1938 scan enable nets with room
-   eco: 264 clock nets take new sinks
+   eco: 114 clk_core and 7 clk_cfg branch nets and 1920 scan enable nets with room
+   eco: 29 new leaf buffers
+   eco: 225 clock nets take new sinks
    scan: 16 chains, 1497 to 1500 flops
-   eco: repair added 843 cells
-   eco: 1 new cells without loads after repair removed
+   eco: repair added 893 cells
+   eco: 5 new cells without loads after repair removed
    [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 0.543
-   worst slack min 0.065
+   worst slack max 0.524
+   worst slack min 0.066
 
 .. image:: images/eco1_cells.png
 
@@ -92,9 +93,12 @@ How the stage got there
    * - X16
      - Cross-clock hold 0.084 ns: a new ``clk_cfg`` sink on a net above the leaf of ``u_regs.core_in_reset``
      - No new sink on a net between the root and a cross-clock capture register
-   * - X17
-     - Cross-clock hold 0.104 and 0.184 ns
-     - Release 1.1
+   * - X17, whole sign-off run E3
+     - Cross-clock hold 0.104 and 0.184 ns. E3 failed ``clocks``: 116 register clock pins over 150 ps at the typical corner (new sinks on long wires from upper tree nets). The scan shift broke chains 2 and 7, because some new flops took their scan enable from nets that carry its complement
+     - New leaf buffers at the sinks; scan enables only from nets that carry scan_en
+   * - X18
+     - Scan shift through every chain, cross-clock hold 0.103 and 0.185 ns; own clock check: skew 1.104 ns and slew 0.461 ns at the slow corner, and 5 new clock nets without the trunk rule
+     - Open (below)
 
 ECO figures
 -----------
@@ -105,25 +109,25 @@ ECO figures
 
    * - Figure
      - Released (F12)
-     - ECO layout X17
+     - ECO layout X18
    * - Cells in the layout
      - 368,279 with fillers
-     - 389 removed, 2,199 added (1,357 planned, 843 repair, 1 swept)
+     - 389 removed, 2,274 added by the stage (1,357 planned, 29 leaf buffers, 893 repair, 5 swept)
    * - Released cells moved or resized
      -
      - 0 and 0 (sign-off ``frozen``)
    * - Nets rerouted
      -
-     - @@REROUTED@@ (sign-off ``frozen``); 2,482 of them changed by the stage, the rest moved by the router
+     - 5,510 (sign-off ``frozen``); 3,362 of them changed by the stage, the rest moved by the router
    * - Scan chains
      - 1,488 to 1,489
      - 1,497 to 1,500; scan shift passes through all 16
    * - Setup and hold, flow's own timing
      - +0.557 ns, +0.100 ns
-     - +0.543 ns, +0.065 ns
+     - +0.524 ns, +0.066 ns
    * - Cross-clock hold at the fast corner, hand-off parasitics
      - 0.102 ns core to cfg, 0.169 ns cfg to core
-     - 0.104 ns, 0.184 ns (cross-hold check)
+     - 0.103 ns, 0.185 ns (cross-hold check)
    * - Router violations
      - 0
      - 0
@@ -133,52 +137,48 @@ The goals of the ECO's configuration were set from the bounds of the plan of lay
 Worst paths through the new logic
 ---------------------------------
 
-On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X17 are released ones again.
+On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X18 are released ones again.
 
 Sign-off
 --------
 
-The figures of ``ssbv_eco1`` were recorded on X14 with ``signoff run signoff/ssbv_eco1.toml --record --only bench,size,placement,slack,exceptions,constrained,sdc,power,routing,goals,frozen`` (sign-off record run E1, 11 of 11 checks passed, 20 figures written to ``runs/signoff.csv`` beside the block's). The same run on X13 had failed its power check, because the DEF named the new registers as buses (X14 above); its slack check had then read no parasitics for them and reported a hold slack of 0.007 ns on a new scan link.
-
-.. code-block:: text
-
-   PASS  frozen       5 of 5 items passed, 355 s
-           note: placement: frozen.except allows 389 changes
-   PASS  slack        30 of 30 items passed, 450 s
-   PASS  goals        12 of 12 items passed, 0 s
-   cells_moved 0 (at most 0)
-   cells_added 2393 (at most 2780)
-   cells_removed 389 (at most 788)
-   nets_rerouted 5595 (at most 7491)
+Four sign-off runs of ``signoff/ssbv_eco1.toml`` were made, on three layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 12 10 40 38
 
-   * - Figure
-     - Release 1.0 (F12, run 4b)
-     - Release 1.1 (X14, run E1)
-   * - Setup, slow corner, func
-     - +0.491 ns
-     - +0.331 ns (``u_report.close`` to ``u_report.live_beam_worst[45]``, a new path)
-   * - Hold, fast corner
-     - +0.045 ns
-     - +0.042 ns (``u_capture.write_word[0]`` to a capture SRAM, a released path)
-   * - Hold, slow and typical corners
-     - 
-     - +0.122 ns, +0.104 ns
-   * - Power on the workload, typical corner
-     - 156.8 mW
-     - 157.8 mW
-   * - Standard-cell area
-     - 3.040 mm2
-     - 3.069 mm2
-   * - Wire length
-     - 11.76 m
-     - 12.20 m
-   * - Timed endpoints
-     - 105,199
-     - 105,936
-   * - Bench, all runs
-     - 27.6 s (run 5)
-     - 46.1 s; the sign-off notes that over 40 s slows gate-level simulation and mutants
+   * - Run
+     - Layout
+     - Command
+     - Result
+   * - E1
+     - X14
+     - ``--record --only bench,size,placement,slack,exceptions,constrained,sdc,power,routing,goals,frozen``
+     - 11 of 11 passed; 20 figures written to ``runs/signoff.csv``; setup +0.331 ns, hold +0.042 ns, 157.8 mW, cells added 2,393, removed 389, moved 0, nets rerouted 5,595
+   * - E2
+     - X14
+     - ``--release -j 10`` (whole)
+     - ``electrical`` failed (fanout 9 on 67 clock leaves, slew 1.258 ns on new gated flops); stopped
+   * - E4
+     - X17
+     - ``--record --only slack -j 1``
+     - setup +0.440 ns, hold +0.042 ns, recorded
+   * - E3
+     - X17
+     - ``--release -j 10`` (whole)
+     - 22 checks passed, LVS, power, equivalence, electrical, slack, frozen and coverage among them; ``clocks`` failed: 116 register clock pins over the sign-off's 150 ps at the typical corner, worst 336.6 ps at ``u_regs.evm_limit[7]``. Stopped after 30 minutes, since X17's scan shift was found broken; IR drop, DRC, RTL comparison, gate-level simulation, mutants, goals and the record were not reached
+   * - E5
+     - X18
+     - ``--only clocks,electrical,slack,frozen,goals,routing,antenna,placement,size -j 8``
+     - slack (+0.464 ns setup, +0.033 ns hold at the fast corner), electrical, frozen, routing, placement, antenna and size passed; ``clocks`` failed: 104 register clock pins over 150 ps at the typical corner, worst 299.1 ps at ``u_report.snap_beam_worst[57]``; the ECO's goals held (2,274 cells added, 389 removed, 0 moved, 5,510 nets rerouted), and the bench goals had no figures in a partial run
+
+.. code-block:: text
+
+   E3 on X17:
+   PASS  lvs          11 of 11 items passed, 1582 s
+   PASS  power        4 of 4 items passed, 1648 s
+   FAIL  clocks       14 of 16 items passed, 1803 s
+           fail slew/func/typ_1p20V_25C: 336.56 ps (at most 150), u_regs.evm_limit[7]$_DFFE_PP_/CLK; 116 of 23984 pins over
+
+The clock structure of the ECO is the open item of release 1.1. On X18 every new flop and gate hangs on one of 29 new leaf buffers, and the scan chains shift, but the new leaves sit on branch nets that are up to four buffer levels above the released leaves, so their registers see the clock up to 0.6 ns early (1.474 ns at the slow corner against the released registers' 2.0 ns and more), and the skew over both trees is 1.104 ns against the plan's 0.6 ns. The new gates of drive 1 each drive four or eight flops, which gives up to 0.461 ns of slew at the slow corner against the grade's 0.4 ns, and more than the sign-off's 150 ps at the registers at the typical corner. Five new clock nets that drive a gate count as trunks and carry no trunk rule. The fix that follows from these figures: a chain of buffers under each new leaf as deep as the released leaves sit, a buffer after each new gate as the plan asks for a gate beyond about 30 fF, and the trunk rule on new nets that drive a gate or buffer.

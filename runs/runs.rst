@@ -221,13 +221,33 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - R9: reuse by the layout's signatures, equivalence passes
    * - X14
      - 298b783
-     - GDS, sign-off
+     - GDS, sign-off runs E1 and E2
      - +0.478
      - 0
      - +0.055
      - 
      - 0
      - 3.07
-     - R9: release 1.1
+     - R9: E2 failed electrical (clock fanout and slew)
+   * - X17
+     - 3d1a1fe
+     - GDS, sign-off runs E3 and E4
+     - +0.543
+     - 0
+     - +0.065
+     - 
+     - 0
+     - not kept
+     - R9: E3 failed clocks (register clock slew); scan shift broken on two chains
+   * - X18
+     - 2c942c8
+     - GDS, sign-off --only
+     - +0.524
+     - 0
+     - +0.066
+     - 
+     - 0
+     - not kept
+     - R9: release 1.1 candidate, not signed off: own clock check (skew 1.104 ns, slew 0.461 ns) and trunk check fail
 
  Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
