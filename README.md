@@ -42,11 +42,11 @@ The ECO's own targets, in `signoff/ssbv_eco1.toml`, stand as follows on X18 (sig
 | Nets rerouted | 7,491 at most | 5,510 |
 | Pins, pin order, outline, placement of released cells | unchanged | unchanged |
 
-Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5 on flow run F12, in a clean clone with an empty home folder (run record R8). `make` still rebuilds F12 byte for byte, since the ECO changes none of the release's RTL, testbench or flow stage inputs.
+Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5 on flow run F12, in a clean clone with an empty home folder (run record R8). The ECO changed none of the release's RTL, testbench or flow stage inputs, so `make gds` rebuilds F12 as it did in run 5; that rebuild was not repeated in this work.
 
 ## What is closed and what is open
 
-Closed for release 1.1: the patch of RTL, model and testbench (three new bench tests in the 12 bench runs, mutants 28 of 30 and 20 of 20 with the alarm's mutants caught); the ECO stage from the released database with its plan, register by register, and a layout with no released cell moved; equivalence of the ECO netlist with the patched RTL, and the simulation check of every register against the patched synthesis; the floorplan and scan check, scan shift through all 16 chains, the routed-layout check of both modes, clocks at every corner and mode, trunks, TopMetal2, the cross-clock hold check with its bad input, the four-state run; the hand-off set of release 1.1 with its port check and the comparison with release 1.0's (Integrating the SSB verifier, Release 1.1); review findings E1 to E5, each with its run (Design review).
+Closed for release 1.1: the patch of RTL, model and testbench (three new bench tests in the 12 bench runs, mutants 28 of 30 and 20 of 20 with the alarm's mutants caught); the ECO stage from the released database with its plan, register by register, and a layout with no released cell moved; equivalence of the ECO netlist with the patched RTL, and the simulation check of every register against the patched synthesis; the floorplan and scan check, scan shift through all 16 chains, the routed-layout check of both modes, TopMetal2, the cross-clock hold check with its bad input, the four-state run (all on X18; the clock and trunk checks are open, below); the hand-off set of release 1.1 with its port check and the comparison with release 1.0's (Integrating the SSB verifier, Release 1.1); review findings E1 to E5, each with its run (Design review).
 
 Open:
 
