@@ -148,7 +148,7 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 3.04
      - R7; R8 for sign-off runs 4a and 4b (record) and whole sign-off run 5 (release 1.0)
 
-The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9.
+The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9. Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
 
 ECO eco1 on F12
 ---------------
@@ -172,12 +172,12 @@ ECO layouts (run record R9) start from F12's final database and change only the 
    * - X1
      - 23ab644 (draft)
      - netlist update
-     -
-     -
-     -
-     -
-     -
-     -
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
      - R9: the layout tool's own netlist update, not used
    * - X4
      - 23ab644 (draft)
@@ -185,7 +185,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - +0.137
      - 0
      - -0.182
-     - 
+     - not reported
      - 0
      - not kept
      - R9: snapshot leaves loaded, hold lost
@@ -195,7 +195,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - +0.032
      - 0
      - +0.035
-     - 
+     - not reported
      - 0
      - not kept
      - R9: EVM_LIMIT compare spread over the die
@@ -205,7 +205,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - +0.556
      - 0
      - +0.026
-     - 
+     - not reported
      - 0
      - not kept
      - R9: sign-off hold 0.015 ns; cross-clock hold 0.095 ns
@@ -215,7 +215,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - +0.540
      - 0
      - +0.057
-     - 
+     - not reported
      - 0
      - not kept
      - R9: reuse by the layout's signatures, equivalence passes
@@ -225,7 +225,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - +0.478
      - 0
      - +0.055
-     - 
+     - not reported
      - 0
      - 3.07
      - R9: E2 failed electrical (clock fanout and slew)
@@ -235,7 +235,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - +0.543
      - 0
      - +0.065
-     - 
+     - not reported
      - 0
      - not kept
      - R9: E3 failed clocks (register clock slew); scan shift broken on two chains
@@ -245,9 +245,8 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - +0.524
      - 0
      - +0.066
-     - 
+     - not reported
      - 0
      - not kept
      - R9: release 1.1 candidate, not signed off: own clock check (skew 1.104 ns, slew 0.461 ns) and trunk check fail
 
- Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
