@@ -116,7 +116,7 @@ eco-check-route: $(ECO_BUILD)/6_final.odb
 ECO_OPEN_KEYS := eco1.clock_skew eco1.clock_slew eco1.trunks
 eco-layout-checks: $(ECO_BUILD)/6_final.gds
 	@mkdir -p $(ECO_CHECKS)
-	@$(MAKE) --no-print-directory -k layout-checks layout-checks-selftest BUILD=$(ECO_BUILD) \
+	@$(MAKE) --no-print-directory -k layout-checks layout-checks-selftest BUILD=$(ECO_BUILD) LAYOUT_CHECK_INPUTS= \
 		CHECK_ODB=$(ECO_BUILD)/6_final.odb CHECK_SPEF=$(ECO_BUILD)/6_final.spef CHECK_GDS=$(ECO_BUILD)/6_final.gds \
 		> $(ECO_CHECKS)/layout_checks.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)" $(ECO_CHECKS)/layout_checks.log; \
@@ -135,11 +135,11 @@ $(ECO_FAST_SPEF): $(ECO_BUILD)/6_final.odb scripts/handoff_spef.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_spef.py --corner fast_1p32V_m40C --scale $(CAP_SCALE_fast_1p32V_m40C) $(ECO_BUILD)/6_final.spef $@
 
-eco-cross-hold: THREADS = $(CHECK_THREADS)
+eco-cross-hold: private THREADS = $(CHECK_THREADS)
 eco-cross-hold: $(ECO_BUILD)/6_final.odb $(ECO_FAST_SPEF)
 	$(call run_check,$(ECO_CHECKS)/cross_hold.log,env CHECK_ODB=$< CHECK_SPEF=$(ECO_FAST_SPEF) $(PNR_RUN) scripts/check_cross_hold.tcl,cross-hold)
 
-eco-cross-hold-selftest: THREADS = $(CHECK_THREADS)
+eco-cross-hold-selftest: private THREADS = $(CHECK_THREADS)
 eco-cross-hold-selftest: $(ECO_BUILD)/6_final.odb $(ECO_FAST_SPEF)
 	@mkdir -p $(ECO_CHECKS)/selftest
 	@if env CHECK_ODB=$< CHECK_SPEF=$(ECO_FAST_SPEF) CROSS_HOLD_ALLOWANCE=0.5 $(PNR_RUN) scripts/check_cross_hold.tcl \

@@ -8,6 +8,12 @@ CHECK_GDS ?= $(BUILD)/6_final.gds
 CURRENT_LIMITS ?= $(BUILD)/grade_current_limits.csv
 LAYOUT_CHECKS ?= $(BUILD)/checks
 
+# Targets whose files the checks read: the final layout of build/ by default,
+# so that with several jobs at a time no check starts before the layout is
+# written. A caller that builds its inputs itself, or hands in a bad copy on
+# purpose, sets it empty.
+LAYOUT_CHECK_INPUTS ?= $(BUILD)/6_final.gds
+
 CHECK_THREADS := 4
 CHECK_TIMEOUT ?= 1200
 
@@ -60,11 +66,11 @@ define run_check
 endef
 
 # Clock tree, one session for each corner and mode, two at a time
-$(CLOCK_RUNS): THREADS = $(CHECK_THREADS)
+$(CLOCK_RUNS): private THREADS = $(CHECK_THREADS)
 $(CLOCK_RUNS): clock-run-%:
 	$(call run_check,$(LAYOUT_CHECKS)/clocks/$*.log,env CLOCK_CORNER=$(word 1,$(subst -, ,$*)) CLOCK_MODE=$(word 2,$(subst -, ,$*)) $(PNR_RUN) scripts/check_clocks.tcl,clocks)
 
-check-clocks:
+check-clocks: $(LAYOUT_CHECK_INPUTS)
 	@rm -f $(LAYOUT_CHECKS)/clocks/*.log
 	@$(MAKE) --no-print-directory -k -j 2 $(CLOCK_RUNS) > /dev/null 2>&1; \
 	status=0; \
@@ -78,8 +84,8 @@ check-clocks:
 	exit $$status
 
 # Trunk rule and layers
-check-trunks: THREADS = $(CHECK_THREADS)
-check-trunks:
+check-trunks: private THREADS = $(CHECK_THREADS)
+check-trunks: $(LAYOUT_CHECK_INPUTS)
 	$(call run_check,$(LAYOUT_CHECKS)/trunks.log,env TRUNK_REPORT=$(LAYOUT_CHECKS)/trunks.rpt $(PNR_RUN) scripts/check_trunks.tcl,trunks)
 
 # Current density of the supply grid
@@ -90,12 +96,12 @@ current-ir:
 			tail -3 $(LAYOUT_CHECKS)/current_ir.log; exit 1)
 	@grep -E "^[A-Z/]+ +(power|ir) " $(LAYOUT_CHECKS)/current_ir.log
 
-check-current: THREADS = $(CHECK_THREADS)
+check-current: private THREADS = $(CHECK_THREADS)
 check-current: $(if $(filter file,$(origin CURRENT_IR)),current-ir)
 	$(call run_check,$(LAYOUT_CHECKS)/current.log,$(PYTHON) scripts/check_current.py --ir $(CURRENT_IR) --limits $(CURRENT_LIMITS) --def $(CURRENT_DEF) --odb $(CHECK_ODB) --work $(LAYOUT_CHECKS)/current --dump "$(PNR_RUN)",current)
 
 # TopMetal2 wide-line spacing
-check-tm2:
+check-tm2: $(LAYOUT_CHECK_INPUTS)
 	$(call run_check,$(LAYOUT_CHECKS)/tm2.log,$(PYTHON) scripts/check_tm2.py $(CHECK_GDS) --report $(LAYOUT_CHECKS)/tm2.rpt,tm2)
 
 # Self-test: each check must fail on a layout made bad on purpose, and on a
@@ -105,7 +111,7 @@ SELFTEST := $(LAYOUT_CHECKS)/selftest
 # $(1) target, $(2) variables, $(3) expected messages separated by |, $(4) log name
 define expect_failure
 	@log=$(SELFTEST)/$(4).log; \
-	if $(MAKE) --no-print-directory $(1) $(2) LAYOUT_CHECKS=$(SELFTEST)/$(4) > $$log 2>&1; then \
+	if $(MAKE) --no-print-directory $(1) $(2) LAYOUT_CHECK_INPUTS= LAYOUT_CHECKS=$(SELFTEST)/$(4) > $$log 2>&1; then \
 		echo "FAIL selftest $(4): $(1) passed"; exit 1; \
 	fi; \
 	missing=$$(echo "$(3)" | tr '|' '\n' | while read -r message; do grep -qF "$$message" $$log || echo "$$message"; done); \
@@ -115,8 +121,8 @@ define expect_failure
 	echo "PASS selftest $(4): $(1) failed with '$(3)'"
 endef
 
-layout-checks-selftest: THREADS = $(CHECK_THREADS)
-layout-checks-selftest:
+layout-checks-selftest: private THREADS = $(CHECK_THREADS)
+layout-checks-selftest: $(LAYOUT_CHECK_INPUTS)
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/bad
 	@BAD_ODB=$(SELFTEST)/bad/clocks.odb $(PNR_RUN) scripts/bad_clocks.tcl > $(SELFTEST)/bad/clocks.log 2>&1 \
 		|| (echo "FAIL selftest: no bad layout for clocks"; tail -5 $(SELFTEST)/bad/clocks.log; exit 1)
