@@ -161,7 +161,7 @@ eco-cross-hold-selftest: $(ECO_BUILD)/6_final.odb $(ECO_FAST_SPEF)
 eco-simulation: $(ECO_BUILD)/6_final.odb
 	python3 flow/eco_plan.py --check $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v
 
-eco-simulation-selftest: $(ECO_BUILD)/1_synth.v
+eco-simulation-selftest: $(ECO_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.odb
 	@if python3 flow/eco_plan.py --check $(ECO_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v > $(ECO_LOGS)/simulation_selftest.log 2>&1; then \
 		echo "FAIL selftest eco-simulation: the released layout passed"; exit 1; fi
 	@grep -q "^FAIL eco-simulation" $(ECO_LOGS)/simulation_selftest.log || (echo "FAIL selftest eco-simulation: no verdict"; exit 1)
