@@ -110,10 +110,11 @@ eco-check-route: $(ECO_BUILD)/6_final.odb
 
 # Clocks at every corner and mode, trunks and TopMetal2 spacing, with their
 # self-tests on bad copies of the ECO layout
-# A miss of the clock or trunk check that signoff/pending lists (keys
-# eco1.clock_skew, eco1.clock_slew, eco1.trunks) is printed as OPEN; any
-# other failure, or a failed self-test, fails the target.
-ECO_OPEN_KEYS := eco1.clock_skew eco1.clock_slew eco1.trunks
+# A miss of the clock or trunk check whose key ECO_OPEN_KEYS names and
+# signoff/pending lists is printed as OPEN; any other failure, or a failed
+# self-test, fails the target. No key is listed since ECO layout X21 passed
+# both checks.
+ECO_OPEN_KEYS :=
 eco-layout-checks: $(ECO_BUILD)/6_final.gds
 	@mkdir -p $(ECO_CHECKS)
 	@$(MAKE) --no-print-directory -k layout-checks layout-checks-selftest BUILD=$(ECO_BUILD) LAYOUT_CHECK_INPUTS= \
@@ -121,12 +122,13 @@ eco-layout-checks: $(ECO_BUILD)/6_final.gds
 		> $(ECO_CHECKS)/layout_checks.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)" $(ECO_CHECKS)/layout_checks.log; \
 	if [ $$status -eq 0 ]; then exit 0; fi; \
+	[ -n "$(ECO_OPEN_KEYS)" ] || { echo "FAIL eco-layout-checks: see $(ECO_CHECKS)/layout_checks.log"; exit 1; }; \
 	grep -q "^PASS layout-checks-selftest" $(ECO_CHECKS)/layout_checks.log || { echo "FAIL eco-layout-checks: self-test"; exit 1; }; \
 	grep -q "^PASS tm2" $(ECO_CHECKS)/layout_checks.log || { echo "FAIL eco-layout-checks: TopMetal2"; exit 1; }; \
 	for key in $(ECO_OPEN_KEYS); do grep -q "^$$key " signoff/pending || { echo "FAIL eco-layout-checks: $$key not in signoff/pending"; exit 1; }; done; \
 	other=$$(grep -E "^FAIL" $(ECO_CHECKS)/layout_checks.log | grep -v -E "^FAIL (skew|slew|clocks|trunk|trunks)[ :]" | wc -l); \
 	[ $$other -eq 0 ] || { echo "FAIL eco-layout-checks: a miss that signoff/pending does not list"; exit 1; }; \
-	echo "OPEN eco-layout-checks: clock skew, clock slew and trunk misses listed in signoff/pending"
+	echo "OPEN eco-layout-checks: clock and trunk misses listed in signoff/pending: $(ECO_OPEN_KEYS)"
 
 # Hold between the clocks at the fast corner, against the clock-pin allowance,
 # on the fast corner's hand-off parasitics as the integration notes take them

@@ -410,14 +410,41 @@ if {$moved} {
 }
 
 # Clock connection
-# A new flop or gate takes a new leaf buffer, like the tree's own, on the
-# nearest branch net of its clock's ungated tree that drives fewer than eight
-# buffers (the kit's fanout limit binds the tree too). The leaf sits at its
-# first sink and takes up to eight within 60 um, so new sinks arrive with
-# their neighbours and released leaves keep their load. No branch between the
-# root and a register with under 0.15 ns of hold, or one that captures a
-# transfer between the clocks, takes a new leaf. Scan enables come from the
-# nearest net of the scan enable tree with room.
+# New sinks join the released tree at its lowest level, with arrivals matched
+# to the released registers around them, so that skew stays as released and
+# no trunk above the last branch level is rerouted.
+# - An ungated new flop takes the nearest net of its clock's ungated tree
+#   within 50 um that drives registers, fewer than eight sinks (the kit's
+#   fanout limit) and at most two new ones, with a slow-corner clock slew
+#   under 0.13 ns before the change, so that the released registers' clock
+#   slew stays under the sign-off's 150 ps at the typical corner, and an
+#   arrival within 0.05 ns of the registers around it. Flops without one
+#   share new leaf buffers (sg13g2_buf_4), up to eight within 60 um.
+# - A new clock gate drives a buffer at its flops' centre, which drives the
+#   flops: the gate alone, over up to 200 um of flops, gave 0.46 ns of slew
+#   (ECO layout X18). The net between gate and buffer drives no register, so
+#   it is a trunk and takes the trunk rule.
+# - Each new leaf buffer and gate takes a sink net (one that drives registers
+#   or clock gates) or a last branch net (all of whose loads are buffers that
+#   drive sink nets) with room, whose arrival plus the delay down to the
+#   flops comes nearest to the median arrival of the released registers
+#   within 150 um, with a cost of 0.03 ns for each 60 um of distance, and
+#   none further than 80 um while one within is left and misses its target
+#   by 0.1 ns or less, then 160 and 320 um: a long wire on a net slows every
+#   register below it. A branch net driven by a buffer of drive 1 or 2
+#   takes no new sink: on ECO layout X19 a gate on one made the released
+#   registers below it up to 0.30 ns later.
+#   The delay is first taken as 0.20 ns for a buffer and 0.45 ns for a gate
+#   and buffer at the slow corner, then measured, and a cell more than
+#   0.05 ns from its target takes another net, over four rounds at most.
+#   Higher branch nets are long: on ECO layout X18 new leaves on them came
+#   up to 0.7 ns before the registers around them, and a released leaf
+#   under one of them 0.28 ns later than released.
+# - No net between the root and a register with under 0.15 ns of hold, or one
+#   that captures a transfer between the clocks, takes a new sink.
+# - Every new clock net is marked as a clock net, which routes on the clock
+#   layers. Scan enables come from the nearest net of the scan enable tree
+#   with room.
 proc driver_of {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
@@ -447,61 +474,6 @@ proc tree_nets {port} {
     return [dict keys $found]
 }
 
-# Nets of a tree whose loads are all buffers, with room for one more
-proc branch_nets {nets} {
-    set spare {}
-    foreach net $nets {
-        set driver [driver_of $net]
-        set loads [clock_loads $net]
-        if {$driver eq "" || [llength $loads] >= 8 || [dict exists $::protected_leaves [$net getName]]} continue
-        set buffers 1
-        foreach pin $loads {
-            if {![regexp {^sg13g2_buf_} [[[$pin getInst] getMaster] getName]]} {
-                set buffers 0
-            }
-        }
-        if {$buffers} {
-            lappend spare [list $net $driver]
-        }
-    }
-    return $spare
-}
-
-# A new leaf: a buffer like the tree's leaf buffers on the nearest branch net
-# with room, at the sink, for up to eight new sinks within 60 um of it
-set new_leaves {}
-proc leaf_for {inst clock} {
-    lassign [$inst getLocation] x y
-    foreach entry $::new_leaves {
-        lassign $entry leaf net domain
-        if {$domain ne $clock || [llength [clock_loads $net]] >= 8} continue
-        if {[distance $inst $leaf] < 60 * $::dbu} {
-            return $net
-        }
-    }
-    set best ""
-    foreach entry $::branch_spare($clock) {
-        lassign $entry net driver
-        if {[dict exists $::added_sinks [$net getName]]} continue
-        if {$best eq "" || [distance $inst $driver] < [distance $inst [lindex $best 1]]} {
-            set best $entry
-        }
-    }
-    if {$best eq ""} {
-        error "no branch net with room for [$inst getName]"
-    }
-    lassign $best parent driver
-    dict set ::added_sinks [$parent getName] 1
-    set leaf [new_inst [[$driver getMaster] getName] ${::prefix}_clockbuf_[llength $::new_leaves]]
-    set net [find_net ${::prefix}_clocknet_[llength $::new_leaves]]
-    attach $leaf A $parent
-    attach $leaf X $net
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    lappend ::new_leaves [list $leaf $net $clock]
-    return $net
-}
-
 proc nearest_spare {inst candidates} {
     set best ""
     foreach entry $candidates {
@@ -518,9 +490,6 @@ proc nearest_spare {inst candidates} {
     return [lindex $best 0]
 }
 set added_sinks {}
-foreach clock {clk_core clk_cfg} {
-    set branch_spare($clock) [branch_nets [tree_nets $clock]]
-}
 
 # Scan enables from nets on released flops' scan enable pins that carry
 # scan_en itself: some nets on scan enable pins carry its complement
@@ -559,17 +528,308 @@ foreach net [dict keys $enable_nets] {
         lappend enable_spare [list $net $driver]
     }
 }
-puts "eco: [llength $branch_spare(clk_core)] clk_core and [llength $branch_spare(clk_cfg)] clk_cfg branch nets and [llength $enable_spare] scan enable nets with room"
+puts "eco: [llength $enable_spare] scan enable nets with room"
+# Sink nets of each clock's ungated tree with their arrival and slew before
+# the change, at the slow corner, where the limits bind
+proc pin_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+proc pin_slew {iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+proc is_register {inst} {
+    regexp {dfrbp|dllrq} [[$inst getMaster] getName]
+}
+# Candidates: sink nets, which drive registers or clock gates, and the
+# branch nets next to them, whose loads are all buffers that drive sink
+# nets. Nets higher up are long, and a new sink there reroutes a trunk whose
+# delay reaches every register below it.
+proc is_sink {inst} {
+    regexp {dfrbp|dllrq|gcp} [[$inst getMaster] getName]
+}
+array set sink_nets {}
+array set leaf_arrivals {clk_core {} clk_cfg {}}
+foreach clock {clk_core clk_cfg} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        lappend leaf_arrivals($clock) [list {*}[[$iterm getInst] getLocation] [get_property $pin arrival_max_rise]]
+    }
+    set nets [tree_nets $clock]
+    set is_leaf {}
+    foreach net $nets {
+        foreach pin [clock_loads $net] {
+            if {[is_sink [$pin getInst]]} {
+                dict set is_leaf [$net getName] 1
+                break
+            }
+        }
+    }
+    set candidates {}
+    foreach net $nets {
+        set driver [driver_of $net]
+        set loads [clock_loads $net]
+        if {$driver eq "" || ![llength $loads]} continue
+        set leaf [dict exists $is_leaf [$net getName]]
+        set usable 1
+        set registers 0
+        set arrival 0.0
+        set slew 0.0
+        foreach pin $loads {
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^RM_} $master]} {
+                set usable 0
+            }
+            if {[regexp {dfrbp} $master]} {
+                set registers 1
+            }
+            if {!$leaf} {
+                set out [$inst findITerm X]
+                if {![regexp {^sg13g2_buf_} $master] || $out eq "NULL" || [$out getNet] eq "NULL"
+                        || ![dict exists $is_leaf [[$out getNet] getName]]} {
+                    set usable 0
+                }
+            }
+            set arrival [expr {max($arrival, [pin_arrival $pin])}]
+            set slew [expr {max($slew, [pin_slew $pin])}]
+        }
+        set places [list [$driver getLocation]]
+        foreach pin $loads {
+            lappend places [[$pin getInst] getLocation]
+        }
+        if {!$usable || [llength $loads] >= 8 || [dict exists $::protected_leaves [$net getName]]} continue
+        if {$leaf && $slew > 0.13} continue
+        if {!$leaf && [regexp {^sg13g2_buf_(1|2)$} [[$driver getMaster] getName]]} continue
+        lappend candidates [list $net $registers $arrival $places]
+    }
+    set sink_nets($clock) $candidates
+    puts [format "eco: %s: %d sink and last branch nets with room" $clock [llength $candidates]]
+}
+proc place_distance {inst places} {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach place $places {
+        lassign $place px py
+        set d [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $d < $best} {
+            set best $d
+        }
+    }
+    return $best
+}
+# Median clock arrival of the released registers within 150 um
+proc local_arrival {inst clock} {
+    lassign [$inst getLocation] x y
+    set values {}
+    set all {}
+    foreach entry $::leaf_arrivals($clock) {
+        lassign $entry px py arrival
+        lappend all $arrival
+        if {abs($x - $px) + abs($y - $py) < 150 * $::dbu} {
+            lappend values $arrival
+        }
+    }
+    if {[llength $values] < 3} {
+        set values $all
+    }
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+set new_on_net {}
+proc room_on {net} {
+    set added [expr {[dict exists $::new_on_net [$net getName]] ? [dict get $::new_on_net [$net getName]] : 0}]
+    expr {[llength [clock_loads $net]] < 8 && $added < 2}
+}
+proc take_sink {net} {
+    dict incr ::new_on_net [$net getName]
+    dict set ::added_sinks [$net getName] 1
+}
+proc drop_sink {net} {
+    dict incr ::new_on_net [$net getName] -1
+}
+
+# Ungated flops: on the nearest leaf with room within 50 um, or else in
+# groups of up to eight within 60 um on a new leaf buffer at the group's
+# first flop
+set on_leaves 0
+set gate_entries {}
+set leaf_groups {}
 foreach entry $clock_pending {
     lassign $entry inst pin references
-    attach $inst $pin [leaf_for $inst [lindex $references 0]]
+    set clock [lindex $references 0]
+    if {[regexp {gcp} [[$inst getMaster] getName]]} {
+        lappend gate_entries [list $inst $clock]
+        continue
+    }
     attach $inst SCE [nearest_spare $inst $enable_spare]
+    set best ""
+    set target [local_arrival $inst $clock]
+    foreach candidate $sink_nets($clock) {
+        lassign $candidate net registers arrival places
+        if {!$registers || ![room_on $net] || abs($arrival - $target) > 0.05} continue
+        set d [place_distance $inst $places]
+        if {$best eq "" || $d < [lindex $best 1]} {
+            set best [list $net $d]
+        }
+    }
+    if {$best ne "" && [lindex $best 1] < 50 * $dbu} {
+        attach $inst $pin [lindex $best 0]
+        take_sink [lindex $best 0]
+        incr on_leaves
+        continue
+    }
+    set joined 0
+    foreach group $leaf_groups {
+        lassign $group buffer net domain
+        if {$domain eq $clock && [llength [clock_loads $net]] < 8 && [distance $inst $buffer] < 60 * $dbu} {
+            attach $inst $pin $net
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        set index [llength $leaf_groups]
+        set buffer [new_inst sg13g2_buf_4 ${prefix}_clockbuf_$index]
+        set net [find_net ${prefix}_clocknet_$index]
+        $net setSigType CLOCK
+        attach $buffer X $net
+        attach $inst $pin $net
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend leaf_groups [list $buffer $net $clock]
+    }
 }
+puts "eco: $on_leaves new flops on released leaves, [llength $leaf_groups] new leaf buffers for the others"
+
+# Clock gates with a buffer at their flops' centre
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+    error "the released layout has no clock_trunk rule"
+}
+# Each group: the cell that takes the parent net, its clock, its flops, the
+# target arrival, the delay from the parent to the flops, the parent and the
+# parent's arrival
+set groups {}
+foreach entry $gate_entries {
+    lassign $entry gate clock
+    set gated [[$gate findITerm GCLK] getNet]
+    set flops {}
+    set xs {}
+    set ys {}
+    foreach pin [$gated getITerms] {
+        if {[$pin getInst] eq $gate} continue
+        lappend flops [$pin getInst]
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name [plain [$gate getName]]
+    set buffer [new_inst [expr {[llength $flops] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] ${name}_buf]
+    set trunk [find_net ${name}_trunk]
+    attach $gate GCLK $trunk
+    attach $buffer A $trunk
+    attach $buffer X $gated
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $gate setLocation $x [expr {$y + 3780}]
+    $gate setPlacementStatus PLACED
+    $trunk setNonDefaultRule $trunk_rule
+    foreach net [list $trunk $gated] {
+        $net setSigType CLOCK
+    }
+    attach $gate SCE [nearest_spare $gate $enable_spare]
+    lappend groups [list $gate CLK $clock $flops [local_arrival $gate $clock] 0.45 "" 0.0]
+}
+foreach group $leaf_groups {
+    lassign $group buffer net clock
+    set flops [lmap pin [clock_loads $net] {$pin getInst}]
+    lappend groups [list $buffer A $clock $flops [local_arrival $buffer $clock] 0.20 "" 0.0]
+}
+proc choose_parent {inst clock target delay {reach 80}} {
+    set best ""
+    foreach candidate $::sink_nets($clock) {
+        lassign $candidate net registers arrival places
+        if {![room_on $net]} continue
+        set d [place_distance $inst $places]
+        if {$reach ne "" && $d > $reach * $::dbu} continue
+        set miss [expr {abs($arrival + $delay - $target)}]
+        set cost [expr {$miss / 0.03 + $d / (60.0 * $::dbu)}]
+        if {$best eq "" || $cost < [lindex $best 1]} {
+            set best [list $net $cost $arrival $miss]
+        }
+    }
+    if {$best eq "" && $reach ne ""} {
+        set further [expr {$reach < 320 ? 2 * $reach : ""}]
+        puts "eco: no clock net with room within $reach um of [$inst getName], looking [expr {$further eq "" ? "anywhere" : "within $further um"}]"
+        return [choose_parent $inst $clock $target $delay $further]
+    }
+    if {$best eq ""} {
+        error "no clock net with room for [$inst getName]"
+    }
+    # A miss of over 0.1 ns within 80 um: a net up to 160 um away may serve
+    # better, distance counted
+    if {[lindex $best 3] > 0.1 && $reach ne "" && $reach < 160} {
+        set wider [choose_parent $inst $clock $target $delay 160]
+        if {[lindex $wider 1] < [lindex $best 1]} {
+            set best $wider
+        }
+    }
+    return $best
+}
+proc group_arrival {flops} {
+    tcl::mathfunc::max {*}[lmap flop $flops {pin_arrival [$flop findITerm CLK]}]
+}
+detailed_placement
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    set next {}
+    foreach group $groups {
+        lassign $group inst pin clock flops target delay parent parent_arrival
+        if {$parent ne ""} {
+            set measured [group_arrival $flops]
+            if {abs($measured - $target) <= 0.05 || $round == 3} {
+                lappend next $group
+                continue
+            }
+            set delay [expr {$measured - $parent_arrival}]
+            drop_sink $parent
+        }
+        lassign [choose_parent $inst $clock $target $delay] net cost arrival
+        attach $inst $pin $net
+        take_sink $net
+        lappend next [list $inst $pin $clock $flops $target $delay $net $arrival]
+        incr changed
+    }
+    set groups $next
+    puts "eco: clock round $round, $changed sink cells placed on a net"
+    if {!$changed} break
+}
+set misses 0
+foreach group $groups {
+    lassign $group inst pin clock flops target delay parent parent_arrival
+    set measured [group_arrival $flops]
+    if {abs($measured - $target) > 0.05} {
+        incr misses
+    }
+    set places [list [[driver_of $parent] getLocation]]
+    foreach pin [clock_loads $parent] {
+        if {[$pin getInst] ne $inst} {
+            lappend places [[$pin getInst] getLocation]
+        }
+    }
+    puts [format "eco: %s on %s, %.0f um away: target %.3f ns, %.3f ns at its %d flops before routing" \
+        [$inst getName] [$parent getName] [expr {[place_distance $inst $places] / double($dbu)}] $target $measured [llength $flops]]
+}
+puts "eco: [llength $groups] new clock sink cells, $misses more than 0.05 ns from their target before routing"
 foreach entry $scan_pending {
     lassign $entry inst gate
     attach $inst SCE [nearest_spare $inst $enable_spare]
 }
-puts "eco: [llength $new_leaves] new leaf buffers"
 detailed_placement
 puts "eco: [dict size $added_sinks] clock nets take new sinks"
 
