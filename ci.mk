@@ -28,12 +28,14 @@ check-route: $(BUILD)/6_final.odb
 ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 	eco-bench eco eco-checks
 
-# The block's sign-off: the project's own checks of the routed layout, which
-# fail on a clock slew over 0.4 ns among others, then the whole sign-off run
-# with the release bars, and last the grid current check on that run's IR
-# analysis
-signoff: gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
-		eco eco-checks eco-handoff-compare signoff-all
+# The block's sign-off: the whole sign-off run with the release bars, the
+# project's own checks of the routed layout, which fail on a clock slew over
+# 0.4 ns among others, the ECO and its checks, and the grid current check on
+# the run's IR analysis; then the ECO's whole sign-off run with the release
+# bars and its grid current check. With make -j 2, the block's sign-off run
+# starts once the layout is built and the checks run beside it.
+signoff: signoff-all gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+		eco eco-checks eco-handoff-compare
 	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-check-current
@@ -42,7 +44,9 @@ signoff: gds check-floorplan check-route layout-checks layout-checks-selftest eq
 # bars, which compares its figures with runs/signoff.csv. SIGNOFF_FLAGS may
 # add -j.
 SIGNOFF_FLAGS ?=
-signoff-all:
+# The layout first, so that the run can share the machine with the other
+# checks when make runs several jobs
+signoff-all: gds
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # A whole run that writes its figures to runs/signoff.csv, after a change that

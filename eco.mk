@@ -203,7 +203,7 @@ eco-handoff: $(ECO_BUILD)/6_final.gds
 	rm -rf $(ECO_BUILD)/views $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory handoff handoff-check handoff-selftest BUILD=$(ECO_BUILD) $(ECO_OLD_FILES)
 
-eco-handoff-compare: eco-handoff
+eco-handoff-compare: eco-handoff handoff-check
 	python3 scripts/handoff_releases.py --lef build/handoff/ssbv.lef $(ECO_HANDOFF)/ssbv.lef \
 		--checks $(RELEASE_BUILD)/checks/handoff $(ECO_BUILD)/checks/handoff > $(ECO_CHECKS)/releases.txt
 	@head -3 $(ECO_CHECKS)/releases.txt
