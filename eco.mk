@@ -188,7 +188,7 @@ eco-four-state: $(ECO_DESIGN)
 # Grid current from the ECO's own sign-off IR analysis
 eco-check-current:
 	$(MAKE) --no-print-directory check-current current-selftest BUILD=$(ECO_BUILD) \
-		CHECK_ODB=$(ECO_BUILD)/6_final.odb CURRENT_DEF=$(ECO_BUILD)/6_final.def \
+		CHECK_ODB=$(ECO_BUILD)/6_final.odb CURRENT_DEF=$(ECO_BUILD)/6_final.def CURRENT_START_DEF=$(RELEASE_BUILD)/6_final.def \
 		CURRENT_LIMITS=$(RELEASE_BUILD)/grade_current_limits.csv CURRENT_IR=$(SIGNOFF_OUT)/$(DESIGN)_$(ECO)
 
 # Hand-off set of the ECO layout, its checks, and its comparison with the

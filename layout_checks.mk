@@ -38,6 +38,8 @@ TRUNK_PIN_REACH_UM ?= 10
 # finished sign-off output folder and no analysis is run.
 CURRENT_IR ?= $(LAYOUT_CHECKS)/current/signoff
 CURRENT_DEF ?= $(CHECK_ODB:.odb=.def)
+# An ECO's sign-off run also reads its frozen start, the released DEF
+CURRENT_START_DEF ?=
 CURRENT_IR_TIMEOUT ?= 5400
 
 export CHECK_ODB CHECK_SPEF CLOCK_SLOW_CORNER CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT CLOCK_SLEW_LIMIT CLOCK_SLEW_TARGET
@@ -98,7 +100,7 @@ current-ir:
 
 check-current: private THREADS = $(CHECK_THREADS)
 check-current: $(if $(filter file,$(origin CURRENT_IR)),current-ir)
-	$(call run_check,$(LAYOUT_CHECKS)/current.log,$(PYTHON) scripts/check_current.py --ir $(CURRENT_IR) --limits $(CURRENT_LIMITS) --def $(CURRENT_DEF) --odb $(CHECK_ODB) --work $(LAYOUT_CHECKS)/current --dump "$(PNR_RUN)",current)
+	$(call run_check,$(LAYOUT_CHECKS)/current.log,$(PYTHON) scripts/check_current.py --ir $(CURRENT_IR) --limits $(CURRENT_LIMITS) --def $(CURRENT_DEF) $(if $(CURRENT_START_DEF),--start-def $(CURRENT_START_DEF)) --odb $(CHECK_ODB) --work $(LAYOUT_CHECKS)/current --dump "$(PNR_RUN)",current)
 
 # TopMetal2 wide-line spacing
 check-tm2: $(LAYOUT_CHECK_INPUTS)

@@ -55,6 +55,9 @@ The routed ``ssbv`` block gets four checks of our own beside the sign-off comman
    * - ``CURRENT_DEF``
      - ``CHECK_ODB`` with ``.def`` in place of ``.odb``
      - current, for its checksum
+   * - ``CURRENT_START_DEF``
+     - empty; the released DEF for an ECO's run
+     - current, the frozen start that an ECO's run also read
    * - ``CURRENT_IR_TIMEOUT``
      - 5400 s for the sign-off's ir run
      - current
@@ -133,7 +136,7 @@ The sign-off writes these files only while it runs. ``make signoff`` therefore r
 
 It reads the layout in ``build/`` that the configuration names, writes its verdict lines to ``current_ir.log`` and fails on any exit status but 0 or after ``CURRENT_IR_TIMEOUT``. On flow run 6 it took 22 and 29 minutes in two runs, about half of that to build and run the workload simulation on the routed netlist. To read a finished folder instead, give it on the command line, for example ``make check-current CURRENT_IR=build/signoff/ssbv`` after a whole run. No analysis is then run.
 
-Before it reads a current, the check makes sure that the folder belongs to the layout it measures. The ir check in ``report.json`` must be ``pass``, and the checksum of the DEF that the run read must equal that of ``CURRENT_DEF``, the final DEF that was written with ``CHECK_ODB``. The power it reports is the sum of the sign-off's instance power table (``power/instances.tsv``), which the analysis was fed with, because a run with ``--only ir`` lists no power check in ``report.json``.
+Before it reads a current, the check makes sure that the folder belongs to the layout it measures. The ir check in ``report.json`` must be ``pass``, and the checksum of the DEF that the run read must equal that of ``CURRENT_DEF``, the final DEF that was written with ``CHECK_ODB``. An ECO's sign-off run reads two DEF files, the ECO layout and the released one as its frozen start; ``CURRENT_START_DEF`` names the start, which must be among them, and the other must match ``CURRENT_DEF`` (``make eco-check-current`` sets both). The check cannot tell the two roles apart by itself: given the two DEF files the other way round, it passes on a run of the ECO layout; it was seen to fail on a start that the run did not read, and on an ECO run without ``CURRENT_START_DEF`` (two DEF inputs). The power it reports is the sum of the sign-off's instance power table (``power/instances.tsv``), which the analysis was fed with, because a run with ``--only ir`` lists no power check in ``report.json``.
 
 The current files hold no widths. The layout tool writes the VDD and VSS shapes of ``CHECK_ODB`` to ``current/shapes.csv``: the special wires, every via array with its cut count and enclosures, and the supply pins of every cell and SRAM. The check places each resistor on these shapes:
 

@@ -75,8 +75,10 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def read_run(folder, def_file):
-    """Status of the sign-off's ir check, the power it solved for, and its layout."""
+def read_run(folder, def_file, start_def=None):
+    """Status of the sign-off's ir check, the power it solved for, and its layout.
+    An ECO's run also reads the released layout as its frozen start, which
+    start_def names; the other DEF input is the layout of the analysis."""
     path = os.path.join(folder, "report.json")
     try:
         with open(path) as handle:
@@ -88,8 +90,12 @@ def read_run(folder, def_file):
     if ir_status != "pass":
         fail(f"the sign-off's ir check in {path} is '{ir_status}', not 'pass'")
     layouts = [name for name in inputs if name.endswith(".def")]
+    if start_def is not None:
+        if os.path.normpath(start_def) not in [os.path.normpath(name) for name in layouts]:
+            fail(f"{path} lists no frozen start {start_def} among its DEF inputs")
+        layouts = [name for name in layouts if os.path.normpath(name) != os.path.normpath(start_def)]
     if len(layouts) != 1:
-        fail(f"{path} lists {len(layouts)} DEF inputs")
+        fail(f"{path} lists {len(layouts)} DEF inputs" + (f" besides {start_def}" if start_def else ""))
     if inputs[layouts[0]] != sha256(def_file):
         fail(f"the sign-off run in {folder} read another {layouts[0]} than {def_file}")
 
@@ -293,6 +299,7 @@ def main():
     parser.add_argument("--ir", required=True, help="output folder of a sign-off run with the ir check")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="DEF that the sign-off run read")
+    parser.add_argument("--start-def", help="an ECO's frozen start, which its sign-off run also reads")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--dump", required=True, help="layout tool command that runs check_current.tcl")
     parser.add_argument("--work", required=True)
@@ -305,7 +312,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     limits = read_limits(args.limits)
-    power_mw, workload = read_run(args.ir, args.def_file)
+    power_mw, workload = read_run(args.ir, args.def_file, args.start_def)
     print(f"current: {workload}, from {args.ir}")
     shapes = dump_shapes(args.dump, os.path.join(args.work, "shapes.csv"), args.odb)
 
