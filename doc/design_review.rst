@@ -177,7 +177,7 @@ A reading of the routed block against the plan found three more faults. None eas
 Review of the release 1.1 change
 --------------------------------
 
-The beam-quality alarm of release 1.1 and the plan to add it as an ECO on the released layout were reviewed by one reviewer who had no part in the change. The review read the requirements, the plan, the interface description, the specification, the integration notes, and the report unit and register file RTL as built. Nothing was run for it. The fixes are now in the interface description and in the specification (SSB verifier specification, Release 1.1 ECO). Each status names the run that covered the finding on ECO layout X18, the last one (run record R9).
+The beam-quality alarm of release 1.1 and the plan to add it as an ECO on the released layout were reviewed by one reviewer who had no part in the change. The review read the requirements, the plan, the interface description, the specification, the integration notes, and the report unit and register file RTL as built. Nothing was run for it. The fixes are now in the interface description and in the specification (SSB verifier specification, Release 1.1 ECO). Each status names the run that covered the finding on ECO layout X21, the one released (run record R9).
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +200,19 @@ The beam-quality alarm of release 1.1 and the plan to add it as an ECO on the re
      - serious
      - New flops keep the clocking that the patched synthesis gives them, so a flop with ungated siblings stays ungated. Every transfer between the clocks keeps at least 0.10 ns of hold slack at the fast corner by the project's own script, and the integration notes give the allowance again from the ECO's run.
      - The project's cross-clock hold script on the ECO layout, seen to fail on a bad input, and the clock table of the integration notes
-     - 0.103 ns core to cfg and 0.185 ns cfg to core on X18 with the fast corner's hand-off parasitics (0.102 and 0.169 ns on F12). It fails with a raised allowance and with missing parasitics. The first layout that met every other target left 0.095 ns, which led to the rule that a clock leaf of registers with under 0.15 ns of hold takes no new sink
+     - 0.104 ns core to cfg and 0.180 ns cfg to core on X21 with the fast corner's hand-off parasitics (0.102 and 0.169 ns on F12; 0.103 and 0.185 ns on X18). It fails with a raised allowance and with missing parasitics. The first layout that met every other target left 0.095 ns, which led to the rule that a clock leaf of registers with under 0.15 ns of hold takes no new sink
    * - E3
      - The ECO had no target of its own that could fail. Its counts were only recorded, so an ECO that rebuilt the whole register file or rerouted hundreds of released nets would have passed.
      - minor
      - The ECO's own sign-off configuration sets goals: no released cell moved, and maxima on cells added, cells removed and nets rerouted. The maxima are set from the patched synthesis before the first ECO layout and are not raised after it.
      - Whole sign-off of ``ssbv_eco1``, with its frozen table and goals
-     - ``frozen`` passes on X14, X17 and X18 (no released cell moved, 389 removed cells listed), and the goals held in the record run on X14 (R9). The maxima were set after the first three ECO layouts had been seen, not before the first
+     - ``frozen`` passes on X14, X17, X18 and X21 (no released cell moved, 389 removed cells listed), and the goals held in the record runs on X14 and X21 (R9). The maxima were set after the first three ECO layouts had been seen, not before the first
    * - E4
      - New ``clk_cfg`` flops stitched by location can join a ``clk_core`` chain that has no lockup latch, which the floorplan check fails. Placed behind the latch of chain 15 they would need a second latch.
      - minor
      - New ``clk_cfg`` flops join chain 15 ahead of its lockup latch, and new ``clk_core`` flops join the other chains.
      - Floorplan and scan check, and scan shift through every chain of the ECO netlist
-     - Both pass on X18: 16 chains of 1,497 to 1,500 flops, the 10 new ``clk_cfg`` flops in chain 15 ahead of its last released register-side flop, one lockup latch. On X17 the scan shift broke two chains, since some new flops took their scan enable from a net that carries its complement
+     - Both pass on X21: 16 chains of 1,497 to 1,500 flops, the 10 new ``clk_cfg`` flops in chain 15 ahead of its last released register-side flop, one lockup latch. On X17 the scan shift broke two chains, since some new flops took their scan enable from a net that carries its complement
    * - E5
      - With the register table only in the patch, the committed interface description would still describe release 1.0 (SLVERR at 0x02C, ID revision 0x01) while the block handed off answers otherwise.
      - minor

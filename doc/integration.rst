@@ -6,14 +6,15 @@ Integrating the SSB verifier
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interface of the SSB verifier, Registers), made as a functional ECO on the released layout (SSB verifier specification, Release 1.1 ECO). Its layout is ECO layout X18 of run record R9, built from F12 by ``make eco``, and ``make eco-handoff`` builds its hand-off set in ``build/handoff_eco1`` with the same files, checks and manifest as release 1.0's. Release 1.1 is not signed off: the clock skew, clock slew and trunk rule of the new clock leaves miss their limits (R9), and chip assembly should not take the set until they are closed. For chip assembly:
+Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interface of the SSB verifier, Registers), made as a functional ECO on the released layout (SSB verifier specification, Release 1.1 ECO). Its layout is ECO layout X21 of run record R9, built from F12 by ``make eco``, and ``make eco-handoff`` builds its hand-off set in ``build/handoff_eco1`` with the same files, checks and manifest as release 1.0's. The sign-off state of release 1.1 is in run record R9 and the README. For chip assembly:
 
-- The pins, their order, the outline and the power grid are release 1.0's (sign-off check ``frozen`` on X18: pins, pin order, outline and the placement of every released cell unchanged). The abstracts of the two releases differ only in the antenna figures of 22 pins whose nets inside the block were routed again: ``cfg_rdata[0]`` to ``cfg_rdata[9]``, ``cfg_arvalid``, ``cfg_awaddr[1]``, ``cfg_wdata[0]``, ``cfg_wdata[1]``, ``cfg_wdata[9]``, ``cfg_wdata[17]``, ``cfg_wdata[21]``, ``cfg_wdata[25]``, ``cfg_wdata[27]``, ``cfg_wdata[29]``, ``cfg_wstrb[1]`` and ``scan_mode``. The parent's antenna check must read the new abstract.
+- The pins, their order, the outline and the power grid are release 1.0's (sign-off check ``frozen`` on X21: pins, pin order, outline and the placement of every released cell unchanged). The abstracts of the two releases have the same pins, shapes and obstructions and differ only in the antenna figures of 22 pins whose nets inside the block were routed again: ``cfg_rdata[0]`` to ``cfg_rdata[9]``, ``cfg_arvalid``, ``cfg_awaddr[1]``, ``cfg_wdata[0]``, ``cfg_wdata[1]``, ``cfg_wdata[9]``, ``cfg_wdata[17]``, ``cfg_wdata[21]``, ``cfg_wdata[25]``, ``cfg_wdata[27]``, ``cfg_wdata[29]``, ``cfg_wstrb[1]`` and ``scan_mode`` (comparison of the two hand-off sets' LEF). The parent's antenna check must read the new abstract.
 - Software sees ID revision 0x02, EVM_LIMIT at 0x02C, SNAP_ALARMS at 0x11C, IRQ bit 5 and the worst EVM code in SNAP_BEAM bits 31:24. No port and no record field changed.
 - Chain 15 holds 1,498 flops and the others 1,497 to 1,500, so a pattern load takes 1,500 shift cycles.
-- The clock-pin allowance stands at 0.10 ns. On X18, with the hand-off parasitics of the fast corner, the block's transfers between the clocks leave 0.103 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.core_in_reset``) and 0.185 ns when it arrives earlier (cfg to core hold at ``u_regs.stat_rd``), against 0.102 ns and 0.169 ns on F12 (cross-clock hold check, R9).
+- The clock-pin allowance stands at 0.10 ns. On X21, with the hand-off parasitics of the fast corner, the block's transfers between the clocks leave 0.104 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.core_in_reset``) and 0.180 ns when it arrives earlier (cfg to core hold at ``u_regs.bank_addr[6]``), against 0.102 ns and 0.169 ns on F12 (cross-clock hold check, R9).
+- The new sinks load some released clock nets, so 1,042 released registers see the clock more than 0.05 ns later than on F12 at the slow corner, by up to 0.15 ns (R9). The block's own timing and every clock limit hold; the port groups below show what reaches the pins.
 
-The port timing changed by at most 0.15 ns in the groups below, and every sampled port still meets its budget in the parent's view (hand-off check of X18: 150 paths, the views within 4.0 ps of the block's own timing). The table gives each group's worst slack through the views of each release and the largest change of any sampled port, in the functional mode.
+The port timing changed by at most 0.15 ns in the groups below, and every sampled port still meets its budget in the parent's view (hand-off check of X21: 150 paths, the views within 4.1 ps of the block's own timing). The table gives each group's worst slack through the views of each release and the largest change of any sampled port, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -29,46 +30,46 @@ The port timing changed by at most 0.15 ns in the groups below, and every sample
      - fast
      - hold
      - 0.116 ns
-     - 0.128 ns
-     - +0.013 ns (``cfg_arvalid``)
+     - 0.123 ns
+     - +0.009 ns (``cfg_arvalid``)
    * - ``cfg_*`` outputs
      - fast
      - hold
      - 0.031 ns
-     - 0.017 ns
-     - +0.035 ns (``cfg_rdata[0]``)
+     - 0.022 ns
+     - +0.040 ns (``cfg_rdata[0]``)
    * - ``cfg_*`` outputs
      - slow
      - setup
      - 7.213 ns
-     - 7.112 ns
+     - 7.111 ns
      - -0.144 ns (``cfg_rdata[0]``)
    * - ``obs_*`` inputs
      - slow
      - setup
      - 2.428 ns
-     - 2.413 ns
-     - -0.015 ns (``obs_tvalid``)
+     - 2.420 ns
+     - -0.008 ns (``obs_tvalid``)
    * - ``obs_*`` inputs
      - fast
      - hold
      - 0.133 ns
-     - 0.138 ns
-     - +0.004 ns (``obs_tdata[31]``)
+     - 0.136 ns
+     - +0.002 ns (``obs_tdata[0]``)
    * - East outputs
      - slow
      - setup
      - 0.980 ns
-     - 0.959 ns
-     - -0.043 ns (``pss_tvalid``)
+     - 0.956 ns
+     - -0.024 ns (``fwd_tvalid``)
    * - East outputs
      - fast
      - hold
      - 0.145 ns
-     - 0.138 ns
-     - +0.013 ns (``pss_tvalid``)
+     - 0.147 ns
+     - +0.005 ns (``fwd_tvalid``)
 
-The slacks are the parent's view, so the ``cfg_*`` outputs' hold carries the lost reconvergence credit (Port timing through the views). Release 1.0's figures here are from the hand-off check of F12 in the working copy, which repeats hand-off run H3. ``make eco-handoff-compare`` writes the whole comparison, every corner and both modes, to ``build/ssbv_eco1/checks/releases.txt``.
+In the shift mode the scan inputs' hold at the slow corner fell by up to 0.092 ns (``scan_in[15]``, 0.327 to 0.235 ns) and stays positive at every corner (0.070 ns at the fast one). The slacks are the parent's view, so the ``cfg_*`` outputs' hold carries the lost reconvergence credit (Port timing through the views). Release 1.0's figures here are from the hand-off check of F12 in the working copy, which repeats hand-off run H3. ``make eco-handoff-compare`` writes the whole comparison, every corner and both modes, to ``build/ssbv_eco1/checks/releases.txt``.
 
 The hand-off set
 ----------------
@@ -421,7 +422,7 @@ Known misses and weaknesses
 
 The block carries these items, which concern its parent:
 
-- Release 1.1 (ECO layout X18) misses its clock limits: skew over both trees of 1.104 ns at the slow corner, 0.461 ns of slew at 9 clock pins of new gated flops, 104 register clock pins over the sign-off's 150 ps at the typical corner, and 5 trunk nets off the trunk rule. The port registers' skew is within the sign-off's limits (at most 0.166 ns in the functional mode). It is not signed off (run record R9).
+- In release 1.1 (ECO layout X21), 1,042 released registers see the clock more than 0.05 ns later than on F12 at the slow corner, by up to 0.15 ns, below the clock nets that took the new sinks; the clock skew over both trees is 0.536 ns there, within the plan's 0.6 ns, and the new ``clk_cfg`` leaves sit on few nets, one of them 894 um from its flops (run record R9).
 - The kit's extra DRC rules do not run in a release run of the sign-off at this size. They were started on their own on flow runs F6 and F12 and ran to the end on neither, so the released layout has not been checked against them (run record R8).
 - The grid current check reads one workload run at the typical corner, averaged, against the 125 C limits. Peak and RMS currents are not checked.
 - The two-cycle rule for the 512x64 SRAMs is checked by assertions inside the block, and the capture two cycles after the read only through the decoded results.

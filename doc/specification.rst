@@ -273,7 +273,7 @@ The ECO is one scripted stage, ``make eco``. It starts from the released final d
 
 1. The patched RTL is synthesized with the release's synthesis script, with register names kept.
 2. The new netlist is compared with the released one register by register. Synthesis of the patched RTL restructures logic all over the block, so the comparison takes three steps. A register whose fan-in cone has the same structure in both netlists (buffers, inverter pairs and the choice between NAND and AND cells aside) is unchanged. The others are simulated on 4,096 random patterns with their cut points shared, and a difference there marks a changed register. Those that agree are proved equal by a SAT proof of their cones where a cone has up to 150 cells, and the larger ones (arithmetic in the lanes, the FFT and the decoder, whose RTL did not change) rest on the simulation and on the equivalence check of the final netlist. The fan-in cones of the changed and added registers are then copied into the database, reusing every released net whose cone matches, and cells left without a load are removed. Every other cell and net stays as it is.
-3. The new cells are placed in the free sites nearest their drivers and loads, with every released cell locked. New flops are scan flops and keep the clocking that the patched synthesis gives them. A flop whose siblings are ungated (IRQ_STATUS and the event hold flops) stays ungated and takes a new leaf buffer on the nearest branch of its clock's ungated tree with room under the kit's fanout limit of eight. A gated group hangs from a new gate on such a leaf. Where the released design already has a gate with the group's enable (the snapshot registers, which all load at a sweep close), the new gate takes that gate's enable, one gate for every eight flops, because two new sinks on each released snapshot leaf slowed those leaves enough to break hold from the live counts by up to 0.18 ns in the first ECO layouts. No branch takes a new leaf where a register below it has under 0.15 ns of hold on the released layout or captures a transfer between the clocks, so that the released registers keep their hold and the clock-pin allowance stands. The new leaves sit higher in the tree than the released ones, which is why the skew and slew of release 1.1 miss their limits (Figures). New ``clk_cfg`` flops join scan chain 15 ahead of ``scan_lockup_15``, and new ``clk_core`` flops join the other chains, so that the 16 chains stay within 10% and the lockup latch stays the only one.
+3. The new cells are placed in the free sites nearest their drivers and loads, with every released cell locked. New flops are scan flops and keep the clocking that the patched synthesis gives them. New sinks join the released clock tree at its lowest level, where its registers and gates are clocked, so that they see the clock when their neighbours do. A flop whose siblings are ungated (IRQ_STATUS and the event hold flops, EVM_LIMIT, the alarm counts) stays ungated: it takes a released net that clocks registers within 50 um, with room under the kit's fanout limit of eight, a clock slew under 0.13 ns at the slow corner and an arrival within 0.05 ns of the registers around it, or else shares a new leaf buffer with up to seven neighbours. A gated group hangs from a new gate, which drives a buffer at the group's centre, so that four or eight flops spread over up to 200 um keep a sharp edge. Where the released design already has a gate with the group's enable (the snapshot registers, which all load at a sweep close), the new gate takes that gate's enable, one gate for every eight flops, because two new sinks on each released snapshot leaf slowed those leaves enough to break hold from the live counts by up to 0.18 ns in the first ECO layouts. Each new leaf buffer and gate takes the net, among the nets that clock registers or gates and the branch nets just above them, whose arrival plus the measured delay down to its flops comes nearest to the median arrival of the released registers within 150 um, preferring nets within 80 um. No net takes a new sink where a register below it has under 0.15 ns of hold on the released layout or captures a transfer between the clocks, so that the released registers keep their hold and the clock-pin allowance stands, and no branch net driven by a buffer of drive 1 or 2 takes one, since a long new wire there delays every register below it. The net between a new gate and its buffer is a trunk and takes the trunk rule. New ``clk_cfg`` flops join scan chain 15 ahead of ``scan_lockup_15``, and new ``clk_core`` flops join the other chains, so that the 16 chains stay within 10% and the lockup latch stays the only one.
 4. The new and changed nets are routed, antennas and timing are repaired on those nets alone, the rows are filled again, and the netlist, parasitics, DEF and GDS are written.
 
 IRQ_STATUS[5] must not go behind a clock gate. A drive-1 gate would clock it about 0.1 ns after its ungated siblings at the fast corner, and the tightest ``clk_core`` to ``clk_cfg`` hold leaves only 0.102 ns on flow run F12 (hand-off run H3). That margin is what lets chip assembly leave 0.10 ns between the clock pins (review finding E2).
@@ -293,7 +293,7 @@ The three maxima are sized from the cones of the patched synthesis before the fi
 Figures
 ~~~~~~~
 
-The figures are those of ECO layout X18 (run record R9), on the release's floorplan and power grid.
+The figures are those of ECO layout X21 (run record R9), on the release's floorplan and power grid.
 
 .. list-table::
    :header-rows: 1
@@ -306,15 +306,19 @@ The figures are those of ECO layout X18 (run record R9), on the release's floorp
    * - Cells planned from the patched cones (with 24 new clock gates and 173 ties)
      - 1,357
    * - Cells added by the stage, removed, moved
-     - 2,274 (29 new clock leaf buffers, 893 by repair), 389, 0
+     - 2,258 (22 new clock leaf buffers, 24 buffers after the new gates, 861 by repair), 389, 0
    * - Nets changed by the stage
-     - 3,362 (2,474 before repair)
+     - 3,361 (2,506 before repair)
    * - Scan chains
      - 1,497 to 1,500 flops
    * - Cross-clock hold at the fast corner, hand-off parasitics
-     - 0.103 ns core to cfg, 0.185 ns cfg to core
-   * - Clock skew and slew at the slow corner (own clock check)
-     - 1.104 ns and 0.461 ns, over the plan's 0.6 ns and the grade's 0.4 ns
+     - 0.104 ns core to cfg, 0.180 ns cfg to core
+   * - Clock skew over both trees and the macros (own clock check)
+     - 0.536 ns at the slow corner, within the plan's 0.6 ns (0.479 ns on F12)
+   * - Clock slew (own clock check; sign-off's register clock slew at the typical corner)
+     - 0.268 ns at the slow corner, within the grade's 0.4 ns; 146.7 ps, within 150 ps
+   * - Released registers clocked later than on F12
+     - 1,042 by more than 0.05 ns at the slow corner, by up to 0.15 ns, below the clock nets that took new sinks
 
 The sign-off's figures of the ECO layout (slack, power, nets rerouted) are in run record R9.
 
