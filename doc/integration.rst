@@ -6,7 +6,7 @@ Integrating the SSB verifier
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interface of the SSB verifier, Registers), made as a functional ECO on the released layout (SSB verifier specification, Release 1.1 ECO). Its layout is ECO layout X21 of run record R9, built from F12 by ``make eco``, and ``make eco-handoff`` builds its hand-off set in ``build/handoff_eco1`` with the same files, checks and manifest as release 1.0's. The sign-off state of release 1.1 is in run record R9 and the README. For chip assembly:
+Release 1.1 is release 1.0 with the beam-quality alarm (ID revision 0x02, Interface of the SSB verifier, Registers), made as a functional ECO on the released layout (SSB verifier specification, Release 1.1 ECO). Its layout is ECO layout X21 of run record R9, built from F12 by ``make eco``, and ``make eco-handoff`` builds its hand-off set in ``build/handoff_eco1`` with the same files, checks and manifest as release 1.0's. Release 1.1 is signed off: the release runs of ``ssbv`` and ``ssbv_eco1`` gave SIGNOFF PASS from a clean clone (sign-off run E7, run record R9). For chip assembly:
 
 - The pins, their order, the outline and the power grid are release 1.0's (sign-off check ``frozen`` on X21: pins, pin order, outline and the placement of every released cell unchanged). The abstracts of the two releases have the same pins, shapes and obstructions and differ only in the antenna figures of 22 pins whose nets inside the block were routed again: ``cfg_rdata[0]`` to ``cfg_rdata[9]``, ``cfg_arvalid``, ``cfg_awaddr[1]``, ``cfg_wdata[0]``, ``cfg_wdata[1]``, ``cfg_wdata[9]``, ``cfg_wdata[17]``, ``cfg_wdata[21]``, ``cfg_wdata[25]``, ``cfg_wdata[27]``, ``cfg_wdata[29]``, ``cfg_wstrb[1]`` and ``scan_mode`` (comparison of the two hand-off sets' LEF). The parent's antenna check must read the new abstract.
 - Software sees ID revision 0x02, EVM_LIMIT at 0x02C, SNAP_ALARMS at 0x11C, IRQ bit 5 and the worst EVM code in SNAP_BEAM bits 31:24. No port and no record field changed.

@@ -1,7 +1,7 @@
 R9: release 1.1, the beam-quality alarm as ECO eco1 on flow run F12
 ===================================================================
 
-Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X18, built at 8 threads from the scripts of commit 2c942c8. Release 1.0 rebuilds as before (its stage inputs did not change).
+Release 1.1 adds the beam-quality alarm (ID revision 0x02) to the released layout of flow run F12 as a functional ECO. ``make eco`` applies ``eco/eco1/eco1.patch`` to a copy of the RTL, testbench and model, synthesizes the copy with the release's script, plans the change against the released netlist and runs one stage, ``flow/eco.tcl``, on ``build/ssbv/6_final.odb``. The layout described here is ECO layout X21, built at 8 threads from the scripts of commit 773b12c (``make eco`` repeats it byte for byte: the DEF and netlist of the side build and of ``build/ssbv_eco1`` are identical). Release 1.0 rebuilds as before (its stage inputs did not change).
 
 The plan
 --------
@@ -20,26 +20,33 @@ The cones of the 39 changed and 172 new registers are copied from the patched ne
 The stage
 ---------
 
-The stage copies the cones, rewires the data pins of the changed registers and removes the 389 released cells that then drive nothing. It takes the fillers out, puts each new cell at the centre of its neighbours and relaxes the new gates among themselves, so that the EVM_LIMIT compare gathers between its two ends. Each new clock gate and its flops gather at the flops' centre. The detailed placer then places only the new cells while every released cell is held FIRM. Clocking follows the patched synthesis. New ungated flops (EVM_LIMIT, IRQ_STATUS[5], IRQ_ENABLE[5], the event hold, the alarm counts) and the new gates take one of 29 new leaf buffers, each on the nearest branch net of their clock's ungated tree that drives fewer than eight buffers (the kit's fanout limit), and placed at its first sink. No branch takes a new leaf where a register below it has under 0.15 ns of hold on the released layout or captures a transfer between the clocks. The snapshot registers' group gets new gates with the enable of the released snapshot gate, one gate for every eight flops. Scan enables come from the nearest net with room that carries scan_en itself. The 10 new ``clk_cfg`` flops enter chain 15 ahead of its lockup latch and the 162 new ``clk_core`` flops the other chains, in 15 groups by position. Repair works on the new cells and nets alone, with every released cell and untouched net held, to 0.3 ns of setup and 0.2 ns of hold on global routes. The rows are filled again, which gives back every filler whose gap the change left alone under its old name, and the changed nets are routed.
+The stage copies the cones, rewires the data pins of the changed registers and removes the 389 released cells that then drive nothing. It takes the fillers out, puts each new cell at the centre of its neighbours and relaxes the new gates among themselves, so that the EVM_LIMIT compare gathers between its two ends. Each new clock gate and its flops gather at the flops' centre. The detailed placer then places only the new cells while every released cell is held FIRM.
+
+Clocking follows the patched synthesis, and new sinks join the released tree at its lowest level. An ungated new flop (EVM_LIMIT, IRQ_STATUS[5], IRQ_ENABLE[5], the event hold, the alarm counts) takes a released net within 50 um that clocks registers, has room under the kit's fanout limit of eight, a slow-corner slew under 0.13 ns and an arrival within 0.05 ns of the registers around it; on X21 one flop found one, and the other 47 share 22 new leaf buffers. Each of the 24 new gates drives a new buffer (drive 4 for four flops, 8 for eight) at its flops' centre. The 22 leaf buffers and 24 gates then each take a net with room among the nets that clock registers or gates and the branch nets just above them. The chosen net is the one whose arrival, plus the delay down to the flops, comes nearest to the median arrival of the released registers within 150 um, at a cost of 0.03 ns for each 60 um of distance, within 80 um where a net there misses by 0.1 ns or less, and further only where none does. The delay is taken as 0.20 ns for a buffer and 0.45 ns for a gate and its buffer at first, then measured on the placed netlist, and a cell more than 0.05 ns from its target takes another net, in up to four rounds. Branch nets driven by a buffer of drive 1 or 2 take no new sink. No net takes a new sink where a register below it has under 0.15 ns of hold on the released layout or captures a transfer between the clocks. The net from each new gate to its buffer carries the trunk rule, and every new clock net is marked as a clock net, so that the router keeps it on the clock layers. The snapshot registers' group gets new gates with the enable of the released snapshot gate, one gate for every eight flops. Scan enables come from the nearest net with room that carries scan_en itself. The 10 new ``clk_cfg`` flops enter chain 15 ahead of its lockup latch and the 162 new ``clk_core`` flops the other chains, in 15 groups by position. Repair works on the new cells and nets alone, with every released cell and untouched net held, to 0.3 ns of setup and 0.2 ns of hold on global routes. The rows are filled again, which gives back every filler whose gap the change left alone under its old name, and the changed nets are routed.
 
 .. code-block:: text
 
    eco: 2521 clock nets protected
    eco: 1357 cells added, 389 removed
    eco: released cells moved 0
-   eco: 114 clk_core and 7 clk_cfg branch nets and 1920 scan enable nets with room
-   eco: 29 new leaf buffers
-   eco: 225 clock nets take new sinks
+   eco: clk_core: 550 sink and last branch nets with room
+   eco: clk_cfg: 10 sink and last branch nets with room
+   eco: 1 new flops on released leaves, 22 new leaf buffers for the others
+   eco: 46 new clock sink cells, 20 more than 0.05 ns from their target before routing
    scan: 16 chains, 1497 to 1500 flops
-   eco: repair added 893 cells
+   eco: repair added 861 cells
    eco: 5 new cells without loads after repair removed
    [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 0.524
-   worst slack min 0.066
+   worst slack max 0.557
+   worst slack min 0.069
+   clock: insertion 2.378 ns, skew over both trees and macros 0.536 ns
+   clock: worst register clock slew 0.185 ns, 0 pins over 0.2 ns
+
+Before routing, 20 of the 46 sink cells stay more than 0.05 ns from their target, from 0.24 ns early (``eco1_clockgate_3``, on a branch net 93 um away) to 0.38 ns late (``eco1_clockbuf_6``), where no net with room served better within reach. The ``clk_cfg`` leaves have few nets to choose from (10 with room), since most of that tree leads to registers that capture a transfer between the clocks, and one of them, ``eco1_clockbuf_5``, hangs on a branch net 894 um away, the nearest with room. After routing, at the slow corner, the new registers see the clock at 1.955 to 2.309 ns (``clk_core``) and 2.169 to 2.378 ns (``clk_cfg``, the latest ``u_regs.evm_limit[7]``), and the released ones at 1.842 to 2.331 ns and 2.167 to 2.352 ns, against 1.842 to 2.319 ns and up to 2.338 ns on F12 (clock arrivals read from X21's parasitics with the clock check's setup). At the typical corner the worst register clock slew is 0.143 ns on released registers and 0.069 ns on new ones. At global route, before repair, the worst setup slack reads -9.724 ns: the new cones are placed but not yet buffered, and repair brings it to +0.557 ns.
 
 .. image:: images/eco1_cells.png
 
-New cells of the patched cones and registers are yellow and repair cells orange, over the released cells in dark grey. The register file's additions sit at the north edge, the alarm counts and worst-EVM registers beside the report unit in the south-east, and the EVM_LIMIT compare between them.
+ECO layout X21: new cells of the patched cones, the new registers and the new clock buffers are yellow (1,397) and repair cells orange (861), over the released cells in dark grey (picture of ``make build/ssbv_eco1/6_final_eco.png``). The register file's additions sit at the north edge, the alarm counts and worst-EVM registers beside the report unit in the south-east, and the EVM_LIMIT compare between them.
 
 How the stage got there
 -----------------------
@@ -97,8 +104,17 @@ How the stage got there
      - Cross-clock hold 0.104 and 0.184 ns. E3 failed ``clocks``: 116 register clock pins over 150 ps at the typical corner (new sinks on long wires from upper tree nets). The scan shift broke chains 2 and 7, because some new flops took their scan enable from nets that carry its complement
      - New leaf buffers at the sinks; scan enables only from nets that carry scan_en
    * - X18
-     - Scan shift through every chain, cross-clock hold 0.103 and 0.185 ns; own clock check: skew 1.104 ns and slew 0.461 ns at the slow corner, and 5 new clock nets without the trunk rule
-     - Open (below)
+     - Scan shift through every chain, cross-clock hold 0.103 and 0.185 ns; own clock check: skew 1.104 ns and slew 0.461 ns at the slow corner, and 5 new clock nets without the trunk rule. The new leaves hung on branch nets up to four levels above the released leaves (their registers clocked at 1.474 ns against the released 1.840 ns and more), the new gates of drive 1 drove four to eight flops spread over up to 200 um, and a released leaf under a branch net that took a new sink arrived 0.28 ns later than on F12
+     - New sinks at the tree's lowest level with arrivals matched to the registers around them, a buffer after each new gate, the trunk rule and clock layers on new clock nets
+   * - X19 (side build)
+     - Skew 0.627 ns at the slow corner (flow's clock report), slew and trunks within their limits: a gate on ``clknet_8_8__f_clk_core``, a branch net driven by a buffer of drive 1, made the registers below it up to 0.29 ns later than on F12; most ungated new flops found no released net with room near them and fell back on leaf buffers on upper branches
+     - No new sink on a branch net driven by a buffer of drive 1 or 2; sink nets include those that clock gates; new leaf buffers matched in arrival like the gates; parents within 80 um
+   * - X20 (side build)
+     - Own clock and trunk checks pass: skew 0.577 ns at the slow corner, 0.374 ns typical. Two new gates with no good net within 80 um arrived 0.24 ns after the registers around them (2.419 ns)
+     - A net up to 160 um away where the best within 80 um misses by over 0.1 ns; further steps of 160 and 320 um before looking anywhere
+   * - X21
+     - Own clock check passes at every corner and mode (skew 0.536 ns slow, 0.331 ns typical; slew 0.268 ns slow), trunk check passes on 4,256 nets, cross-clock hold 0.104 and 0.180 ns
+     - Release 1.1 candidate (below)
 
 ECO figures
 -----------
@@ -109,25 +125,43 @@ ECO figures
 
    * - Figure
      - Released (F12)
-     - ECO layout X18
+     - ECO layout X21
    * - Cells in the layout
      - 368,279 with fillers
-     - 389 removed, 2,274 added by the stage (1,357 planned, 29 leaf buffers, 893 repair, 5 swept)
+     - 389 removed, 2,258 added (sign-off record run E6): 1,357 planned, 22 new leaf buffers, 24 buffers after the new gates, 861 by repair, 5 swept again
    * - Released cells moved or resized
      -
-     - 0 and 0 (sign-off ``frozen``)
+     - 0 and 0 (sign-off ``frozen``, E6)
    * - Nets rerouted
      -
-     - 5,510 (sign-off ``frozen``); 3,362 of them changed by the stage, the rest moved by the router
+     - 5,552 (sign-off ``frozen``, E6); 3,361 of them changed by the stage, the rest moved by the router
    * - Scan chains
      - 1,488 to 1,489
      - 1,497 to 1,500; scan shift passes through all 16
    * - Setup and hold, flow's own timing
      - +0.557 ns, +0.100 ns
-     - +0.524 ns, +0.066 ns
+     - +0.557 ns, +0.069 ns
+   * - Setup and hold, sign-off
+     - +0.491 ns, +0.045 ns (run 4b)
+     - +0.462 ns (func, slow), +0.042 ns (fast) (E6)
+   * - Clock skew over both trees and macros, own clock check
+     - 0.479 ns slow
+     - 0.536 ns slow, 0.331 ns typical, 0.252 ns fast
+   * - Clock slew, own clock check, and register clock slew at the typical corner, sign-off
+     - 0.266 ns; 147 ps
+     - 0.268 ns; 146.7 ps at a released register (E6)
    * - Cross-clock hold at the fast corner, hand-off parasitics
      - 0.102 ns core to cfg, 0.169 ns cfg to core
-     - 0.103 ns, 0.185 ns (cross-hold check)
+     - 0.104 ns, 0.180 ns (cross-hold check)
+   * - Power on the workload, typical corner
+     - 156.8 mW (run 4b)
+     - 157.5 mW (E6)
+   * - Static IR drop
+     - 0.077% (run 5)
+     - 0.077% (E6)
+   * - Grid current, highest use of the derated limit
+     -
+     - VDD 23.6%, VSS 28.0%, both on Metal1 (current check on E6's analysis)
    * - Router violations
      - 0
      - 0
@@ -137,12 +171,12 @@ The goals of the ECO's configuration were set from the bounds of the plan of lay
 Worst paths through the new logic
 ---------------------------------
 
-On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X18 are released ones again.
+On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X18 and X21 are released ones again.
 
 Sign-off
 --------
 
-Four sign-off runs of ``signoff/ssbv_eco1.toml`` were made, on three layouts.
+Sign-off runs of ``signoff/ssbv_eco1.toml`` were made on four layouts.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +206,30 @@ Four sign-off runs of ``signoff/ssbv_eco1.toml`` were made, on three layouts.
      - X18
      - ``--only clocks,electrical,slack,frozen,goals,routing,antenna,placement,size -j 8``
      - slack (+0.464 ns setup, +0.033 ns hold at the fast corner), electrical, frozen, routing, placement, antenna and size passed; ``clocks`` failed: 104 register clock pins over 150 ps at the typical corner, worst 299.1 ps at ``u_report.snap_beam_worst[57]``; the ECO's goals held (2,274 cells added, 389 removed, 0 moved, 5,510 nets rerouted), and the bench goals had no figures in a partial run
+   * - E6
+     - X21
+     - ``--record --only bench,size,placement,slack,exceptions,constrained,sdc,power,routing,goals,frozen,gatesim,rtl,ir,clocks,electrical,antenna -j 10``
+     - 16 checks passed, gate-level simulation (24 of 24), the RTL comparison, IR drop, power, slack, electrical, frozen and goals among them; ``clocks`` passed all 16 of its own items (register clock slew 146.66 ps at the typical corner, at most 150) and failed only because ``signoff/pending`` still listed it (``nothing fails under the pending row ssbv_eco1:clocks: remove the row``), so the row was removed; 20 figures written to ``runs/signoff.csv`` (setup +0.462 ns, hold +0.042 ns, 157.5 mW, 12.17 m of wire); the ECO's goals held (2,258 cells added, 389 removed, 0 moved, 5,552 nets rerouted)
+   * - E7
+     - X21
+     - ``make -j 2 signoff SIGNOFF_FLAGS="-j 10"`` in a clean clone with an empty home folder: ``signoff run signoff/ssbv_eco1.toml --release -j 10`` after the block's release run
+     - SIGNOFF PASS, 30 passed (lock, rebuilt, levels and faults not applicable): DRC (590 rules of the kit's deck), LVS, gate-level simulation (24 of 24), mutants (28 of 30, control 20 of 20), coverage (99.6% of lines, 99.2% of branches), IR drop, clocks (16 of 16), frozen, goals and the record (22 of 22 against E6's figures) among them
 
 .. code-block:: text
+
+   E6 on X21:
+   PASS  frozen       5 of 5 items passed, 465 s
+   PASS  electrical   19 of 19 items passed, 548 s
+   PASS  slack        30 of 30 items passed, 551 s
+   FAIL  clocks       16 of 17 items passed, 1117 s
+           fail pending/*: nothing fails under the pending row ssbv_eco1:clocks: remove the row
+   PASS  rtl          7 of 7 items passed, 2436 s
+   PASS  power        4 of 4 items passed, 2964 s
+   PASS  routing      6 of 6 items passed, 3150 s
+   PASS  ir           2 of 2 items passed, 4441 s
+   PASS  gatesim      24 of 24 items passed, 4601 s
+   PASS  goals        12 of 12 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
 
    E3 on X17:
    PASS  lvs          11 of 11 items passed, 1582 s
@@ -181,4 +237,29 @@ Four sign-off runs of ``signoff/ssbv_eco1.toml`` were made, on three layouts.
    FAIL  clocks       14 of 16 items passed, 1803 s
            fail slew/func/typ_1p20V_25C: 336.56 ps (at most 150), u_regs.evm_limit[7]$_DFFE_PP_/CLK; 116 of 23984 pins over
 
-The clock structure of the ECO is the open item of release 1.1. On X18 every new flop and gate hangs on one of 29 new leaf buffers, and the scan chains shift, but the new leaves sit on branch nets that are up to four buffer levels above the released leaves, so their registers see the clock up to 0.6 ns early (1.474 ns at the slow corner against the released registers' 2.0 ns and more), and the skew over both trees is 1.104 ns against the plan's 0.6 ns. The new gates of drive 1 each drive four or eight flops, which gives up to 0.461 ns of slew at the slow corner against the grade's 0.4 ns, and more than the sign-off's 150 ps at the registers at the typical corner. Five new clock nets that drive a gate count as trunks and carry no trunk rule. The fix that follows from these figures: a chain of buffers under each new leaf as deep as the released leaves sit, a buffer after each new gate as the plan asks for a gate beyond about 30 fF, and the trunk rule on new nets that drive a gate or buffer.
+Released registers clocked later
+--------------------------------
+
+New sinks on released nets load them, and the nets above new branches were routed again. At the slow corner, 1,042 released registers (978 on ``clk_core``, 64 on ``clk_cfg``) see the clock more than 0.05 ns later on X21 than on F12, by up to 0.15 ns (``u_fft.u_sss.best``, under ``clknet_leaf_556_clk_core``), and none more than 0.004 ns earlier (arrivals of both layouts read with the clock check's setup at the slow corner and compared register by register). Of the 184 leaf nets of those registers, 140 lie below a net that took a new gate or leaf buffer, 19 of them below ``clknet_leaf_277_clk_core`` with ``eco1_clockgate_0``; the other 44 lie below no new sink, and were moved by the reroute of their own nets or of nets beside them. The released ``clk_cfg`` registers reach 2.352 ns against 2.247 ns on F12, since the new ``clk_cfg`` leaves hang on the few branch nets of that tree with room, one of them 894 um from its flops. Every limit holds with this: skew 0.536 ns against 0.6 ns, the sign-off's slack and clock checks, and the cross-clock hold of the clock-pin allowance. A stage that also judged the delay that a new sink adds to the released registers below it, before choosing a net, would keep them closer to F12; that was not tried.
+
+Release
+-------
+
+``make -j 2 signoff SIGNOFF_FLAGS="-j 10"`` ran in a clean clone of commit 7aa9170 with an empty home folder and ``build/`` linked to a cache folder. It rebuilt F12 and X21 (X21's DEF is byte for byte the working copy's), ran every own check of both layouts and the comparison of the two hand-off sets, and gave SIGNOFF PASS in both release runs, each followed by a passing grid current check with its bad inputs. During the block's run, before the ECO's, the clone was brought to commit 9dc2335 by ``git pull``: that commit adds E6's figures to ``runs/signoff.csv``, which the ECO's release run compares against, the grid current check's handling of the released DEF that an ECO run also reads (without it the check failed on E6 with two DEF inputs), and documents. The whole command took 175 minutes. The lock check is not applicable in a clone outside the project's folder; ``signoff lock`` passes in the project's folder, and so does ``--only lock`` for both configurations.
+
+.. code-block:: text
+
+   SIGNOFF PASS ssbv: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS current: every layer of VDD and VSS within 80% of the LEF limits at 156.8 mW
+   signoff run signoff/ssbv_eco1.toml --release -j 10 --out build/signoff/ssbv_eco1
+   PASS  lvs          11 of 11 items passed, 2434 s
+   PASS  drc          3 of 3 items passed, 4177 s
+   PASS  ir           2 of 2 items passed, 4954 s
+   PASS  gatesim      24 of 24 items passed, 4996 s
+   PASS  mutants      2 of 2 items passed, 5074 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS current: every layer of VDD and VSS within 80% of the LEF limits at 157.5 mW
+
+Not run: the kit's extra DRC rules on any ECO layout (they must run alone and take over two hours; the record and release runs held the machine), and the density check.

@@ -248,5 +248,35 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - not reported
      - 0
      - not kept
-     - R9: release 1.1 candidate, not signed off: own clock check (skew 1.104 ns, slew 0.461 ns) and trunk check fail
+     - R9: own clock check (skew 1.104 ns, slew 0.461 ns) and trunk check fail
+   * - X19
+     - 773b12c (draft)
+     - GDS, side build
+     - +0.557
+     - 0
+     - +0.050
+     - not reported
+     - 0
+     - not kept
+     - R9: a gate on a branch net of drive 1 made released registers 0.29 ns later; skew 0.627 ns (flow's report)
+   * - X20
+     - 773b12c (draft)
+     - GDS, side build, own clock and trunk checks
+     - +0.557
+     - 0
+     - +0.073
+     - not reported
+     - 0
+     - not kept
+     - R9: clock and trunk checks pass, skew 0.577 ns
+   * - X21
+     - 773b12c
+     - GDS, own checks, sign-off runs E6 and E7
+     - +0.557
+     - 0
+     - +0.069
+     - not reported
+     - 0
+     - 3.07
+     - R9: release 1.1, sign-off runs E6 and E7 (SIGNOFF PASS)
 

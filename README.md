@@ -4,75 +4,75 @@
 
 ![Release 1.1: the released layout with the ECO's cells marked](runs/images/eco1_cells.png)
 
-Release 1.1 adds a beam-quality alarm to release 1.0 (ID revision 0x02): EVM_LIMIT, an EVM_ALARM interrupt at each sweep close with alarms, SNAP_ALARMS and each beam's worst EVM code (Interface of the SSB verifier, Registers). It was made as a functional ECO on release 1.0's layout, flow run F12, and the picture is ECO layout X18, at 0.5 pixel per um: released cells in dark grey, SRAMs in grey, pins in white, the cells of the patched cones and new registers yellow and the cells that repair added for them orange (run record R9). Release 1.0's unit picture is `doc/layout.png`.
+Release 1.1 adds a beam-quality alarm to release 1.0 (ID revision 0x02): EVM_LIMIT, an EVM_ALARM interrupt at each sweep close with alarms, SNAP_ALARMS and each beam's worst EVM code (Interface of the SSB verifier, Registers). It was made as a functional ECO on release 1.0's layout, flow run F12, and the picture is ECO layout X21, at 0.5 pixel per um: released cells in dark grey, SRAMs in grey, pins in white, the cells of the patched cones, new registers and new clock buffers yellow and the cells that repair added for them orange (run record R9). Release 1.0's unit picture is `doc/layout.png`.
 
-**Release 1.1 is not signed off.** The ECO layout X17, from commit 3d1a1fe's scripts, passed 22 checks of a whole sign-off run with the release bars (run E3: LVS, power, equivalence, electrical, slack, frozen, coverage among them) and failed `clocks`: 116 register clock pins over the sign-off's 150 ps at the typical corner. X17's scan shift was also broken on two chains. ECO layout X18, from commit 2c942c8's scripts, fixes the scan enables and every scan chain shifts, but its new clock leaves sit high in the tree: the project's clock check fails on skew (1.104 ns at the slow corner, against 0.6 ns) and slew (0.461 ns on 9 pins, against 0.4 ns), and the trunk check on 5 new clock nets without the trunk rule. No whole sign-off ran on X18, and `make signoff` did not run in a clean clone. Every other own check of X18 passes (run record R9). Release 1.0 (commit 71ba79c) stays signed off.
+**Release 1.1 is signed off (SIGNOFF PASS) at commit 9dc2335.** `make -j 2 signoff SIGNOFF_FLAGS="-j 10"` in a clean clone with an empty home folder rebuilt release 1.0's layout F12 and ECO layout X21, passed every own check of both, and gave SIGNOFF PASS in the release runs of `ssbv` (whole sign-off run 6: 29 passed; lock, frozen, rebuilt, levels and faults not applicable) and of `ssbv_eco1` (sign-off run E7: 30 passed; lock, rebuilt, levels and faults not applicable), with the grid current check on each run's IR analysis passing; it took 175 minutes (run record R9). The clone started at commit 7aa9170 and was brought to 9dc2335 by `git pull` during the block's run, before the ECO's: 9dc2335 adds the ECO's recorded figures to `runs/signoff.csv`, the grid current check's handling of the ECO run's second DEF input, and documents. The lock check is not applicable in a clone outside the project's own folder; `signoff lock` and `--only lock` pass in the project's folder for both configurations. The figures below are those of ECO layout X21, built by the stage scripts of commit 773b12c, which 9dc2335 leaves unchanged. Release 1.0 (commit 71ba79c) stays signed off and rebuilds unchanged.
 
-| Target | Specification | Release 1.1 (ECO layout X18 unless the run says X17) | Run |
+| Target | Specification | Release 1.1 (ECO layout X21) | Run |
 |---|---|---|---|
-| Forward latency | exactly 3 cycles | 3 to 3 | sign-off record run E1, bench |
-| PSS report latency | 80 cycles or less | 43 | sign-off record run E1, workload |
-| Hypotheses per window | 18 or more | 18 | sign-off record run E1, workload |
-| Decode time per SSB | 30,000 cycles | 13,780 | sign-off record run E1, workload |
-| Cells | about 103,000 planned (sign-off limit 206,000) | 147,933 synthesized (patched RTL); the released layout's 368,279 cells with fillers, 2,274 added by the ECO stage and 389 removed | ECO stage, X18 |
-| Outline | 6,540,000 um2 or less, aspect 1.8 to 2.2, 62% at the start | release 1.0's: 3,603.84 x 1,806.84 um, 6,511,562 um2, 1.99 | sign-off record run E1 (outline frozen) |
-| Setup, slow corner, late derate 1.113 | 0 or better | +0.464 ns (func), +16.415 ns (shift) | sign-off run E5 (X18, --only) |
-| Hold, every corner and mode | 0 or better | +0.033 ns (fast corner) | sign-off run E5 (X18, --only) |
-| Clock insertion and skew | 3.0 ns, 0.6 ns | 2.578 ns; skew 1.104 ns (slow), 0.691 ns (typical): missed | clock check, X18 |
-| Clock slew | 0.4 ns at every pin, corner and mode | 0.461 ns at 9 pins of new gated flops, slow corner: missed | clock check, X18 |
-| Clock trunks | Metal4 and Metal5 at double width | 5 of 4,236 trunk nets miss (4 new clock nets without the trunk rule, one released trunk with 0.91 um of narrow Metal5): missed | trunk check, X18 |
-| Grid current density | 80% of the LEF limits at 125 C | not run on the ECO layout (no IR analysis of it) | |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, X18 |
-| Static IR drop | 3% per rail | not run on the ECO layout; the grid is release 1.0's (0.077%, run 5) | |
-| DRC and LVS | clean | LVS clean on X17; no router violation on X18; the kit's DRC not run on an ECO layout | whole sign-off run E3 (X17); ECO stage, X18 |
-| Power | reported | 157.8 mW on the workload, typical corner (X14) | sign-off record run E1 |
-| Coverage | 90% of lines and branches | coverage check passed (3 of 3 items) on the patched RTL | whole sign-off run E3 |
-| Mutants | 85% of all, 70% of control | 28 of 30, control 20 of 20, survivors 9 and 25 (a mutants-only run of the patched bench; E3 stopped before its mutants) | testbench run, R9 |
-| Scan chains | 16, within 10%, one lockup latch into clk_core | 16, 1,497 to 1,500 flops, scan shift through all | floorplan check and scan shift, X18 |
-| Cross-clock hold, fast corner | 0.10 ns, the clock-pin allowance | 0.103 ns core to cfg, 0.185 ns cfg to core | cross-clock hold check, X18 |
-| Bench run time | 40 s for all runs | 46.1 s (missed) | sign-off record run E1 |
+| Forward latency | exactly 3 cycles | 3 to 3 | sign-off record run E6, bench |
+| PSS report latency | 80 cycles or less | 43 | E6, workload |
+| Hypotheses per window | 18 or more | 18 | E6, workload |
+| Decode time per SSB | 30,000 cycles | 13,780 | E6, workload |
+| Cells | about 103,000 planned (sign-off limit 206,000) | 147,933 synthesized (patched RTL); the released layout's 368,279 cells with fillers, 2,258 added by the ECO stage and 389 removed | E6 |
+| Outline | 6,540,000 um2 or less, aspect 1.8 to 2.2, 62% at the start | release 1.0's: 3,603.84 x 1,806.84 um, 6,511,562 um2, 1.99 | E6 (outline frozen) |
+| Setup, slow corner, late derate 1.113 | 0 or better | +0.462 ns (func), +16.424 ns (shift) | E6 |
+| Hold, every corner and mode | 0 or better | +0.042 ns (fast corner) | E6 |
+| Clock insertion and skew | 3.0 ns, 0.6 ns | 2.378 ns; skew 0.536 ns (slow), 0.331 ns (typical), 0.252 ns (fast) | clock check, X21 |
+| Clock slew | 0.4 ns at every pin, corner and mode; 150 ps at registers, typical corner (sign-off) | 0.268 ns (slow corner); 146.7 ps at a released register | clock check, X21; E6 |
+| Clock trunks | Metal4 and Metal5 at double width | 4,256 trunk nets on the rule | trunk check, X21 |
+| Grid current density | 80% of the LEF limits at 125 C | VDD 23.6%, VSS 28.0% of the derated limit (Metal1) | current check on E6's IR analysis |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, X21 |
+| Static IR drop | 3% per rail | 0.077% | E6 |
+| DRC and LVS | clean | the kit's DRC deck (590 rules) and LVS clean; the extra DRC rules not run | sign-off run E7 |
+| Power | reported | 157.5 mW on the workload, typical corner | E6 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches (patched RTL) | E7 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), control 20 of 20; survivors 9 and 25 | E7 |
+| Scan chains | 16, within 10%, one lockup latch into clk_core | 16, 1,497 to 1,500 flops, scan shift through all | floorplan check and scan shift, X21 |
+| Cross-clock hold, fast corner | 0.10 ns, the clock-pin allowance | 0.104 ns core to cfg, 0.180 ns cfg to core | cross-clock hold check, X21 |
+| Bench run time | 40 s for all runs | 49 s in E7, 46.1 s in E1 (missed) | E7, E1 |
 
-The ECO's own targets, in `signoff/ssbv_eco1.toml`, stand as follows on X18 (sign-off check `frozen` and goals, run E5). The maxima come from the plan of the patched synthesis; they were set after the first three ECO layouts had been seen, not before the first as the plan asks (R9).
+The ECO's own targets, in `signoff/ssbv_eco1.toml`, stand as follows on X21 (sign-off check `frozen` and goals). The maxima come from the plan of the patched synthesis; they were set after the first three ECO layouts had been seen, not before the first as the plan asks (R9).
 
-| ECO target | Bound | X18 |
+| ECO target | Bound | X21 |
 |---|---|---|
 | Released cells moved | 0 | 0 |
-| Cells added | 2,780 at most | 2,274 |
+| Cells added | 2,780 at most | 2,258 |
 | Cells removed | 788 at most | 389 |
-| Nets rerouted | 7,491 at most | 5,510 |
+| Nets rerouted | 7,491 at most | 5,552 |
 | Pins, pin order, outline, placement of released cells | unchanged | unchanged |
 
-Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5 on flow run F12, in a clean clone with an empty home folder (run record R8). The ECO changed none of the release's RTL, testbench or flow stage inputs, so `make gds` rebuilds F12 as it did in run 5; that rebuild was not repeated in this work.
+Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5 on flow run F12, in a clean clone with an empty home folder (run record R8). The ECO changed none of the release's RTL, testbench or flow stage inputs: the clean clone's `make signoff` rebuilt F12 and passed its release run again (whole sign-off run 6).
 
 ## What is closed and what is open
 
-Closed for release 1.1: the patch of RTL, model and testbench (three new bench tests in the 12 bench runs, mutants 28 of 30 and 20 of 20 with the alarm's mutants caught); the ECO stage from the released database with its plan, register by register, and a layout with no released cell moved; equivalence of the ECO netlist with the patched RTL, and the simulation check of every register against the patched synthesis; the floorplan and scan check, scan shift through all 16 chains, the routed-layout check of both modes, TopMetal2, the cross-clock hold check with its bad input, the four-state run (all on X18; the clock and trunk checks are open, below); the hand-off set of release 1.1 with its port check and the comparison with release 1.0's (Integrating the SSB verifier, Release 1.1); review findings E1 to E5, each with its run (Design review).
+Closed for release 1.1: SIGNOFF PASS in the release runs of both `ssbv` and `ssbv_eco1` from a clean clone (`make signoff`, above); the patch of RTL, model and testbench (three new bench tests in the 12 bench runs, mutants 28 of 30 and 20 of 20 with the alarm's mutants caught); the ECO stage from the released database with its plan, register by register, and a layout with no released cell moved; the clock connection of the new registers (clock skew, clock slew and the trunk rule within their limits on X21, and the sign-off's register clock slew under 150 ps); equivalence of the ECO netlist with the patched RTL, and the simulation check of every register against the patched synthesis; the floorplan and scan check, scan shift through all 16 chains, the routed-layout check of both modes, clocks at every corner and mode, trunks, TopMetal2, the cross-clock hold check with its bad input, the four-state run and the grid current (all on X21); the hand-off set of release 1.1 with its port check and the comparison with release 1.0's (Integrating the SSB verifier, Release 1.1); review findings E1 to E5, each with its run (Design review).
 
 Open:
 
-- Release 1.1 is not signed off. The clock connection of the ECO misses three limits on X18: skew over both trees 1.104 ns at the slow corner and 0.691 ns at the typical one (plan 0.6 ns), slew 0.461 ns at 9 clock pins of new gated flops (grade 0.4 ns), and 5 trunk nets off the trunk rule (4 new clock nets that drive a gate, and 0.91 um of narrow Metal5 on one rerouted released trunk). The new leaf buffers sit on branch nets up to four levels above the released leaves, so their registers are clocked up to 0.6 ns early, and each new gate of drive 1 drives four or eight flops without a buffer. The fix that the figures point to: a chain of buffers under each new leaf as deep as the released leaves, a buffer after each new gate, and the trunk rule on new nets that drive a gate or buffer (run record R9). These items stand in `signoff/pending`.
-- No whole sign-off ran on X18. On X17, whole sign-off run E3 passed 22 checks (LVS, power, equivalence, electrical, slack, frozen, coverage among them) and failed `clocks` (116 register clock pins over 150 ps at the typical corner); IR drop, DRC, the RTL comparison, gate-level simulation, mutants, goals and the record were not reached. On X18, sign-off run E5 (`--only clocks,electrical,slack,frozen,goals,routing,antenna,placement,size`) passed slack, electrical, frozen, routing, placement, antenna and size, and failed `clocks` (104 register clock pins over 150 ps at the typical corner, worst 299 ps); its goals of the ECO held and the others had no figures in a partial run. `make signoff` has not run in a clean clone for release 1.1, nor `make ci` on this commit. `runs/signoff.csv` holds the ECO's figures of X14 (run E1) with the slack of X17 (run E4).
-- The kit's extra DRC rules have not run to the end on any layout, and were not started on an ECO layout: the sign-off runs of the ECO needed the machine's memory, and the rules alone take over two hours (R8, R9). The density check has not run. The grid current and IR drop were not analyzed on an ECO layout.
+- The kit's extra DRC rules have not run to the end on any layout, and did not run on an ECO layout: the record run E6 and the release runs of both designs needed the machine, and the rules, which must run alone, take over two hours (R8, R9). The density check has not run.
+- 1,042 released registers see the clock more than 0.05 ns later on X21 than on F12 at the slow corner, by up to 0.15 ns, below the clock nets that took new sinks; the new `clk_cfg` leaves hang on the few branch nets of that tree with room, one of them 894 um from its flops. Every limit holds with it (R9).
 - The ECO's goals were set from the plan after the first three ECO layouts had been seen, not before the first (R9).
-- 3,051 registers whose cones are over 150 cells were judged unchanged by random simulation and not by a proof in the plan; the equivalence check of the ECO netlist with the patched RTL, which passed on X12 to X18, covers them.
-- The bench takes 46.1 s for its 12 runs (run E1), over the 40 s guideline; three of its runs now hold two tests each. Saturation of the alarm count at 255 is not run (about 11 million cycles), a record in the exact cycle of an EVM_LIMIT write's response is not aimed at, and the alarm tests never start from a random state (test plan).
+- 3,051 registers whose cones are over 150 cells were judged unchanged by random simulation and not by a proof in the plan; the equivalence check of the ECO netlist with the patched RTL, which passed on X12 to X21, covers them.
+- The bench takes 46.1 s for its 12 runs (run E1) and 49 s in E7, over the 40 s guideline; three of its runs now hold two tests each. Saturation of the alarm count at 255 is not run (about 11 million cycles), a record in the exact cycle of an EVM_LIMIT write's response is not aimed at, and the alarm tests never start from a random state (test plan).
+- The grid current check cannot tell an ECO run's two DEF inputs apart by their role; given them the other way round it passes (Post-layout checks).
 - Kept from release 1.0: mutants 9 and 25 survive; the refinement-840 decode failure of an earlier build has no known cause (R6); the silence runs cannot tell the energy floor from the strict limit, and no run decodes with zero reference power; three clock gates drive up to 37.7 fF, over the plan's 30 fF.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count.
+The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit bc65874 with an empty home folder in 15 minutes 46 seconds on this machine (with ECO layout X18's scripts, whose clock and trunk misses it then printed as open).
 
-`make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
+`make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`, and byte for byte the same each time). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
 
-`make signoff` is the release: from a clean checkout it rebuilds the layout and the ECO, runs every check of `make ci` that judges the two layouts and the release-to-release comparison, then the whole sign-off of `ssbv` with the release bars (about an hour and a quarter) and the grid current check on its IR analysis, and last the whole sign-off of `ssbv_eco1` with the release bars and its grid current check. A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`) and `make eco-record` (for `ssbv_eco1`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `LANES=3 make place` builds the smaller variant in `build/ssbv_lanes3`. `build/` may be a link to a cache folder.
+`make -j 2 signoff SIGNOFF_FLAGS="-j 10"` is the release: from a clean checkout it rebuilds the layout, starts the whole sign-off of `ssbv` with the release bars once the layout is built, and beside it runs every check of `make ci` that judges the layout, builds the ECO, runs its checks and compares the two releases' hand-off sets; then the grid current check on the block's IR analysis, the whole sign-off of `ssbv_eco1` with the release bars, and its grid current check. A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`) and `make eco-record` (for `ssbv_eco1`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `LANES=3 make place` builds the smaller variant in `build/ssbv_lanes3`. `build/` may be a link to a cache folder.
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the TopMetal2 check, Yosys for the ECO plan's cone proofs, `patch`, Verilator, Python 3 with NumPy for the stimulus generator, and the IHP SG13G2 PDK in `$PDK_ROOT`. The project's SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`; the hand-off set's resolved SDC files need nothing outside the set.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with clocking, units, budgets, size, RTL freeze, floorplan, clock tree, power grid, constraints and scan
+- `doc/specification.rst`: the plan, with clocking, units, budgets, size, RTL freeze, floorplan, clock tree, power grid, constraints, scan and the release 1.1 ECO
 - `doc/interface.rst`: ports, registers, record formats, resets and where requests meet
-- `doc/integration.rst`: what chip assembly needs: clocks, resets, port budgets, scan, supplies, layers, views and known weaknesses
+- `doc/integration.rst`: what chip assembly needs: clocks, resets, port budgets, scan, supplies, layers, views, release 1.1 and known weaknesses
 - `doc/units.rst`, `doc/search.rst`, `doc/decode_fft.rst`, `doc/decode_pbch.rst`, `doc/registers_detail.rst`: the units
 - `doc/design_review.rst`: the review findings, their tests and the runs that cover them
 - `doc/model.rst`, `doc/testbench.rst`: the stimulus, the reference model and the test plan
