@@ -171,7 +171,7 @@ The goals of the ECO's configuration were set from the bounds of the plan of lay
 Worst paths through the new logic
 ---------------------------------
 
-On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X18 and X21 are released ones again.
+On X7 the worst setup path of the block was a new one, ``u_regs.evm_limit[0]`` to ``u_report.live_alarms[5]`` (+0.032 ns, flow), a ``clk_cfg`` to ``clk_core`` transfer through the 8-bit compare. After relaxation and the 0.3 ns repair margin the flow's worst setup paths on X18 and X21 are released ones again. On X21, the paths through the new cells (every pin of an ``eco1_*`` cell, read with the flow's corners and X21's parasitics in the functional mode) have at least +0.74 ns of setup at the slow corner (``clk_core``: into ``u_report.live_alarms[5]`` and ``[3]``; ``clk_cfg``: +4.44 ns into ``u_regs.cfg_rdata[8]`` from ``u_regs.access_done``) and at least +0.26 ns of hold at the fast corner (``u_regs.event_held[5]`` and ``u_regs.exec_target[2]``), against the block's +0.557 and +0.069 ns.
 
 Sign-off
 --------
