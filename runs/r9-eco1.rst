@@ -262,4 +262,4 @@ Release
    SIGNOFF PASS ssbv_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
    PASS current: every layer of VDD and VSS within 80% of the LEF limits at 157.5 mW
 
-Not run: the kit's extra DRC rules on any ECO layout (they must run alone and take over two hours; the record and release runs held the machine), and the density check.
+The kit's extra DRC rules ran alone on X21 after the release, ``signoff run signoff/ssbv_eco1.toml --only drc -j 10`` (a run that is not a release applies them): the layout's GDS was checked against the database and the rules started in six tiles at 14:30. Tile 1 ended at 14:43 with ``Number of DRC errors for maximum rule set: 0`` (724 s). Tiles 0, 2 and 4 had run 18 minutes and tile 3 six minutes without ending, and tile 5 had not started, when the run was stopped at 14:49 to end the session. The extra rules have therefore still not run to the end on any layout. The density check has not run.

@@ -50,7 +50,7 @@ Closed for release 1.1: SIGNOFF PASS in the release runs of both `ssbv` and `ssb
 
 Open:
 
-- The kit's extra DRC rules have not run to the end on any layout, and did not run on an ECO layout: the record run E6 and the release runs of both designs needed the machine, and the rules, which must run alone, take over two hours (R8, R9). The density check has not run.
+- The kit's extra DRC rules have not run to the end on any layout. On X21 they ran alone for 19 minutes after the release (`--only drc`, 10 jobs): tile 1 of 6 ended with no error (724 s); tiles 0, 2 and 4 ran 18 minutes and tile 3 six without ending, and tile 5 did not start; the run was stopped to end the session (R9). The release runs and record run E6 held the machine before. The density check has not run.
 - 1,042 released registers see the clock more than 0.05 ns later on X21 than on F12 at the slow corner, by up to 0.15 ns, below the clock nets that took new sinks; the new `clk_cfg` leaves hang on the few branch nets of that tree with room, one of them 894 um from its flops. Every limit holds with it (R9).
 - The ECO's goals were set from the plan after the first three ECO layouts had been seen, not before the first (R9).
 - 3,051 registers whose cones are over 150 cells were judged unchanged by random simulation and not by a proof in the plan; the equivalence check of the ECO netlist with the patched RTL, which passed on X12 to X21, covers them.
@@ -60,7 +60,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit bc65874 with an empty home folder in 15 minutes 46 seconds on this machine (with ECO layout X18's scripts, whose clock and trunk misses it then printed as open).
+The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit 07896e4 with an empty home folder in 15 minutes 16 seconds on this machine, with every ECO layout check passing.
 
 `make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`, and byte for byte the same each time). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
 
