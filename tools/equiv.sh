@@ -34,6 +34,7 @@ mapfile -t files < <(json '"\n".join(d["files"] or [])')
 mapfile -t includes < <(json '"\n".join(d["inc"] or [])')
 mapfile -t clocks < <(json '"\n".join(c["port"] for c in d["clocks"])')
 mapfile -t macros < <(json '"\n".join(d["macros"] or [])')
+mapfile -t defines < <(json '"\n".join(f"{k}={v}" for k, v in (d.get("defines") or {}).items())')
 (( ${#files[@]} > 0 )) || fail "design.json lists no RTL files"
 (( ${#clocks[@]} > 0 )) || fail "design.json lists no clocks"
 
@@ -61,6 +62,9 @@ for library in "${libraries[@]}"; do
 done
 for folder in "${includes[@]}"; do
     reference+=(-I "$folder")
+done
+for define in "${defines[@]}"; do
+    reference+=(-D "$define")
 done
 "${reference[@]}" "${files[@]}" > "$work/ref.log" 2>&1 || fail "reference not written, see $work/ref.log"
 [[ -s $work/in/ref.v && -f $work/in/ref.v.boxes ]] || fail "reference incomplete, see $work/ref.log"

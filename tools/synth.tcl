@@ -32,7 +32,12 @@ set includes {}
 foreach folder $::env(RTL_INCLUDES) {
     lappend includes -include $folder
 }
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$includes {*}$::env(RTL_FILES)
+# The design file's defines, the lane count of a derivative among them
+set defines {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$includes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Five points of late derate over the grade's leave room for the wires and
