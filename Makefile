@@ -1,9 +1,10 @@
 DESIGN := ssbv
 TOP := ssbv
 
-# Lanes other than the planned 9 build in a folder of their own
-LANES ?= 9
-BUILD := build/$(DESIGN)$(if $(filter-out 9,$(LANES)),_lanes$(LANES))
+# The level that make builds: the block, or the three-lane derivative with
+# make LEVEL=ssbv_lanes3, each in a folder of its own
+LEVEL ?= $(DESIGN)
+BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
@@ -17,14 +18,31 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1))
+# The design file: the block's, or the one that a derivative's rules write
+# from the released sources and its patches
+DESIGN_FILE := design.json
+ifneq ($(LEVEL),$(DESIGN))
+include derivative.mk
+endif
+
+design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_FILE) $(1) 2> /dev/null)
 RTL_FILES := $(call design_key,files)
 RTL_INCLUDES := $(call design_key,inc)
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_FILE) 2> /dev/null)
+
+# The lane count has one source, the design file's define SSBV_LANES; without
+# it the block has the planned nine lanes. The flow's scripts read it for the
+# macro count and the bank rows.
+ifeq ($(origin LANES),command line)
+$(error LANES comes from the design file's define SSBV_LANES; build the derivative with LEVEL=ssbv_lanes3)
+endif
+LANES := $(or $(patsubst SSBV_LANES=%,%,$(filter SSBV_LANES=%,$(RTL_DEFINES))),9)
 
 SYNTH_SDC := constraints/ssbv_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-export TOP LANES BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC RTL_FILES RTL_INCLUDES
+export TOP LEVEL LANES BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC RTL_FILES RTL_INCLUDES RTL_DEFINES
+export DESIGN_JSON := $(DESIGN_FILE)
 export SYNTH_DIR := $(BUILD)
 
 .PHONY: synth floorplan pdn place cts route finish gds views handoff check-floorplan early pictures clean FORCE
@@ -49,7 +67,7 @@ define stamp
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl tools/tools.mk)
@@ -132,7 +150,7 @@ check-floorplan: $(BUILD)/4_place.odb $(BUILD)/2_floorplan.odb
 
 # Constraints and taps against the locked limits, on the placed layout
 early: $(BUILD)/4_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/4_place.def
 
 clean:
 	rm -rf $(BUILD)

@@ -13,7 +13,7 @@ export EQUIV_THREADS := 4
 
 .PHONY: four-state four-state-netlist equiv scan-shift
 
-four-state: design.json $(RTL_FILES) tb/ssbv_xprop_tb.sv
+four-state: $(DESIGN_FILE) $(RTL_FILES) tb/ssbv_xprop_tb.sv
 	scripts/four_state.sh
 
 four-state-netlist: $(BUILD)/1_synth.v tb/ssbv_xprop_tb.sv

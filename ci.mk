@@ -1,5 +1,5 @@
 # Function checks, early sign-off and the continuous-integration sequence
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: bench function early-check check-route ci signoff signoff-all record
@@ -36,7 +36,7 @@ ci: function early-check check-floorplan gds check-route layout-checks layout-ch
 # starts once the layout is built and the checks run beside it.
 signoff: signoff-all gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 		eco eco-checks eco-handoff-compare
-	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DESIGN)
+	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-check-current
 
@@ -47,7 +47,7 @@ SIGNOFF_FLAGS ?=
 # The layout first, so that the run can share the machine with the other
 # checks when make runs several jobs
 signoff-all: gds
-	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
 
 # A whole run that writes its figures to runs/signoff.csv, after a change that
 # moves them; a release run cannot record

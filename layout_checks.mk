@@ -93,7 +93,7 @@ check-trunks: $(LAYOUT_CHECK_INPUTS)
 # Current density of the supply grid
 current-ir:
 	@mkdir -p $(LAYOUT_CHECKS)
-	@timeout $(CURRENT_IR_TIMEOUT) signoff run signoff/$(DESIGN).toml --only ir --out $(CURRENT_IR) > $(LAYOUT_CHECKS)/current_ir.log 2>&1 \
+	@timeout $(CURRENT_IR_TIMEOUT) signoff run signoff/$(LEVEL).toml --only ir --out $(CURRENT_IR) > $(LAYOUT_CHECKS)/current_ir.log 2>&1 \
 		|| (echo "FAIL current: the sign-off's ir run stopped with exit status $$?, see $(LAYOUT_CHECKS)/current_ir.log"; \
 			tail -3 $(LAYOUT_CHECKS)/current_ir.log; exit 1)
 	@grep -E "^[A-Z/]+ +(power|ir) " $(LAYOUT_CHECKS)/current_ir.log

@@ -36,6 +36,7 @@ else
     (( ${#design[@]} > 0 )) || fail "design.json lists no RTL files"
 fi
 mapfile -t macros < <(design_key macros)
+mapfile -t defines < <(python3 -c 'import json, os; print("\n".join(f"{k}={v}" for k, v in (json.load(open(os.environ.get("DESIGN_JSON", "design.json"))).get("defines") or {}).items()))' | grep .)
 
 # File list
 # The SRAM models are read in their functional form. Kit cells are needed in
@@ -44,6 +45,9 @@ mkdir -p "$work"
 list=$work/files.f
 {
     echo "+define+FUNCTIONAL"
+    for define in "${defines[@]}"; do
+        echo "+define+$define"
+    done
     for folder in "${includes[@]}"; do
         echo "+incdir+$folder"
     done

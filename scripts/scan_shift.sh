@@ -64,9 +64,13 @@ scan_flops=$(grep -c -E '^\s*sg13g2_sdfrbpq?_[0-9]+\s' "$netlist")
 
 # File list
 mapfile -t macros < <(design_key macros)
+mapfile -t defines < <(python3 -c 'import json, os; print("\n".join(f"{k}={v}" for k, v in (json.load(open(os.environ.get("DESIGN_JSON", "design.json"))).get("defines") or {}).items()))' | grep .)
 list=$work/files.f
 {
     echo "+define+FUNCTIONAL"
+    for define in "${defines[@]}"; do
+        echo "+define+$define"
+    done
     echo "$cells/sg13g2_udp.v"
     echo "$cells/sg13g2_stdcell.v"
     echo "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
