@@ -1,18 +1,20 @@
 # Function checks, early sign-off and the continuous-integration sequence
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := build/signoff
+# Output folders of a derivative's runs start with its level's name
+RUN_PREFIX := $(if $(filter $(DESIGN),$(LEVEL)),,$(LEVEL)_)
 
 .PHONY: bench function early-check check-route ci signoff signoff-all record
 
 # Testbench on the RTL, with mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(RUN_PREFIX)bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(RUN_PREFIX)function
 
 early-check: $(BUILD)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)/$(RUN_PREFIX)early
 
 # Routed layout: constraints of both modes, slack, macros, supplies, wires and
 # router violations; a miss fails unless signoff/pending lists it
@@ -26,7 +28,21 @@ check-route: $(BUILD)/6_final.odb
 
 # The whole sequence that every landing runs
 ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
-	eco-bench eco eco-checks
+	eco-bench eco eco-checks cone-proof-test derivative-ci
+
+# The ECO plan's cone proof on small cones, one of them with a gate changed
+.PHONY: cone-proof-test
+cone-proof-test:
+	tests/cone_proof.sh
+
+# The derivative through detailed routing, with its bench, equivalence and
+# own checks; its mutants and coverage run in its whole sign-off
+DERIVATIVE_LEVEL := $(DESIGN)_lanes3
+DERIVATIVE_CHECKS := bench early-check check-floorplan gds check-route layout-checks layout-checks-selftest \
+	cross-hold cross-hold-selftest equiv scan-shift four-state
+.PHONY: derivative-ci derivative-signoff derivative-record
+derivative-ci:
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) $(DERIVATIVE_CHECKS)
 
 # The block's sign-off: the whole sign-off run with the release bars, the
 # project's own checks of the routed layout, which fail on a clock slew over
@@ -39,6 +55,16 @@ signoff: signoff-all gds check-floorplan check-route layout-checks layout-checks
 	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-check-current
+	$(MAKE) --no-print-directory derivative-signoff
+
+# The derivative's whole sign-off with the release bars, its own checks and
+# hand-off set, then the grid current check on the run's IR analysis
+derivative-signoff:
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) signoff-all $(DERIVATIVE_CHECKS:bench=) handoff-check handoff-selftest
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DERIVATIVE_LEVEL)
+
+derivative-record:
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) record
 
 # Every level from a clean checkout, then the whole sign-off with the release
 # bars, which compares its figures with runs/signoff.csv. SIGNOFF_FLAGS may
@@ -52,7 +78,7 @@ signoff-all: gds
 # A whole run that writes its figures to runs/signoff.csv, after a change that
 # moves them; a release run cannot record
 record:
-	signoff run $(SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/record
+	signoff run $(SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(RUN_PREFIX)record
 
 # The ECO's bench, mutants and its whole sign-off with the release bars
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml

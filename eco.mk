@@ -48,7 +48,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
 # Register-by-register comparison with the released synthesis, and the cones
 # to copy into the released layout
 $(ECO_STAMPS)/plan: $(ECO_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.odb FORCE
-	@sha256sum $(ECO_BUILD)/1_synth.v $(RELEASE_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v flow/eco_plan.py > $@.new
+	@sha256sum $(ECO_BUILD)/1_synth.v $(RELEASE_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v flow/eco_plan.py tools/cone_proof.py > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 

@@ -11,6 +11,7 @@ applies to the released database.
 
 import argparse
 import hashlib
+import os
 import random
 import subprocess
 import re
@@ -369,35 +370,37 @@ def write_cones(path, module, netlist, cells, cuts, inputs, ends):
         out.write("endmodule\n")
 
 
+# Proof command, from tools/ unless CONE_PROOF names another
+CONE_PROOF = os.environ.get("CONE_PROOF") or os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                          "..", "tools", "cone_proof.py")
+
+
 def prove(work, liberty):
-    script = f"""read_liberty -ignore_miss_func {liberty}
-read_verilog {work}/released.v
-read_verilog {work}/patched.v
-flatten
-equiv_make released patched equiv
-hierarchy -top equiv
-equiv_simple
-equiv_status
-"""
-    open(f"{work}/prove.ys", "w").write(script)
+    command = [CONE_PROOF, "--golden", f"{work}/released.v", "--candidate", f"{work}/patched.v",
+               "--golden-top", "released", "--candidate-top", "patched", "--liberty", liberty,
+               "--work", work]
     try:
-        result = subprocess.run(["yosys", "-q", "-l", f"{work}/prove.log", f"{work}/prove.ys"],
-                                capture_output=True, text=True, timeout=1800)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
     except subprocess.TimeoutExpired:
-        raise SystemExit("the cone proof timed out after 1800 s")
-    if result.returncode != 0:
+        raise SystemExit("the cone proof timed out after 3600 s")
+    except OSError as error:
+        raise SystemExit(f"the cone proof did not run: {error}")
+    print(result.stdout, end="")
+    if result.returncode not in (0, 1):
         raise SystemExit(f"the cone proof did not run: {result.stderr[-2000:]}")
+
+    # Only outputs proved equal count; those that differ or went undecided stay unproven
     unproven = set()
-    found = None
-    for line in open(f"{work}/prove.log"):
-        match = re.search(r"Found (\d+) \$equiv cells", line)
-        if match:
-            found = int(match.group(1))
-        match = re.search(r"Unproven \$equiv \S+: \\end:(\S+)_gold ", line)
+    for line in result.stdout.splitlines():
+        match = re.fullmatch(r"unproven end:(\S+) (differs|undecided)", line)
         if match:
             unproven.add(match.group(1))
-    if found is None:
+    summary = re.search(r"^cone proof: (\d+) outputs, (\d+) proved equal, (\d+) differ, (\d+) undecided",
+                        result.stdout, re.M)
+    if summary is None:
         raise SystemExit("the cone proof printed no status")
+    if int(summary.group(3)) + int(summary.group(4)) != len(unproven):
+        raise SystemExit("the cone proof listed other outputs than it counted")
     return unproven
 
 

@@ -66,7 +66,7 @@ The test command is `make ci`, which `.ci/run` calls with three targets at a tim
 
 `make -j 2 signoff SIGNOFF_FLAGS="-j 10"` is the release: from a clean checkout it rebuilds the layout, starts the whole sign-off of `ssbv` with the release bars once the layout is built, and beside it runs every check of `make ci` that judges the layout, builds the ECO, runs its checks and compares the two releases' hand-off sets; then the grid current check on the block's IR analysis, the whole sign-off of `ssbv_eco1` with the release bars, and its grid current check. A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`) and `make eco-record` (for `ssbv_eco1`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `LANES=3 make place` builds the smaller variant in `build/ssbv_lanes3`. `build/` may be a link to a cache folder.
 
-The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the TopMetal2 check, Yosys for the ECO plan's cone proofs, `patch`, Verilator, Python 3 with NumPy for the stimulus generator, and the IHP SG13G2 PDK in `$PDK_ROOT`. The project's SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`; the hand-off set's resolved SDC files need nothing outside the set.
+The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the TopMetal2 check, `patch`, Verilator, Python 3 with NumPy for the stimulus generator, and the IHP SG13G2 PDK in `$PDK_ROOT`. The project's SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`; the hand-off set's resolved SDC files need nothing outside the set.
 
 ## Documents
 
