@@ -70,13 +70,13 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl tools/tools.mk)
 
 $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk)
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk)
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/cts.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)

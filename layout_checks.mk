@@ -106,6 +106,35 @@ check-current: $(if $(filter file,$(origin CURRENT_IR)),current-ir)
 check-tm2: $(LAYOUT_CHECK_INPUTS)
 	$(call run_check,$(LAYOUT_CHECKS)/tm2.log,$(PYTHON) scripts/check_tm2.py $(CHECK_GDS) --report $(LAYOUT_CHECKS)/tm2.rpt,tm2)
 
+# Hold between the clocks at the fast corner, against the clock-pin allowance
+# that the integration notes give chip assembly, on the fast corner's hand-off
+# parasitics
+CROSS_HOLD_SPEF := $(LAYOUT_CHECKS)/cross_hold/ssbv_fast_1p32V_m40C.spef
+$(CROSS_HOLD_SPEF): $(CHECK_ODB) scripts/handoff_spef.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_spef.py --corner fast_1p32V_m40C --scale $(CAP_SCALE_fast_1p32V_m40C) $(CHECK_SPEF) $@
+
+.PHONY: cross-hold cross-hold-selftest
+cross-hold: private THREADS = $(CHECK_THREADS)
+cross-hold: $(LAYOUT_CHECK_INPUTS) $(CROSS_HOLD_SPEF)
+	$(call run_check,$(LAYOUT_CHECKS)/cross_hold.log,env CHECK_SPEF=$(CROSS_HOLD_SPEF) $(PNR_RUN) scripts/check_cross_hold.tcl,cross-hold)
+
+cross-hold-selftest: private THREADS = $(CHECK_THREADS)
+cross-hold-selftest: $(LAYOUT_CHECK_INPUTS) $(CROSS_HOLD_SPEF)
+	@mkdir -p $(SELFTEST)
+	@if env CHECK_SPEF=$(CROSS_HOLD_SPEF) CROSS_HOLD_ALLOWANCE=0.5 $(PNR_RUN) scripts/check_cross_hold.tcl \
+			> $(SELFTEST)/cross_hold_allowance.log 2>&1; then \
+		echo "FAIL selftest cross-hold: passed with an allowance of 0.5 ns"; exit 1; fi
+	@grep -q "^FAIL cross-hold clk_" $(SELFTEST)/cross_hold_allowance.log \
+		|| (echo "FAIL selftest cross-hold: no transfer reported under 0.5 ns"; exit 1)
+	@grep -m1 "^FAIL cross-hold clk_" $(SELFTEST)/cross_hold_allowance.log
+	@if env CHECK_SPEF=$(SELFTEST)/missing.spef $(PNR_RUN) scripts/check_cross_hold.tcl \
+			> $(SELFTEST)/cross_hold_missing.log 2>&1; then \
+		echo "FAIL selftest cross-hold: passed without parasitics"; exit 1; fi
+	@grep -q "cannot read $(SELFTEST)/missing.spef" $(SELFTEST)/cross_hold_missing.log \
+		|| (echo "FAIL selftest cross-hold: no message for missing parasitics"; exit 1)
+	@echo "PASS selftest cross-hold: fails on a raised allowance and on missing parasitics"
+
 # Self-test: each check must fail on a layout made bad on purpose, and on a
 # missing input, with the expected message
 SELFTEST := $(LAYOUT_CHECKS)/selftest

@@ -20,14 +20,14 @@ set scan_twin {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# The level's plan: regions, ring arrangement and macro places
+source [file dirname [info script]]/regions.tcl
+
 # Outline
 # Cells are counted with every flop at its scan twin's area and the core is
 # sized for 62% utilization with the macros, about twice as wide as tall. It
-# is never narrower than the ring row with its halos.
+# is never narrower than the level's ring rows with their halos.
 set target_utilization 0.62
-set halo 40.0
-set site_width 0.48
-set row_height 3.78
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,9 +47,9 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 
 set ring_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
-set ring_row [expr {4 * $ring_width + 3 * $halo + 2 * $halo}]
+set ring_fit [expr {$ring_columns * $ring_width + ($ring_columns - 1) * $halo + 2 * $halo}]
 
-set core_width [expr {max(sqrt(2.0 * $core_area), $ring_row)}]
+set core_width [expr {max(sqrt(2.0 * $core_area), $ring_fit)}]
 set core_height [expr {max($core_area / $core_width, $core_width / 2.2)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -64,9 +64,9 @@ initialize_floorplan -site CoreSite \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
     $die_width $die_height $core_width $core_height $cell_area $macro_area]
-puts [format "outline: width %s, 2:1 width %.2f um, ring row %.2f um" \
-    [expr {$ring_row > sqrt(2.0 * $core_area) ? "from the ring row" : "from 2:1"}] \
-    [expr {sqrt(2.0 * $core_area)}] $ring_row]
+puts [format "outline: width %s, 2:1 width %.2f um, ring fit %.2f um (%d columns)" \
+    [expr {$ring_fit > sqrt(2.0 * $core_area) ? "from the ring fit" : "from 2:1"}] \
+    [expr {sqrt(2.0 * $core_area)}] $ring_fit $ring_columns]
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -75,11 +75,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-source [file dirname [info script]]/regions.tcl
-
 # Macros
-# Each macro keeps inside the core and on the placement grid. IHP's SRAM pins
-# lie on the bottom edge in R0, so MX turns them north.
+# The level's plan gives each macro its place. Each keeps inside the core and
+# on the placement grid. IHP's SRAM pins lie on the bottom edge in R0, so MX
+# turns them north.
 proc place {inst x y orient} {
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($::dbu)}]
@@ -92,40 +91,9 @@ proc place {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# Capture ring along the south edge, pins north to the capture strip
-lassign [region ring_row] x0 x1 y0 y1
-set ring_gap [expr {($x1 - $x0 - 4 * $ring_width) / 3}]
-for {set k 0} {$k < 4} {incr k} {
-    set inst [macro RM_IHPSG13_1P_512x64_c2_bm_bist "u_capture.g_ring\[$k\]."]
-    place $inst [expr {$x0 + $k * ($ring_width + $ring_gap)}] $y0 MX
+foreach {inst x y orient} [macro_places] {
+    place $inst $x $y $orient
 }
-
-# Reference banks back to back: the north row faces the north lanes, the south
-# row the south lanes, and the gaps line up in both rows. The rows keep the
-# plan's five columns from the west end at any LANES up to 10, so a smaller
-# build leaves the eastern columns to logic and the broadcast stays short.
-lassign [region bank_rows] x0 x1 y0 y1
-set bank_master [$db findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
-set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
-set columns [expr {max(5, $north_banks)}]
-set bank_gap [expr {($x1 - $x0 - $columns * $bank_width) / ($columns - 1)}]
-set middle [expr {($y0 + $y1) / 2}]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set inst [macro RM_IHPSG13_1P_256x32_c2_bm_bist "g_lane\[$lane\]."]
-    if {$lane < $north_banks} {
-        set x [expr {$x0 + $lane * ($bank_width + $bank_gap)}]
-        place $inst $x [expr {$middle + 1.26}] MX
-    } else {
-        set x [expr {$x0 + ($lane - $north_banks) * ($bank_width + $bank_gap)}]
-        place $inst $x [expr {$middle - 1.26 - $bank_height}] R0
-    }
-}
-
-# Work buffer in the north-east corner, pins south to the FFT
-lassign [region work_buffer] x0 x1 y0 y1
-set inst [macro RM_IHPSG13_1P_512x64_c2_bm_bist "u_fft."]
-place $inst $x0 [expr {$y1 - [[$inst getMaster] getHeight] / double($dbu)}] R0
 
 # Halos and channels
 # Rows are cut 40 um around every macro. A strip of rows narrower than 40 um
@@ -182,11 +150,11 @@ odb::dbBlockage_create $block [expr {[$box xMax] + [um $halo]}] [$box yMin] \
 set west [get_ports {obs_tvalid obs_tdata[*]}]
 set east [get_ports {fwd_tvalid fwd_tdata[*] pss_tvalid pss_tdata[*] rpt_tvalid rpt_tdata[*]}]
 set north [get_ports {cfg_* clk_core clk_cfg rst_core_n rst_cfg_n scan_*}]
-lassign [region front_end] x0 x1 y0 y1
+lassign [region [dict get $pin_regions west]] x0 x1 y0 y1
 set_io_pin_constraint -region left:[expr {int($y0)}]-[expr {int($y1)}] -pin_names $west
-lassign [region east_field] x0 x1 y0 y1
+lassign [region [dict get $pin_regions east]] x0 x1 y0 y1
 set_io_pin_constraint -region right:[expr {int($y0)}]-[expr {int($y1)}] -pin_names $east
-lassign [region register_pins] x0 x1 y0 y1
+lassign [region [dict get $pin_regions north]] x0 x1 y0 y1
 set_io_pin_constraint -region top:[expr {int($x0)}]-[expr {int($x1)}] -pin_names $north
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 

@@ -39,14 +39,57 @@ set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
 set die_area [expr {$die_width * $die_height}]
 set aspect [expr {$die_width / $die_height}]
-# The RTL freeze outline, 6,508,090 um2, with 0.5% for resynthesis
-check outline_area [expr {$die_area <= 6.54e6}] [format "die %.2f x %.2f um, %.0f um2 (at most 6,540,000)" $die_width $die_height $die_area]
+
+# The level's die area bound, the maximum of its locked die_area_um2 goal
+proc die_area_bound {path} {
+    set input [open $path]
+    set text [read $input]
+    close $input
+    # Each table header closes the table before it, and one more closes the last
+    set lines [split $text "\n"]
+    lappend lines {[end]}
+    set bounds {}
+    set goal 0
+    set figure ""
+    set maximum ""
+    foreach line $lines {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {[string match {\[*} $line]} {
+            if {$figure eq "die_area_um2" && $maximum ne ""} {
+                lappend bounds $maximum
+            }
+            set goal [expr {$line eq {[[goal]]}}]
+            set figure ""
+            set maximum ""
+        } elseif {$goal && [regexp {^figure\s*=\s*"([^"]*)"$} $line -> name]} {
+            set figure $name
+        } elseif {$goal && [regexp {^max\s*=\s*([0-9.eE+]+)$} $line -> value]} {
+            set maximum $value
+        }
+    }
+    if {[llength $bounds] != 1 || ![string is double -strict [lindex $bounds 0]]} {
+        error "[llength $bounds] die_area_um2 maxima in $path"
+    }
+    return [lindex $bounds 0]
+}
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "(LEVEL not set)"}]
+set limits signoff/$level.limits.toml
+if {[catch {die_area_bound $limits} bound]} {
+    check outline_area 0 [format "die %.2f x %.2f um, %.0f um2, no bound: %s" $die_width $die_height $die_area $bound]
+} else {
+    check outline_area [expr {$die_area <= $bound}] [format "die %.2f x %.2f um, %.0f um2 (at most %.0f, %s)" $die_width $die_height $die_area $bound $limits]
+}
 check aspect [expr {$aspect >= 1.8 && $aspect <= 2.2}] [format "width over height %.2f (1.8 to 2.2, long axis east-west)" $aspect]
 
+# The ring's rows with their halos, as the level's plan arranges them
 set ring_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set halo 40.0
-set ring_row [expr {4 * [$ring_master getWidth] / $dbu + 5 * $halo}]
-check ring_row_width [expr {$core_width >= $ring_row}] [format "core %.0f um wide, ring row with halos %.0f um" $core_width $ring_row]
+if {[catch {source flow/regions.tcl} message] || ![info exists ring_columns]} {
+    check ring_fit 0 "no ring arrangement for $level: $message"
+} else {
+    set ring_fit [expr {$ring_columns * [$ring_master getWidth] / $dbu + ($ring_columns + 1) * $halo}]
+    check ring_fit [expr {$core_width >= $ring_fit}] [format "core %.2f um wide, %d ring macros a row with halos %.2f um" $core_width $ring_columns $ring_fit]
+}
 
 # Starting utilization, from the floorplan after the scan swap
 set used 0.0
@@ -74,7 +117,11 @@ foreach inst [$block getInsts] {
     }
 }
 # One bank a lane, four ring macros and the work buffer
-set expected [expr {$::env(LANES) + 5}]
+if {[info exists ::env(LANES)] && [string is integer -strict $::env(LANES)]} {
+    set expected [expr {$::env(LANES) + 5}]
+} else {
+    set expected "unknown, LANES not set"
+}
 check macro_count [expr {[llength $macros] == $expected}] "[llength $macros] macros ($expected)"
 set turned [lmap inst $macros { expr {[$inst getOrient] in {R0 MX} ? [continue] : [$inst getName]} }]
 check macro_orientation [expr {[llength $turned] == 0}] "not R0 or MX: [llength $turned] $turned"

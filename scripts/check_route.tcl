@@ -100,7 +100,13 @@ if {$mode eq "func"} {
         }
         lappend boxes $box
     }
-    check macros [expr {[llength $boxes] == 14 && [llength $bad] == 0}] "[llength $boxes] macros, [llength $bad] misplaced $bad"
+    # One bank a lane, four ring macros and the work buffer
+    if {[info exists ::env(LANES)] && [string is integer -strict $::env(LANES)]} {
+        set expected [expr {$::env(LANES) + 5}]
+    } else {
+        set expected "unknown, LANES not set"
+    }
+    check macros [expr {[llength $boxes] == $expected && [llength $bad] == 0}] "[llength $boxes] macros ($expected), [llength $bad] misplaced $bad"
 
     # Supplies: every power and ground pin of every cell and macro on its net
     set unconnected {}
