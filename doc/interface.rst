@@ -164,6 +164,8 @@ Registers are 32 bits wide at word addresses. Reserved bits read as zero and ign
 
 In release 1.1 the revision field of ID reads 0x02. The fields marked "from revision 0x02" belong to the beam-quality alarm that this release adds. In release 1.0 (revision 0x01) those bits read 0, and the addresses 0x02C and 0x11C are not listed.
 
+Release 1.2 is the three-lane derivative ``ssbv_lanes3`` of release 1.1, with the same registers and revision 0x02. Its ID reads 0x55B7_0203. The search step in STATUS[7:4] and SNAP_MISSING[17:16] moves only in the derivative, because the nine-lane block has one step, and the fields read 0 there.
+
 Registers marked *core* are served by the core domain. While the core is in reset every access to them, pending or new, completes with SLVERR, and a write has no effect.
 
 .. list-table::
@@ -194,7 +196,7 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - STATUS
      - RO
      - 
-     - [0] CORE_RESET. [1] SEARCHING. [2] DECODING. [3] ALIGNED. [7:4] search step. [15:8] low bits of the sweep count
+     - [0] CORE_RESET. [1] SEARCHING. [2] DECODING. [3] ALIGNED. [7:4] search step, the N_ID2 that the lanes search where there are three steps (Search steps). [15:8] low bits of the sweep count
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -269,7 +271,7 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - SNAP_MISSING
      - RO, core
      - 0
-     - [7:0] expected beams with no record in the last sweep. [15:8] beams with a record whose CRC failed
+     - [7:0] expected beams with no record in the last sweep. [15:8] beams with a record whose CRC failed. [17:16] search step of the last sweep, 0 where there is one step
    * - 0x110
      - SNAP_DROPS
      - RO, core
@@ -301,7 +303,14 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - 0
      - Beam *b*, last record: [9:0] N_ID, [31:16] timing
 
-The ratio SNAP_CORRELATIONS / SNAP_WINDOWS is the number of hypotheses tested per window, 18 at LANES = 9.
+The ratio SNAP_CORRELATIONS / SNAP_WINDOWS is the number of hypotheses tested per window, 18 at LANES = 9 and 6 at LANES = 3.
+
+Search steps
+~~~~~~~~~~~~
+
+The nine-lane block tests all 18 hypotheses in every window. The three-lane derivative tests six, so it searches in three steps, and step *t* covers N_ID2 = *t* at all six frequency bins. A core reset starts the search in step 0. When a sweep closes, the step advances (2 wraps to 0) only if the closing sweep had no record, that is, if its SNAP_RECORDS reads 0. Once the unit's own cell is found, the search therefore stays on its N_ID2, and every sweep reports its beams. After the first sweep without a record it moves on, so a lost cell is found again within three sweeps.
+
+The rule holds for every close, by the timer or by SWEEP_CLOSE, also while the search is stopped and for a close that comes with STATS_CLEAR in one CMD write. STATS_CLEAR alone never moves the step. It does clear the live record count, so a sweep in which every record came before a STATS_CLEAR counts as a sweep without a record. SNAP_MISSING[17:16] gives the step that the closed sweep searched, and STATUS[7:4] the step now in force. A beam missing in a step that does not cover its N_ID2 is missing because it was not searched. Software that wants a given N_ID2 searched can write SWEEP_CLOSE with the search stopped until STATUS[7:4] shows it, because every sweep closed that way has no record.
 
 Beam-quality alarm
 ~~~~~~~~~~~~~~~~~~

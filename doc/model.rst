@@ -22,8 +22,10 @@ The testbench uses the model through package ``ssbv_model_pkg`` and its class ``
      - SEARCH_EN from this core cycle on. Pass the cycle in which the CTRL write is accepted
    * - ``set_threshold(int thr)``, ``set_span(int span)``
      - THRESHOLD and SPAN, clamped as the registers clamp them
-   * - ``set_step(int step)`` (added)
+   * - ``set_step(int step)`` (added; replaced by ``close_sweep`` in the derivative)
      - Search step for LANES other than 9, from the next window on
+   * - ``close_sweep(bit had_records, longint first, longint last)`` (derivative)
+     - A sweep closes between these two cycles. The model records the snapshot's step and advances the step only if the sweep had no record
    * - ``core_reset(longint cycle)``
      - The core entered reset in this cycle. Numbering restarts at the next pushed sample
    * - ``push_obs(longint cycle, logic [31:0] data)``

@@ -48,7 +48,7 @@ Sweeps and statistics
 
 The sweep timer counts window samples (HB2 outputs) while the search runs and holds while it is stopped. Enabling the search restarts the count and clears STATUS.ALIGNED. The first trigger of the peak tracker after that, or after REALIGN, sets the count to the age of the peak's window plus SWEEP_GUARD. A sweep closes at the window sample that brings the count to SWEEP_PERIOD, so with the reset values a sweep aligned to a peak in window *n* closes when window sample *n* + 38,336 arrives. If the count is already at or past SWEEP_PERIOD, for example after SWEEP_PERIOD is lowered, the sweep closes at the next window sample.
 
-A close takes effect one core cycle after the timer or SWEEP_CLOSE asks for it, and STATS_CLEAR likewise one core cycle after its strobe. A SWEEP_CLOSE that arrives in the cycle of a timer close, or in the cycle after it, gives one sweep. A record, window or other counted event in the closing cycle counts in the new sweep. Every close advances the search step, also while the search is stopped.
+A close takes effect one core cycle after the timer or SWEEP_CLOSE asks for it, and STATS_CLEAR likewise one core cycle after its strobe. A SWEEP_CLOSE that arrives in the cycle of a timer close, or in the cycle after it, gives one sweep. A record, window or other counted event in the closing cycle counts in the new sweep. With three search steps (the three-lane derivative), a close advances the step only if the closing sweep had no record, also while the search is stopped, and it decides with the same live record count that it copies to SNAP_RECORDS. So a record in the closing cycle, which counts in the new sweep, does not hold the step. The close copies the step in force to SNAP_MISSING[17:16] before it advances. A core reset sets the step and that field to 0, and the field then reads 0 until the first close. A window takes the step in force when its job starts, so a window in flight at a close finishes in its old step.
 
 STATS_CLEAR clears the live counts and the sweep count (SNAP_SWEEPS and STATUS bits 15:8). It leaves the snapshot registers as they are. A CMD write with both SWEEP_CLOSE and STATS_CLEAR closes the sweep first and then clears, so the snapshot holds the closed sweep and SNAP_SWEEPS reads 0.
 

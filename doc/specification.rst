@@ -94,7 +94,7 @@ The lane schedule keeps within the PSS report budget. Words 0 to 30 (taps 0 to 1
 Hypotheses
 ~~~~~~~~~~
 
-There are 18 hypotheses, *h* = 6 N_ID2 + *b* for N_ID2 = 0 to 2 and bin *b* = 0 to 5. The search runs in steps, ceil(18 / (2 LANES)) of them (one at LANES = 9, three at LANES = 3). In step *t*, lane *L* tests hypotheses *h* = 2 (*t* LANES + *L*) + *r* with its rotation slot 2\ *t* + *r*, for *r* = 0 and 1. A lane whose *h* is 18 or more is idle in that step, and its clock gate is closed. The step advances when a sweep closes, so at LANES = 3 every hypothesis is tested once every three sweeps. Software loads each slot with the matching reference.
+There are 18 hypotheses, *h* = 6 N_ID2 + *b* for N_ID2 = 0 to 2 and bin *b* = 0 to 5. The search runs in steps, ceil(18 / (2 LANES)) of them (one at LANES = 9, three at LANES = 3). In step *t*, lane *L* tests hypotheses *h* = 2 (*t* LANES + *L*) + *r* with its rotation slot 2\ *t* + *r*, for *r* = 0 and 1. A lane whose *h* is 18 or more is idle in that step, and its clock gate is closed. Software loads each slot with the matching reference. The nine-lane block has one step. How the three-lane derivative moves between its steps is given in Release 1.2 derivative.
 
 Peak tracker
 ~~~~~~~~~~~~
@@ -179,7 +179,7 @@ Report and statistics
 
 ``ssbv_report`` assembles the record and sends it east from a register at the east pins. It counts records, CRC passes and EVM per beam, searched windows, completed correlations, dropped peaks and overruns for the current sweep.
 
-A sweep is closed by a timer, so that a missing beam or a silent transmitter is still reported. The timer counts window samples while the search runs and closes a sweep every SWEEP_PERIOD samples. It starts unaligned when the search is enabled. At the first peak after that, it is set so that the sweep opened SWEEP_GUARD windows before the peak's window, and it is then aligned until REALIGN or the next enable. When a sweep closes, the counts are copied to the snapshot registers, the expected beams of BEAM_MASK without a record are marked missing, the live counts are cleared, the search step advances and SWEEP_DONE is raised. SWEEP_CLOSE closes a sweep at once in the same way.
+A sweep is closed by a timer, so that a missing beam or a silent transmitter is still reported. The timer counts window samples while the search runs and closes a sweep every SWEEP_PERIOD samples. It starts unaligned when the search is enabled. At the first peak after that, it is set so that the sweep opened SWEEP_GUARD windows before the peak's window, and it is then aligned until REALIGN or the next enable. When a sweep closes, the counts are copied to the snapshot registers, the expected beams of BEAM_MASK without a record are marked missing, the live counts are cleared, the search step advances where there is more than one step and the sweep had no record, and SWEEP_DONE is raised. SWEEP_CLOSE closes a sweep at once in the same way.
 
 Release 1.1 (ID revision 0x02) adds the beam-quality alarm. The unit compares the EVM code of every record whose CRC passed with EVM_LIMIT, which comes straight from the register file as THRESHOLD does for the peak tracker, and a code above the limit is an alarm. For the open sweep it counts the alarms, marks the beams that had one and keeps each beam's worst passing EVM code. The close copies these with the other counts and raises EVM_ALARM together with SWEEP_DONE when the closed sweep had an alarm, so the event always matches the snapshot. The register file gains EVM_LIMIT, SNAP_ALARMS, IRQ bit 5 and the worst EVM in SNAP_BEAM\ *b*, as the interface description gives them.
 
@@ -272,7 +272,7 @@ Steps
 The ECO is one scripted stage, ``make eco``. It starts from the released final database ``build/ssbv/6_final.odb`` of flow run F12 and writes to ``build/ssbv_eco1``.
 
 1. The patched RTL is synthesized with the release's synthesis script, with register names kept.
-2. The new netlist is compared with the released one register by register. Synthesis of the patched RTL restructures logic all over the block, so the comparison takes three steps. A register whose fan-in cone has the same structure in both netlists (buffers, inverter pairs and the choice between NAND and AND cells aside) is unchanged. The others are simulated on 4,096 random patterns with their cut points shared, and a difference there marks a changed register. Those that agree are proved equal by a SAT proof of their cones where a cone has up to 150 cells, and the larger ones (arithmetic in the lanes, the FFT and the decoder, whose RTL did not change) rest on the simulation and on the equivalence check of the final netlist. The fan-in cones of the changed and added registers are then copied into the database, reusing every released net whose cone matches, and cells left without a load are removed. Every other cell and net stays as it is.
+2. The new netlist is compared with the released one register by register. Synthesis of the patched RTL restructures logic all over the block, so the comparison takes three steps. A register whose fan-in cone has the same structure in both netlists (buffers, inverter pairs and the choice between NAND and AND cells aside) is unchanged. The others are simulated on 4,096 random patterns with their cut points shared, and a difference there marks a changed register. Those that agree are proved equal by the equivalence checker on their cones where a cone has up to 150 cells, and the larger ones (arithmetic in the lanes, the FFT and the decoder, whose RTL did not change) rest on the simulation and on the equivalence check of the final netlist. The fan-in cones of the changed and added registers are then copied into the database, reusing every released net whose cone matches, and cells left without a load are removed. Every other cell and net stays as it is.
 3. The new cells are placed in the free sites nearest their drivers and loads, with every released cell locked. New flops are scan flops and keep the clocking that the patched synthesis gives them. New sinks join the released clock tree at its lowest level, where its registers and gates are clocked, so that they see the clock when their neighbours do. A flop whose siblings are ungated (IRQ_STATUS and the event hold flops, EVM_LIMIT, the alarm counts) stays ungated: it takes a released net that clocks registers within 50 um, with room under the kit's fanout limit of eight, a clock slew under 0.13 ns at the slow corner and an arrival within 0.05 ns of the registers around it, or else shares a new leaf buffer with up to seven neighbours. A gated group hangs from a new gate, which drives a buffer at the group's centre, so that four or eight flops spread over up to 200 um keep a sharp edge. Where the released design already has a gate with the group's enable (the snapshot registers, which all load at a sweep close), the new gate takes that gate's enable, one gate for every eight flops, because two new sinks on each released snapshot leaf slowed those leaves enough to break hold from the live counts by up to 0.18 ns in the first ECO layouts. Each new leaf buffer and gate takes the net, among the nets that clock registers or gates and the branch nets just above them, whose arrival plus the measured delay down to its flops comes nearest to the median arrival of the released registers within 150 um, preferring nets within 80 um. No net takes a new sink where a register below it has under 0.15 ns of hold on the released layout or captures a transfer between the clocks, so that the released registers keep their hold and the clock-pin allowance stands, and no branch net driven by a buffer of drive 1 or 2 takes one, since a long new wire there delays every register below it. The net between a new gate and its buffer is a trunk and takes the trunk rule. New ``clk_cfg`` flops join scan chain 15 ahead of ``scan_lockup_15``, and new ``clk_core`` flops join the other chains, so that the 16 chains stay within 10% and the lockup latch stays the only one.
 4. The new and changed nets are routed, antennas and timing are repaired on those nets alone, the rows are filled again, and the netlist, parasitics, DEF and GDS are written.
 
@@ -321,6 +321,52 @@ The figures are those of ECO layout X21 (run record R9), on the release's floorp
      - 1,042 by more than 0.05 ns at the slow corner, by up to 0.15 ns, below the clock nets that took new sinks
 
 The sign-off's figures of the ECO layout (slack, power, nets rerouted) are in run record R9.
+
+Release 1.2 derivative
+----------------------
+
+A second radio unit, for small cells, needs the same monitor at a lower cost and accepts a search that takes three SSB periods. Release 1.2 is ``ssbv_lanes3``, release 1.1's function with three lanes instead of nine. It is a new layout with its own outline, not an ECO. An ECO keeps the released outline, pins and every released cell, so six lanes and their banks would stay on the die, and the cost is the reason for the derivative. The requirements allow 3 to 12 lanes. Its ID reads 0x55B7_0203 (revision 0x02, three lanes).
+
+Search in three steps
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane still tests one N_ID2 at two frequency offsets, so a window gets 6 of the 18 hypotheses, and step *t* covers N_ID2 = *t* at all six bins (Hypotheses). A core reset starts the search in step 0. A sweep close advances the step only if the closing sweep had no record. Once the unit's own cell is found, the search stays on its N_ID2 and every sweep reports every beam. After the first sweep without a record it moves on, so it finds the cell again within three sweeps. If every close advanced the step, a healthy unit would report every beam missing on two sweeps in three, and a real loss or alarm would be seen only every third sweep (design review finding D2). The close decides with the live record count that it copies to SNAP_RECORDS, so the step and the snapshot agree. A record that arrives after its sweep has closed, from a peak late in the sweep, counts in the next sweep and holds the next step for one sweep. The next sweep without a record then moves the search on. The close copies the step to SNAP_MISSING[17:16], so software can tell a beam that was searched and missing from one whose N_ID2 was not searched. At LANES = 9 there is one step and the field reads 0. The rules that software sees are in the interface description (Interface of the SSB verifier, Search steps).
+
+Sources
+~~~~~~~
+
+The derivative is built from the released sources. Make copies the released RTL, testbench and model to ``build/ssbv_lanes3/src``, applies the ``eco1`` patch and then the derivative's patch ``derivative/lanes3.patch``, and writes the derivative's design file, which sets the define ``SSBV_LANES`` to 3. The lane count has this one source. The top takes its ``LANES`` parameter from the define, and synthesis, the sign-off bench, equivalence, the four-state run and the scan shift read the design file's defines, so nothing overrides a parameter. The patch holds the step rule and the snapshot field of the report unit, the define, and the testbench and model changes for three steps. Without the define the patched RTL has nine lanes and one step, and the rule and field change nothing.
+
+We keep the derivative's changes in a patch because releases 1.0 and 1.1 must keep rebuilding byte for byte. The released sources do not change, so the synthesis of the block and of the ECO reads the same files. The synthesis and equivalence scripts now pass the design file's defines instead of a ``LANES`` parameter, and after that change both synthesized netlists were byte for byte as before (sha256 47f2d3a2 for the block and 0df5b8a7 for the ECO), so no later stage of either release reruns. The floorplan script and checks take the macro count, the ring's fit and the outline bound from the level being built.
+
+Size, memories and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at LANES = 3 gives 96,489 cells, of which 18,755 are registers, and 1.97 mm2 of standard cells with every flop at the scan-flop area. The eight macros take 898,977 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Instances
+     - Macro
+     - Area
+   * - Banks of lanes 0 to 2
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 3 x 49,489 um2
+   * - Capture ring, four macros
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4 x 150,102 um2
+   * - Work buffer
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 150,102 um2
+
+At 62% starting utilization the cells and macros need a core of about 4.62 mm2, 3,040 x 1,520 um at 2:1. The released ring row (3,338 um with its halos) is wider than that, so the derivative stands the ring as a block of two rows of two macros in the south of the core. The lower row is in MX with its pins north, the upper row in R0 with its pins south, and the channel between them holds the ring's write and read pipeline. The block is 2 x 784.48 + 3 x 40 = 1,689 um wide with its halos. The three banks keep the block's arrangement, banks 0 and 1 in the north row facing north and bank 2 under bank 0 facing south, with their lanes against them and gaps of at least 40 um between columns. The work buffer stays in the north-east corner.
+
+What chip assembly sees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, their edges, clocks, modes, constraints and the register map are those of release 1.1. The derivative differs in its outline and pin positions, its eight macros, its ID, the step field of SNAP_MISSING, a hypothesis count of 6 per window (SNAP_CORRELATIONS / SNAP_WINDOWS), and a search that finds a cell within three sweeps. Its hand-off set has the block's files (Integrating the SSB verifier, Release 1.2).
 
 Related documents
 -----------------

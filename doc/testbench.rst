@@ -23,7 +23,7 @@ Files
    * - ``tb/run_lanes3.sh``
      - Builds the testbench with ``ssbv #(.LANES(3)) dut`` and runs ``+test=lanes3``
 
-The sign-off bench lists ``model/ssbv_model_pkg.sv``, ``tb/ssbv_tb_axil_master.sv``, ``tb/ssbv_tb_protocol.sv`` and ``tb/ssbv_tb.sv``, with ``tests/cases`` as data. The decode model reads its polar and interleaver tables from ``tests/cases/pbch_tables.hex``. The default build instantiates ``ssbv dut`` without a parameter override. The define ``SSBV_TB_LANES3`` selects the LANES = 3 instance.
+The sign-off bench lists ``model/ssbv_model_pkg.sv``, ``tb/ssbv_tb_axil_master.sv``, ``tb/ssbv_tb_protocol.sv`` and ``tb/ssbv_tb.sv``, with ``tests/cases`` as data. The decode model reads its polar and interleaver tables from ``tests/cases/pbch_tables.hex``. The default build instantiates ``ssbv dut`` without a parameter override. In the released sources the define ``SSBV_TB_LANES3`` selects the LANES = 3 instance of ``tb/run_lanes3.sh``. The derivative takes its lane count from ``SSBV_LANES`` instead (Three-lane derivative).
 
 How the bench drives and samples
 --------------------------------
@@ -617,9 +617,41 @@ Two mutants of the draw over all modules survive. Neither changes any port, so n
 - 9: one stage of lane 8's word pipeline comes a cycle early. The sign-off describes it as an inverted constant bit of a ``stage_valid`` index. Read as the accumulator step (``stage_valid[4]`` from ``stage_valid[2]``), each word is added together with the word index, rotation and product of the word before. Read as the segment step (``stage_valid[5]`` from ``stage_valid[3]``), each segment closes on the word index of the word before. Either way the pairs stay consistent. A window's words reach a lane in bursts that run from the two final words of one window to word 30 of rotation 1 of the next, and every register that the early step reads (word index, rotation, product, and behind them the tap and sample registers) holds its value until the next burst. The last word of a burst is therefore added when the next burst starts, and the next burst always starts with word 31 of rotation 0, before the segment of word 30 closes. A burst ends elsewhere only when the search stops or the core is reset, which drops the window in the peak tracker. The stale word that is then added at the restart lands in an accumulator, segment and metric that the first window rewrites, and a stray ``best_valid`` comes while the peak tracker is not waiting. Every run passed with both readings applied by hand. In a variant of the bench with sample gaps drawn at random from 16 to 56 cycles, outside the repository, all twelve runs printed the same log with and without either reading. Ten of those runs failed, with and without the mutant alike, on time-outs and overrun checks that assume the DFE spacing. Up to that point every PSS report and record had been compared, and none differed.
 - 25: lane 6's clock gate stays open while the search is stopped. The lane's control flops are held in reset by the stopped search either way, and the only registers that keep shifting are the word index and rotation of the pipeline, which a word rewrites before its own stage reads them. The lane's outputs, and bank reads on the free-running clock, are the same either way, so only the power changes. A check that the gated clock stands still would have to reach inside the block, which the sign-off does not allow a bench to do. The sign-off sets such a mutant aside only when the test pin is held low, and this one forces it high. Every run passed with it applied by hand.
 
+Three-lane derivative
+---------------------
+
+The derivative's bench is this testbench with the derivative's patch, built with the define ``SSBV_LANES`` = 3 that its design file sets. The bench takes the lane count from the define, 9 without it, and instantiates ``ssbv dut`` without a parameter override. The patch removes the ``SSBV_TB_LANES3`` build, ``tb/run_lanes3.sh`` and the ``lanes3`` test, whose checks now sit in the regular runs. Without the define the patched bench is the released one, and its twelve runs print the same logs, apart from the simulator's own timing lines.
+
+Where the search has more than one step, every case run first writes SWEEP_CLOSE until the search is in the step of its case's N_ID2, and it checks STATUS after each close. This is done in ``workload``, ``offsets``, ``two_ssb`` (with ``weak_pbch`` and ``faint``), ``halfframe``, ``lmax8``, ``stress``, ``missing``, ``overrun``, ``resets`` (again after each core reset) and the three alarm tests. The model learns of every close with the window of cycles in which it can act, and advances its step only if the closing sweep had no record. A window takes the step in force when its search starts, 26 cycles after the port cycle of the previous window's last sample. A window that starts while a close may still be acting must give the same result in every step, or the run fails with ``search model: window N depends on the step``. Every snapshot check compares SNAP_MISSING[17:16] with the model, and at LANES = 3 it also reads STATUS[7:4] and expects 6 correlations per window in every step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check at LANES = 3
+     - Run
+   * - Every hypothesis tested over the three steps
+     - ``missing`` (run 6) searches steps 2, 0 and 1 in its sweeps and checks 6 correlations per window in each, 18 together. The hypothesis field of every PSS report is compared with the model in all three steps
+   * - The cell found and held, then a sweep without it moving the step on
+     - ``alarm_close`` (run 9) keeps step 2 over several sweeps, each with the record and no beam missing, and a sweep without the record then moves the search to step 0. ``missing`` (run 6) moves from step 2 to step 0 after its noise sweep
+   * - The step at a SWEEP_CLOSE, at a close with STATS_CLEAR, and after a core reset in mid-step
+     - ``phases`` (run 9) after each SWEEP_CLOSE, after STATS_CLEAR alone, after SWEEP_CLOSE with STATS_CLEAR, after a core reset in step 2 and after register resets. ``resets`` (run 7) after core resets in traffic, in step 2. ``alarm_clear`` (run 11) after a combined close and clear of a sweep with records
+   * - ``hyp_per_window``
+     - ``workload`` (run 1) prints 6
+
+At LANES = 3 every lane has a hypothesis in every step, so no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports. The correlation count of 6 per window in every step shows only that all three lanes take part.
+
+The bench check of ``signoff run signoff/ssbv_lanes3.toml --only lock,design,bench`` passed all twelve runs (16 of 16 items) with ``rtl_simulation_s`` 32.9 s and the figures ``hyp_per_window`` 6, ``fwd_min_cycles`` and ``fwd_max_cycles`` 3, ``pss_cycles`` 41 and ``decode_cycles`` 13,780. Outside the sign-off, with the sign-off's build options and four runs at a time on a busy machine, the twelve runs took 32.5 to 33.9 s of CPU time at LANES = 3, against 36.6 to 46.8 s for the same bench at LANES = 9. ``alarm_close`` takes 458,988 cycles at LANES = 3 against 286,252 at LANES = 9, because a trial close of an empty sweep moves the search on and the test waits one or two passes for the record's step to come round again.
+
+The step checks were seen to fail on copies of the derivative's RTL with one fault each, built the same way outside the sign-off. A close that always advances failed 10 runs on the STATUS step, a snapshot that takes the step after the advance failed 11 runs on SNAP_MISSING, a core reset that keeps the step failed ``overrun``, ``resets``, ``phases``, ``regs`` and ``alarm_clear``, and a STATS_CLEAR that moves the step failed ``phases`` and ``alarm_clear``. The released bench built at LANES = 3 failed 9 of the 12 runs, as design review finding D1 expects.
+
 Known misses and weaknesses
 ---------------------------
 
+- In the derivative, the correlation counts show 6 hypotheses per window in each step but cannot show that they are distinct. That rests on the hypothesis field of the PSS reports, which the model checks bit for bit, and only for the winning hypotheses.
+- In the derivative, the step follows records, not peaks. A sweep that closes between a peak and its record, which can come up to 30,000 cycles later, moves the step on although the cell was found (Release 1.2 derivative in the specification). ``alarm_close`` runs into this and works around it, and no run checks the sweep after such a close on its own.
+- In the derivative, no lane is idle while the search runs, and a clock gate left open cannot be seen from the ports.
+- The derivative's coverage and mutant checks have not run yet.
 - SWEEP_CLOSE in the same cycle as a timer close (Where requests meet) is not hit. The meeting cycle cannot be aimed from the ports.
 - REALIGN is checked only as far as STATUS.ALIGNED going to 0. The new alignment to the next SSB is not measured.
 - The rule that a 512x64 macro is never read in two consecutive cycles is checked by the assertion in its wrapper, not by the bench, which does not reach inside the block. The capture two cycles after the read is checked by nothing but the decoded results.
