@@ -45,7 +45,7 @@ export TOP LEVEL LANES BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT S
 export DESIGN_JSON := $(DESIGN_FILE)
 export SYNTH_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place cts route finish gds views handoff check-floorplan early pictures clean FORCE
+.PHONY: synth floorplan pdn place cts route finish gds views handoff check-floorplan check-floorplan-selftest early pictures clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -147,6 +147,40 @@ $(BUILD)/6_final_units.png: $(BUILD)/6_final.odb flow/layout_picture.tcl flow/un
 check-floorplan: $(BUILD)/4_place.odb $(BUILD)/2_floorplan.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(PASS|FAIL|check)" $(LOGS)/check_floorplan.log; exit $$status
+
+# Self-test of the level's outline bound, ring fit and macro count: the
+# floorplan check on a placed layout without one bank, with a core narrower
+# than the ring, and against a limits file with a bound below the die; the
+# routed-layout check on the final layout without one bank
+FLOORPLAN_SELFTEST := $(BUILD)/checks/floorplan_selftest
+define expect_miss
+	@grep -E "^check $(2) +MISS" $(FLOORPLAN_SELFTEST)/$(1).log \
+		|| (echo "FAIL selftest $(1): no MISS for $(2)"; tail -5 $(FLOORPLAN_SELFTEST)/$(1).log; exit 1)
+	@if ! tail -1 $(FLOORPLAN_SELFTEST)/$(1).log | grep -q "^FAIL"; then echo "FAIL selftest $(1): no FAIL verdict"; exit 1; fi
+endef
+check-floorplan-selftest: private THREADS = 4
+check-floorplan-selftest: $(BUILD)/4_place.odb $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
+	@rm -rf $(FLOORPLAN_SELFTEST) && mkdir -p $(FLOORPLAN_SELFTEST)
+	@for kind in macro core; do \
+		CHECK_ODB=$(BUILD)/4_place.odb BAD_KIND=$$kind BAD_ODB=$(FLOORPLAN_SELFTEST)/$$kind.odb \
+			$(PNR_RUN) scripts/bad_floorplan.tcl > $(FLOORPLAN_SELFTEST)/bad_$$kind.log 2>&1 \
+			|| { echo "FAIL selftest: no bad layout $$kind"; tail -3 $(FLOORPLAN_SELFTEST)/bad_$$kind.log; exit 1; }; \
+		tail -1 $(FLOORPLAN_SELFTEST)/bad_$$kind.log; \
+	done
+	@CHECK_ODB=$(BUILD)/6_final.odb BAD_KIND=macro BAD_ODB=$(FLOORPLAN_SELFTEST)/routed_macro.odb \
+		$(PNR_RUN) scripts/bad_floorplan.tcl > $(FLOORPLAN_SELFTEST)/bad_routed_macro.log 2>&1 \
+		|| { echo "FAIL selftest: no bad routed layout"; tail -3 $(FLOORPLAN_SELFTEST)/bad_routed_macro.log; exit 1; }
+	@sed -E '/figure = "die_area_um2"/,/^max/ s/^max = .*/max = 1000000/' signoff/$(LEVEL).limits.toml > $(FLOORPLAN_SELFTEST)/limits.toml
+	@grep -q "^max = 1000000$$" $(FLOORPLAN_SELFTEST)/limits.toml || (echo "FAIL selftest: no bad limits file"; exit 1)
+	@CHECK_PLACED=$(FLOORPLAN_SELFTEST)/macro.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_SELFTEST)/floorplan_macro.log 2>&1 || true
+	$(call expect_miss,floorplan_macro,macro_count)
+	@CHECK_PLACED=$(FLOORPLAN_SELFTEST)/core.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_SELFTEST)/floorplan_core.log 2>&1 || true
+	$(call expect_miss,floorplan_core,ring_fit)
+	@CHECK_LIMITS=$(FLOORPLAN_SELFTEST)/limits.toml $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_SELFTEST)/floorplan_limits.log 2>&1 || true
+	$(call expect_miss,floorplan_limits,outline_area)
+	@CHECK_ROUTED=$(FLOORPLAN_SELFTEST)/routed_macro.odb CHECK_MODE=func $(PNR_RUN) scripts/check_route.tcl > $(FLOORPLAN_SELFTEST)/route_macro.log 2>&1 || true
+	$(call expect_miss,route_macro,macros)
+	@echo "PASS check-floorplan-selftest: the macro count, ring fit and outline bound of $(LEVEL) each fail on a bad input"
 
 # Constraints and taps against the locked limits, on the placed layout
 early: $(BUILD)/4_place.odb

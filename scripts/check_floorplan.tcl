@@ -73,7 +73,7 @@ proc die_area_bound {path} {
     return [lindex $bounds 0]
 }
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "(LEVEL not set)"}]
-set limits signoff/$level.limits.toml
+set limits [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/$level.limits.toml"}]
 if {[catch {die_area_bound $limits} bound]} {
     check outline_area 0 [format "die %.2f x %.2f um, %.0f um2, no bound: %s" $die_width $die_height $die_area $bound]
 } else {
