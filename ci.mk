@@ -27,7 +27,7 @@ check-route: $(BUILD)/6_final.odb
 	done; exit $$status
 
 # The whole sequence that every landing runs
-ci: function early-check check-floorplan gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+ci: function early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 	eco-bench eco eco-checks cone-proof-test derivative-ci
 
 # The ECO plan's cone proof on small cones, one of them with a gate changed
@@ -38,7 +38,7 @@ cone-proof-test:
 # The derivative through detailed routing, with its bench, equivalence and
 # own checks; its mutants and coverage run in its whole sign-off
 DERIVATIVE_LEVEL := $(DESIGN)_lanes3
-DERIVATIVE_CHECKS := bench early-check check-floorplan gds check-route layout-checks layout-checks-selftest \
+DERIVATIVE_CHECKS := bench early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest \
 	cross-hold cross-hold-selftest equiv scan-shift four-state
 .PHONY: derivative-ci derivative-signoff derivative-record
 derivative-ci:
