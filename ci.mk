@@ -50,7 +50,7 @@ derivative-ci:
 # the run's IR analysis; then the ECO's whole sign-off run with the release
 # bars and its grid current check. With make -j 2, the block's sign-off run
 # starts once the layout is built and the checks run beside it.
-signoff: signoff-all gds check-floorplan check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+signoff: signoff-all gds check-floorplan check-floorplan-selftest check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 		eco eco-checks eco-handoff-compare
 	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory eco-signoff
