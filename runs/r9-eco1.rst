@@ -262,4 +262,84 @@ Release
    SIGNOFF PASS ssbv_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
    PASS current: every layer of VDD and VSS within 80% of the LEF limits at 157.5 mW
 
-The kit's extra DRC rules ran alone on X21 after the release, ``signoff run signoff/ssbv_eco1.toml --only drc -j 10`` (a run that is not a release applies them): the layout's GDS was checked against the database and the rules started in six tiles at 14:30. Tile 1 ended at 14:43 with ``Number of DRC errors for maximum rule set: 0`` (724 s). Tiles 0, 2 and 4 had run 18 minutes and tile 3 six minutes without ending, and tile 5 had not started, when the run was stopped at 14:49 to end the session. The extra rules have therefore still not run to the end on any layout. The density check has not run.
+The kit's extra DRC rules ran alone on X21 after the release, ``signoff run signoff/ssbv_eco1.toml --only drc -j 10`` (a run that is not a release applies them): the layout's GDS was checked against the database and the rules started in six tiles at 14:30. Tile 1 ended at 14:43 with ``Number of DRC errors for maximum rule set: 0`` (724 s). Tiles 0, 2 and 4 had run 18 minutes and tile 3 six minutes without ending, and tile 5 had not started, when the run was stopped at 14:49 to end the session. The density check has not run.
+
+Extra DRC rules to the end
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the next session the same command ran alone on X21, with nothing else heavy on the machine (``signoff run signoff/ssbv_eco1.toml --only drc -j 10 --out build/signoff/eco_drc_extra``, on commit 4c0ae98's layout). It ended after 8,034 s (2 h 14 min) with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8034 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck item reads ``ran 862 KLayout rules``, against 590 in a release run, which leaves the extra rules out. The sign-off first held the GDS to the database for about eight minutes and then ran the extra rules in six groups and the main rules in three parts, each as one KLayout process on one core. The times below come from a sample of the processes every 15 s, so each is good to 15 s, and the memory is each process's peak resident size. The deck runs with its log sent to ``/dev/null``, so the time of a single rule inside a group is not known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 12 10 16
+
+   * - Group
+     - Rules
+     - Start
+     - End
+     - Peak
+     - Markers
+   * - Extra 0
+     - 179 front-end rules (NW, PWB, NBL, Act, Gat, pSD and others)
+     - 18:51:55
+     - 20:57:24
+     - 9.5 GB
+     - 0
+   * - Extra 1
+     - LU.a
+     - 18:51:55
+     - 19:03:41
+     - 3.2 GB
+     - 0
+   * - Extra 2
+     - LU.d
+     - 18:51:55
+     - 19:24:44
+     - 5.8 GB
+     - 0
+   * - Extra 3
+     - LU.d1
+     - 19:03:56
+     - 19:36:30
+     - 6.5 GB
+     - 0
+   * - Extra 4
+     - LU.c, LU.c1
+     - 18:51:55
+     - 19:39:15
+     - 5.6 GB
+     - 0
+   * - Extra 5
+     - 88 back-end rules (M1 to M5 .c and .d, metal fill, V1 to V4, slits)
+     - 19:24:59
+     - 19:43:01
+     - 6.1 GB
+     - 0
+   * - Main, wells
+     - the deck's well rules
+     - 19:36:45
+     - 19:47:46
+     - 2.7 GB
+     - 1,040 NW.b1, not counted
+   * - Main, front end
+     - the deck's front-end rules
+     - 19:39:30
+     - 19:52:32
+     - 8.0 GB
+     - 0
+   * - Main, back end
+     - the deck's back-end rules
+     - 19:43:16
+     - 19:57:33
+     - 5.9 GB
+     - 0
+
+The front-end group of the extra rules ran longest, 125 minutes, and held the run for its last hour alone. Of the groups that hold one rule, LU.d and LU.d1 took 33 minutes each, and LU.c with LU.c1 took 47. The machine's memory in use peaked at 31.3 GB with four groups running at once. The 1,040 NW.b1 markers of the wells part all lie inside the kit's SRAM macros (their centres, against the macro boxes of the DEF), which the sign-off takes as black boxes and does not count, so the check passed with ``drc_violations`` 0. The extra rules have therefore run to the end on X21, release 1.1's layout, and found nothing. The density check was not run.
