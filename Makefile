@@ -132,7 +132,7 @@ include eco.mk
 # Overfull gcells of the global route over the die and its macros
 $(BUILD)/6_route_congestion.png: $(BUILD)/6_route.odb flow/congestion_map.py
 	python3 flow/congestion_map.py --def $(BUILD)/5_cts.def --lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef) \
-		--report $(BUILD)/6_route_congestion.rpt $@
+		--report $(BUILD)/6_route_congestion.rpt --log $(LOGS)/route.log $@
 
 # Layout pictures
 $(BUILD)/%.png: $(BUILD)/%.odb

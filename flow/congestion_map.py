@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
 parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
 parser.add_argument("--report", required=True, help="congestion report of global_route")
+parser.add_argument("--log", help="log of the routing stage, for a route that wrote no report")
 parser.add_argument("--scale", type=float, default=2.0, help="microns per pixel")
 parser.add_argument("out_file")
 args = parser.parse_args()
@@ -48,9 +49,23 @@ if die is None:
     raise SystemExit("congestion_map: no DIEAREA in the DEF")
 
 # Overfull gcells and by how many tracks
+# The router writes no report when no gcell is overfull; its log's final
+# congestion table must then show no overflow.
 cells = []
 congestion = None
-for line in open(args.report):
+try:
+    report = open(args.report).readlines()
+except FileNotFoundError:
+    if not args.log:
+        raise SystemExit(f"congestion_map: no report {args.report} and no routing log")
+    text = open(args.log).read()
+    final = text.rfind("Final congestion report")
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", text[final:], re.M) if final >= 0 else None
+    if total is None or any(int(value) for value in total.groups()):
+        raise SystemExit(f"congestion_map: no report {args.report}, and the log shows no final route without overflow")
+    print(f"congestion_map: no report; the final global route has no overflow ({args.log})")
+    report = []
+for line in report:
     found = re.search(r"congestion:(\d+)", line)
     if found:
         congestion = int(found.group(1))
