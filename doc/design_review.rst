@@ -223,7 +223,7 @@ The beam-quality alarm of release 1.1 and the plan to add it as an ECO on the re
 Review of the release 1.2 derivative
 ------------------------------------
 
-The derivative's plan was read against the requirements, its limits, and the specification, testbench, floorplan script and checks as built for nine lanes. Nothing was run for the review. None of the fixes eases a requirement. The status column gives what has run so far for the derivative.
+The derivative's plan was read against the requirements, its limits, and the specification, testbench, floorplan script and checks as built for nine lanes. Nothing was run for the review. None of the fixes eases a requirement. The status column names the runs of the derivative's flow run L1 (run record R10).
 
 .. list-table::
    :header-rows: 1
@@ -240,28 +240,28 @@ The derivative's plan was read against the requirements, its limits, and the spe
      - serious
      - The lane count comes from one define, with no override. The model advances its step as the design does, each case run first steps the search to its case's N_ID2 with SWEEP_CLOSE, and the step checks join existing run entries, so the bench keeps 12 runs.
      - The derivative's sign-off bench at LANES = 3, with the step checks
-     - Open: the derivative's bench has not yet run through the sign-off
+     - Passes in sign-off record run S1 and in the derivative's function run: 12 of 12 runs, ``rtl_simulation_s`` 33 s, ``hyp_per_window`` 6; the released bench built at LANES = 3 failed 9 of 12 runs (R10, testbench description)
    * - D2
      - With three lanes and the unit's cell found in step 1, the next two closes move the search to N_ID2 = 2 and then 0. Neither finds the cell, so two sweeps in three show every expected beam missing, no record and no EVM_ALARM. A healthy unit looks like a total loss, and a real loss or alarm is seen only every third sweep.
      - serious
      - Where there is more than one step, a close advances the step only if the closing sweep had no record, and a core reset returns it to step 0. Each snapshot gives the step that its sweep searched in SNAP_MISSING[17:16], which reads 0 at LANES = 9.
      - Testbench run at LANES = 3: the cell found, then several sweeps with every beam reported and none missing, and a sweep without the cell moving the step on
-     - Open: in the derivative's RTL (Release 1.2 derivative), not yet run through the sign-off bench
+     - Passes in S1: ``alarm_close`` holds step 2 over several sweeps with every beam reported, and ``missing`` moves on after its noise sweep. A copy of the RTL whose every close advances failed 10 runs (testbench description, Three-lane derivative)
    * - D3
      - The lane count would be set in three places (make's LANES for synthesis, the design file for the bench, nothing for equivalence and the four-state run), so equivalence fails on the three-lane netlist, and without the define a nine-lane bench passes every one-sided locked bound (6 or more hypotheses, 895,000 um2 or more of macros).
      - serious
      - One define in the derivative's design file, read by synthesis, the bench, equivalence, the four-state run and the scan shift. Make takes the lane count from the same define and refuses a LANES given on its command line. The locked limits bound ``bench_hyp_per_window`` to exactly 6 and the macro area to 895,000 to 900,000 um2.
      - Locked limits, and equivalence of the derivative's routed netlist in CI
-     - Synthesis (96,489 cells, 8 macros) and the four-state run of the RTL read the define. Equivalence and scan shift wait for the derivative's layout
+     - Synthesis (96,489 cells, 8 macros), the bench, the four-state run, equivalence and the scan shift read the define. Equivalence of L1's routed netlist with the derivative's RTL passes, and the synthesized netlist against release 1.1's nine-lane RTL fails. The goals of S1 hold ``bench_hyp_per_window`` at 6 and the macro area at 898,977 um2 (R10)
    * - D4
      - The released floorplan script and checks are written for nine lanes. The ring-row check requires a 3,338 um core, the outline check is bound at 6.54 mm2, the routed-layout check requires 14 macros, and five bank columns scaled to a 3,070 um die leave about -22 um between banks, so banks 0 and 1 overlap.
      - serious
      - The script and checks take the macro count (LANES + 5), the ring block's fit and the outline bound from the level being built. Bank columns are placed for the banks that exist, with gaps of at least 40 um.
      - Floorplan and scan check and routed-layout check on the derivative, each seen to fail on a bad input
-     - Open: the derivative's layout has not been built
+     - The floorplan and routed-layout checks pass on L1, and their self-test fails on a placed layout without one bank (7 macros of 8), a core narrowed below the ring block's 1,689 um, and a limits file with a lowered bound. The bank columns stand 40.32 um apart (R10)
    * - D5
      - The 0.10 ns clock-pin allowance was measured only by the ECO's cross-clock hold check. On a derivative with a new clock tree, a cross-clock hold slack of 0.06 ns passes the sign-off, which takes the pins as aligned, and fails in the parent at 0.10 ns of pin skew.
      - minor
      - Every own check of release 1.1 runs on the derivative, the cross-clock hold check at 0.10 ns among them, and the integration notes give the allowance again from the derivative's run.
      - Cross-clock hold check on the derivative's layout, with its bad input
-     - Open: the derivative's layout has not been built
+     - 0.154 ns core to cfg and 0.153 ns cfg to core on L1, with the fast corner's hand-off parasitics; the check fails with a raised allowance and with missing parasitics, and the integration notes give the allowance from L1 (R10)

@@ -71,6 +71,96 @@ The port timing changed by at most 0.15 ns in the groups below, and every sample
 
 In the shift mode the scan inputs' hold at the slow corner fell by up to 0.092 ns (``scan_in[15]``, 0.327 to 0.235 ns) and stays positive at every corner (0.070 ns at the fast one). The slacks are the parent's view, so the ``cfg_*`` outputs' hold carries the lost reconvergence credit (Port timing through the views). Release 1.0's figures here are from the hand-off check of F12 in the working copy, which repeats hand-off run H3. ``make eco-handoff-compare`` writes the whole comparison, every corner and both modes, to ``build/ssbv_eco1/checks/releases.txt``.
 
+Release 1.2
+-----------
+
+Release 1.2 is the three-lane derivative ``ssbv_lanes3``: release 1.1's function, registers and revision with three correlator lanes, a search in three steps, ID 0x55B7_0203 and eight SRAMs (SSB verifier specification, Release 1.2 derivative). It is a hard block of its own, flow run L1 of run record R10, built by ``make LEVEL=ssbv_lanes3 gds`` from the derivative's sources. ``make LEVEL=ssbv_lanes3 handoff`` builds its hand-off set in ``build/handoff_lanes3`` with the block's file names, checks and manifest. The figures here come from L1's own checks, its hand-off check and the derivative's sign-off record run S1 (R10). The derivative is not yet signed off: its release run from a clean clone has not been run.
+
+The derivative is 3,080.64 x 1,546.02 um (4,762,731 um2). The ports, their edges and layers, the clocks, modes, resets, constraints, supplies and the grade set-up are the block's, so the sections below hold for it apart from the figures of this section. The pins sit in these spans:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Pins
+     - Edge
+     - Span on L1 (um from the die's south-west corner)
+   * - ``obs_*``
+     - West
+     - y 417.5 to 459.5
+   * - ``fwd_*``
+     - East
+     - y 331.0 to 388.1
+   * - ``pss_*``
+     - East
+     - y 1,116.4 to 1,157.5
+   * - ``rpt_*``
+     - East
+     - y 1,191.1 to 1,293.6
+   * - ``cfg_*``, ``clk_*``, ``rst_*``, ``scan_*``
+     - North
+     - x 1,613.8 to 1,983.4
+
+The clock-pin allowance stays at 0.10 ns. On L1, with the hand-off parasitics of the fast corner, the transfers between the clocks leave 0.154 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.searching_seen``) and 0.153 ns when it arrives earlier (cfg to core hold at ``u_regs.bank_lane[1]``) (cross-clock hold check, R10). The mean clock arrivals at the port registers, from the sign-off's clock check on S1, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean arrival
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 1.939 ns
+     - 1.288 ns
+     - 0.910 ns
+   * - ``clk_cfg``
+     - 1.923 ns
+     - 1.199 ns
+     - 0.801 ns
+
+The flow's clock check gives an insertion of 2.179 ns and a skew of 0.367 ns over both trees and the SRAMs at the slow corner. The block draws 89.96 mW on the testbench's workload at the typical corner (S1), and the static IR drop is 0.062% on VDD and 0.055% on VSS. The grid's current density stays at 23.1% (VDD) and 22.3% (VSS) of the derated limits. Chains hold 1,172 to 1,173 flops, so a pattern load takes 1,173 shift cycles.
+
+The port check of the hand-off set compared 150 paths through the views with the block's own timing and found them within 3.2 ps. Each port group's worst slack in the parent's view, functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Group
+     - Corner
+     - Check
+     - Worst slack
+   * - ``cfg_*`` inputs
+     - fast
+     - hold
+     - 0.109 ns (``cfg_arvalid``)
+   * - ``cfg_*`` outputs
+     - fast
+     - hold
+     - 0.039 ns (``cfg_irq``)
+   * - ``cfg_*`` outputs
+     - slow
+     - setup
+     - 7.035 ns (``cfg_awready``)
+   * - ``obs_*`` inputs
+     - slow
+     - setup
+     - 2.411 ns (``obs_tvalid``)
+   * - ``obs_*`` inputs
+     - fast
+     - hold
+     - 0.123 ns (``obs_tdata[0]``)
+   * - East outputs
+     - slow
+     - setup
+     - 0.973 ns (``fwd_tdata[0]``)
+   * - East outputs
+     - fast
+     - hold
+     - 0.081 ns (``pss_tvalid``)
+
 The hand-off set
 ----------------
 

@@ -310,6 +310,11 @@ Self-test
      - ``scripts/bad_tm2.py`` adds a 100 x 6 um TopMetal2 line 3 um above the northernmost strap (VDD on R1)
      - ``FAIL tm2: space 3.000 um over 100.00 um``
 
+Levels and the floorplan self-test
+----------------------------------
+
+Every target runs on the level that make builds, the block by default and the three-lane derivative with ``LEVEL=ssbv_lanes3``, which reads ``build/ssbv_lanes3`` and writes its reports there. ``make cross-hold`` runs the cross-clock hold check of the ECO (``scripts/check_cross_hold.tcl``) on any level, on the fast corner's hand-off parasitics, and ``make cross-hold-selftest`` fails it with a 0.5 ns allowance and without parasitics. The floorplan check (``scripts/check_floorplan.tcl``) takes the outline bound from the level's locked limits (the maximum of its ``die_area_um2`` goal), the ring's fit from the level's plan file and the macro count from LANES + 5, and the routed-layout check (``scripts/check_route.tcl``) takes the macro count the same way. ``make check-floorplan-selftest`` makes a placed and a routed layout without the last lane's bank and a placed layout with the core cut to 1,000 um (``scripts/bad_floorplan.tcl``), and a copy of the limits file with a bound of 1,000,000 um2. It passes only if the floorplan check then misses ``macro_count``, ``ring_fit`` and ``outline_area`` and the routed-layout check misses ``macros``. It passed on the block's F12 and on the derivative's L1 (run record R10).
+
 Limits of the checks
 --------------------
 

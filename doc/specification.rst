@@ -361,7 +361,7 @@ Synthesis at LANES = 3 gives 96,489 cells, of which 18,755 are registers, and 1.
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 150,102 um2
 
-At 62% starting utilization the cells and macros need a core of about 4.62 mm2, 3,040 x 1,520 um at 2:1. The released ring row (3,338 um with its halos) is wider than that, so the derivative stands the ring as a block of two rows of two macros in the south of the core. The lower row is in MX with its pins north, the upper row in R0 with its pins south, and the channel between them holds the ring's write and read pipeline. The block is 2 x 784.48 + 3 x 40 = 1,689 um wide with its halos. The three banks keep the block's arrangement, banks 0 and 1 in the north row facing north and bank 2 under bank 0 facing south, with their lanes against them and gaps of at least 40 um between columns. The work buffer stays in the north-east corner.
+At 62% starting utilization the cells and macros need a core of about 4.62 mm2, 3,040 x 1,520 um at 2:1. The released ring row (3,338 um with its halos) is wider than that, so the derivative stands the ring as a block of two rows of two macros in the south of the core. The lower row is in MX with its pins north, the upper row in R0 with its pins south, and the channel between them holds the ring's write and read pipeline. The block is 2 x 784.48 + 3 x 40 = 1,689 um wide with its halos. The three banks keep the block's arrangement, banks 0 and 1 in the north row facing north and bank 2 under bank 0 facing south, with their lanes against them and gaps of at least 40 um between columns. The work buffer stays in the north-east corner. Flow run L1 has a die of 3,080.64 x 1,546.02 um (4.76 mm2, aspect 1.99) at 61.9% after the scan swap, with the cells at 67% of the core after finishing (run record R10).
 
 What chip assembly sees
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -280,3 +280,33 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - 3.07
      - R9: release 1.1, sign-off runs E6 and E7 (SIGNOFF PASS)
 
+Derivative ssbv_lanes3
+----------------------
+
+Flow runs of the three-lane derivative (run record R10), built with ``make LEVEL=ssbv_lanes3`` at 8 threads from synthesis. Columns as for the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 12 9 8 9 12 7 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - L1
+     - 5d0a754
+     - GDS, own checks, sign-off run S1
+     - +0.409
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 2.18
+     - R10: first layout of the derivative; every own check and S1 (28 checks) pass
+
