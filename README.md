@@ -2,6 +2,8 @@
 
 `ssbv` is the SSB quality verifier of a radio-unit monitor ASIC. It watches the radio unit's own SSB sweep through the observation receiver: samples enter on the west edge at 7.68 Msps and leave unchanged for the uplink framer three cycles later, nine correlator lanes search every 128-sample window for the PSS at three N_ID2 and six frequency bins, and a decode chain (FFT, SSS, PBCH with a polar SC decoder) sends one 64-bit record per SSB with beam index, cell ID, timing, frequency offset, EVM and CRC. Software reads per-sweep statistics over AXI4-Lite. The block is hardened flat in IHP SG13G2 at 130 MHz to a long-life grade (125 C, a 6% aging derate stacked on 5% OCV).
 
+Three designs come from this repository: release 1.0 (`ssbv`, nine lanes), release 1.1 (`ssbv_eco1`, the beam-quality alarm as an ECO on release 1.0's layout) and release 1.2 (`ssbv_lanes3`, release 1.1's function with three lanes, a search in three steps and a layout of its own, for small cells).
+
 ![Release 1.1: the released layout with the ECO's cells marked](runs/images/eco1_cells.png)
 
 Release 1.1 adds a beam-quality alarm to release 1.0 (ID revision 0x02): EVM_LIMIT, an EVM_ALARM interrupt at each sweep close with alarms, SNAP_ALARMS and each beam's worst EVM code (Interface of the SSB verifier, Registers). It was made as a functional ECO on release 1.0's layout, flow run F12, and the picture is ECO layout X21, at 0.5 pixel per um: released cells in dark grey, SRAMs in grey, pins in white, the cells of the patched cones, new registers and new clock buffers yellow and the cells that repair added for them orange (run record R9). Release 1.0's unit picture is `doc/layout.png`.
@@ -24,7 +26,7 @@ Release 1.1 adds a beam-quality alarm to release 1.0 (ID revision 0x02): EVM_LIM
 | Grid current density | 80% of the LEF limits at 125 C | VDD 23.6%, VSS 28.0% of the derated limit (Metal1) | current check on E6's IR analysis |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, X21 |
 | Static IR drop | 3% per rail | 0.077% | E6 |
-| DRC and LVS | clean | the kit's DRC deck (590 rules) and LVS clean; the extra DRC rules not run | sign-off run E7 |
+| DRC and LVS | clean | the kit's DRC deck (590 rules) and LVS clean; with the extra rules (862 rules) no marker | sign-off run E7; extra rules alone, `--only drc` (R9) |
 | Power | reported | 157.5 mW on the workload, typical corner | E6 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches (patched RTL) | E7 |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), control 20 of 20; survivors 9 and 25 | E7 |
@@ -44,13 +46,44 @@ The ECO's own targets, in `signoff/ssbv_eco1.toml`, stand as follows on X21 (sig
 
 Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5 on flow run F12, in a clean clone with an empty home folder (run record R8). The ECO changed none of the release's RTL, testbench or flow stage inputs: the clean clone's `make signoff` rebuilt F12 and passed its release run again (whole sign-off run 6).
 
+## Release 1.2: the three-lane derivative
+
+![Release 1.2: the derivative's flow run L1 by unit](runs/images/lanes3_l1_units.png)
+
+`ssbv_lanes3` is built with `make LEVEL=ssbv_lanes3` from the released sources, the `eco1` patch and `derivative/lanes3.patch`, whose design file sets the define `SSBV_LANES` to 3 (SSB verifier specification, Release 1.2 derivative). Its ID reads 0x55B7_0203. The picture is its flow run L1 by unit, with the ring as two rows of two SRAMs around the capture channel at the south edge (run record R10). **Release 1.2 is not signed off yet**: its layout L1 passes every own check and 28 checks of the sign-off's record run S1, but its release run from a clean clone has not been run. The figures below come from L1, built by the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits leave unchanged.
+
+| Target | Specification | Release 1.2 (flow run L1) | Run |
+|---|---|---|---|
+| Forward latency | exactly 3 cycles | 3 to 3 | sign-off record run S1, bench |
+| PSS report latency | 80 cycles or less | 41 | S1, workload |
+| Hypotheses per window | exactly 6 | 6 | S1, workload |
+| Decode time per SSB | 30,000 cycles | 13,780 | S1, workload |
+| Cells | about 67,000 planned (sign-off limit 134,000) | 96,489 synthesized; 251,995 with fillers in the layout | S1 |
+| Outline | 4,850,000 um2 or less, aspect 1.8 to 2.2, 62% at the start | 3,080.64 x 1,546.02 um, 4,762,700 um2, 1.99, 61.9% | S1, floorplan check |
+| Macro area | 895,000 to 900,000 um2 | 898,977 um2 (eight SRAMs) | S1 goals |
+| Setup, slow corner, late derate 1.113 | 0 or better | +0.342 ns (func) | S1 |
+| Hold, every corner and mode | 0 or better | +0.054 ns (fast corner) | S1 |
+| Clock insertion and skew | 3.0 ns, 0.6 ns | 2.179 ns; skew 0.367 ns (slow), 0.265 ns (typical), 0.212 ns (fast) | clock check, L1 |
+| Clock slew | 0.4 ns at every pin, corner and mode; 150 ps at registers, typical corner (sign-off) | 0.244 ns (slow corner); 123.1 ps at registers | clock check, L1; S1 |
+| Clock trunks | Metal4 and Metal5 at double width | 3,352 trunk nets on the rule | trunk check, L1 |
+| Grid current density | 80% of the LEF limits at 125 C | VDD 23.1%, VSS 22.3% of the derated limit (Metal1) | current check on S1's IR analysis |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, L1 |
+| Static IR drop | 3% per rail | 0.062% (VDD), 0.055% (VSS) | S1 |
+| DRC and LVS | clean | LVS clean; DRC with the extra rules running alone, see below | S1; DRC (R10) |
+| Power | reported | 89.96 mW on the workload, typical corner | S1 |
+| Coverage | 90% of lines and branches | 99.57% of lines, 99.12% of branches | S1 |
+| Mutants | 85% of all, 70% of control | 30 of 30, control 20 of 20; none survives | S1 |
+| Scan chains | 16, within 10%, one lockup latch into clk_core | 16, 1,172 to 1,173 flops, scan shift through all | floorplan check and scan shift, L1 |
+| Cross-clock hold, fast corner | 0.10 ns, the clock-pin allowance | 0.154 ns core to cfg, 0.153 ns cfg to core | cross-clock hold check, L1 |
+| Equivalence | routed netlist equal to the derivative's RTL | equal (eqcheck) | equivalence check, L1 |
+| Bench run time | 40 s for all runs | 33.1 s | S1 |
+
 ## What is closed and what is open
 
-Closed for release 1.1: SIGNOFF PASS in the release runs of both `ssbv` and `ssbv_eco1` from a clean clone (`make signoff`, above); the patch of RTL, model and testbench (three new bench tests in the 12 bench runs, mutants 28 of 30 and 20 of 20 with the alarm's mutants caught); the ECO stage from the released database with its plan, register by register, and a layout with no released cell moved; the clock connection of the new registers (clock skew, clock slew and the trunk rule within their limits on X21, and the sign-off's register clock slew under 150 ps); equivalence of the ECO netlist with the patched RTL, and the simulation check of every register against the patched synthesis; the floorplan and scan check, scan shift through all 16 chains, the routed-layout check of both modes, clocks at every corner and mode, trunks, TopMetal2, the cross-clock hold check with its bad input, the four-state run and the grid current (all on X21); the hand-off set of release 1.1 with its port check and the comparison with release 1.0's (Integrating the SSB verifier, Release 1.1); review findings E1 to E5, each with its run (Design review).
+Closed for release 1.1: the kit's extra DRC rules ran to the end on X21, alone, with no marker (`signoff run signoff/ssbv_eco1.toml --only drc`, 8,034 s, 862 rules; the front-end group of the extra rules ran longest, 125 minutes; run record R9); SIGNOFF PASS in the release runs of both `ssbv` and `ssbv_eco1` from a clean clone (`make signoff`, above); the patch of RTL, model and testbench (three new bench tests in the 12 bench runs, mutants 28 of 30 and 20 of 20 with the alarm's mutants caught); the ECO stage from the released database with its plan, register by register, and a layout with no released cell moved; the clock connection of the new registers (clock skew, clock slew and the trunk rule within their limits on X21, and the sign-off's register clock slew under 150 ps); equivalence of the ECO netlist with the patched RTL, and the simulation check of every register against the patched synthesis; the floorplan and scan check, scan shift through all 16 chains, the routed-layout check of both modes, clocks at every corner and mode, trunks, TopMetal2, the cross-clock hold check with its bad input, the four-state run and the grid current (all on X21); the hand-off set of release 1.1 with its port check and the comparison with release 1.0's (Integrating the SSB verifier, Release 1.1); review findings E1 to E5, each with its run (Design review).
 
-Open:
+Open for release 1.1:
 
-- The kit's extra DRC rules have not run to the end on any layout. On X21 they ran alone for 19 minutes after the release (`--only drc`, 10 jobs): tile 1 of 6 ended with no error (724 s); tiles 0, 2 and 4 ran 18 minutes and tile 3 six without ending, and tile 5 did not start; the run was stopped to end the session (R9). The release runs and record run E6 held the machine before. The density check has not run.
 - 1,042 released registers see the clock more than 0.05 ns later on X21 than on F12 at the slow corner, by up to 0.15 ns, below the clock nets that took new sinks; the new `clk_cfg` leaves hang on the few branch nets of that tree with room, one of them 894 um from its flops. Every limit holds with it (R9).
 - The ECO's goals were set from the plan after the first three ECO layouts had been seen, not before the first (R9).
 - 3,051 registers whose cones are over 150 cells were judged unchanged by random simulation and not by a proof in the plan; the equivalence check of the ECO netlist with the patched RTL, which passed on X12 to X21, covers them.
@@ -58,23 +91,37 @@ Open:
 - The grid current check cannot tell an ECO run's two DEF inputs apart by their role; given them the other way round it passes (Post-layout checks).
 - Kept from release 1.0: mutants 9 and 25 survive; the refinement-840 decode failure of an earlier build has no known cause (R6); the silence runs cannot tell the energy floor from the strict limit, and no run decodes with zero reference power; three clock gates drive up to 37.7 fF, over the plan's 30 fF.
 
+The ECO plan's cone proofs now run with the equivalence checker (`tools/cone_proof.py`) in place of an open tool; on release 1.1's cones it proves 5,141 and leaves the same 4 unproven, and the plan is byte for byte as released (`eco_plan.tcl` a17081e4).
+
+Closed for release 1.2: the derivative's sources with one source for the lane count (the define, read by synthesis, the bench, equivalence, the four-state run and the scan shift); releases 1.0 and 1.1 unchanged by it (their synthesized netlists, the block's floorplan and placement byte for byte as before); the step rule and snapshot step field (review finding D2); the bench at LANES = 3, 12 runs in 33 s, with its step checks seen to fail on faulty copies of the RTL; coverage and mutants with no survivor; the floorplan for the derivative with the ring as two rows of two, taking its figures from the level (D4), with a self-test of the outline bound, ring fit and macro count; flow run L1 with every own check of release 1.1 passing (floorplan and scan, routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, grid current on S1, scan shift, four-state, equivalence, cross-hold at 0.10 ns with its bad inputs, D5); the hand-off set with its port check; sign-off record run S1 (28 checks passed, every check but DRC, figures in `runs/signoff.csv`); review findings D1 to D5, each with its run (Design review).
+
+Open for release 1.2:
+
+- No release run yet: `make signoff` from a clean clone, which now signs off all three designs, has not been run since the derivative was added, so release 1.2 is not signed off, and releases 1.0 and 1.1 have not yet been rebuilt from a clean clone of this commit (their stage inputs are unchanged, see above).
+- The kit's extra DRC rules on L1 were started alone at the end of this work (`signoff run signoff/ssbv_lanes3.toml --only drc -j 10`); R10 gives how far they got.
+- `.ci/run` has not been run in a clean clone since the derivative joined `make ci`, so its time against the 30 minutes asked for is not known.
+- The step follows records, not peaks: a sweep that closes between a peak and its record moves the search on although the cell was found, and no run checks that case on its own (testbench description, Known misses). At LANES = 3 no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports.
+- The density check has not run on any layout.
+
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit 07896e4 with an empty home folder in 15 minutes 16 seconds on this machine, with every ECO layout check passing.
+The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, and the derivative's bench, flow to GDS and own checks (`make derivative-ci`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit 07896e4 with an empty home folder in 15 minutes 16 seconds on this machine, with every ECO layout check passing.
 
 `make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`, and byte for byte the same each time). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
 
-`make -j 2 signoff SIGNOFF_FLAGS="-j 10"` is the release: from a clean checkout it rebuilds the layout, starts the whole sign-off of `ssbv` with the release bars once the layout is built, and beside it runs every check of `make ci` that judges the layout, builds the ECO, runs its checks and compares the two releases' hand-off sets; then the grid current check on the block's IR analysis, the whole sign-off of `ssbv_eco1` with the release bars, and its grid current check. A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`) and `make eco-record` (for `ssbv_eco1`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `LANES=3 make place` builds the smaller variant in `build/ssbv_lanes3`. `build/` may be a link to a cache folder.
+`make -j 2 signoff SIGNOFF_FLAGS="-j 10"` is the release: from a clean checkout it rebuilds the layout, starts the whole sign-off of `ssbv` with the release bars once the layout is built, and beside it runs every check of `make ci` that judges the layout, builds the ECO, runs its checks and compares the two releases' hand-off sets; then the grid current check on the block's IR analysis, the whole sign-off of `ssbv_eco1` with the release bars, and its grid current check; then the derivative's whole sign-off with the release bars beside its own checks, and its grid current check (`make derivative-signoff`). A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`), `make eco-record` (for `ssbv_eco1`) and `make derivative-record` (for `ssbv_lanes3`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `build/` may be a link to a cache folder.
+
+`make LEVEL=ssbv_lanes3 <target>` runs any flow stage, check or sign-off target on the derivative in `build/ssbv_lanes3`: it first writes the derivative's sources to `build/ssbv_lanes3/src` and its design file, and make refuses a lane count given on its command line. `make derivative-ci` runs its bench, flow to GDS and own checks, which `make ci` now includes; `make derivative-record` writes its figures to `runs/signoff.csv`; `make derivative-signoff` runs its release run, own checks, hand-off checks and grid current check, which `make signoff` runs after the ECO's.
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the TopMetal2 check, `patch`, Verilator, Python 3 with NumPy for the stimulus generator, and the IHP SG13G2 PDK in `$PDK_ROOT`. The project's SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`; the hand-off set's resolved SDC files need nothing outside the set.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with clocking, units, budgets, size, RTL freeze, floorplan, clock tree, power grid, constraints, scan and the release 1.1 ECO
+- `doc/specification.rst`: the plan, with clocking, units, budgets, size, RTL freeze, floorplan, clock tree, power grid, constraints, scan, the release 1.1 ECO and the release 1.2 derivative
 - `doc/interface.rst`: ports, registers, record formats, resets and where requests meet
-- `doc/integration.rst`: what chip assembly needs: clocks, resets, port budgets, scan, supplies, layers, views, release 1.1 and known weaknesses
+- `doc/integration.rst`: what chip assembly needs: clocks, resets, port budgets, scan, supplies, layers, views, releases 1.1 and 1.2 and known weaknesses
 - `doc/units.rst`, `doc/search.rst`, `doc/decode_fft.rst`, `doc/decode_pbch.rst`, `doc/registers_detail.rst`: the units
 - `doc/design_review.rst`: the review findings, their tests and the runs that cover them
 - `doc/model.rst`, `doc/testbench.rst`: the stimulus, the reference model and the test plan
 - `doc/layout_checks.rst`: the project's own post-layout checks
-- `runs/runs.rst`: the flow runs and their records, with run record R9 for the release 1.1 ECO; `runs/signoff.csv`: the sign-off figures that the record check holds, for `ssbv` and `ssbv_eco1`
+- `runs/runs.rst`: the flow runs and their records, with run record R9 for the release 1.1 ECO and R10 for the derivative; `runs/signoff.csv`: the sign-off figures that the record check holds, for `ssbv`, `ssbv_eco1` and `ssbv_lanes3`
