@@ -37,7 +37,11 @@ The die is 4,762,731 um2 (aspect 1.99) against the specification's 4,850,000 um2
 
 Each unit is a colour (front end and window light yellow, ingress cyan, HB2 purple, HB1 orange, capture yellow, lanes green, peak tracker lime, FFT blue, PBCH magenta, report lavender, register file teal), SRAMs grey, top-level cells red. The picture is ``build/ssbv_lanes3/6_final_units.png``, written by ``flow/layout_picture.tcl``.
 
-Placement followed the plan. At placement the cells took 63.7% of the core for global placement and 65.6% after legalization, with a setup slack of +0.225 ns, and the global route of L1 ended with no overfull gcell after 14,744 tracks over on its first routes (8,807 gcell edges, mostly in the channel and around the bank corners), 26 and 8 on the next passes and none at the end. The congestion picture of that final route is blank but for the macros, and is committed as ``runs/images/lanes3_l1_congestion.png`` (``flow/congestion_map.py``).
+The arrangement was judged at placement, on the unit picture of L1's placed layout below, before the clock tree and routing ran. Every unit sits in its region and the lanes against their banks, so the run went on.
+
+.. image:: images/lanes3_l1_place_units.png
+
+At placement the cells took 63.7% of the core for global placement and 65.6% after legalization, with a setup slack of +0.225 ns, and the global route of L1 ended with no overfull gcell after 14,744 tracks over on its first routes (8,807 gcell edges, mostly in the channel and around the bank corners), 26 and 8 on the next passes and none at the end. The congestion picture of that final route is blank but for the macros, and is committed as ``runs/images/lanes3_l1_congestion.png`` (``flow/congestion_map.py``).
 
 Flow run L1
 -----------
