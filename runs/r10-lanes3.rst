@@ -1,7 +1,7 @@
 R10: the three-lane derivative
 ==============================
 
-Release 1.2 is ``ssbv_lanes3``, release 1.1's function at LANES = 3 as a layout of its own (SSB verifier specification, Release 1.2 derivative). This record covers its sources, its floorplan and flow run L1, the project's own checks on L1 and the sign-off runs. Everything ran with ``make LEVEL=ssbv_lanes3`` at 8 threads in ``build/ssbv_lanes3``, on the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits up to this record leave unchanged.
+Release 1.2 is ``ssbv_lanes3``, release 1.1's function at LANES = 3 as a layout of its own (SSB verifier specification, Release 1.2 derivative). This record covers its sources, its floorplan and flow run L1, the project's own checks on L1, the sign-off record run and the kit's extra DRC rules on L1. Everything ran with ``make LEVEL=ssbv_lanes3`` at 8 threads in ``build/ssbv_lanes3``, on the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits up to this record leave unchanged.
 
 Sources and bench
 -----------------
@@ -116,6 +116,86 @@ The derivative's figures were recorded with every check but ``drc``, which appli
    SIGNOFF PARTIAL ssbv_lanes3 (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
 
 Setup slack is +0.342 ns at the slow corner on the same lane 1 path as the flow's, hold +0.054 ns at the fast corner (``u_capture.write_word[46]`` into ring macro 3's data pin), power 89.96 mW on the workload at the typical corner, and the static IR drop 0.062% on VDD and 0.055% on VSS. The sign-off's register clock slew is 123.1 ps at the typical corner against 150 ps. The grid current check on S1's IR analysis passed with 23.1% of the derated limit on VDD and 22.3% on VSS (both Metal1), and its bad inputs failed as they must (``make LEVEL=ssbv_lanes3 check-current current-selftest CURRENT_IR=build/signoff/ssbv_lanes3_record``). The RTL comparison left 479 of 58,344 compare points (squares in the lanes' segment power) to 20,000 random cycles, as it does on the block.
+
+Extra DRC rules on L1
+---------------------
+
+After S1, the DRC check with the kit's extra rules ran alone on L1, with nothing else heavy on the machine (``signoff run signoff/ssbv_lanes3.toml --only drc -j 10 --out build/signoff/lanes3_drc_extra``). It ended after 3,791 s with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3791 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+As on X21 (R9), the deck item reads ``ran 862 KLayout rules``, each group ran as one KLayout process on one core, the times come from a sample every 15 s, and the time of a single rule inside a group is not known because the deck's log goes to ``/dev/null``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 12 10 16
+
+   * - Group
+     - Rules
+     - Start
+     - End
+     - Peak
+     - Markers
+   * - Extra 0
+     - 179 front-end rules
+     - 22:19:40
+     - 23:17:16
+     - 6.8 GB
+     - 0
+   * - Extra 1
+     - LU.a
+     - 22:19:40
+     - 22:26:56
+     - 2.3 GB
+     - 0
+   * - Extra 2
+     - LU.d
+     - 22:19:40
+     - 22:39:42
+     - 4.1 GB
+     - 0
+   * - Extra 3
+     - LU.d1
+     - 22:27:11
+     - 22:46:43
+     - 4.7 GB
+     - 0
+   * - Extra 4
+     - LU.c, LU.c1
+     - 22:19:40
+     - 22:43:28
+     - 4.0 GB
+     - 0
+   * - Extra 5
+     - 88 back-end rules
+     - 22:39:58
+     - 22:50:59
+     - 4.3 GB
+     - 0
+   * - Main, wells
+     - the deck's well rules
+     - 22:43:43
+     - 22:48:13
+     - 1.9 GB
+     - 260 NW.b1, not counted
+   * - Main, front end
+     - the deck's front-end rules
+     - 22:46:58
+     - 22:55:29
+     - 5.6 GB
+     - 0
+   * - Main, back end
+     - the deck's back-end rules
+     - 22:48:28
+     - 22:56:59
+     - 3.9 GB
+     - 0
+
+The front-end group of the extra rules again ran longest, 58 minutes, against 125 on X21, and held the run alone for its last 20 minutes. Of the one-rule groups, LU.d took 20 minutes and LU.d1 20, and LU.c with LU.c1 took 24. The machine's memory in use peaked at 20.4 GB. The 260 NW.b1 markers of the wells part all lie inside the three kit's 256x32 banks, which the sign-off takes as black boxes and does not count (on X21 the 1,040 markers lay inside its nine banks in the same way). The extra rules have therefore run to the end on L1 and found nothing. The density check was not run.
 
 Against the block
 -----------------

@@ -342,4 +342,4 @@ The deck item reads ``ran 862 KLayout rules``, against 590 in a release run, whi
      - 5.9 GB
      - 0
 
-The front-end group of the extra rules ran longest, 125 minutes, and held the run for its last hour alone. Of the groups that hold one rule, LU.d and LU.d1 took 33 minutes each, and LU.c with LU.c1 took 47. The machine's memory in use peaked at 31.3 GB with four groups running at once. The 1,040 NW.b1 markers of the wells part all lie inside the kit's SRAM macros (their centres, against the macro boxes of the DEF), which the sign-off takes as black boxes and does not count, so the check passed with ``drc_violations`` 0. The extra rules have therefore run to the end on X21, release 1.1's layout, and found nothing. The density check was not run.
+The front-end group of the extra rules ran longest, 125 minutes, and held the run for its last hour alone. Of the groups that hold one rule, LU.d and LU.d1 took 33 minutes each, and LU.c with LU.c1 took 47. The machine's memory in use peaked at 31.3 GB with four groups running at once. The 1,040 NW.b1 markers of the wells part all lie inside the kit's nine 256x32 banks (their centres, against the macro boxes of the DEF), which the sign-off takes as black boxes and does not count, so the check passed with ``drc_violations`` 0. The extra rules have therefore run to the end on X21, release 1.1's layout, and found nothing. The density check was not run.

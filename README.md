@@ -50,7 +50,7 @@ Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5
 
 ![Release 1.2: the derivative's flow run L1 by unit](runs/images/lanes3_l1_units.png)
 
-`ssbv_lanes3` is built with `make LEVEL=ssbv_lanes3` from the released sources, the `eco1` patch and `derivative/lanes3.patch`, whose design file sets the define `SSBV_LANES` to 3 (SSB verifier specification, Release 1.2 derivative). Its ID reads 0x55B7_0203. The picture is its flow run L1 by unit, with the ring as two rows of two SRAMs around the capture channel at the south edge (run record R10). **Release 1.2 is not signed off yet**: its layout L1 passes every own check and 28 checks of the sign-off's record run S1, but its release run from a clean clone has not been run. The figures below come from L1, built by the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits leave unchanged.
+`ssbv_lanes3` is built with `make LEVEL=ssbv_lanes3` from the released sources, the `eco1` patch and `derivative/lanes3.patch`, whose design file sets the define `SSBV_LANES` to 3 (SSB verifier specification, Release 1.2 derivative). Its ID reads 0x55B7_0203. The picture is its flow run L1 by unit, with the ring as two rows of two SRAMs around the capture channel at the south edge (run record R10). **Release 1.2 is not signed off yet**: its layout L1 passes every own check, 28 checks of the sign-off's record run S1 and the DRC deck with its extra rules, but its release run from a clean clone has not been run. The figures below come from L1, built by the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits leave unchanged.
 
 | Target | Specification | Release 1.2 (flow run L1) | Run |
 |---|---|---|---|
@@ -69,7 +69,7 @@ Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5
 | Grid current density | 80% of the LEF limits at 125 C | VDD 23.1%, VSS 22.3% of the derated limit (Metal1) | current check on S1's IR analysis |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, L1 |
 | Static IR drop | 3% per rail | 0.062% (VDD), 0.055% (VSS) | S1 |
-| DRC and LVS | clean | LVS clean; DRC with the extra rules running alone, see below | S1; DRC (R10) |
+| DRC and LVS | clean | LVS clean; the kit's DRC deck with the extra rules (862 rules) no marker, in 3,791 s alone | S1; `--only drc` on L1 (R10) |
 | Power | reported | 89.96 mW on the workload, typical corner | S1 |
 | Coverage | 90% of lines and branches | 99.57% of lines, 99.12% of branches | S1 |
 | Mutants | 85% of all, 70% of control | 30 of 30, control 20 of 20; none survives | S1 |
@@ -93,12 +93,11 @@ Open for release 1.1:
 
 The ECO plan's cone proofs now run with the equivalence checker (`tools/cone_proof.py`) in place of an open tool; on release 1.1's cones it proves 5,141 and leaves the same 4 unproven, and the plan is byte for byte as released (`eco_plan.tcl` a17081e4).
 
-Closed for release 1.2: the derivative's sources with one source for the lane count (the define, read by synthesis, the bench, equivalence, the four-state run and the scan shift); releases 1.0 and 1.1 unchanged by it (their synthesized netlists, the block's floorplan and placement byte for byte as before); the step rule and snapshot step field (review finding D2); the bench at LANES = 3, 12 runs in 33 s, with its step checks seen to fail on faulty copies of the RTL; coverage and mutants with no survivor; the floorplan for the derivative with the ring as two rows of two, taking its figures from the level (D4), with a self-test of the outline bound, ring fit and macro count; flow run L1 with every own check of release 1.1 passing (floorplan and scan, routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, grid current on S1, scan shift, four-state, equivalence, cross-hold at 0.10 ns with its bad inputs, D5); the hand-off set with its port check; sign-off record run S1 (28 checks passed, every check but DRC, figures in `runs/signoff.csv`); review findings D1 to D5, each with its run (Design review).
+Closed for release 1.2: the derivative's sources with one source for the lane count (the define, read by synthesis, the bench, equivalence, the four-state run and the scan shift); releases 1.0 and 1.1 unchanged by it (their synthesized netlists, the block's floorplan and placement byte for byte as before); the step rule and snapshot step field (review finding D2); the bench at LANES = 3, 12 runs in 33 s, with its step checks seen to fail on faulty copies of the RTL; coverage and mutants with no survivor; the floorplan for the derivative with the ring as two rows of two, taking its figures from the level (D4), with a self-test of the outline bound, ring fit and macro count; flow run L1 with every own check of release 1.1 passing (floorplan and scan, routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, grid current on S1, scan shift, four-state, equivalence, cross-hold at 0.10 ns with its bad inputs, D5); the hand-off set with its port check; the kit's DRC deck with its extra rules to the end on L1, alone, with no marker (3,791 s; the front-end group of the extra rules ran longest, 58 minutes; R10); sign-off record run S1 (28 checks passed, every check but DRC, figures in `runs/signoff.csv`); review findings D1 to D5, each with its run (Design review).
 
 Open for release 1.2:
 
 - No release run yet: `make signoff` from a clean clone, which now signs off all three designs, has not been run since the derivative was added, so release 1.2 is not signed off, and releases 1.0 and 1.1 have not yet been rebuilt from a clean clone of this commit (their stage inputs are unchanged, see above).
-- The kit's extra DRC rules on L1 were started alone at the end of this work (`signoff run signoff/ssbv_lanes3.toml --only drc -j 10`); R10 gives how far they got.
 - `.ci/run` has not been run in a clean clone since the derivative joined `make ci`, so its time against the 30 minutes asked for is not known.
 - The step follows records, not peaks: a sweep that closes between a peak and its record moves the search on although the cell was found, and no run checks that case on its own (testbench description, Known misses). At LANES = 3 no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports.
 - The density check has not run on any layout.
