@@ -41,8 +41,12 @@ DERIVATIVE_LEVEL := $(DESIGN)_lanes3
 DERIVATIVE_CHECKS := bench early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest \
 	cross-hold cross-hold-selftest equiv scan-shift four-state
 .PHONY: derivative-ci derivative-signoff derivative-record
+# The post-layout checks' inputs are exported, so the derivative's make names
+# its own layout rather than inherit the block's
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) \
+	CHECK_ODB=build/$(DERIVATIVE_LEVEL)/6_final.odb CHECK_SPEF=build/$(DERIVATIVE_LEVEL)/6_final.spef
 derivative-ci:
-	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) $(DERIVATIVE_CHECKS)
+	$(DERIVATIVE_MAKE) $(DERIVATIVE_CHECKS)
 
 # The block's sign-off: the whole sign-off run with the release bars, the
 # project's own checks of the routed layout, which fail on a clock slew over
@@ -60,11 +64,11 @@ signoff: signoff-all gds check-floorplan check-floorplan-selftest check-route la
 # The derivative's whole sign-off with the release bars, its own checks and
 # hand-off set, then the grid current check on the run's IR analysis
 derivative-signoff:
-	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) signoff-all $(DERIVATIVE_CHECKS:bench=) handoff-check handoff-selftest
-	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DERIVATIVE_LEVEL)
+	$(DERIVATIVE_MAKE) signoff-all $(DERIVATIVE_CHECKS:bench=) handoff-check handoff-selftest
+	$(DERIVATIVE_MAKE) check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(DERIVATIVE_LEVEL)
 
 derivative-record:
-	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) record
+	$(DERIVATIVE_MAKE) record
 
 # Every level from a clean checkout, then the whole sign-off with the release
 # bars, which compares its figures with runs/signoff.csv. SIGNOFF_FLAGS may
