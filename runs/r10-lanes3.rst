@@ -197,6 +197,11 @@ As on X21 (R9), the deck item reads ``ran 862 KLayout rules``, each group ran as
 
 The front-end group of the extra rules again ran longest, 58 minutes, against 125 on X21, and held the run alone for its last 20 minutes. Of the one-rule groups, LU.d took 20 minutes and LU.d1 20, and LU.c with LU.c1 took 24. The machine's memory in use peaked at 20.4 GB. The 260 NW.b1 markers of the wells part all lie inside the three kit's 256x32 banks, which the sign-off takes as black boxes and does not count (on X21 the 1,040 markers lay inside its nine banks in the same way). The extra rules have therefore run to the end on L1 and found nothing. The density check was not run.
 
+Continuous integration
+----------------------
+
+``.ci/run`` (``make -j 3 ci``) ran in a clean clone of commit c9ddb17 with an empty home folder and passed in 14 minutes 47 seconds. Besides the block and the ECO it ran the derivative's bench, its flow from synthesis to GDS and every own check above. The clone's DEF files and netlists were byte for byte the working copy's for F12 (DEF b598d210), X21 (2568fae9) and L1 (60c8f876), and the synthesized netlists too; the GDS files differ only in their time stamps. A first clean-clone run of commit 3984f70 had stopped because the derivative's make, called from the block's, took the block's database as the input of its cross-hold check: the block's make exports the post-layout checks' inputs. The derivative's make now names its own.
+
 Against the block
 -----------------
 

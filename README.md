@@ -97,14 +97,13 @@ Closed for release 1.2: the derivative's sources with one source for the lane co
 
 Open for release 1.2:
 
-- No release run yet: `make signoff` from a clean clone, which now signs off all three designs, has not been run since the derivative was added, so release 1.2 is not signed off, and releases 1.0 and 1.1 have not yet been rebuilt from a clean clone of this commit (their stage inputs are unchanged, see above).
-- `.ci/run` has not been run in a clean clone since the derivative joined `make ci`, so its time against the 30 minutes asked for is not known.
+- No release run from a clean clone yet: `make signoff`, which now signs off all three designs, has not been run since the derivative was added, so release 1.2 is not signed off. The CI clone of commit c9ddb17 rebuilt the DEF and netlists of releases 1.0 and 1.1 byte for byte, but their release runs have not been repeated on this commit.
 - The step follows records, not peaks: a sweep that closes between a peak and its record moves the search on although the cell was found, and no run checks that case on its own (testbench description, Known misses). At LANES = 3 no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports.
 - The density check has not run on any layout.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, and the derivative's bench, flow to GDS and own checks (`make derivative-ci`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit 07896e4 with an empty home folder in 15 minutes 16 seconds on this machine, with every ECO layout check passing.
+The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, and the derivative's bench, flow to GDS and own checks (`make derivative-ci`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit c9ddb17 with an empty home folder in 14 minutes 47 seconds on this machine, with every ECO and derivative check passing; the clone's DEF and netlists of F12, X21 and L1 were byte for byte those of the working copy (the GDS files differ only in their time stamps).
 
 `make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`, and byte for byte the same each time). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
 
