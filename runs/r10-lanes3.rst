@@ -197,6 +197,21 @@ As on X21 (R9), the deck item reads ``ran 862 KLayout rules``, each group ran as
 
 The front-end group of the extra rules again ran longest, 58 minutes, against 125 on X21, and held the run alone for its last 20 minutes. Of the one-rule groups, LU.d took 20 minutes and LU.d1 20, and LU.c with LU.c1 took 24. The machine's memory in use peaked at 20.4 GB. The 260 NW.b1 markers of the wells part all lie inside the three kit's 256x32 banks, which the sign-off takes as black boxes and does not count (on X21 the 1,040 markers lay inside its nine banks in the same way). The extra rules have therefore run to the end on L1 and found nothing. The density check was not run.
 
+Release run S2
+--------------
+
+The release run ``signoff run signoff/ssbv_lanes3.toml --release -j 10 --out build/signoff/ssbv_lanes3`` on L1 in the working copy (commit 97b5a2d) compared its figures with S1's and passed in 57 minutes. A release run leaves the extra DRC rules out; they ran alone before (above). The clean-clone release of all three designs has not been run.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3204 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 3242 s
+   PASS  gatesim      24 of 24 items passed, 3440 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv_lanes3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Continuous integration
 ----------------------
 
