@@ -200,7 +200,7 @@ The front-end group of the extra rules again ran longest, 58 minutes, against 12
 Release run S2
 --------------
 
-The release run ``signoff run signoff/ssbv_lanes3.toml --release -j 10 --out build/signoff/ssbv_lanes3`` on L1 in the working copy (commit 97b5a2d) compared its figures with S1's and passed in 57 minutes. A release run leaves the extra DRC rules out; they ran alone before (above). The clean-clone release of all three designs has not been run.
+The release run ``signoff run signoff/ssbv_lanes3.toml --release -j 10 --out build/signoff/ssbv_lanes3`` on L1 in the working copy (commit c9ddb17) compared its figures with S1's and passed in 57 minutes. A release run leaves the extra DRC rules out; they ran alone before (above). The clean-clone release of all three designs has not been run.
 
 .. code-block:: text
 

@@ -50,7 +50,7 @@ Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5
 
 ![Release 1.2: the derivative's flow run L1 by unit](runs/images/lanes3_l1_units.png)
 
-`ssbv_lanes3` is built with `make LEVEL=ssbv_lanes3` from the released sources, the `eco1` patch and `derivative/lanes3.patch`, whose design file sets the define `SSBV_LANES` to 3 (SSB verifier specification, Release 1.2 derivative). Its ID reads 0x55B7_0203. The picture is its flow run L1 by unit, with the ring as two rows of two SRAMs around the capture channel at the south edge (run record R10). **Release 1.2 is not signed off yet**: its layout L1 passes every own check, the DRC deck with its extra rules, and the release run `signoff run signoff/ssbv_lanes3.toml --release -j 10` in the working copy at commit 97b5a2d gave SIGNOFF PASS (sign-off run S2: 30 passed, record 22 of 22; frozen, rebuilt, levels and faults not applicable; 57 minutes), but the release run of all three designs from a clean clone (`make signoff`) has not been run. The figures below come from L1, built by the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits leave unchanged.
+`ssbv_lanes3` is built with `make LEVEL=ssbv_lanes3` from the released sources, the `eco1` patch and `derivative/lanes3.patch`, whose design file sets the define `SSBV_LANES` to 3 (SSB verifier specification, Release 1.2 derivative). Its ID reads 0x55B7_0203. The picture is its flow run L1 by unit, with the ring as two rows of two SRAMs around the capture channel at the south edge (run record R10). **Release 1.2 is not signed off yet**: its layout L1 passes every own check, the DRC deck with its extra rules, and the release run `signoff run signoff/ssbv_lanes3.toml --release -j 10` in the working copy at commit c9ddb17 gave SIGNOFF PASS (sign-off run S2: 30 passed, record 22 of 22; frozen, rebuilt, levels and faults not applicable; 57 minutes), but the release run of all three designs from a clean clone (`make signoff`) has not been run. The figures below come from L1, built by the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits leave unchanged.
 
 | Target | Specification | Release 1.2 (flow run L1) | Run |
 |---|---|---|---|
