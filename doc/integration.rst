@@ -74,7 +74,7 @@ In the shift mode the scan inputs' hold at the slow corner fell by up to 0.092 n
 Release 1.2
 -----------
 
-Release 1.2 is the three-lane derivative ``ssbv_lanes3``: release 1.1's function, registers and revision with three correlator lanes, a search in three steps, ID 0x55B7_0203 and eight SRAMs (SSB verifier specification, Release 1.2 derivative). It is a hard block of its own, flow run L1 of run record R10, built by ``make LEVEL=ssbv_lanes3 gds`` from the derivative's sources. ``make LEVEL=ssbv_lanes3 handoff`` builds its hand-off set in ``build/handoff_lanes3`` with the block's file names, checks and manifest. The figures here come from L1's own checks, its hand-off check and the derivative's sign-off record run S1 (R10). The derivative is not yet signed off: its release run from a clean clone has not been run.
+Release 1.2 is the three-lane derivative ``ssbv_lanes3``: release 1.1's function, registers and revision with three correlator lanes, a search in three steps, ID 0x55B7_0203 and eight SRAMs (SSB verifier specification, Release 1.2 derivative). It is a hard block of its own, flow run L1 of run record R10, built by ``make LEVEL=ssbv_lanes3 gds`` from the derivative's sources. ``make LEVEL=ssbv_lanes3 handoff`` builds its hand-off set in ``build/handoff_lanes3`` with the block's file names, checks and manifest. The figures here come from L1's own checks, its hand-off check and the derivative's sign-off record run S1 (R10). The derivative is signed off: its release run from a clean clone of commit 58477db gave SIGNOFF PASS (sign-off run S3, run record R10), with the same slack and power as S1.
 
 The derivative is 3,080.64 x 1,546.02 um (4,762,731 um2). The ports, their edges and layers, the clocks, modes, resets, constraints, supplies and the grade set-up are the block's, so the sections below hold for it apart from the figures of this section. The pins sit in these spans:
 

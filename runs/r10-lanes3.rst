@@ -200,7 +200,7 @@ The front-end group of the extra rules again ran longest, 58 minutes, against 12
 Release run S2
 --------------
 
-The release run ``signoff run signoff/ssbv_lanes3.toml --release -j 10 --out build/signoff/ssbv_lanes3`` on L1 in the working copy (commit c9ddb17) compared its figures with S1's and passed in 57 minutes. A release run leaves the extra DRC rules out; they ran alone before (above). The clean-clone release of all three designs has not been run.
+The release run ``signoff run signoff/ssbv_lanes3.toml --release -j 10 --out build/signoff/ssbv_lanes3`` on L1 in the working copy (commit c9ddb17) compared its figures with S1's and passed in 57 minutes. A release run leaves the extra DRC rules out; they ran alone before (above). The release of all three designs from a clean clone followed (below).
 
 .. code-block:: text
 
@@ -211,6 +211,34 @@ The release run ``signoff run signoff/ssbv_lanes3.toml --release -j 10 --out bui
    PASS  goals        10 of 10 items passed, 0 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS ssbv_lanes3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release of the three designs from a clean clone
+-----------------------------------------------
+
+``make -j 2 signoff SIGNOFF_FLAGS="-j 10"`` ran in a clean clone of commit 58477db with an empty home folder and ``build/`` linked to a cache folder, on 2026-12-26 from 00:50 to 04:05 (195 minutes), and ended with exit status 0. It rebuilt F12, X21 and L1 from synthesis: their DEF files (b598d210, 2568fae9, 60c8f876), routed netlists and synthesized netlists were byte for byte the working copy's. Beside the release runs it ran every own check of the three layouts with their bad inputs, the two hand-off sets' comparison, the ECO's checks, the derivative's early sign-off on its placed layout, and the grid current check after each release run. The three release runs:
+
+.. code-block:: text
+
+   signoff run signoff/ssbv.toml --release -j 10 --out build/signoff/ssbv                  (run 7)
+   PASS  mutants      2 of 2 items passed, 3691 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   signoff run signoff/ssbv_eco1.toml --release -j 10 --out build/signoff/ssbv_eco1        (run E8)
+   PASS  gatesim      24 of 24 items passed, 4220 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+   signoff run signoff/ssbv_lanes3.toml --release -j 10 --out build/signoff/ssbv_lanes3    (run S3)
+   PASS  drc          3 of 3 items passed, 2057 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 3182 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv_lanes3: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS current: every layer of VDD and VSS within 80% of the LEF limits at 90.0 mW
+
+Run 7 gave setup +0.491 ns, hold +0.045 ns and 156.8 mW, as run 6; E8 +0.462 ns, +0.042 ns and 157.5 mW, as E7; S3 +0.342 ns, +0.054 ns and 89.96 mW, as S1 and S2. The grid current check on S3's analysis gave 23.1% of the derated limit on VDD and 22.3% on VSS (Metal1), and its bad inputs failed as they must. The lock check is not applicable in a clone outside the project's folder: ``signoff lock`` passes in the project's folder (three locked files, none missing or changed), and so does ``--only lock`` for each of the three configurations. The kit's extra DRC rules, which a release run leaves out, ran alone on X21 (R9) and on L1 (above).
 
 Continuous integration
 ----------------------

@@ -214,6 +214,10 @@ Sign-off runs of ``signoff/ssbv_eco1.toml`` were made on four layouts.
      - X21
      - ``make -j 2 signoff SIGNOFF_FLAGS="-j 10"`` in a clean clone with an empty home folder: ``signoff run signoff/ssbv_eco1.toml --release -j 10`` after the block's release run
      - SIGNOFF PASS, 30 passed (lock, rebuilt, levels and faults not applicable): DRC (590 rules of the kit's deck), LVS, gate-level simulation (24 of 24), mutants (28 of 30, control 20 of 20), coverage (99.6% of lines, 99.2% of branches), IR drop, clocks (16 of 16), frozen, goals and the record (22 of 22 against E6's figures) among them
+   * - E8
+     - X21
+     - ``make -j 2 signoff SIGNOFF_FLAGS="-j 10"`` in a clean clone of commit 58477db with an empty home folder, with the derivative (run record R10): ``signoff run signoff/ssbv_eco1.toml --release -j 10`` after the block's release run 7
+     - SIGNOFF PASS, 30 passed (lock, rebuilt, levels and faults not applicable), the record 22 of 22 against E6's figures; X21 rebuilt byte for byte (DEF 2568fae9)
 
 .. code-block:: text
 

@@ -271,14 +271,14 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - R9: clock and trunk checks pass, skew 0.577 ns
    * - X21
      - 773b12c
-     - GDS, own checks, sign-off runs E6 and E7
+     - GDS, own checks, sign-off runs E6 to E8
      - +0.557
      - 0
      - +0.069
      - not reported
      - 0
      - 3.07
-     - R9: release 1.1, sign-off runs E6 and E7 (SIGNOFF PASS)
+     - R9: release 1.1, sign-off runs E6 and E7 (SIGNOFF PASS); E8 with release 1.2 (R10)
 
 Derivative ssbv_lanes3
 ----------------------
@@ -301,12 +301,12 @@ Flow runs of the three-lane derivative (run record R10), built with ``make LEVEL
      - Record
    * - L1
      - 5d0a754
-     - GDS, own checks, sign-off run S1
+     - GDS, own checks, sign-off runs S1 to S3
      - +0.409
      - 0
      - +0.100
      - 0
      - 0
      - 2.18
-     - R10: first layout of the derivative; every own check and S1 (28 checks) pass
+     - R10: first layout of the derivative; every own check and S1 (28 checks) pass; release 1.2, S3 from a clean clone (SIGNOFF PASS)
 

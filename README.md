@@ -8,7 +8,7 @@ Three designs come from this repository: release 1.0 (`ssbv`, nine lanes), relea
 
 Release 1.1 adds a beam-quality alarm to release 1.0 (ID revision 0x02): EVM_LIMIT, an EVM_ALARM interrupt at each sweep close with alarms, SNAP_ALARMS and each beam's worst EVM code (Interface of the SSB verifier, Registers). It was made as a functional ECO on release 1.0's layout, flow run F12, and the picture is ECO layout X21, at 0.5 pixel per um: released cells in dark grey, SRAMs in grey, pins in white, the cells of the patched cones, new registers and new clock buffers yellow and the cells that repair added for them orange (run record R9). Release 1.0's unit picture is `doc/layout.png`.
 
-**Release 1.1 is signed off (SIGNOFF PASS) at commit 9dc2335.** `make -j 2 signoff SIGNOFF_FLAGS="-j 10"` in a clean clone with an empty home folder rebuilt release 1.0's layout F12 and ECO layout X21, passed every own check of both, and gave SIGNOFF PASS in the release runs of `ssbv` (whole sign-off run 6: 29 passed; lock, frozen, rebuilt, levels and faults not applicable) and of `ssbv_eco1` (sign-off run E7: 30 passed; lock, rebuilt, levels and faults not applicable), with the grid current check on each run's IR analysis passing; it took 175 minutes (run record R9). The clone started at commit 7aa9170 and was brought to 9dc2335 by `git pull` during the block's run, before the ECO's: 9dc2335 adds the ECO's recorded figures to `runs/signoff.csv`, the grid current check's handling of the ECO run's second DEF input, and documents. The lock check is not applicable in a clone outside the project's own folder; `signoff lock` and `--only lock` pass in the project's folder for both configurations. The figures below are those of ECO layout X21, built by the stage scripts of commit 773b12c, which 9dc2335 leaves unchanged. Release 1.0 (commit 71ba79c) stays signed off and rebuilds unchanged.
+**Release 1.1 is signed off (SIGNOFF PASS) at commit 9dc2335.** `make -j 2 signoff SIGNOFF_FLAGS="-j 10"` in a clean clone with an empty home folder rebuilt release 1.0's layout F12 and ECO layout X21, passed every own check of both, and gave SIGNOFF PASS in the release runs of `ssbv` (whole sign-off run 6: 29 passed; lock, frozen, rebuilt, levels and faults not applicable) and of `ssbv_eco1` (sign-off run E7: 30 passed; lock, rebuilt, levels and faults not applicable), with the grid current check on each run's IR analysis passing; it took 175 minutes (run record R9). The clone started at commit 7aa9170 and was brought to 9dc2335 by `git pull` during the block's run, before the ECO's: 9dc2335 adds the ECO's recorded figures to `runs/signoff.csv`, the grid current check's handling of the ECO run's second DEF input, and documents. The lock check is not applicable in a clone outside the project's own folder; `signoff lock` and `--only lock` pass in the project's folder for both configurations. The figures below are those of ECO layout X21, built by the stage scripts of commit 773b12c, which 9dc2335 leaves unchanged. Release 1.0 (commit 71ba79c) stays signed off and rebuilds unchanged. The clean clone of commit 58477db repeated both release runs with release 1.2's (whole sign-off run 7 and run E8, SIGNOFF PASS; run record R10).
 
 | Target | Specification | Release 1.1 (ECO layout X21) | Run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5
 
 ![Release 1.2: the derivative's flow run L1 by unit](runs/images/lanes3_l1_units.png)
 
-`ssbv_lanes3` is built with `make LEVEL=ssbv_lanes3` from the released sources, the `eco1` patch and `derivative/lanes3.patch`, whose design file sets the define `SSBV_LANES` to 3 (SSB verifier specification, Release 1.2 derivative). Its ID reads 0x55B7_0203. The picture is its flow run L1 by unit, with the ring as two rows of two SRAMs around the capture channel at the south edge (run record R10). **Release 1.2 is not signed off yet**: its layout L1 passes every own check, the DRC deck with its extra rules, and the release run `signoff run signoff/ssbv_lanes3.toml --release -j 10` in the working copy at commit c9ddb17 gave SIGNOFF PASS (sign-off run S2: 30 passed, record 22 of 22; frozen, rebuilt, levels and faults not applicable; 57 minutes), but the release run of all three designs from a clean clone (`make signoff`) has not been run. The figures below come from L1, built by the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits leave unchanged.
+`ssbv_lanes3` is built with `make LEVEL=ssbv_lanes3` from the released sources, the `eco1` patch and `derivative/lanes3.patch`, whose design file sets the define `SSBV_LANES` to 3 (SSB verifier specification, Release 1.2 derivative). Its ID reads 0x55B7_0203. The picture is its flow run L1 by unit, with the ring as two rows of two SRAMs around the capture channel at the south edge (run record R10). **Release 1.2 is signed off (SIGNOFF PASS) at commit 58477db.** `make -j 2 signoff SIGNOFF_FLAGS="-j 10"` in a clean clone of that commit with an empty home folder rebuilt F12, X21 and L1 byte for byte (DEF and netlists), passed every own check of the three layouts with their bad inputs, and gave SIGNOFF PASS in the release runs of `ssbv` (whole sign-off run 7: 29 passed), `ssbv_eco1` (run E8: 30 passed) and `ssbv_lanes3` (run S3: 29 passed; record 22 of 22 against S1's figures), each followed by a passing grid current check; it took 195 minutes (run record R10). The lock check is not applicable in a clone outside the project's own folder; `signoff lock` and `--only lock` pass in the project's folder for all three configurations. A release run leaves the kit's extra DRC rules out; they ran to the end alone on L1 with no marker (below). The figures below come from L1, built by the stage scripts of commit 47590db and the derivative's patch of commit 5d0a754, which later commits leave unchanged.
 
 | Target | Specification | Release 1.2 (flow run L1) | Run |
 |---|---|---|---|
@@ -61,15 +61,15 @@ Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5
 | Cells | about 67,000 planned (sign-off limit 134,000) | 96,489 synthesized; 251,995 with fillers in the layout | S1 |
 | Outline | 4,850,000 um2 or less, aspect 1.8 to 2.2, 62% at the start | 3,080.64 x 1,546.02 um, 4,762,700 um2, 1.99, 61.9% | S1, floorplan check |
 | Macro area | 895,000 to 900,000 um2 | 898,977 um2 (eight SRAMs) | S1 goals |
-| Setup, slow corner, late derate 1.113 | 0 or better | +0.342 ns (func) | S1 |
-| Hold, every corner and mode | 0 or better | +0.054 ns (fast corner) | S1 |
+| Setup, slow corner, late derate 1.113 | 0 or better | +0.342 ns (func) | S1; S3 the same |
+| Hold, every corner and mode | 0 or better | +0.054 ns (fast corner) | S1; S3 the same |
 | Clock insertion and skew | 3.0 ns, 0.6 ns | 2.179 ns; skew 0.367 ns (slow), 0.265 ns (typical), 0.212 ns (fast) | clock check, L1 |
 | Clock slew | 0.4 ns at every pin, corner and mode; 150 ps at registers, typical corner (sign-off) | 0.244 ns (slow corner); 123.1 ps at registers | clock check, L1; S1 |
 | Clock trunks | Metal4 and Metal5 at double width | 3,352 trunk nets on the rule | trunk check, L1 |
 | Grid current density | 80% of the LEF limits at 125 C | VDD 23.1%, VSS 22.3% of the derated limit (Metal1) | current check on S1's IR analysis |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, L1 |
 | Static IR drop | 3% per rail | 0.062% (VDD), 0.055% (VSS) | S1 |
-| DRC and LVS | clean | LVS clean; the kit's DRC deck with the extra rules (862 rules) no marker, in 3,791 s alone | S1; `--only drc` on L1 (R10) |
+| DRC and LVS | clean | LVS clean; the kit's DRC deck (590 rules) clean; with the extra rules (862 rules) no marker, in 3,791 s alone | S1, S3; `--only drc` on L1 (R10) |
 | Power | reported | 89.96 mW on the workload, typical corner | S1 |
 | Coverage | 90% of lines and branches | 99.57% of lines, 99.12% of branches | S1 |
 | Mutants | 85% of all, 70% of control | 30 of 30, control 20 of 20; none survives | S1 |
@@ -93,11 +93,10 @@ Open for release 1.1:
 
 The ECO plan's cone proofs now run with the equivalence checker (`tools/cone_proof.py`) in place of an open tool; on release 1.1's cones it proves 5,141 and leaves the same 4 unproven, and the plan is byte for byte as released (`eco_plan.tcl` a17081e4).
 
-Closed for release 1.2: the derivative's sources with one source for the lane count (the define, read by synthesis, the bench, equivalence, the four-state run and the scan shift); releases 1.0 and 1.1 unchanged by it (their synthesized netlists, the block's floorplan and placement byte for byte as before); the step rule and snapshot step field (review finding D2); the bench at LANES = 3, 12 runs in 33 s, with its step checks seen to fail on faulty copies of the RTL; coverage and mutants with no survivor; the floorplan for the derivative with the ring as two rows of two, taking its figures from the level (D4), with a self-test of the outline bound, ring fit and macro count; flow run L1 with every own check of release 1.1 passing (floorplan and scan, routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, grid current on S1, scan shift, four-state, equivalence, cross-hold at 0.10 ns with its bad inputs, D5); the hand-off set with its port check; the kit's DRC deck with its extra rules to the end on L1, alone, with no marker (3,791 s; the front-end group of the extra rules ran longest, 58 minutes; R10); sign-off record run S1 (28 checks passed, every check but DRC, figures in `runs/signoff.csv`); review findings D1 to D5, each with its run (Design review).
+Closed for release 1.2: the derivative's sources with one source for the lane count (the define, read by synthesis, the bench, equivalence, the four-state run and the scan shift); releases 1.0 and 1.1 unchanged by it (their synthesized netlists, the block's floorplan and placement byte for byte as before); the step rule and snapshot step field (review finding D2); the bench at LANES = 3, 12 runs in 33 s, with its step checks seen to fail on faulty copies of the RTL; coverage and mutants with no survivor; the floorplan for the derivative with the ring as two rows of two, taking its figures from the level (D4), with a self-test of the outline bound, ring fit and macro count; flow run L1 with every own check of release 1.1 passing (floorplan and scan, routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, grid current on S1, scan shift, four-state, equivalence, cross-hold at 0.10 ns with its bad inputs, D5); the hand-off set with its port check; the kit's DRC deck with its extra rules to the end on L1, alone, with no marker (3,791 s; the front-end group of the extra rules ran longest, 58 minutes; R10); sign-off record run S1 (28 checks passed, every check but DRC, figures in `runs/signoff.csv`); SIGNOFF PASS in the release runs of all three designs from a clean clone (`make signoff`, runs 7, E8 and S3, above); review findings D1 to D5, each with its run (Design review).
 
 Open for release 1.2:
 
-- No release run from a clean clone yet: `make signoff`, which now signs off all three designs, has not been run since the derivative was added, so release 1.2 is not signed off. The CI clone of commit c9ddb17 rebuilt the DEF and netlists of releases 1.0 and 1.1 byte for byte, but their release runs have not been repeated on this commit.
 - The step follows records, not peaks: a sweep that closes between a peak and its record moves the search on although the cell was found, and no run checks that case on its own (testbench description, Known misses). At LANES = 3 no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports.
 - The density check has not run on any layout.
 
