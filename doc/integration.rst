@@ -482,6 +482,58 @@ The block's own rows start 20.16 um inside its west and east edges and 11.34 um 
 
 The trunks of both clock trees inside the block use a rule of twice the width and twice the spacing on Metal4 and Metal5 (``ssbv_grade_trunk_rule``). The parent's tree that feeds the two clock pins should carry the same rule.
 
+Fill and density
+----------------
+
+The block's GDS holds its cells, wires, filler cells and nothing else: no metal, active or poly fill. Fill is left to the chip's own fill step, which may fill over and inside the block on every layer. The kit's density rules, run on the derivative's layout L1 by the sign-off command (run record R10), give these densities for the block alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Layer
+     - L1 alone
+     - Kit's global limits
+     - 800 x 800 um windows under 25% (Activ, Metal1 to Metal5)
+   * - Activ
+     - 32.8%
+     - 35% to 55%
+     - none
+   * - GatPoly
+     - 19.0%
+     - 15% or more
+     - no window rule
+   * - Metal1
+     - 29.6%
+     - 35% to 60%
+     - none
+   * - Metal2
+     - 15.6%
+     - 35% to 60%
+     - all 21
+   * - Metal3
+     - 19.5%
+     - 35% to 60%
+     - 17 of 21
+   * - Metal4
+     - 16.8%
+     - 35% to 60%
+     - all 21
+   * - Metal5
+     - 10.9%
+     - 35% to 60%
+     - all 21
+   * - TopMetal1
+     - 9.7%
+     - 25% to 70%
+     - no window rule
+   * - TopMetal2
+     - 19.2%
+     - 25% to 70%
+     - no window rule
+
+No layer is over its maximum, so the chip's fill can bring every layer within the kit's limits; without fill the block alone would not pass them. The densities of releases 1.0 and 1.1 were not measured; their cells and routing differ from L1's only in count and place, and the same shortfall is to be expected there. The block's timing, parasitics and hand-off views are without fill: the coupling that the chip's fill adds to the block's nets was not analysed, and the chip team should allow for it, or fill with the spacing to signal wires that its own extraction assumes.
+
 SRAM pins tied inside
 ---------------------
 
@@ -513,7 +565,8 @@ Known misses and weaknesses
 The block carries these items, which concern its parent:
 
 - In release 1.1 (ECO layout X21), 1,042 released registers see the clock more than 0.05 ns later than on F12 at the slow corner, by up to 0.15 ns, below the clock nets that took the new sinks; the clock skew over both trees is 0.536 ns there, within the plan's 0.6 ns, and the new ``clk_cfg`` leaves sit on few nets, one of them 894 um from its flops (run record R9).
-- The kit's extra DRC rules do not run in a release run of the sign-off at this size. They were started on their own on flow runs F6 and F12 and ran to the end on neither, so the released layout has not been checked against them (run record R8).
+- The kit's extra DRC rules do not run in a release run of the sign-off at this size. They were started on their own on flow runs F6 and F12 and ran to the end on neither (run record R8). They ran to the end, alone, on ECO layout X21 of release 1.1 (run record R9) and on the derivative's L1 (run record R10), with no marker on either; release 1.0's F12 itself has not been checked against them.
+- The block's GDS holds no fill and is under the kit's minimum densities on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (Fill and density).
 - The grid current check reads one workload run at the typical corner, averaged, against the 125 C limits. Peak and RMS currents are not checked.
 - The two-cycle rule for the 512x64 SRAMs is checked by assertions inside the block, and the capture two cycles after the read only through the decoded results.
 - A decode waits for the capture ring to hold the SSB's last symbol, so a stream that stops after a peak holds STATUS.DECODING until more samples come or the core is reset.

@@ -240,6 +240,29 @@ Release of the three designs from a clean clone
 
 Run 7 gave setup +0.491 ns, hold +0.045 ns and 156.8 mW, as run 6; E8 +0.462 ns, +0.042 ns and 157.5 mW, as E7; S3 +0.342 ns, +0.054 ns and 89.96 mW, as S1 and S2. The grid current check on S3's analysis gave 23.1% of the derated limit on VDD and 22.3% on VSS (Metal1), and its bad inputs failed as they must. The lock check is not applicable in a clone outside the project's folder: ``signoff lock`` passes in the project's folder (three locked files, none missing or changed), and so does ``--only lock`` for each of the three configurations. The kit's extra DRC rules, which a release run leaves out, ran alone on X21 (R9) and on L1 (above).
 
+Density rules on L1
+-------------------
+
+The kit's density rules had not run on any layout: the sign-off runs them only when a configuration asks for them, and the block's, the ECO's and the derivative's do not. After the release, ``signoff/ssbv_lanes3_density.toml``, which is the derivative's configuration with the density rules added, ran on L1 alone: ``signoff run signoff/ssbv_lanes3_density.toml --only drc -j 10 --out build/signoff/lanes3_density``, from 04:05 to 05:08 (3,781 s), with the machine's memory in use peaking at 21.5 GB. The deck with its extra rules found nothing again; the density rules failed on twelve items:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 15 items passed, 3781 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1540.32, 773.01) in ssbv
+           fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1540.32, 773.01) in ssbv
+           fail rule/M2.j ... rule/M5.j: 1 each, global Metal2 to Metal5 density under 35%
+           fail rule/M2Fil.h: 21 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+           fail rule/M3Fil.h: 17 of ... (Metal3)
+           fail rule/M4Fil.h: 21 of ... (Metal4)
+           fail rule/M5Fil.h: 21 of ... (Metal5)
+           fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+   SIGNOFF FAIL ssbv_lanes3_density (not signed off): 0 passed; failed: drc
+
+The density deck's own table (``drc/density.log`` of that run) gives the layout's densities: Activ 32.8%, GatPoly 19.0%, Metal1 29.6%, Metal2 15.6%, Metal3 19.5%, Metal4 16.8%, Metal5 10.9%, TopMetal1 9.7% and TopMetal2 19.2%. No layer is over its maximum, no Activ or Metal1 window of 800 x 800 um is under 25%, and the 21 windows of the die (800 um wide, 400 um apart) are all under 25% on Metal2, Metal4 and Metal5, and 17 of them on Metal3. The density deck alone took 897 s.
+
+The cause is that the flow's finishing stage puts filler cells in the rows and draws no fill shapes on any layer, so the GDS holds only the cells' own Activ and Metal1 and the routing. That is as planned: the requirements and the architecture name no fill, and chip assembly fills the whole die. The integration notes now say so, with these densities (Integrating the SSB verifier, Fill and density). The released layouts are not changed. For a later layout the fix is a fill step on the GDS alone, in the top cell, after streaming: Activ and GatPoly fill outside the cells, and metal fill on Metal1 to TopMetal2 with the kit's fill sizes and a spacing to signal wires, followed by an extraction with the fill and the timing and DRC checks again; releases 1.0 and 1.1 were not measured.
+
 Continuous integration
 ----------------------
 

@@ -98,7 +98,7 @@ Closed for release 1.2: the derivative's sources with one source for the lane co
 Open for release 1.2:
 
 - The step follows records, not peaks: a sweep that closes between a peak and its record moves the search on although the cell was found, and no run checks that case on its own (testbench description, Known misses). At LANES = 3 no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports.
-- The density check has not run on any layout.
+- The kit's density rules, run once on L1 alone after the release (`signoff run signoff/ssbv_lanes3_density.toml --only drc`, 3,781 s; R10), fail: the GDS holds no fill, and Activ (32.8%), Metal1 to Metal5 (10.9 to 29.6%) and TopMetal1 and TopMetal2 (9.7%, 19.2%) are under the kit's global minimum densities, and Metal2 to Metal5 under 25% in 17 to 21 of the 21 windows of 800 x 800 um. No layer is over its maximum. Chip assembly fills the die (Integrating the SSB verifier, Fill and density); a fill step on the GDS, with extraction and timing again, is the proposed fix for a later layout. Releases 1.0 and 1.1 were not measured. The same run found no marker of the deck and its extra rules.
 
 ## Building and testing
 
@@ -108,7 +108,7 @@ The test command is `make ci`, which `.ci/run` calls with three targets at a tim
 
 `make -j 2 signoff SIGNOFF_FLAGS="-j 10"` is the release: from a clean checkout it rebuilds the layout, starts the whole sign-off of `ssbv` with the release bars once the layout is built, and beside it runs every check of `make ci` that judges the layout, builds the ECO, runs its checks and compares the two releases' hand-off sets; then the grid current check on the block's IR analysis, the whole sign-off of `ssbv_eco1` with the release bars, and its grid current check; then the derivative's whole sign-off with the release bars beside its own checks, and its grid current check (`make derivative-signoff`). A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`), `make eco-record` (for `ssbv_eco1`) and `make derivative-record` (for `ssbv_lanes3`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `build/` may be a link to a cache folder.
 
-`make LEVEL=ssbv_lanes3 <target>` runs any flow stage, check or sign-off target on the derivative in `build/ssbv_lanes3`: it first writes the derivative's sources to `build/ssbv_lanes3/src` and its design file, and make refuses a lane count given on its command line. `make derivative-ci` runs its bench, flow to GDS and own checks, which `make ci` now includes; `make derivative-record` writes its figures to `runs/signoff.csv`; `make derivative-signoff` runs its release run, own checks, hand-off checks and grid current check, which `make signoff` runs after the ECO's.
+`make LEVEL=ssbv_lanes3 <target>` runs any flow stage, check or sign-off target on the derivative in `build/ssbv_lanes3`: it first writes the derivative's sources to `build/ssbv_lanes3/src` and its design file, and make refuses a lane count given on its command line. `make derivative-ci` runs its bench, flow to GDS and own checks, which `make ci` now includes; `make derivative-record` writes its figures to `runs/signoff.csv`; `make derivative-signoff` runs its release run, own checks, hand-off checks and grid current check, which `make signoff` runs after the ECO's. `signoff/ssbv_lanes3_density.toml` is the derivative's configuration with the kit's density rules added, for a run with `--only drc`; no make target and no release run uses it (R10).
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the TopMetal2 check, `patch`, Verilator, Python 3 with NumPy for the stimulus generator, and the IHP SG13G2 PDK in `$PDK_ROOT`. The project's SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`; the hand-off set's resolved SDC files need nothing outside the set.
 
