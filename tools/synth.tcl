@@ -38,7 +38,7 @@ foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : "
     lappend defines -define $define
 }
 read_rtl -top $top {*}$defines {*}$includes {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
 # Five points of late derate over the grade's leave room for the wires and
 # buffers that placement adds
