@@ -1,8 +1,9 @@
 DESIGN := ssbv
 TOP := ssbv
 
-# The level that make builds: the block, or the three-lane derivative with
-# make LEVEL=ssbv_lanes3, each in a folder of its own
+# The level that make builds: the block, the three-lane derivative with
+# make LEVEL=ssbv_lanes3 or the fast grade with make LEVEL=ssbv_fast, each in a
+# folder of its own
 LEVEL ?= $(DESIGN)
 BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
@@ -38,10 +39,12 @@ $(error LANES comes from the design file's define SSBV_LANES; build the derivati
 endif
 LANES := $(or $(patsubst SSBV_LANES=%,%,$(filter SSBV_LANES=%,$(RTL_DEFINES))),9)
 
-SYNTH_SDC := constraints/ssbv_func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+# Constraints: the block's, or a level's own folder that names its clocks
+SDC_DIR ?= constraints
+SYNTH_SDC := $(SDC_DIR)/ssbv_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
 
-export TOP LEVEL LANES BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC RTL_FILES RTL_INCLUDES RTL_DEFINES
+export TOP LEVEL LANES BUILD PLATFORM_DIR SRAM_DIR MACROS THREADS SYNTH_EFFORT SYNTH_SDC SDC_DIR RTL_FILES RTL_INCLUDES RTL_DEFINES
 export DESIGN_JSON := $(DESIGN_FILE)
 export SYNTH_DIR := $(BUILD)
 

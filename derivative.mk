@@ -1,9 +1,10 @@
-# A derivative level (make LEVEL=ssbv_lanes3): the released RTL, testbench and
-# model with the ECO eco1 patch and the derivative's own patch applied to a
-# copy, whose design file sets the derivative's defines. The released sources
+# A derivative level (make LEVEL=ssbv_lanes3 or ssbv_fast): the released RTL,
+# testbench and model with the ECO eco1 patch and the derivative's own patches
+# applied to a copy, whose design file sets the derivative's defines. The released sources
 # stay as they are, so releases 1.0 and 1.1 rebuild byte for byte.
 DERIVATIVE := $(patsubst $(DESIGN)_%,%,$(LEVEL))
 DERIVATIVE_PATCHES := eco/eco1/eco1.patch derivative/$(DERIVATIVE).patch
+-include derivative/$(DERIVATIVE).mk
 DERIVATIVE_SRC := $(BUILD)/src
 DESIGN_FILE := $(BUILD)/design.json
 

@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 HANDOFF := $(patsubst build/$(DESIGN)%,build/handoff%,$(BUILD))
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
-VIEW_INPUTS := $(BUILD)/6_final.odb flow/views.tcl constraints/ssbv_views.sdc $(SDC_FILES)
+VIEW_INPUTS := $(BUILD)/6_final.odb flow/views.tcl $(SDC_DIR)/ssbv_views.sdc $(SDC_FILES)
 
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/ssbv_%.spef)
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/ssbv_$(mode)_%.lib))

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 
 read_db $build/4_place.odb
-read_sdc constraints/ssbv_flow.sdc
+read_sdc $::env(SDC_DIR)/ssbv_flow.sdc
 source [file dirname [info script]]/grade.tcl
 
 # Trunks, the clock nets that reach no register or macro clock pin, keep to
@@ -69,7 +69,7 @@ puts "clock: $trunks trunk nets on the trunk rule"
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc constraints/ssbv_flow.sdc
+read_sdc $::env(SDC_DIR)/ssbv_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

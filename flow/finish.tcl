@@ -2,7 +2,7 @@ source [file dirname [info script]]/corners.tcl
 
 read_db $build/6_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/ssbv_flow.sdc
+read_sdc $::env(SDC_DIR)/ssbv_flow.sdc
 set_propagated_clock [all_clocks]
 
 # Checks of the routed layout

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_verilog $build/1_synth.v
 link_design ssbv
-read_sdc constraints/ssbv_func.sdc
+read_sdc $::env(SDC_DIR)/ssbv_func.sdc
 
 # Synthesis buffers go; placement buffers each net again for its own wires
 remove_buffers

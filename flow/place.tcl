@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build/3_pdn.odb
-read_sdc constraints/ssbv_flow.sdc
+read_sdc $::env(SDC_DIR)/ssbv_flow.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # First placement, by wire length alone and from the plan's arrangement, to

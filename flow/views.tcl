@@ -7,7 +7,7 @@ set macros $::env(MACROS)
 set build $::env(BUILD)
 set output $::env(VIEW_OUTPUT)
 
-foreach input [list $build/6_final.odb constraints/ssbv_views.sdc] {
+foreach input [list $build/6_final.odb $::env(SDC_DIR)/ssbv_views.sdc] {
     if {![file exists $input]} {
         error "views: no $input"
     }
@@ -45,7 +45,7 @@ if {[file extension $output] eq ".lef"} {
     read_db $build/6_final.odb
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc constraints/ssbv_views.sdc
+    read_sdc $::env(SDC_DIR)/ssbv_views.sdc
     set_propagated_clock [all_clocks]
 
     write_timing_model -library_name ssbv_${mode}_$corner $output

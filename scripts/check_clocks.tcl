@@ -13,7 +13,7 @@ set sram $::env(SRAM_DIR)
 set macros $::env(MACROS)
 set scripts [file dirname [info script]]
 
-foreach file [list $layout $parasitics [file join $scripts .. constraints ssbv_$mode.sdc]] {
+foreach file [list $layout $parasitics [file join $scripts .. $::env(SDC_DIR) ssbv_$mode.sdc]] {
     if {![file readable $file]} {
         puts "FAIL clocks $corner $mode: cannot read $file"
         exit 2
@@ -38,7 +38,7 @@ set_thread_count $::env(THREADS)
 read_db $layout
 read_spef $parasitics
 set ::clock_tree_built 1
-read_sdc [file join $scripts .. constraints ssbv_$mode.sdc]
+read_sdc [file join $scripts .. $::env(SDC_DIR) ssbv_$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Every driver must have extracted wires

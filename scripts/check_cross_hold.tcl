@@ -8,7 +8,7 @@ set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set macros $::env(MACROS)
 set scripts [file dirname [info script]]
-set constraints [file join $scripts .. constraints ssbv_func.sdc]
+set constraints [file join $scripts .. $::env(SDC_DIR) ssbv_func.sdc]
 
 foreach file [list $layout $parasitics $constraints] {
     if {![file readable $file]} {

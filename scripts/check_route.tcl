@@ -31,11 +31,11 @@ set block [ord::get_db_block]
 # Constraints of the mode: every object found, every endpoint timed
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc constraints/ssbv_$mode.sdc
+read_sdc $::env(SDC_DIR)/ssbv_$mode.sdc
 set_propagated_clock [all_clocks]
 set sdc_text [sta::redirect_string_end]
 set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\].*$} $sdc_text]
-check sdc_$mode [expr {$sdc_warnings == 0}] "$sdc_warnings warnings while reading constraints/ssbv_$mode.sdc"
+check sdc_$mode [expr {$sdc_warnings == 0}] "$sdc_warnings warnings while reading $::env(SDC_DIR)/ssbv_$mode.sdc"
 if {$sdc_warnings > 0} {
     puts $sdc_text
 }

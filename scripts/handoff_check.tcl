@@ -22,7 +22,7 @@ set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p2
 set spef $handoff/ssbv_$corner.spef
 set lib $handoff/ssbv_${mode}_$corner.lib
 set sdc $handoff/ssbv_${mode}_$corner.sdc
-set inputs [expr {$view eq "block" ? [list $::env(BUILD)/6_final.odb $spef constraints/ssbv_$mode.sdc]
+set inputs [expr {$view eq "block" ? [list $::env(BUILD)/6_final.odb $spef $::env(SDC_DIR)/ssbv_$mode.sdc]
     : [list $handoff/ssbv.lef $handoff/ssbv.v $lib $sdc $handoff/ssbv_grade.tcl]}]
 foreach input $inputs {
     if {![file exists $input]} {
@@ -43,7 +43,7 @@ if {$view eq "block"} {
     read_db $::env(BUILD)/6_final.odb
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc constraints/ssbv_$mode.sdc
+    read_sdc $::env(SDC_DIR)/ssbv_$mode.sdc
     set_propagated_clock [all_clocks]
 } else {
     # A parent that holds only an instance of the block, with the hand-off views

@@ -8,7 +8,7 @@ set corner $::env(SDC_CORNER)
 set spef $::env(SDC_SPEF)
 set output $::env(SDC_OUTPUT)
 
-foreach input [list $build/6_final.odb $spef constraints/ssbv_$mode.sdc] {
+foreach input [list $build/6_final.odb $spef $::env(SDC_DIR)/ssbv_$mode.sdc] {
     if {![file exists $input]} {
         error "handoff_sdc: no $input"
     }
@@ -30,7 +30,7 @@ set_thread_count $::env(THREADS)
 read_db $build/6_final.odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/ssbv_$mode.sdc
+read_sdc $::env(SDC_DIR)/ssbv_$mode.sdc
 set_propagated_clock [all_clocks]
 
 set written $output.written
@@ -82,12 +82,12 @@ close $input
 file delete $written
 
 if {$resolved == 0} {
-    error "handoff_sdc: no port delay with a reference pin in constraints/ssbv_$mode.sdc"
+    error "handoff_sdc: no port delay with a reference pin in $::env(SDC_DIR)/ssbv_$mode.sdc"
 }
 
 set out [open $output w]
 puts $out "# ssbv $mode mode at $corner, on the routed block"
-puts $out "# Written by scripts/handoff_sdc.tcl from constraints/ssbv_$mode.sdc; port delays count"
+puts $out "# Written by scripts/handoff_sdc.tcl from $::env(SDC_DIR)/ssbv_$mode.sdc; port delays count"
 puts $out "# from the clock edge at the block's clock pins and hold the clock arrival at the"
 puts $out "# reference register of this corner."
 dict for {pin times} $arrivals {
