@@ -645,6 +645,184 @@ The bench check of ``signoff run signoff/ssbv_lanes3.toml --only lock,design,ben
 
 The step checks were seen to fail on copies of the derivative's RTL with one fault each, built the same way outside the sign-off. A close that always advances failed 10 runs on the STATUS step, a snapshot that takes the step after the advance failed 11 runs on SNAP_MISSING, a core reset that keeps the step failed ``overrun``, ``resets``, ``phases``, ``regs`` and ``alarm_clear``, and a STATS_CLEAR that moves the step failed ``phases`` and ``alarm_clear``. The released bench built at LANES = 3 failed 9 of the 12 runs, as design review finding D1 expects.
 
+Fast grade
+----------
+
+The fast grade ``ssbv_fast`` is release 1.1 clocked at 153.6 MHz (``clk_core`` 6.510 ns, ``clk_cfg`` 13.020 ns). At that clock a sample comes every 20 cycles and a window every 80, and the interface still allows samples 16 cycles apart, which is a window every 64 cycles. The released runs pace the samples at the DFE spacing, so their windows come 67 or 68 cycles apart and neither the grade's own rate nor the fastest one is ever simulated. A lane stage that lost one cycle per window would pass all of them. The fast grade's bench is therefore this testbench with the bench patch ``derivative/fast_bench.patch`` applied after the ``eco1`` patch. It sets the sample spacing from a plusarg, runs ``workload`` at the grade's rate and clock, and adds the test ``min_spacing`` with samples 16 cycles apart. The design file's clocks are not part of the patch.
+
+Sample spacing
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Plusarg
+     - Effect
+   * - ``+sample_cycles=N``
+     - Every gap is *N* cycles, for all tests of the run that follow the DFE spacing. *N* must be 16 or more, and a smaller value fails the run before its first test. Without the plusarg the bench keeps the DFE spacing of 17 cycles with every 16th gap 16
+
+``min_spacing`` always drives at 16 cycles, and ``alarm_close`` always keeps the DFE spacing. Its trials need the odd loop of 43,089 cycles, so that the record meets both ``clk_cfg`` phases, and a loop of 159 rounds of 16 equal gaps is even. Every time-out that the bench derived from 17 cycles now takes the longest gap in force (*N*, or 17 at the DFE spacing). This covers the stream of every case run, the noise and silent sweeps of ``missing``, the passes of ``resets`` and the loops of the alarm tests. The decode budget in the length of a sweep becomes 30,000 / 4 *N* windows, rounded up (375 at 20 cycles and 469 at 16), and stays 444 at the DFE spacing. The overruns that ``phases`` forces are placed 8 cycles after a sample at any spacing.
+
+Without the plusarg the patched bench drives exactly as before. The twelve runs of release 1.1's design file, run on the patched and on the released testbench with the options of ``tb/run_lanes3.sh`` at LANES = 9 and four compile jobs, printed the same log lines, apart from the simulator's closing lines. With ``+sample_cycles=20`` added to every run, all twelve runs passed. With ``+sample_cycles=16`` eleven passed, and ``lmax8`` stopped at its start with ``case lmax8 ends before its sweep can close (window 2341)``, because its case is too short for a sweep that keeps 469 windows of decode budget.
+
+Runs
+~~~~
+
+Two of the twelve runs change. ``regs`` is the shortest run (116,494 cycles), so it takes the new test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Run
+     - Plusargs
+     - Tests
+   * - 1
+     - ``+test=workload +seed=1 +sample_cycles=20 +period_ns=6.510``
+     - ``workload`` at 20 cycles a sample and 6.510 ns
+   * - 10
+     - ``+test=regs,min_spacing +seed=10,16 +verilator+rand+reset+2 +verilator+seed+9``
+     - ``regs``, then ``min_spacing``
+
+The sign-off adds the first clock's period to every run after its own plusargs, and the bench takes the first ``+period_ns`` that it finds, so ``workload`` runs at 6.510 ns whichever clocks the design file gives. By default the sign-off's power check takes its activity from this run, which now carries 7.68 Msps on a 153.6 MHz clock as the product will. Note that the 1 ps time step rounds the quarter period, so the bench's clock runs at 6.511 ns. The bench check reports ``the runs applied 6.511`` for it, within the 1% that the sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Test
+     - Drives
+     - Checks and covers
+   * - ``min_spacing``
+     - Case ``short`` with every gap exactly 16 cycles, LMAX4 = 1 and BEAM_MASK = 0x01. The search is on from before the first sample, and SWEEP_CLOSE is written 500 cycles after the last sample
+     - Every output as above, so every window's report, or its absence, is compared with the search model, and the record is checked against the decode model and the truth. 16 cycles is not an overrun, so the bench, the model and SNAP_OVERRUNS count none and IRQ_STATUS.OVERRUN stays clear. The snapshot must show every window sent as searched. SNAP_WINDOWS must equal the windows completed from window 127 on (a quarter of the inputs, less 127), the model must have searched the same number and left none uncompared, and SNAP_CORRELATIONS must be 18 per window
+
+In the runs below ``min_spacing`` sent 833 windows 16 cycles apart, and all 833 were searched (14,994 correlations). The one PSS report and the record matched, and the decode took 13,777 cycles. ``workload`` at 20 cycles gave ``hyp_per_window`` 18, ``decode_cycles`` 13,780 and ``pss_cycles`` 43, as at the DFE spacing, with 14,709 samples, 4 reports, 4 records and 3,543 windows in its sweep.
+
+Times
+~~~~~
+
+The twelve runs now take 4,367,650 cycles against 4,253,602, 2.7% more. ``workload`` grows from 260,064 to 302,938 cycles and run 10 from 116,494 to 187,668, of which ``min_spacing`` is 71,174. The bench checks below ran ``signoff run`` with ``--only design,bench -j 4`` on a scratch configuration, which took the fast grade's locked limits and a design file of the patched sources with release 1.1's clocks, and on the same configuration for the released sources. Every check passed all twelve runs. The machine was shared with synthesis and layout jobs, at a load average of 7 to 16 on 15 cores, so the times spread widely. The checks were run in pairs, one right after the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pair
+     - Released testbench, ``rtl_simulation_s`` (s)
+     - Fast grade's testbench, ``rtl_simulation_s`` (s)
+   * - 1 (released first)
+     - 48.5
+     - 56.3
+   * - 2 (released first)
+     - 56.6
+     - 68.3
+   * - 3 (fast grade first)
+     - 56.1
+     - 63.1
+   * - 4 (fast grade first)
+     - 50.9
+     - 53.4
+
+The times per run below are the CPU times that Verilator printed in pair 4. Only runs 1 and 10 simulate other cycles, and the other ten runs moved by up to 2 s either way between the two checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 18 18 18
+
+   * - Run
+     - Tests
+     - Cycles
+     - Released (s)
+     - Fast grade (s)
+   * - 1
+     - ``workload``
+     - 302,938
+     - 3.2
+     - 3.9
+   * - 2
+     - ``offsets``
+     - 204,292
+     - 2.0
+     - 2.7
+   * - 3
+     - ``two_ssb``
+     - 455,386
+     - 7.8
+     - 6.0
+   * - 4
+     - ``halfframe``
+     - 260,216
+     - 2.8
+     - 4.5
+   * - 5
+     - ``lmax8``
+     - 1,273,120
+     - 14.7
+     - 13.0
+   * - 6
+     - ``missing``
+     - 273,752
+     - 4.3
+     - 3.5
+   * - 7
+     - ``resets``
+     - 202,300
+     - 2.2
+     - 3.2
+   * - 8
+     - ``reset_sweep``, ``alarm_beams``
+     - 282,842
+     - 3.4
+     - 3.7
+   * - 9
+     - ``phases``, ``alarm_close``
+     - 286,252
+     - 3.1
+     - 2.7
+   * - 10
+     - ``regs``, ``min_spacing``
+     - 187,668
+     - 0.9
+     - 2.0
+   * - 11
+     - ``overrun``, ``alarm_clear``
+     - 313,504
+     - 3.2
+     - 4.6
+   * - 12
+     - ``stress``
+     - 325,380
+     - 3.1
+     - 3.7
+   * - All
+     -
+     - 4,367,650
+     - 50.9
+     - 53.4
+
+The cycles are the fast grade's. On the released testbench runs 1 and 10 take 260,064 and 116,494 cycles. A check with the fast grade's clocks in the scratch design file also passed all twelve runs, with ``rtl_simulation_s`` 63.5 s, and the sign-off reported that the runs applied 6.511 and 13.02 ns.
+
+Run alone on the patched build, one run after the other, six times each, the fastest ``workload`` took 3.3 s at the DFE spacing and 3.7 s at 20 cycles, and the fastest run 10 took 1.3 s without ``min_spacing`` and 2.0 s with it. The patch therefore adds about 1.2 s to the twelve runs. The released twelve took 45.6 s in a first bench check and 48.5 to 56.6 s in the pairs, all above the 40 s that the sign-off allows all runs together, and so is the fast grade's bench.
+
+Self-test
+~~~~~~~~~
+
+``derivative/fast_lane_slip.patch`` is a fault for the self-test only. Applied after the bench patch, it gives every lane a window schedule of 65 cycles, so a lane takes a new window only 65 cycles after it took the last one. Windows 64 cycles apart then lose every second window in every lane, and the peak tracker, which waits for all lanes, drops it. At the DFE spacing and at 20 cycles nothing changes. ``derivative/fast_bench_selftest.sh [folder]`` copies the released sources twice into the folder (``build/ssbv_fast/bench_selftest`` by default), applies the ``eco1`` patch and the bench patch to both and the fault to one, and builds both with the options of ``tb/run_lanes3.sh``. It runs the design file's run that holds ``min_spacing`` with the first clock's period added, as the sign-off does. It exits 0 only when the tree without the fault prints ``BENCH PASS`` and the faulty one prints ``BENCH FAIL`` naming ``min_spacing``. A missing tool, a failed patch or build, or a run without a ``BENCH`` line makes it fail.
+
+Run with a scratch folder outside the repository, the self-test passed in 87 s, most of it the two builds:
+
+.. code-block:: text
+
+   selftest: run +test=regs,min_spacing +seed=10,16 +verilator+rand+reset+2 +verilator+seed+9 +period_ns=7.692
+   selftest: clean: BENCH PASS
+   selftest: slip: BENCH FAIL 1 errors in test min_spacing, first: SNAP_WINDOWS 417, expected 833
+   [187558] ERROR SNAP_WINDOWS 417, expected 833
+   selftest: PASS
+
+With the fault, the other eleven runs of the patched design file passed, ``workload`` at 20 cycles among them, and so did ``workload`` at the DFE spacing (``+test=workload +seed=1``). Only the window count caught it. The one PSS report of ``min_spacing`` comes from a window that was still searched, and it matched. Two more faults were run outside the repository. With a lane schedule of 64 cycles in the fault, the self-test script failed because ``min_spacing`` passed, so the check sits exactly at the interface's spacing. A window sequencer that sends word 0 twice makes each job one cycle longer with the same results. There ``min_spacing`` stopped on the window's ``sample_spacing`` assertion, with no ``BENCH`` line, and a run that ends on a failed assertion fails the sign-off's bench check. ``workload`` at the DFE spacing passed with that fault.
+
 Known misses and weaknesses
 ---------------------------
 
@@ -680,3 +858,7 @@ Known misses and weaknesses
 - The three alarm tests run only after another test. After the merge each printed the same log lines as in its own run, with the cycle numbers moved by its start, so the reset of the bench state and the reseeding at the start of a test made it independent of the test before. That was seen for these three pairs only. A test can appear only once in a run, because each test has a process of its own.
 - A test that stops the simulation (a watchdog, a missing case file or a sweep that never closes) ends its run, and a later test of the same run is then not run. The sign-off shows one verdict for each run, and only the ``BENCH FAIL`` line names the tests that failed.
 - The twelve runs took 42.5 and 54.8 s of simulation together (``rtl_simulation_s``) in the two bench checks under Results, on a machine shared with other jobs, and the fifteen separate runs took 45.3 s just before the merge, 39.4 s with the mutant check beside them and 37.0 s with an earlier form of ``alarm_beams`` and ``alarm_clear``. The merged runs simulate the same cycles, and in the paired runs under Results they took no more time than the separate ones, so the spread comes from the machine's load. All of these figures are above the 30 s of ``seconds`` in the design description, and three of them are above the 40 s that the sign-off allows all runs together. The three alarm tests take about 8 s of it and ``lmax8`` over a quarter.
+- In the fast grade's bench, ``min_spacing`` has one PSS report. A lane fault at 16 cycles that keeps every window counted but changes metrics is seen only where a window reports, and in the record. The lane fault of the self-test was caught by SNAP_WINDOWS alone.
+- ``+sample_cycles=16`` cannot run ``lmax8``, whose case is too short for a sweep with 469 windows of decode budget, and ``alarm_close`` ignores the plusarg. No run other than ``workload`` uses it.
+- At ``+period_ns=6.510`` the bench's clock runs at 6.511 ns, because the 1 ps time step rounds its quarter period.
+- The fast grade's bench has run only on release 1.1's RTL. The sign-off's coverage and mutant checks have not run with it.
