@@ -368,6 +368,120 @@ What chip assembly sees
 
 The ports, their edges, clocks, modes, constraints and the register map are those of release 1.1. The derivative differs in its outline and pin positions, its eight macros, its ID, the step field of SNAP_MISSING, a hypothesis count of 6 per window (SNAP_CORRELATIONS / SNAP_WINDOWS), and a search that finds a cell within three sweeps. Its hand-off set has the block's files (Integrating the SSB verifier, Release 1.2).
 
+Release 1.3 fast grade
+----------------------
+
+The next radio unit clocks its monitor from 153.6 MHz, twenty times the observation sample rate. Release 1.3 is ``ssbv_fast``, release 1.1's function (nine lanes, the beam-quality alarm, ID 0x55B7_0209) with ``clk_core`` at 6.510 ns and ``clk_cfg`` at 13.020 ns, synchronous at half rate with aligned rising edges, on a layout of its own. Scan shift stays at 25 MHz. Every other target holds as for the block: the slow corner with OCV and the stacked aging derate, the uncertainties, the port budgets in ns, forwarding in exactly 3 cycles, a PSS report within 80 cycles, clock insertion and skew, the grade, IR drop, the outline rule and DRC and LVS.
+
+Sources
+~~~~~~~
+
+The fast grade is built with ``make LEVEL=ssbv_fast`` from the released sources, as the derivative is. Make copies the released RTL, testbench and model to ``build/ssbv_fast/src`` and applies the ``eco1`` patch, the fast grade's bench patch ``derivative/fast_bench.patch`` and its RTL patch ``derivative/fast.patch``, which also sets the design file's clocks. The released sources do not change, so releases 1.0, 1.1 and 1.2 keep rebuilding byte for byte. Its constraints are in ``constraints/fast``: the functional mode sets the two periods and takes the block's clock, grade, scan and port files, and the shift mode is the block's. The bench patch is described in the test plan (Fast grade).
+
+Cycles at 153.6 MHz
+~~~~~~~~~~~~~~~~~~~
+
+A sample now arrives every 20 cycles instead of 16.9, a window every 80 cycles instead of 67.7, and SSBs six symbols apart are 65,800 cycles apart instead of 55,700. The decode chain's budgets therefore get easier. The lanes must still keep up with windows 64 cycles apart, which the interface allows (samples 16 cycles apart), so no lane stage may add a cycle per window, and the bench runs that spacing.
+
+Each path has 6.28 ns at the slow corner with the late derate, the period less 0.23 ns of uncertainty, against 7.46 ns at 130 MHz. Clock-to-output, setup and the clock take about 1 ns of it, so logic and wire get about 5.3 ns. The 256x32 bank's read takes 5.13 ns in the kit's model, 5.71 ns with the late derate, which leaves 0.57 ns for the wire, the capture flop's setup and the clock. The 512x64 macros take 7.15 ns with the derate and keep the two-cycle read rule (13.02 ns) with its testbench assertion.
+
+Where the registers go
+~~~~~~~~~~~~~~~~~~~~~~
+
+The registers were decided from a timing run of release 1.1's routed layout X21 at the new periods, with its clock tree, parasitics and derates, not from placed timing, which has ideal clocks (design review finding F2). The run found 2,619 endpoints with less than 0.3 ns of slack, in every unit, and a worst slack of -0.625 ns (run record R11). Every such path got a register inside its unit and inside one clock domain, or a change of the logic that removes the late part without a new cycle, except the paths listed below. Each unit keeps its throughput: a lane word per cycle, 64 words per window and a butterfly per cycle. A transfer from the register side now ends in a core copy of the setting, so no path runs from a ``clk_cfg`` flop through logic into a ``clk_core`` flop, and the phase rule holds as before (Clocks and resets).
+
+The table gives the new registers by unit, each with the worst path of the X21 run that asked for it. Run record R11 lists every register group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - Unit
+     - Change
+     - Path that asked for it (X21 slack)
+     - Cycles
+   * - Lanes
+     - The bank's read register has no enable and follows the macro every cycle. Each tap registers its complex product (8 x 21 bits in place of the 46-bit word). The segment and metric adders take their load, keep and restart from registers decoded a cycle early
+     - ``bank_rdata`` to ``word_i`` (-0.590), ``stage_rot`` to ``acc_q`` (-0.597), the bank's pins to ``bank_rdata`` (-0.474), the broadcast to ``word_i`` (-0.577)
+     - none
+   * - Lanes
+     - A squarer operand register after the segment queue, a cycle of its own for the comparison of the two rotations, and a plain output register for the lane's best metric
+     - ``queue_rot`` to ``square`` (-0.536), ``metric`` to ``best_metric`` (-0.092), ``best_metric`` to the peak tracker (-0.234)
+     - 3, PSS report
+   * - Window
+     - A registered energy squarer operand with the add and load decided a cycle ahead, and two copies of the broadcast's word number
+     - ``arrival`` to ``square`` (-0.547), ``read_word`` to ``bc_samples`` (-0.162)
+     - none at the ports
+   * - HB1, HB2
+     - HB1 takes its line entries a cycle ahead, keeps the coefficients as radix-4 Booth digits in three parts with registered products, and sums, rounds and saturates in stages of their own. HB2 keeps its sum in carry-save form and adds it in the next stage
+     - ``step`` to ``pair_i`` (-0.553), ``pair_q`` to ``low_q`` (-0.505), ``pair_i`` to ``out_data`` (-0.500)
+     - 3, PSS report
+   * - Peak tracker
+     - Registered digit products for the detection limit, added in two halves; the three lane groups compared pairwise at once; a registered detection and span decision; a core copy of SPAN
+     - ``threshold_left`` to ``limit`` (-0.409), ``group_held`` to ``winner_metric`` (-0.209), ``span`` to ``queue_seg`` (-0.098, from ``clk_cfg``)
+     - 1, PSS report
+   * - Report unit
+     - Each record registered on arrival; core copies of EVM_LIMIT, SWEEP_GUARD and SWEEP_PERIOD; the window index and trigger window registered in the unit; a copy of the close for the snapshot enables
+     - ``sweep_guard`` to ``elapsed`` (-0.623, from ``clk_cfg``), ``evm_limit`` to ``live_alarms`` (-0.444, from ``clk_cfg``), ``window_index`` to ``aligned_age`` (-0.410), the record into the alarm's clock gates (-0.128)
+     - 1, record
+   * - Resets
+     - The core reset synchronizer has five copies of its second stage, one for each group of units, all taking the same first stage
+     - ``u_rst_core.second`` to ``sweep_count`` (-0.590)
+     - none
+   * - Ingress
+     - The forward path's register at the east pins is a unit of its own, ``u_fwd_east``, placed at the pins as ``u_pss_east`` is; the overrun flag is a flop of its own
+     - ``fwd_tdata`` to its pins (-0.144), ``spacing`` to HB1's clock gates (-0.010)
+     - none
+   * - FFT unit
+     - A single factor register in front of the multipliers, the correction factor chosen a cycle early, the rounding added with the first product, the butterfly's pair position registered a cycle ahead; the SSS search registers its signs, powers and final metrics and keeps 21 times the best; the CORDIC sets up the next iteration while one runs; the ring count and trigger window registered on arrival
+     - ``product_5`` to ``product_b`` (-0.625), ``x0_window`` to ``sum_q`` (-0.623), ``request_3`` to ``correction`` (-0.586), ``iteration`` to ``cordic_angle`` (-0.570), ``sample_count`` to ``available`` (-0.569)
+     - 1, while a decode waits for the ring
+   * - PBCH unit
+     - The shared multipliers form each product from two registered half products; the EVM code checks saturation in a cycle of its own and takes two cycles a division step; the polar decoder's lanes and tree PEs take their selects from registers set a cycle ahead, and a PE computes f from b + a and b - a; the equalizer shifts in stage 0 and limits in stage 1; the search and channel estimate keep their own copies of their selects
+     - ``operate_stage`` to a lane result (-0.485), ``depth_select`` to ``depth1`` (-0.457), ``s1_scramble`` to ``expect_q`` (-0.513), ``shift_amount`` to ``y_q`` (-0.508), ``a1_reg`` to ``p1`` (-0.454)
+     - 22, record
+
+Some paths of the list keep release 1.1's logic, because a register there would add a cycle to every product or every SSB, or would change the reset or a port's timing: the reset port into the synchronizer's first stage, ``rpt_tdata`` from its register to the pins (a placement matter), the NCO's phase product and sample input and the multipliers themselves, the frequency measurement's accumulation (-0.053), and 43 endpoints of the PBCH unit (the channel estimate's slope term, -0.138, the error power, the adders behind the products, -0.268, one estimate-to-column adder and the search seed). Each is listed with its reason in R11. The PBCH unit's records must not move by more than about 23 cycles a record, because the testbench's replay of the trigger queue cannot decide a record within 100 cycles of a peak, and records in ``lmax8`` follow each other. On the fast grade's own layout these paths meet 6.51 ns.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Latency (cycles of ``clk_core``)
+     - Release 1.1
+     - Fast grade
+   * - Forwarding, ``obs_`` to ``fwd_``
+     - 3
+     - 3
+   * - PSS report, completing sample to ``pss_tvalid``
+     - 43
+     - 50
+   * - Decode, the SSB's last sample to ``rpt_tvalid`` (testbench workload)
+     - 13,780
+     - 13,806
+   * - PBCH result to ``rpt_tvalid``
+     - 1
+     - 2
+
+The PSS report's 50 cycles are made up as in PSS report latency, with HB1 at 24, HB2 at 3, the segment power at 4, the lane best and maximum over lanes at 5 and the threshold and span decision at 3. The decode stays within its budget of 30,000 cycles.
+
+Three settings act later than in release 1.1. A write of SWEEP_GUARD, SWEEP_PERIOD or SPAN reaches the core one core cycle after its ``clk_cfg`` edge. EVM_LIMIT keeps its rule exactly: a record whose ``rpt_tvalid`` rises at the ``clk_cfg`` edge of an EVM_LIMIT write or earlier is judged against the old limit. HB2's six-entry odd line is cleared by the core reset shifting zeros into it, so its start relies on the interface's shortest core reset of 8 cycles, and an elaboration check limits a line cleared this way to 8 entries. A PBCH result in the last cycle before a core reset is no longer sent, which the interface's rules at ``rpt_tvalid`` allow.
+
+Bank clocks
+~~~~~~~~~~~
+
+After the bank's derated read only 0.57 ns remain, so each bank's clock pin must see the edge before its read registers do, less the derate on the branches that they do not share (design review finding F4). The banks are left out of the clock tree while it is built, and then join it beside their read registers, about one level of the tree above them, on the net with room under the fanout limit whose edge is latest while still giving the bank a lead of 0.12 ns at the slow corner (``flow/bank_clock.tcl``). Read registers that the tree reaches no later than its median register first get one more buffer on their leaf, so that the banks stand close to the tree's median and the skew over registers and macros stays within 0.6 ns. A check of the routed layout measures every bank's lead and read slack (Post-layout checks).
+
+Size, outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline, with the pins on the same edges in the same order.
+
+The fast grade's RTL is frozen at the commit that the README names for release 1.3, with that cell count and outline. A later change needs a reason from a report, a review or a failing test. The locked die bound stays at the requirements' 7,000,000 um2 until the frozen netlist's die, at 62% plus 0.5%, is put in the locked limits (design review finding F5).
+
 Related documents
 -----------------
 
