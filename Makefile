@@ -73,22 +73,22 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl tools/tools.mk $(LEVEL_MK))
 
 $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk)
+	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk $(LEVEL_MK))
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk $(LEVEL_MK))
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/cts.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/cts.tcl flow/bank_clock.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK))
 
 $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/route.tcl flow/route_layers.tcl flow/clock_nets.tcl tools/route_repair.tcl tools/trunk_layers.tcl tools/hooks.mk flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/route.tcl flow/route_layers.tcl flow/clock_nets.tcl tools/route_repair.tcl tools/trunk_layers.tcl tools/hooks.mk flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK))
 
 $(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/finish.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk)
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/finish.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)

@@ -28,7 +28,7 @@ check-route: $(BUILD)/6_final.odb
 
 # The whole sequence that every landing runs
 ci: function early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
-	eco-bench eco eco-checks cone-proof-test derivative-ci
+	eco-bench eco eco-checks cone-proof-test derivative-ci fast-ci
 
 # The ECO plan's cone proof on small cones, one of them with a gate changed
 .PHONY: cone-proof-test
@@ -69,6 +69,27 @@ derivative-signoff:
 
 derivative-record:
 	$(DERIVATIVE_MAKE) record
+
+# The fast grade through detailed routing, with its bench, the bench's own
+# self-test, equivalence and own checks, the bank reads among them; its
+# mutants and coverage run in its whole sign-off
+FAST_LEVEL := $(DESIGN)_fast
+FAST_CHECKS := bench fast-bench-selftest early-check check-floorplan check-floorplan-selftest gds check-route layout-checks \
+	layout-checks-selftest cross-hold cross-hold-selftest bank-reads bank-reads-selftest equiv scan-shift four-state
+.PHONY: fast-ci fast-signoff fast-record
+FAST_MAKE = $(MAKE) --no-print-directory LEVEL=$(FAST_LEVEL) \
+	CHECK_ODB=build/$(FAST_LEVEL)/6_final.odb CHECK_SPEF=build/$(FAST_LEVEL)/6_final.spef
+fast-ci:
+	$(FAST_MAKE) $(FAST_CHECKS)
+
+# The fast grade's whole sign-off with the release bars, its own checks and
+# hand-off set, then the grid current check on the run's IR analysis
+fast-signoff:
+	$(FAST_MAKE) signoff-all $(FAST_CHECKS:bench=) handoff-check handoff-selftest
+	$(FAST_MAKE) check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(FAST_LEVEL)
+
+fast-record:
+	$(FAST_MAKE) record
 
 # Every level from a clean checkout, then the whole sign-off with the release
 # bars, which compares its figures with runs/signoff.csv. SIGNOFF_FLAGS may

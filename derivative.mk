@@ -5,6 +5,7 @@
 DERIVATIVE := $(patsubst $(DESIGN)_%,%,$(LEVEL))
 DERIVATIVE_PATCHES := eco/eco1/eco1.patch derivative/$(DERIVATIVE).patch
 -include derivative/$(DERIVATIVE).mk
+LEVEL_MK := $(wildcard derivative/$(DERIVATIVE).mk)
 DERIVATIVE_SRC := $(BUILD)/src
 DESIGN_FILE := $(BUILD)/design.json
 

@@ -135,6 +135,28 @@ cross-hold-selftest: $(LAYOUT_CHECK_INPUTS) $(CROSS_HOLD_SPEF)
 		|| (echo "FAIL selftest cross-hold: no message for missing parasitics"; exit 1)
 	@echo "PASS selftest cross-hold: fails on a raised allowance and on missing parasitics"
 
+# Reads of the 256x32 banks at the slow corner: each bank's clock ahead of
+# its read register's, and every read meeting setup
+.PHONY: bank-reads bank-reads-selftest
+bank-reads: private THREADS = $(CHECK_THREADS)
+bank-reads: $(LAYOUT_CHECK_INPUTS)
+	$(call run_check,$(LAYOUT_CHECKS)/bank_reads.log,$(PNR_RUN) scripts/check_bank_reads.tcl,bank-reads)
+
+bank-reads-selftest: private THREADS = $(CHECK_THREADS)
+bank-reads-selftest: $(LAYOUT_CHECK_INPUTS)
+	@mkdir -p $(SELFTEST)
+	@if env BANK_CLOCK_DELAY=0.5 $(PNR_RUN) scripts/check_bank_reads.tcl > $(SELFTEST)/bank_reads_late.log 2>&1; then \
+		echo "FAIL selftest bank-reads: passed with bank 0's clock 0.5 ns late"; exit 1; fi
+	@grep -q "^FAIL bank-reads lane 0:" $(SELFTEST)/bank_reads_late.log \
+		|| (echo "FAIL selftest bank-reads: bank 0 not reported with its clock 0.5 ns late"; exit 1)
+	@grep -m1 "^FAIL bank-reads lane 0:" $(SELFTEST)/bank_reads_late.log
+	@if env CHECK_SPEF=$(SELFTEST)/missing.spef $(PNR_RUN) scripts/check_bank_reads.tcl \
+			> $(SELFTEST)/bank_reads_missing.log 2>&1; then \
+		echo "FAIL selftest bank-reads: passed without parasitics"; exit 1; fi
+	@grep -q "cannot read $(SELFTEST)/missing.spef" $(SELFTEST)/bank_reads_missing.log \
+		|| (echo "FAIL selftest bank-reads: no message for missing parasitics"; exit 1)
+	@echo "PASS selftest bank-reads: fails with a late bank clock and on missing parasitics"
+
 # Self-test: each check must fail on a layout made bad on purpose, and on a
 # missing input, with the expected message
 SELFTEST := $(LAYOUT_CHECKS)/selftest

@@ -3,3 +3,31 @@
 # constraints/fast.
 DERIVATIVE_PATCHES := eco/eco1/eco1.patch derivative/fast_bench.patch derivative/fast.patch
 SDC_DIR := constraints/fast
+
+# Each bank's clock pin leads its read registers' by 0.03 ns at the tree, and
+# routing moved that by -0.03 to +0.07 ns on the fast grade's layouts. A bank
+# more than 0.40 ns below the tree's latest register gets its read registers'
+# leaves slowed, because routing widened the skew over registers and macros by
+# about 0.09 ns over the tree's estimate (flow/bank_clock.tcl).
+export BANK_CLOCK_LEAD := 0.03
+export BANK_CLOCK_SPREAD := 0.40
+
+# Sign-off's extraction read a lane's paths up to 0.12 ns slower than the
+# flow's on the first layouts, so repair after routing keeps 0.15 ns
+export ROUTE_SETUP_MARGIN := 0.15
+
+# Release 1.1's routed layout X21 at the fast grade's clocks, with its own
+# clock tree and parasitics: every setup path under 0.3 ns by unit pair
+.PHONY: x21-paths
+x21-paths: build/ssbv_eco1/6_final.odb
+	@mkdir -p $(BUILD)/x21_paths
+	PERIOD_LAYOUT=$< PERIOD_SPEF=build/ssbv_eco1/6_final.spef PERIOD_SDC=$(SDC_DIR)/ssbv_func.sdc \
+		PERIOD_REPORT=$(BUILD)/x21_paths PERIOD_MARGIN=0.3 \
+		$(PNR_RUN) scripts/period_paths.tcl > $(BUILD)/x21_paths/run.log 2>&1 || (tail -20 $(BUILD)/x21_paths/run.log; exit 1)
+	@grep "^period_paths:" $(BUILD)/x21_paths/run.log
+	@cat $(BUILD)/x21_paths/unit_pairs.txt
+
+# The bench's 16-cycle run must fail on a lane that loses a cycle a window
+.PHONY: fast-bench-selftest
+fast-bench-selftest:
+	derivative/fast_bench_selftest.sh $(BUILD)/bench_selftest

@@ -310,10 +310,15 @@ Self-test
      - ``scripts/bad_tm2.py`` adds a 100 x 6 um TopMetal2 line 3 um above the northernmost strap (VDD on R1)
      - ``FAIL tm2: space 3.000 um over 100.00 um``
 
+Bank reads
+----------
+
+At the fast grade's clock the 256x32 bank's derated read leaves about 0.57 ns of the cycle, so each bank's clock pin must see the edge before its read register does, less the derate on the branches that they do not share (design review finding F4). ``make bank-reads`` (``scripts/check_bank_reads.tcl``) reads the routed layout with the flow's extraction and the level's functional constraints at the slow corner alone. For each bank it reports the worst path from the macro's outputs into its read register (``bank_rdata``) in full, with the clock paths expanded, and takes the bank's clock arrival with the late derate, the register's with the early derate and the reconvergence credit of their shared branch. The lead is the register's arrival plus the credit less the bank's. A bank passes when the lead and the read's setup slack are both zero or more. The check fails on a bank without its clock pin, 32 outputs and 32 read registers, on an unparsed report, and on parasitics that leave a driver out. ``make bank-reads-selftest`` adds 0.5 ns to the wire of bank 0's clock pin, where the check must fail lane 0, and gives a missing parasitics file, where it must stop with a message.
+
 Levels and the floorplan self-test
 ----------------------------------
 
-Every target runs on the level that make builds, the block by default and the three-lane derivative with ``LEVEL=ssbv_lanes3``, which reads ``build/ssbv_lanes3`` and writes its reports there. ``make cross-hold`` runs the cross-clock hold check of the ECO (``scripts/check_cross_hold.tcl``) on any level, on the fast corner's hand-off parasitics, and ``make cross-hold-selftest`` fails it with a 0.5 ns allowance and without parasitics. The floorplan check (``scripts/check_floorplan.tcl``) takes the outline bound from the level's locked limits (the maximum of its ``die_area_um2`` goal), the ring's fit from the level's plan file and the macro count from LANES + 5, and the routed-layout check (``scripts/check_route.tcl``) takes the macro count the same way. ``make check-floorplan-selftest`` makes a placed and a routed layout without the last lane's bank and a placed layout with the core cut to 1,000 um (``scripts/bad_floorplan.tcl``), and a copy of the limits file with a bound of 1,000,000 um2. It passes only if the floorplan check then misses ``macro_count``, ``ring_fit`` and ``outline_area`` and the routed-layout check misses ``macros``. It passed on the block's F12 and on the derivative's L1 (run record R10).
+Every target runs on the level that make builds, the block by default, the three-lane derivative with ``LEVEL=ssbv_lanes3`` and the fast grade with ``LEVEL=ssbv_fast``, each of which reads its own build folder and writes its reports there. The clock, cross-clock hold, bank-read and routed-layout checks read the level's own constraints (``constraints/fast`` for the fast grade). ``make cross-hold`` runs the cross-clock hold check of the ECO (``scripts/check_cross_hold.tcl``) on any level, on the fast corner's hand-off parasitics, and ``make cross-hold-selftest`` fails it with a 0.5 ns allowance and without parasitics. The floorplan check (``scripts/check_floorplan.tcl``) takes the outline bound from the level's locked limits (the maximum of its ``die_area_um2`` goal), the ring's fit from the level's plan file and the macro count from LANES + 5, and the routed-layout check (``scripts/check_route.tcl``) takes the macro count the same way. ``make check-floorplan-selftest`` makes a placed and a routed layout without the last lane's bank and a placed layout with the core cut to 1,000 um (``scripts/bad_floorplan.tcl``), and a copy of the limits file with a bound of 1,000,000 um2. It passes only if the floorplan check then misses ``macro_count``, ``ring_fit`` and ``outline_area`` and the routed-layout check misses ``macros``. It passed on the block's F12 and on the derivative's L1 (run record R10).
 
 Limits of the checks
 --------------------

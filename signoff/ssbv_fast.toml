@@ -67,6 +67,5 @@ reason = "the register reset is asynchronous at the pin and enters a two-stage s
 # needs no entry of its own; the shift constraints time the reset ports.
 
 # The kit's extra DRC rules, which a release run over 10,000 cells leaves
-# out, apply to every other whole run.
-[decks]
-extra_rules = true
+# out, run on their own with signoff/ssbv_fast_extra.toml and --only drc, so
+# that the whole runs of the fast grade take about an hour.
