@@ -8,7 +8,7 @@ SDC_DIR := constraints/fast
 # routing moved that by -0.03 to +0.07 ns on the fast grade's layouts. A bank
 # more than 0.40 ns below the tree's latest register gets its read registers'
 # leaves slowed, because routing widened the skew over registers and macros by
-# about 0.09 ns over the tree's estimate (flow/bank_clock.tcl).
+# about 0.09 ns over the tree's estimate (flow/bank_clock.tcl)
 export BANK_CLOCK_LEAD := 0.03
 export BANK_CLOCK_SPREAD := 0.40
 

@@ -8,8 +8,12 @@
 # under the fanout limit, the bank takes the one with the latest edge that
 # still gives the lead, or, where none does, the one with the largest lead.
 # The latest such net keeps the bank closest to the tree's latency, so that
-# it widens the skew over registers and macros the least. A leaf buffer that a
-# bank leaves without loads is removed.
+# it widens the skew over registers and macros the least. Where the bank would
+# still stand more than BANK_CLOCK_SPREAD ns below the tree's latest register,
+# the leaves of its read registers get a strong buffer at their head, which
+# takes them a stage later, and the bank chooses again. The read registers'
+# paths have room for it. A leaf buffer that a bank leaves without loads is
+# removed.
 set lead_target $::env(BANK_CLOCK_LEAD)
 set spread_limit $::env(BANK_CLOCK_SPREAD)
 set_propagated_clock [all_clocks]
