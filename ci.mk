@@ -48,18 +48,27 @@ DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) \
 derivative-ci:
 	$(DERIVATIVE_MAKE) $(DERIVATIVE_CHECKS)
 
-# The block's sign-off: the whole sign-off run with the release bars, the
-# project's own checks of the routed layout, which fail on a clock slew over
-# 0.4 ns among others, the ECO and its checks, and the grid current check on
-# the run's IR analysis; then the ECO's whole sign-off run with the release
-# bars and its grid current check. With make -j 2, the block's sign-off run
-# starts once the layout is built and the checks run beside it.
-signoff: signoff-all gds check-floorplan check-floorplan-selftest check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+# The release of all four designs, in two streams that run side by side
+# under make -j: the block and then its ECO in one, the derivative and then
+# the fast grade in the other. The block's stream runs its whole sign-off run
+# with the release bars beside the project's own checks of the routed layout,
+# which fail on a clock slew over 0.4 ns among others, builds the ECO and
+# compares the hand-off sets, then checks the grid current on the run's IR
+# analysis, and then runs the ECO's whole sign-off and its grid current check.
+# SIGNOFF_FLAGS gives each whole run its jobs, so that two runs share the
+# machine (make -j 4 signoff SIGNOFF_FLAGS="-j 6").
+.PHONY: release-block release-derived
+signoff: release-block release-derived
+
+release-block: signoff-all gds check-floorplan check-floorplan-selftest check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 		eco eco-checks eco-handoff-compare
 	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-check-current
+
+release-derived:
 	$(MAKE) --no-print-directory derivative-signoff
+	$(MAKE) --no-print-directory fast-signoff
 
 # The derivative's whole sign-off with the release bars, its own checks and
 # hand-off set, then the grid current check on the run's IR analysis
