@@ -265,3 +265,61 @@ The derivative's plan was read against the requirements, its limits, and the spe
      - Every own check of release 1.1 runs on the derivative, the cross-clock hold check at 0.10 ns among them, and the integration notes give the allowance again from the derivative's run.
      - Cross-clock hold check on the derivative's layout, with its bad input
      - 0.154 ns core to cfg and 0.153 ns cfg to core on L1, with the fast corner's hand-off parasitics; the check fails with a raised allowance and with missing parasitics, and the integration notes give the allowance from L1 (R10)
+
+Review of the release 1.3 fast grade
+------------------------------------
+
+The fast grade's plan was read against the requirements, its draft limits and the whole architecture, with the periods, the path budget, the derated SRAM reads, the area headroom and the cycle budgets recomputed. Nothing was run for the review. None of the fixes eases a requirement. The status column names the runs of run record R11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 24 19 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Release 1.1 has 147,933 synthesized cells and the sign-off fits this machine up to about 150,000. The plan allowed 10% more cell area, about 162,000 cells, and the lanes' registers alone come to about 1,100 flops before the faster clock's buffers. Fewer lanes, the only remedy in the requirements, loses the 18 hypotheses per window.
+     - serious
+     - A budget of 160,000 synthesized cells; synthesis of release 1.1's RTL at 6.510 ns by unit before any RTL change; the plan returns to review if the fast grade does not fit; the sign-off's time and peak memory recorded on its first whole run.
+     - Synthesis report of the trial and of the fast grade; first whole sign-off run
+     - The trial gave 151,033 cells (R11, Synthesis of release 1.1 at 6.51 ns), the fast grade 152,458 with 1,854 more registers. Sign-off record run T1 on A3 was stopped after 67 minutes, before its mutants; the machine's memory in use peaked at 38.5 GB, with flow run A4 building beside it for seven minutes (R11)
+   * - F2
+     - At 6.510 ns the release's +0.49 ns becomes about -0.69 ns, so every path under 1.2 ns of slack at 130 MHz fails, but the plan named only the groups within 0.6 ns and gave logic the whole 6.28 ns. Placed timing has ideal clocks and misses skew and the derate on unshared clock paths, which costs transfers between the clocks up to 0.49 ns.
+     - serious
+     - The registers are decided from a timing run of release 1.1's routed layout X21 at 6.510 ns with its clock tree, parasitics and derates; every path under 0.3 ns of slack gets a register, cross-clock transfers included, inside one domain; the budget is 6.28 ns a path and about 5.3 ns for logic and wire.
+     - Timing run of X21 at 6.510 ns by unit, in the run record; routed timing of the fast grade
+     - ``make LEVEL=ssbv_fast x21-paths``: -0.625 ns, 2,619 endpoints in 31 unit pairs (R11). Every pair has a change but the paths listed in the specification (Release 1.3 fast grade), each with its reason. On A3 the flow's routed timing gives +0.164 ns of setup and the sign-off's +0.099 ns (func, slow corner) in record run T1
+   * - F3
+     - The released bench paces samples 17 cycles apart (every 16th 16), so windows come 67 or 68 cycles apart, never 64 and never 80. A lane stage costing one cycle a window passes every run, and the power is measured at 9.07 Msps instead of 7.68.
+     - serious
+     - The fast grade's bench is release 1.1's with a bench patch written before the RTL changes: a spacing plusarg defaulting to today's pacing, the workload at 20 cycles and the grade's clock, and a run at 16 cycles for several hundred windows; twelve runs at most.
+     - The fast grade's bench, with the spacing run seen to fail on a lane that loses a cycle a window
+     - The patch keeps twelve runs; ``min_spacing`` searches 833 of 833 windows on the fast grade's RTL and fails on a copy whose lane takes a window only every 65 cycles (``SNAP_WINDOWS 417, expected 833``), while the eleven other runs pass on that copy (``make LEVEL=ssbv_fast fast-bench-selftest``; test plan, Fast grade)
+   * - F4
+     - After the derated bank read (5.71 ns) only 0.57 ns of the 6.28 ns remain for setup, wire and clock; the plan gave the bank's clock 0.3 ns of lateness, which with the derate on unshared branches leaves about 0.12 ns.
+     - minor
+     - Each bank's clock pin is reached no later than its capture flops', less the derate on unshared branches; the routed timing of all nine bank reads is checked.
+     - Routed timing of the nine bank read paths, in the run record
+     - Banks leave the tree's net for the latest net beside their read registers that leads them, and read registers on early leaves are slowed a stage where a bank would widen the skew (Release 1.3 fast grade, Bank clocks). On A3 every bank leads by +0.019 to +0.249 ns, with read slacks of +0.164 to +0.313 ns, in the bank-read check; the check fails with 0.5 ns added to bank 0's clock wire (R11, Bank reads)
+   * - F5
+     - The draft die bound of 7,000,000 um2 is the requirements' ceiling, and a 7 mm2 outline holding release 1.0's cells starts at 57.6%, which still passes.
+     - minor
+     - At the fast grade's RTL freeze the bound becomes its die at 62% plus 0.5%, never above 7,000,000 um2; the floorplan check holds 62% meanwhile.
+     - Locked limits at freeze; floorplan check
+     - The floorplan check holds 61.9% after the scan swap on the fast grade's outline, 6,842,175 um2. The locked limits still give 7,000,000 um2; the frozen die at 62% plus 0.5% is 6,876,386 um2, which the locked limits do not yet carry (README, open items)
+   * - F6
+     - The plan let the pipeline changes be a define in the released RTL, which it also called locked.
+     - minor
+     - The changes are a patch applied to a copy, as for the derivative; the released RTL stays untouched.
+     - Byte-for-byte rebuild of releases 1.0, 1.1 and 1.2
+     - The changes are ``derivative/fast.patch``. After the flow and checks took the constraints folder from the level, the block's synthesized and routed netlists and DEF rebuilt byte for byte (R11); the clean-clone rebuild of all three releases is open (README)
+   * - F7
+     - The plan said only internal latencies grow, but a register on the way to ``pss_`` or ``rpt_`` adds a cycle there, under the same ID as release 1.1.
+     - minor
+     - PSS reports may come later within 80 cycles and records within the decode budget; the integration notes give both releases' measured latencies.
+     - Bench figures; integration notes
+     - PSS report 50 cycles (43 in release 1.1) and decode 13,806 cycles (13,780) on the bench; the integration notes give both (Integrating the SSB verifier, Release 1.3)

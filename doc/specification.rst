@@ -424,8 +424,8 @@ The table gives the new registers by unit, each with the worst path of the X21 r
      - Each record registered on arrival; core copies of EVM_LIMIT, SWEEP_GUARD and SWEEP_PERIOD; the window index and trigger window registered in the unit; a copy of the close for the snapshot enables
      - ``sweep_guard`` to ``elapsed`` (-0.623, from ``clk_cfg``), ``evm_limit`` to ``live_alarms`` (-0.444, from ``clk_cfg``), ``window_index`` to ``aligned_age`` (-0.410), the record into the alarm's clock gates (-0.128)
      - 1, record
-   * - Resets
-     - The core reset synchronizer has five copies of its second stage, one for each group of units, all taking the same first stage
+   * - Report unit
+     - The reset and the close or clear select after the counters' adders rather than feeding them
      - ``u_rst_core.second`` to ``sweep_count`` (-0.590)
      - none
    * - Ingress
@@ -441,7 +441,7 @@ The table gives the new registers by unit, each with the worst path of the X21 r
      - ``operate_stage`` to a lane result (-0.485), ``depth_select`` to ``depth1`` (-0.457), ``s1_scramble`` to ``expect_q`` (-0.513), ``shift_amount`` to ``y_q`` (-0.508), ``a1_reg`` to ``p1`` (-0.454)
      - 22, record
 
-Some paths of the list keep release 1.1's logic, because a register there would add a cycle to every product or every SSB, or would change the reset or a port's timing: the reset port into the synchronizer's first stage, ``rpt_tdata`` from its register to the pins (a placement matter), the NCO's phase product and sample input and the multipliers themselves, the frequency measurement's accumulation (-0.053), and 43 endpoints of the PBCH unit (the channel estimate's slope term, -0.138, the error power, the adders behind the products, -0.268, one estimate-to-column adder and the search seed). Each is listed with its reason in R11. The PBCH unit's records must not move by more than about 23 cycles a record, because the testbench's replay of the trigger queue cannot decide a record within 100 cycles of a peak, and records in ``lmax8`` follow each other. On the fast grade's own layout these paths meet 6.51 ns.
+Some paths of the list keep release 1.1's logic, because a register there would add a cycle to every product or every SSB, or would change the reset or a port's timing: the reset port into the synchronizer's first stage, the synchronized core reset's fan-out into the other units (a copy of the second stage for each group of units would let the first stage feed several flops, which the sign-off's synchronizer rule forbids, so layout buffers the fan-out), ``rpt_tdata`` from its register to the pins (a placement matter), the NCO's phase product and sample input and the multipliers themselves, the frequency measurement's accumulation (-0.053), and 43 endpoints of the PBCH unit (the channel estimate's slope term, -0.138, the error power, the adders behind the products, -0.268, one estimate-to-column adder and the search seed). Each is listed with its reason in R11. The PBCH unit's records must not move by more than about 23 cycles a record, because the testbench's replay of the trigger queue cannot decide a record within 100 cycles of a peak, and records in ``lmax8`` follow each other. On the fast grade's own layout these paths meet 6.51 ns.
 
 Latencies
 ~~~~~~~~~
@@ -473,14 +473,14 @@ Three settings act later than in release 1.1. A write of SWEEP_GUARD, SWEEP_PERI
 Bank clocks
 ~~~~~~~~~~~
 
-After the bank's derated read only 0.57 ns remain, so each bank's clock pin must see the edge before its read registers do, less the derate on the branches that they do not share (design review finding F4). The banks are left out of the clock tree while it is built, and then join it beside their read registers, about one level of the tree above them, on the net with room under the fanout limit whose edge is latest while still giving the bank a lead of 0.12 ns at the slow corner (``flow/bank_clock.tcl``). Read registers that the tree reaches no later than its median register first get one more buffer on their leaf, so that the banks stand close to the tree's median and the skew over registers and macros stays within 0.6 ns. A check of the routed layout measures every bank's lead and read slack (Post-layout checks).
+After the bank's derated read only 0.57 ns remain, so each bank's clock pin must see the edge before its read registers do, less the derate on the branches that they do not share (design review finding F4). A bank that leads its registers that way stands about one level of the tree below them, and the read registers are plain flops, which the tree reaches earlier than gated ones, so the lead pulls against the skew target of 0.6 ns over both trees and the macros. After the tree is built, ``flow/bank_clock.tcl`` lets each bank leave the net that the tree gave it for one beside its read registers: the leaf net of a read register or the net one or two levels above it. Of these and its own net, among the nets with room under the fanout limit, it takes the one with the latest edge that still gives a lead of 0.03 ns at the slow corner. Where that leaves the bank more than 0.40 ns below the tree's latest register, each leaf of its read registers first gets a strong buffer at its head, which takes those registers a stage later, and the bank chooses again. On flow run A3 this was done for lanes 0, 1, 2 and 4, and the skew came to 0.483 ns; on A4, the frozen RTL's layout, lane 2's bank still stood too early and the skew came to 0.696 ns (run record R11). Routing moved the leads by -0.03 to +0.07 ns and widened the skew by about 0.09 ns over the tree's estimate, and both bounds allow for that. A check of the routed layout measures every bank's lead and read slack (Post-layout checks).
 
 Size, outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline, with the pins on the same edges in the same order.
 
-The fast grade's RTL is frozen at the commit that the README names for release 1.3, with that cell count and outline. A later change needs a reason from a report, a review or a failing test. The locked die bound stays at the requirements' 7,000,000 um2 until the frozen netlist's die, at 62% plus 0.5%, is put in the locked limits (design review finding F5).
+The fast grade's RTL is frozen at commit 966e29f, which differs from the RTL of flow run A3 only in the reset synchronizer: sign-off run T1 failed its crossing check on the copies of the second stage (run record R11). Synthesis of the frozen RTL gives 152,642 cells, 26,833 of them registers, and the same outline, a die of 3,694.08 x 1,852.20 um (6,842,175 um2) at 61.9% after the scan swap. A later change needs a reason from a report, a review or a failing test. The locked die bound stays at the requirements' 7,000,000 um2 until the frozen netlist's die, at 62% plus 0.5%, is put in the locked limits (design review finding F5).
 
 Related documents
 -----------------

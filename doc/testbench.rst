@@ -861,4 +861,5 @@ Known misses and weaknesses
 - In the fast grade's bench, ``min_spacing`` has one PSS report. A lane fault at 16 cycles that keeps every window counted but changes metrics is seen only where a window reports, and in the record. The lane fault of the self-test was caught by SNAP_WINDOWS alone.
 - ``+sample_cycles=16`` cannot run ``lmax8``, whose case is too short for a sweep with 469 windows of decode budget, and ``alarm_close`` ignores the plusarg. No run other than ``workload`` uses it.
 - At ``+period_ns=6.510`` the bench's clock runs at 6.511 ns, because the 1 ps time step rounds its quarter period.
-- The fast grade's bench has run only on release 1.1's RTL. The sign-off's coverage and mutant checks have not run with it.
+- The replay of the trigger queue cannot decide the queue's order for a peak within 100 cycles of a record. In ``lmax8`` the decode chain runs back to back, and the nearest record is 470 cycles from a peak on release 1.1's RTL, so a change that adds more than about 23 cycles to each SSB's decode fails ``lmax8`` with ``queue order undecided`` although the decode budget allows it. Two first attempts at the fast grade's pipeline failed that way (run record R11, Pipeline changes).
+- The fast grade's pipeline changes were checked with this bench on each group's copy of the RTL and on the merged RTL (``signoff run --only design,bench`` on a scratch configuration, all twelve runs, R11). Coverage and mutants on the fast grade's RTL come from its sign-off record run (R11).

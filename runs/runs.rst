@@ -310,3 +310,53 @@ Flow runs of the three-lane derivative (run record R10), built with ``make LEVEL
      - 2.18
      - R10: first layout of the derivative; every own check and S1 (28 checks) pass; release 1.2, S3 from a clean clone (SIGNOFF PASS)
 
+
+Fast grade ssbv_fast
+--------------------
+
+Flow runs of the fast grade (run record R11), built with ``make LEVEL=ssbv_fast`` at 8 threads from synthesis. Columns as for the block; the slack is the flow's at 6.51 ns. Development runs between I1 and A1 are listed in R11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 12 9 8 9 12 7 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - B0
+     - acca1c0, no bench patch yet
+     - GDS
+     - -0.179
+     - -1.599
+     - +0.100
+     - 0
+     - 0
+     - not kept
+     - R11: release 1.1's RTL on the fast grade's own layout; only the bank reads miss
+   * - A3
+     - ada416b
+     - GDS, own checks, sign-off run T1
+     - +0.164
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 3.27
+     - R11: every own check of the layout but the routed netlist's equivalence passes; T1 stopped, crossings failed on the reset synchronizer's copies
+   * - A4
+     - 966e29f
+     - GDS, clock, route and bank-read checks
+     - +0.047
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - not kept
+     - R11: the frozen RTL, one reset second stage; skew 0.696 ns over the limit, built from a separate checkout
