@@ -316,7 +316,7 @@ The fast grade's plan was read against the requirements, its draft limits and th
      - minor
      - The changes are a patch applied to a copy, as for the derivative; the released RTL stays untouched.
      - Byte-for-byte rebuild of releases 1.0, 1.1 and 1.2
-     - The changes are ``derivative/fast.patch``. After the flow and checks took the constraints folder from the level, the block's synthesized and routed netlists and DEF rebuilt byte for byte (R11); the clean-clone rebuild of all three releases is open (README)
+     - The changes are ``derivative/fast.patch``. After all of this session's changes to the stage scripts, the working copy rebuilt F12, X21 and L1 byte for byte (DEF, and the synthesized and routed netlists of F12 and X21; R11); the clean-clone rebuild is open (README)
    * - F7
      - The plan said only internal latencies grow, but a register on the way to ``pss_`` or ``rpt_`` adds a cycle there, under the same ID as release 1.1.
      - minor

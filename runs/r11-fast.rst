@@ -410,6 +410,19 @@ Against release 1.1
      - E7's release run in 175 minutes with the block's (R9); memory not recorded
      - T1: stopped after 71 minutes, before its mutants; 38.5 GB of the machine in use at the peak
 
+Releases 1.0 to 1.2 after this record's changes
+-----------------------------------------------
+
+The stage scripts changed for the fast grade: the constraints folder comes from the level, synthesis may read the constraints folder, the tree stage sources the bank-clock stage only where the level sets ``BANK_CLOCK_LEAD``, and routed repair takes its margin from ``ROUTE_SETUP_MARGIN`` where a level sets it. After all of these, in the working copy at commit c513b4b, ``make eco`` rebuilt F12 from its tree stage and X21 from the ECO's synthesis, and ``make LEVEL=ssbv_lanes3 gds`` rebuilt L1 from synthesis, at 8 threads. Every result is byte for byte as released:
+
+.. code-block:: text
+
+   F12  6_final.def b598d210  1_synth.v 47f2d3a2  6_final.v 11db9824
+   X21  6_final.def 2568fae9  1_synth.v 0df5b8a7  6_final.v 54b643cb
+   L1   6_final.def 60c8f876
+
+These are the first 32 bits of each file's SHA-256. A clean clone has not rebuilt them since.
+
 Not run
 -------
 

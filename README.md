@@ -142,7 +142,7 @@ Open for release 1.3:
 - Flow run A4, the frozen RTL of commit 966e29f, misses the skew limit: 0.696 ns at the slow corner over both trees and the macros, against 0.6 ns, while timing and every bank's lead are met. The bank-clock stage's bound held on A3's tree (0.483 ns) but not on A4's, where lane 2's read registers sit on early leaves (R11, The reset synchronizer after T1). Its choice of nets needs a bound that holds on every tree.
 - The locked die bound is still the requirements' 7,000,000 um2; at the RTL freeze it should become the frozen die at 62% plus 0.5%, 6,876,386 um2 (review finding F5), which only the locked limits can carry.
 - The kit's extra DRC rules have not run to the end on A3: a run with `signoff/ssbv_fast_extra.toml --only drc` was stopped after a few minutes when the machine's memory in use reached 44 GB beside the record run.
-- No release run: `make signoff` with all four designs has not run, neither in a clean clone nor here, so no SIGNOFF PASS with `--release` stands for the fast grade, and releases 1.0, 1.1 and 1.2 have not been rebuilt in a clean clone since the flow's scripts took the constraints folder from the level (the block's synthesized and routed netlists and DEF rebuilt byte for byte in the working copy, R11). `make signoff` now runs the four designs in two streams, the block and its ECO beside the derivative and the fast grade; the fast grade's record run took 71 minutes without its mutants before it was stopped and the machine's memory in use peaked at 38.5 GB with a flow run beside it (43.9 GB in an earlier record run with the extra DRC rules and the hand-off views beside it), so two whole runs side by side may not fit the machine's 48 GB, which the first release run must measure.
+- No release run: `make signoff` with all four designs has not run, neither in a clean clone nor here, so no SIGNOFF PASS with `--release` stands for the fast grade, and releases 1.0, 1.1 and 1.2 have not been rebuilt in a clean clone since this session's changes to the stage scripts. In the working copy at commit c513b4b, `make eco` and `make LEVEL=ssbv_lanes3 gds` rebuilt F12, X21 and L1 from the changed stages byte for byte (DEF b598d210, 2568fae9 and 60c8f876; synthesized and routed netlists of F12 and X21 too; R11). `make signoff` now runs the four designs in two streams, the block and its ECO beside the derivative and the fast grade; the fast grade's record run took 71 minutes without its mutants before it was stopped and the machine's memory in use peaked at 38.5 GB with a flow run beside it (43.9 GB in an earlier record run with the extra DRC rules and the hand-off views beside it), so two whole runs side by side may not fit the machine's 48 GB, which the first release run must measure.
 - `.ci/run` has not run since the fast grade joined `make ci`; its time against the 30 minutes is not measured.
 - The test plan's known weakness of the trigger queue's replay bounds how much a later change may add to each SSB's decode (about 23 cycles; test plan, Known misses and weaknesses).
 
