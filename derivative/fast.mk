@@ -4,13 +4,10 @@
 DERIVATIVE_PATCHES := eco/eco1/eco1.patch derivative/fast_bench.patch derivative/fast.patch
 SDC_DIR := constraints/fast
 
-# Each bank's clock pin leads its read registers' by 0.03 ns at the tree, and
-# routing moved that by -0.03 to +0.07 ns on the fast grade's layouts. A bank
-# more than 0.40 ns below the tree's latest register gets its read registers'
-# leaves slowed, because routing widened the skew over registers and macros by
-# about 0.09 ns over the tree's estimate (flow/bank_clock.tcl)
+# Each bank's clock pin leads its read registers' by at least 0.03 ns at the
+# tree, because routing moved the lead by -0.03 to +0.07 ns on the fast
+# grade's first layouts (flow/bank_clock.tcl)
 export BANK_CLOCK_LEAD := 0.03
-export BANK_CLOCK_SPREAD := 0.40
 
 # Sign-off's extraction read a lane's paths up to 0.12 ns slower than the
 # flow's on the first layouts, so repair after routing keeps 0.15 ns

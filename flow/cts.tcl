@@ -53,10 +53,11 @@ for {set count 0} {$count < 32} {incr count} {
 set_dont_touch [get_cells cfg_delay*]
 puts [format "clock: %d buffers ahead of the clk_cfg tree, %.3f ns of mean latency left between the trees" $count $gap]
 
-# Bank clocks
+# Macro clocks
 # At the fast grade the bank's derated read leaves about 0.57 ns of the
 # cycle, so each 256x32 bank's clock pin must see the edge no later than its
-# read register does (flow/bank_clock.tcl).
+# read register does, and the macros' clock pins are taken near the
+# registers' latency to keep the skew (flow/bank_clock.tcl).
 if {[info exists ::env(BANK_CLOCK_LEAD)]} {
     source [file dirname [info script]]/bank_clock.tcl
 }
