@@ -73,7 +73,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl tools/tools.mk $(LEVEL_MK))
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl tools/tools.mk $(LEVEL_MK) $(PIN_ORDER))
 
 $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk $(LEVEL_MK))

@@ -84,16 +84,17 @@ derivative-record:
 # mutants and coverage run in its whole sign-off
 FAST_LEVEL := $(DESIGN)_fast
 FAST_CHECKS := bench fast-bench-selftest early-check check-floorplan check-floorplan-selftest gds check-route layout-checks \
-	layout-checks-selftest cross-hold cross-hold-selftest bank-reads bank-reads-selftest equiv scan-shift four-state
+	layout-checks-selftest cross-hold cross-hold-selftest bank-reads bank-reads-selftest pin-order pin-order-selftest equiv scan-shift \
+	four-state
 .PHONY: fast-ci fast-signoff fast-record
 FAST_MAKE = $(MAKE) --no-print-directory LEVEL=$(FAST_LEVEL) \
 	CHECK_ODB=build/$(FAST_LEVEL)/6_final.odb CHECK_SPEF=build/$(FAST_LEVEL)/6_final.spef
-fast-ci:
+fast-ci: gds
 	$(FAST_MAKE) $(FAST_CHECKS)
 
 # The fast grade's whole sign-off with the release bars, its own checks and
 # hand-off set, then the grid current check on the run's IR analysis
-fast-signoff:
+fast-signoff: gds
 	$(FAST_MAKE) signoff-all $(FAST_CHECKS:bench=) handoff-check handoff-selftest
 	$(FAST_MAKE) check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(FAST_LEVEL)
 

@@ -97,12 +97,14 @@ proc distance {net x y} {
 }
 
 # Net with room for one more load whose latency plus an offset is closest to
-# the target, the nearest reach first while it comes within 0.04 ns
+# the target. Nets within 250 um come first while they come within 0.04 ns,
+# then nets within 400 um. A farther net is taken only where none is nearer,
+# because the wire to it slows its driver and every branch below.
 proc nearest_net {x y offset target skip} {
     set nets [ungated_nets]
     set best ""
     set best_miss ""
-    foreach reach {250 500 1000 4000} {
+    foreach reach {250 400 1000 4000} {
         foreach net $nets {
             if {$net in $skip || [llength [clock_loads $net]] >= 8 || [distance $net $x $y] > $reach} continue
             set miss [expr {abs([net_arrival $net] + $offset - $target)}]
@@ -111,7 +113,7 @@ proc nearest_net {x y offset target skip} {
                 set best_miss $miss
             }
         }
-        if {$best ne "" && $best_miss < 0.04} break
+        if {$best ne "" && ($best_miss < 0.04 || $reach >= 400)} break
     }
     if {$best eq ""} {
         error "macro clocks: no clk_core net with room near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"

@@ -158,6 +158,47 @@ lassign [region [dict get $pin_regions north]] x0 x1 y0 y1
 set_io_pin_constraint -region top:[expr {int($x0)}]-[expr {int($x1)}] -pin_names $north
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
+# Pin order of release 1.0
+# A level on an outline of its own keeps the block's pin order: the pins keep
+# the slots that the pin placer chose on each edge and are dealt out to them
+# in the order that PIN_ORDER lists (scripts/pin_order.py).
+if {[info exists ::env(PIN_ORDER)]} {
+    set listed {}
+    set input [open $::env(PIN_ORDER)]
+    foreach line [split [read $input] "\n"] {
+        if {[regexp {^(west|east|north|south) (\S+)$} $line -> edge name]} {
+            dict lappend listed $edge $name
+        } elseif {$line ne "" && ![string match "#*" $line]} {
+            error "pin order: unparsed line '$line' in $::env(PIN_ORDER)"
+        }
+    }
+    close $input
+    set axis {west y east y north x south x}
+    dict for {edge names} $listed {
+        set slots {}
+        foreach name $names {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+                error "pin order: $name is not one placed pin of the design"
+            }
+            set bpin [lindex [$bterm getBPins] 0]
+            set box [lindex [$bpin getBoxes] 0]
+            set along [expr {[dict get $axis $edge] eq "x" ? [$box xCenter] : [$box yCenter]}]
+            lappend slots [list $along [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set slots [lsort -integer -index 0 $slots]
+        foreach name $names slot $slots {
+            set bterm [$block findBTerm $name]
+            odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+            set bpin [odb::dbBPin_create $bterm]
+            lassign $slot - layer x0 y0 x1 y1
+            odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+            $bpin setPlacementStatus PLACED
+        }
+        puts "floorplan: [llength $names] $edge pins in the order of $::env(PIN_ORDER)"
+    }
+}
+
 # Scan flops
 # Every flop becomes its scan twin now, before the power grid. Shift enable
 # reaches each flop and each inferred clock gate; the scan data inputs are
