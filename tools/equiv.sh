@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist of the flow with the RTL: tools/equiv.sh NETLIST
+# A netlist after synthesis is proved in two jobs, the RTL against the
+# synthesized netlist and that netlist against the later one.
 set -uo pipefail
 
 fail() {
@@ -11,15 +13,19 @@ fail() {
 netlist=$1
 build=${BUILD:-build/ssbv}
 hints=${EQUIV_HINTS:-$build/1_synth_hints}
+synthesized=${EQUIV_SYNTHESIZED:-$build/1_synth.v}
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-1800}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 srams=${SRAM_DIR:-${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram}
 template=tools/equiv.yaml
+layout_template=tools/equiv_layout.yaml
 
 [[ -f ${DESIGN_JSON:-design.json} ]] || fail "${DESIGN_JSON:-design.json} not found; run from the repository root"
 [[ -f $template ]] || fail "$template not found"
+[[ -f $layout_template ]] || fail "$layout_template not found"
 [[ -s $netlist ]] || fail "netlist $netlist not found or empty"
+[[ -s $synthesized ]] || fail "synthesized netlist $synthesized not found or empty"
 [[ -f $hints/hints.lec ]] || fail "no synthesis hints in $hints"
 synth=${SYNTH:-gatesyn}
 checker=${EQUIV:-eqcheck}
@@ -78,8 +84,9 @@ if grep -q -E "^(x|undriven|full_case|parallel_case|z) " "$work/in/ref.findings"
     grep -E "^(x|undriven|full_case|parallel_case|z) " "$work/in/ref.findings" | sed 's/^/  /'
 fi
 
-# Netlist copy with the scan outputs made internal
-python3 - "$netlist" "$work/in/net.v" <<'PY' || fail "scan outputs not found in $netlist"
+# Netlist copies with the scan outputs made internal
+internal_scan_out() {
+    python3 - "$1" "$2" <<'PY' || fail "scan outputs not found in $1"
 import re, sys
 text = open(sys.argv[1]).read()
 header_end = text.index(");") + 2
@@ -90,6 +97,8 @@ if header == text[:header_end] or count != 1:
     sys.exit(1)
 open(sys.argv[2], "w").write(header + body)
 PY
+}
+internal_scan_out "$synthesized" "$work/in/net.v"
 
 # Hints, linked where the file system allows it
 cp -rl "$hints" "$work/in/hints" 2> /dev/null || cp -r "$hints" "$work/in/hints" || fail "hints not copied"
@@ -102,28 +111,53 @@ quote_list() {
     done
     echo "$out"
 }
-sed -e "s|@TOP@|$top|" \
-    -e "s|@LIBERTY@|$(quote_list "${libraries[@]}")|" \
-    -e "s|@CLOCKS@|$(quote_list "${clocks[@]}")|" \
-    -e "s|@GOLDEN_X@|$golden_x|" \
-    -e "s|@THREADS@|$threads|" \
-    -e "s|@BUDGET@|$budget|" \
-    "$template" > "$work/job.yaml"
+write_job() {
+    sed -e "s|@TOP@|$top|" \
+        -e "s|@LIBERTY@|$(quote_list "${libraries[@]}")|" \
+        -e "s|@CLOCKS@|$(quote_list "${clocks[@]}")|" \
+        -e "s|@GOLDEN_X@|$golden_x|" \
+        -e "s|@THREADS@|$threads|" \
+        -e "s|@BUDGET@|$budget|" \
+        "$1" > "$2"
+}
+write_job "$template" "$work/job.yaml"
 while read -r setting; do
     grep -q -x -F "$setting" "$work/job.yaml" || fail "the hints need '$setting' in the job"
 done < <(sed -n 's/^# the job needs //p' "$hints/hints.lec")
 
 # Run
 # Exit 0 is the only pass; 2 (no answer) can hide a real difference.
-start=$SECONDS
-(cd "$work" && timeout $(( budget + 600 )) "$checker" --config job.yaml) > "$work/run.log" 2>&1
-status=$?
-elapsed=$(( SECONDS - start ))
-tail -5 "$work/run.log"
-case $status in
-    0) echo "equiv: PASS in ${elapsed}s, $netlist against the RTL" ;;
-    1) fail "not equivalent after ${elapsed}s, see $work/run.log" ;;
-    2) fail "no answer after ${elapsed}s, see $work/run.log" ;;
-    124) fail "timed out after ${elapsed}s" ;;
-    *) fail "$checker exit $status after ${elapsed}s, see $work/run.log" ;;
-esac
+run_job() {
+    local folder=$1 what=$2 start status elapsed
+    start=$SECONDS
+    (cd "$folder" && timeout $(( budget + 600 )) "$checker" --config job.yaml) > "$folder/run.log" 2>&1
+    status=$?
+    elapsed=$(( SECONDS - start ))
+    tail -5 "$folder/run.log"
+    case $status in
+        0) echo "equiv: PASS in ${elapsed}s, $what" ;;
+        1) fail "not equivalent after ${elapsed}s, see $folder/run.log" ;;
+        2) fail "no answer after ${elapsed}s, see $folder/run.log" ;;
+        124) fail "timed out after ${elapsed}s" ;;
+        *) fail "$checker exit $status after ${elapsed}s, see $folder/run.log" ;;
+    esac
+}
+run_job "$work" "$synthesized against the RTL"
+
+[[ $(realpath -e "$netlist") == $(realpath -e "$synthesized") ]] && exit 0
+
+# Later netlist against the synthesized one
+# The hints of synthesis lead only to the synthesized netlist. Setup repair
+# after the clock tree rebuilds cones of logic (RSZ-9903), and on the fast
+# grade's layout the checker then found no relation with the RTL, while the
+# later netlist against the synthesized one takes seconds. Both jobs run under
+# mode replace, so together they show that each power-up of the later netlist
+# acts as one of the RTL.
+layout=$work/layout
+mkdir -p "$layout/in"
+internal_scan_out "$synthesized" "$layout/in/synth.v"
+internal_scan_out "$netlist" "$layout/in/net.v"
+cp "$work/in/ref.v.boxes" "$layout/in/"
+write_job "$layout_template" "$layout/job.yaml"
+run_job "$layout" "$netlist against $synthesized"
+echo "equiv: PASS, $netlist against the RTL in two jobs"
