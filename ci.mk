@@ -48,17 +48,17 @@ DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE_LEVEL) \
 derivative-ci:
 	$(DERIVATIVE_MAKE) $(DERIVATIVE_CHECKS)
 
-# The release of all four designs, in two streams that run side by side
-# under make -j: the block and then its ECO in one, the derivative and then
-# the fast grade in the other. The block's stream runs its whole sign-off run
-# with the release bars beside the project's own checks of the routed layout,
-# which fail on a clock slew over 0.4 ns among others, builds the ECO and
-# compares the hand-off sets, then checks the grid current on the run's IR
-# analysis, and then runs the ECO's whole sign-off and its grid current check.
-# SIGNOFF_FLAGS gives each whole run its jobs, so that two runs share the
-# machine (make -j 4 signoff SIGNOFF_FLAGS="-j 6").
-.PHONY: release-block release-derived
-signoff: release-block release-derived
+# The release of all four designs. Under make -j the block's stream runs
+# beside the derivative's: the block's whole sign-off run with the release
+# bars beside the project's own checks of the routed layout, which fail on a
+# clock slew over 0.4 ns among others, the ECO and the comparison of the
+# hand-off sets, the grid current check on the run's IR analysis, and then
+# the ECO's whole sign-off and its grid current check. The fast grade's
+# stream follows both and runs alone, because two whole runs of the large
+# layouts side by side took the machine's 48 GB (make -j 4 signoff
+# SIGNOFF_FLAGS="-j 6").
+.PHONY: release-block release-derived release-fast
+signoff: release-fast
 
 release-block: signoff-all gds check-floorplan check-floorplan-selftest check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 		eco eco-checks eco-handoff-compare
@@ -68,6 +68,8 @@ release-block: signoff-all gds check-floorplan check-floorplan-selftest check-ro
 
 release-derived:
 	$(MAKE) --no-print-directory derivative-signoff
+
+release-fast: release-block release-derived
 	$(MAKE) --no-print-directory fast-signoff
 
 # The derivative's whole sign-off with the release bars, its own checks and
