@@ -669,7 +669,7 @@ Without the plusarg the patched bench drives exactly as before. The twelve runs 
 Runs
 ~~~~
 
-Two of the twelve runs change. ``regs`` is the shortest run (116,494 cycles), so it takes the new test.
+Three of the twelve runs change. ``regs`` is the shortest run (116,494 cycles), so it takes ``min_spacing``, and run 2 takes ``evm_square``, which was added later for a mutant (Mutants on the fast grade).
 
 .. list-table::
    :header-rows: 1
@@ -681,6 +681,9 @@ Two of the twelve runs change. ``regs`` is the shortest run (116,494 cycles), so
    * - 1
      - ``+test=workload +seed=1 +sample_cycles=20 +period_ns=6.510``
      - ``workload`` at 20 cycles a sample and 6.510 ns
+   * - 2
+     - ``+test=offsets,evm_square +seed=2,17``
+     - ``offsets``, then ``evm_square``
    * - 10
      - ``+test=regs,min_spacing +seed=10,16 +verilator+rand+reset+2 +verilator+seed+9``
      - ``regs``, then ``min_spacing``
@@ -703,7 +706,7 @@ In the runs below ``min_spacing`` sent 833 windows 16 cycles apart, and all 833 
 Times
 ~~~~~
 
-The twelve runs now take 4,367,650 cycles against 4,253,602, 2.7% more. ``workload`` grows from 260,064 to 302,938 cycles and run 10 from 116,494 to 187,668, of which ``min_spacing`` is 71,174. The bench checks below ran ``signoff run`` with ``--only design,bench -j 4`` on a scratch configuration, which took the fast grade's locked limits and a design file of the patched sources with release 1.1's clocks, and on the same configuration for the released sources. Every check passed all twelve runs. The machine was shared with synthesis and layout jobs, at a load average of 7 to 16 on 15 cores, so the times spread widely. The checks were run in pairs, one right after the other.
+Before ``evm_square``, the twelve runs took 4,367,650 cycles against 4,253,602, 2.7% more. ``workload`` grows from 260,064 to 302,938 cycles and run 10 from 116,494 to 187,668, of which ``min_spacing`` is 71,174. The bench checks below ran ``signoff run`` with ``--only design,bench -j 4`` on a scratch configuration, which took the fast grade's locked limits and a design file of the patched sources with release 1.1's clocks, and on the same configuration for the released sources. Every check passed all twelve runs. The machine was shared with synthesis and layout jobs, at a load average of 7 to 16 on 15 cores, so the times spread widely. The checks were run in pairs, one right after the other.
 
 .. list-table::
    :header-rows: 1
@@ -823,6 +826,43 @@ Run with a scratch folder outside the repository, the self-test passed in 87 s, 
 
 With the fault, the other eleven runs of the patched design file passed, ``workload`` at 20 cycles among them, and so did ``workload`` at the DFE spacing (``+test=workload +seed=1``). Only the window count caught it. The one PSS report of ``min_spacing`` comes from a window that was still searched, and it matched. Two more faults were run outside the repository. With a lane schedule of 64 cycles in the fault, the self-test script failed because ``min_spacing`` passed, so the check sits exactly at the interface's spacing. A window sequencer that sends word 0 twice makes each job one cycle longer with the same results. There ``min_spacing`` stopped on the window's ``sample_spacing`` assertion, with no ``BENCH`` line, and a run that ends on a failed assertion fails the sign-off's bench check. ``workload`` at the DFE spacing passed with that fault.
 
+Mutants on the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off record run T2 of the fast grade caught 27 of 30 mutants over all modules and 19 of 20 control mutants, with two control mutants proved equivalent (run record R11). Four survived. Survivor 2 holds bit 4 of ``u_pbch.u_multiplier.low1``, a pipeline register of the PBCH multiplier, at 0. It takes 16 off some of the Q-path squares (the DMRS search powers, the products behind the LLRs, and the channel and error powers of the EVM), and moves the EVM quotient floor(2\ :sup:`20` E / R) down by 1 to 3 units. The code changes only where that quotient stands exactly on a square, and no record of the twelve runs did. The DMRS metrics are 10\ :sup:`5` to 10\ :sup:`6` and move by at most 144, and at most two LLRs a decode move by one LSB, which changed no decoded result.
+
+``evm_square`` was added for it, in run 2 (``+test=offsets,evm_square +seed=2,17``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Test
+     - Drives
+     - Checks and covers
+   * - ``evm_square``
+     - The SSB of case ``short`` twice, turned by a quarter and scaled by 59/64 and by 38/64 (rounded half away from zero), every gap 16 cycles, LMAX4 = 1, BEAM_MASK = 0x01 and the longest SWEEP_PERIOD
+     - Every record against the decode model as in every run, and in addition that both records pass CRC with EVM code 91 and the model's quotient exactly 91\ :sup:`2` = 8,281, so that a later change that moves the quotient off the square fails the test rather than losing the catch
+
+The two gains came from a screen of 256 variants (gain *n*/64, with and without the quarter turn) of SSBs from ``sweep4``, ``offsets``, ``short`` and ``halfframe``, run on a scratch copy of the RTL that computed the mutant's sums beside its own. Only these two moved the code. With the test, ``signoff run signoff/ssbv_fast.toml --only lock,design,bench,mutants -j 4`` passed all twelve runs and drew the same 50 mutants as T2. It caught 28 of 30 and 19 of 20, and survivor 2 failed in run 2 on both records:
+
+.. code-block:: text
+
+   [268983] ERROR record EVM code 90, model 91
+   [269020] ERROR gain 59/64: crc 1 code 90, model quotient 8281; expected a pass with quotient 8281
+   [312183] ERROR record EVM code 90, model 91
+   BENCH FAIL 4 errors in test evm_square, first: record EVM code 90, model 91
+
+Run 2 grows from 204,292 to 312,318 cycles, and all twelve runs to 4,475,986. ``rtl_simulation_s`` was 73.0 s on a machine shared with a whole sign-off run.
+
+The other three survivors change no port, so no test at the ports can catch them:
+
+- 11 is release 1.0's survivor 9 at its place in the fast grade's lane: lane 8's segment step reads ``stage_valid[4]`` from ``stage_valid[2]``, so a segment closes on the word index of the word before. That differs only at the ends of a burst of words. While the search runs a window's 64 words always go out back to back and end on word 30, and the word held before a burst is word 30 of rotation 1. Only after a stop or a core reset can the held word close a segment, and the stale segment, queue entry and metric are rewritten by the next window's own closes. A held word 31 gives a stray ``best_valid`` about 60 cycles before the window's first ``win_done``, which the peak tracker ignores because a stop or core reset cleared its ``waiting``. No run aims a stop at the one cycle between ``final_second`` and ``start_pre``, so that last case rests on this reading of the RTL.
+- 26 is release 1.0's survivor 25: lane 6's clock gate stays open through its test enable. At LANES = 9 every lane has a hypothesis, so the gate is open while the search runs, and it could close only while the search is stopped. Every control flop of the lane is cleared by the stopped search, and every data flop without a clear is read only in a cycle that a control flop qualifies and is rewritten first after a restart. Only the power changes.
+- 104 loads ``u_pbch.rec_data`` in every cycle instead of at the end of the EVM code. ``rec_valid`` and ``rec_data`` are written at the same edge, so while ``rec_valid`` is high ``rec_data`` holds the same fields as in the design. Its only reader, the report unit's ``record_data``, is used only where ``record_valid`` or ``candidate`` qualifies it, and both are ``rec_valid`` a cycle later. The sign-off's proof of this mutant ran out of time.
+
+All twelve runs pass with each of the three applied.
+
 Known misses and weaknesses
 ---------------------------
 
@@ -862,4 +902,6 @@ Known misses and weaknesses
 - ``+sample_cycles=16`` cannot run ``lmax8``, whose case is too short for a sweep with 469 windows of decode budget, and ``alarm_close`` ignores the plusarg. No run other than ``workload`` uses it.
 - At ``+period_ns=6.510`` the bench's clock runs at 6.511 ns, because the 1 ps time step rounds its quarter period.
 - The replay of the trigger queue cannot decide the queue's order for a peak within 100 cycles of a record. In ``lmax8`` the decode chain runs back to back, and the nearest record is 470 cycles from a peak on release 1.1's RTL, so a change that adds more than about 23 cycles to each SSB's decode fails ``lmax8`` with ``queue order undecided`` although the decode budget allows it. Two first attempts at the fast grade's pipeline failed that way (run record R11, Pipeline changes).
+- ``evm_square`` catches survivor 2 with two decodes of one SSB that were picked against that fault, so another fault in a low product bit of the same multiplier can still pass it.
+- In the fast grade, survivors 11, 26 and 104 change no port (Mutants on the fast grade). For 11, no run aims a stop at the one cycle in which a stray ``best_valid`` could come.
 - The fast grade's pipeline changes were checked with this bench on each group's copy of the RTL and on the merged RTL (``signoff run --only design,bench`` on a scratch configuration, all twelve runs, R11). Coverage and mutants on the fast grade's RTL come from its sign-off record run (R11).
