@@ -286,13 +286,13 @@ The fast grade's plan was read against the requirements, its draft limits and th
      - serious
      - A budget of 160,000 synthesized cells; synthesis of release 1.1's RTL at 6.510 ns by unit before any RTL change; the plan returns to review if the fast grade does not fit; the sign-off's time and peak memory recorded on its first whole run.
      - Synthesis report of the trial and of the fast grade; first whole sign-off run
-     - The trial gave 151,033 cells (R11, Synthesis of release 1.1 at 6.51 ns), the fast grade 152,458 with 1,854 more registers. Sign-off record run T1 on A3 was stopped after 67 minutes, before its mutants; the machine's memory in use peaked at 38.5 GB, with flow run A4 building beside it for seven minutes (R11)
+     - The trial gave 151,033 cells (R11, Synthesis of release 1.1 at 6.51 ns), the frozen fast grade 152,628 with 26,833 registers (T2). Sign-off record run T2 on A6, the first whole run, took 126 minutes at 8 jobs; its process peaked at 22.0 GB and the machine at 36.1 GB with other jobs beside it, and two whole runs side by side took the machine to 47.95 GB (R11, Memory)
    * - F2
      - At 6.510 ns the release's +0.49 ns becomes about -0.69 ns, so every path under 1.2 ns of slack at 130 MHz fails, but the plan named only the groups within 0.6 ns and gave logic the whole 6.28 ns. Placed timing has ideal clocks and misses skew and the derate on unshared clock paths, which costs transfers between the clocks up to 0.49 ns.
      - serious
      - The registers are decided from a timing run of release 1.1's routed layout X21 at 6.510 ns with its clock tree, parasitics and derates; every path under 0.3 ns of slack gets a register, cross-clock transfers included, inside one domain; the budget is 6.28 ns a path and about 5.3 ns for logic and wire.
      - Timing run of X21 at 6.510 ns by unit, in the run record; routed timing of the fast grade
-     - ``make LEVEL=ssbv_fast x21-paths``: -0.625 ns, 2,619 endpoints in 31 unit pairs (R11). Every pair has a change but the paths listed in the specification (Release 1.3 fast grade), each with its reason. On A3 the flow's routed timing gives +0.164 ns of setup and the sign-off's +0.099 ns (func, slow corner) in record run T1
+     - ``make LEVEL=ssbv_fast x21-paths``: -0.625 ns, 2,619 endpoints in 31 unit pairs (R11). Every pair has a change but the paths listed in the specification (Release 1.3 fast grade), each with its reason. On A6 the flow's routed timing gives +0.195 ns of setup and the sign-off's +0.113 ns (func, slow corner) in record run T2
    * - F3
      - The released bench paces samples 17 cycles apart (every 16th 16), so windows come 67 or 68 cycles apart, never 64 and never 80. A lane stage costing one cycle a window passes every run, and the power is measured at 9.07 Msps instead of 7.68.
      - serious
@@ -304,7 +304,7 @@ The fast grade's plan was read against the requirements, its draft limits and th
      - minor
      - Each bank's clock pin is reached no later than its capture flops', less the derate on unshared branches; the routed timing of all nine bank reads is checked.
      - Routed timing of the nine bank read paths, in the run record
-     - Banks leave the tree's net for the latest net beside their read registers that leads them, and read registers on early leaves are slowed a stage where a bank would widen the skew (Release 1.3 fast grade, Bank clocks). On A3 every bank leads by +0.019 to +0.249 ns, with read slacks of +0.164 to +0.313 ns, in the bank-read check; the check fails with 0.5 ns added to bank 0's clock wire (R11, Bank reads)
+     - Each bank and its read registers get a small tree of their own after the clock tree, whose leaf stage gives the bank its lead (Release 1.3 fast grade, Bank clocks). On A6 every bank leads by +0.175 to +0.208 ns, with read slacks of +0.221 to +0.355 ns, in the bank-read check, and the skew over both trees and the macros is 0.398 ns; the check fails with 0.5 ns added to bank 0's clock wire (R11, Bank reads on A6)
    * - F5
      - The draft die bound of 7,000,000 um2 is the requirements' ceiling, and a 7 mm2 outline holding release 1.0's cells starts at 57.6%, which still passes.
      - minor
@@ -316,7 +316,7 @@ The fast grade's plan was read against the requirements, its draft limits and th
      - minor
      - The changes are a patch applied to a copy, as for the derivative; the released RTL stays untouched.
      - Byte-for-byte rebuild of releases 1.0, 1.1 and 1.2
-     - The changes are ``derivative/fast.patch``. After all of this session's changes to the stage scripts, the working copy rebuilt F12, X21 and L1 byte for byte (DEF, and the synthesized and routed netlists of F12 and X21; R11); the clean-clone rebuild is open (README)
+     - The changes are ``derivative/fast.patch``. A clean clone of commit 450bb68 rebuilt F12 and X21 byte for byte (DEF, synthesized and routed netlists), and after the floorplan's pin-order step the working copy at commit f49d335 rebuilt F12, X21 and L1 byte for byte (DEF and both netlists of each; R11, Releases 1.0 to 1.2 after this record's changes)
    * - F7
      - The plan said only internal latencies grow, but a register on the way to ``pss_`` or ``rpt_`` adds a cycle there, under the same ID as release 1.1.
      - minor

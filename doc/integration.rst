@@ -164,9 +164,9 @@ The port check of the hand-off set compared 150 paths through the views with the
 Release 1.3
 -----------
 
-Release 1.3 is the fast grade ``ssbv_fast``: release 1.1's function, registers, revision and ID (0x55B7_0209) with ``clk_core`` at 6.510 ns and ``clk_cfg`` at 13.020 ns (SSB verifier specification, Release 1.3 fast grade). It is a hard block of its own, flow run A3 of run record R11, built by ``make LEVEL=ssbv_fast gds`` from the fast grade's sources. ``make LEVEL=ssbv_fast handoff`` builds its hand-off set in ``build/handoff_fast`` with the block's file names, checks and manifest. The figures here come from A3's own checks, its hand-off check and the fast grade's sign-off record run T1 (R11). The fast grade is not signed off (README): T1 failed the crossing check on the reset synchronizer's copies, which commit 966e29f takes out, and its layout with that change is not yet final.
+Release 1.3 is the fast grade ``ssbv_fast``: release 1.1's function, registers, revision and ID (0x55B7_0209) with ``clk_core`` at 6.510 ns and ``clk_cfg`` at 13.020 ns (SSB verifier specification, Release 1.3 fast grade). It is a hard block of its own, flow run A6 of run record R11, built by ``make LEVEL=ssbv_fast gds`` from the fast grade's sources. ``make LEVEL=ssbv_fast handoff`` builds its hand-off set in ``build/handoff_fast`` with the block's file names, checks and manifest. The figures here come from A6's own checks, its hand-off check and the fast grade's sign-off record run T2 (R11). Release run T3 from a clean clone gave SIGNOFF PASS on the same layout.
 
-The fast grade is 3,694.08 x 1,852.20 um (6,842,175 um2). The ports, their edges and layers, the modes, resets, supplies and the grade set-up are the block's, and the constraints are the block's at the new periods, so the sections below hold for it apart from the figures of this section. Its timing views and resolved constraints carry the fast grade's clocks. The pins sit in these spans:
+The fast grade is 3,694.08 x 1,852.20 um (6,842,175 um2). The ports, their edges and layers, the modes, resets, supplies and the grade set-up are the block's, and the constraints are the block's at the new periods, so the sections below hold for it apart from the figures of this section. Its timing views and resolved constraints carry the fast grade's clocks. The signal pins stand on release 1.0's edges in release 1.0's order (pin-order check, R11), at these spans:
 
 .. list-table::
    :header-rows: 1
@@ -174,24 +174,21 @@ The fast grade is 3,694.08 x 1,852.20 um (6,842,175 um2). The ports, their edges
 
    * - Pins
      - Edge
-     - Span on A3 (um from the die's south-west corner)
+     - Span on A6 (um from the die's south-west corner)
    * - ``obs_*``
      - West
-     - y 455.3 to 521.6
-   * - ``fwd_*``
+     - y 429.2 to 484.7
+   * - ``pss_*``, ``fwd_*``
      - East
-     - y 450.2 to 523.3
-   * - ``pss_*``
-     - East
-     - y 1,178.5 to 1,228.1, among the ``rpt_*`` pins
+     - y 395.6 to 1,152.5, in release 1.0's order: ``pss_*``, ``fwd_*``, ``pss_*``, ``fwd_*``, ``pss_*`` from the south
    * - ``rpt_*``
      - East
-     - y 1,192.8 to 1,464.1
+     - y 1,155.0 to 1,417.9
    * - ``cfg_*``, ``clk_*``, ``rst_*``, ``scan_*``
      - North
-     - x 1,606.1 to 2,033.3
+     - x 1,606.1 to 2,032.3
 
-Every pin keeps its edge, but the order along an edge is not release 1.0's. The pin placer orders each edge's pins by the logic behind them, as it did on F12, where the east edge runs ``pss_*``, ``fwd_*``, ``pss_*`` and then ``rpt_*`` from the south. On A3 the ``fwd_*`` pins come first and the ``pss_*`` pins stand among the ``rpt_*`` pins. A parent that routes to release 1.1's pins needs its own routes to the fast grade.
+The spacing along an edge follows the fast grade's outline, so the pins do not sit at release 1.0's coordinates, and a parent that routes to release 1.1's pins needs its routes stretched to the fast grade's. The supply pins follow the fast grade's power grid.
 
 The port latencies differ from release 1.1's as follows, measured by the testbench on each release's RTL:
 
@@ -214,11 +211,11 @@ The port latencies differ from release 1.1's as follows, measured by the testben
 
 A write of SWEEP_GUARD, SWEEP_PERIOD or SPAN acts one core cycle after its ``clk_cfg`` edge, one cycle later than in release 1.1, and EVM_LIMIT keeps its rule exactly. The core reset must last at least 8 cycles, as the interface description already asks, because HB2's line is cleared by it.
 
-The clock-pin allowance stays at 0.10 ns. On A3, with the hand-off parasitics of the fast corner, the transfers between the clocks leave 0.114 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.searching_seen``) and 0.146 ns when it arrives earlier (cfg to core hold at ``u_regs.bank_wdata[5]``) (cross-clock hold check, R11). 
+The clock-pin allowance stays at 0.10 ns. On A6, with the hand-off parasitics of the fast corner, the transfers between the clocks leave 0.170 ns when ``clk_cfg`` arrives later (core to cfg hold at ``u_regs.core_in_reset``) and 0.123 ns when it arrives earlier (cfg to core hold at ``u_regs.bank_addr[5]``) (cross-clock hold check, R11).
 
-The flow's clock check gives an insertion of 2.351 ns and a skew of 0.483 ns over both trees and the SRAMs at the slow corner (0.349 and 0.287 ns at the typical and fast corners). On the workload at 153.6 MHz the block draws about 193 mW at the typical corner (the sum of T1's instance powers), and the static IR drop is 0.09% on VDD and 0.08% on VSS (T1). The grid current check has not run on T1's IR analysis. Chains hold 1,677 to 1,678 flops, so a pattern load takes 1,678 shift cycles.
+The flow's clock check gives an insertion of 2.309 ns and a skew of 0.398 ns over both trees and the SRAMs at the slow corner (0.327 and 0.356 ns at the typical and fast corners). On the workload at 153.6 MHz the block draws 192.1 mW at the typical corner, against 157.5 mW for release 1.1 at 130 MHz, and the static IR drop is 0.077% on VDD and 0.115% on VSS (T2). The grid current check on T2's IR analysis uses at most 58.3% of the derated limit (VSS, Metal1). Chains hold 1,677 to 1,678 flops, so a pattern load takes 1,678 shift cycles.
 
-The port check of the hand-off set compared 150 paths through the views with the block's own timing and found them within 4.2 ps (``make LEVEL=ssbv_fast handoff-check``), and its self-test failed on every bad input.
+The port check of the hand-off set compared 150 paths through the views with the block's own timing and found them within 7.4 ps (``make LEVEL=ssbv_fast handoff-check``), and its self-test failed on every bad input. Each timing view is written in a session of its own corner, so the fast view carries the fast corner's delays.
 
 The hand-off set
 ----------------

@@ -315,6 +315,11 @@ Bank reads
 
 At the fast grade's clock the 256x32 bank's derated read leaves about 0.57 ns of the cycle, so each bank's clock pin must see the edge before its read register does, less the derate on the branches that they do not share (design review finding F4). ``make bank-reads`` (``scripts/check_bank_reads.tcl``) reads the routed layout with the flow's extraction and the level's functional constraints at the slow corner alone. For each bank it reports the worst path from the macro's outputs into its read register (``bank_rdata``) in full, with the clock paths expanded, and takes the bank's clock arrival with the late derate, the register's with the early derate and the reconvergence credit of their shared branch. The lead is the register's arrival plus the credit less the bank's. A bank passes when the lead and the read's setup slack are both zero or more. The check fails on a bank without its clock pin, 32 outputs and 32 read registers, on an unparsed report, and on parasitics that leave a driver out. ``make bank-reads-selftest`` adds 0.5 ns to the wire of bank 0's clock pin, where the check must fail lane 0, and gives a missing parasitics file, where it must stop with a message.
 
+Pin order
+---------
+
+The fast grade keeps release 1.0's pins on the same edges in the same order. ``make LEVEL=ssbv_fast pin-order`` (``scripts/pin_order.py``) reads the pins of a routed DEF, leaves the supply pins out, puts each signal pin on its nearest die edge and sorts each edge from west to east or from south to north. It compares two things with the list in ``derivative/fast_pins.txt``: release 1.0's routed DEF (``build/ssbv/6_final.def``), so that the list is still release 1.0's, and the fast grade's routed DEF. An edge passes when its pins and their order equal the list's. A missing file, a DEF without a die area or a PINS section, a pin entry that cannot be parsed and an empty list fail the check. ``make LEVEL=ssbv_fast pin-order-selftest`` swaps the places of ``fwd_tvalid`` and ``pss_tvalid`` in a copy of the fast grade's DEF (``scripts/bad_pin_order.py``), where the check must fail the east edge. On flow run A5, built before the floorplan took the order from the list, the check failed the west, east and north edges.
+
 Levels and the floorplan self-test
 ----------------------------------
 

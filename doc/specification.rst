@@ -473,12 +473,28 @@ Three settings act later than in release 1.1. A write of SWEEP_GUARD, SWEEP_PERI
 Bank clocks
 ~~~~~~~~~~~
 
-After the bank's derated read only 0.57 ns remain, so each bank's clock pin must see the edge before its read registers do, less the derate on the branches that they do not share (design review finding F4). A bank that leads its registers that way stands about one level of the tree below them, and the read registers are plain flops, which the tree reaches earlier than gated ones, so the lead pulls against the skew target of 0.6 ns over both trees and the macros. After the tree is built, ``flow/bank_clock.tcl`` lets each bank leave the net that the tree gave it for one beside its read registers: the leaf net of a read register or the net one or two levels above it. Of these and its own net, among the nets with room under the fanout limit, it takes the one with the latest edge that still gives a lead of 0.03 ns at the slow corner. Where that leaves the bank more than 0.40 ns below the tree's latest register, each leaf of its read registers first gets a strong buffer at its head, which takes those registers a stage later, and the bank chooses again. On flow run A3 this was done for lanes 0, 1, 2 and 4, and the skew came to 0.483 ns; on A4, the frozen RTL's layout, lane 2's bank still stood too early and the skew came to 0.696 ns (run record R11). Routing moved the leads by -0.03 to +0.07 ns and widened the skew by about 0.09 ns over the tree's estimate, and both bounds allow for that. A check of the routed layout measures every bank's lead and read slack (Post-layout checks).
+After the bank's derated read only 0.57 ns remain, so each bank's clock pin must see the edge before its read registers do, less the derate on the branches that they do not share (design review finding F4). The tree builder hangs the macros on branches of their own, and on the first layouts some banks and 512x64 macros stood up to 0.4 ns ahead of the registers, which pulled against the skew limit of 0.6 ns over both trees and the macros. After the tree is built, ``flow/bank_clock.tcl`` gives each bank and its 32 read registers a small tree of their own: a strong buffer next to the bank's clock pin drives the pin and four leaf buffers, one for each eight read registers. The leaf stage gives the bank its lead, about 0.18 ns at the slow corner with the derates, and the stage fails where a lead falls under 0.03 ns. The small tree hangs from the ungated ``clk_core`` net, within 400 um of the bank and with room under the fanout limit, that brings the read registers nearest 0.06 ns above the registers' median latency, so that the bank and its registers sit in the middle of the registers' spread. Each 512x64 macro gets a buffer of its own, hung the same way near the median. Only nets reached from the clock pin through buffers alone are taken, so no register or macro changes its clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Flow run
+     - Skew over both trees and macros, slow corner
+     - Bank leads
+   * - A4, slowed read leaves (frozen RTL)
+     - 0.696 ns
+     - +0.008 to +0.115 ns
+   * - A6, small bank trees
+     - 0.398 ns
+     - +0.175 to +0.208 ns
+
+A check of the routed layout measures every bank's lead and read slack (Post-layout checks), and run record R11 gives the figures of each run.
 
 Size, outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline, with the pins on the same edges in the same order.
+Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline. The signal pins stand on release 1.0's edges in release 1.0's order: the pin placer chooses the slots on each edge, and the floorplan then deals the pins out to them in the order of ``derivative/fast_pins.txt``, which ``scripts/pin_order.py`` writes from release 1.0's routed DEF.
 
 The fast grade's RTL is frozen at commit 966e29f, which differs from the RTL of flow run A3 only in the reset synchronizer: sign-off run T1 failed its crossing check on the copies of the second stage (run record R11). Synthesis of the frozen RTL gives 152,642 cells, 26,833 of them registers, and the same outline, a die of 3,694.08 x 1,852.20 um (6,842,175 um2) at 61.9% after the scan swap. A later change needs a reason from a report, a review or a failing test. The locked die bound stays at the requirements' 7,000,000 um2 until the frozen netlist's die, at 62% plus 0.5%, is put in the locked limits (design review finding F5).
 

@@ -360,3 +360,23 @@ Flow runs of the fast grade (run record R11), built with ``make LEVEL=ssbv_fast`
      - 0
      - not kept
      - R11: the frozen RTL, one reset second stage; skew 0.696 ns over the limit, built from a separate checkout
+   * - A5
+     - 450bb68
+     - GDS, own checks
+     - +0.180
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - not kept
+     - R11: a small tree for each bank and its read registers; skew 0.432 ns; the pins not in release 1.0's order
+   * - A6
+     - f49d335
+     - GDS, own checks, sign-off record run T2
+     - +0.195
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 3.25
+     - R11: pins in release 1.0's order; SIGNOFF PASS in record run T2 (setup +0.113 ns, hold +0.042 ns) and in release run T3 from a clean clone

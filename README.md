@@ -80,35 +80,36 @@ Release 1.0 is commit 71ba79c, signed off (SIGNOFF PASS) in whole sign-off run 5
 
 ## Release 1.3: the fast grade
 
-![Release 1.3: the fast grade's flow run A3 by unit](runs/images/fast_a3_units.png)
+![Release 1.3: the fast grade's flow run A6 by unit](runs/images/fast_a6_units.png)
 
-`ssbv_fast` is built with `make LEVEL=ssbv_fast` from the released sources, the `eco1` patch, the bench patch `derivative/fast_bench.patch` and the RTL patch `derivative/fast.patch`, with its constraints in `constraints/fast` (SSB verifier specification, Release 1.3 fast grade). It is release 1.1's function and ID (0x55B7_0209) at `clk_core` 6.510 ns and `clk_cfg` 13.020 ns. The registers that the faster clock needs were chosen from a timing run of release 1.1's routed layout X21 at the new periods (2,619 endpoints under 0.3 ns, worst -0.625 ns), and each unit keeps its throughput. The picture is flow run A3 by unit, on release 1.0's plan at the fast grade's own outline (run record R11). **Release 1.3 is not signed off.** Sign-off record run T1 on A3 passed every check that it reached but one: lock, design, size, placement, structure, bench, grid, antenna, equivalence, coverage, electrical, parasitics, slack, corners, power, exceptions, constrained endpoints, clocks (register clock slew within 150 ps at the typical corner among its items), SDC, RTL comparison, IR drop, macros, DRC and LVS. It failed `crossings`, because the pipeline change had given the core reset synchronizer five copies of its second stage, so that its first stage fed five flops. T1 was stopped before its gate-level simulation, mutants, routing and goal checks had ended, to land the session, so it recorded no figures. Commit 966e29f takes the copies out; its layout A4 meets timing and the bank-read rule but misses the skew limit (0.696 ns against 0.6 ns), and has had no sign-off run. The figures below are A3's and T1's: A3 was built by the stage scripts of commit ada416b, and T1 ran the configuration of commit 80269b1.
+`ssbv_fast` is built with `make LEVEL=ssbv_fast` from the released sources, the `eco1` patch, the bench patch `derivative/fast_bench.patch` and the RTL patch `derivative/fast.patch`, with its constraints in `constraints/fast` (SSB verifier specification, Release 1.3 fast grade). It is release 1.1's function and ID (0x55B7_0209) at `clk_core` 6.510 ns and `clk_cfg` 13.020 ns. The registers that the faster clock needs were chosen from a timing run of release 1.1's routed layout X21 at the new periods (2,619 endpoints under 0.3 ns, worst -0.625 ns), and each unit keeps its throughput. The picture is flow run A6 by unit, on release 1.0's plan at the fast grade's own outline, with release 1.0's pins in release 1.0's order (run record R11). **Sign-off record run T2 on A6 gives SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and its figures are in `runs/signoff.csv`. **Its release run T3 gives SIGNOFF PASS with `--release`:** `make -j 2 fast-signoff SIGNOFF_FLAGS="-j 8"` in a clean clone of commit 193cb45 with an empty home folder rebuilt A6 byte for byte, passed every own check of the fast grade with its bad inputs, built the hand-off set and passed its port check, gave SIGNOFF PASS in the release run (30 passed, record 22 of 22 against T2's figures; frozen, rebuilt, levels and faults not applicable) and passed the grid current check on its IR analysis, in 137 minutes (run record R11). Commit a7a1a9a then adds the bench test `evm_square` for a mutant; its bench, mutant check and `.ci/run` passed, but no whole run has been made with it. The figures below come from A6, built by the stage scripts and patches of commit f49d335 from the RTL frozen at commit 966e29f, and from T2, which ran the configuration of commit f49d335.
 
-| Target | Specification | Release 1.3 (flow run A3) | Run |
+| Target | Specification | Release 1.3 (flow run A6) | Run |
 |---|---|---|---|
-| Forward latency | exactly 3 cycles | 3 to 3 | T1, bench |
-| PSS report latency | 80 cycles or less | 50 (43 in release 1.1) | T1, workload |
-| Hypotheses per window | 18 or more | 18; 833 of 833 windows searched at 16 cycles a sample | T1, workload; bench run 10 |
-| Decode time per SSB | 30,000 cycles | 13,806 (13,780 in release 1.1) | T1, workload |
-| Cells | 160,000 synthesized at most (review finding F1; sign-off limit 206,000) | 152,458 synthesized; release 1.1's RTL at 6.51 ns gave 151,033 | synthesis of A3, trial (R11) |
-| Outline | 7,000,000 um2 or less, aspect 1.8 to 2.2, 62% at the start | 3,694.08 x 1,852.20 um, 6,842,175 um2, 1.99, 61.9% | floorplan check, A3 |
-| Setup, slow corner, late derate 1.113, 6.510 ns | 0 or better | +0.099 ns (func, slow corner) | T1 |
-| Hold, every corner and mode | 0 or better | +0.044 ns (fast corner) | T1 |
-| Bank reads (review finding F4) | each bank's clock ahead of its read register, less the derate on unshared branches | lead +0.019 to +0.249 ns, read slack +0.164 to +0.313 ns in all nine lanes | bank-read check, A3 |
-| Clock insertion and skew | 3.0 ns, 0.6 ns | 2.351 ns; skew 0.483 ns (slow), 0.349 ns (typical), 0.287 ns (fast) | clock check, A3 |
-| Clock slew | 0.4 ns at every pin, corner and mode; 150 ps at registers, typical corner (sign-off) | 0.336 ns (slow corner); the sign-off's clock check passed, 16 of 16 items | clock check, A3; T1 |
-| Clock trunks | Metal4 and Metal5 at double width | 4,201 trunk nets on the rule | trunk check, A3 |
-| Grid current density | 80% of the LEF limits at 125 C | not run on T1's IR analysis | current check on T1's IR analysis |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, A3 |
-| Static IR drop | 3% per rail | 0.09% (VDD), 0.08% (VSS) | T1 |
-| DRC and LVS | clean | the kit's DRC deck (without the extra rules) and LVS clean | T1 |
-| Power | reported | about 193 mW, the sum of T1's instance powers, on the workload at 153.6 MHz, typical corner | T1 |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | T1 |
-| Mutants | 85% of all, 70% of control | not reached in T1 | T1 |
-| Scan chains | 16, within 10%, one lockup latch into clk_core | 16, 1,677 to 1,678 flops, scan shift through all | floorplan check and scan shift, A3 |
-| Cross-clock hold, fast corner | 0.10 ns, the clock-pin allowance | 0.114 ns core to cfg, 0.146 ns cfg to core | cross-clock hold check, A3 |
-| Equivalence | routed netlist equal to the fast grade's RTL | the sign-off's check passes (T1); the own check of the routed netlist ends with no answer, that of the synthesized netlist passes | T1; equivalence check, A3 (R11) |
-| Bench run time | 40 s for all runs | 65 s of simulation for the 12 runs, on a shared machine | T1 |
+| Forward latency | exactly 3 cycles | 3 to 3 | T2, bench |
+| PSS report latency | 80 cycles or less | 50 (43 in release 1.1) | T2, workload |
+| Hypotheses per window | 18 or more | 18; 833 of 833 windows searched at 16 cycles a sample | T2, workload; bench run 10 |
+| Decode time per SSB | 30,000 cycles | 13,806 (13,780 in release 1.1) | T2, workload |
+| Cells | 160,000 synthesized at most (review finding F1; sign-off limit 206,000) | 152,628 synthesized, 26,833 registers; release 1.1's RTL at 6.51 ns gave 151,033 | T2; trial (R11) |
+| Outline | 7,000,000 um2 or less, aspect 1.8 to 2.2, 62% at the start | 3,694.08 x 1,852.20 um, 6,842,175 um2, 1.99, 61.9% | floorplan check, A6; T2 |
+| Pins | release 1.0's edges and order | every signal pin on its edge in release 1.0's order | pin-order check, A6 |
+| Setup, slow corner, late derate 1.113, 6.510 ns | 0 or better | +0.113 ns (func), +17.215 ns (shift) | T2 |
+| Hold, every corner and mode | 0 or better | +0.042 ns (fast corner) | T2 |
+| Bank reads (review finding F4) | each bank's clock ahead of its read register, less the derate on unshared branches | lead +0.175 to +0.208 ns, read slack +0.221 to +0.355 ns in all nine lanes | bank-read check, A6 |
+| Clock insertion and skew | 3.0 ns, 0.6 ns | 2.309 ns; skew 0.398 ns (slow), 0.327 ns (typical), 0.356 ns (fast) | clock check, A6 |
+| Clock slew | 0.4 ns at every pin, corner and mode; 150 ps at registers, typical corner (sign-off) | 0.354 ns (slow corner); 114.7 ps at registers | clock check, A6; T2 |
+| Clock trunks | Metal4 and Metal5 at double width | 3,695 trunk nets on the rule | trunk check, A6 |
+| Grid current density | 80% of the LEF limits at 125 C | VDD 33.2%, VSS 58.3% of the derated limit (Metal1) | current check on T2's IR analysis |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no wide line within 5 um of another | TopMetal2 check, A6 |
+| Static IR drop | 3% per rail | 0.077% (VDD), 0.115% (VSS) | T2 |
+| DRC and LVS | clean | the kit's DRC deck (590 rules, without the extra rules) and LVS clean | T2 |
+| Power | reported | 192.1 mW on the workload at 153.6 MHz, typical corner (157.5 mW for release 1.1 at 130 MHz) | T2 |
+| Coverage | 90% of lines and branches | 99.65% of lines, 99.23% of branches | T2 |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20 (95%) in T2; 28 of 30 and 19 of 20 with `evm_square` (commit a7a1a9a), survivors 11, 26 and 104 | T2; `--only lock,design,bench,mutants` |
+| Scan chains | 16, within 10%, one lockup latch into clk_core | 16, 1,677 to 1,678 flops, scan shift through all | floorplan check and scan shift, A6 |
+| Cross-clock hold, fast corner | 0.10 ns, the clock-pin allowance | 0.170 ns core to cfg, 0.123 ns cfg to core | cross-clock hold check, A6 |
+| Equivalence | routed netlist equal to the fast grade's RTL | the sign-off's check and the own check in two jobs pass | T2; equivalence check, A6 (R11) |
+| Bench run time | 40 s for all runs | 79.4 s of simulation for the 12 runs, on a shared machine | T2 |
 
 ## What is closed and what is open
 
@@ -132,29 +133,27 @@ Open for release 1.2:
 - The step follows records, not peaks: a sweep that closes between a peak and its record moves the search on although the cell was found, and no run checks that case on its own (testbench description, Known misses). At LANES = 3 no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports.
 - The kit's density rules, run once on L1 alone after the release (`signoff run signoff/ssbv_lanes3_density.toml --only drc`, 3,781 s; R10), fail: the GDS holds no fill, and Activ (32.8%), Metal1 to Metal5 (10.9 to 29.6%) and TopMetal1 and TopMetal2 (9.7%, 19.2%) are under the kit's global minimum densities, and Metal2 to Metal5 under 25% in 17 to 21 of the 21 windows of 800 x 800 um. No layer is over its maximum. Chip assembly fills the die (Integrating the SSB verifier, Fill and density); a fill step on the GDS, with extraction and timing again, is the proposed fix for a later layout. Releases 1.0 and 1.1 were not measured. The same run found no marker of the deck and its extra rules.
 
-Closed for release 1.3: the measurements before any RTL change (the timing run of X21 at 6.51 ns by unit pair, and the synthesis trial at 151,033 cells against the budget of 160,000; review findings F1 and F2); the bench patch, written before the RTL changes, with its self-test failing on a lane that loses a cycle a window (F3); the RTL patch on a copy of release 1.1's RTL (F6), with a change for every unit pair of the X21 run and the exceptions listed with their reasons in the specification; the fast grade's bench on that RTL (12 runs, PSS 50 cycles, decode 13,806 cycles, 833 of 833 windows searched at 16 cycles a sample; F7); the floorplan of release 1.0 on the fast grade's own outline with its self-test; flow run A3 with every bank's clock ahead of its read register and all nine bank reads in the run record (F4); the floorplan and scan check, the routed-layout check of both modes, clocks at every corner and mode, trunks, TopMetal2, the cross-clock hold check at 0.10 ns, the bank-read check, the scan shift, the four-state run and the hand-off set with its port check, each with its bad inputs; sign-off record run T1 on A3 up to its crossing check (README, above); review findings F1 to F7 each with its run (Design review).
+Closed for release 1.3: the measurements before any RTL change (the timing run of X21 at 6.51 ns by unit pair, and the synthesis trial at 151,033 cells against the budget of 160,000; review findings F1 and F2); the bench patch, written before the RTL changes, with its self-test failing on a lane that loses a cycle a window (F3); the RTL patch on a copy of release 1.1's RTL (F6), with a change for every unit pair of the X21 run and the exceptions listed with their reasons in the specification; the fast grade's bench on that RTL (12 runs, PSS 50 cycles, decode 13,806 cycles, 833 of 833 windows searched at 16 cycles a sample; F7); the floorplan of release 1.0 on the fast grade's own outline with its self-test, and release 1.0's pins in release 1.0's order with a check that fails on two swapped pins; flow run A6 with every bank's clock ahead of its read register and all nine bank reads in the run record (F4), and the skew at 0.398 ns; the floorplan and scan check, the routed-layout check of both modes, clocks at every corner and mode, trunks, TopMetal2, the cross-clock hold check at 0.10 ns, the bank-read check, the pin-order check, the scan shift, the four-state run, equivalence of the routed netlist with the RTL, the grid current on T2's IR analysis and the hand-off set with its port check, each with its bad inputs; sign-off record run T2 on A6 with SIGNOFF PASS and its figures recorded, and release run T3 from a clean clone with SIGNOFF PASS; `.ci/run` in clean clones of commits cc55574 and a7a1a9a with an empty home folder, passing in 29 minutes 38 seconds and 27 minutes 39 seconds with the fast grade's flow, bench and checks, and rebuilding F12, X21, L1 and A6 byte for byte (R11, CI); review findings F1 to F4, F6 and F7 each with its run (Design review).
 
 Open for release 1.3:
 
-- Equivalence of A3's routed netlist with the fast grade's RTL, by the project's own check, ends with no answer (no relation found between the registers, in 257 to 311 s), and so does the same check on A3's netlist after the clock tree; the synthesized netlist passes in 73 s, and the sign-off's own equivalence check of the final netlist passes in T1 (R11). The cause is not found. `make ci` therefore fails at the fast grade's `equiv`.
-- Along an edge the pins are not in release 1.0's order: the placer orders them by the logic behind them, and on A3 the `pss_*` pins stand among the `rpt_*` pins on the east edge (Integrating the SSB verifier, Release 1.3).
-- Sign-off record run T1 on A3 failed `crossings` on the copies of the reset synchronizer's second stage, which commit 966e29f takes out, and it was stopped before its gate-level simulation, mutants, routing and goal checks ended, so no figures are recorded in `runs/signoff.csv` for the fast grade. Mutants are therefore not measured on the fast grade's RTL.
-- Flow run A4, the frozen RTL of commit 966e29f, misses the skew limit: 0.696 ns at the slow corner over both trees and the macros, against 0.6 ns, while timing and every bank's lead are met. The bank-clock stage's bound held on A3's tree (0.483 ns) but not on A4's, where lane 2's read registers sit on early leaves (R11, The reset synchronizer after T1). Its choice of nets needs a bound that holds on every tree.
+- The clean-clone `make signoff` of all four designs has not run, and the release runs of `ssbv`, `ssbv_eco1` and `ssbv_lanes3` have not run since this record's changes to the stage scripts. Their DEF and netlists rebuild byte for byte in clean clones (R11, CI), and they were signed off in release 1.2's run. The fast grade's release run T3 ran at commit 193cb45, before `evm_square`.
+- Mutants 11, 26 and 104 survive on the fast grade's RTL. None of them changes a port: 11 and 26 are release 1.0's survivors 9 and 25 at their places in the fast grade's lanes, and 104 reloads a record register only while it is not read (test plan, Mutants on the fast grade). Survivor 2 of T2 is caught by `evm_square`, which commit a7a1a9a adds to run 2 after T2 (28 of 30 and 19 of 20 on the same draw); it rests on two decodes picked against that fault.
+- The twelve bench runs take 79.4 s of simulation in T2 and 84.7 s with `evm_square`, on a machine shared with other jobs, against the plan's 40 s (65 s in T1).
 - The locked die bound is still the requirements' 7,000,000 um2; at the RTL freeze it should become the frozen die at 62% plus 0.5%, 6,876,386 um2 (review finding F5), which only the locked limits can carry.
-- The kit's extra DRC rules have not run to the end on A3: a run with `signoff/ssbv_fast_extra.toml --only drc` was stopped after a few minutes when the machine's memory in use reached 44 GB beside the record run.
-- No release run: `make signoff` with all four designs has not run, neither in a clean clone nor here, so no SIGNOFF PASS with `--release` stands for the fast grade, and releases 1.0, 1.1 and 1.2 have not been rebuilt in a clean clone since this session's changes to the stage scripts. In the working copy at commit c513b4b, `make eco` and `make LEVEL=ssbv_lanes3 gds` rebuilt F12, X21 and L1 from the changed stages byte for byte (DEF b598d210, 2568fae9 and 60c8f876; synthesized and routed netlists of F12 and X21 too; R11). `make signoff` now runs the four designs in two streams, the block and its ECO beside the derivative and the fast grade; the fast grade's record run took 71 minutes without its mutants before it was stopped and the machine's memory in use peaked at 38.5 GB with a flow run beside it (43.9 GB in an earlier record run with the extra DRC rules and the hand-off views beside it), so two whole runs side by side may not fit the machine's 48 GB, which the first release run must measure.
-- `.ci/run` has not run since the fast grade joined `make ci`; its time against the 30 minutes is not measured.
+- The kit's extra DRC rules and its density rules have not run on A6 (each about two hours alone at this size, and the extra rules took the machine to 44 GB beside a record run).
+- Two whole sign-off runs of the large layouts side by side took the machine to 47.95 GB, and the kernel stopped one of them (R11, Memory). `make signoff` therefore runs the fast grade's release alone after the other three, which makes the release of all four longer than the four hours planned; with T2's 126 minutes after release 1.2's 195, it is about five and a half hours.
 - The test plan's known weakness of the trigger queue's replay bounds how much a later change may add to each SSB's decode (about 23 cycles; test plan, Known misses and weaknesses).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, the derivative's bench, flow to GDS and own checks (`make derivative-ci`), and the fast grade's (`make fast-ci`), whose routed-netlist equivalence fails (open items above). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit c9ddb17 with an empty home folder in 14 minutes 47 seconds on this machine, with every ECO and derivative check passing; the clone's DEF and netlists of F12, X21 and L1 were byte for byte those of the working copy (the GDS files differ only in their time stamps).
+The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, the derivative's bench, flow to GDS and own checks (`make derivative-ci`), and the fast grade's (`make fast-ci`). `make gds` rebuilds the routed layout from a clean checkout in about five minutes on 8 threads, and repeats it byte for byte at the same thread count. `.ci/run` passed in a clean clone of commit a7a1a9a with an empty home folder in 27 minutes 39 seconds on this machine, beside a whole sign-off run, with every ECO, derivative and fast grade check passing, and before that in a clone of commit cc55574 in 29 minutes 38 seconds; the clones' DEF and netlists of F12, X21, L1 and A6 were byte for byte those of the working copy (R11, CI).
 
 `make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`, and byte for byte the same each time). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
 
-`make -j 4 signoff SIGNOFF_FLAGS="-j 6"` is the release of all four designs, in two streams side by side. The first rebuilds the block's layout, starts its whole sign-off with the release bars once the layout is built, and beside it runs every check of `make ci` that judges the layout, builds the ECO, runs its checks and compares the two releases' hand-off sets; then the grid current check on the block's IR analysis, the whole sign-off of `ssbv_eco1` with the release bars, and its grid current check. The second runs the derivative's release run with its own checks and grid current check (`make derivative-signoff`), then the fast grade's (`make fast-signoff`). This form has not run yet; release 1.2's three designs were signed off with the earlier form, `make -j 2 signoff SIGNOFF_FLAGS="-j 10"`, which ran the three in turn. A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`), `make eco-record` (for `ssbv_eco1`), `make derivative-record` (for `ssbv_lanes3`) and `make fast-record` (for `ssbv_fast`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `build/` may be a link to a cache folder.
+`make -j 4 signoff SIGNOFF_FLAGS="-j 6"` is the release of all four designs. Two streams run side by side first. One rebuilds the block's layout, starts its whole sign-off with the release bars once the layout is built, and beside it runs every check of `make ci` that judges the layout, builds the ECO, runs its checks and compares the two releases' hand-off sets; then the grid current check on the block's IR analysis, the whole sign-off of `ssbv_eco1` with the release bars, and its grid current check. The other runs the derivative's release run with its own checks and grid current check (`make derivative-signoff`). Once both have ended, the fast grade's release run, own checks, hand-off set and grid current check run alone (`make fast-signoff`), because two whole runs of the large layouts side by side took the machine's 48 GB (R11, Memory). This form has not run in full; release 1.2's three designs were signed off with `make -j 2 signoff SIGNOFF_FLAGS="-j 10"`. A release run compares its figures with `runs/signoff.csv`, which `make record` (for `ssbv`), `make eco-record` (for `ssbv_eco1`), `make derivative-record` (for `ssbv_lanes3`) and `make fast-record` (for `ssbv_fast`) write in a run of their own after a change that moves them. `make handoff` gathers release 1.0's hand-off set in `build/handoff` with its manifest (Integrating the SSB verifier). `build/` may be a link to a cache folder.
 
-`make LEVEL=ssbv_fast <target>` does the same for the fast grade in `build/ssbv_fast`, with its constraints from `constraints/fast`. `make fast-ci` runs its bench, the bench's self-test (`fast-bench-selftest`), flow to GDS and own checks, the bank-read check among them, and `make ci` includes it; `make fast-record` writes its figures to `runs/signoff.csv`; `make fast-signoff` runs its release run, own checks, hand-off checks and grid current check. `make LEVEL=ssbv_fast x21-paths` times release 1.1's routed layout at the fast grade's clocks. `signoff/ssbv_fast_extra.toml` is the fast grade's configuration with the kit's extra DRC rules, for a run with `--only drc`.
+`make LEVEL=ssbv_fast <target>` does the same for the fast grade in `build/ssbv_fast`, with its constraints from `constraints/fast`. `make fast-ci` runs its bench, the bench's self-test (`fast-bench-selftest`), flow to GDS and own checks, the bank-read and pin-order checks among them, and `make ci` includes it; `make fast-record` writes its figures to `runs/signoff.csv`; `make fast-signoff` runs its release run, own checks, hand-off checks and grid current check. `make LEVEL=ssbv_fast x21-paths` times release 1.1's routed layout at the fast grade's clocks. `signoff/ssbv_fast_extra.toml` is the fast grade's configuration with the kit's extra DRC rules, for a run with `--only drc`.
 
 `make LEVEL=ssbv_lanes3 <target>` runs any flow stage, check or sign-off target on the derivative in `build/ssbv_lanes3`: it first writes the derivative's sources to `build/ssbv_lanes3/src` and its design file, and make refuses a lane count given on its command line. `make derivative-ci` runs its bench, flow to GDS and own checks, which `make ci` now includes; `make derivative-record` writes its figures to `runs/signoff.csv`; `make derivative-signoff` runs its release run, own checks, hand-off checks and grid current check, which `make signoff` runs after the ECO's. `signoff/ssbv_lanes3_density.toml` is the derivative's configuration with the kit's density rules added, for a run with `--only drc`; no make target and no release run uses it (R10).
 
