@@ -245,6 +245,9 @@ Sign-off's extraction reads some paths slower than the flow's. On A1's layout be
 Own checks on A3
 ----------------
 
+.. image:: images/fast_a3_units.png
+   :alt: Flow run A3 by unit
+
 Every own check of release 1.1 ran on A3 with ``make LEVEL=ssbv_fast``:
 
 .. code-block:: text
@@ -506,6 +509,9 @@ The stage had hung the work buffer's macro buffer from ``clknet_7_12_0_clk_core`
 
 Own checks on A6
 ----------------
+
+.. image:: images/fast_a6_units.png
+   :alt: Flow run A6 by unit
 
 Every own check ran on A6 with ``make LEVEL=ssbv_fast`` at commit f49d335, each with its self-test, and the hand-off set was built with ``make LEVEL=ssbv_fast handoff handoff-check handoff-selftest``. Equivalence of the routed netlist passed with the check of commit 89892ad (below, Equivalence of the routed netlist):
 
