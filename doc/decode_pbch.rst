@@ -147,7 +147,7 @@ R is the power of h t. Both sums carry the same factor (16 2\ :sup:`σ`)\ :sup:`
 
 The record's EVM code is 255 when R = 0 or 16 E >= R (a quotient of 2\ :sup:`16` or more), and otherwise isqrt(floor(2\ :sup:`20` E / R)), which is then at most 255. One code step is 1/1024, about 0.1% rms.
 
-The code reads slightly high, because the channel estimate carries part of the same noise. With white noise at 1%, 3% and 10% EVM and no timing error, 20 SSBs for each level through the model described next gave a mean code of 1.09, 1.13 and 1.13 times the injected EVM. Without noise, a timing error bends the channel's phase across the band, and the straight lines between DMRS columns leave a floor: about 0.1% at one sample at 3.84 Msps (one code step), 0.4% at two samples. That is the range of the PSS timing. The floor was 0.67% at one sample while the REs outside DMRS 0 and 59 still took the nearest column flat, which is why they are now extrapolated.
+The code reads slightly high, because the channel estimate carries part of the same noise. Without noise it has a floor of 2 to 9 codes at every PSS timing that the search gives (the PSS start up to one and a half HB1 samples early or late), on a lone SSB and on a carrier whose other subcarriers out to ±150 are loaded at the SSB's power. The floor comes from HB1's spread at the window edges, the straight lines between DMRS columns under the small phase bend that a timing error leaves, and, on a loaded carrier, the neighbours that HB1 folds in at 44 dB. With white noise the mean code is about 1.13 times the injected EVM with the floor added in quadrature: 12 to 13 at 1%, 34 to 37 at 3% and 113 to 120 at 10%, in a floating-point simulation of the method behind HB1 on SSBs at all four input sample phases, alone and on a loaded carrier, and with the frequency from the coarse and fine refinements (FFT unit, Fine correction).
 
 These figures and the small-signal results above come from a bit-true Python model of the arithmetic in this document. The model is not part of the repository. It matched the RTL record for record in the simulations listed under Schedule.
 

@@ -433,7 +433,7 @@ Every input of the block is driven in its constraints by an ``sg13g2_buf_4``, an
      - north
      - x 1,567 to 1,906
      - Metal2
-     - 40% in shift
+     - 40% in shift (``scan_en`` and ``scan_mode`` static, see Scan)
      - 10 fF
 
 Positions are the pin centres along the edge, from the block's origin, as the abstract of hand-off run H3 places them. Every AXI4-Lite output and every east output leaves from a register, and no path runs through the block from an input pin to an output pin.
@@ -490,7 +490,7 @@ The outputs on ``clk_cfg`` lose the most, because that tree starts with a chain 
 Scan
 ----
 
-Scan shift holds ``scan_en`` and ``scan_mode`` high, runs both clocks at 40 ns and gives every port 40% of the period. ``scan_mode`` also bypasses both reset synchronizers. ``scan_in[i]`` feeds chain *i*, which leaves on ``scan_out[i]``. A scan input is timed on the clock of its chain's first flop and a scan output on that of its last.
+Scan shift holds ``scan_en`` and ``scan_mode`` high, runs both clocks at 40 ns and gives every other port 40% of the period. The two are static in both modes. The constraints hold them by case analysis, low in the functional mode and high in shift, so the block does not time them, and they must have settled before the first clock edge after they change. ``scan_mode`` also bypasses both reset synchronizers. ``scan_in[i]`` feeds chain *i*, which leaves on ``scan_out[i]``. A scan input is timed on the clock of its chain's first flop and a scan output on that of its last.
 
 .. list-table::
    :header-rows: 1

@@ -191,12 +191,12 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - CMD
      - WO, core
      - 
-     - Strobes, each acting exactly once per write: [0] SWEEP_CLOSE closes the current sweep now. [1] STATS_CLEAR clears the live statistics. [2] REALIGN makes the sweep timer align again to the next detected SSB
+     - Strobes, each acting exactly once per write: [0] SWEEP_CLOSE closes the current sweep now. [1] STATS_CLEAR clears the live statistics. [2] REALIGN makes the sweep timer align again to the next peak of the peak tracker, also one that is dropped because the trigger queue is full
    * - 0x00C
      - STATUS
      - RO
      - 
-     - [0] CORE_RESET. [1] SEARCHING. [2] DECODING. [3] ALIGNED. [7:4] search step, the N_ID2 that the lanes search where there are three steps (Search steps). [15:8] low bits of the sweep count
+     - [0] CORE_RESET. [1] SEARCHING. [2] DECODING. [3] ALIGNED, set when the sweep timer has aligned to a peak since the search was enabled or REALIGN was written. [7:4] search step, the N_ID2 that the lanes search where there are three steps (Search steps). [15:8] low bits of the sweep count
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -251,7 +251,7 @@ Registers marked *core* are served by the core domain. While the core is in rese
      - BANK_DATA
      - RW, core
      -
-     - Write: stores the word in the addressed bank and increments the word (255 wraps to 0). Read: returns the addressed word without incrementing. SLVERR while SEARCHING is 1 or for a lane of LANES or more
+     - Write: stores the word in the addressed bank and increments the word (255 wraps to 0). Read: returns the addressed word without incrementing. SLVERR while SEARCHING is 1 or for a lane of LANES or more, with the bank and BANK_ADDR unchanged
    * - 0x100
      - SNAP_SWEEPS
      - RO, core
@@ -345,9 +345,9 @@ Each reset is asserted and released on its own domain's clock by a two-stage syn
      - Clears the forward pipeline, half-band filters, window, lanes, peak tracker, trigger queue, decode chain, report unit and statistics. The reference banks and the capture ring keep their contents. Register settings are kept, so the search starts again by itself when SEARCH_EN is 1. Core accesses return SLVERR while STATUS.CORE_RESET is 1
    * - ``rst_cfg_n``
      - 4 clk_cfg cycles
-     - Returns every register to its reset value, which stops the search (SEARCH_EN = 0), and cancels pending AXI4-Lite transfers without a response. The ready outputs stay low while the register domain is in reset. A decode in progress finishes and its record is still sent, but core events during the reset are lost
+     - Returns every register that is not marked core to its reset value, which stops the search (SEARCH_EN = 0), and cancels pending AXI4-Lite transfers without a response. The ready outputs stay low while the register domain is in reset. A decode in progress finishes and its record is still sent, but core events during the reset are lost
 
-Either reset may be asserted alone or together with the other, at any time. While the search is stopped, a window job in progress is abandoned and produces no report, the open span is dropped and the trigger queue is emptied.
+Either reset may be asserted alone or together with the other, at any time. While the search is stopped, a window job in progress is abandoned and produces no report, the open span is dropped and the trigger queue is emptied. A decode in progress finishes and sends its record.
 
 Where requests meet
 -------------------
@@ -359,7 +359,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Bank write or read while SEARCHING is 1
-     - SLVERR, bank unchanged. Software clears SEARCH_EN and waits for SEARCHING to read 0 first
+     - SLVERR, bank and BANK_ADDR unchanged. Software clears SEARCH_EN and waits for SEARCHING to read 0 first
    * - Write and read accepted in the same cycle
      - Write first, the read returns the new value
    * - A peak while the decode chain is busy
@@ -368,6 +368,8 @@ Where requests meet
      - Cannot happen at the rated rate, because a peak waits at most two decodes (60,000 cycles, 1,770 ring samples) and its SSB needs 1,078 of the 4,096 ring samples. The ring index is taken modulo 4,096 throughout, so an SSB may straddle the wrap
    * - SWEEP_CLOSE while a sweep is closing from its timer
      - One sweep closes
+   * - A window sample within a few core cycles of a SWEEP_CLOSE or of a change of SEARCH_EN
+     - The order is free. The sample may be counted on either side of the close or the change, and the timer's restart may come before or after it
    * - A record for a beam outside BEAM_MASK
      - Counted in its beam's statistics and in SNAP_RECORDS, and in SNAP_ALARMS when it is an alarm, but never listed as missing
    * - An alarm record in the closing cycle of a sweep (its ``rpt_tvalid`` rises at the edge at which the snapshot is taken)
@@ -378,5 +380,7 @@ Where requests meet
      - Sent and counted, then cleared with the live figures and the snapshot. No sweep closes in between, so it raises no EVM_ALARM. SNAP_ALARMS and SNAP_BEAM\ *b* complete with SLVERR during the reset and read 0 after it until the first close. A record is never counted while the core is in reset
    * - A write of EVM_LIMIT while records are counted
      - The new limit takes effect at the ``clk_cfg`` edge at which the write's BVALID rises. A record whose ``rpt_tvalid`` rises at that edge or earlier is judged against the old limit, and a later one against the new limit
+   * - STATS_CLEAR within a cycle or two of a timer close
+     - The order is free. The clear may act before or after the close, and the snapshot, SNAP_SWEEPS and, with three search steps, the step decision all follow that one order. Only a CMD write with both strobes has a fixed order (next row)
    * - A CMD write with SWEEP_CLOSE and STATS_CLEAR
      - The sweep closes first. SNAP_ALARMS and SNAP_BEAM\ *b* [31:24] take the closed sweep's alarm figures, and EVM_ALARM is raised with SWEEP_DONE if it had an alarm. The clear then leaves the live figures empty and SNAP_SWEEPS at 0

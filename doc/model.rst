@@ -74,14 +74,14 @@ Every occupied subcarrier has unit power. The standard's tables (polar sequence,
 OFDM and timing
 ~~~~~~~~~~~~~~~
 
-SSB subcarrier *k* is sent at (*k* - 120) x 15 kHz, on bin (*k* - 120) mod 512 of a unitary 512-point IFFT. The cyclic prefix is 36 samples, and 40 for symbols 0 and 7 of each half subframe. SSBs sit at the case A positions: beam *i* starts in symbol 2, 8, 16, 22, 30, 36, 44 or 50 of its half frame, so SSB symbols never have the long prefix. A case is cut out of that timeline with a noise-only lead of 700 to 806 samples before the first SSB.
+SSB subcarrier *k* is sent at (*k* - 120) x 15 kHz, on bin (*k* - 120) mod 512 of a unitary 512-point IFFT. The cyclic prefix is 36 samples, and 40 for symbols 0 and 7 of each half subframe. SSBs sit at the case A positions: beam *i* starts in symbol 2, 8, 16, 22, 30, 36, 44 or 50 of its half frame, so SSB symbols never have the long prefix. A case is cut out of that timeline with a noise-only lead of 700 to 806 samples before the first SSB. The EVM cases leave the timeline and place their four SSBs back to back, 2,193 samples apart, after a lead of 102 samples (Cases).
 
 Channel
 ~~~~~~~
 
 - Frequency offset: each SSB, with its neighbours, is multiplied by e\ :sup:`+j2πft` with *t* the sample index over 7.68 MHz.
-- Neighbours: random QPSK on baseband subcarriers -150 to -121 and 120 to 150 (1.8 to 2.25 MHz on both sides) in the four SSB symbols, at the SSB's power per subcarrier. They stand for PDSCH of a 5 MHz carrier and exercise HB1's stopband.
-- Noise: white complex Gaussian noise over the whole stream. The SNR is the SSB power per subcarrier over the noise power per subcarrier of the 512-point FFT.
+- Neighbours: random QPSK on baseband subcarriers -150 to -121 and 120 to 150 (1.8 to 2.25 MHz on both sides) in the four SSB symbols, at the SSB's power per subcarrier. They stand for PDSCH of a 5 MHz carrier and exercise HB1's stopband. A case may leave them out (``neighbours``), so that its SSBs stand alone on the carrier.
+- Noise: white complex Gaussian noise over the whole stream. The SNR is the SSB power per subcarrier over the noise power per subcarrier of the 512-point FFT. A case may have no noise at all, so that only the rounding of the samples remains.
 - Level: one gain per case puts the rms of the SSB symbols (signal, neighbours and noise) at -18 dBFS, 4,125 in magnitude against a full scale of 32,768. The noise-only stretches are then near -40 dBFS at 25 dB SNR and -35 dBFS at 20 dB, and the largest sample of all cases is 13,526. Samples are rounded half up, and the generator stops if any sample would clip. A case may set another level, and an SSB may be sent weaker than the others of its case (``faint``), which lowers its own SNR by as much.
 
 Expected EVM
@@ -203,8 +203,37 @@ All cases use seed 5101 and are written by ``python3 tests/gen/ssb_gen.py``. The
      - 2
      - 8,192
      - SSBs at -42 and -48 dBFS, so that the FFT and the channel estimate work on small values
+   * - ``evm_lone_0``, ``evm_loaded_0``
+     - 4
+     - 713
+     - 0 to 3, back to back
+     - -4.1, +2.3, +6.8, -1.2
+     - none
+     - 0 to 3
+     - 9,073
+     - EVM floor at every PSS phase, alone and on a loaded carrier
+   * - ``evm_lone_1``, ``evm_loaded_1``
+     - 4
+     - 713
+     - 0 to 3, back to back
+     - -4.1, +2.3, +6.8, -1.2
+     - 40
+     - 0 to 3
+     - 9,073
+     - EVM at 1% of injected noise
+   * - ``evm_lone_3``, ``evm_loaded_3``
+     - 4
+     - 713
+     - 0 to 3, back to back
+     - -4.1, +2.3, +6.8, -1.2
+     - 30.46
+     - 0 to 3
+     - 9,073
+     - EVM at 3% of injected noise
 
-Each case ends at least 2,000 samples after its last SSB, which is more than the 30,000 cycles of decode time at the nominal sample spacing (``short`` ends 948 samples after it, so a run must keep the clock going after its last sample). ``sweep4`` lasts 2.07 ms, because the four beams at the case A positions span 1.7 ms by themselves. The directory ``tests/cases`` holds 794,844 bytes.
+Each case ends at least 2,000 samples after its last SSB, which is more than the 30,000 cycles of decode time at the nominal sample spacing (``short`` ends 948 samples after it, and the EVM cases 200, so a run must keep the clock going after its last sample). ``sweep4`` lasts 2.07 ms, because the four beams at the case A positions span 1.7 ms by themselves. The directory ``tests/cases`` holds 1,451,278 bytes.
+
+The EVM cases test the EVM code at the four input sample phases that a PSS can take against the window samples. A spacing of 2,193 samples moves the PSS phase on by one from each SSB to the next, and the lead of 102 samples puts the first SSB at phase 0, where the peak window's *m*\ :sub:`0` is the first HB1 sample of the PSS's useful part (at phase 2 the peak falls one HB1 sample to either side, at phases 1 and 3 half a sample). The ``_lone`` cases have no neighbours, so each SSB stands alone on its carrier, and the ``_loaded`` cases fill subcarriers out to ±150 with QPSK at the SSB's power as the other cases do. Each pair is sent without noise or with white noise of 1% or 3% EVM (40 and 30.46 dB SNR). The four SSBs of a case carry beams 0 to 3 with their own offsets.
 
 In ``faint`` the case level is -44 dBFS and the second SSB is sent 6 dB below the first, so the SSBs land near -42 and -48 dBFS. At -48 dBFS the DMRS columns of the channel estimate stay below 1,024, so the estimate's scaling (PBCH decoding, Channel estimate) takes a shift that no SSB at -18 dBFS needs. The FFT's roundings weigh far more against such small values, so a fault of one LSB in the FFT unit moves the EVM code.
 
@@ -236,7 +265,7 @@ File formats
    * - ``freq_offset_hz``
      - Frequency offset in Hz
    * - ``snr_db``
-     - SNR per subcarrier in dB
+     - SNR per subcarrier in dB. For a case without noise, the SNR that the rounding of the samples leaves (1/6 LSB\ :sup:`2` of error power per sample)
    * - ``expected_evm_pct``
      - EVM of the ideal receiver, in percent
 
@@ -301,21 +330,25 @@ The decode model
      - Model with the quarter-wave table Q(*k*) = round(16,384 sin(2π *k* / 256)), *k* = 0 to 64
    * - ``set_tables(logic [31:0] words[$])``
      - The 144 words of ``pbch_tables.hex``
-   * - ``refinement(search, m0, start_increment)``
-     - Refinement for the NCO start *i*\ :sub:`0` = BIN_FREQ[*b*] + 16 x residual, from the cyclic prefix of symbol 1
-   * - ``decode(search, m0, hyp, increment, lmax4, result)``
-     - One SSB with the NCO at the given increment: N_ID, SSS found, DMRS hypothesis, i_SSB, n_hf, CRC and EVM code in ``result``, which also counts LLRs at ±63 and rate-recovered LLRs of 0
+   * - ``coarse_refinement(search, m0, start_increment)``
+     - Coarse refinement *r*\ :sub:`c` for the NCO start *i*\ :sub:`0` = BIN_FREQ[*b*] + 16 x residual, from the cyclic prefix of symbol 1. ``coarse_i`` and ``coarse_q`` then hold the sum c, and ``coarse_edge`` the distance of *d* from the nearest rounding boundary of *r*\ :sub:`c`, in 2\ :sup:`-20` turn
+   * - ``synchronize(search, m0, hyp, start_increment, coarse, sync)``
+     - Symbols 0 and 2 with the first increment *i*\ :sub:`0` + ``coarse``, the SSS search on symbol 2, the fine-correction sum q, *r*\ :sub:`f` and the saturated refinement, in ``sync`` (``sync_t``)
+   * - ``decode(search, m0, hyp, sync, increment, lmax4, result)``
+     - One SSB with the cell and SSS decision of ``sync`` and symbols 1 to 3 transformed at the given increment: N_ID, SSS found, DMRS hypothesis, i_SSB, n_hf, CRC and EVM code in ``result``, which also counts LLRs at ±63 and rate-recovered LLRs of 0
 
 The model follows the documents step by step:
 
-- NCO phasor from the table with its first-order correction, and derotation y = floor((x P + 8,192) / 2\ :sup:`14`) of every sample of symbols 1 to 3.
+- The FFT window of symbol *l*, HB1 samples *m*\ :sub:`0` + 274 *l* - 8 to *m*\ :sub:`0` + 274 *l* + 247 turned cyclically, so that FFT input *t* is the sample at offset *o*\ :sub:`l`\ (*t*) from *m*\ :sub:`0`, and the NCO phase increment x (*o*\ :sub:`l`\ (*t*) + 8), zero at *m*\ :sub:`0` - 8, the start of symbol 0's window (FFT unit, NCO and multiplier).
+- NCO phasor from the table with its first-order correction, and derotation y = floor((x P + 8,192) / 2\ :sup:`14`) of every window sample.
 - The four radix-4 passes of each 256-point FFT, with the twiddles from the same table, every butterfly output halved, rounded half up and saturated to 16 bits.
-- The SSS metrics of all 336 N_ID1 with the peak's N_ID2, the lowest N_ID1 on a tie, and the found rule 84 x best >= sum.
+- Symbols 0 and 2 with the first increment *i*\ :sub:`0` + *r*\ :sub:`c`, the SSS metrics of all 336 N_ID1 with the peak's N_ID2 on that symbol 2, the lowest N_ID1 on a tie, and the found rule 84 x best >= sum.
+- The fine correction: q = sum of σ(*n*) Y\ :sub:`2`\ (*n*) conj'(Y\ :sub:`0`\ (*n*)) over the 127 subcarriers in integers, *r*\ :sub:`f` = floor((1,913 *P*\ :sub:`q` + 2\ :sup:`19`) / 2\ :sup:`20`) and the refinement *r*\ :sub:`c` + *r*\ :sub:`f` saturated to 11 bits. Symbols 1, 2 and 3 are then transformed again at the record's increment.
 - The eight DMRS hypotheses with the group sums cut by 128, the channel estimate C(*j*) from symbols 1 and 3, its scaling by 2\ :sup:`σ` and the straight lines between columns, extrapolated at both edges.
 - LLRs with the saturation to ±63, descrambling, rate recovery, and plain successive cancellation with min-sum f and g saturated to ±511.
 - CRC24C of the payload against the decoded parity, n_hf from the DMRS hypothesis or from *a*\ :sub:`0`, re-encoding, and the EVM code from E and R. The CRC flag is cleared when R is 0, because an input without signal decodes to the all-zero word, which passes CRC24C.
 
-The phase of the cyclic-prefix correlation is the one value in floating point (``$atan2``). The FFT unit's CORDIC is within 2.2 units of 2\ :sup:`-20` turn of the exact phase (FFT unit, CORDIC precision), and an error that small moves floor((*d* + 128) / 256) by at most one, so the testbench takes the refinement within one LSB. Everything after it is exact, because the model derotates with the increment that the record reports, BIN_FREQ[*b*] + 16 x residual + refinement, and FFT unit states that this is the increment the block applied. The model fails the run if a derotated sample needs more than 17 bits, which the documents do not cover. It never happened.
+The phases of the cyclic-prefix sum c and of the fine-correction sum q are the values in floating point (``$atan2``, and 0 for a zero sum). The FFT unit's CORDIC is within 2.2 units of 2\ :sup:`-20` turn of the exact phase (FFT unit, CORDIC precision). That moves *r*\ :sub:`c` by one where the exact *d* lies within 2.2 units of a rounding boundary, and *r*\ :sub:`f` by one only within 0.004 of its step, so the testbench takes the record's refinement within two LSB of the model's, as FFT unit allows for a testbench that forms q from its own first increment. An *r*\ :sub:`c` one off also changes symbols 0 and 2 and so, in noise, possibly the SSS decision. Where the model's *d* lies within 3 units of a rounding boundary, the testbench therefore also runs ``synchronize()`` with *r*\ :sub:`c` one up and one down and takes the N_ID and SSS decision of the value that agrees with the record. Everything after the increment is exact, because the model derotates symbols 1 to 3 with the increment that the record reports, BIN_FREQ[*b*] + 16 x residual + refinement, and FFT unit states that this is the increment the block applied. The model fails the run if a derotated sample needs more than 17 bits, which the documents do not cover. It never happened.
 
 Each record is then checked as follows.
 
@@ -326,11 +359,13 @@ Each record is then checked as follows.
    * - Record field
      - Against the decode model
    * - Refinement
-     - ``refinement()`` with the record's own bin and residual, ±1 LSB
-   * - N_ID, SSS found, i_SSB, n_hf, CRC passed, EVM code
+     - ``coarse_refinement()`` and ``synchronize()`` with the record's own bin and residual, ±2 LSB
+   * - N_ID, SSS found
+     - ``synchronize()``, exact, with the neighbouring coarse refinement where the model's *d* lies within 3 units of a rounding boundary
+   * - i_SSB, n_hf, CRC passed, EVM code
      - ``decode()``, exact
 
-The model matched every record of the twelve sign-off runs: 88 records, 62 of them from false peaks of ``stress`` and ``lmax8`` whose SSS search found a cell in noise and whose CRC failed. No rotated sample needed more than 17 bits.
+Before the fine correction the model matched every record of the twelve sign-off runs: 88 records, 62 of them from false peaks of ``stress`` and ``lmax8`` whose SSS search found a cell in noise and whose CRC failed. With the follow-on tests, release 1.1's twelve runs check 128 records against it, 46 of them in ``lmax8`` and 12 in ``stress``. No rotated sample needed more than 17 bits.
 
 The alarm model
 ---------------
@@ -395,11 +430,11 @@ The testbench pairs each SSB record with the search model's span peak that start
 
 The residual tolerance allows an angle error of up to 2\ :sup:`-10` turn (0.35 degrees) in the block's arctangent, which moves the rounded increment by up to 16 LSB, plus one LSB where the increment sits next to a multiple of 16 and the shift by 4 goes either way.
 
-The total offset is checked against the true offset as well, which also covers the residual. Its error is set by the residual estimate and by the cyclic prefix of symbol 1, which at 3.84 Msps is 18 samples long and shorter than HB1's impulse response. We simulated the method in floating point behind the bit-true front end (HB1 output, NCO with bin and increment, correlation of the full 18-sample prefix with the end of symbol 1) on 1,250 single SSBs at random offsets and PSS phases, at SNRs of 20, 25 and 30 dB. The error of the record's total offset had an rms of 94 Hz at 25 dB and 106 Hz at 20 dB, and the worst of all runs was 519 Hz, so 732 Hz leaves some room for the block's fixed-point arithmetic. This check alone would not find a refinement with the wrong sign or one that is always zero, because the residual leaves only about 100 Hz and those faults change the total by less than the tolerance. The decode model's check of the refinement finds them.
+The total offset is checked against the true offset as well, which also covers the residual. The tolerance of 200 units (732 Hz) dates from the time when the cyclic prefix of symbol 1 alone gave the refinement. That prefix is 18 samples long at 3.84 Msps and shorter than HB1's impulse response, and a floating-point simulation of that method on 1,250 single SSBs gave an rms error of 94 Hz at 25 dB SNR and 106 Hz at 20 dB, and 519 Hz at worst. The fine correction from the PSS and SSS (FFT unit, Fine correction) now leaves a few units: on the mended RTL every SSB of the cases was within 7 units (26 Hz) of its true offset, the worst at 20 dB SNR in ``weak_pbch`` and ``lmax8``, and ``overrun``'s saturated refinement leaves 7 units by design. The tolerance is kept, because the decode model's check of the refinement, within two LSB, is the tight one. It finds a refinement with the wrong sign, a fine correction left out or applied with the wrong sign, or one that is always zero, all of which this check alone might not.
 
-The EVM band follows from what the ideal receiver leaves out. The block estimates the channel from the DMRS, and an estimate from one or two DMRS per data subcarrier adds between half and all of the noise power again (1.22 to 1.41 times *E*\ :sub:`0`). A remaining offset of 300 Hz leaves intercarrier interference of about (π x 300 / 15,000)\ :sup:`2` / 3, or 3.6% rms. Together they stay below 1.5 *E*\ :sub:`0` + 2.0 at the SNRs of the cases. On the lower side, the noise on the 432 data subcarriers is what it is, and 0.9 *E*\ :sub:`0` allows for how the block's estimate correlates with it and for the code's 0.1% steps. A plain receiver in floating point (DMRS averaged over ±6 subcarriers) measured 1.11 to 1.20 times *E*\ :sub:`0` on every SSB of the cases.
+The EVM band follows from what the ideal receiver leaves out. The block estimates the channel from the DMRS, and an estimate from one or two DMRS per data subcarrier adds between half and all of the noise power again (1.22 to 1.41 times *E*\ :sub:`0`). The offset left after the fine correction is a few hertz, and its intercarrier interference is far below the code's step, so the block's own floor of 2 to 9 codes (PBCH decoding, Re-encoding and EVM) is the rest. Together they stay below 1.5 *E*\ :sub:`0` + 2.0 at any SNR. On the lower side, the noise on the 432 data subcarriers is what it is, and 0.9 *E*\ :sub:`0` allows for how the block's estimate correlates with it and for the code's 0.1% steps. A plain receiver in floating point (DMRS averaged over ±6 subcarriers) measured 1.11 to 1.20 times *E*\ :sub:`0` on every SSB of the cases.
 
-The band does not hold at high SNR. In a scratch run of ``halfframe`` on a variant of ``faint`` at 50 dB SNR, an SSB at -18 dBFS gave code 39 (3.8%) against an *E*\ :sub:`0` of 0.3%, and the decode model gave 39 as well. The block's own floor, which the model reproduces, is above the additive 2.0, so the cases stay at 30 dB or below. The cause of the floor was not looked into.
+Before the fine correction and the FFT windows that end 8 samples early, the band did not hold at high SNR. In a scratch run of ``halfframe`` on a variant of ``faint`` at 50 dB SNR, an SSB at -18 dBFS gave code 39 (3.8%) against an *E*\ :sub:`0` of 0.3%, and the decode model of that time gave 39 as well. The cause was the coarse refinement's error of tens of units, which turns symbols 1 and 3 apart, and HB1 spreading the next symbol's prefix into the end of each window. The EVM cases now show the floor directly. Without noise the decode model gives codes of 2 to 5 alone and 4 to 7 on a loaded carrier at the four PSS phases, and the test plan holds them to the documented 2 to 9 (Testbench, Follow-on tests). The other cases still stay at 30 dB or below.
 
 Settings for the cases
 ----------------------
@@ -434,6 +469,8 @@ These checks were run on scratch drivers outside the repository.
 - A plain floating-point receiver, given only the true timing and offset, found N_ID through the SSS, ī_SSB through the DMRS, and decoded every payload of the cases with a passing CRC by successive cancellation. It also failed when a truth payload was changed.
 - The polar sequence was compared with two public implementations and the two interleaver patterns with one, and they agreed.
 - The pass structure of the decode model's FFT, taken literally from FFT unit (FFT) but in floating point without the halving's rounding, equalled numpy's FFT / 16 of random input to 1.2 x 10\ :sup:`-15`.
+- The six EVM cases were drawn with six more seeds of the generator (11 to 16), and the decode model alone decoded the 144 SSBs. Every one passed CRC with the right cell and beam, and the spread of their EVM codes gave the margins of the test plan's EVM bounds (Testbench, Follow-on tests).
+- The burst of four full-scale samples in silence gave a first peak with s(0) to s(2) zero at THRESHOLD 0 and SPAN 1 on every one of 100 draws of the search model alone (burst lengths of 1 to 16 samples, 20 seeds each), so ``zero_sums`` does not depend on its seed. The test checks it on its own draw as well.
 - The decode model's checks fail on faulty blocks. In the sign-off's mutant check they caught faults in the NCO's phasor, the FFT butterfly, the FFT unit's work-buffer sample select, the PBCH multiplier, the channel estimate's scaling, the DMRS search, a polar decoder lane, the rate recovery and the refinement's saturation, none of which the earlier checks had found (Testbench, Mutants).
 
-What was not checked: the PBCH chain was not compared with an outside test vector, so a misreading of the standard that the encoder, the scratch receiver and the decode model share would go unseen. The decode model was written from the same documents as the block, so a step that both documents and block get wrong in the same way is not found either. The record's half-frame bit for L_max 8 with a failed CRC, a refinement at its lower limit of -1,024 and a trigger hypothesis above 17 were never produced. ``span_rule_divergences`` was never seen other than 0, and LANES values other than 3 and 9 were not run.
+What was not checked: the PBCH chain was not compared with an outside test vector, so a misreading of the standard that the encoder, the scratch receiver and the decode model share would go unseen. The decode model was written from the same documents as the block, so a step that both documents and block get wrong in the same way is not found either. The record's half-frame bit for L_max 8 with a failed CRC and a trigger hypothesis above 17 were never produced. A refinement at its lower limit of -1,024 now comes from false peaks in ``lmax8``, whose coarse refinement saturates there. ``span_rule_divergences`` was never seen other than 0, and LANES values other than 3 and 9 were not run.

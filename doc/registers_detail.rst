@@ -8,16 +8,16 @@ Access order
 
 The slave takes a write when both ``cfg_awvalid`` and ``cfg_wvalid`` are high, and a read when ``cfg_arvalid`` is high, each with a registered ready that is high for one cycle. It then carries out one access at a time, in the order of acceptance, the write first when both were accepted in the same cycle. A read therefore always sees every write accepted before it, including a bank write that the core is still carrying out, and never one accepted after it.
 
-A register-side access answers two clk_cfg cycles after its acceptance. A core access leaves as a request that the core takes in its next phase cycle (see the specification, Clocks and resets) and takes two to four clk_cfg cycles more.
+A register-side access answers two clk_cfg cycles after its acceptance. A core access leaves as a request that the core takes in its next phase cycle (see the specification, Clocks and resets) and takes two to four clk_cfg cycles more. A read of CMD and a core access that is refused at once never leave the register side, so they also answer two clk_cfg cycles after acceptance. Refused at once are a BANK_DATA access while SEARCH_EN or STATUS.SEARCHING is 1 or for a lane of LANES or more, and a core access that finds STATUS.CORE_RESET at 1 when its turn comes.
 
 Addresses and strobes
 ---------------------
 
 The low two address bits are decoded. An address that is not a multiple of four is not listed, so it completes with SLVERR like any other unlisted address. A read that completes with SLVERR returns zero.
 
-WSTRB applies to the read-write registers on the register side: CTRL, IRQ_ENABLE, THRESHOLD, SPAN, SWEEP_PERIOD, SWEEP_GUARD, BEAM_MASK, EVM_LIMIT (from revision 0x02, byte 0 only), BIN_FREQ0 to 5 and BANK_ADDR. The clamps of SPAN and SWEEP_PERIOD act on the value after the strobes are applied. BANK_DATA takes the whole word, because the banks are written without byte masks, and so do CMD and IRQ_STATUS.
+WSTRB applies to the read-write registers on the register side: CTRL, IRQ_ENABLE, THRESHOLD, SPAN, SWEEP_PERIOD, SWEEP_GUARD, BEAM_MASK, EVM_LIMIT (from revision 0x02, byte 0 only), BIN_FREQ0 to 5 and BANK_ADDR. The clamps of SPAN and SWEEP_PERIOD act on the field alone, after the strobes are applied. The bits above the field are reserved and ignored, so a write of 0x80 to SPAN stores 1. BANK_DATA takes the whole word, because the banks are written without byte masks, and so do CMD and IRQ_STATUS.
 
-A write to ID or STATUS completes with OKAY and changes nothing. So does a write to a statistics register (0x100 to 0x17C, SNAP_ALARMS at 0x11C included from revision 0x02), unless STATUS.CORE_RESET is 1, when it completes with SLVERR.
+A write to ID or STATUS completes with OKAY and changes nothing. So does a write to a statistics register (the SNAP registers listed from 0x100 to 0x17C, SNAP_ALARMS at 0x11C included from revision 0x02), unless STATUS.CORE_RESET is 1, when it completes with SLVERR.
 
 Core accesses
 -------------
@@ -46,9 +46,9 @@ STATUS fields other than CORE_RESET are copies that are one clk_cfg cycle old. S
 Sweeps and statistics
 ---------------------
 
-The sweep timer counts window samples (HB2 outputs) while the search runs and holds while it is stopped. Enabling the search restarts the count and clears STATUS.ALIGNED. The first trigger of the peak tracker after that, or after REALIGN, sets the count to the age of the peak's window plus SWEEP_GUARD. A sweep closes at the window sample that brings the count to SWEEP_PERIOD, so with the reset values a sweep aligned to a peak in window *n* closes when window sample *n* + 38,336 arrives. If the count is already at or past SWEEP_PERIOD, for example after SWEEP_PERIOD is lowered, the sweep closes at the next window sample.
+The sweep timer counts window samples (HB2 outputs) while the search runs and holds while it is stopped. Enabling the search restarts the count and clears STATUS.ALIGNED. REALIGN clears STATUS.ALIGNED and leaves the count as it is. The first peak of the peak tracker after the enable or REALIGN sets the count to the age of the peak's window plus SWEEP_GUARD and sets STATUS.ALIGNED. The peak aligns the timer, with its own window, when the tracker pushes it to the trigger queue, whether it goes straight to the decode chain, waits in the queue behind another or is dropped because the queue is full. A sweep closes at the window sample that brings the count to SWEEP_PERIOD, so with the reset values a sweep aligned to a peak in window *n* closes when window sample *n* + 38,336 arrives. If the count is already at or past SWEEP_PERIOD, for example after SWEEP_PERIOD is lowered, the sweep closes at the next window sample. SWEEP_CLOSE also restarts the count, as a timer close does, so the next timer close comes SWEEP_PERIOD window samples after it. STATUS.ALIGNED is not changed, and software that wants the sweeps aligned again writes REALIGN.
 
-A close takes effect one core cycle after the timer or SWEEP_CLOSE asks for it, and STATS_CLEAR likewise one core cycle after its strobe. A SWEEP_CLOSE that arrives in the cycle of a timer close, or in the cycle after it, gives one sweep. A record, window or other counted event in the closing cycle counts in the new sweep. With three search steps (the three-lane derivative), a close advances the step only if the closing sweep had no record, also while the search is stopped, and it decides with the same live record count that it copies to SNAP_RECORDS. So a record in the closing cycle, which counts in the new sweep, does not hold the step. The close copies the step in force to SNAP_MISSING[17:16] before it advances. A core reset sets the step and that field to 0, and the field then reads 0 until the first close. A window takes the step in force when its job starts, so a window in flight at a close finishes in its old step.
+A close takes effect one core cycle after the timer or SWEEP_CLOSE asks for it, and STATS_CLEAR likewise one core cycle after its strobe. A SWEEP_CLOSE that arrives in the cycle of a timer close, or in the cycle after it, gives one sweep. A record, window or other counted event in the closing cycle counts in the new sweep. With three search steps (the three-lane derivative), a close advances the step only if the closing sweep had no record, also while the search is stopped, and it decides with the same live record count that it copies to SNAP_RECORDS. So a record in the closing cycle, which counts in the new sweep, does not hold the step. The close copies the step in force to SNAP_MISSING[17:16] before it advances. A core reset sets the step and that field to 0, and the field then reads 0 until the first close. A window takes the step in force when its job starts, so a window in flight at a close finishes in its old step. The job of window *n* + 1 starts right after the closing window sample *n* and still takes the old step, so the new step starts with window *n* + 2.
 
 STATS_CLEAR clears the live counts and the sweep count (SNAP_SWEEPS and STATUS bits 15:8). It leaves the snapshot registers as they are. A CMD write with both SWEEP_CLOSE and STATS_CLEAR closes the sweep first and then clears, so the snapshot holds the closed sweep and SNAP_SWEEPS reads 0.
 

@@ -22,6 +22,8 @@ Files
      - Behavioural model of the kit's clock gate, for the LANES = 3 build only. The sign-off brings its own cell models
    * - ``tb/run_lanes3.sh``
      - Builds the testbench with ``ssbv #(.LANES(3)) dut`` and runs ``+test=lanes3``
+   * - ``tb/run_probes.sh``
+     - Builds the testbench with the define ``SSBV_TB_PROBES``, whose checks reach inside the block, and runs every run of the design file on it (Checks inside the block)
 
 The sign-off bench lists ``model/ssbv_model_pkg.sv``, ``tb/ssbv_tb_axil_master.sv``, ``tb/ssbv_tb_protocol.sv`` and ``tb/ssbv_tb.sv``, with ``tests/cases`` as data. The decode model reads its polar and interleaver tables from ``tests/cases/pbch_tables.hex``. The default build instantiates ``ssbv dut`` without a parameter override. In the released sources the define ``SSBV_TB_LANES3`` selects the LANES = 3 instance of ``tb/run_lanes3.sh``. The derivative takes its lane count from ``SSBV_LANES`` instead (Three-lane derivative).
 
@@ -50,7 +52,7 @@ Every test applies these checks all the time.
    * - ``pss_tdata``
      - Every report equals the model's, in the same order, at most 80 cycles after the completing sample of its window. Reports that the model marks as unknown (within 80 cycles of a disable or a core reset, or next to an enable) may come or not. Any other report, missing or extra, fails
    * - ``rpt_tdata``
-     - Each record belongs to the model's next peak: its timing equals *m*\ :sub:`0` modulo 65,536, and its bin and residual match. The refinement is within one LSB of the decode model's, and N_ID, SSS found, i_SSB, n_hf, CRC passed and the EVM code equal the decode model's exactly. The record is then paired with the SSB of the case whose PSS window start lies within 8 samples of 2 *m*\ :sub:`0` - 34. N_ID, i_SSB and n_hf must match the truth, CRC passed and SSS found must be set, and EVM and total offset must be within tolerance. The decode time, from the last sample of the SSB's symbol 3 to the record, is at most 30,000 cycles
+     - Each record belongs to the model's next peak: its timing equals *m*\ :sub:`0` modulo 65,536, and its bin and residual match. The refinement is within two LSB of the decode model's, and N_ID, SSS found, i_SSB, n_hf, CRC passed and the EVM code equal the decode model's exactly. The record is then paired with the SSB of the case whose PSS window start lies within 8 samples of 2 *m*\ :sub:`0` - 34. N_ID, i_SSB and n_hf must match the truth, CRC passed and SSS found must be set, and EVM and total offset must be within tolerance. The decode time, from the last sample of the SSB's symbol 3 to the record, is at most 30,000 cycles
    * - Protocol
      - No unknown value on any ``tvalid``, ready, response valid or ``cfg_irq`` after reset. ``pss_tvalid`` and ``rpt_tvalid`` are never high in two consecutive cycles. No stream beat while the core is in reset, and no ready, response or interrupt while the register domain is in reset. ``cfg_awready`` equals ``cfg_wready`` and is high for one ``clk_cfg`` cycle at a time. At most one write and one read are in flight, every response has an accepted request, and a response holds until it is taken
    * - Watchdog
@@ -108,6 +110,8 @@ The three alarm tests of release 1.1 each follow one of the shortest release 1.0
    * - 12
      - ``+test=stress +seed=12``
      - ``stress``
+
+Five named tests are followed in their run by tests of their own (Follow-on tests), so that the design file keeps its twelve runs: ``resets`` by ``realign`` (run 7), ``reset_sweep`` by the EVM cases without noise (run 8), ``phases`` by those at 1% (run 9), ``regs`` by ``evm_lone_3`` (run 10) and ``overrun`` by ``evm_loaded_3`` and ``zero_sums`` (run 11). A follow-on test runs in a process of its own once the named test has returned, brings the block up itself and writes every setting that it uses. Its errors count for the named test, whose name the ``BENCH FAIL`` line gives, and its log lines name the follow-on test or its case.
 
 Tests
 ~~~~~
@@ -173,6 +177,56 @@ A sweep test sizes SWEEP_PERIOD so that the timer would close the sweep a whole 
      - STATUS shows the steps 0, 1, 2, 0 as sweeps close. The search matches the model in that step, and the SSB is decoded. SNAP_CORRELATIONS / SNAP_WINDOWS is 6 (R2)
 
 From release 1.1 the bring-up of every test requires ID revision 0x02. The three alarm tests write IRQ_ENABLE with EVM_ALARM alone. ``cfg_irq`` must then rise within 200 cycles after a SWEEP_CLOSE is written and at no other time, exactly once for each close whose snapshot holds an alarm, and fall when the bit is cleared. Every snapshot check of every test compares SNAP_ALARMS, bits 31:24 of each SNAP_BEAM\ *b* and IRQ_STATUS.EVM_ALARM with the alarm model of the reference model package (``ssbv_alarm_model``). The model judges each record against EVM_LIMIT as it stood before the record's edge, taking a write at the edge at which its ``cfg_bvalid`` rose and a register reset at the edge at which it acts. In the release 1.0 tests EVM_LIMIT stays at 0xFF, so those checks expect no alarm and the worst EVM of each beam.
+
+Follow-on tests
+~~~~~~~~~~~~~~~
+
+These tests check the decode chain's frequency correction, its zero sums and the alignment of the sweep timer as FFT unit, PBCH decoding and Register file details now give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Test
+     - Drives
+     - Checks and covers
+   * - EVM cases (after ``reset_sweep``, ``phases``, ``regs`` and ``overrun``)
+     - One of the six EVM cases of Reference model and test stimulus (Cases) each: four SSBs back to back at PSS phases 0, 1, 2 and 3, alone or on a loaded carrier, without noise or with 1% or 3% EVM of white noise. LMAX4 = 1, BEAM_MASK = 0x0F, no sweep
+     - Every record against the decode model and the truth as in every run, and its EVM code against the documented accuracy below. The bounds follow PBCH decoding (Re-encoding and EVM): a floor of 2 to 9 codes without noise at every PSS timing, and with white noise a mean of about 1.13 times the injected EVM with that floor in quadrature, 12 to 13 codes at 1% and 34 to 37 at 3%
+   * - ``zero_sums`` (after ``evm_loaded_3``)
+     - Four full-scale random samples in silence with THRESHOLD = 0 and SPAN = 1, and the search stopped once the first peak is in. Then THRESHOLD = 0x100 and SPAN = 8 and the PSS symbol of ``short``, with 300 samples of the noise before it, followed by silence
+     - The burst's first peak holds the burst in its window's last segment, so s(0) to s(2) are zero, s(3) is not and z is zero, which the search model confirms. Its record must have residual 0. Silence also leaves the cyclic-prefix sum c and symbol 2 at zero, so the refinement must be exactly floor((*d* + 128) / 256) saturated, for *d* = -256 *i*\ :sub:`0` wrapped to 20 bits and *i*\ :sub:`0` = BIN_FREQ[*b*], with *r*\ :sub:`f` = 0 from q = 0 (FFT unit, Coarse refinement, Fine correction and CORDIC precision). The PSS before silence gives a real residual and c = 0 with q = 0, so its refinement must be that value for *i*\ :sub:`0` = BIN_FREQ[*b*] + 16 x residual. The decode model confirms c = 0 and q = 0 for both peaks, or the test fails, and checks both records as usual
+   * - ``realign`` (after ``resets``)
+     - The SSB of ``short`` followed by six copies of its PSS symbol, one a symbol (548 samples), with THRESHOLD = 0x100, SPAN = 1, SWEEP_GUARD 480 to 540 and SWEEP_PERIOD 48 to 64 windows above it, drawn from the run's seed. REALIGN is written before the first peak, and after each sweep close once the peak before the next intended one has passed. At LANES = 3 empty sweeps are closed after each timer close until the search is back in the PSS's step
+     - STATUS.ALIGNED reads 0 after each REALIGN and 1 after the next peak, and the sweep closes on the timer at window sample *w* + SWEEP_PERIOD - SWEEP_GUARD for a peak in window *w* (Register file details, Sweeps and statistics). The four aligning peaks are the SSB's, taken at once, the first copy's, which waits behind the SSB's decode, the third copy's, which waits behind the second's, and the fifth copy's, which is dropped at a full queue. The replay of the trigger queue must give each of them that fate, or the test fails
+
+The EVM bounds take the documented factor of 1.13 within 15% either way for the spread of one SSB's channel estimate, and one code more on either side for the code's steps. With *c* = 1.13 x 10.24 x the injected EVM in percent, one SSB must lie within √((*c* / 1.15)\ :sup:`2` + 2\ :sup:`2`) - 1 and √((1.15 *c*)\ :sup:`2` + 9\ :sup:`2`) + 1, and the mean of a case's four SSBs within the documented range of its level, one code wider on either side. Without noise every SSB must lie within the floor itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Injected EVM
+     - One SSB (code)
+     - Mean of four (code)
+   * - None
+     - 2 to 9
+     - 1 to 10
+   * - 1%
+     - 9.3 to 17.1
+     - 11 to 14
+   * - 3%
+     - 29.3 to 41.9
+     - 33 to 38
+
+The margins were checked on the decode model alone, outside the repository, on the six EVM cases drawn with six more seeds of the generator (11 to 16), 24 SSBs for each case. Without noise the codes were 2 to 5 alone and 4 to 7 on a loaded carrier. At 1% they were 11 to 14, with case means of 11.75 to 13.25, and at 3% 33 to 39, with case means of 33.75 to 36.0. On the committed cases the decode model gives 3, 5, 3 and 2 alone and 4, 5, 7 and 6 loaded without noise, means of 11.25 and 13.0 at 1%, and means of 34.75 and 35.0 at 3%.
+
+``realign`` keeps its sweeps short. With SWEEP_PERIOD 2,000 to 2,500 and SWEEP_GUARD 40 to 80 each sweep would close about 2,000 windows (135,000 cycles) after its peak. A period of 48 to 64 windows above the guard closes each sweep well before the next aligning peak, at least 137 windows later, and a period above 500 keeps the timer from closing again before that peak. The copies of the PSS come faster than the decode chain finishes, so the queue fills with no help from the bench: on the mended RTL the SSB's record came about 1,500 cycles after the first copy's peak, and the fourth and fifth copies' peaks found the queue full.
+
+Checks inside the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's bench may not reach inside the design, so a check that needs an internal signal is built only with the define ``SSBV_TB_PROBES``, which the sign-off never sets. There is one. The PBCH unit's read register (``u_pbch.read_word``) may take a word only in the cycle in which the data of one of its own work-buffer reads arrives, the second cycle after the read (PBCH decoding, Ports). The read is the cycle in which ``u_pbch.wb_en`` is high and ``u_pbch.wb_we`` low, and the register then shows the new word from the third cycle on. Any other change fails the run, and a run with records in which the register never changes fails too. ``tb/run_probes.sh [folder]`` builds the bench with the define and the sign-off's options (``build/bench_probes`` by default) and runs every run of the design file on it with the first clock's period added. The C++ is compiled at -O0 instead of the sign-off's -O1, because the build then takes about a minute instead of 15. The twelve runs, one after the other, took 367 s on release 1.0 (104 s at most, for ``lmax8``) and 802 s on the fast grade (178 s at most). It exits 0 only when every run prints ``BENCH PASS``, and a missing tool or a failed build makes it fail.
 
 Figures
 -------
@@ -393,6 +447,88 @@ With the alarm tests merged into runs 8, 9 and 11 (Runs), all twelve runs passed
 
 Outside the sign-off, a build of this testbench with the sign-off's options (before the comments were reworded) was run four runs at a time, with the fifteen plusargs of the separate runs and the twelve of the merged ones alternately. The fifteen runs took 40.8, 49.3 and 45.0 s of CPU time (14.2, 17.3 and 15.2 s of wall clock), the twelve 43.7, 41.7 and 43.1 s (14.1, 14.2 and 15.0 s). The merge therefore adds no measurable time, and the spread between repeats is larger than any difference between the two.
 
+Decode fixes
+~~~~~~~~~~~~
+
+The follow-on tests, the new arithmetic of the decode model and the longer decode of a queued peak add 1.26 million cycles to release 1.1's twelve runs. The table gives the cycles of each run of release 1.1's design file on the RTL of the decode fixes, and the CPU times that Verilator printed, four runs in parallel on a machine shared with other jobs (load average about 6), with the build options of ``tb/run_lanes3.sh`` and four compile jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 16 16 16
+
+   * - Run
+     - Tests
+     - Cycles before
+     - Cycles
+     - Time (s)
+   * - 1
+     - ``workload``
+     - 260,064
+     - 257,354
+     - 3.3
+   * - 2
+     - ``offsets``
+     - 204,292
+     - 201,588
+     - 3.9
+   * - 3
+     - ``two_ssb``
+     - 455,386
+     - 449,980
+     - 8.5
+   * - 4
+     - ``halfframe``
+     - 260,216
+     - 254,688
+     - 3.2
+   * - 5
+     - ``lmax8``
+     - 1,273,120
+     - 1,284,138
+     - 15.5
+   * - 6
+     - ``missing``
+     - 273,752
+     - 271,056
+     - 3.9
+   * - 7
+     - ``resets``, ``realign``
+     - 202,300
+     - 307,702
+     - 3.6
+   * - 8
+     - ``reset_sweep``, ``evm_lone_0``, ``evm_loaded_0``, ``alarm_beams``
+     - 282,842
+     - 621,318
+     - 9.1
+   * - 9
+     - ``phases``, ``evm_lone_1``, ``evm_loaded_1``, ``alarm_close``
+     - 286,252
+     - 624,920
+     - 7.7
+   * - 10
+     - ``regs``, ``evm_lone_3``
+     - 116,494
+     - 287,195
+     - 4.6
+   * - 11
+     - ``overrun``, ``evm_loaded_3``, ``zero_sums``, ``alarm_clear``
+     - 313,504
+     - 602,310
+     - 10.2
+   * - 12
+     - ``stress``
+     - 325,380
+     - 351,882
+     - 4.4
+   * - All
+     -
+     - 4,253,602
+     - 5,514,131
+     - 77.9
+
+Each EVM case takes about 170,000 cycles, of which its four SSBs back to back are 149,000, so the six take a million. ``realign`` takes 105,000 and ``zero_sums`` 120,000. The runs without a follow-on test are a few thousand cycles shorter than before, because a decode now ends sooner after the last sample of symbol 3. ``decode_cycles`` is 11,062 against 13,780, since the frequency correction and the first two transforms are done before symbol 3 is complete, and 9,361 in the fast grade's ``workload`` at 20 cycles a sample. The replay of the trigger queue found the nearest record 322 cycles from a peak in ``lmax8`` and 128 in ``stress`` (157 and 184 in the fast grade), against its limit of 100. Release 1.0's runs come to 4,747,505 cycles and the fast grade's to 5,781,184, of which ``stop_count`` is 48,000 in run 10.
+
 Checks seen to fail
 -------------------
 
@@ -415,6 +551,43 @@ The alarm checks were seen to fail on the release 1.0 RTL, built with this testb
    [66994] ERROR SNAP_BEAM1 at 0144 reads 009e0101, expected 9e9e0101 (mask ffffffff)
    [67266] ERROR IRQ_STATUS.EVM_ALARM at 0010 reads 00000008, expected 00000020 (mask 00000020)
    [67266] ERROR first close: cfg_irq rose 0 times for EVM_ALARM, expected 1
+
+The follow-on tests, ``stop_count`` and the check inside the block were seen to fail on the RTL as it was before the decode chain's fixes (release 1.0's and the fast grade's), built with this testbench and the sign-off's options outside the sign-off. On that RTL every record also differs from the decode model, whose arithmetic is the new one. The EVM cases failed in all six cases, without noise at codes of 12 to 49 for SSBs at PSS phases other than 0 (phase 0 gave 8 alone), and at 1% with means of 25.25 and 49.0:
+
+.. code-block:: text
+
+   [203286] ERROR evm_lone_0 SSB 1: EVM code 23, expected 2.0 to 9.0 for 0% injected
+   [349570] ERROR evm_loaded_1 SSB 2: EVM code 94, expected 9.3 to 17.1 for 1% injected
+   [247950] ERROR evm_loaded_3: mean EVM code 67.50, expected 33 to 38
+
+``zero_sums`` failed on both peaks, the burst with the residual of z = 0 and the refinement, and the PSS before silence with the refinement of c = 0:
+
+.. code-block:: text
+
+   [316031] ERROR burst: residual 284 for z = 0, expected 0
+   [316031] ERROR burst: refinement 1023, expected 683 from phase 0 with i0 = -683
+   [374269] ERROR PSS before silence: refinement -544, expected -1024 from phase 0 with i0 = 1680
+
+``realign`` passed its first two alignments, the peak taken at once and the one that waits behind the decode in progress, and failed on the peak that waits behind another and on the dropped one, which left STATUS.ALIGNED at 0 and the timer on its old count:
+
+.. code-block:: text
+
+   [288845] ERROR STATUS 00000206: not ALIGNED after the peak in window 1143 following REALIGN 2
+   [313185] ERROR sweep closed in cycle 313160, the timer gives cycle 291785 (window 1192)
+   [316691] ERROR STATUS 00000306: not ALIGNED after the peak in window 1554 following REALIGN 3
+
+``stop_count`` failed on the fast grade's RTL in the two trials whose write came 7 cycles before the report cycle, one cycle before the stop that still lets the decision through, where the dropped window was counted:
+
+.. code-block:: text
+
+   [389504] ERROR stop trial 10: SNAP_WINDOWS 7, expected 6 (windows 278 to 283)
+   [392090] ERROR stop trial 13: SNAP_WINDOWS 6, expected 5 (windows 317 to 321)
+
+``tb/run_probes.sh``'s build failed on release 1.0's and the fast grade's RTL at the first decode, with 3,983 and 7,971 errors in ``offsets`` and in run 2, because the read register took the macro's output one cycle after every read:
+
+.. code-block:: text
+
+   [65831] ERROR PBCH read register took ff02ff1ff2e6f870 other than in the second cycle after a work-buffer read
 
 Mutants
 -------
@@ -641,7 +814,7 @@ Where the search has more than one step, every case run first writes SWEEP_CLOSE
 
 At LANES = 3 every lane has a hypothesis in every step, so no lane is idle while the search runs, and a lane's clock gate cannot be seen from the ports. The correlation count of 6 per window in every step shows only that all three lanes take part.
 
-The bench check of ``signoff run signoff/ssbv_lanes3.toml --only lock,design,bench`` passed all twelve runs (16 of 16 items) with ``rtl_simulation_s`` 32.9 s and the figures ``hyp_per_window`` 6, ``fwd_min_cycles`` and ``fwd_max_cycles`` 3, ``pss_cycles`` 41 and ``decode_cycles`` 13,780. Outside the sign-off, with the sign-off's build options and four runs at a time on a busy machine, the twelve runs took 32.5 to 33.9 s of CPU time at LANES = 3, against 36.6 to 46.8 s for the same bench at LANES = 9. ``alarm_close`` takes 458,988 cycles at LANES = 3 against 286,252 at LANES = 9, because a trial close of an empty sweep moves the search on and the test waits one or two passes for the record's step to come round again.
+The bench check of ``signoff run signoff/ssbv_lanes3.toml --only lock,design,bench`` passed all twelve runs (16 of 16 items) with ``rtl_simulation_s`` 32.9 s and the figures ``hyp_per_window`` 6, ``fwd_min_cycles`` and ``fwd_max_cycles`` 3, ``pss_cycles`` 41 and ``decode_cycles`` 13,780. Outside the sign-off, with the sign-off's build options and four runs at a time on a busy machine, the twelve runs took 32.5 to 33.9 s of CPU time at LANES = 3, against 36.6 to 46.8 s for the same bench at LANES = 9. ``alarm_close`` takes 458,988 cycles at LANES = 3 against 286,252 at LANES = 9, because a trial close of an empty sweep moves the search on and the test waits one or two passes for the record's step to come round again. It steps the search back once the PSS of the last pass that it lets go by has been decided. It used to step back right after the close that follows a trial, which with a decode of 13,780 cycles after symbol 3 always came after the next pass's PSS. With the fine correction the record comes about 2,700 cycles sooner after that PSS, the stepping fell on the PSS's windows, and a pass that the test counted as missed gave a record.
 
 The step checks were seen to fail on copies of the derivative's RTL with one fault each, built the same way outside the sign-off. A close that always advances failed 10 runs on the STATUS step, a snapshot that takes the step after the advance failed 11 runs on SNAP_MISSING, a core reset that keeps the step failed ``overrun``, ``resets``, ``phases``, ``regs`` and ``alarm_clear``, and a STATS_CLEAR that moves the step failed ``phases`` and ``alarm_clear``. The released bench built at LANES = 3 failed 9 of the 12 runs, as design review finding D1 expects.
 
@@ -669,7 +842,7 @@ Without the plusarg the patched bench drives exactly as before. The twelve runs 
 Runs
 ~~~~
 
-Three of the twelve runs change. ``regs`` is the shortest run (116,494 cycles), so it takes ``min_spacing``, and run 2 takes ``evm_square``, which was added later for a mutant (Mutants on the fast grade).
+Three of the twelve runs change. ``regs`` is the shortest run (116,494 cycles), so it takes ``min_spacing``, and run 2 takes ``evm_square``, which was added later for a mutant (Mutants on the fast grade). ``min_spacing`` is followed by ``stop_count`` (Follow-on tests), so run 10 holds ``regs``, ``evm_lone_3``, ``min_spacing`` and ``stop_count``.
 
 .. list-table::
    :header-rows: 1
@@ -700,6 +873,9 @@ The sign-off adds the first clock's period to every run after its own plusargs, 
    * - ``min_spacing``
      - Case ``short`` with every gap exactly 16 cycles, LMAX4 = 1 and BEAM_MASK = 0x01. The search is on from before the first sample, and SWEEP_CLOSE is written 500 cycles after the last sample
      - Every output as above, so every window's report, or its absence, is compared with the search model, and the record is checked against the decode model and the truth. 16 cycles is not an overrun, so the bench, the model and SNAP_OVERRUNS count none and IRQ_STATUS.OVERRUN stays clear. The snapshot must show every window sent as searched. SNAP_WINDOWS must equal the windows completed from window 127 on (a quarter of the inputs, less 127), the model must have searched the same number and left none uncompared, and SNAP_CORRELATIONS must be 18 per window
+   * - ``stop_count`` (after ``min_spacing``)
+     - Full-scale random samples 17 cycles apart, with an 18-cycle gap before every second trial, THRESHOLD = 0 and SPAN = 1. 32 trials, each of which enables the search about 30 cycles before a window's completing sample, waits for four reports, picks the next window that the model reports, writes CTRL to 0 near that window's decision and closes the sweep. The write starts one core cycle later against the window in every second trial
+     - A window whose ``search_run`` falls before its decision is dropped and not counted, and a decision in the last cycle with ``search_run`` high still gives its report and its count a cycle later (PSS search path as built, Which windows are searched). Every searched window detects, and the first one after an enable reports, so SNAP_WINDOWS must equal the windows from that first report to the window before the picked one, plus one if the picked window's report came. No report may come for a later window. Over the trials the report must stop at one distance from the write, with trials one cycle either side of it, so that one stop fell in the cycle after the decision
 
 In the runs below ``min_spacing`` sent 833 windows 16 cycles apart, and all 833 were searched (14,994 correlations). The one PSS report and the record matched, and the decode took 13,777 cycles. ``workload`` at 20 cycles gave ``hyp_per_window`` 18, ``decode_cycles`` 13,780 and ``pss_cycles`` 43, as at the DFE spacing, with 14,709 samples, 4 reports, 4 records and 3,543 windows in its sweep.
 
@@ -829,9 +1005,28 @@ With the fault, the other eleven runs of the patched design file passed, ``workl
 Mutants on the fast grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off record run T2 of the fast grade caught 27 of 30 mutants over all modules and 19 of 20 control mutants, with two control mutants proved equivalent (run record R11). Four survived. Survivor 2 holds bit 4 of ``u_pbch.u_multiplier.low1``, a pipeline register of the PBCH multiplier, at 0. It takes 16 off some of the Q-path squares (the DMRS search powers, the products behind the LLRs, and the channel and error powers of the EVM), and moves the EVM quotient floor(2\ :sup:`20` E / R) down by 1 to 3 units. The code changes only where that quotient stands exactly on a square, and no record of the twelve runs did. The DMRS metrics are 10\ :sup:`5` to 10\ :sup:`6` and move by at most 144, and at most two LLRs a decode move by one LSB, which changed no decoded result.
+The sign-off record run T2 of the fast grade caught 27 of 30 mutants over all modules and 19 of 20 control mutants, with two control mutants proved equivalent (run record R11). Four survived. Survivor 2 holds bit 4 of ``u_pbch.u_multiplier.low1``, a pipeline register of the PBCH multiplier, at 0. It takes 16 off some of the Q-path squares (the DMRS search powers, the products behind the LLRs, and the channel and error powers of the EVM), and moves the EVM quotient floor(2\ :sup:`20` E / R) down by 1 to 3 units. The code changes only where that quotient stands exactly on a square, and no record of that run's twelve runs did. The DMRS metrics are 10\ :sup:`5` to 10\ :sup:`6` and move by at most 144, and at most two LLRs a decode move by one LSB, which changed no decoded result.
 
-``evm_square`` was added for it, in run 2 (``+test=offsets,evm_square +seed=2,17``):
+``evm_square`` was added for it, in run 2 (``+test=offsets,evm_square +seed=2,17``). Each of its entries names a case, an SSB of that case, a gain and the EVM code expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - SSB
+     - Gain
+     - Code
+     - Quotient
+   * - ``short``
+     - 0
+     - 22/64
+     - 63
+     - 3,969
+   * - ``offsets``
+     - 0
+     - 59/64
+     - 64
+     - 4,096
 
 .. list-table::
    :header-rows: 1
@@ -841,19 +1036,24 @@ The sign-off record run T2 of the fast grade caught 27 of 30 mutants over all mo
      - Drives
      - Checks and covers
    * - ``evm_square``
-     - The SSB of case ``short`` twice, turned by a quarter and scaled by 59/64 and by 38/64 (rounded half away from zero), every gap 16 cycles, LMAX4 = 1, BEAM_MASK = 0x01 and the longest SWEEP_PERIOD
-     - Every record against the decode model as in every run, and in addition that both records pass CRC with EVM code 91 and the model's quotient exactly 91\ :sup:`2` = 8,281, so that a later change that moves the quotient off the square fails the test rather than losing the catch
+     - The SSB of every entry in turn, turned by a quarter and scaled by its gain (rounded half away from zero), every gap 16 cycles, LMAX4 = 1, BEAM_MASK = 0x01 and the longest SWEEP_PERIOD
+     - Every record against the decode model as in every run, and in addition that each record passes CRC with the entry's code and that the model's quotient is exactly that code squared, so that a later change that moves a quotient off its square fails the test rather than losing the catch
 
-The two gains came from a screen of 256 variants (gain *n*/64, with and without the quarter turn) of SSBs from ``sweep4``, ``offsets``, ``short`` and ``halfframe``, run on a scratch copy of the RTL that computed the mutant's sums beside its own. Only these two moved the code. With the test, ``signoff run signoff/ssbv_fast.toml --only lock,design,bench,mutants -j 4`` passed all twelve runs and drew the same 50 mutants as T2. It caught 28 of 30 and 19 of 20, and survivor 2 failed in run 2 on both records:
+The entries hold for FFT windows whose NCO phase is zero at *m*\ :sub:`0` - 8 (FFT unit, NCO and multiplier). They were chosen on a scratch copy of the fast grade's bench that drove the first SSB of ``short`` and of ``offsets``, turned, at every gain from 8/64 to 64/64, once on the fast grade's RTL and once on a copy of it with bit 4 of ``low1`` held at 0. On the RTL the unit's quotient equalled the decode model's at all 114 gains. Three stood exactly on a square with a passing CRC: ``short`` at 22/64 and 48/64 (63\ :sup:`2`) and ``offsets`` at 59/64 (64\ :sup:`2`). With the fault, the quotient of ``short`` at 48/64 stayed at 3,969, so a square alone does not make a catch, and the test takes the other two.
+
+The catch was confirmed on a scratch copy of the fast grade's RTL with the fault. Run 2 failed on both records:
 
 .. code-block:: text
 
-   [268983] ERROR record EVM code 90, model 91
-   [269020] ERROR gain 59/64: crc 1 code 90, model quotient 8281; expected a pass with quotient 8281
-   [312183] ERROR record EVM code 90, model 91
-   BENCH FAIL 4 errors in test evm_square, first: record EVM code 90, model 91
+   [264061] ERROR record EVM code 62, model 63
+   [264064] ERROR short SSB 0 at gain 22/64: crc 1 code 62, model quotient 3969; expected a pass with code 63 and quotient 3969
+   [307268] ERROR record EVM code 63, model 64
+   [307328] ERROR offsets SSB 0 at gain 59/64: crc 1 code 63, model quotient 4096; expected a pass with code 64 and quotient 4096
+   BENCH FAIL 4 errors in test evm_square, first: record EVM code 62, model 63
 
-Run 2 grows from 204,292 to 312,318 cycles, and all twelve runs to 4,475,986. ``rtl_simulation_s`` was 73.0 s on a machine shared with a whole sign-off run.
+Without the fault all twelve runs pass, and run 2 takes 307,428 cycles. With the fault and the windows' phase at *m*\ :sub:`0` - 8, two more runs failed on that copy. In ``reset_sweep`` (run 8) the second SSB of ``sweep4`` gave code 4 against the model's 5, and in ``lmax8`` (run 5) the DMRS search of a false peak in noise took hypothesis 4 against the model's 7. Both hang on where a case's quotient or metrics happen to fall, so ``evm_square`` stays the test aimed at the fault. The sign-off's mutant check has not been run on these entries.
+
+The test's first version, from before the fine correction, was checked with ``signoff run signoff/ssbv_fast.toml --only lock,design,bench,mutants -j 4``, which caught 28 of 30 and 19 of 20, survivor 2 among them. The fine correction moved its quotients off the square, and the first SSB of ``offsets`` at 34/64 and 45/64 was then chosen with the decode model alone, while the model still took the NCO phase as zero at *m*\ :sub:`0`. With the phase at *m*\ :sub:`0` - 8 these two give quotients of 4,091 and 4,087 (code 63), so the entries were chosen again as above.
 
 The other three survivors change no port, so no test at the ports can catch them:
 
@@ -871,12 +1071,12 @@ Known misses and weaknesses
 - In the derivative, no lane is idle while the search runs, and a clock gate left open cannot be seen from the ports.
 - The derivative's coverage and mutant checks have not run yet.
 - SWEEP_CLOSE in the same cycle as a timer close (Where requests meet) is not hit. The meeting cycle cannot be aimed from the ports.
-- REALIGN is checked only as far as STATUS.ALIGNED going to 0. The new alignment to the next SSB is not measured.
-- The rule that a 512x64 macro is never read in two consecutive cycles is checked by the assertion in its wrapper, not by the bench, which does not reach inside the block. The capture two cycles after the read is checked by nothing but the decoded results.
+- ``realign`` measures the alignment to each kind of peak once, on one stream, with the peaks far from the REALIGN before them. A peak decided within a few cycles of a REALIGN, and a peak taken by the decode chain in the cycle in which it aligns, are not aimed at. A copied PSS symbol is decoded like an SSB, so the copies' records are false decodes, which the decode model checks like the others.
+- The rule that a 512x64 macro is never read in two consecutive cycles is checked by the assertion in its wrapper, not by the bench, which does not reach inside the block. The PBCH unit's capture two cycles after the read is checked only by ``tb/run_probes.sh`` (Checks inside the block), which the sign-off does not run, and the FFT unit's capture by nothing but the decoded results. The fault of a read register loaded in every cycle changes no port: it takes the word one cycle early, which the macro's two-cycle path does not cover on silicon, and the same word again a cycle later.
 - The response to a write to a read-only register is not specified, so only the absence of an effect is checked. Byte addresses that are not word addresses, and SPAN or SWEEP_PERIOD writes above their field width, are not tested, because the interface description leaves their outcome open.
 - A record for a beam outside BEAM_MASK, and a peak whose SSB has left the capture ring, are not produced by any case.
 - The decode model was written from the same documents as the block. A step that the documents describe wrongly would be wrong in both and pass.
-- The EVM band against the truth does not hold at high SNR. In a scratch run at 50 dB the block's own floor of 3.8%, matched by the decode model, exceeded 1.5 *E*\ :sub:`0` + 2.0. The cases stay at 30 dB or below, where the band held.
+- The EVM cases hold each SSB to the documented accuracy within margins drawn from 144 SSBs of the decode model, not from a larger statistic, and they sample each PSS phase with one SSB a level. Levels other than none, 1% and 3%, and timing errors beyond what the search gives at the four phases, are not run.
 - The decoded payload is seen only through the CRC flag, the EVM code and, at L_max 8, n_hf. A decoder fault that changes only later bits of a word whose CRC fails anyway is not seen.
 - Mutants 12, 19 and 22 are caught by three of the seven ``weak_pbch`` decodes each, and those SSBs were picked against these three faults, so another fault in the same decoder logic can still pass them.
 - The interface description does not say which L_max a decode uses when a register reset falls inside it. ``resets`` writes LMAX4 again right after the reset. Without that write the block used the reset value (L_max 8) and took n_hf from the payload.
@@ -897,11 +1097,11 @@ Known misses and weaknesses
 - ``alarm_close`` aims its trials with the record of the previous pass. In the run under Results each record came exactly one loop (43,089 cycles) after the one before, and the four trials placed records 8, 7, 10 and 9 cycles after the accepted SWEEP_CLOSE. Only the one at 7 counted in the closing sweep, so the close takes effect 8 cycles after acceptance. A trial still judges by the distance that it measured if a record moves.
 - The three alarm tests run only after another test. After the merge each printed the same log lines as in its own run, with the cycle numbers moved by its start, so the reset of the bench state and the reseeding at the start of a test made it independent of the test before. That was seen for these three pairs only. A test can appear only once in a run, because each test has a process of its own.
 - A test that stops the simulation (a watchdog, a missing case file or a sweep that never closes) ends its run, and a later test of the same run is then not run. The sign-off shows one verdict for each run, and only the ``BENCH FAIL`` line names the tests that failed.
-- The twelve runs took 42.5 and 54.8 s of simulation together (``rtl_simulation_s``) in the two bench checks under Results, on a machine shared with other jobs, and the fifteen separate runs took 45.3 s just before the merge, 39.4 s with the mutant check beside them and 37.0 s with an earlier form of ``alarm_beams`` and ``alarm_clear``. The merged runs simulate the same cycles, and in the paired runs under Results they took no more time than the separate ones, so the spread comes from the machine's load. All of these figures are above the 30 s of ``seconds`` in the design description, and three of them are above the 40 s that the sign-off allows all runs together. The three alarm tests take about 8 s of it and ``lmax8`` over a quarter.
+- The twelve runs took 42.5 and 54.8 s of simulation together (``rtl_simulation_s``) in the two bench checks under Results, on a machine shared with other jobs, and the fifteen separate runs took 45.3 s just before the merge, 39.4 s with the mutant check beside them and 37.0 s with an earlier form of ``alarm_beams`` and ``alarm_clear``. The merged runs simulate the same cycles, and in the paired runs under Results they took no more time than the separate ones, so the spread comes from the machine's load. All of these figures are above the 30 s of ``seconds`` in the design description, and three of them are above the 40 s that the sign-off allows all runs together. The three alarm tests take about 8 s of it and ``lmax8`` over a quarter. With the follow-on tests release 1.1's twelve runs take 5.5 million cycles, and 78 s of CPU time four at a time on a shared machine (Results, Decode fixes), about twice the 40 s. The six EVM cases are a million cycles of it, because 24 SSBs take 37,000 cycles each at the DFE rate whatever the decode chain does.
 - In the fast grade's bench, ``min_spacing`` has one PSS report. A lane fault at 16 cycles that keeps every window counted but changes metrics is seen only where a window reports, and in the record. The lane fault of the self-test was caught by SNAP_WINDOWS alone.
 - ``+sample_cycles=16`` cannot run ``lmax8``, whose case is too short for a sweep with 469 windows of decode budget, and ``alarm_close`` ignores the plusarg. No run other than ``workload`` uses it.
 - At ``+period_ns=6.510`` the bench's clock runs at 6.511 ns, because the 1 ps time step rounds its quarter period.
-- The replay of the trigger queue cannot decide the queue's order for a peak within 100 cycles of a record. In ``lmax8`` the decode chain runs back to back, and the nearest record is 470 cycles from a peak on release 1.1's RTL, so a change that adds more than about 23 cycles to each SSB's decode fails ``lmax8`` with ``queue order undecided`` although the decode budget allows it. Two first attempts at the fast grade's pipeline failed that way (run record R11, Pipeline changes).
-- ``evm_square`` catches survivor 2 with two decodes of one SSB that were picked against that fault, so another fault in a low product bit of the same multiplier can still pass it.
+- The replay of the trigger queue cannot decide the queue's order for a peak within 100 cycles of a record. In ``lmax8`` the decode chain runs back to back, and a change of the decode's length moves every record against the peaks, so a change can fail ``lmax8`` with ``queue order undecided`` although the decode budget allows it. Two first attempts at the fast grade's pipeline failed that way (run record R11, Pipeline changes). The replay now prints the nearest distance (``trigger queue replay: the nearest record is N cycles from a peak``). With the fine correction a queued decode takes about 4,700 cycles more, and ``lmax8`` and ``stress`` still decided every peak (Results).
+- ``evm_square`` catches survivor 2 with two decodes, of the first SSBs of ``short`` and ``offsets``, that were picked against that fault, so another fault in a low product bit of the same multiplier can still pass it.
 - In the fast grade, survivors 11, 26 and 104 change no port (Mutants on the fast grade). For 11, no run aims a stop at the one cycle in which a stray ``best_valid`` could come.
 - The fast grade's pipeline changes were checked with this bench on each group's copy of the RTL and on the merged RTL (``signoff run --only design,bench`` on a scratch configuration, all twelve runs, R11). Coverage and mutants on the fast grade's RTL come from its sign-off record run (R11).

@@ -48,12 +48,12 @@ Search path
    * - ``ssbv_lane``
      - parameter ``INDEX``. in the broadcast, ``step[1:0]``, ``search_run``, ``scan_en``, bank port ``bank_sel``, ``bank_wr``, ``bank_rd``, ``bank_addr[7:0]``, ``bank_wdata[31:0]``. out ``best_valid`` (one pulse per window), ``best_metric[31:0]``, ``best_rot``, ``best_seg[127:0]`` (four rounded segment sums of the best rotation, segment *j* in bits 32j + 31 to 32j), ``active`` (has a hypothesis in this step), ``bank_rdata[31:0]`` (valid three cycles after ``bank_rd``)
    * - ``ssbv_peak``
-     - in every lane's best (arrays by lane), ``win_done``, ``win_index``, ``win_energy``, ``step``, ``threshold[15:0]``, ``span[6:0]``, ``search_run``, ``trig_ready``. out ``pss_tvalid``, ``pss_tdata[31:0]`` (to the east output register), ``trig_valid``, ``trig_window[31:0]``, ``trig_hyp[4:0]``, ``trig_seg[127:0]``, ``trig_drop`` (pulse), ``windows_searched`` (pulse per searched window), ``correlations[4:0]`` (completed with that pulse)
+     - in every lane's best (arrays by lane), ``win_done``, ``win_index``, ``win_energy``, ``step``, ``threshold[15:0]``, ``span[6:0]``, ``search_run``, ``trig_ready``. out ``pss_tvalid``, ``pss_tdata[31:0]`` (to the east output register), ``trig_valid``, ``trig_window[31:0]``, ``trig_hyp[4:0]``, ``trig_seg[127:0]``, ``trig_drop`` (pulse), ``trig_push`` (pulse for every peak that a span closes, queued or dropped) with ``trig_push_window[31:0]``, ``windows_searched`` (pulse per searched window), ``correlations[4:0]`` (completed with that pulse)
    * - ``ssbv_fft``
      - in the trigger, ``sample_count``, ring read port, ``bin_freq[6][15:0]``, ``pbch_busy``, work buffer port for the PBCH unit (``wb_en``, ``wb_we``, ``wb_addr[8:0]``, ``wb_wdata[63:0]``, ``wb_rdata[63:0]`` two cycles later). out ``trig_ready``, ``fft_done`` (pulse) with ``nid[9:0]``, ``sss_found``, ``timing[15:0]``, ``bin[2:0]``, ``residual[9:0]``, ``refinement[10:0]``, ``busy``
    * - ``ssbv_pbch``
      - in ``fft_done`` and its fields, ``lmax4``, work buffer port. out ``busy``, ``rec_valid`` (pulse), ``rec_data[63:0]`` (the whole record as in the interface description)
    * - ``ssbv_report``
-     - in ``rec_valid``, ``rec_data``, ``windows_searched``, ``correlations``, ``trig_drop``, ``overrun``, ``search_run``, sweep settings, ``cmd_close``, ``cmd_clear``, ``cmd_realign``, ``trig_valid`` and ``trig_window`` (for alignment), ``window_index``. out ``rpt_tvalid``, ``rpt_tdata[63:0]`` (east register), ``step[1:0]``, ``aligned``, ``sweep_count[31:0]``, event pulses ``ev_sweep``, ``ev_record``, ``ev_crc_fail``, statistics read port ``stat_rd``, ``stat_addr[5:0]`` (word offset from 0x100), ``stat_rdata[31:0]`` two cycles later
+     - in ``rec_valid``, ``rec_data``, ``windows_searched``, ``correlations``, ``trig_drop``, ``overrun``, ``search_run``, sweep settings, ``cmd_close``, ``cmd_clear``, ``cmd_realign``, ``trig_push`` and ``trig_push_window`` (for alignment), ``window_index``. out ``rpt_tvalid``, ``rpt_tdata[63:0]`` (east register), ``step[1:0]``, ``aligned``, ``sweep_count[31:0]``, event pulses ``ev_sweep``, ``ev_record``, ``ev_crc_fail``, statistics read port ``stat_rd``, ``stat_addr[5:0]`` (word offset from 0x100), ``stat_rdata[31:0]`` two cycles later
    * - ``ssbv_regs``
      - ``clk_cfg`` side: the AXI4-Lite ports and ``cfg_irq``, ``rst_cfg``. ``clk_core`` side: ``rst_core``, control outputs (``search_en``, ``lmax4``, ``threshold``, ``span``, ``sweep_period``, ``sweep_guard``, ``beam_mask``, ``bin_freq``), strobes (``cmd_close``, ``cmd_clear``, ``cmd_realign``), the bank port towards the lanes (``bank_lane[3:0]`` and the rest), the statistics read port, status inputs (``searching``, ``decoding``, ``aligned``, ``step``, ``sweep_count``) and the core event pulses (``ev_sweep``, ``ev_overrun``, ``ev_drop``, ``ev_record``, ``ev_crc_fail``). It holds the phase flag and the core-side access logic, and both clocks enter it

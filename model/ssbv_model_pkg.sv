@@ -513,7 +513,8 @@ package ssbv_model_pkg;
         z_i += real'(seg_i[j + 1] * seg_i[j] + seg_q[j + 1] * seg_q[j]);
         z_q += real'(seg_q[j + 1] * seg_i[j] - seg_i[j + 1] * seg_q[j]);
       end
-      phase = $atan2(z_q, z_i) / (2.0 * 3.14159265358979323846) * 1048576.0;
+      // a zero sum has phase 0
+      phase = (z_i == 0.0 && z_q == 0.0) ? 0.0 : $atan2(z_q, z_i) / (2.0 * 3.14159265358979323846) * 1048576.0;
       increment = longint'($floor(phase / 64.0 + 0.5));
       field = increment >>> 4;
       // +pi and -pi are one angle, so the field wraps like its 10 bits
@@ -531,6 +532,22 @@ package ssbv_model_pkg;
   localparam int PBCH_BITS = 864;
   localparam int SSB_LAST_SAMPLE = 1077;
   localparam logic [23:0] CRC24C_POLY = 24'hB2B117;
+
+  // Frequency correction of one peak: coarse and fine refinement and the SSS search
+  // on symbols 0 and 2 transformed with the first increment
+  typedef struct {
+    int coarse;
+    real coarse_edge;
+    longint first_increment;
+    int nid1;
+    bit sss_found;
+    longint q_i;
+    longint q_q;
+    int fine;
+    real fine_edge;
+    int refinement;
+    int wide_products;
+  } sync_t;
 
   typedef struct {
     int nid;
@@ -556,9 +573,12 @@ package ssbv_model_pkg;
     int quarter_sine [65];
     int wide_products;
 
-    // Symbols 1 to 3 of the SSB being decoded, by FFT bin
+    // Symbols 1 to 3 of the SSB being decoded, by FFT bin, and symbols 0 and 2 with
+    // the first increment
     longint bins_i [3][256];
     longint bins_q [3][256];
+    longint first_i [2][256];
+    longint first_q [2][256];
 
     function new();
       for (int k = 0; k <= 64; k++)
@@ -672,7 +692,13 @@ package ssbv_model_pkg;
       return ((index >> 6) & 3) | (((index >> 4) & 3) << 2) | (((index >> 2) & 3) << 4) | ((index & 3) << 6);
     endfunction
 
-    // FFT of SSB symbol l (1 to 3) from the ring, derotated by the increment
+    // Offset from m0 of FFT input t of symbol l. The window ends 8 samples before the
+    // end of the symbol, and its last 8 inputs come from the cyclic prefix.
+    function longint window_offset(int l, int t);
+      return 274 * l + t - (t >= 248 ? 256 : 0);
+    endfunction
+
+    // FFT of SSB symbol l (0 to 3) from the ring, derotated by the increment
     function void transform(ssbv_search_model search, longint m0, longint increment, int l,
                             output longint bin_i [256], output longint bin_q [256]);
       longint work_i [256];
@@ -686,8 +712,9 @@ package ssbv_model_pkg;
           longint offset;
           longint p_i;
           longint p_q;
-          offset = 274 * l + i + 64 * q;
-          nco_phasor((increment * offset) & 20'hFFFFF, p_i, p_q);
+          offset = window_offset(l, i + 64 * q);
+          // the NCO's phase is zero at m0 - 8, the start of symbol 0's window
+          nco_phasor((increment * (offset + 8)) & 20'hFFFFF, p_i, p_q);
           rotate(search.hb1_history_i[m0 + offset], search.hb1_history_q[m0 + offset], p_i, p_q, y_i[q], y_q[q]);
         end
         butterfly(y_i, y_q, out_i, out_q);
@@ -762,6 +789,16 @@ package ssbv_model_pkg;
         d[n] = (1 - 2 * int'(x0[(n + shift0) % 127])) * (1 - 2 * int'(x1[(n + shift1) % 127]));
     endfunction
 
+    // 38.211 section 7.4.2.2, d_PSS(n) as +-1
+    function void pss_sequence(int nid2, output int d [127]);
+      bit x [134];
+      x[0] = 0; x[1] = 1; x[2] = 1; x[3] = 0; x[4] = 1; x[5] = 1; x[6] = 1;
+      for (int i = 0; i < 127; i++)
+        x[i + 7] = x[i + 4] ^ x[i];
+      for (int n = 0; n < 127; n++)
+        d[n] = 1 - 2 * int'(x[(n + 43 * nid2) % 127]);
+    endfunction
+
     // Successive cancellation on the codeword LLRs of one subtree
     function void decode_node(longint llr [$], int first_u, ref bit u [POLAR_N], output bit codeword [$]);
       int size;
@@ -810,12 +847,18 @@ package ssbv_model_pkg;
       return register;
     endfunction
 
-    // Refinement from the exact phase of the cyclic prefix correlation, for
-    // the NCO start i0 = BIN_FREQ[b] + 16 x residual
-    function int refinement(ssbv_search_model search, longint m0, longint start_increment);
+    // Coarse refinement r_c from the exact phase of the cyclic prefix correlation, for
+    // the NCO start i0 = BIN_FREQ[b] + 16 x residual. coarse_edge is the distance of d
+    // from the nearest rounding boundary in 2^-20 turn, and coarse_i and coarse_q hold c.
+    real coarse_edge;
+    real coarse_i;
+    real coarse_q;
+
+    function int coarse_refinement(ssbv_search_model search, longint m0, longint start_increment);
       real c_i;
       real c_q;
       real d;
+      real position;
       longint value;
       c_i = 0.0;
       c_q = 0.0;
@@ -832,9 +875,15 @@ package ssbv_model_pkg;
         c_i += real'(late_i * early_i - late_q * early_q);
         c_q += real'(late_q * early_i + late_i * early_q);
       end
+      coarse_i = c_i;
+      coarse_q = c_q;
       d = phase20(c_i, c_q) - 256.0 * real'(start_increment & 20'hFFFFF);
       d = d - 1048576.0 * $floor((d + 524288.0) / 1048576.0);
-      value = longint'($floor((d + 128.0) / 256.0));
+      position = (d + 128.0) / 256.0;
+      coarse_edge = 256.0 * (position - $floor(position));
+      if (coarse_edge > 128.0)
+        coarse_edge = 256.0 - coarse_edge;
+      value = longint'($floor(position));
       if (value > 1023)
         value = 1023;
       if (value < -1024)
@@ -842,9 +891,114 @@ package ssbv_model_pkg;
       return int'(value);
     endfunction
 
-    // One SSB through the decode chain. The increment is the one the record
-    // reports, BIN_FREQ[b] + 16 x residual + refinement.
-    function void decode(ssbv_search_model search, longint m0, int hyp, longint increment, bit lmax4,
+    // Symbols 0 and 2 with the first increment i0 + r_c, the SSS search on symbol 2 and
+    // the fine correction from the PSS and SSS, for a given coarse refinement
+    function void synchronize(ssbv_search_model search, longint m0, int hyp, longint start_increment, int coarse,
+                              output sync_t sync);
+      int nid2;
+      int d_pss [127];
+      int d_sss [127];
+      real phase;
+      real position;
+      longint value;
+
+      wide_products = 0;
+      sync.coarse = coarse;
+      sync.coarse_edge = coarse_edge;
+      sync.first_increment = (start_increment + coarse) & 20'hFFFFF;
+      for (int s = 0; s < 2; s++) begin
+        longint bin_i [256];
+        longint bin_q [256];
+        transform(search, m0, sync.first_increment, 2 * s, bin_i, bin_q);
+        for (int b = 0; b < 256; b++) begin
+          first_i[s][b] = bin_i[b];
+          first_q[s][b] = bin_q[b];
+        end
+      end
+
+      // SSS over the 336 N_ID1 of the peak's N_ID2
+      nid2 = (hyp > 17 ? 17 : hyp) / 6;
+      begin
+        longint best;
+        longint total;
+        best = -1;
+        total = 0;
+        sync.nid1 = 0;
+        for (int nid1 = 0; nid1 < 336; nid1++) begin
+          longint metric;
+          sss_sequence(nid1, nid2, d_sss);
+          metric = 0;
+          for (int segment = 0; segment < 4; segment++) begin
+            longint sum_i;
+            longint sum_q;
+            sum_i = 0;
+            sum_q = 0;
+            for (int n = 32 * segment; n < 32 * segment + 32 && n < 127; n++) begin
+              sum_i += d_sss[n] * first_value(2, 56 + n, 0);
+              sum_q += d_sss[n] * first_value(2, 56 + n, 1);
+            end
+            sum_i = (sum_i + 32) >>> 6;
+            sum_q = (sum_q + 32) >>> 6;
+            metric += sum_i * sum_i + sum_q * sum_q;
+          end
+          total += metric;
+          if (metric > best) begin
+            best = metric;
+            sync.nid1 = nid1;
+          end
+        end
+        sync.sss_found = 84 * best >= total;
+      end
+
+      // Fine correction: PSS and SSS 548 samples apart, the known sequences removed
+      pss_sequence(nid2, d_pss);
+      sss_sequence(sync.nid1, nid2, d_sss);
+      sync.q_i = 0;
+      sync.q_q = 0;
+      for (int n = 0; n < 127; n++) begin
+        longint a_i;
+        longint a_q;
+        longint b_i;
+        longint b_q;
+        longint p_i;
+        longint p_q;
+        a_i = first_value(2, 56 + n, 0);
+        a_q = first_value(2, 56 + n, 1);
+        b_i = first_value(0, 56 + n, 0);
+        b_q = first_value(0, 56 + n, 1);
+        b_q = b_q == -32768 ? 32767 : -b_q;
+        p_i = a_i * b_i - a_q * b_q;
+        p_q = a_i * b_q + a_q * b_i;
+        if (d_pss[n] * d_sss[n] > 0) begin
+          sync.q_i += p_i;
+          sync.q_q += p_q;
+        end else begin
+          sync.q_i -= p_i;
+          sync.q_q -= p_q;
+        end
+      end
+      phase = phase20(real'(sync.q_i), real'(sync.q_q));
+      if (phase >= 524288.0)
+        phase -= 1048576.0;
+      position = (1913.0 * phase + 524288.0) / 1048576.0;
+      sync.fine = int'(longint'($floor(position)));
+      sync.fine_edge = position - $floor(position);
+      if (sync.fine_edge > 0.5)
+        sync.fine_edge = 1.0 - sync.fine_edge;
+      sync.fine_edge = sync.fine_edge * 1048576.0 / 1913.0;
+      value = longint'(coarse) + longint'(sync.fine);
+      if (value > 1023)
+        value = 1023;
+      if (value < -1024)
+        value = -1024;
+      sync.refinement = int'(value);
+      sync.wide_products = wide_products;
+    endfunction
+
+    // One SSB through the decode chain, with the cell and SSS decision of the
+    // synchronization. The increment is the one the record reports, BIN_FREQ[b] +
+    // 16 x residual + refinement.
+    function void decode(ssbv_search_model search, longint m0, int hyp, sync_t sync, longint increment, bit lmax4,
                          output decode_t result);
       int nid2;
       int nid;
@@ -891,43 +1045,10 @@ package ssbv_model_pkg;
         end
       end
 
-      // SSS over the 336 N_ID1 of the peak's N_ID2
       nid2 = (hyp > 17 ? 17 : hyp) / 6;
-      begin
-        longint best;
-        longint total;
-        int best_nid1;
-        best = -1;
-        total = 0;
-        best_nid1 = 0;
-        for (int nid1 = 0; nid1 < 336; nid1++) begin
-          int d [127];
-          longint metric;
-          sss_sequence(nid1, nid2, d);
-          metric = 0;
-          for (int segment = 0; segment < 4; segment++) begin
-            longint sum_i;
-            longint sum_q;
-            sum_i = 0;
-            sum_q = 0;
-            for (int n = 32 * segment; n < 32 * segment + 32 && n < 127; n++) begin
-              sum_i += d[n] * bin_value(2, 56 + n, 0);
-              sum_q += d[n] * bin_value(2, 56 + n, 1);
-            end
-            sum_i = (sum_i + 32) >>> 6;
-            sum_q = (sum_q + 32) >>> 6;
-            metric += sum_i * sum_i + sum_q * sum_q;
-          end
-          total += metric;
-          if (metric > best) begin
-            best = metric;
-            best_nid1 = nid1;
-          end
-        end
-        nid = 3 * best_nid1 + nid2;
-        result.nid = nid;
-        result.sss_found = 84 * best >= total;
-      end
+      nid = 3 * sync.nid1 + nid2;
+      result.nid = nid;
+      result.sss_found = sync.sss_found;
       nu = nid % 4;
 
       // DMRS in the order of the search: symbol 1, symbol 2 low and high, symbol 3
@@ -1096,12 +1217,17 @@ package ssbv_model_pkg;
         result.evm = 255;
       else
         result.evm = int'(isqrt((error_power << 20) / reference_power));
-      result.wide_products = wide_products;
+      result.wide_products = wide_products + sync.wide_products;
     endfunction
 
     // SSB subcarrier k of symbol l
     function longint bin_value(int l, int k, bit quadrature);
       return quadrature ? bins_q[l - 1][(k + 136) % 256] : bins_i[l - 1][(k + 136) % 256];
+    endfunction
+
+    // SSB subcarrier k of symbol 0 or 2 with the first increment
+    function longint first_value(int l, int k, bit quadrature);
+      return quadrature ? first_q[l / 2][(k + 136) % 256] : first_i[l / 2][(k + 136) % 256];
     endfunction
 
     function longint isqrt(longint value);

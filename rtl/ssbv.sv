@@ -140,6 +140,8 @@ module ssbv #(
     logic [4:0]   trig_hyp;
     logic [127:0] trig_seg;
     logic         trig_drop;
+    logic         trig_push;
+    logic [31:0]  trig_push_window;
     logic         windows_searched;
     logic [4:0]   correlations;
 
@@ -371,6 +373,8 @@ module ssbv #(
         .trig_hyp         (trig_hyp),
         .trig_seg         (trig_seg),
         .trig_drop        (trig_drop),
+        .trig_push        (trig_push),
+        .trig_push_window (trig_push_window),
         .windows_searched (windows_searched),
         .correlations     (correlations)
     );
@@ -468,8 +472,8 @@ module ssbv #(
         .cmd_close        (cmd_close),
         .cmd_clear        (cmd_clear),
         .cmd_realign      (cmd_realign),
-        .trig_valid       (trig_valid),
-        .trig_window      (trig_window),
+        .trig_push        (trig_push),
+        .trig_push_window (trig_push_window),
         .window_index     (window_index),
         .step             (step),
         .aligned          (aligned),

@@ -1,12 +1,14 @@
 // FFT unit of the decode chain. A trigger gives the peak window, from which the
-// unit measures the residual frequency (u_sync), correlates the cyclic prefix of
-// symbol 1, and then transforms SSB symbols 1 to 3 one by one as soon as the ring
-// holds each of them. A symbol takes four radix-4 passes of 536 cycles in place in
-// the work buffer: the first reads the ring, derotates it with the NCO and writes
-// the first butterflies in digit-reversed order, the other three apply twiddles.
-// The SSS search (u_sss) then reads symbol 2, and after fft_done the work buffer
-// belongs to the PBCH unit until its busy falls. One complex multiplier (u_nco)
-// serves the passes, both phase measurements and the SSS powers in turn.
+// unit measures the residual frequency (u_sync) and correlates the cyclic prefix
+// of symbol 1. It transforms symbols 0 and 2 with that first increment, runs the
+// SSS search (u_sss) on symbol 2, and measures the fine offset from the PSS and
+// SSS bins. Symbols 1 to 3 are then transformed with the final increment, each as
+// soon as the ring holds it. A symbol takes four radix-4 passes of 536 cycles in
+// place in the work buffer: the first reads the ring, derotates it with the NCO
+// and writes the first butterflies in digit-reversed order, the other three apply
+// twiddles. After fft_done the work buffer belongs to the PBCH unit until its busy
+// falls. One complex multiplier (u_nco) serves the passes, the three phase
+// measurements and the SSS powers in turn.
 module ssbv_fft (
   input  logic         clk,
   input  logic         rst,
@@ -56,6 +58,7 @@ module ssbv_fft (
     SYMBOL_WAIT,
     PASS,
     SEARCH,
+    FINE,
     DONE,
     LENT
   } state_t;
@@ -105,6 +108,9 @@ module ssbv_fft (
   // frequency measurement
   logic        residual_done;
   logic        refine_done;
+  logic        fine_start;
+  logic        fine_ready;
+  logic        fine_done;
   logic [9:0]  residual_field;
   logic [10:0] refinement_field;
   logic [19:0] increment;
@@ -123,6 +129,10 @@ module ssbv_fft (
     .start         (accept),
     .seg           (trig_seg),
     .bin_increment (bin_increment),
+    .fine_start    (fine_start),
+    .nid1          (search_nid1),
+    .nid2          (nid2),
+    .fine_ready    (fine_ready),
     .pair_valid    (pair_valid),
     .pair_a        (pair_a),
     .pair_b        (pair_b),
@@ -133,6 +143,7 @@ module ssbv_fft (
     .residual      (residual_field),
     .refine_done   (refine_done),
     .refinement    (refinement_field),
+    .fine_done     (fine_done),
     .increment     (increment)
   );
 
@@ -150,7 +161,9 @@ module ssbv_fft (
   logic [9:0] pass_cycle;
   logic [1:0] stage;
   logic [1:0] symbol;
+  logic       second_round;
   logic [6:0] cp_cycle;
+  logic [8:0] fine_cycle;
   logic [1:0] lent_cycles;
 
   // SSS
@@ -190,6 +203,7 @@ module ssbv_fft (
       state <= IDLE;
       trig_ready <= 1'b0;
       search_start <= 1'b0;
+      fine_start <= 1'b0;
       fft_done <= 1'b0;
       nid <= 10'd0;
       sss_found <= 1'b0;
@@ -199,6 +213,7 @@ module ssbv_fft (
       refinement <= 11'd0;
     end else begin
       search_start <= 1'b0;
+      fine_start <= 1'b0;
       fft_done <= 1'b0;
       trig_ready <= 1'b0;
       case (state)
@@ -228,7 +243,8 @@ module ssbv_fft (
           end
         end
         REFINE: begin
-          symbol <= 2'd1;
+          symbol <= 2'd0;
+          second_round <= 1'b0;
           if (refine_done) begin
             state <= SYMBOL_WAIT;
           end
@@ -242,27 +258,43 @@ module ssbv_fft (
         end
         PASS: begin
           pass_cycle <= pass_cycle + 10'd1;
-          // set well ahead, because the ring check is registered twice
+          // The last sample of the next window to wait for: symbol 2 after
+          // symbols 0, 1 and the first 2, symbol 3 after the second 2. It is set
+          // well ahead, because the ring check is registered twice.
           if (pass_cycle == 10'd0 && stage == 2'd0) begin
-            needed <= needed + 11'd274;
+            needed <= (second_round && symbol == 2'd2) ? 11'd1069 : 11'd795;
           end
           if (pass_cycle == 10'(PASS_CYCLES - 1)) begin
             pass_cycle <= 10'd0;
             stage <= stage + 2'd1;
             if (stage == 2'd3) begin
-              symbol <= symbol + 2'd1;
-              if (symbol == 2'd3) begin
+              if (!second_round && symbol == 2'd2) begin
                 search_start <= 1'b1;
                 state <= SEARCH;
+              end else if (symbol == 2'd3) begin
+                state <= DONE;
               end else begin
+                symbol <= (symbol == 2'd0) ? 2'd2 : symbol + 2'd1;
                 state <= SYMBOL_WAIT;
               end
             end
           end
         end
         SEARCH: begin
+          fine_cycle <= 9'd0;
           if (search_done) begin
-            state <= DONE;
+            fine_start <= 1'b1;
+            state <= FINE;
+          end
+        end
+        FINE: begin
+          if (fine_ready && fine_cycle != 9'd511) begin
+            fine_cycle <= fine_cycle + 9'd1;
+          end
+          if (fine_done) begin
+            symbol <= 2'd1;
+            second_round <= 1'b1;
+            state <= SYMBOL_WAIT;
           end
         end
         DONE: begin
@@ -318,6 +350,7 @@ module ssbv_fft (
   // 274 l samples from the PSS start, two samples a ring word
   always_comb begin
     case (symbol)
+      2'd0: symbol_offset = 11'd0;
       2'd1: symbol_offset = 11'd274;
       2'd2: symbol_offset = 11'd548;
       default: symbol_offset = 11'd822;
@@ -325,6 +358,18 @@ module ssbv_fft (
   end
 
   assign symbol_word = pss_start[11:1] + {1'b0, symbol_offset[10:1]};
+
+  // The window ends 8 samples before the symbol and takes its last 8 inputs from
+  // the cyclic prefix, away from HB1's spread of the next symbol. The NCO counts
+  // from the window start of symbol 0, so that its offsets stay positive.
+  logic        window_wrap;
+  logic [10:0] window_word;
+  logic [10:0] window_offset;
+
+  assign window_wrap = quarter == 2'd3 && group >= 5'd28;
+  assign window_word = window_wrap ? {4'd0, quarter, group} - 11'd128 : {4'd0, quarter, group};
+  assign window_offset = window_wrap ? {3'd0, quarter, group, slot[0]} - 11'd248
+                                     : {3'd0, quarter, group, slot[0]} + 11'd8;
 
   always_comb begin
     case (stage)
@@ -356,7 +401,7 @@ module ssbv_fft (
 
   always_comb begin
     ring_read = 1'b0;
-    ring_address = symbol_word + {4'd0, quarter, group};
+    ring_address = symbol_word + window_word;
     if (sample_issue && loading && !slot[0]) begin
       ring_read = 1'b1;
     end
@@ -405,6 +450,39 @@ module ssbv_fft (
   assign cp_early = cp_cycle[2] ? early_word[31:0] : early_word[63:32];
   assign cp_late = cp_cycle[2] ? ring_word[31:0] : ring_word[63:32];
 
+  // Fine correction reads: for each pair of bins, the word of symbol 0 in cycle 0
+  // and that of symbol 2 in cycle 2 of four. Both are held as a pair, whose even
+  // bins go to the multiplier in cycle 2 of the next four and its odd bins two
+  // cycles later. The odd bin of the last pair (subcarrier 183) is not used.
+  logic        fine_reading;
+  logic        fine_read;
+  logic [5:0]  fine_pair;
+  logic [6:0]  fine_word;
+  logic [8:0]  fine_address;
+  logic [63:0] fine_early;
+  logic [63:0] fine_symbol0;
+  logic [63:0] fine_symbol2;
+  logic        fine_even;
+  logic        fine_odd;
+
+  assign fine_reading = state == FINE && fine_ready && fine_cycle < 9'd256;
+  assign fine_read = fine_reading && !fine_cycle[0];
+  assign fine_pair = fine_cycle[7:2];
+  assign fine_word = {~fine_pair[5], ~fine_pair[5], fine_pair[4:0]};
+  assign fine_address = fine_cycle[1] ? {2'b01, fine_word} : {2'b11, fine_word};
+  assign fine_even = state == FINE && fine_cycle[1:0] == 2'd2 && fine_cycle >= 9'd4 && fine_cycle < 9'd260;
+  assign fine_odd = state == FINE && fine_cycle[1:0] == 2'd0 && fine_cycle >= 9'd8 && fine_cycle <= 9'd256;
+
+  always_ff @(posedge clk) begin
+    if (state == FINE && fine_cycle[1:0] == 2'd3) begin
+      fine_early <= work_word;
+    end
+    if (state == FINE && fine_cycle[1:0] == 2'd1 && fine_cycle >= 9'd4) begin
+      fine_symbol0 <= fine_early;
+      fine_symbol2 <= work_word;
+    end
+  end
+
   // sample path: the word arrives four cycles after the issue, when the NCO needs it
   logic [3:0]  sample_pipe;
   logic [3:0]  half_pipe;
@@ -443,6 +521,14 @@ module ssbv_fft (
       multiply_tag = TAG_SYNC;
       multiply_sample = pair_a;
       multiply_operand = pair_b;
+    end else if (fine_even) begin
+      multiply_tag = TAG_SYNC;
+      multiply_sample = fine_symbol2[31:0];
+      multiply_operand = fine_symbol0[31:0];
+    end else if (fine_odd) begin
+      multiply_tag = TAG_SYNC;
+      multiply_sample = fine_symbol2[63:32];
+      multiply_operand = fine_symbol0[63:32];
     end else if (cp_valid) begin
       multiply_tag = TAG_SYNC;
       multiply_sample = cp_late;
@@ -462,7 +548,7 @@ module ssbv_fft (
     .increment        (increment),
     .phase_valid      (sample_issue),
     .phase_twiddle    (!loading),
-    .phase_offset     (symbol_offset + {3'd0, quarter, group, slot[0]}),
+    .phase_offset     (symbol_offset + window_offset),
     .phase_index      (twiddle_index),
     .sample_valid     (multiply_valid),
     .sample_tag       (multiply_tag),
@@ -589,6 +675,11 @@ module ssbv_fft (
       work_en = search_read;
       work_we = 1'b0;
       work_address = search_address;
+      work_wdata = pass_wdata;
+    end else if (state == FINE) begin
+      work_en = fine_read;
+      work_we = 1'b0;
+      work_address = fine_address;
       work_wdata = pass_wdata;
     end else begin
       work_en = pass_en;

@@ -159,6 +159,8 @@ module ssbv_pbch (
 
     // Read capture. Read data is valid exactly two cycles after the read and
     // goes into this register without logic in front; its tag comes with it.
+    // The word is taken only in that cycle, so that the two-cycle exception on
+    // the macro's output holds for this register, as for the FFT unit's.
     logic [63:0] read_word;
     logic [2:0]  read_kind;
     logic [3:0]  read_offset;
@@ -168,9 +170,21 @@ module ssbv_pbch (
     logic [3:0]  ret_offset;
     logic        ret_group_last;
     logic        ret_pass_last;
+    logic        read_issued;
+    logic        read_arriving;
 
     always_ff @(posedge clk) begin
-        if (busy) begin
+        if (rst) begin
+            read_issued <= 1'b0;
+            read_arriving <= 1'b0;
+        end else begin
+            read_issued <= wb_en && !wb_we;
+            read_arriving <= read_issued;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_arriving) begin
             read_word <= wb_rdata;
         end
         read_offset <= ret_offset;

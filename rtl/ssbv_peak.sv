@@ -29,6 +29,8 @@ module ssbv_peak #(
     output logic [4:0]              trig_hyp,
     output logic [127:0]            trig_seg,
     output logic                    trig_drop,
+    output logic                    trig_push,
+    output logic [31:0]             trig_push_window,
     output logic                    windows_searched,
     output logic [4:0]              correlations
 );
@@ -325,13 +327,19 @@ module ssbv_peak #(
         end
     end
 
+    // Every push, queued or dropped, goes to the sweep timer with its window. The
+    // span peak still holds in the cycle after the push, because only a report moves it.
     always_ff @(posedge clk) begin
         if (rst || !search_run) begin
             trig_drop <= 1'b0;
+            trig_push <= 1'b0;
         end else begin
             trig_drop <= decide && close && !queue_push;
+            trig_push <= decide && close;
         end
     end
+
+    assign trig_push_window = peak_window;
 
     assign trig_valid = queue_valid[0];
     assign trig_window = queue_window[0];

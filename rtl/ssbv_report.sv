@@ -31,8 +31,8 @@ module ssbv_report #(
     input  logic        cmd_close,
     input  logic        cmd_clear,
     input  logic        cmd_realign,
-    input  logic        trig_valid,
-    input  logic [31:0] trig_window,
+    input  logic        trig_push,
+    input  logic [31:0] trig_push_window,
     input  logic [31:0] window_index,
 
     // Status and events
@@ -86,7 +86,6 @@ module ssbv_report #(
     logic        index_seen;
     logic        index_last;
     logic        search_last;
-    logic        trig_last;
     logic        tick;
     logic        search_start;
     logic        align;
@@ -110,23 +109,23 @@ module ssbv_report #(
     always_ff @(posedge clk) begin
         if (rst) begin
             search_last <= 1'b0;
-            trig_last <= 1'b0;
         end
         else begin
             search_last <= search_run;
-            trig_last <= trig_valid;
         end
     end
 
     assign tick = search_run & (index_seen != index_last);
     assign search_start = search_run & ~search_last;
-    assign align = search_run & ~aligned & trig_valid & ~trig_last;
+    assign align = search_run & ~aligned & trig_push;
 
-    // Aligning puts the sweep start SWEEP_GUARD windows ahead of the peak's window, one
-    // cycle after the peak is seen. The age counts a sample whose tick is still to come,
-    // so a tick in the aligning cycle is not added again. A peak more than 2^20 windows
-    // old is taken as 2^20, which closes the sweep at the next sample.
-    assign peak_age = window_index - trig_window;
+    // The timer aligns to a push into the trigger queue rather than to the queue's head,
+    // so a peak that waits behind another or that a full queue drops aligns it too.
+    // Aligning puts the sweep start SWEEP_GUARD windows ahead of the pushed peak's window,
+    // one cycle after the push is seen. The age counts a sample whose tick is still to
+    // come, so a tick in the aligning cycle is not added again. A peak more than 2^20
+    // windows old is taken as 2^20, which closes the sweep at the next sample.
+    assign peak_age = window_index - trig_push_window;
 
     always_ff @(posedge clk) begin
         if (rst) begin

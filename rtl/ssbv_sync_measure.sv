@@ -1,11 +1,12 @@
 // Frequency measurement of the FFT unit. On start it sends the pairs
 // (s(j+1), s(j)) of the peak's four segment sums to the shared complex
 // multiplier, sums the products s(j+1) conj(s(j)) into z and turns the phase of z
-// into the residual. It then sums the 18 products of the cyclic
-// prefix of symbol 1 with the end of that symbol, which the FFT unit sends from
-// the raw ring samples, takes the phase of that sum, removes what the bin and
-// residual already account for, and gives the refinement and the final
-// increment. Both phases come from one iterative CORDIC in vectoring mode.
+// into the residual. It then sums the 18 products of the cyclic prefix of
+// symbol 1 with the end of that symbol, which the FFT unit sends from the raw
+// ring samples, and gives the coarse refinement and the first increment. After
+// the SSS search it sums the 127 products of the SSS and PSS bins, signed by the
+// two sequences, and gives the fine refinement and the final increment. All
+// three phases come from one iterative CORDIC in vectoring mode.
 module ssbv_sync_measure (
   input  logic               clk,
   input  logic               rst,
@@ -15,6 +16,10 @@ module ssbv_sync_measure (
   output logic               pair_valid,
   output logic [31:0]        pair_a,
   output logic [31:0]        pair_b,
+  input  logic               fine_start,
+  input  logic [8:0]         nid1,
+  input  logic [1:0]         nid2,
+  output logic               fine_ready,
   input  logic               product_valid,
   input  logic signed [32:0] product_i,
   input  logic signed [32:0] product_q,
@@ -22,6 +27,7 @@ module ssbv_sync_measure (
   output logic [9:0]         residual,
   output logic               refine_done,
   output logic [10:0]        refinement,
+  output logic               fine_done,
   output logic [19:0]        increment
 );
 
@@ -54,6 +60,7 @@ module ssbv_sync_measure (
   endfunction
 
   localparam int CP_PAIRS = 18;
+  localparam int FINE_PAIRS = 127;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -64,11 +71,22 @@ module ssbv_sync_measure (
     ROTATE,
     RESIDUAL,
     REFINE_ROUND,
-    REFINE_SUM
+    REFINE_SUM,
+    FINE_PREPARE,
+    FINE_SUM,
+    FINE_ROUND,
+    FINE_SCALE,
+    FINE_APPLY
   } state_t;
 
-  state_t state;
-  logic   measuring_cp;
+  typedef enum logic [1:0] {
+    MEASURE_SEGMENTS,
+    MEASURE_CP,
+    MEASURE_FINE
+  } measurement_t;
+
+  state_t       state;
+  measurement_t measurement;
 
   // segment pairs, one every second cycle
   logic [95:0] seg_rest;
@@ -107,10 +125,71 @@ module ssbv_sync_measure (
     end
   end
 
+  // PSS and SSS sequences of the cell, stepped once a product; window bit i is x(p + i)
+  function automatic logic [6:0] step_x0(input logic [6:0] window);
+    step_x0 = {window[4] ^ window[0], window[6:1]};
+  endfunction
+
+  function automatic logic [6:0] step_x1(input logic [6:0] window);
+    step_x1 = {window[1] ^ window[0], window[6:1]};
+  endfunction
+
+  logic [6:0] pss_window;
+  logic [6:0] sss0_window;
+  logic [6:0] sss1_window;
+  logic [6:0] pss_steps;
+  logic [6:0] sss0_steps;
+  logic [6:0] sss1_steps;
+  logic       negate;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && fine_start) begin
+      pss_window <= 7'b1110110;
+      sss0_window <= 7'b0000001;
+      sss1_window <= 7'b0000001;
+      case (nid2)
+        2'd1: pss_steps <= 7'd43;
+        2'd2: pss_steps <= 7'd86;
+        default: pss_steps <= 7'd0;
+      endcase
+      if (nid1 >= 9'd224) begin
+        sss0_steps <= 7'(30 + 5 * nid2);
+        sss1_steps <= 7'(nid1 - 9'd224);
+      end else if (nid1 >= 9'd112) begin
+        sss0_steps <= 7'(15 + 5 * nid2);
+        sss1_steps <= 7'(nid1 - 9'd112);
+      end else begin
+        sss0_steps <= 7'(5 * nid2);
+        sss1_steps <= 7'(nid1);
+      end
+    end else if (state == FINE_PREPARE) begin
+      if (pss_steps != 7'd0) begin
+        pss_window <= step_x0(pss_window);
+        pss_steps <= pss_steps - 7'd1;
+      end
+      if (sss0_steps != 7'd0) begin
+        sss0_window <= step_x0(sss0_window);
+        sss0_steps <= sss0_steps - 7'd1;
+      end
+      if (sss1_steps != 7'd0) begin
+        sss1_window <= step_x1(sss1_window);
+        sss1_steps <= sss1_steps - 7'd1;
+      end
+    end else if (state == FINE_SUM && product_valid) begin
+      pss_window <= step_x0(pss_window);
+      sss0_window <= step_x0(sss0_window);
+      sss1_window <= step_x1(sss1_window);
+    end
+  end
+
+  // the product of the two sequences is -1 where an odd number of the bits is 1
+  assign negate = pss_window[0] ^ sss0_window[0] ^ sss1_window[0];
+  assign fine_ready = state == FINE_SUM;
+
   // product sums, normalized in place before the CORDIC
   logic signed [39:0] sum_i;
   logic signed [39:0] sum_q;
-  logic [4:0]         products_left;
+  logic [6:0]         products_left;
   logic               sum_fits;
   logic               sum_small;
 
@@ -137,6 +216,9 @@ module ssbv_sync_measure (
         sum_i <= sum_i <<< 1;
         sum_q <= sum_q <<< 1;
       end
+    end else if (product_valid && state == FINE_SUM && negate) begin
+      sum_i <= sum_i - 40'(product_i);
+      sum_q <= sum_q - 40'(product_q);
     end else if (product_valid) begin
       sum_i <= sum_i + 40'(product_i);
       sum_q <= sum_q + 40'(product_q);
@@ -145,11 +227,11 @@ module ssbv_sync_measure (
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      products_left <= 5'd3;
+      products_left <= fine_start ? 7'(FINE_PAIRS) : 7'd3;
     end else if (state == RESIDUAL) begin
-      products_left <= 5'(CP_PAIRS);
+      products_left <= 7'(CP_PAIRS);
     end else if (product_valid) begin
-      products_left <= products_left - 5'd1;
+      products_left <= products_left - 7'd1;
     end
   end
 
@@ -161,6 +243,7 @@ module ssbv_sync_measure (
   logic signed [CORDIC_WIDTH-1:0] shifted_x;
   logic signed [CORDIC_WIDTH-1:0] shifted_y;
   logic signed [20:0]             phase;
+  logic                           zero_sum;
 
   assign shifted_x = cordic_x >>> iteration;
   assign shifted_y = cordic_y >>> iteration;
@@ -170,6 +253,7 @@ module ssbv_sync_measure (
   always_ff @(posedge clk) begin
     case (state)
       FLIP: begin
+        zero_sum <= sum_i == 40'sd0 && sum_q == 40'sd0;
         if (sum_i[39]) begin
           cordic_x <= -sum_i[CORDIC_WIDTH-1:0];
           cordic_y <= -sum_q[CORDIC_WIDTH-1:0];
@@ -182,11 +266,14 @@ module ssbv_sync_measure (
         iteration <= 5'd0;
       end
       ROTATE: begin
+        // a zero sum keeps the angle at 0, since y = 0 would count as positive
         if (iteration != 5'(ITERATIONS)) begin
           if (!cordic_y[CORDIC_WIDTH-1]) begin
             cordic_x <= cordic_x + shifted_y;
             cordic_y <= cordic_y - shifted_x;
-            cordic_angle <= cordic_angle + arctangent(iteration);
+            if (!zero_sum) begin
+              cordic_angle <= cordic_angle + arctangent(iteration);
+            end
           end else begin
             cordic_x <= cordic_x - shifted_y;
             cordic_y <= cordic_y + shifted_x;
@@ -204,6 +291,10 @@ module ssbv_sync_measure (
   logic signed [19:0] base_increment;
   logic signed [20:0] refine_phase;
   logic signed [12:0] refine_rounded;
+  logic signed [20:0] fine_phase;
+  logic signed [31:0] fine_product;
+  logic signed [10:0] fine_refinement;
+  logic signed [11:0] fine_sum;
 
   // The residual increment is the phase / 64, rounded, and the residual the
   // increment >> 4, so its ten bits wrap +512 to -512, the same offset at the
@@ -222,6 +313,19 @@ module ssbv_sync_measure (
   assign base_increment = 20'($signed(bin_increment)) + 20'($signed({residual, 4'd0}));
   assign refine_rounded = 13'((refine_phase + 21'sd128) >>> 8);
 
+  // fine refinement, phase / 548 as 1,913 / 2^20, rounded
+  assign fine_product = 32'(fine_phase) * 32'sd1913;
+  assign fine_sum = 12'($signed(refinement)) + 12'(fine_refinement);
+
+  always_ff @(posedge clk) begin
+    if (state == FINE_ROUND) begin
+      fine_phase <= phase;
+    end
+    if (state == FINE_SCALE) begin
+      fine_refinement <= 11'((fine_product + 32'sd524288) >>> 20);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == REFINE_SUM) begin
       if (refine_rounded > 13'sd1023) begin
@@ -234,6 +338,17 @@ module ssbv_sync_measure (
         refinement <= refine_rounded[10:0];
         increment <= base_increment + 20'(refine_rounded);
       end
+    end else if (state == FINE_APPLY) begin
+      if (fine_sum > 12'sd1023) begin
+        refinement <= 11'sd1023;
+        increment <= base_increment + 20'sd1023;
+      end else if (fine_sum < -12'sd1024) begin
+        refinement <= -11'sd1024;
+        increment <= base_increment - 20'sd1024;
+      end else begin
+        refinement <= fine_sum[10:0];
+        increment <= base_increment + 20'(fine_sum);
+      end
     end
   end
 
@@ -241,21 +356,31 @@ module ssbv_sync_measure (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      measuring_cp <= 1'b0;
+      measurement <= MEASURE_SEGMENTS;
       residual_done <= 1'b0;
       refine_done <= 1'b0;
+      fine_done <= 1'b0;
     end else begin
       residual_done <= 1'b0;
       refine_done <= 1'b0;
+      fine_done <= 1'b0;
       case (state)
         IDLE: begin
-          measuring_cp <= 1'b0;
+          measurement <= MEASURE_SEGMENTS;
           if (start) begin
             state <= SEGMENTS;
+          end else if (fine_start) begin
+            measurement <= MEASURE_FINE;
+            state <= FINE_PREPARE;
           end
         end
-        SEGMENTS, CP_SUM: begin
-          if (product_valid && products_left == 5'd1) begin
+        FINE_PREPARE: begin
+          if (pss_steps == 7'd0 && sss0_steps == 7'd0 && sss1_steps == 7'd0) begin
+            state <= FINE_SUM;
+          end
+        end
+        SEGMENTS, CP_SUM, FINE_SUM: begin
+          if (product_valid && products_left == 7'd1) begin
             state <= NORMALIZE;
           end
         end
@@ -269,12 +394,16 @@ module ssbv_sync_measure (
         end
         ROTATE: begin
           if (iteration == 5'(ITERATIONS)) begin
-            state <= measuring_cp ? REFINE_ROUND : RESIDUAL;
+            case (measurement)
+              MEASURE_CP: state <= REFINE_ROUND;
+              MEASURE_FINE: state <= FINE_ROUND;
+              default: state <= RESIDUAL;
+            endcase
           end
         end
         RESIDUAL: begin
           residual_done <= 1'b1;
-          measuring_cp <= 1'b1;
+          measurement <= MEASURE_CP;
           state <= CP_SUM;
         end
         REFINE_ROUND: begin
@@ -282,6 +411,16 @@ module ssbv_sync_measure (
         end
         REFINE_SUM: begin
           refine_done <= 1'b1;
+          state <= IDLE;
+        end
+        FINE_ROUND: begin
+          state <= FINE_SCALE;
+        end
+        FINE_SCALE: begin
+          state <= FINE_APPLY;
+        end
+        FINE_APPLY: begin
+          fine_done <= 1'b1;
           state <= IDLE;
         end
         default: begin

@@ -235,6 +235,7 @@ module ssbv_tb;
     real snr_db;
     real evm_pct;
     int found;
+    int evm_code;
   } ssb_truth_t;
 
   logic [31:0] samples[$];
@@ -285,6 +286,7 @@ module ssbv_tb;
         continue;
       end
       entry.found = 0;
+      entry.evm_code = -1;
       truth.push_back(entry);
     end
     $fclose(fd);
@@ -443,6 +445,9 @@ module ssbv_tb;
   // PSS reports against the model
   // ---------------------------------------------------------------------------
 
+  longint pss_seen_window[$];
+  longint pss_seen_cycle[$];
+
   function automatic void check_pss(longint e, logic [31:0] data);
     longint latest;
     longint window;
@@ -453,6 +458,8 @@ module ssbv_tb;
     latest = model.window_count - 1;
     window = latest - ((latest - longint'(data[26:16])) % 2048 + 2048) % 2048;
     first = model.first_compared_window();
+    pss_seen_window.push_back(window);
+    pss_seen_cycle.push_back(e);
 
     foreach (model.pss_unknown_q[i]) begin
       if (model.pss_unknown_q[i].tdata === data) begin
@@ -510,6 +517,8 @@ module ssbv_tb;
 
   record_t live_records[$];
   int records_seen = 0;
+  logic [63:0] last_record;
+  trigger_t last_trig;
   int last_refinement = 0;
   int crc_failures = 0;
 
@@ -522,10 +531,10 @@ module ssbv_tb;
   logic [15:0] bin_freq [6];
 
   // Tolerances of the decode chain against the model and the generator, as the reference
-  // model description derives them: residual 2 LSB, total offset 200 units of 3.662 Hz,
-  // EVM from 0.9 to 1.5 times the ideal receiver's plus 2.0 percent.
+  // model description derives them: residual 2 LSB, refinement 2 LSB, total offset 200
+  // units of 3.662 Hz, EVM from 0.9 to 1.5 times the ideal receiver's plus 2.0 percent.
   localparam int RESIDUAL_TOLERANCE = 2;
-  localparam int REFINEMENT_TOLERANCE = 1;
+  localparam int REFINEMENT_TOLERANCE = 2;
   localparam int OFFSET_TOLERANCE = 200;
   localparam longint TIMING_TOLERANCE = 8;
 
@@ -536,12 +545,20 @@ module ssbv_tb;
     return int'(v);
   endfunction
 
-  // Record against the bit-true decode model. The NCO runs at the increment that the
-  // record reports, so the refinement is checked first against the model's own.
+  // Record against the bit-true decode model. The model forms the coarse refinement from
+  // the exact phase, so where that phase lies next to a rounding boundary the unit may
+  // have taken the neighbouring value; the SSS decision of that value is then compared.
+  // The refinement is held within two LSB, and the NCO then runs at the increment that the
+  // record reports, so everything after it is exact.
+  localparam real COARSE_EDGE = 3.0;
+  sync_t last_sync;
+  int last_coarse = 0;
+
   function automatic void check_decode(logic [63:0] rec, trigger_t trig);
     decode_t expected;
+    sync_t sync;
     longint start_increment;
-    int expected_refinement;
+    int coarse;
     int refinement;
     int residual;
     int bin;
@@ -553,19 +570,32 @@ module ssbv_tb;
       fail("decode model has no tables");
       return;
     end
-    if (bin > 5 || trig.m0 < 0 || trig.m0 + SSB_LAST_SAMPLE >= model.hb1_history_i.size()) begin
+    if (bin > 5 || trig.m0 < 8 || trig.m0 + SSB_LAST_SAMPLE >= model.hb1_history_i.size()) begin
       fail($sformatf("record for PSS start %0d: the ring samples are not all known to the model", trig.m0));
       return;
     end
     start_increment = longint'($signed(bin_freq[bin])) + 16 * residual;
-    expected_refinement = decoder.refinement(model, trig.m0, start_increment);
-    if (refinement - expected_refinement > REFINEMENT_TOLERANCE || expected_refinement - refinement > REFINEMENT_TOLERANCE)
-      fail($sformatf("record refinement %0d, model %0d", refinement, expected_refinement));
-    decoder.decode(model, trig.m0, trig.hyp, start_increment + refinement, lmax4_setting, expected);
+    coarse = decoder.coarse_refinement(model, trig.m0, start_increment);
+    last_coarse = coarse;
+    decoder.synchronize(model, trig.m0, trig.hyp, start_increment, coarse, sync);
+    if (decoder.coarse_edge < COARSE_EDGE) begin
+      for (int step = -1; step <= 1; step += 2) begin
+        sync_t other;
+        if (rec[60:51] == 10'(3 * sync.nid1 + trig.hyp / 6) && rec[0] == sync.sss_found) break;
+        decoder.synchronize(model, trig.m0, trig.hyp, start_increment, coarse + step, other);
+        if (rec[60:51] == 10'(3 * other.nid1 + trig.hyp / 6) && rec[0] == other.sss_found) sync = other;
+      end
+    end
+    last_sync = sync;
+    if (refinement - sync.refinement > REFINEMENT_TOLERANCE || sync.refinement - refinement > REFINEMENT_TOLERANCE)
+      fail($sformatf("record refinement %0d, model %0d (coarse %0d, fine %0d)", refinement, sync.refinement,
+                     sync.coarse, sync.fine));
+    decoder.decode(model, trig.m0, trig.hyp, sync, start_increment + refinement, lmax4_setting, expected);
     decoded_records++;
-    note($sformatf("decode model: N_ID %0d sss %b DMRS %0d beam %0d n_hf %0d crc %b evm %0d refinement %0d, %0d LLRs saturated, %0d zero after rate recovery",
+    note($sformatf("decode model: N_ID %0d sss %b DMRS %0d beam %0d n_hf %0d crc %b evm %0d refinement %0d (coarse %0d, fine %0d), %0d LLRs saturated, %0d zero after rate recovery",
                    expected.nid, expected.sss_found, expected.dmrs_hypothesis, expected.i_ssb, expected.n_hf,
-                   expected.crc, expected.evm, expected_refinement, expected.saturated_llrs, expected.zero_llrs));
+                   expected.crc, expected.evm, sync.refinement, sync.coarse, sync.fine, expected.saturated_llrs,
+                   expected.zero_llrs));
     if (expected.wide_products != 0)
       fail($sformatf("decode model: %0d rotated samples beyond 17 bits", expected.wide_products));
     if (rec[60:51] != 10'(expected.nid)) fail($sformatf("record N_ID %0d, model %0d", rec[60:51], expected.nid));
@@ -641,6 +671,8 @@ module ssbv_tb;
       fail($sformatf("record with timing %0d matches no peak of the model", timing));
       return;
     end
+    last_record = rec;
+    last_trig = trig;
     if (bin != trig.bin) fail($sformatf("record bin %0d, model bin %0d", bin, trig.bin));
     if (residual - trig.residual_field > RESIDUAL_TOLERANCE || trig.residual_field - residual > RESIDUAL_TOLERANCE)
       fail($sformatf("record residual %0d, model %0d", residual, trig.residual_field));
@@ -684,6 +716,7 @@ module ssbv_tb;
       return;
     end
     truth[best].found++;
+    truth[best].evm_code = evm;
     if (weak_record(best, rec)) return;
     if (nid != truth[best].nid) fail($sformatf("SSB %0d: N_ID %0d, expected %0d", best, nid, truth[best].nid));
     if (i_ssb != truth[best].i_ssb) fail($sformatf("SSB %0d: i_SSB %0d, expected %0d", best, i_ssb, truth[best].i_ssb));
@@ -704,6 +737,31 @@ module ssbv_tb;
   always @(posedge probe) if (core_started) begin
     if (rpt_tvalid === 1'b1) check_record(cycle, rpt_tdata);
   end
+
+`ifdef SSBV_TB_PROBES
+  // The PBCH unit's read register takes a word only in the cycle in which the data of its
+  // own work-buffer read arrives, the second cycle after the read (PBCH decoding, Ports),
+  // so it shows the new word from the third cycle on. This reaches inside the block, which
+  // the sign-off's bench may not do, so it is built only by tb/run_probes.sh.
+  logic [63:0] pbch_read_word;
+  bit pbch_read_before [3];
+  int pbch_read_changes = 0;
+
+  always @(posedge probe) begin
+    bit read;
+    read = dut.u_pbch.wb_en === 1'b1 && dut.u_pbch.wb_we === 1'b0;
+    if (core_started && !core_in_reset && cycle > 20 && dut.u_pbch.read_word !== pbch_read_word) begin
+      pbch_read_changes++;
+      if (!pbch_read_before[2])
+        fail($sformatf("PBCH read register took %h other than in the second cycle after a work-buffer read",
+                       dut.u_pbch.read_word));
+    end
+    pbch_read_word = dut.u_pbch.read_word;
+    pbch_read_before[2] = pbch_read_before[1];
+    pbch_read_before[1] = pbch_read_before[0];
+    pbch_read_before[0] = read;
+  end
+`endif
 
   // cfg_irq rising edges
   longint irq_rises[$];
@@ -1960,6 +2018,11 @@ module ssbv_tb;
   // Replays the two-entry trigger queue: each peak arrives when its window completes, and
   // each record frees the decode chain for the oldest waiting peak. Records must come in
   // that order. Arrivals next to a record could go either way, and are refused.
+  // What became of each peak of peak_log in the replay
+  typedef enum int {PEAK_TAKEN, PEAK_WAITED, PEAK_WAITED_SECOND, PEAK_DROPPED} peak_fate_t;
+  peak_fate_t peak_fate[$];
+  longint replay_nearest;
+
   function automatic void replay_trigger_queue(output longint dropped, output bit busy);
     longint waiting[$];
     longint decoding_peak;
@@ -1968,9 +2031,18 @@ module ssbv_tb;
     busy = 1'b0;
     decoding_peak = -1;
     next_record = 0;
+    peak_fate.delete();
+    replay_nearest = -1;
     for (int p = 0; p <= peak_log.size(); p++) begin
       longint arrival;
       arrival = (p < peak_log.size()) ? peak_log[p].complete_cycle : 64'h7FFF_FFFF_FFFF_FFFF;
+      if (p < peak_log.size()) begin
+        foreach (record_cycle[r]) begin
+          longint distance;
+          distance = record_cycle[r] > arrival ? record_cycle[r] - arrival : arrival - record_cycle[r];
+          if (replay_nearest < 0 || distance < replay_nearest) replay_nearest = distance;
+        end
+      end
       while (next_record < record_cycle.size() && record_cycle[next_record] <= arrival) begin
         if (record_cycle[next_record] - arrival > -100)
           fail($sformatf("peak of window %0d arrives %0d cycles before a record: queue order undecided",
@@ -1992,14 +2064,18 @@ module ssbv_tb;
       if (!busy) begin
         decoding_peak = p;
         busy = 1'b1;
+        peak_fate.push_back(PEAK_TAKEN);
       end else if (waiting.size() < 2) begin
+        peak_fate.push_back(waiting.size() == 0 ? PEAK_WAITED : PEAK_WAITED_SECOND);
         waiting.push_back(p);
       end else begin
+        peak_fate.push_back(PEAK_DROPPED);
         dropped++;
         note($sformatf("peak of window %0d dropped, the trigger queue is full", peak_log[p].window));
       end
     end
     if (next_record != record_cycle.size()) fail("records left over after the trigger queue replay");
+    if (replay_nearest >= 0) note($sformatf("trigger queue replay: the nearest record is %0d cycles from a peak", replay_nearest));
   endfunction
 
   // Each queued decode ends within one budget of the record before it, and the last peak
@@ -2201,6 +2277,341 @@ module ssbv_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // EVM at the four PSS phases
+  // ---------------------------------------------------------------------------
+
+  // Accuracy of the EVM code as PBCH decoding (Re-encoding and EVM) documents it. Without
+  // noise the code has a floor of 2 to 9 at every PSS timing. With white noise the mean
+  // code is about 1.13 times the injected EVM with that floor in quadrature. One SSB is
+  // held to that factor within 15% either way, for the spread of its own channel estimate,
+  // and to one code more on either side for the code's steps. The mean of a case's SSBs
+  // is held to the documented range of its level within one code.
+  localparam real EVM_FACTOR = 1.13;
+  localparam real EVM_SPREAD = 1.15;
+  localparam real EVM_FLOOR_LOW = 2.0;
+  localparam real EVM_FLOOR_HIGH = 9.0;
+
+  // One case of four SSBs back to back, at PSS phases 0 to 3, with injected_pct of white
+  // noise (0 for none) and the documented mean range of that level
+  task automatic run_evm_case(string name, real injected_pct, int mean_low, int mean_high);
+    longint start;
+    real sum;
+    real mean;
+    int count;
+
+    load_case(name);
+    threshold_setting = 16'h0100;
+    span_setting = 8;
+    lmax4_setting = 1'b1;
+    beam_mask_setting = 8'h0F;
+    max_cycles = cycle + 64'(samples.size()) * 17 + 100000;
+    search_setting = 1'b0;
+    bring_up();
+    load_banks();
+    configure_search();
+    set_search(1'b1);
+    start_stream();
+    wait (stream_position >= samples.size());
+    start = cycle;
+    while (!every_ssb_found() && cycle - start < DECODE_BUDGET) wait_core_cycles(100);
+    check_all_found(1);
+
+    sum = 0.0;
+    count = 0;
+    foreach (truth[i]) begin
+      real expected;
+      real low;
+      real high;
+      if (truth[i].evm_code < 0) continue;
+      if (injected_pct == 0.0) begin
+        low = EVM_FLOOR_LOW;
+        high = EVM_FLOOR_HIGH;
+      end else begin
+        expected = 10.24 * EVM_FACTOR * injected_pct;
+        low = $sqrt(expected * expected / (EVM_SPREAD * EVM_SPREAD) + EVM_FLOOR_LOW * EVM_FLOOR_LOW) - 1.0;
+        high = $sqrt(expected * expected * EVM_SPREAD * EVM_SPREAD + EVM_FLOOR_HIGH * EVM_FLOOR_HIGH) + 1.0;
+      end
+      note($sformatf("%s SSB %0d (PSS phase %0d): EVM code %0d, expected %0.1f to %0.1f", name, i,
+                     (truth[i].index + 550) % 4, truth[i].evm_code, low, high));
+      if (real'(truth[i].evm_code) < low || real'(truth[i].evm_code) > high)
+        fail($sformatf("%s SSB %0d: EVM code %0d, expected %0.1f to %0.1f for %0.0f%% injected", name, i,
+                       truth[i].evm_code, low, high, injected_pct));
+      sum += real'(truth[i].evm_code);
+      count++;
+    end
+    mean = count > 0 ? sum / real'(count) : 0.0;
+    note($sformatf("%s: mean EVM code %0.2f of %0d SSBs", name, mean, count));
+    if (count > 0 && (mean < real'(mean_low - 1) || mean > real'(mean_high + 1)))
+      fail($sformatf("%s: mean EVM code %0.2f, expected %0d to %0d", name, mean, mean_low - 1, mean_high + 1));
+    stream_on = 1'b0;
+    wait_core_cycles(100);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Zero sums in the frequency measurement
+  // ---------------------------------------------------------------------------
+
+  // Coarse refinement for a cyclic-prefix sum of zero, whose phase is 0 (FFT unit,
+  // Coarse refinement and CORDIC precision)
+  function automatic int silent_prefix_refinement(longint start_increment);
+    longint d;
+    longint value;
+    d = (-256 * (start_increment & 20'hFFFFF)) & 20'hFFFFF;
+    if (d >= 524288) d -= 1048576;
+    value = (d + 128) >>> 8;
+    if (value > 1023) value = 1023;
+    if (value < -1024) value = -1024;
+    return int'(value);
+  endfunction
+
+  // The record of a peak whose cyclic-prefix sum and fine-correction sum are both zero
+  function automatic void check_silent_decode(string what, int residual);
+    int refinement;
+    int expected;
+    longint start_increment;
+    refinement = signed_field(last_record >> 2, 11);
+    if (decoder.coarse_i != 0.0 || decoder.coarse_q != 0.0 || last_sync.q_i != 0 || last_sync.q_q != 0)
+      fail($sformatf("%s: cyclic-prefix sum (%0.0f, %0.0f) and fine sum (%0d, %0d), both should be zero", what,
+                     decoder.coarse_i, decoder.coarse_q, last_sync.q_i, last_sync.q_q));
+    start_increment = longint'($signed(bin_freq[last_record[25:23]])) + 16 * residual;
+    expected = silent_prefix_refinement(start_increment);
+    note($sformatf("%s: residual %0d, refinement %0d, expected %0d for i0 %0d", what,
+                   signed_field(last_record >> 13, 10), refinement, expected, start_increment));
+    if (refinement != expected)
+      fail($sformatf("%s: refinement %0d, expected %0d from phase 0 with i0 = %0d", what, refinement, expected,
+                     start_increment));
+  endfunction
+
+  // A burst of four full-scale samples in silence, with THRESHOLD 0 and SPAN 1, gives a
+  // first peak whose window holds the burst in its last segment only, so s(0) to s(2) are
+  // zero and z is zero. Its record must carry residual 0 and the refinement of phase 0,
+  // since the silence also leaves the cyclic-prefix sum and symbol 2 at zero. Then the PSS
+  // symbol of the short case followed by silence, with the usual settings, gives a
+  // cyclic-prefix sum of zero beside a real residual.
+  task automatic run_zero_sums();
+    logic [31:0] burst[$];
+    logic [31:0] pss[$];
+    int seen;
+    int pss_start;
+
+    load_case("short");
+    pss_start = int'(truth[0].index);
+    for (int i = pss_start - 336; i < pss_start + 512; i++) pss.push_back(samples[i]);
+    for (int i = 0; i < 3600; i++) burst.push_back((i >= 1000 && i < 1004) ? $urandom : 32'h0);
+    truth.delete();
+    samples = burst;
+    stress = 1'b1;
+    threshold_setting = 0;
+    span_setting = 1;
+    lmax4_setting = 1'b1;
+    beam_mask_setting = 8'h01;
+    max_cycles = cycle + 7000 * 17 + 150000;
+    search_setting = 1'b0;
+    bring_up();
+    load_banks();
+    configure_search();
+    set_search(1'b1);
+    start_stream();
+
+    // the first peak, then the search stopped so that no other peak follows it
+    while (model.trig_q.size() == 0) @(negedge clk_core);
+    if (model.trig_q[0].seg[95:0] != 0 || model.trig_q[0].seg[127:96] == 0)
+      fail($sformatf("burst: first peak in window %0d has segment sums %h, expected only s(3) nonzero",
+                     model.trig_q[0].window, model.trig_q[0].seg));
+    wait_core_cycles(100);
+    set_search(1'b0);
+    seen = records_seen;
+    wait_record(seen, 64'(samples.size()) * 17 + DECODE_BUDGET);
+    if (records_seen > seen) begin
+      if (last_trig.seg[95:0] != 0) fail("burst: the record is not the first peak's");
+      if (signed_field(last_record >> 13, 10) != 0)
+        fail($sformatf("burst: residual %0d for z = 0, expected 0", signed_field(last_record >> 13, 10)));
+      check_silent_decode("burst", 0);
+    end
+    wait (stream_position >= samples.size());
+    model.trig_q.delete();
+    model.trig_unknown_q.delete();
+
+    // the PSS followed by digital silence
+    threshold_setting = 16'h0100;
+    span_setting = 8;
+    configure_search();
+    set_search(1'b1);
+    samples = pss;
+    repeat (2400) samples.push_back(32'h0);
+    start_stream();
+    seen = records_seen;
+    wait_record(seen, 64'(samples.size()) * 17 + DECODE_BUDGET);
+    if (records_seen > seen) check_silent_decode("PSS before silence", signed_field(last_record >> 13, 10));
+    stress = 1'b0;
+    stream_on = 1'b0;
+    wait_core_cycles(100);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Alignment of the sweep timer after REALIGN
+  // ---------------------------------------------------------------------------
+
+  // The first peak after REALIGN aligns the timer whether it goes straight to the decode
+  // chain, waits in the trigger queue or is dropped at a full queue (Register file details,
+  // Sweeps and statistics): STATUS.ALIGNED rises with it, and the sweep closes at window
+  // sample w + SWEEP_PERIOD - SWEEP_GUARD for a peak in window w. The stream is the SSB of
+  // the short case followed by copies of its PSS symbol, one a symbol, so that each decode
+  // holds the chain while the next peaks arrive: the SSB's peak is taken at once, the first
+  // copy waits behind its decode, the third waits behind the second, and the fifth is
+  // dropped. REALIGN is written after the close of the alignment before and after the
+  // peak before the intended one.
+  // SWEEP_PERIOD - SWEEP_GUARD is 48 to 64 windows, so that each close comes well before
+  // the next of these peaks, at least 137 windows on, and SWEEP_PERIOD is over 500, so that
+  // the timer does not close again before the next peak aligns it.
+  localparam int REALIGN_COPIES = 6;
+
+  task automatic run_realign();
+    int target [4] = '{0, 1, 3, 5};
+    peak_fate_t intended [4] = '{PEAK_TAKEN, PEAK_WAITED, PEAK_WAITED_SECOND, PEAK_DROPPED};
+    longint aligned_window [4];
+    longint close_window;
+    longint close_cycle;
+    longint realign_cycle;
+    longint peaks_dropped;
+    bit decoding;
+    logic [31:0] status;
+    logic [31:0] stream[$];
+    int pss_start;
+    int first_peak;
+
+    load_case("short");
+    pss_start = int'(truth[0].index);
+    for (int i = 0; i < pss_start + 2156; i++) stream.push_back(samples[i]);
+    repeat (REALIGN_COPIES)
+      for (int i = pss_start - 36; i < pss_start + 512; i++) stream.push_back(samples[i]);
+    for (int i = pss_start + 2156; i < samples.size(); i++) stream.push_back(samples[i]);
+    samples = stream;
+    truth.delete();
+    stress = 1'b1;
+    peak_log.delete();
+    record_peak.delete();
+    record_cycle.delete();
+    threshold_setting = 256;
+    span_setting = 1;
+    sweep_guard_setting = 480 + int'($urandom_range(60, 0));
+    sweep_period_setting = sweep_guard_setting + 48 + int'($urandom_range(16, 0));
+    lmax4_setting = 1'b1;
+    beam_mask_setting = 8'h01;
+    max_cycles = cycle + 64'(samples.size()) * 17 + 150000;
+    search_setting = 1'b0;
+    bring_up();
+    load_banks();
+    configure_search();
+    reg_write(IRQ_ENABLE, 32'h1);
+    set_search(1'b1);
+    start_stream();
+    first_peak = 0;
+
+    for (int k = 0; k < 4; k++) begin
+      trigger_t peak;
+      if (k > 0) begin
+        wait_sweep(64'(sweep_period_setting) * 68 + 4000, close_cycle);
+        if (close_cycle < 0) finish_run();
+        check_close_timing(close_cycle, close_window);
+        while (live_records.size() > 0 && live_records[0].cycle < close_cycle) void'(live_records.pop_front());
+      end
+
+      // REALIGN once the peak before the intended one has passed
+      while (peak_log.size() + model.trig_q.size() < target[k]) @(negedge clk_core);
+      wait_core_cycles(150);
+      reg_write(CMD, CMD_REALIGN);
+      realign_cycle = master.write_accept_cycle;
+      reg_read(STATUS, status);
+      if (status[3]) fail($sformatf("STATUS %h: still ALIGNED after REALIGN", status));
+
+      // the first peak after the REALIGN
+      while (peak_log.size() + model.trig_q.size() <= first_peak) @(negedge clk_core);
+      peak = first_peak < peak_log.size() ? peak_log[first_peak] : model.trig_q[first_peak - peak_log.size()];
+      while (peak.complete_cycle < realign_cycle + 100) begin
+        first_peak++;
+        while (peak_log.size() + model.trig_q.size() <= first_peak) @(negedge clk_core);
+        peak = first_peak < peak_log.size() ? peak_log[first_peak] : model.trig_q[first_peak - peak_log.size()];
+      end
+      if (first_peak != target[k])
+        fail($sformatf("REALIGN %0d: first peak after it is peak %0d, expected peak %0d", k, first_peak, target[k]));
+      aligned_window[k] = peak.window;
+      close_window = peak.window + sweep_period_setting - sweep_guard_setting;
+      wait_core_cycles(300);
+      reg_read(STATUS, status);
+      if (!status[3])
+        fail($sformatf("STATUS %h: not ALIGNED after the peak in window %0d following REALIGN %0d", status,
+                       peak.window, k));
+      note($sformatf("REALIGN %0d: peak %0d in window %0d aligns, sweep to close at window %0d", k, first_peak,
+                     peak.window, close_window));
+      first_peak++;
+    end
+    wait_sweep(64'(sweep_period_setting) * 68 + 4000, close_cycle);
+    if (close_cycle < 0) finish_run();
+    check_close_timing(close_cycle, close_window);
+
+    // the queue as the records show it
+    foreach (model.trig_q[i]) peak_log.push_back(model.trig_q[i]);
+    model.trig_q.delete();
+    replay_trigger_queue(peaks_dropped, decoding);
+    for (int k = 0; k < 4; k++)
+      if (target[k] >= peak_fate.size() || peak_fate[target[k]] != intended[k])
+        fail($sformatf("REALIGN %0d: peak %0d was %s, expected %s", k, target[k],
+                       target[k] < peak_fate.size() ? peak_fate[target[k]].name() : "not replayed",
+                       intended[k].name()));
+    stress = 1'b0;
+    stream_on = 1'b0;
+    wait_core_cycles(100);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests that follow a named test in its run
+  // ---------------------------------------------------------------------------
+
+  // Each runs in a process of its own, so that the build keeps its inlined tasks out of
+  // the process that runs the named tests. A follow-on test brings the block up itself.
+  typedef enum int {NO_FOLLOW, FOLLOW_EVM_CLEAN, FOLLOW_EVM_1, FOLLOW_EVM_3, FOLLOW_ZERO_SUMS, FOLLOW_REALIGN} follow_t;
+  follow_t follow_run = NO_FOLLOW;
+
+  task automatic follow(follow_t which);
+    follow_run = which;
+    wait (follow_run == NO_FOLLOW);
+  endtask
+
+  initial begin
+    wait (follow_run == FOLLOW_EVM_CLEAN);
+    run_evm_case("evm_lone_0", 0.0, 2, 9);
+    run_evm_case("evm_loaded_0", 0.0, 2, 9);
+    follow_run = NO_FOLLOW;
+  end
+
+  initial begin
+    wait (follow_run == FOLLOW_EVM_1);
+    run_evm_case("evm_lone_1", 1.0, 12, 13);
+    run_evm_case("evm_loaded_1", 1.0, 12, 13);
+    follow_run = NO_FOLLOW;
+  end
+
+  initial begin
+    wait (follow_run == FOLLOW_EVM_3);
+    run_evm_case("evm_lone_3", 3.0, 34, 37);
+    follow_run = NO_FOLLOW;
+  end
+
+  initial begin
+    wait (follow_run == FOLLOW_ZERO_SUMS);
+    run_evm_case("evm_loaded_3", 3.0, 34, 37);
+    run_zero_sums();
+    follow_run = NO_FOLLOW;
+  end
+
+  initial begin
+    wait (follow_run == FOLLOW_REALIGN);
+    run_realign();
+    follow_run = NO_FOLLOW;
+  end
+
+  // ---------------------------------------------------------------------------
   // End of a run
   // ---------------------------------------------------------------------------
 
@@ -2214,6 +2625,10 @@ module ssbv_tb;
     note($sformatf("%0d samples forwarded, %0d PSS reports compared and %0d not, %0d records, %0d register transfers",
                    fwd_beats, pss_beats, pss_skipped, records_seen, master.transfers));
     note($sformatf("%0d records checked against the decode model", decoded_records));
+`ifdef SSBV_TB_PROBES
+    note($sformatf("%0d changes of the PBCH read register checked", pbch_read_changes));
+    if (decoded_records > 0 && pbch_read_changes == 0) fail("the PBCH read register never changed");
+`endif
     total = errors + protocol.errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -2248,11 +2663,26 @@ module ssbv_tb;
         run_stress("lmax8", 1'b0, 1'b0, NOISE_SAMPLES);
       end
       "missing": run_missing();
-      "resets": run_resets();
-      "reset_sweep": run_reset_sweep();
-      "phases": run_phases();
-      "regs": run_regs();
-      "overrun": run_overrun();
+      "resets": begin
+        run_resets();
+        follow(FOLLOW_REALIGN);
+      end
+      "reset_sweep": begin
+        run_reset_sweep();
+        follow(FOLLOW_EVM_CLEAN);
+      end
+      "phases": begin
+        run_phases();
+        follow(FOLLOW_EVM_1);
+      end
+      "regs": begin
+        run_regs();
+        follow(FOLLOW_EVM_3);
+      end
+      "overrun": begin
+        run_overrun();
+        follow(FOLLOW_ZERO_SUMS);
+      end
       "stress": run_stress("sweep4", 1'b1, 1'b1);
       "lanes3": run_lanes3();
       default: fail({"unknown test ", test_name});

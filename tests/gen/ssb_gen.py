@@ -208,8 +208,9 @@ def build_case(case, seed):
         first = CASE_A_SYMBOLS[i_ssb]
         for l in range(4):
             subcarriers = {k - 120: grid[l, k] for k in range(240) if grid[l, k] != 0}
-            for offset in NEIGHBOUR_OFFSETS:
-                subcarriers[offset] = nr.qpsk(rng.randint(0, 2, 2))[0]
+            if case.get("neighbours", True):
+                for offset in NEIGHBOUR_OFFSETS:
+                    subcarriers[offset] = nr.qpsk(rng.randint(0, 2, 2))[0]
             samples = ofdm_symbol(subcarriers, first + l)
             windows.append(cursor + cp_length(first + l))
             burst.append(samples)
@@ -219,13 +220,17 @@ def build_case(case, seed):
         signal[start:start + len(burst)] += amplitude * burst * np.exp(2j * np.pi * frequency * t / SAMPLE_RATE)
         ssb_records.append(dict(start=start, windows=windows, grid=grid, data_positions=data_positions,
                                 nid=nid, i_ssb=i_ssb, n_hf=n_hf, lmax=lmax, payload=payload,
-                                frequency=frequency, snr_db=snr_db + options.get("level_db", 0.0),
+                                frequency=frequency,
+                                snr_db=None if snr_db is None else snr_db + options.get("level_db", 0.0),
                                 amplitude=amplitude))
 
     # Noise per subcarrier of the unitary FFT, against unit power per SSB subcarrier
-    noise_sigma = 10 ** (-snr_db / 20)
-    noise = noise_sigma * (rng.randn(length) + 1j * rng.randn(length)) / np.sqrt(2)
-    received = signal + noise
+    if snr_db is None:
+        received = signal
+    else:
+        noise_sigma = 10 ** (-snr_db / 20)
+        noise = noise_sigma * (rng.randn(length) + 1j * rng.randn(length)) / np.sqrt(2)
+        received = signal + noise
 
     busy = np.concatenate([np.arange(r["start"], r["windows"][3] + FFT_SIZE) for r in ssb_records])
     rms = np.sqrt(np.mean(np.abs(received[busy]) ** 2))
@@ -235,6 +240,10 @@ def build_case(case, seed):
     sample_q = round_half_up(scaled.imag)
     if max(np.abs(sample_i).max(), np.abs(sample_q).max()) > 32767:
         raise RuntimeError("%s: samples clip at 16 bits" % case["name"])
+    if snr_db is None:
+        # Without noise the rounding sets the SNR: 1/6 LSB squared per sample for I and Q together
+        for record in ssb_records:
+            record["snr_db"] = 10 * np.log10((gain * record["amplitude"]) ** 2 * 6)
 
     # Error vector of an ideal receiver that knows the offset and the channel
     quantized = (sample_i + 1j * sample_q) / gain
@@ -339,7 +348,24 @@ def case_list():
         dict(name="weak_pbch", purpose="PBCH data 27 to 32 dB below the DMRS, the CRC passing on part of the SSBs",
              lmax=8, nid=633, snr_db=20.0, lead=702, tail=300, spacing=2192, pool_ssbs=weak_pool, pools=4,
              before=252, after=48, keep=[(0, 2), (0, 3), (0, 20), (0, 30), (2, 7), (3, 6), (3, 14)]),
-    ]
+    ] + evm_cases()
+
+
+def evm_cases():
+    """Four SSBs back to back at the four PSS phases, alone or on a loaded carrier, at three noise levels."""
+    # A spacing of 2,193 samples moves the PSS phase on by one from each SSB to the next,
+    # and the lead puts the first at phase 0, where m0 is the PSS's first useful sample
+    ssbs = [(0, 0, -4100.0), (0, 1, 2300.0), (0, 2, 6800.0), (0, 3, -1200.0)]
+    cases = []
+    for neighbours, kind in ((False, "lone"), (True, "loaded")):
+        for evm_pct, snr_db in ((0, None), (1, 40.0), (3, 30.46)):
+            noise = "without noise" if snr_db is None else "with %d%% EVM of white noise" % evm_pct
+            carrier = "alone" if not neighbours else "on a loaded carrier"
+            cases.append(dict(name="evm_%s_%d" % (kind, evm_pct),
+                              purpose="EVM at the four PSS phases, %s, %s" % (carrier, noise),
+                              lmax=4, nid=713, snr_db=snr_db, lead=102, tail=200, spacing=2193,
+                              neighbours=neighbours, ssbs=ssbs))
+    return cases
 
 
 def write_readme(out_dir, seed, summary):
