@@ -24,6 +24,9 @@ SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 DESIGN_FILE := design.json
 ifneq ($(LEVEL),$(DESIGN))
 include derivative.mk
+else
+include flow/ssbv.mk
+LEVEL_MK := flow/ssbv.mk
 endif
 
 design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_FILE) $(1) 2> /dev/null)

@@ -6,6 +6,16 @@ RUN_PREFIX := $(if $(filter $(DESIGN),$(LEVEL)),,$(LEVEL)_)
 
 .PHONY: bench function early-check check-route ci signoff signoff-all record
 
+# The testbench's checks inside the block, which the sign-off's bench may not
+# hold (tb/run_probes.sh), on the level's own sources
+.PHONY: bench-probes
+bench-probes: $(DESIGN_FILE)
+ifeq ($(LEVEL),$(DESIGN))
+	tb/run_probes.sh $(BUILD)/bench_probes
+else
+	cd $(DERIVATIVE_SRC) && tb/run_probes.sh $(abspath $(BUILD))/bench_probes
+endif
+
 # Testbench on the RTL, with mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(RUN_PREFIX)bench
@@ -27,7 +37,7 @@ check-route: $(BUILD)/6_final.odb
 	done; exit $$status
 
 # The whole sequence that every landing runs
-ci: function early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+ci: function bench-probes early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest pin-order pin-order-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 	eco-bench eco eco-checks cone-proof-test derivative-ci fast-ci
 
 # The ECO plan's cone proof on small cones, one of them with a gate changed
@@ -38,8 +48,8 @@ cone-proof-test:
 # The derivative through detailed routing, with its bench, equivalence and
 # own checks; its mutants and coverage run in its whole sign-off
 DERIVATIVE_LEVEL := $(DESIGN)_lanes3
-DERIVATIVE_CHECKS := bench early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest \
-	cross-hold cross-hold-selftest equiv scan-shift four-state
+DERIVATIVE_CHECKS := bench bench-probes early-check check-floorplan check-floorplan-selftest gds check-route layout-checks layout-checks-selftest \
+	cross-hold cross-hold-selftest pin-order pin-order-selftest equiv scan-shift four-state
 .PHONY: derivative-ci derivative-signoff derivative-record
 # The post-layout checks' inputs are exported, so the derivative's make names
 # its own layout rather than inherit the block's
@@ -60,7 +70,7 @@ derivative-ci:
 .PHONY: release-block release-derived release-fast
 signoff: release-fast
 
-release-block: signoff-all gds check-floorplan check-floorplan-selftest check-route layout-checks layout-checks-selftest equiv scan-shift four-state handoff-check handoff-selftest \
+release-block: signoff-all bench-probes gds check-floorplan check-floorplan-selftest check-route layout-checks layout-checks-selftest pin-order pin-order-selftest equiv scan-shift four-state handoff-check handoff-selftest \
 		eco eco-checks eco-handoff-compare
 	$(MAKE) --no-print-directory check-current current-selftest CURRENT_IR=$(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory eco-signoff
@@ -85,7 +95,7 @@ derivative-record:
 # self-test, equivalence and own checks, the bank reads among them; its
 # mutants and coverage run in its whole sign-off
 FAST_LEVEL := $(DESIGN)_fast
-FAST_CHECKS := bench fast-bench-selftest early-check check-floorplan check-floorplan-selftest gds check-route layout-checks \
+FAST_CHECKS := bench bench-probes fast-bench-selftest early-check check-floorplan check-floorplan-selftest gds check-route layout-checks \
 	layout-checks-selftest cross-hold cross-hold-selftest bank-reads bank-reads-selftest pin-order pin-order-selftest equiv scan-shift \
 	four-state
 .PHONY: fast-ci fast-signoff fast-record

@@ -211,3 +211,18 @@ current-selftest:
 	$(call expect_failure,check-current,CURRENT_IR=$(SELFTEST)/missing,cannot read $(SELFTEST)/missing/ir/VDD.current.csv,current_missing)
 	$(call expect_failure,check-current,CURRENT_IR=$(CURRENT_IR) CHECK_TIMEOUT=1,FAIL current: timed out after 1 s,current_timeout)
 	@echo "PASS current-selftest"
+
+# Signal pins at the listed layer and box, or in the listed order, and the
+# check's self-test on a copy with two east pins swapped
+.PHONY: pin-order pin-order-selftest
+pin-order: $(BUILD)/6_final.odb
+	python3 scripts/pin_order.py check $(PIN_ORDER) $(BUILD)/6_final.def
+	$(if $(PIN_ORDER_REFERENCE),python3 scripts/pin_order.py check --order-only $(PIN_ORDER) $(PIN_ORDER_REFERENCE))
+
+pin-order-selftest: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/checks/pin_order
+	python3 scripts/bad_pin_order.py $(BUILD)/6_final.def $(BUILD)/checks/pin_order/swapped.def fwd_tvalid pss_tvalid
+	@if python3 scripts/pin_order.py check $(PIN_ORDER) $(BUILD)/checks/pin_order/swapped.def > $(BUILD)/checks/pin_order/swapped.log 2>&1; then \
+		echo "FAIL selftest pin-order: passed with two pins swapped"; exit 1; fi
+	@grep -q "FAIL pin-order east" $(BUILD)/checks/pin_order/swapped.log || (cat $(BUILD)/checks/pin_order/swapped.log; exit 1)
+	@echo "PASS selftest pin-order: fails with fwd_tvalid and pss_tvalid swapped"

@@ -13,3 +13,9 @@ unset_path_exceptions -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # sign-off extraction reads long routed nets up to 15% slower than the
 # flow's own, and repair after routing acts only on a broken limit
 set_max_transition 0.8 [current_design]
+
+# Transfers between the clocks get the integration notes' clock-pin allowance
+# of 0.10 ns as hold uncertainty on top of the 0.05 ns of every path, so that
+# hold repair leaves them the allowance that the cross-clock hold check holds
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_cfg] -to [get_clocks clk_core]

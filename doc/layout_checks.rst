@@ -318,7 +318,7 @@ At the fast grade's clock the 256x32 bank's derated read leaves about 0.57 ns of
 Pin order
 ---------
 
-The fast grade keeps release 1.0's pins on the same edges in the same order. ``make LEVEL=ssbv_fast pin-order`` (``scripts/pin_order.py``) reads the pins of a routed DEF, leaves the supply pins out, puts each signal pin on its nearest die edge and sorts each edge from west to east or from south to north. It compares two things with the list in ``derivative/fast_pins.txt``: release 1.0's routed DEF (``build/ssbv/6_final.def``), so that the list is still release 1.0's, and the fast grade's routed DEF. An edge passes when its pins and their order equal the list's. A missing file, a DEF without a die area or a PINS section, a pin entry that cannot be parsed and an empty list fail the check. ``make LEVEL=ssbv_fast pin-order-selftest`` swaps the places of ``fwd_tvalid`` and ``pss_tvalid`` in a copy of the fast grade's DEF (``scripts/bad_pin_order.py``), where the check must fail the east edge. On flow run A5, built before the floorplan took the order from the list, the check failed the west, east and north edges.
+Every level keeps its released pins. ``make pin-order`` (``scripts/pin_order.py``) reads the pins of the level's routed DEF, leaves the supply pins out, puts each signal pin on its nearest die edge and sorts each edge from west to east or from south to north. It compares them with the level's list: ``flow/ssbv_pins.txt`` for the block (written from flow run F12), ``derivative/lanes3_pins.txt`` for the derivative (from L1) and ``derivative/fast_pins.txt`` for the fast grade (from A6). An edge passes when its pins and their order equal the list's, and every pin must then stand on the layer and at the box that the list gives, to the DEF's unit. For the fast grade the check also compares the list's order alone with the block's routed DEF (``build/ssbv/6_final.def``), so that the list is still in release 1.0's order. A missing file, a DEF without a die area, unit or PINS section, a pin entry that cannot be parsed, a pin that is not placed upright and an empty list fail the check. ``make pin-order-selftest`` swaps the places of ``fwd_tvalid`` and ``pss_tvalid`` in a copy of the level's DEF (``scripts/bad_pin_order.py``), where the check must fail the east edge. On flow run A5, built before the floorplan took the order from the list, the check failed the west, east and north edges, and a trial layout of the block's mended RTL with the pin placer's own slots failed the west, east and north edges against F12's list (run record R12).
 
 Levels and the floorplan self-test
 ----------------------------------

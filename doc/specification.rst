@@ -142,12 +142,12 @@ The lanes choose among bins several kHz apart, so the offset left after the best
 
 is the rotation over 32 window samples, unambiguous to 30 kHz. With that phase in units of 2\ :sup:`20` per turn, the residual increment is the phase divided by 64 (rounded), and the record's residual field is the increment >> 4, which wraps at half a turn.
 
-The FFT unit removes bin and residual with an NCO and a complex multiplier as it reads the ring. The NCO phase is zero at the PSS start *m*\ :sub:`0` and advances by the increment for every HB1 sample. Before the first FFT the unit also correlates the cyclic prefix of symbol 1 with the end of that symbol. The phase of that sum, in units of 2\ :sup:`20` per turn divided by 256, is the refinement, which is added to the increment for all three symbols.
+The FFT unit removes bin and residual with an NCO and a complex multiplier as it reads the ring. The NCO phase advances by the increment for every HB1 sample. Before the first FFT the unit also correlates the cyclic prefix of symbol 1 with the end of that symbol. The phase of that sum, in units of 2\ :sup:`20` per turn divided by 256, is the coarse refinement. HB1 spreads each symbol over more than the 18-sample prefix, so the coarse refinement can be tens of units off, and an error of one unit already adds about 1.6 EVM codes, because symbols 1 and 3 turn apart while the channel estimate is their sum. The unit therefore transforms the PSS (symbol 0) and symbol 2 with the coarse increment, runs the SSS search, and correlates the known PSS and SSS on their 127 subcarriers, 548 samples apart. The phase of that sum divided by 548 is the fine refinement. Both refinements together give the increment with which symbols 1, 2 and 3 are transformed for the PBCH, and the record reports their sum.
 
 FFT, SSS and timing
 ~~~~~~~~~~~~~~~~~~~
 
-SSB symbol *l* (0 to 3, the PSS being symbol 0) has its FFT window at HB1 samples *m*\ :sub:`0` + 274 *l* to *m*\ :sub:`0` + 274 *l* + 255. The unit waits until the ring holds the last of them. It then transforms symbols 1, 2 and 3 with a 256-point FFT into the work buffer, where SSB subcarrier *k* (0 to 239) is FFT bin (*k* - 120) mod 256.
+SSB symbol *l* (0 to 3, the PSS being symbol 0) starts at HB1 sample *m*\ :sub:`0` + 274 *l*. Its FFT window is HB1 samples *m*\ :sub:`0` + 274 *l* - 8 to *m*\ :sub:`0` + 274 *l* + 247, 8 samples into the cyclic prefix, and the window is turned cyclically so that its bins carry no phase slope. HB1 reaches 17.5 samples to each side, so a window that ended at the symbol's end would take in the next symbol's prefix, and one sample of PSS timing error would make that worse. The unit waits until the ring holds the last sample of a window and transforms it with a 256-point FFT into the work buffer, where SSB subcarrier *k* (0 to 239) is FFT bin (*k* - 120) mod 256.
 
 The SSS occupies subcarriers 56 to 182 of symbol 2. For each N_ID1 the SSS unit forms four segment correlations over subcarriers 56 to 87, 88 to 119, 120 to 151 and 152 to 182 with the SSS sequence of N_ID1 and the peak's N_ID2, and sums their powers. It tests several hypotheses on each pass over the bins, so that the 336 hypotheses take 8,000 cycles at most. The best N_ID1 wins (the lowest on a tie). The SSS is found when the best metric is at least four times the mean over all 336.
 
@@ -166,12 +166,12 @@ The 512x64 work buffer can only be read every second cycle, so the steps share t
 =======================================================  ======
 Step                                                     Cycles
 =======================================================  ======
-Frequency correction and FFT of three symbols            8,000
-SSS over 336 hypotheses                                  8,000
+Frequency correction and FFT of five symbols             11,500
+SSS over 336 hypotheses                                  5,500
 DMRS search, channel estimate, equalizer, rate recovery  5,000
 SC decoder and CRC                                       5,000
 Re-encoding, EVM and record                              2,000
-Margin                                                   2,000
+Margin                                                   1,000
 =======================================================  ======
 
 Report and statistics
@@ -233,7 +233,7 @@ HB1 is larger than the plan allowed because its 71 taps need a 71-sample delay l
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of commit 490797c is frozen. The layout runs R1 to R3 called for no RTL change, and a later change needs a reason from a report, a review or a failing test. Two changes have followed: one on review finding C3 (a window detects only above an energy floor, and a decode without reference power reports CRC fail), and one on run record R6 (no 512x64 access between a read and its capture, 74 flops). The beam-quality alarm of release 1.1 leaves this RTL as it is and comes as a patch (Release 1.1 ECO). Flow run F12 on that RTL has a die of 3,603.84 x 1,806.84 um (6.51 mm2) at 61.9% after the scan swap. Measured on the frozen RTL, synthesis gives 2.43 mm2 of standard cells with plain flops and 2.74 mm2 with every flop at the scan-flop area, and the 14 macros take 1.20 mm2. At 62% starting utilization that makes the outline below: a core of 3,562 x 1,784 um and a die of 3,602 x 1,807 um (6.51 mm2). After the clock tree, repair, tie cells and routing the cells take 3.06 mm2, 67% of the core (flow run 6).
+The RTL of commit 490797c is frozen. The layout runs R1 to R3 called for no RTL change, and a later change needs a reason from a report, a review or a failing test. Three changes have followed: one on review finding C3 (a window detects only above an energy floor, and a decode without reference power reports CRC fail), one on run record R6 (no 512x64 access between a read and its capture, 74 flops), and one on failing tests of the decode chain and the sweep timer (run record R12): FFT windows that end inside the cyclic prefix and the fine correction from the PSS and SSS, a zero sum with phase 0, the sweep timer aligned from the peak tracker's push, and the PBCH read register loaded only in its capture cycle. The release 1.1 patch, the derivative and the fast grade carry the same changes, and every design was laid out again (run record R12). The beam-quality alarm of release 1.1 leaves this RTL as it is and comes as a patch (Release 1.1 ECO). Flow run F12 on that RTL has a die of 3,603.84 x 1,806.84 um (6.51 mm2) at 61.9% after the scan swap. Measured on the frozen RTL, synthesis gives 2.43 mm2 of standard cells with plain flops and 2.74 mm2 with every flop at the scan-flop area, and the 14 macros take 1.20 mm2. At 62% starting utilization that makes the outline below: a core of 3,562 x 1,784 um and a die of 3,602 x 1,807 um (6.51 mm2). After the clock tree, repair, tie cells and routing the cells take 3.06 mm2, 67% of the core (flow run 6).
 
 Floorplan
 ---------
@@ -262,9 +262,9 @@ Flops become scan flops after the floorplan and are stitched by location into 16
 Release 1.1 ECO
 ---------------
 
-Release 1.0 (commit 71ba79c, flow run F12, signed off in whole sign-off run 5) is with chip assembly, and the beam-quality alarm came after hand-off. Chip assembly keeps the block's pins, outline and power grid. We therefore make release 1.1 as a functional ECO on the released layout, not as a new layout, which would place and route every cell of the block again.
+Release 1.0 (commit 71ba79c, flow run F12, signed off in whole sign-off run 5) is with chip assembly, and the beam-quality alarm came after hand-off. Chip assembly keeps the block's pins, outline and power grid. We therefore make release 1.1 as a functional ECO on the released layout, not as a new layout, which would place and route every cell of the block again. The block's own layout is built again only for an RTL change of the block, on the same floorplan and with release 1.0's pins at their boxes (``flow/ssbv_pins.txt``), and the ECO then runs on that layout (flow run F13 and ECO layout X22, run record R12).
 
-The released RTL, testbench and flow scripts stay as they are, so that ``make`` still rebuilds the database of release 1.0 byte for byte. The RTL, testbench and model changes are a patch under ``eco/eco1/``, which ``make`` applies to a copy in ``build/ssbv_eco1/src``. The documents change in place instead, and every field that the change adds is marked with ID revision 0x02.
+The ECO leaves the block's RTL, testbench and flow scripts as they are, so that ``make`` builds the block's database unchanged and the ECO starts from it. The RTL, testbench and model changes are a patch under ``eco/eco1/``, which ``make`` applies to a copy in ``build/ssbv_eco1/src``. The documents change in place instead, and every field that the change adds is marked with ID revision 0x02.
 
 Steps
 ~~~~~
@@ -337,7 +337,7 @@ Sources
 
 The derivative is built from the released sources. Make copies the released RTL, testbench and model to ``build/ssbv_lanes3/src``, applies the ``eco1`` patch and then the derivative's patch ``derivative/lanes3.patch``, and writes the derivative's design file, which sets the define ``SSBV_LANES`` to 3. The lane count has this one source. The top takes its ``LANES`` parameter from the define, and synthesis, the sign-off bench, equivalence, the four-state run and the scan shift read the design file's defines, so nothing overrides a parameter. The patch holds the step rule and the snapshot field of the report unit, the define, and the testbench and model changes for three steps. Without the define the patched RTL has nine lanes and one step, and the rule and field change nothing.
 
-We keep the derivative's changes in a patch because releases 1.0 and 1.1 must keep rebuilding byte for byte. The released sources do not change, so the synthesis of the block and of the ECO reads the same files. The synthesis and equivalence scripts now pass the design file's defines instead of a ``LANES`` parameter, and after that change both synthesized netlists were byte for byte as before (sha256 47f2d3a2 for the block and 0df5b8a7 for the ECO), so no later stage of either release reruns. The floorplan script and checks take the macro count, the ring's fit and the outline bound from the level being built.
+We keep the derivative's changes in a patch so that they change neither the block's nor the ECO's sources, and the synthesis of the block and of the ECO reads the same files with or without the derivative. The synthesis and equivalence scripts pass the design file's defines instead of a ``LANES`` parameter. A new layout of the derivative keeps the pins of its routed layout L1 at their boxes (``derivative/lanes3_pins.txt``). The floorplan script and checks take the macro count, the ring's fit and the outline bound from the level being built.
 
 Size, memories and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,9 +494,9 @@ A check of the routed layout measures every bank's lead and read slack (Post-lay
 Size, outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline. The signal pins stand on release 1.0's edges in release 1.0's order: the pin placer chooses the slots on each edge, and the floorplan then deals the pins out to them in the order of ``derivative/fast_pins.txt``, which ``scripts/pin_order.py`` writes from release 1.0's routed DEF.
+Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline. The signal pins stand on release 1.0's edges in release 1.0's order. On the first layouts the pin placer chose the slots on each edge and the floorplan dealt the pins out to them in release 1.0's order. ``derivative/fast_pins.txt``, which ``scripts/pin_order.py`` writes from the routed DEF of flow run A6, now gives each pin its layer and box, so that a new layout keeps release 1.3's pins, and the pin-order check also holds the list's order against the block's routed DEF.
 
-The fast grade's RTL is frozen at commit 966e29f, which differs from the RTL of flow run A3 only in the reset synchronizer: sign-off run T1 failed its crossing check on the copies of the second stage (run record R11). Synthesis of the frozen RTL gives 152,642 cells, 26,833 of them registers, and the same outline, a die of 3,694.08 x 1,852.20 um (6,842,175 um2) at 61.9% after the scan swap. A later change needs a reason from a report, a review or a failing test. The locked die bound stays at the requirements' 7,000,000 um2 until the frozen netlist's die, at 62% plus 0.5%, is put in the locked limits (design review finding F5).
+The fast grade's RTL is frozen at commit 966e29f, which differs from the RTL of flow run A3 only in the reset synchronizer: sign-off run T1 failed its crossing check on the copies of the second stage (run record R11). Synthesis of the frozen RTL gives 152,642 cells, 26,833 of them registers, and the same outline, a die of 3,694.08 x 1,852.20 um (6,842,175 um2) at 61.9% after the scan swap. A later change needs a reason from a report, a review or a failing test, and the one change since carries the block's changes of run record R12 into the fast grade's pipelined units, with the window count taken from the peak tracker's committed decision. The locked die bound stays at the requirements' 7,000,000 um2 until the frozen netlist's die, at 62% plus 0.5%, is put in the locked limits (design review finding F5).
 
 Related documents
 -----------------

@@ -18,10 +18,18 @@ estimate_parasitics -placement
 # A clock gate comes in drive 1 only, so above about 30 fF a buffer follows
 # it. The tree is built to 26 fF and 0.18 ns at the registers, because
 # routing added up to 3 fF and 20 ps to the placed estimates.
+# A level may ask for a tree of buffers only (CTS_NO_INVERTERS). The tree
+# builder may also take inverters, and did so on the block's mended RTL, but
+# the ECO stage finds the nets that can take a new sink by following buffers
+# from the clock pin (flow/eco.tcl).
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_max_capacitance 0.026 [get_pins -of_objects $clock_gates -filter "direction == output"]
+# A level may bound the way between two cells of the tree (CTS_BUFFER_DISTANCE,
+# in um), where the tree builder left a long net near the root.
+set distance [expr {[info exists ::env(CTS_BUFFER_DISTANCE)] ? [list -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)] : {}}]
+set inverters [expr {[info exists ::env(CTS_NO_INVERTERS)] ? {-no_inverters} : {}}]
 set_cts_config -sink_clustering_size 8 -apply_ndr none
-clock_tree_synthesis -sink_clustering_size 8 \
+clock_tree_synthesis -sink_clustering_size 8 {*}$inverters {*}$distance \
     -max_slew 0.2 -max_sink_slew 0.18 -max_skew 0.25 -apply_ndr none
 report_cts -out_file $build/5_cts_tree.rpt
 

@@ -59,6 +59,21 @@ set margin_x [expr {42 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# A new layout of a released design keeps the released die, so that its pins
+# stay on the edges at their boxes, and the utilization follows the cells
+if {[info exists ::env(RELEASED_DIE)]} {
+    lassign $::env(RELEASED_DIE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+    foreach {length step} [list $core_width $site_width $core_height $row_height] {
+        if {abs($length / $step - round($length / $step)) > 1e-6} {
+            error "outline: released die $::env(RELEASED_DIE) does not leave a core on the sites and rows"
+        }
+    }
+    puts [format "outline: released die %.2f x %.2f um, %.1f%% of its core at the start" \
+        $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -158,21 +173,35 @@ lassign [region [dict get $pin_regions north]] x0 x1 y0 y1
 set_io_pin_constraint -region top:[expr {int($x0)}]-[expr {int($x1)}] -pin_names $north
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
-# Pin order of release 1.0
-# A level on an outline of its own keeps the block's pin order: the pins keep
-# the slots that the pin placer chose on each edge and are dealt out to them
-# in the order that PIN_ORDER lists (scripts/pin_order.py).
+# Pins of the released layout
+# A new layout of a released design keeps its pins: where PIN_ORDER gives each
+# pin's layer and box, the pin is moved there. A level on an outline of its own
+# keeps the block's pin order instead: the pins keep the slots that the pin
+# placer chose on each edge and are dealt out to them in the listed order
+# (scripts/pin_order.py writes both kinds of list).
 if {[info exists ::env(PIN_ORDER)]} {
     set listed {}
+    set boxes {}
     set input [open $::env(PIN_ORDER)]
     foreach line [split [read $input] "\n"] {
         if {[regexp {^(west|east|north|south) (\S+)$} $line -> edge name]} {
             dict lappend listed $edge $name
+        } elseif {[regexp {^(west|east|north|south) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> edge name layer x0 y0 x1 y1]} {
+            dict lappend listed $edge $name
+            dict set boxes $name [list $layer $x0 $y0 $x1 $y1]
         } elseif {$line ne "" && ![string match "#*" $line]} {
             error "pin order: unparsed line '$line' in $::env(PIN_ORDER)"
         }
     }
     close $input
+    set count 0
+    dict for {edge names} $listed {
+        incr count [llength $names]
+    }
+    if {[dict size $boxes] != 0 && [dict size $boxes] != $count} {
+        error "pin order: $::env(PIN_ORDER) gives boxes for [dict size $boxes] of $count pins"
+    }
+    set tech [[ord::get_db] getTech]
     set axis {west y east y north x south x}
     dict for {edge names} $listed {
         set slots {}
@@ -181,12 +210,23 @@ if {[info exists ::env(PIN_ORDER)]} {
             if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
                 error "pin order: $name is not one placed pin of the design"
             }
+            if {[dict exists $boxes $name]} {
+                lassign [dict get $boxes $name] layer x0 y0 x1 y1
+                set layer [$tech findLayer $layer]
+                if {$layer eq "NULL"} {
+                    error "pin order: no layer [lindex [dict get $boxes $name] 0] for $name"
+                }
+                lappend slots [list 0 $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+                continue
+            }
             set bpin [lindex [$bterm getBPins] 0]
             set box [lindex [$bpin getBoxes] 0]
             set along [expr {[dict get $axis $edge] eq "x" ? [$box xCenter] : [$box yCenter]}]
             lappend slots [list $along [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        set slots [lsort -integer -index 0 $slots]
+        if {[dict size $boxes] == 0} {
+            set slots [lsort -integer -index 0 $slots]
+        }
         foreach name $names slot $slots {
             set bterm [$block findBTerm $name]
             odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
@@ -195,7 +235,7 @@ if {[info exists ::env(PIN_ORDER)]} {
             odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
             $bpin setPlacementStatus PLACED
         }
-        puts "floorplan: [llength $names] $edge pins in the order of $::env(PIN_ORDER)"
+        puts "floorplan: [llength $names] $edge pins [expr {[dict size $boxes] ? {at their listed boxes} : {in the listed order}}] of $::env(PIN_ORDER)"
     }
 }
 

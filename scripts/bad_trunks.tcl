@@ -34,15 +34,17 @@ $encoder addPoint [expr {$x + 30 * $um}] [expr {$y + 40 * $um}]
 $encoder addPoint [expr {$x + 32 * $um}] [expr {$y + 40 * $um}]
 $encoder end
 
-# Thirty 2.5 um Metal3 stubs on the clk_core root net, each short enough to
-# pass as pin access but together over the share allowed below Metal4
+# 2.5 um Metal3 stubs on the clk_core root net, each short enough to pass as
+# pin access but together a fifth of the net's wire, over the share allowed
+# below Metal4 whatever the net's length
 set net [$block findNet clk_core]
 lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
 if {!$found} {
     error "no location for a pin of clk_core"
 }
+set stubs [expr {max(30, int(ceil(0.2 * [[$net getWire] getLength] / (2.5 * $um))))}]
 $encoder append [$net getWire]
-for {set stub 0} {$stub < 30} {incr stub} {
+for {set stub 0} {$stub < $stubs} {incr stub} {
     $encoder newPath [$tech findLayer Metal3] ROUTED
     $encoder addPoint $x [expr {$y + $stub * $um}]
     $encoder addPoint [expr {$x + 5 * $um / 2}] [expr {$y + $stub * $um}]
@@ -50,4 +52,4 @@ for {set stub 0} {$stub < 30} {incr stub} {
 $encoder end
 
 write_db $::env(BAD_ODB)
-puts "bad layout: clk_cfg without the trunk rule, clknet_0_clk_core with 20 um on Metal2 and narrow Metal5, clk_core with 75 um of Metal3 stubs"
+puts "bad layout: clk_cfg without the trunk rule, clknet_0_clk_core with 20 um on Metal2 and narrow Metal5, clk_core with [format %.1f [expr {2.5 * $stubs}]] um of Metal3 stubs"

@@ -18,401 +18,394 @@ gds = "build/ssbv_eco1/6_final.gds"
 start = "build/ssbv/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 except = [
-    "rebuffer37099",
-    "rebuffer37103",
-    "rebuffer38632",
-    "rebuffer38640",
-    "rebuffer38642",
-    "rebuffer38644",
-    "rebuffer38651",
-    "rebuffer38652",
-    "rebuffer38653",
-    "rebuffer38656",
-    "rebuffer38660",
-    "rebuffer38662",
-    "rebuffer38672",
-    "rebuffer38677",
-    "rebuffer38678",
-    "rebuffer38683",
-    "rebuffer38684",
-    "rebuffer39848",
-    "rebuffer39849",
-    "rebuffer41504",
-    "rebuffer41505",
-    "rebuffer41506",
-    "rebuffer41507",
-    "rebuffer41508",
-    "rebuffer41509",
-    "rebuffer41510",
-    "rebuffer41511",
-    "rebuffer41512",
-    "rebuffer41513",
-    "rebuffer41514",
-    "rebuffer41515",
-    "rebuffer41516",
-    "rebuffer41774",
-    "rebuffer41777",
-    "rebuffer41839",
-    "rebuffer41840",
-    "rebuffer41841",
-    "rebuffer41843",
-    "rebuffer41844",
-    "rebuffer41845",
-    "rebuffer41846",
-    "rebuffer41848",
-    "rebuffer41849",
-    "rebuffer54351",
-    "rebuffer54519",
-    "rebuffer54886",
-    "rebuffer55171",
-    "rebuffer61618",
-    "rebuffer61775",
-    "rebuffer61879",
-    "rebuffer62196",
-    "rebuffer67697",
-    "rebuffer67742",
-    "rebuffer67850",
-    "rebuffer67851",
-    "rebuffer67852",
-    "remap63451",
-    "remap63516",
-    "remap63526",
-    "remap63527",
-    "remap63528",
-    "remap63529",
-    "remap63530",
-    "remap63599",
-    "remap63600",
-    "remap63711",
-    "remap63908",
-    "remap63909",
-    "remap63919",
-    "remap63925",
-    "remap64564",
-    "u_regs._1868_",
-    "u_regs._1870_",
-    "u_regs._1871_",
-    "u_regs._1877_",
-    "u_regs._1884_",
-    "u_regs._1886_",
-    "u_regs._1887_",
-    "u_regs._1888_",
+    "hold73608",
+    "rebuffer39164",
+    "rebuffer40306",
+    "rebuffer40307",
+    "rebuffer40308",
+    "rebuffer40309",
+    "rebuffer40310",
+    "rebuffer40311",
+    "rebuffer40313",
+    "rebuffer40319",
+    "rebuffer40320",
+    "rebuffer40321",
+    "rebuffer40330",
+    "rebuffer40331",
+    "rebuffer40332",
+    "rebuffer41406",
+    "rebuffer41407",
+    "rebuffer41408",
+    "rebuffer41409",
+    "rebuffer41410",
+    "rebuffer41411",
+    "rebuffer41412",
+    "rebuffer41735",
+    "rebuffer41736",
+    "rebuffer41737",
+    "rebuffer41738",
+    "rebuffer41739",
+    "rebuffer41740",
+    "rebuffer41741",
+    "rebuffer41742",
+    "rebuffer41743",
+    "rebuffer41753",
+    "rebuffer41754",
+    "rebuffer41755",
+    "rebuffer41756",
+    "rebuffer41757",
+    "rebuffer41758",
+    "rebuffer41760",
+    "rebuffer55158",
+    "rebuffer55305",
+    "rebuffer55756",
+    "rebuffer61252",
+    "rebuffer61254",
+    "rebuffer61961",
+    "u_regs._1800_",
     "u_regs._1889_",
-    "u_regs._1890_",
-    "u_regs._1924_",
-    "u_regs._1929_",
-    "u_regs._1931_",
-    "u_regs._1932_",
-    "u_regs._1936_",
-    "u_regs._1937_",
-    "u_regs._2085_",
-    "u_regs._2087_",
-    "u_regs._2093_",
-    "u_regs._2488_",
-    "u_regs._2491_",
-    "u_regs._2492_",
-    "u_regs._2493_",
-    "u_regs._2630_",
-    "u_regs._2643_",
-    "u_regs._2644_",
-    "u_regs._2645_",
-    "u_regs._2646_",
-    "u_regs._2717_",
-    "u_regs._2734_",
-    "u_regs._2735_",
-    "u_regs._2736_",
-    "u_regs._2737_",
-    "u_regs._2738_",
-    "u_regs._2739_",
-    "u_regs._2741_",
-    "u_regs._2784_",
-    "u_regs._2825_",
-    "u_regs._2936_",
-    "u_regs._2937_",
-    "u_regs._2964_",
-    "u_regs._2965_",
-    "u_regs._2966_",
-    "u_regs._2967_",
-    "u_regs._2968_",
-    "u_regs._2969_",
-    "u_regs._2970_",
-    "u_regs._2971_",
-    "u_regs._3106_",
-    "u_regs._3107_",
-    "u_regs._3108_",
-    "u_regs._3127_",
-    "u_regs._3128_",
-    "u_report._3014_",
-    "u_report._3027_",
-    "u_report._3085_",
-    "u_report._3086_",
-    "u_report._3087_",
-    "u_report._3088_",
-    "u_report._3089_",
-    "u_report._3090_",
-    "u_report._3091_",
-    "u_report._3194_",
-    "u_report._3195_",
-    "u_report._3196_",
-    "u_report._3197_",
-    "u_report._3198_",
-    "u_report._3199_",
-    "u_report._3200_",
-    "u_report._3201_",
-    "u_report._3202_",
-    "u_report._3203_",
-    "u_report._3204_",
-    "u_report._3205_",
-    "u_report._3206_",
-    "u_report._3207_",
-    "u_report._3208_",
-    "u_report._3209_",
-    "u_report._3225_",
-    "u_report._3226_",
-    "u_report._3227_",
-    "u_report._3228_",
-    "u_report._3350_",
-    "u_report._3356_",
+    "u_regs._1893_",
+    "u_regs._1894_",
+    "u_regs._1895_",
+    "u_regs._2001_",
+    "u_regs._2002_",
+    "u_regs._2003_",
+    "u_regs._2004_",
+    "u_regs._2005_",
+    "u_regs._2024_",
+    "u_regs._2056_",
+    "u_regs._2171_",
+    "u_regs._2348_",
+    "u_regs._2361_",
+    "u_regs._2373_",
+    "u_regs._2453_",
+    "u_regs._2454_",
+    "u_regs._2560_",
+    "u_regs._2746_",
+    "u_regs._2748_",
+    "u_regs._2749_",
+    "u_regs._2750_",
+    "u_regs._2754_",
+    "u_regs._2755_",
+    "u_regs._2861_",
+    "u_regs._2866_",
+    "u_regs._3134_",
+    "u_regs._3205_",
+    "u_regs._3206_",
+    "u_regs._3223_",
+    "u_regs._3224_",
+    "u_regs._3225_",
+    "u_regs._3254_",
+    "u_regs._3255_",
+    "u_regs._3274_",
+    "u_regs._3275_",
+    "u_regs._3276_",
+    "u_regs._3277_",
+    "u_regs._3278_",
+    "u_regs._3279_",
+    "u_regs._3280_",
+    "u_regs._3281_",
+    "u_regs._3362_",
+    "u_regs._3363_",
+    "u_regs._3364_",
+    "u_regs._3365_",
+    "u_regs._3376_",
+    "u_regs._3388_",
+    "u_regs._3389_",
+    "u_regs._3390_",
+    "u_regs._3391_",
+    "u_report._3299_",
+    "u_report._3300_",
+    "u_report._3301_",
+    "u_report._3302_",
+    "u_report._3303_",
+    "u_report._3304_",
     "u_report._3383_",
-    "u_report._3400_",
-    "u_report._3415_",
-    "u_report._3416_",
-    "u_report._3417_",
-    "u_report._3431_",
-    "u_report._3432_",
-    "u_report._3433_",
-    "u_report._3435_",
-    "u_report._3436_",
-    "u_report._3437_",
-    "u_report._3438_",
-    "u_report._3440_",
-    "u_report._3441_",
-    "u_report._3442_",
-    "u_report._3443_",
-    "u_report._3444_",
-    "u_report._3445_",
-    "u_report._3446_",
-    "u_report._3447_",
-    "u_report._3448_",
-    "u_report._3449_",
-    "u_report._3450_",
-    "u_report._3451_",
-    "u_report._3452_",
-    "u_report._3453_",
-    "u_report._3455_",
-    "u_report._3458_",
-    "u_report._3526_",
-    "u_report._3527_",
-    "u_report._3528_",
-    "u_report._3529_",
-    "u_report._3530_",
-    "u_report._3531_",
-    "u_report._3532_",
-    "u_report._3533_",
-    "u_report._3534_",
-    "u_report._3535_",
-    "u_report._3536_",
-    "u_report._3537_",
-    "u_report._3538_",
-    "u_report._3539_",
-    "u_report._3540_",
-    "u_report._3541_",
-    "u_report._3542_",
-    "u_report._3543_",
-    "u_report._3544_",
-    "u_report._3545_",
-    "u_report._3546_",
-    "u_report._3547_",
-    "u_report._3548_",
-    "u_report._3549_",
-    "u_report._3550_",
-    "u_report._3551_",
-    "u_report._3552_",
-    "u_report._3553_",
-    "u_report._3554_",
-    "u_report._3555_",
-    "u_report._3556_",
-    "u_report._3557_",
-    "u_report._3558_",
-    "u_report._3559_",
-    "u_report._3560_",
-    "u_report._3561_",
-    "u_report._3562_",
-    "u_report._3563_",
-    "u_report._3564_",
-    "u_report._3565_",
-    "u_report._3566_",
-    "u_report._3567_",
-    "u_report._3568_",
-    "u_report._3569_",
-    "u_report._3570_",
-    "u_report._3571_",
-    "u_report._3572_",
-    "u_report._3573_",
-    "u_report._3574_",
-    "u_report._3575_",
-    "u_report._3576_",
-    "u_report._3577_",
-    "u_report._3588_",
-    "u_report._3589_",
-    "u_report._3590_",
-    "u_report._3591_",
-    "u_report._3592_",
-    "u_report._3593_",
-    "u_report._3594_",
-    "u_report._3595_",
-    "u_report._3596_",
-    "u_report._3597_",
-    "u_report._3598_",
-    "u_report._3599_",
-    "u_report._3600_",
-    "u_report._3601_",
-    "u_report._3602_",
-    "u_report._3603_",
-    "u_report._3604_",
-    "u_report._3605_",
-    "u_report._3606_",
-    "u_report._3608_",
-    "u_report._3609_",
-    "u_report._3610_",
-    "u_report._3611_",
-    "u_report._3612_",
-    "u_report._3613_",
-    "u_report._3614_",
-    "u_report._3615_",
-    "u_report._3616_",
-    "u_report._3617_",
-    "u_report._3618_",
-    "u_report._3619_",
-    "u_report._3620_",
-    "u_report._3622_",
-    "u_report._3623_",
-    "u_report._3624_",
-    "u_report._3625_",
-    "u_report._3626_",
-    "u_report._3627_",
-    "u_report._3628_",
-    "u_report._3629_",
-    "u_report._3630_",
-    "u_report._3631_",
-    "u_report._3632_",
-    "u_report._3633_",
-    "u_report._3634_",
-    "u_report._3635_",
-    "u_report._3636_",
-    "u_report._3637_",
-    "u_report._3638_",
-    "u_report._3639_",
-    "u_report._3642_",
-    "u_report._3644_",
-    "u_report._3645_",
-    "u_report._3646_",
-    "u_report._3647_",
-    "u_report._3648_",
-    "u_report._3650_",
-    "u_report._3651_",
-    "u_report._3653_",
-    "u_report._3654_",
-    "u_report._3655_",
-    "u_report._3656_",
-    "u_report._3659_",
-    "u_report._3661_",
-    "u_report._3662_",
-    "u_report._3663_",
-    "u_report._3664_",
-    "u_report._3666_",
-    "u_report._3668_",
-    "u_report._3670_",
-    "u_report._3671_",
-    "u_report._3672_",
-    "u_report._3673_",
-    "u_report._3676_",
-    "u_report._3678_",
-    "u_report._3679_",
-    "u_report._3681_",
-    "u_report._3683_",
-    "u_report._3684_",
-    "u_report._3685_",
-    "u_report._3686_",
-    "u_report._3687_",
-    "u_report._3688_",
-    "u_report._3689_",
-    "u_report._3690_",
-    "u_report._3691_",
-    "u_report._3712_",
-    "u_report._3713_",
-    "u_report._3714_",
-    "u_report._3715_",
-    "u_report._3716_",
-    "u_report._3717_",
-    "u_report._3718_",
-    "u_report._3720_",
-    "u_report._3721_",
-    "u_report._3722_",
-    "u_report._3723_",
-    "u_report._3724_",
-    "u_report._3725_",
-    "u_report._3726_",
-    "u_report._3878_",
-    "u_report._3880_",
-    "u_report._3881_",
-    "u_report._3882_",
-    "u_report._3883_",
-    "u_report._3884_",
-    "u_report._3885_",
-    "u_report._3886_",
-    "u_report._3887_",
-    "u_report._3889_",
-    "u_report._3890_",
-    "u_report._3891_",
-    "u_report._3892_",
-    "u_report._3893_",
-    "u_report._3894_",
-    "u_report._3895_",
-    "u_report._3896_",
-    "u_report._3897_",
-    "u_report._3898_",
-    "u_report._3899_",
-    "u_report._3900_",
-    "u_report._3902_",
-    "u_report._3921_",
-    "u_report._4301_",
-    "u_report._4302_",
-    "u_report._4303_",
-    "u_report._4304_",
-    "u_report._4305_",
-    "u_report._4306_",
-    "u_report._4307_",
-    "u_report._4308_",
-    "u_report._4309_",
+    "u_report._3395_",
+    "u_report._3401_",
+    "u_report._3411_",
+    "u_report._3468_",
+    "u_report._3483_",
+    "u_report._3490_",
+    "u_report._3491_",
+    "u_report._3492_",
+    "u_report._3493_",
+    "u_report._3494_",
+    "u_report._3495_",
+    "u_report._3496_",
+    "u_report._3497_",
+    "u_report._3498_",
+    "u_report._3499_",
+    "u_report._3500_",
+    "u_report._3501_",
+    "u_report._3502_",
+    "u_report._3503_",
+    "u_report._3504_",
+    "u_report._3505_",
+    "u_report._3506_",
+    "u_report._3507_",
+    "u_report._3508_",
+    "u_report._3509_",
+    "u_report._4078_",
+    "u_report._4084_",
+    "u_report._4113_",
+    "u_report._4114_",
+    "u_report._4115_",
+    "u_report._4116_",
+    "u_report._4117_",
+    "u_report._4118_",
+    "u_report._4119_",
+    "u_report._4120_",
+    "u_report._4121_",
+    "u_report._4122_",
+    "u_report._4123_",
+    "u_report._4124_",
+    "u_report._4125_",
+    "u_report._4126_",
+    "u_report._4127_",
+    "u_report._4128_",
+    "u_report._4129_",
+    "u_report._4130_",
+    "u_report._4131_",
+    "u_report._4132_",
+    "u_report._4133_",
+    "u_report._4134_",
+    "u_report._4135_",
+    "u_report._4136_",
+    "u_report._4137_",
+    "u_report._4138_",
+    "u_report._4139_",
+    "u_report._4140_",
+    "u_report._4141_",
+    "u_report._4142_",
+    "u_report._4143_",
+    "u_report._4144_",
+    "u_report._4145_",
+    "u_report._4146_",
+    "u_report._4147_",
+    "u_report._4148_",
+    "u_report._4149_",
+    "u_report._4150_",
+    "u_report._4151_",
+    "u_report._4152_",
+    "u_report._4153_",
+    "u_report._4154_",
+    "u_report._4155_",
+    "u_report._4156_",
+    "u_report._4157_",
+    "u_report._4158_",
+    "u_report._4159_",
+    "u_report._4161_",
+    "u_report._4162_",
+    "u_report._4163_",
+    "u_report._4164_",
+    "u_report._4165_",
+    "u_report._4166_",
+    "u_report._4167_",
+    "u_report._4169_",
+    "u_report._4170_",
+    "u_report._4171_",
+    "u_report._4172_",
+    "u_report._4173_",
+    "u_report._4174_",
+    "u_report._4175_",
+    "u_report._4176_",
+    "u_report._4178_",
+    "u_report._4179_",
+    "u_report._4181_",
+    "u_report._4182_",
+    "u_report._4184_",
+    "u_report._4185_",
+    "u_report._4187_",
+    "u_report._4188_",
+    "u_report._4190_",
+    "u_report._4191_",
+    "u_report._4193_",
+    "u_report._4199_",
+    "u_report._4200_",
     "u_report._4310_",
-    "u_report._4311_",
-    "u_report._4312_",
-    "u_report._4485_",
-    "u_report._4487_",
-    "u_report._4488_",
-    "u_report._4489_",
-    "u_report._4490_",
-    "u_report._4491_",
-    "u_report._4492_",
-    "u_report._4493_",
-    "u_report._4495_",
-    "u_report._4496_",
-    "u_report._4497_",
-    "u_report._4498_",
-    "u_report._4499_",
-    "u_report._4500_",
-    "u_report._4519_",
-    "u_report._4520_",
-    "u_report._4575_",
+    "u_report._4386_",
+    "u_report._4387_",
+    "u_report._4388_",
+    "u_report._4389_",
+    "u_report._4390_",
+    "u_report._4391_",
+    "u_report._4392_",
+    "u_report._4393_",
+    "u_report._4394_",
+    "u_report._4395_",
+    "u_report._4396_",
+    "u_report._4397_",
+    "u_report._4398_",
+    "u_report._4399_",
+    "u_report._4400_",
+    "u_report._4401_",
+    "u_report._4402_",
+    "u_report._4403_",
+    "u_report._4404_",
+    "u_report._4405_",
+    "u_report._4406_",
+    "u_report._4407_",
+    "u_report._4408_",
+    "u_report._4409_",
+    "u_report._4410_",
+    "u_report._4411_",
+    "u_report._4412_",
+    "u_report._4413_",
+    "u_report._4414_",
+    "u_report._4415_",
+    "u_report._4416_",
+    "u_report._4417_",
+    "u_report._4418_",
+    "u_report._4434_",
+    "u_report._4435_",
+    "u_report._4593_",
+    "u_report._4594_",
+    "u_report._4595_",
+    "u_report._4596_",
+    "u_report._4597_",
+    "u_report._4598_",
+    "u_report._4599_",
+    "u_report._4600_",
+    "u_report._4601_",
+    "u_report._4602_",
     "u_report._4603_",
-    "u_report._4879_",
+    "u_report._4604_",
+    "u_report._4605_",
+    "u_report._4632_",
+    "u_report._4664_",
+    "u_report._4665_",
+    "u_report._4666_",
+    "u_report._4667_",
+    "u_report._4668_",
+    "u_report._4669_",
+    "u_report._4670_",
+    "u_report._4671_",
+    "u_report._4672_",
+    "u_report._4673_",
+    "u_report._4674_",
+    "u_report._4675_",
+    "u_report._4676_",
+    "u_report._4677_",
+    "u_report._4678_",
+    "u_report._4679_",
+    "u_report._4680_",
+    "u_report._4681_",
+    "u_report._4682_",
+    "u_report._4683_",
+    "u_report._4684_",
+    "u_report._4685_",
+    "u_report._4687_",
+    "u_report._4689_",
+    "u_report._4690_",
+    "u_report._4691_",
+    "u_report._4692_",
+    "u_report._4693_",
+    "u_report._4694_",
+    "u_report._4695_",
+    "u_report._4696_",
+    "u_report._4697_",
+    "u_report._4698_",
+    "u_report._4699_",
+    "u_report._4700_",
+    "u_report._4701_",
+    "u_report._4702_",
+    "u_report._4703_",
+    "u_report._4704_",
+    "u_report._4705_",
+    "u_report._4706_",
+    "u_report._4707_",
+    "u_report._4708_",
+    "u_report._4709_",
+    "u_report._4710_",
+    "u_report._4711_",
+    "u_report._4712_",
+    "u_report._4713_",
+    "u_report._4714_",
+    "u_report._4715_",
+    "u_report._4716_",
+    "u_report._4717_",
+    "u_report._4718_",
+    "u_report._4719_",
+    "u_report._4720_",
+    "u_report._4721_",
+    "u_report._4722_",
+    "u_report._4723_",
+    "u_report._4724_",
+    "u_report._4725_",
+    "u_report._4726_",
+    "u_report._4727_",
+    "u_report._4728_",
+    "u_report._4729_",
+    "u_report._4730_",
+    "u_report._4731_",
+    "u_report._4732_",
+    "u_report._4733_",
+    "u_report._4734_",
+    "u_report._4735_",
+    "u_report._4736_",
+    "u_report._4741_",
+    "u_report._4742_",
+    "u_report._4760_",
+    "u_report._4761_",
+    "u_report._4787_",
+    "u_report._4788_",
+    "u_report._4789_",
+    "u_report._4790_",
+    "u_report._4791_",
+    "u_report._4792_",
+    "u_report._4793_",
+    "u_report._4794_",
+    "u_report._4795_",
+    "u_report._4796_",
+    "u_report._4797_",
+    "u_report._4864_",
+    "u_report._4930_",
+    "u_report._4942_",
+    "u_report._4943_",
+    "u_report._4944_",
+    "u_report._4945_",
+    "u_report._4946_",
+    "u_report._4947_",
+    "u_report._4948_",
+    "u_report._4956_",
+    "u_report._4957_",
+    "u_report._4958_",
+    "u_report._4959_",
+    "u_report._4960_",
+    "u_report._4961_",
+    "u_report._4962_",
+    "u_report._4963_",
+    "u_report._4976_",
+    "u_report._4979_",
+    "u_report._4987_",
+    "u_report._4988_",
+    "u_report._4998_",
+    "u_report._4999_",
+    "u_report._5011_",
+    "u_report._5012_",
+    "u_report._5013_",
+    "u_report._5014_",
+    "u_report._5057_",
+    "u_report._5063_",
+    "u_report._5064_",
+    "u_report._5065_",
+    "u_report._5066_",
+    "u_report._5067_",
+    "u_report._5068_",
+    "u_report._5069_",
+    "u_report._5070_",
+    "u_report._5071_",
+    "u_report._5072_",
+    "u_report._5073_",
+    "u_report._5074_",
+    "u_report._5094_",
 ]
 reason = "cells of the replaced cones, removed once nothing read them, and fillers of the gaps that new cells took"
 
 # The ECO's own bounds, from the plan of the patched synthesis (build/ssbv_eco1/
-# eco_plan.rpt, line "bounds"): 1,390 planned cells, 788 released cells in the
-# cones of the changed registers, and 2,497 nets that the change touches. Cells
+# eco_plan.rpt, line "bounds"): 1,331 planned cells, 833 released cells in the
+# cones of the changed registers, and 2,483 nets that the change touches. Cells
 # added may be twice the planned cells, for repair buffers and antenna diodes;
 # cells removed at most the released cone cells; nets rerouted three times the
 # touched nets, for the neighbours that the router moves.
@@ -422,15 +415,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2780
+max = 2662
 
 [[goal]]
 figure = "cells_removed"
-max = 788
+max = 833
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7491
+max = 7449
 
 [[mode]]
 name = "func"
