@@ -333,6 +333,34 @@ if {[llength $unplaced]} {
     error "[llength $unplaced] new cells have no placed neighbour"
 }
 
+# New registers of clk_cfg stand at the centre of their module's released
+# registers, by the register side's tree. Placed by their neighbours, the
+# EVM_LIMIT bits of the ECO on F13 stood up to 1.2 mm from any clk_cfg net
+# with room, and their new leaf buffers came 0.9 ns late.
+set new_registers {}
+foreach {flop master q data reset domain kind references} $eco_registers {
+    dict set new_registers $flop 1
+}
+set register_places {}
+foreach cell [$block getInsts] {
+    set name [$cell getName]
+    if {[dict exists $new_registers $name] || ![regexp {dfrbp} [[$cell getMaster] getName]]} continue
+    set dot [string first . $name]
+    if {$dot > 0} {
+        dict lappend register_places [string range $name 0 $dot] [$cell getLocation]
+    }
+}
+foreach {flop master q data reset domain kind references} $eco_registers {
+    if {$domain ne "clk_cfg"} continue
+    set module [string range $flop 0 [string first . $flop]]
+    if {![dict exists $register_places $module]} {
+        error "no released register of [string trimright $module .] for $flop"
+    }
+    set xs [lmap place [dict get $register_places $module] {lindex $place 0}]
+    set ys [lmap place [dict get $register_places $module] {lindex $place 1}]
+    [find_inst $flop] setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # Relaxation: each new gate moves to the centre of all its neighbours, new
 # ones included, so that a chain of new gates gathers between its ends
 # instead of running back and forth between them. Flops and clock gates stay

@@ -147,6 +147,16 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 0
      - 3.04
      - R7; R8 for sign-off runs 4a and 4b (record) and whole sign-off run 5 (release 1.0)
+   * - F13
+     - 001ca4e
+     - GDS, own checks, sign-off record run 8
+     - +0.40
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 3.07
+     - R12: the mended RTL on F12's die with F12's pins, a clock tree of buffers
 
 The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9. Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
 
@@ -279,6 +289,16 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - 0
      - 3.07
      - R9: release 1.1, sign-off runs E6 and E7 (SIGNOFF PASS); E8 with release 1.2 (R10)
+   * - X22
+     - 001ca4e
+     - GDS, own checks
+     - +0.311
+     - 0
+     - +0.076
+     - not reported
+     - 0
+     - 3.10
+     - R12: the ECO on F13 with the new clk_cfg registers by their module's registers; every ECO check passes
 
 Derivative ssbv_lanes3
 ----------------------
@@ -309,7 +329,16 @@ Flow runs of the three-lane derivative (run record R10), built with ``make LEVEL
      - 0
      - 2.18
      - R10: first layout of the derivative; every own check and S1 (28 checks) pass; release 1.2, S3 from a clean clone (SIGNOFF PASS)
-
+   * - L2
+     - 001ca4e
+     - GDS, own checks, sign-off record run S4
+     - +0.54
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 2.21
+     - R12: the mended RTL on L1's die with L1's pins
 
 Fast grade ssbv_fast
 --------------------
@@ -380,3 +409,13 @@ Flow runs of the fast grade (run record R11), built with ``make LEVEL=ssbv_fast`
      - 0
      - 3.25
      - R11: pins in release 1.0's order; SIGNOFF PASS in record run T2 (setup +0.113 ns, hold +0.042 ns) and in release run T3 from a clean clone
+   * - A7
+     - 001ca4e
+     - GDS, own checks
+     - +0.22
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 3.30
+     - R12: the mended RTL on A6's die with A6's pins; bank leads +0.174 to +0.204 ns

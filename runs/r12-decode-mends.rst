@@ -1,0 +1,186 @@
+R12: decode chain and sweep timer mends, every design laid out again
+====================================================================
+
+Simulation of the four designs from the specification found four faults in the RTL and one register that broke the reason of its timing exception. The mends went into the block's RTL, the ``eco1`` patch and the derivative's and fast grade's patches, each with a test that fails before it and passes after it, and every design was then laid out again: flow run F13 for the block, ECO layout X22 on F13 for release 1.1, L2 for the derivative and A7 for the fast grade. Every run was built at 8 threads from synthesis.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Fault
+     - Cause
+     - Mend
+   * - EVM codes far above the injected EVM: 7 to 45 without noise with the PSS start on time, 46 to 92 one HB1 sample late, means of 15 to 102 at 1% noise
+     - Each FFT window ended where the next symbol's cyclic prefix begins, and HB1 spreads every symbol over 17.5 HB1 samples to each side. The refinement came from the 18-sample prefix of symbol 1, all of it within HB1's spread of the neighbouring symbols, and was tens of units off. One unit turns symbols 1 and 3 apart by 0.2 degrees, and the channel estimate, their sum, then reads about 1.6 codes more
+     - The windows end 8 samples early and take their last 8 inputs from the prefix, turned cyclically, and the NCO counts from the start of symbol 0's window. The prefix gives a first increment, with which the unit transforms the PSS (symbol 0) and symbol 2. After the SSS search it correlates the known PSS and SSS on their 127 subcarriers, 548 samples apart, and the fine refinement from that phase sets the increment for symbols 1, 2 and 3 (FFT unit, Fine correction)
+   * - A zero sum gave phase 0.2775 turn (residual 284 where 0 was due)
+     - Every CORDIC rotation took y = 0 as positive and added its angle
+     - The angle stays at 0 for a zero sum
+   * - REALIGN ignored a peak that waited in the trigger queue behind another or was dropped at a full queue
+     - The timer aligned on a rising edge of the queue's head
+     - The peak tracker's push of each peak, queued or dropped, aligns the timer with that peak's window. A dropped peak aligns it too (Register file details, Sweeps and statistics)
+   * - Fast grade: a window dropped by a stop was still counted in SNAP_WINDOWS
+     - ``windows_searched`` and ``correlations`` came from the tracker's decision, while the report acted on the commit a cycle later, which a falling ``search_run`` clears
+     - Both come from the commit
+   * - The PBCH read register loaded in every cycle, also in the cycle after a read, while the 512x64 output may still settle. Nothing used that load, so no record was wrong, but the two-cycle exception on the macro's output did not hold for this register
+     - The load had no enable
+     - It loads only in the cycle in which its read's data arrives, two cycles after the read
+
+The fast grade's patch also lost a comment that no longer held (one ``rst_core`` net since its RTL freeze).
+
+The window's position and the fine correction
+---------------------------------------------
+
+The method was chosen in a floating-point simulation outside the repository: SSBs built with the project's generator (``tests/gen/nr.py``), HB1 with the block's taps, the 2:1 decimation, the block's channel estimate and EVM, the PSS start up to 1.5 HB1 samples early or late, alone and with the carrier's other subcarriers out to ±150 loaded at the SSB's power. Codes are 1,024 times the EVM.
+
+With the true offset applied and no noise, the codes over every PSS timing were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Window end before the symbol's end
+     - 0 samples
+     - 8 samples
+     - 10 samples
+   * - Lone SSB
+     - 7.5 to 123.6
+     - 2.9 to 7.5
+     - 3.1 to 8.6
+   * - Loaded carrier
+     - 19.3 to 123.8
+     - 5.1 to 9.7
+     - 5.0 to 10.6
+
+A window 12 samples early gave up to 15.3 on a loaded carrier. We took 8, an even number because the ring holds two samples a word. With the summed channel estimate an offset error of 2, 5, 10, 30 and 74 units gave 4.6, 8.7, 16.5, 48.6 and 120.1 codes on a lone SSB whose floor was 3.2. A channel estimate for each symbol alone was tried as well: it follows the turn between the symbols but not the intercarrier interference of the remaining offset, and gave 17.2 codes at 30 units and 41.6 at 74. The frequency itself had to be right to a few units.
+
+Offset errors in units of 2\ :sup:`-20` turn a sample, and the codes with the 8-sample window, over eight SSBs at every timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - White noise
+     - Prefix alone, worst error
+     - With the fine correction, worst error
+     - Codes, prefix alone against fine
+   * - None, lone SSB
+     - 22.6
+     - 0.1
+     - 4.2 to 36.5 against 2.4 to 4.2
+   * - None, loaded carrier
+     - 29.7
+     - 0.1
+     - 6.6 to 47.9 against 4.6 to 6.3
+   * - 1%
+     - 19.1
+     - 0.5
+     - 12.2 to 33.6 against 12.0 to 13.1
+   * - 3%
+     - 45.6
+     - 1.9
+     - 33.8 to 80.4 against 33.9 to 36.5
+   * - 10%
+     - 88.7
+     - 3.3
+     - 113.9 to 191.5 against 113.6 to 120.0
+
+These figures are the basis of the accuracy that PBCH decoding (Re-encoding and EVM) now gives. The fine correction adds the transform of symbol 0, a second transform of symbol 2 and about 400 cycles: a queued peak takes about 16,700 cycles from the trigger to ``fft_done``, and a live SSB at one HB1 sample every 34 cycles about 5,100 cycles after the last sample of symbol 3's window (FFT unit, Sequence of a decode). The records of ``offsets`` came 11,300 cycles after the SSB's last sample, against 13,780 before.
+
+Tests
+-----
+
+Each new test runs inside one of the design file's twelve runs, after the named test (Testbench, Follow-on tests), and each failed on the RTL before the mends:
+
+.. code-block:: text
+
+   ERROR evm_lone_0 SSB 1: EVM code 23, expected 2.0 to 9.0 for 0% injected
+   burst: residual 284 for z = 0, expected 0
+   PSS before silence: refinement -544, expected -1024
+   STATUS 00000206: not ALIGNED after the peak in window 1143 following REALIGN 2
+   stop trial 10: SNAP_WINDOWS 7, expected 6                            (fast grade)
+   PBCH read register took ff02ff1ff2e6f870 other than in the second cycle after a work-buffer read
+
+The last line comes from ``tb/run_probes.sh``, which builds the testbench with the checks that reach inside the block (``make bench-probes``), since the sign-off's bench may not. On the mended RTL all twelve runs of every design pass, and so do the probes.
+
+Layouts
+-------
+
+A first layout of the block's mended RTL let the pin placer choose its pins. The routed DEF's pins then differed from F12's on the west, east and north edges, which chip assembly would have had to follow. The floorplan now takes each signal pin's layer and box from a list written from the released routed DEF (``flow/ssbv_pins.txt`` from F12, ``derivative/lanes3_pins.txt`` from L1, ``derivative/fast_pins.txt`` from A6, all by ``scripts/pin_order.py write --positions``), and ``make pin-order`` holds every level's routed DEF to its list, with a self-test that swaps two pins.
+
+The first layout's die was 3,615.36 x 1,810.62 um (6,546,043 um2), over the block's locked bound of 6,540,000 um2, because the floorplan sized the core for 62% of the larger cell area, and F12's pins then stood inside the die. A new layout of a released design now keeps the released die (``RELEASED_DIE`` in ``flow/ssbv.mk``, ``derivative/lanes3.mk`` and ``derivative/fast.mk``), and the utilization follows the cells: 62.3% for the block, 62.5% for the derivative and 62.4% for the fast grade after the scan swap, within the floorplan check's 62 ± 2%.
+
+The clock tree builder needed two more settings. On the first layouts it built the block's ``clk_core`` tree of inverters (5,648 of its 7,998 cells, with ``sg13g2_inv_16`` at the root), which it may do by default, and the ECO stage, which finds the nets that can take a new sink by following buffers from the clock pin, stopped:
+
+.. code-block:: text
+
+   eco: clk_core: 0 sink and last branch nets with room
+   Error: eco.tcl, 811 no clock net with room for eco1_clockgate_0
+
+The block and the derivative now ask for a tree of buffers only (``CTS_NO_INVERTERS``). L1's and A6's trees had no inverters. The fast grade keeps the builder's default, since with ``-no_inverters`` its lane clock gates saw up to 0.492 ns of slew and its skew rose to 0.597 ns. The block's buffer tree then left four ``sg13g2_buf_16`` on a 2.4 mm root net, whose far load saw 0.470 ns of slew at the slow corner against the limit of 0.4 ns. With ``CTS_BUFFER_DISTANCE`` at 200 um the tree took 28 levels and its latency held the reset synchronizer's first stage to -0.23 ns of hold; at 800 um the worst clock slew is 0.231 ns.
+
+L2's first routed layout missed the cross-clock hold allowance once, at ``u_regs.core_in_reset`` (0.078 ns against 0.10 ns on the fast corner's hand-off parasitics). Both flow SDC files now give the transfers between the clocks 0.15 ns of hold uncertainty, the allowance on top of the 0.05 ns of every path, so that hold repair leaves it to them. The trunk check's self-test failed on L2 for a reason of its own: its 75 um of Metal3 stubs on the ``clk_core`` root net were 8.8% of L2's 868 um net, under the 10% share. The bad input now adds a fifth of the net's wire.
+
+Results
+-------
+
+All four layouts were built at 8 threads from synthesis with the stage scripts of commit 001ca4e. L2 was built twice and was byte for byte the same (DEF sha256 3a62f5b1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure (flow and own checks)
+     - F13
+     - X22
+     - L2
+     - A7
+   * - DEF sha256
+     - 6d73572e
+     - 2bf4df29
+     - 3a62f5b1
+     - 77bb10e1
+   * - Setup, slow corner
+     - +0.40 ns
+     - +0.311 ns
+     - +0.54 ns
+     - +0.22 ns
+   * - Hold, fast corner
+     - +0.10 ns
+     - +0.076 ns
+     - +0.10 ns
+     - +0.10 ns
+   * - Skew, slow corner
+     - 0.482 ns
+     - 0.498 ns
+     - 0.365 ns
+     - 0.446 ns
+   * - Worst clock slew, slow corner
+     - 0.231 ns
+     - 0.231 ns
+     - 0.327 ns
+     - 0.262 ns
+   * - Cross-clock hold, core to cfg and cfg to core
+     - 0.178, 0.340 ns
+     - 0.170, 0.344 ns
+     - 0.177, 0.301 ns
+     - 0.229, 0.223 ns
+   * - Standard-cell area
+     - 3.07 mm2
+     - 3.10 mm2
+     - 2.21 mm2
+     - 3.30 mm2
+
+Every own check of F13, L2 and A7 passed with its bad inputs: floorplan and scan, the routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, pin order, cross-clock hold, equivalence of the routed netlist with the RTL, scan shift through all chains and the four-state run, and on A7 the bank reads (lead +0.174 to +0.204 ns, read slack +0.225 to +0.340 ns).
+
+The first ECO layout on F13 placed each new register at the centre of its neighbours, and the eight EVM_LIMIT bits, registers of ``clk_cfg`` whose loads sit in the report unit, landed up to 1.2 mm east of the register side. The nearest ``clk_cfg`` nets with room were that far away, the new leaf buffers arrived at 2.8 to 3.5 ns before routing against a target of 2.58 ns, and the clock check failed the slow corner:
+
+.. code-block:: text
+
+   clk_cfg registers       335    2.486    2.625    2.892
+   FAIL skew slow_1p08V_125C func: 0.765 ns over both trees and the macros (at most 0.60)
+
+The ECO stage now puts a new ``clk_cfg`` register at the centre of its module's released registers, by the register side's tree, as the THRESHOLD bits stand. On X22 the three new ``clk_cfg`` leaf buffers hang 87 to 157 um from their parents and arrive at 2.46 to 2.64 ns before routing. X22 removes the same 382 cone cells as the first ECO layout, which ``signoff/ssbv_eco1.toml`` lists, and its goals follow the plan by the configuration's rule: 1,331 planned cells, 833 released cone cells and 2,483 touched nets give at most 2,662 cells added, 833 removed and 7,449 nets rerouted. Every ECO check passed on X22 with its bad inputs.

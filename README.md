@@ -4,6 +4,32 @@
 
 Four designs come from this repository: release 1.0 (`ssbv`, nine lanes), release 1.1 (`ssbv_eco1`, the beam-quality alarm as an ECO on release 1.0's layout), release 1.2 (`ssbv_lanes3`, release 1.1's function with three lanes, a search in three steps and a layout of its own, for small cells) and release 1.3 (`ssbv_fast`, release 1.1's function at 153.6 MHz on a layout of its own).
 
+## Decode chain and sweep timer mends
+
+The RTL of all four designs carries the mends of run record R12. The FFT windows end 8 HB1 samples inside the cyclic prefix, and after the SSS search the FFT unit measures a fine frequency correction from the PSS and SSS, 548 samples apart, before it transforms the PBCH symbols, so that the EVM code follows the injected EVM at every PSS timing, alone and on a loaded carrier (PBCH decoding, Re-encoding and EVM). A zero sum gives phase 0, the sweep timer aligns to every peak that the peak tracker pushes, waiting or dropped, the fast grade counts only the windows that report, and the PBCH read register loads only in its capture cycle. The ID registers are unchanged, so software cannot tell the mended designs from the releases before them.
+
+Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A7 for `ssbv_fast` (run record R12). **None of the four is signed off on the mended RTL yet.** The sections below give each release as it was signed off at its commit, before the mends.
+
+Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e (the flow's own figures and the project's own checks; no sign-off run has finished on them):
+
+| Target | Specification | F13 (`ssbv`) | L2 (`ssbv_lanes3`) | A7 (`ssbv_fast`) |
+|---|---|---|---|---|
+| Cells synthesized | block and derivative about 103,000 and 67,000 planned; fast grade 160,000 at most | 148,925 (24,093 registers) | 98,474 (19,037) | 154,572 (27,115) |
+| Die and utilization | each release's own die, 62% at the start | F12's 3,603.84 x 1,806.84 um, 62.3% | L1's 3,080.64 x 1,546.02 um, 62.5% | A6's 3,694.08 x 1,852.20 um, 62.4% |
+| Pins | the released layout's | at F12's boxes | at L1's boxes | at A6's boxes, release 1.0's order |
+| Setup, slow corner (flow) | 0 or better | +0.40 ns | +0.54 ns | +0.22 ns at 6.51 ns |
+| Hold, fast corner (flow) | 0 or better | +0.10 ns | +0.10 ns | +0.10 ns |
+| Clock insertion, slow corner | 3.0 ns | 2.608 ns | 2.319 ns | 2.283 ns |
+| Skew, slow / typical / fast | 0.6 ns | 0.482 / 0.284 / 0.209 ns | 0.365 / 0.277 / 0.233 ns | 0.446 / 0.296 / 0.215 ns |
+| Clock slew, slow corner | 0.4 ns | 0.231 ns | 0.327 ns | 0.262 ns |
+| Clock trunks | Metal4 and Metal5 at double width | 4,171 nets on the rule | 3,166 | 3,855 |
+| Cross-clock hold, fast corner | 0.10 ns | 0.178 / 0.340 ns | 0.177 / 0.301 ns | 0.229 / 0.223 ns |
+| Bank reads | each bank's clock ahead of its read register | | | lead +0.174 to +0.204 ns, read slack +0.225 to +0.340 ns |
+| Own checks | all pass with their bad inputs | floorplan and scan, routed layout, clocks, trunks, TopMetal2, pin order, cross-hold, equivalence, scan shift, four-state: pass | the same, pass | the same and the bank reads, pass |
+| Bench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 |
+
+ECO layout X22 (`ssbv_eco1`) on F13: setup +0.311 ns and hold +0.076 ns by the ECO stage, 0 routing violations, no released cell moved, 382 cone cells removed, and every ECO check passing with its bad inputs (register simulation against the patched synthesis, floorplan and scan, routed layout, clocks at every corner and mode with 2.625 ns of insertion and 0.498 / 0.292 / 0.211 ns of skew, trunks, TopMetal2, cross-clock hold 0.170 / 0.344 ns, equivalence, scan shift and the four-state run). The new `clk_cfg` registers of the ECO now stand by their module's released registers; on the first ECO layout on F13 they stood up to 1.2 mm from any `clk_cfg` net with room and the skew was 0.765 ns (run record R12).
+
 ![Release 1.1: the released layout with the ECO's cells marked](runs/images/eco1_cells.png)
 
 Release 1.1 adds a beam-quality alarm to release 1.0 (ID revision 0x02): EVM_LIMIT, an EVM_ALARM interrupt at each sweep close with alarms, SNAP_ALARMS and each beam's worst EVM code (Interface of the SSB verifier, Registers). It was made as a functional ECO on release 1.0's layout, flow run F12, and the picture is ECO layout X21, at 0.5 pixel per um: released cells in dark grey, SRAMs in grey, pins in white, the cells of the patched cones, new registers and new clock buffers yellow and the cells that repair added for them orange (run record R9). Release 1.0's unit picture is `doc/layout.png`.
@@ -144,6 +170,16 @@ Open for release 1.3:
 - The kit's extra DRC rules and its density rules have not run on A6 (each about two hours alone at this size, and the extra rules took the machine to 44 GB beside a record run).
 - Two whole sign-off runs of the large layouts side by side took the machine to 47.95 GB, and the kernel stopped one of them (R11, Memory). `make signoff` therefore runs the fast grade's release alone after the other three, which makes the release of all four longer than the four hours planned; with T2's 126 minutes after release 1.2's 195, it is about five and a half hours.
 - The test plan's known weakness of the trigger queue's replay bounds how much a later change may add to each SSB's decode (about 23 cycles; test plan, Known misses and weaknesses).
+
+Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A7 with every own check passing with its bad inputs.
+
+Open for the mends:
+
+- No whole sign-off run has passed on the mended designs yet. Record runs of `ssbv` (whole sign-off run 8) and `ssbv_lanes3` (run S4) were started on commit 001ca4e (below); the record runs of `ssbv_eco1` and `ssbv_fast`, the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run.
+- The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
+- The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, and 66 s in run S4's bench check, against 40 s. `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
+- `realign` meets each fate of the aligning peak once, on one stream, with sweeps shorter than a real SWEEP_PERIOD, and the EVM bounds rest on 144 SSBs of the decode model (test plan).
+- The kit's extra DRC rules and density rules have not run on the new layouts.
 
 ## Building and testing
 
