@@ -184,3 +184,29 @@ The first ECO layout on F13 placed each new register at the centre of its neighb
    FAIL skew slow_1p08V_125C func: 0.765 ns over both trees and the macros (at most 0.60)
 
 The ECO stage now puts a new ``clk_cfg`` register at the centre of its module's released registers, by the register side's tree, as the THRESHOLD bits stand. On X22 the three new ``clk_cfg`` leaf buffers hang 87 to 157 um from their parents and arrive at 2.46 to 2.64 ns before routing. X22 removes the same 382 cone cells as the first ECO layout, which ``signoff/ssbv_eco1.toml`` lists, and its goals follow the plan by the configuration's rule: 1,331 planned cells, 833 released cone cells and 2,483 touched nets give at most 2,662 cells added, 833 removed and 7,449 nets rerouted. Every ECO check passed on X22 with its bad inputs.
+
+Sign-off runs
+-------------
+
+Record runs of the block (whole sign-off run 8) and of the derivative (run S4) started side by side at 09:48 on commit 001ca4e, with ``-j 6`` each, with the kit's extra DRC rules as every non-release whole run of these two configurations has them. Run 8 passed lock, design, size, structure, bench (16 of 16, its runs 49 s in all), crossings, placement, antenna, grid, coverage and equivalence in its first 11 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 252 s
+   PASS  coverage     3 of 3 items passed, 454 s
+   PASS  equiv        6 of 6 items passed, 639 s
+   make: *** [ci.mk:128: record] Killed
+
+The first ECO layout's stage and then its checks ran beside the two record runs, the machine's memory reached 46.9 GB of 48.3 GB, and the kernel stopped run 8's sign-off process (19.3 GB) 24 minutes in. Nothing else may run beside two whole sign-off runs of this size.
+
+Run S4 went on alone. It passed lock, design, size, structure, crossings, equivalence, placement, bench (16 of 16, its runs 66 s in all), antenna, grid, parasitics, electrical, corners, slack (30 of 30), power, LVS, routing, exceptions, constrained, clocks (16 of 16), SDC, the RTL comparison, IR drop, coverage, macros and DRC with the extra rules:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1352 s
+   PASS  lvs          11 of 11 items passed, 2432 s
+   PASS  clocks       16 of 16 items passed, 2894 s
+   PASS  ir           2 of 2 items passed, 5329 s
+   PASS  drc          3 of 3 items passed, 7418 s
+
+At 135 minutes it was in its gate-level simulation and had run 10 of its mutants, at about 1.7 minutes a mutant, when this record was written. A run records its figures only when it ends, so ``runs/signoff.csv`` still holds release 1.2's. The record runs of X22 and A7 have not run.
