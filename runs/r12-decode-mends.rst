@@ -210,3 +210,19 @@ Run S4 went on alone. It passed lock, design, size, structure, crossings, equiva
    PASS  drc          3 of 3 items passed, 7418 s
 
 At 135 minutes it was in its gate-level simulation and had run 10 of its mutants, at about 1.7 minutes a mutant, when this record was written. A run records its figures only when it ends, so ``runs/signoff.csv`` still holds release 1.2's. The record runs of X22 and A7 have not run.
+
+Hand-off sets
+-------------
+
+``make handoff-check handoff-selftest`` built and checked the hand-off sets of F13 and L2 beside run S4, and ``make eco-handoff eco-handoff-compare`` that of X22. Each port check compares 150 port paths of the views with the block's own timing, and every self-test failed as it must:
+
+.. code-block:: text
+
+   F13: check handoff ports: PASS, 150 paths, 0 over 0.03 ns apart or negative, largest difference 0.0185 ns
+   L2:  check handoff ports: PASS, 150 paths, 0 over 0.03 ns apart or negative, largest difference 0.0170 ns
+   X22: check handoff ports: PASS, 150 paths, 0 over 0.03 ns apart or negative, largest difference 0.0185 ns
+   A7:  FAIL port shift slow_1p08V_125C scan_in scan_in[0] setup: block 21.1643, without credit 21.1643, views 21.1287, difference -0.0356
+        FAIL port shift typ_1p20V_25C scan_in scan_in[0] setup: block 22.2396, without credit 22.2396, views 22.2096, difference -0.0300
+        check handoff ports: FAIL, 150 paths, 2 over 0.03 ns apart or negative, largest difference 0.0356 ns
+
+A7's views read one shift-mode input path 30 to 36 ps slower than the block itself, over the check's 0.03 ns, where A6's agreed within 7.4 ps. The views err on the safe side on a path with 21 ns of slack, but the check fails and the cause has not been looked into.

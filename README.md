@@ -176,6 +176,7 @@ Closed for the mends (run record R12): the five mends in the block's RTL and in 
 Open for the mends:
 
 - No whole sign-off run has passed on the mended designs yet. Record runs of `ssbv` (whole sign-off run 8) and `ssbv_lanes3` (run S4) started side by side on commit 001ca4e. The kernel stopped run 8 after 24 minutes, with lock, design, size, structure, bench, crossings, placement, antenna, grid, coverage and equivalence passed, because the first ECO layout's stage and checks ran beside the two runs and took the machine to 46.9 GB (run record R12). Run S4 passed lock, design, size, structure, crossings, equivalence, placement, bench (16 of 16), antenna, grid, parasitics, electrical, corners, slack (30 of 30), power, LVS, routing, exceptions, constrained, clocks (16 of 16), SDC, RTL comparison, IR drop, coverage, macros and DRC with the kit's extra rules (3 of 3, 7,418 s) in its first 125 minutes, and was in its gate-level simulation and mutant checks when this README was written; it records its figures only when it ends, so `runs/signoff.csv` still holds release 1.2's. The record runs of `ssbv` again, of `ssbv_eco1` and of `ssbv_fast`, the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes over two hours alone.
+- The hand-off sets of F13, L2 and X22 pass their port checks (largest difference 0.0185 ns); A7's fails on `scan_in[0]` in the shift mode, whose views read 36 ps (slow corner) and 30 ps (typical) slower than the block against the check's 0.03 ns (run record R12).
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, and 66 s in run S4's bench check, against 40 s. `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
 - `realign` meets each fate of the aligning peak once, on one stream, with sweeps shorter than a real SWEEP_PERIOD, and the EVM bounds rest on 144 SSBs of the decode model (test plan).
