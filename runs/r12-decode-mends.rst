@@ -199,7 +199,7 @@ Record runs of the block (whole sign-off run 8) and of the derivative (run S4) s
 
 The first ECO layout's stage and then its checks ran beside the two record runs, the machine's memory reached 46.9 GB of 48.3 GB, and the kernel stopped run 8's sign-off process (19.3 GB) 24 minutes in. Nothing else may run beside two whole sign-off runs of this size.
 
-Run S4 went on alone. It passed lock, design, size, structure, crossings, equivalence, placement, bench (16 of 16, its runs 66 s in all), antenna, grid, parasitics, electrical, corners, slack (30 of 30), power, LVS, routing, exceptions, constrained, clocks (16 of 16), SDC, the RTL comparison, IR drop, coverage, macros and DRC with the extra rules:
+Run S4 went on alone and gave SIGNOFF PASS in 169 minutes, 29 checks passed, and wrote its 20 figures to ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -208,8 +208,41 @@ Run S4 went on alone. It passed lock, design, size, structure, crossings, equiva
    PASS  clocks       16 of 16 items passed, 2894 s
    PASS  ir           2 of 2 items passed, 5329 s
    PASS  drc          3 of 3 items passed, 7418 s
+   PASS  gatesim      24 of 24 items passed, 9832 s
+   PASS  mutants      2 of 2 items passed, 10127 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS ssbv_lanes3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-At 135 minutes it was in its gate-level simulation and had run 10 of its mutants, at about 1.7 minutes a mutant, when this record was written. A run records its figures only when it ends, so ``runs/signoff.csv`` still holds release 1.2's. The record runs of X22 and A7 have not run.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - S1 (L1, release 1.2)
+     - S4 (L2)
+   * - Setup slack, slow corner
+     - +0.342 ns
+     - +0.418 ns
+   * - Hold slack, fast corner
+     - +0.054 ns
+     - +0.054 ns
+   * - Power on the workload, typical corner
+     - 89.96 mW
+     - 93.93 mW
+   * - Decode cycles (bench)
+     - 13,780
+     - 11,062
+   * - Synthesized cells
+     - 96,489
+     - 98,466
+   * - Standard-cell area
+     - 2.18 mm2
+     - 2.21 mm2
+   * - Wire
+     - 7.56 m
+     - 7.72 m
+
+The mutant check caught 29 of 30 over all modules (one proved equivalent, one set aside by rule) and 20 of 20 control mutants (four equivalent). Survivor 14 inverts bit 1 of ``top_bit`` in the channel estimate (``ssbv_pbch_chest``), which sets the scaling of the column estimates, and no test yet catches it. The record runs of F13, X22 and A7 have not run.
 
 Hand-off sets
 -------------

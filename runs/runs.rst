@@ -149,7 +149,7 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - R7; R8 for sign-off runs 4a and 4b (record) and whole sign-off run 5 (release 1.0)
    * - F13
      - 001ca4e
-     - GDS, own checks, sign-off record run 8
+     - GDS, own checks, sign-off record run 8 (stopped)
      - +0.40
      - 0
      - +0.10
@@ -338,7 +338,7 @@ Flow runs of the three-lane derivative (run record R10), built with ``make LEVEL
      - 0
      - 0
      - 2.21
-     - R12: the mended RTL on L1's die with L1's pins
+     - R12: the mended RTL on L1's die with L1's pins; SIGNOFF PASS in record run S4 (setup +0.418 ns, hold +0.054 ns)
 
 Fast grade ssbv_fast
 --------------------

@@ -59,23 +59,23 @@ ssbv_fast,setup_slack_ns,0.113104
 ssbv_fast,synth_cells,152628
 ssbv_fast,timed_endpoints,117023
 ssbv_fast,wire_length_um,1.18225e+07
-ssbv_lanes3,bench_decode_cycles,13780
+ssbv_lanes3,bench_decode_cycles,11062
 ssbv_lanes3,bench_fwd_max_cycles,3
 ssbv_lanes3,bench_fwd_min_cycles,3
 ssbv_lanes3,bench_hyp_per_window,6
 ssbv_lanes3,bench_pss_cycles,41
-ssbv_lanes3,cell_area_um2,2.18148e+06
+ssbv_lanes3,cell_area_um2,2.21398e+06
 ssbv_lanes3,core_area_um2,4.63144e+06
 ssbv_lanes3,die_area_um2,4.76273e+06
 ssbv_lanes3,die_aspect,1.99263
 ssbv_lanes3,excepted_endpoints,392
 ssbv_lanes3,exceptions,10
-ssbv_lanes3,hold_slack_ns,0.054287
+ssbv_lanes3,hold_slack_ns,0.053581
 ssbv_lanes3,max_delays_ns,23.076
 ssbv_lanes3,multicycles,3
 ssbv_lanes3,period_ns,7.692
-ssbv_lanes3,power_mw,89.9616
-ssbv_lanes3,setup_slack_ns,0.342237
-ssbv_lanes3,synth_cells,96489
-ssbv_lanes3,timed_endpoints,82592
-ssbv_lanes3,wire_length_um,7.56322e+06
+ssbv_lanes3,power_mw,93.9328
+ssbv_lanes3,setup_slack_ns,0.418291
+ssbv_lanes3,synth_cells,98466
+ssbv_lanes3,timed_endpoints,83592
+ssbv_lanes3,wire_length_um,7.71717e+06

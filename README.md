@@ -8,9 +8,9 @@ Four designs come from this repository: release 1.0 (`ssbv`, nine lanes), releas
 
 The RTL of all four designs carries the mends of run record R12. The FFT windows end 8 HB1 samples inside the cyclic prefix, and after the SSS search the FFT unit measures a fine frequency correction from the PSS and SSS, 548 samples apart, before it transforms the PBCH symbols, so that the EVM code follows the injected EVM at every PSS timing, alone and on a loaded carrier (PBCH decoding, Re-encoding and EVM). A zero sum gives phase 0, the sweep timer aligns to every peak that the peak tracker pushes, waiting or dropped, the fast grade counts only the windows that report, and the PBCH read register loads only in its capture cycle. The ID registers are unchanged, so software cannot tell the mended designs from the releases before them.
 
-Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A7 for `ssbv_fast` (run record R12). **None of the four is signed off on the mended RTL yet.** The sections below give each release as it was signed off at its commit, before the mends.
+Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A7 for `ssbv_fast` (run record R12). **Of the four, only `ssbv_lanes3` has a whole sign-off run with SIGNOFF PASS on the mended RTL (record run S4 on L2, commit 001ca4e); no release run has run on any of them.** The sections below give each release as it was signed off at its commit, before the mends.
 
-Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e (the flow's own figures and the project's own checks; no sign-off run has finished on them):
+Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e (the flow's own figures and the project's own checks; S4's sign-off figures for L2 are in run record R12):
 
 | Target | Specification | F13 (`ssbv`) | L2 (`ssbv_lanes3`) | A7 (`ssbv_fast`) |
 |---|---|---|---|---|
@@ -175,7 +175,7 @@ Closed for the mends (run record R12): the five mends in the block's RTL and in 
 
 Open for the mends:
 
-- No whole sign-off run has passed on the mended designs yet. Record runs of `ssbv` (whole sign-off run 8) and `ssbv_lanes3` (run S4) started side by side on commit 001ca4e. The kernel stopped run 8 after 24 minutes, with lock, design, size, structure, bench, crossings, placement, antenna, grid, coverage and equivalence passed, because the first ECO layout's stage and checks ran beside the two runs and took the machine to 46.9 GB (run record R12). Run S4 passed lock, design, size, structure, crossings, equivalence, placement, bench (16 of 16), antenna, grid, parasitics, electrical, corners, slack (30 of 30), power, LVS, routing, exceptions, constrained, clocks (16 of 16), SDC, RTL comparison, IR drop, coverage, macros and DRC with the kit's extra rules (3 of 3, 7,418 s) in its first 125 minutes, and was in its gate-level simulation and mutant checks when this README was written; it records its figures only when it ends, so `runs/signoff.csv` still holds release 1.2's. The record runs of `ssbv` again, of `ssbv_eco1` and of `ssbv_fast`, the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes over two hours alone.
+- Of the mended designs only `ssbv_lanes3` has passed a whole sign-off run (S4, a record run; no release run yet). Record runs of `ssbv` (whole sign-off run 8) and `ssbv_lanes3` (run S4) started side by side on commit 001ca4e. The kernel stopped run 8 after 24 minutes, with lock, design, size, structure, bench, crossings, placement, antenna, grid, coverage and equivalence passed, because the first ECO layout's stage and checks ran beside the two runs and took the machine to 46.9 GB (run record R12). **Run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20, survivor 14 in the channel estimate), and its figures are in `runs/signoff.csv`. The record runs of `ssbv` again, of `ssbv_eco1` and of `ssbv_fast`, the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes over two hours alone.
 - The hand-off sets of F13, L2 and X22 pass their port checks (largest difference 0.0185 ns); A7's fails on `scan_in[0]` in the shift mode, whose views read 36 ps (slow corner) and 30 ps (typical) slower than the block against the check's 0.03 ns (run record R12).
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, and 66 s in run S4's bench check, against 40 s. `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
