@@ -177,6 +177,7 @@ Open for the mends:
 
 - Of the mended designs only `ssbv_lanes3` has passed a whole sign-off run (S4, a record run; no release run yet). Record runs of `ssbv` (whole sign-off run 8) and `ssbv_lanes3` (run S4) started side by side on commit 001ca4e. The kernel stopped run 8 after 24 minutes, with lock, design, size, structure, bench, crossings, placement, antenna, grid, coverage and equivalence passed, because the first ECO layout's stage and checks ran beside the two runs and took the machine to 46.9 GB (run record R12). **Run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20, survivor 14 in the channel estimate), and its figures are in `runs/signoff.csv`. The record runs of `ssbv` again, of `ssbv_eco1` and of `ssbv_fast`, the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes over two hours alone.
 - The hand-off sets of F13, L2 and X22 pass their port checks (largest difference 0.0185 ns); A7's fails on `scan_in[0]` in the shift mode, whose views read 36 ps (slow corner) and 30 ps (typical) slower than the block against the check's 0.03 ns (run record R12).
+- Mutant 14 of S4's draw survives: bit 1 of the channel estimate's `top_bit` inverted (`ssbv_pbch_chest`), which no test catches yet.
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, and 66 s in run S4's bench check, against 40 s. `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
 - `realign` meets each fate of the aligning peak once, on one stream, with sweeps shorter than a real SWEEP_PERIOD, and the EVM bounds rest on 144 SSBs of the decode model (test plan).
