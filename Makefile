@@ -63,6 +63,9 @@ route: $(BUILD)/6_route.odb $(BUILD)/6_route_congestion.png
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png $(BUILD)/6_final_units.png
 gds: $(BUILD)/6_final.gds
 
+# A level may wrap the placement steps in a script of its own
+PLACE_SCRIPT ?= flow/place.tcl
+
 # Stages are redone when the content of their inputs changes. Each stamp holds
 # the checksums of a stage's inputs and is rewritten only when they differ.
 define stamp
@@ -82,7 +85,7 @@ $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk $(LEVEL_MK))
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk $(LEVEL_MK))
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk $(LEVEL_MK) $(filter-out flow/place.tcl,$(PLACE_SCRIPT)))
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/cts.tcl flow/bank_clock.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK))
@@ -107,8 +110,8 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(PNR_RUN) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
-	$(PNR_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
-	@grep -E "^(scan|worst slack|tns)" $(LOGS)/place.log
+	$(PNR_RUN) $(PLACE_SCRIPT) > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+	@grep -E "^(scan|port_buffers|worst slack|tns)" $(LOGS)/place.log
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(PNR_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)

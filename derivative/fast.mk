@@ -38,3 +38,7 @@ x21-paths: build/ssbv_eco1/6_final.odb
 .PHONY: fast-bench-selftest
 fast-bench-selftest:
 	derivative/fast_bench_selftest.sh $(BUILD)/bench_selftest
+
+# Each port buffer stands at its pin, so that the hand-off views time the
+# wire behind it (flow run A7's scan-in buffers lay up to 940 um inside)
+PLACE_SCRIPT := derivative/fast_place.tcl
