@@ -494,7 +494,7 @@ A check of the routed layout measures every bank's lead and read slack (Post-lay
 Size, outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline. The signal pins stand on release 1.0's edges in release 1.0's order. On the first layouts the pin placer chose the slots on each edge and the floorplan dealt the pins out to them in release 1.0's order. ``derivative/fast_pins.txt``, which ``scripts/pin_order.py`` writes from the routed DEF of flow run A6, now gives each pin its layer and box, so that a new layout keeps release 1.3's pins, and the pin-order check also holds the list's order against the block's routed DEF.
+Synthesis of release 1.1's RTL at 6.51 ns gave 151,033 cells, against 147,933 at 7.692 ns, and the fast grade's budget is 160,000 (design review finding F1). The fast grade's RTL gives 152,458 cells, 26,837 of them registers (1,854 more than release 1.1), and 2.60 mm2 of standard cells. With every flop at the scan-flop area the cells take 2.94 mm2 and the 14 macros 1.20 mm2, so 62% asks for a core of 3,653.76 x 1,829.52 um and a die of 3,694.08 x 1,852.20 um (6.84 mm2, aspect 1.99). The floorplan is the block's, scaled to this outline. The signal pins stand on release 1.0's edges in release 1.0's order. On the first layouts the pin placer chose the slots on each edge and the floorplan dealt the pins out to them in release 1.0's order. ``derivative/fast_pins.txt``, which ``scripts/pin_order.py`` writes from the routed DEF of flow run A6, now gives each pin its layer and box, so that a new layout keeps release 1.3's pins, and the pin-order check also holds the list's order against the block's routed DEF. Because these pins come from an earlier layout, the timed global placement can leave a port's buffer far inside the die, halfway to its loads, and a hand-off view then lumps that whole wire into the pin's capacitance. The fast grade's placement therefore moves every port buffer onto its pin before repair and legalization (``derivative/fast_place.tcl``).
 
 The fast grade's RTL is frozen at commit 966e29f, which differs from the RTL of flow run A3 only in the reset synchronizer: sign-off run T1 failed its crossing check on the copies of the second stage (run record R11). Synthesis of the frozen RTL gives 152,642 cells, 26,833 of them registers, and the same outline, a die of 3,694.08 x 1,852.20 um (6,842,175 um2) at 61.9% after the scan swap. A later change needs a reason from a report, a review or a failing test, and the one change since carries the block's changes of run record R12 into the fast grade's pipelined units, with the window count taken from the peak tracker's committed decision. The locked die bound stays at the requirements' 7,000,000 um2 until the frozen netlist's die, at 62% plus 0.5%, is put in the locked limits (design review finding F5).
 

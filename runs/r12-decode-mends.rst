@@ -1,7 +1,7 @@
 R12: decode chain and sweep timer mends, every design laid out again
 ====================================================================
 
-Simulation of the four designs from the specification found four faults in the RTL and one register that broke the reason of its timing exception. The mends went into the block's RTL, the ``eco1`` patch and the derivative's and fast grade's patches, each with a test that fails before it and passes after it, and every design was then laid out again: flow run F13 for the block, ECO layout X22 on F13 for release 1.1, L2 for the derivative and A7 for the fast grade. Every run was built at 8 threads from synthesis.
+Simulation of the four designs from the specification found four faults in the RTL and one register that broke the reason of its timing exception. The mends went into the block's RTL, the ``eco1`` patch and the derivative's and fast grade's patches, each with a test that fails before it and passes after it, and every design was then laid out again: flow run F13 for the block, ECO layout X22 on F13 for release 1.1, L2 for the derivative and A7 for the fast grade, and A8 for the fast grade again once its hand-off views had shown a fault of A7's placement (Hand-off sets). Every run was built at 8 threads from synthesis.
 
 Faults and mends
 ----------------
@@ -127,54 +127,76 @@ L2's first routed layout missed the cross-clock hold allowance once, at ``u_regs
 Results
 -------
 
-All four layouts were built at 8 threads from synthesis with the stage scripts of commit 001ca4e. L2 was built twice and was byte for byte the same (DEF sha256 3a62f5b1).
+The first four layouts were built at 8 threads from synthesis with the stage scripts of commit 001ca4e. L2 was built twice and was byte for byte the same (DEF sha256 3a62f5b1). A8 was built from A7's synthesis, floorplan and grid, with the fast grade's placement script of Hand-off sets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 15
 
    * - Figure (flow and own checks)
      - F13
      - X22
      - L2
      - A7
+     - A8
    * - DEF sha256
      - 6d73572e
      - 2bf4df29
      - 3a62f5b1
      - 77bb10e1
+     - 1f324e8c
    * - Setup, slow corner
      - +0.40 ns
      - +0.311 ns
      - +0.54 ns
      - +0.22 ns
+     - +0.233 ns
    * - Hold, fast corner
      - +0.10 ns
      - +0.076 ns
      - +0.10 ns
      - +0.10 ns
+     - +0.100 ns
    * - Skew, slow corner
      - 0.482 ns
      - 0.498 ns
      - 0.365 ns
      - 0.446 ns
+     - 0.392 ns
    * - Worst clock slew, slow corner
      - 0.231 ns
      - 0.231 ns
      - 0.327 ns
      - 0.262 ns
+     - 0.228 ns
    * - Cross-clock hold, core to cfg and cfg to core
      - 0.178, 0.340 ns
      - 0.170, 0.344 ns
      - 0.177, 0.301 ns
      - 0.229, 0.223 ns
+     - 0.191, 0.248 ns
    * - Standard-cell area
      - 3.07 mm2
      - 3.10 mm2
      - 2.21 mm2
      - 3.30 mm2
+     - 3.30 mm2
 
-Every own check of F13, L2 and A7 passed with its bad inputs: floorplan and scan, the routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, pin order, cross-clock hold, equivalence of the routed netlist with the RTL, scan shift through all chains and the four-state run, and on A7 the bank reads (lead +0.174 to +0.204 ns, read slack +0.225 to +0.340 ns).
+Every own check of F13, L2 and A7 passed with its bad inputs: floorplan and scan, the routed layout in both modes, clocks at every corner and mode, trunks, TopMetal2, pin order, cross-clock hold, equivalence of the routed netlist with the RTL, scan shift through all chains and the four-state run, and on A7 the bank reads (lead +0.174 to +0.204 ns, read slack +0.225 to +0.340 ns). Every own check of A8 passed as well, its bank reads with leads of +0.177 to +0.215 ns and read slack of +0.233 to +0.364 ns, and its 16 scan chains of 1,694 to 1,695 flops shifted through.
+
+The routed layouts by unit, with the SRAMs in grey and the pins in white (F13, L2 and A8), and X22 with the cells of the patched cones and new registers in yellow and their repair cells in orange:
+
+.. image:: images/units_f13.png
+   :alt: Flow run F13 by unit
+
+.. image:: images/lanes3_l2_units.png
+   :alt: Flow run L2 by unit
+
+.. image:: images/fast_a8_units.png
+   :alt: Flow run A8 by unit
+
+.. image:: images/eco1_x22_cells.png
+   :alt: ECO layout X22 with the ECO's cells marked
 
 The first ECO layout on F13 placed each new register at the centre of its neighbours, and the eight EVM_LIMIT bits, registers of ``clk_cfg`` whose loads sit in the report unit, landed up to 1.2 mm east of the register side. The nearest ``clk_cfg`` nets with room were that far away, the new leaf buffers arrived at 2.8 to 3.5 ns before routing against a target of 2.58 ns, and the clock check failed the slow corner:
 
@@ -258,4 +280,13 @@ Hand-off sets
         FAIL port shift typ_1p20V_25C scan_in scan_in[0] setup: block 22.2396, without credit 22.2396, views 22.2096, difference -0.0300
         check handoff ports: FAIL, 150 paths, 2 over 0.03 ns apart or negative, largest difference 0.0356 ns
 
-A7's views read one shift-mode input path 30 to 36 ps slower than the block itself, over the check's 0.03 ns, where A6's agreed within 7.4 ps. The views err on the safe side on a path with 21 ns of slack, but the check fails and the cause has not been looked into.
+A7's views read one shift-mode input path 30 to 36 ps slower than the block itself, over the check's 0.03 ns, where A6's agreed within 7.4 ps. The cause lay in the placement. The fast grade keeps A6's pins, and the timed global placement had pulled the scan-in port buffers halfway to their chains' first flops, up to 942 um inside the die (``scan_in[0]``'s buffer ``input109`` 832 um from its pin, 13 scan-in buffers over 500 um). A view lumps the wire between a port and its first cell into the pin's capacitance, so the parent's driver saw 830 um of wire without its resistance. The views erred on the safe side for setup and by 29 ps the other way for hold, on paths with 21 ns and 1.5 ns of slack.
+
+The fast grade now places with ``derivative/fast_place.tcl``, which runs the block's placement steps and, after the timed global placement, moves every port buffer onto its pin ahead of repair and legalization (``PLACE_SCRIPT`` in ``derivative/fast.mk``, so the other levels' stage inputs are unchanged). The placement log reads ``port_buffers: 311 buffers moved to their pins, 34 of them from over 100 um``. On A8 the farthest scan-in buffer stands 268 um from its pin (``scan_in[14]``, moved in the clock tree stage), the others within 25 um, and the port check agrees to 2.9 ps:
+
+.. code-block:: text
+
+   A8:  PASS port shift slow_1p08V_125C scan_in scan_in[0] setup: block 20.8535, without credit 20.8535, views 20.8548, difference +0.0013
+        check handoff ports: PASS, 150 paths, 0 over 0.03 ns apart or negative, largest difference 0.0029 ns
+
+Its self-tests failed as they must. The other three layouts keep their placement: their farthest signal-port buffer stands 358 um from its pin (``scan_out[3]``) and their port checks pass.

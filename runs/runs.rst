@@ -419,3 +419,13 @@ Flow runs of the fast grade (run record R11), built with ``make LEVEL=ssbv_fast`
      - 0
      - 3.30
      - R12: the mended RTL on A6's die with A6's pins; bank leads +0.174 to +0.204 ns
+   * - A8
+     - cf05557
+     - GDS, own checks, hand-off set
+     - +0.233
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 3.30
+     - R12: A7 again with each port buffer at its pin; hand-off port check within 2.9 ps, where A7's missed by 36 ps on scan_in[0]

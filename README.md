@@ -8,23 +8,23 @@ Four designs come from this repository: release 1.0 (`ssbv`, nine lanes), releas
 
 The RTL of all four designs carries the mends of run record R12. The FFT windows end 8 HB1 samples inside the cyclic prefix, and after the SSS search the FFT unit measures a fine frequency correction from the PSS and SSS, 548 samples apart, before it transforms the PBCH symbols, so that the EVM code follows the injected EVM at every PSS timing, alone and on a loaded carrier (PBCH decoding, Re-encoding and EVM). A zero sum gives phase 0, the sweep timer aligns to every peak that the peak tracker pushes, waiting or dropped, the fast grade counts only the windows that report, and the PBCH read register loads only in its capture cycle. The ID registers are unchanged, so software cannot tell the mended designs from the releases before them.
 
-Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A7 for `ssbv_fast` (run record R12). **Of the four, only `ssbv_lanes3` has a whole sign-off run with SIGNOFF PASS on the mended RTL (record run S4 on L2, commit 001ca4e); no release run has run on any of them.** The sections below give each release as it was signed off at its commit, before the mends.
+Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A8 for `ssbv_fast` (run record R12). **Of the four, only `ssbv_lanes3` has a whole sign-off run with SIGNOFF PASS on the mended RTL (record run S4 on L2, commit 001ca4e); no release run has run on any of them.** The sections below give each release as it was signed off at its commit, before the mends.
 
-Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e (the flow's own figures and the project's own checks; S4's sign-off figures for L2 are in run record R12):
+Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e, A8 with the fast grade's placement script of commit cf05557 (the flow's own figures and the project's own checks; S4's sign-off figures for L2 are in run record R12):
 
-| Target | Specification | F13 (`ssbv`) | L2 (`ssbv_lanes3`) | A7 (`ssbv_fast`) |
+| Target | Specification | F13 (`ssbv`) | L2 (`ssbv_lanes3`) | A8 (`ssbv_fast`) |
 |---|---|---|---|---|
 | Cells synthesized | block and derivative about 103,000 and 67,000 planned; fast grade 160,000 at most | 148,925 (24,093 registers) | 98,474 (19,037) | 154,572 (27,115) |
 | Die and utilization | each release's own die, 62% at the start | F12's 3,603.84 x 1,806.84 um, 62.3% | L1's 3,080.64 x 1,546.02 um, 62.5% | A6's 3,694.08 x 1,852.20 um, 62.4% |
 | Pins | the released layout's | at F12's boxes | at L1's boxes | at A6's boxes, release 1.0's order |
-| Setup, slow corner (flow) | 0 or better | +0.40 ns | +0.54 ns | +0.22 ns at 6.51 ns |
+| Setup, slow corner (flow) | 0 or better | +0.40 ns | +0.54 ns | +0.233 ns at 6.51 ns |
 | Hold, fast corner (flow) | 0 or better | +0.10 ns | +0.10 ns | +0.10 ns |
-| Clock insertion, slow corner | 3.0 ns | 2.608 ns | 2.319 ns | 2.283 ns |
-| Skew, slow / typical / fast | 0.6 ns | 0.482 / 0.284 / 0.209 ns | 0.365 / 0.277 / 0.233 ns | 0.446 / 0.296 / 0.215 ns |
-| Clock slew, slow corner | 0.4 ns | 0.231 ns | 0.327 ns | 0.262 ns |
-| Clock trunks | Metal4 and Metal5 at double width | 4,171 nets on the rule | 3,166 | 3,855 |
-| Cross-clock hold, fast corner | 0.10 ns | 0.178 / 0.340 ns | 0.177 / 0.301 ns | 0.229 / 0.223 ns |
-| Bank reads | each bank's clock ahead of its read register | | | lead +0.174 to +0.204 ns, read slack +0.225 to +0.340 ns |
+| Clock insertion, slow corner | 3.0 ns | 2.608 ns | 2.319 ns | 2.329 ns |
+| Skew, slow / typical / fast | 0.6 ns | 0.482 / 0.284 / 0.209 ns | 0.365 / 0.277 / 0.233 ns | 0.392 / 0.300 / 0.243 ns |
+| Clock slew, slow corner | 0.4 ns | 0.231 ns | 0.327 ns | 0.228 ns |
+| Clock trunks | Metal4 and Metal5 at double width | 4,171 nets on the rule | 3,166 | 4,526 |
+| Cross-clock hold, fast corner | 0.10 ns | 0.178 / 0.340 ns | 0.177 / 0.301 ns | 0.191 / 0.248 ns |
+| Bank reads | each bank's clock ahead of its read register | | | lead +0.177 to +0.215 ns, read slack +0.233 to +0.364 ns |
 | Own checks | all pass with their bad inputs | floorplan and scan, routed layout, clocks, trunks, TopMetal2, pin order, cross-hold, equivalence, scan shift, four-state: pass | the same, pass | the same and the bank reads, pass |
 | Bench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 |
 
@@ -171,12 +171,11 @@ Open for release 1.3:
 - Two whole sign-off runs of the large layouts side by side took the machine to 47.95 GB, and the kernel stopped one of them (R11, Memory). `make signoff` therefore runs the fast grade's release alone after the other three, which makes the release of all four longer than the four hours planned; with T2's 126 minutes after release 1.2's 195, it is about five and a half hours.
 - The test plan's known weakness of the trigger queue's replay bounds how much a later change may add to each SSB's decode (about 23 cycles; test plan, Known misses and weaknesses).
 
-Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A7 with every own check passing with its bad inputs.
+Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A8 with every own check passing with its bad inputs; the fast grade's port buffers at their pins, after A7's views had missed the hand-off port check by 36 ps on `scan_in[0]` (A7's scan-in buffers stood up to 942 um inside the die); the hand-off sets of F13, L2, X22 and A8 with their port checks passing (largest difference 0.0185 ns, A8's 0.0029 ns).
 
 Open for the mends:
 
 - Of the mended designs only `ssbv_lanes3` has passed a whole sign-off run (S4, a record run; no release run yet). Record runs of `ssbv` (whole sign-off run 8) and `ssbv_lanes3` (run S4) started side by side on commit 001ca4e. The kernel stopped run 8 after 24 minutes, with lock, design, size, structure, bench, crossings, placement, antenna, grid, coverage and equivalence passed, because the first ECO layout's stage and checks ran beside the two runs and took the machine to 46.9 GB (run record R12). **Run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20, survivor 14 in the channel estimate), and its figures are in `runs/signoff.csv`. The record runs of `ssbv` again, of `ssbv_eco1` and of `ssbv_fast`, the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes over two hours alone.
-- The hand-off sets of F13, L2 and X22 pass their port checks (largest difference 0.0185 ns); A7's fails on `scan_in[0]` in the shift mode, whose views read 36 ps (slow corner) and 30 ps (typical) slower than the block against the check's 0.03 ns (run record R12).
 - Mutant 14 of S4's draw survives: bit 1 of the channel estimate's `top_bit` inverted (`ssbv_pbch_chest`), which no test catches yet.
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, and 66 s in run S4's bench check, against 40 s. `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
