@@ -230,12 +230,23 @@ All cases use seed 5101 and are written by ``python3 tests/gen/ssb_gen.py``. The
      - 0 to 3
      - 9,073
      - EVM at 3% of injected noise
+   * - ``faint_estimate``
+     - 4
+     - 418
+     - 0 to 2, back to back
+     - -5.2
+     - 30, 24, 18
+     - 2, 3, 0
+     - 9,286
+     - SSBs at -54, -60 and -66 dBFS, so that the channel estimate's highest bit lies at 7, 6 and 5
 
-Each case ends at least 2,000 samples after its last SSB, which is more than the 30,000 cycles of decode time at the nominal sample spacing (``short`` ends 948 samples after it, and the EVM cases 200, so a run must keep the clock going after its last sample). ``sweep4`` lasts 2.07 ms, because the four beams at the case A positions span 1.7 ms by themselves. The directory ``tests/cases`` holds 1,451,278 bytes.
+Each case ends at least 2,000 samples after its last SSB, which is more than the 30,000 cycles of decode time at the nominal sample spacing (``short`` ends 948 samples after it, and the EVM cases 200, so a run must keep the clock going after its last sample). ``sweep4`` lasts 2.07 ms, because the four beams at the case A positions span 1.7 ms by themselves. The directory ``tests/cases`` holds 1,535,208 bytes.
 
 The EVM cases test the EVM code at the four input sample phases that a PSS can take against the window samples. A spacing of 2,193 samples moves the PSS phase on by one from each SSB to the next, and the lead of 102 samples puts the first SSB at phase 0, where the peak window's *m*\ :sub:`0` is the first HB1 sample of the PSS's useful part (at phase 2 the peak falls one HB1 sample to either side, at phases 1 and 3 half a sample). The ``_lone`` cases have no neighbours, so each SSB stands alone on its carrier, and the ``_loaded`` cases fill subcarriers out to ±150 with QPSK at the SSB's power as the other cases do. Each pair is sent without noise or with white noise of 1% or 3% EVM (40 and 30.46 dB SNR). The four SSBs of a case carry beams 0 to 3 with their own offsets.
 
 In ``faint`` the case level is -44 dBFS and the second SSB is sent 6 dB below the first, so the SSBs land near -42 and -48 dBFS. At -48 dBFS the DMRS columns of the channel estimate stay below 1,024, so the estimate's scaling (PBCH decoding, Channel estimate) takes a shift that no SSB at -18 dBFS needs. The FFT's roundings weigh far more against such small values, so a fault of one LSB in the FFT unit moves the EVM code.
+
+``faint_estimate`` goes further down. Its three SSBs are 6 dB apart, back to back as in the EVM cases, with a case level of -57.7 dBFS, so that they land near -54, -60 and -66 dBFS. On the RTL the largest component of the DMRS columns was 181, 95 and 52, so the highest set bit *p* of the estimate (PBCH decoding, Channel estimate) is 7, 6 and 5 and σ is 1, 2 and 3, where ``faint`` reaches only 9 and 8. Every bit of the chain that finds *p* above bit 5 then sees a zero, which no other case gives from bit 8 up. The noise is that of ``faint`` (30 dB SNR for the first SSB), so the weaker SSBs sit at 24 and 18 dB and the EVM codes (47, 93 and 187) stay inside the truth's band, about 1.4 times *E*\ :sub:`0`. The case was placed after the EVM cases in the generator's list, so that every earlier case keeps its seed and its files. An SSB at *p* = 4 was tried and left out (Testbench, Known misses and weaknesses).
 
 File formats
 ------------

@@ -137,8 +137,8 @@ A sweep test sizes SWEEP_PERIOD so that the timer would close the sweep a whole 
      - Case ``two_ssb``: two SSBs six symbols apart, PSS halfway between window samples. Then, after a fresh bring-up, case ``weak_pbch``: seven SSBs at L_max 8 with the PBCH data 27 to 32 dB below the DMRS
      - As ``workload``. Both SSBs give their own span and record (R11). The seven weak decodes sit at the decoder's threshold and are checked bit for bit against the decode model (see Mutants)
    * - ``halfframe``
-     - Case ``halfframe``, LMAX4 = 1, then after a fresh bring-up case ``faint``, LMAX4 = 1
-     - As ``workload``, with n_hf = 1 from DMRS hypotheses 4 and 5 (S2). In ``faint`` the decode chain works on SSBs at -42 and -48 dBFS, where an LSB of the FFT or of the channel estimate's scaling moves the EVM code
+     - Case ``halfframe``, LMAX4 = 1, then after a fresh bring-up case ``faint``, LMAX4 = 1, then after another fresh bring-up case ``faint_estimate``, LMAX4 = 1
+     - As ``workload``, with n_hf = 1 from DMRS hypotheses 4 and 5 (S2). In ``faint`` the decode chain works on SSBs at -42 and -48 dBFS, where an LSB of the FFT or of the channel estimate's scaling moves the EVM code. In ``faint_estimate`` three SSBs at -54, -60 and -66 dBFS put the highest set bit of the channel estimate at 7, 6 and 5 (σ = 1, 2 and 3), below every other case, so that a fault in the chain that finds that bit moves the EVM code (The channel estimate's highest bit)
    * - ``lmax8``
      - Case ``lmax8``, LMAX4 = 0, beams 5 and 6. Then, after a fresh bring-up, the same case followed by 50,000 samples of the bench's own noise (590 rms, from the run's seed), with THRESHOLD = 0x40 and SPAN = 64. This run loads all 256 words of every bank and keeps the first sweep at its full length, so that the noise, drawn after them from the same random sequence, stays the noise on which mutant 22 was caught
      - As ``workload``, with i_SSB from the DMRS and n_hf from the payload (S2). The second pass decodes about 50 false peaks at L_max 8. Their CRC fails, but n_hf is still the first information bit that the polar decoder decided, so the decode model's n_hf checks the decoder on noise. The trigger queue is replayed as in ``stress``, without the demand that it overflow, and IRQ_STATUS must show TRIGGER_DROP and CRC_FAIL exactly when a drop and a failed CRC occurred
@@ -782,6 +782,25 @@ The case adds 349,595 cycles to ``two_ssb`` (519,662 against 170,067). Run alone
 
 A first attempt without the pools, with 16 SSBs per level at data levels from -18 to -42 dB and DMRS SNRs from 20 to 50 dB, changed at most 6 of 16 records for mutant 12, 1 of 16 for mutant 19 and 4 of 16 for mutant 22, and mutant 19 changed no record at all at most settings. The seven SSBs were picked against these three faults. They sample the decoder near its threshold narrowly, so another fault in the same logic can still pass them.
 
+The channel estimate's highest bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel estimate finds the highest set bit *p* of the OR of the column magnitudes (PBCH decoding, Channel estimate) with a chain of 19 multiplexers, one for each bit *k*, that passes on *k* when bit *k* is set and the result of the bit below otherwise. A fault on the second input of the multiplexer of bit *k* acts only when every bit from *k* up is zero, that is for *p* < *k*. Mutant 14 of sign-off record run S4 on the three-lane derivative (run record R12) was one that no test caught: bit 1 of that input inverted at one bit from 8 to 15, so that every estimate with *p* below it takes *p* XOR 2, and σ is 2 off for the columns and for the data REs.
+
+Before ``faint_estimate`` the faintest case, ``faint``, gave estimates at *p* = 9 and 8, and ``halfframe`` gives *p* = 13 (measured on the RTL). A σ that is 2 too low is hard to see: for σ >= 0 both the columns and the data REs are shifted left exactly, so the EVM code, a ratio, does not change unless a limit is reached, and the LLRs only grow coarser. Only the rounding of a negative σ, or LLRs too coarse to decode, moves the record. That is why *p* = 13 caught the fault at bits 14 and 15 (one EVM code of ``halfframe`` moved from 63 to 64), while *p* = 9 and 8, whose bit 1 is clear as well, moved nothing at bits 9 to 13, and at bit 8 the fault does not act at all. A σ that is 2 too high, for a *p* with bit 1 set, takes the columns to four times their ±512, and h and y\ :sub:`n` towards their limits. ``faint_estimate`` has its first two SSBs at *p* = 7 and 6 for that, and the third at *p* = 5.
+
+For each bit *k* from 8 to 15, a copy of ``rtl/ssbv_pbch_chest.sv`` with ``else top_bit = top_bit ^ 5'd2`` at bit *k* alone was built with this bench (Verilator, -O0) outside the repository and run as ``+test=halfframe +seed=4``. All eight failed. In each, the records of the first two ``faint_estimate`` SSBs came with a failed CRC and EVM code 255, against the decode model's passing CRC and codes 47 and 93, and the third SSB's record was unchanged (σ = 1 instead of 3, shifted exactly). Each run failed with 9 errors, the CRC flag and EVM code against the model and against the truth for both SSBs and IRQ_STATUS.CRC_FAIL after the sweep, and with one more at bits 14 and 15, the EVM code of ``halfframe``. The copy with the fault at bit 8 passed ``halfframe`` with the bench from before the case. On the RTL, all twelve runs passed with the case.
+
+The benches of release 1.1 and of the derivatives take their ``halfframe`` from the ECO patch (``eco/eco1/eco1.patch``), which runs the case as well, and the hunks of ``derivative/lanes3.patch`` and ``derivative/fast_bench.patch`` for the testbench were written again at their new line numbers. On the three-lane derivative's sources (both patches applied, ``SSBV_LANES`` = 3), ``halfframe`` passed, and the copy with the fault at bit 8 failed with the same 9 errors. The fast grade's bench passed ``halfframe`` with the case at ``+period_ns=6.51``.
+
+.. code-block:: text
+
+   [323973] ERROR record CRC 0, model 1
+   [323973] ERROR record EVM code 255, model 47
+   BENCH FAIL 9 errors in test halfframe, first: record CRC 0, model 1
+
+The case adds 145,864 cycles to ``halfframe`` (400,491 against 254,627). Run side by side on a machine shared with other jobs, with builds at -O0 of the bench before and after the case, ``halfframe`` took 19.3 s before and 29.6 s after.
+
 Survivors
 ~~~~~~~~~
 
@@ -795,7 +814,7 @@ Three-lane derivative
 
 The derivative's bench is this testbench with the derivative's patch, built with the define ``SSBV_LANES`` = 3 that its design file sets. The bench takes the lane count from the define, 9 without it, and instantiates ``ssbv dut`` without a parameter override. The patch removes the ``SSBV_TB_LANES3`` build, ``tb/run_lanes3.sh`` and the ``lanes3`` test, whose checks now sit in the regular runs. Without the define the patched bench is the released one, and its twelve runs print the same logs, apart from the simulator's own timing lines.
 
-Where the search has more than one step, every case run first writes SWEEP_CLOSE until the search is in the step of its case's N_ID2, and it checks STATUS after each close. This is done in ``workload``, ``offsets``, ``two_ssb`` (with ``weak_pbch`` and ``faint``), ``halfframe``, ``lmax8``, ``stress``, ``missing``, ``overrun``, ``resets`` (again after each core reset) and the three alarm tests. The model learns of every close with the window of cycles in which it can act, and advances its step only if the closing sweep had no record. A window takes the step in force when its search starts, 26 cycles after the port cycle of the previous window's last sample. A window that starts while a close may still be acting must give the same result in every step, or the run fails with ``search model: window N depends on the step``. Every snapshot check compares SNAP_MISSING[17:16] with the model, and at LANES = 3 it also reads STATUS[7:4] and expects 6 correlations per window in every step.
+Where the search has more than one step, every case run first writes SWEEP_CLOSE until the search is in the step of its case's N_ID2, and it checks STATUS after each close. This is done in ``workload``, ``offsets``, ``two_ssb`` (with ``weak_pbch``), ``halfframe`` (with ``faint`` and ``faint_estimate``), ``lmax8``, ``stress``, ``missing``, ``overrun``, ``resets`` (again after each core reset) and the three alarm tests. The model learns of every close with the window of cycles in which it can act, and advances its step only if the closing sweep had no record. A window takes the step in force when its search starts, 26 cycles after the port cycle of the previous window's last sample. A window that starts while a close may still be acting must give the same result in every step, or the run fails with ``search model: window N depends on the step``. Every snapshot check compares SNAP_MISSING[17:16] with the model, and at LANES = 3 it also reads STATUS[7:4] and expects 6 correlations per window in every step.
 
 .. list-table::
    :header-rows: 1
@@ -1077,6 +1096,8 @@ Known misses and weaknesses
 - A record for a beam outside BEAM_MASK, and a peak whose SSB has left the capture ring, are not produced by any case.
 - The decode model was written from the same documents as the block. A step that the documents describe wrongly would be wrong in both and pass.
 - The EVM cases hold each SSB to the documented accuracy within margins drawn from 144 SSBs of the decode model, not from a larger statistic, and they sample each PSS phase with one SSB a level. Levels other than none, 1% and 3%, and timing errors beyond what the search gives at the four phases, are not run.
+- No case reaches the channel estimate's chain below bit 6 with a zero: ``faint_estimate`` ends at *p* = 5, so a fault on the second input of the multiplexers of bits 1 to 5 passes. An SSB 6 dB below its third (about -72 dBFS, *p* = 4, data REs of about 10 in the work buffer) was tried with two noise draws at 12 dB SNR and one at 18 dB. Twice the DMRS search chose the wrong hypothesis, as its cut by 128 predicts (PBCH decoding, DMRS search), and the one that decoded gave EVM code 255, inside the truth's band only because *E*\ :sub:`0` was 25%. The model and the RTL agreed on all three.
+- A fault on the chain's second inputs at bits 8 to 15 (The channel estimate's highest bit) is caught by two decodes, those of the first two ``faint_estimate`` SSBs. Where bit 1 of *p* is clear the fault lowers σ by 2, which for σ >= 0 changes no EVM code, so the third SSB and the SSBs of ``faint`` cannot show it.
 - The decoded payload is seen only through the CRC flag, the EVM code and, at L_max 8, n_hf. A decoder fault that changes only later bits of a word whose CRC fails anyway is not seen.
 - Mutants 12, 19 and 22 are caught by three of the seven ``weak_pbch`` decodes each, and those SSBs were picked against these three faults, so another fault in the same decoder logic can still pass them.
 - The interface description does not say which L_max a decode uses when a register reset falls inside it. ``resets`` writes LMAX4 again right after the reset. Without that write the block used the reset value (L_max 8) and took n_hf from the payload.

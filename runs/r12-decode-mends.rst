@@ -264,7 +264,19 @@ Run S4 went on alone and gave SIGNOFF PASS in 169 minutes, 29 checks passed, and
      - 7.56 m
      - 7.72 m
 
-The mutant check caught 29 of 30 over all modules (one proved equivalent, one set aside by rule) and 20 of 20 control mutants (four equivalent). Survivor 14 inverts bit 1 of ``top_bit`` in the channel estimate (``ssbv_pbch_chest``), which sets the scaling of the column estimates, and no test yet catches it. The record runs of F13, X22 and A7 have not run.
+The mutant check caught 29 of 30 over all modules (one proved equivalent, one set aside by rule) and 20 of 20 control mutants (four equivalent). Survivor 14 inverts bit 1 of the second input of one multiplexer of the chain that finds the channel estimate's highest bit (``top_bit`` in ``ssbv_pbch_chest``), one of the 4-bit multiplexers of bits 8 to 15, so that every estimate whose highest bit lies below that bit is scaled 4 times too far or too short. No case had an estimate that small: ``faint`` reaches bits 9 and 8, and a σ lowered by 2 for σ >= 0 only shifts the columns and the data REs, which leaves the EVM code unchanged.
+
+The better test is case ``faint_estimate`` in run ``halfframe``, three SSBs 6 dB apart at -54, -60 and -66 dBFS whose estimates reach bits 7, 6 and 5 on the RTL (Testbench, The channel estimate's highest bit). A copy of the channel estimate with the fault at each bit from 8 to 15 was built with the bench outside the repository, and each failed ``halfframe`` with the decode model's records against it (the first two SSBs with a failed CRC and EVM code 255 against codes 47 and 93); the copy at bit 8 passed with the bench from before the case, and the good RTL passed all twelve runs. The same held for the derivative's sources with the fault at bit 8, and the ECO's and the fast grade's benches passed ``halfframe`` with the case. It adds 145,864 cycles to ``halfframe`` (about 10 s at -O0). The sign-off's own function checks then ran on the derivative with the case, in a clone of commit 809615f with the case's files added (run S5, ``signoff run signoff/ssbv_lanes3.toml --only lock,design,bench,mutants -j 6``, 9 minutes, not a whole run), and on S4's draw its mutant check caught all 30:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 534 s
+   all pass 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   14,all,caught,"test=halfframe,seed=4",".../ssbv_pbch_chest.sv:108: bit 1 of the value after 'top_bit = 5'(bit_index);' inverted ..."
+
+Below bit 5 no SSB decodes reliably (at -72 dBFS the DMRS search chose the wrong hypothesis twice in three noise draws), so a fault at bits 1 to 5 of the chain still passes (Testbench, Known misses and weaknesses).
+
+Record runs of the block (whole sign-off run 9, on F13) and of the ECO (run E9, on X22) started side by side at 13:32 on commit 10971e9, with ``-j 6`` each, and with nothing else running. Twelve minutes in, in their placement, antenna and grid checks, the two sign-off processes held 13.7 and 19.2 GB, and the first start of flow run A8 added a router of 2.2 GB. The machine's memory ran out at 13:43, and the kernel stopped A8's router and then E9's sign-off process (19.2 GB), in the order of the OOM priorities that the runs were started with. Run 9 went on alone. Each of the large layouts' sign-off processes holds about 19 GB for most of its run, so two whole runs of the block, the ECO or the fast grade do not fit the machine side by side, even with nothing beside them.
 
 Hand-off sets
 -------------

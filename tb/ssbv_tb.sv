@@ -2656,6 +2656,7 @@ module ssbv_tb;
       "halfframe": begin
         run_sweep_case("halfframe", 1'b1, 1'b0);
         run_sweep_case("faint", 1'b1, 1'b0);
+        run_sweep_case("faint_estimate", 1'b1, 1'b0);
       end
       "lmax8": begin
         keep_sequence = 1'b1;

@@ -348,7 +348,16 @@ def case_list():
         dict(name="weak_pbch", purpose="PBCH data 27 to 32 dB below the DMRS, the CRC passing on part of the SSBs",
              lmax=8, nid=633, snr_db=20.0, lead=702, tail=300, spacing=2192, pool_ssbs=weak_pool, pools=4,
              before=252, after=48, keep=[(0, 2), (0, 3), (0, 20), (0, 30), (2, 7), (3, 6), (3, 14)]),
-    ] + evm_cases()
+    ] + evm_cases() + [
+        # Appended after the EVM cases, so that every earlier case keeps its seed. The SSBs
+        # are 6 dB apart, so that the channel estimate's highest set bit steps from 7 to 5
+        # and the scaling of the data path takes shifts of 1 to 3 that no earlier case needs
+        # (PBCH decoding, Channel estimate).
+        dict(name="faint_estimate",
+             purpose="Three SSBs at -54, -60 and -66 dBFS, the channel estimate's highest bit at 7, 6 and 5",
+             lmax=4, nid=418, snr_db=30.0, lead=708, tail=2000, spacing=2193, level_dbfs=-57.7,
+             ssbs=[(0, 0, -5200.0), (0, 1, -5200.0, {"level_db": -6.0}), (0, 2, -5200.0, {"level_db": -12.0})]),
+    ]
 
 
 def evm_cases():
