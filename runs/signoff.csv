@@ -1,24 +1,24 @@
 name,figure,value
-ssbv,bench_decode_cycles,13780
+ssbv,bench_decode_cycles,11062
 ssbv,bench_fwd_max_cycles,3
 ssbv,bench_fwd_min_cycles,3
 ssbv,bench_hyp_per_window,18
 ssbv,bench_pss_cycles,43
-ssbv,cell_area_um2,3.04014e+06
+ssbv,cell_area_um2,3.07157e+06
 ssbv,core_area_um2,6.35789e+06
 ssbv,die_area_um2,6.51156e+06
 ssbv,die_aspect,1.99455
 ssbv,excepted_endpoints,394
 ssbv,exceptions,10
-ssbv,hold_slack_ns,0.044645
+ssbv,hold_slack_ns,0.047544
 ssbv,max_delays_ns,23.076
 ssbv,multicycles,3
 ssbv,period_ns,7.692
-ssbv,power_mw,156.766
-ssbv,setup_slack_ns,0.491016
-ssbv,synth_cells,147818
-ssbv,timed_endpoints,105199
-ssbv,wire_length_um,1.17555e+07
+ssbv,power_mw,162.035
+ssbv,setup_slack_ns,0.321823
+ssbv,synth_cells,148911
+ssbv,timed_endpoints,106199
+ssbv,wire_length_um,1.15979e+07
 ssbv_eco1,bench_decode_cycles,13780
 ssbv_eco1,bench_fwd_max_cycles,3
 ssbv_eco1,bench_fwd_min_cycles,3
