@@ -278,6 +278,50 @@ Below bit 5 no SSB decodes reliably (at -72 dBFS the DMRS search chose the wrong
 
 Record runs of the block (whole sign-off run 9, on F13) and of the ECO (run E9, on X22) started side by side at 13:32 on commit 10971e9, with ``-j 6`` each, and with nothing else running. Twelve minutes in, in their placement, antenna and grid checks, the two sign-off processes held 13.7 and 19.2 GB, and the first start of flow run A8 added a router of 2.2 GB. The machine's memory ran out at 13:43, and the kernel stopped A8's router and then E9's sign-off process (19.2 GB), in the order of the OOM priorities that the runs were started with. Run 9 went on alone. Each of the large layouts' sign-off processes holds about 19 GB for most of its run, so two whole runs of the block, the ECO or the fast grade do not fit the machine side by side, even with nothing beside them.
 
+Run 9 gave SIGNOFF PASS in 185 minutes, 29 checks passed, and wrote the block's 20 figures to ``runs/signoff.csv`` (commit 1a01650). Its deck ran the kit's extra rules as well (862 rules) and found no marker:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 3192 s
+   PASS  clocks       16 of 16 items passed, 4683 s
+   PASS  ir           2 of 2 items passed, 6319 s
+   PASS  drc          3 of 3 items passed, 10541 s
+   PASS  gatesim      24 of 24 items passed, 10821 s
+   PASS  mutants      2 of 2 items passed, 11028 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS ssbv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 4b (F12, release 1.0)
+     - Run 9 (F13)
+   * - Setup slack, slow corner
+     - +0.491 ns
+     - +0.322 ns (``u_fft.u_nco.product_5`` to ``product_b[29]``)
+   * - Hold slack, fast corner
+     - +0.045 ns
+     - +0.048 ns
+   * - Power on the workload, typical corner
+     - 156.8 mW
+     - 162.0 mW
+   * - Decode cycles (bench)
+     - 13,780
+     - 11,062
+   * - Synthesized cells
+     - 147,818
+     - 148,911
+   * - Standard-cell area
+     - 3.04 mm2
+     - 3.07 mm2
+   * - Wire
+     - 11.76 m
+     - 11.60 m
+
+Coverage was 99.6% of lines and 99.2% of branches, the static drop 0.075% (VDD) and 0.066% (VSS), and the port registers' skew 0.114 ns at most. The mutant check caught 27 of 30 over all modules and 20 of 20 control mutants. Survivors 9 and 25 are release 1.0's (Testbench, Survivors), and survivor 16 is the fault of S4's survivor 14 in the block's draw, bit 1 of a 4-bit multiplexer's second input in the chain that finds ``top_bit``. The case that catches it, ``faint_estimate`` (above), came after run 9 had started.
+
 Hand-off sets
 -------------
 

@@ -8,9 +8,9 @@ Four designs come from this repository: release 1.0 (`ssbv`, nine lanes), releas
 
 The RTL of all four designs carries the mends of run record R12. The FFT windows end 8 HB1 samples inside the cyclic prefix, and after the SSS search the FFT unit measures a fine frequency correction from the PSS and SSS, 548 samples apart, before it transforms the PBCH symbols, so that the EVM code follows the injected EVM at every PSS timing, alone and on a loaded carrier (PBCH decoding, Re-encoding and EVM). A zero sum gives phase 0, the sweep timer aligns to every peak that the peak tracker pushes, waiting or dropped, the fast grade counts only the windows that report, and the PBCH read register loads only in its capture cycle. The ID registers are unchanged, so software cannot tell the mended designs from the releases before them.
 
-Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A8 for `ssbv_fast` (run record R12). **Of the four, only `ssbv_lanes3` has a whole sign-off run with SIGNOFF PASS on the mended RTL (record run S4 on L2, commit 001ca4e); no release run has run on any of them.** The sections below give each release as it was signed off at its commit, before the mends.
+Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A8 for `ssbv_fast` (run record R12). **Of the four, `ssbv` (record run 9 on F13, commit 10971e9) and `ssbv_lanes3` (record run S4 on L2, commit 001ca4e) have whole sign-off runs with SIGNOFF PASS on the mended RTL; `ssbv_eco1` and `ssbv_fast` have none yet, and no release run has run on any of them.** The sections below give each release as it was signed off at its commit, before the mends.
 
-Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e, A8 with the fast grade's placement script of commit cf05557 (the flow's own figures and the project's own checks; S4's sign-off figures for L2 are in run record R12):
+Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e, A8 with the fast grade's placement script of commit cf05557 (the flow's own figures and the project's own checks; the sign-off figures of run 9 for F13 and of S4 for L2 are in run record R12 and `runs/signoff.csv`):
 
 | Target | Specification | F13 (`ssbv`) | L2 (`ssbv_lanes3`) | A8 (`ssbv_fast`) |
 |---|---|---|---|---|
@@ -171,16 +171,16 @@ Open for release 1.3:
 - Two whole sign-off runs of the large layouts side by side took the machine to 47.95 GB, and the kernel stopped one of them (R11, Memory). `make signoff` therefore runs the fast grade's release alone after the other three, which makes the release of all four longer than the four hours planned; with T2's 126 minutes after release 1.2's 195, it is about five and a half hours.
 - The test plan's known weakness of the trigger queue's replay bounds how much a later change may add to each SSB's decode (about 23 cycles; test plan, Known misses and weaknesses).
 
-Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A8 with every own check passing with its bad inputs; the fast grade's port buffers at their pins, after A7's views had missed the hand-off port check by 36 ps on `scan_in[0]` (A7's scan-in buffers stood up to 942 um inside the die); the hand-off sets of F13, L2, X22 and A8 with their port checks passing (largest difference 0.0185 ns, A8's 0.0029 ns).
+Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A8 with every own check passing with its bad inputs; SIGNOFF PASS in record runs 9 (F13) and S4 (L2); case `faint_estimate` for the channel estimate's `top_bit` fault, which S4's and run 9's mutant checks had let survive, failing on each faulty copy and caught by the sign-off's mutant check in run S5; the fast grade's port buffers at their pins, after A7's views had missed the hand-off port check by 36 ps on `scan_in[0]` (A7's scan-in buffers stood up to 942 um inside the die); the hand-off sets of F13, L2, X22 and A8 with their port checks passing (largest difference 0.0185 ns, A8's 0.0029 ns).
 
 Open for the mends:
 
-- Of the mended designs only `ssbv_lanes3` has passed a whole sign-off run (S4, a record run; no release run yet). Record runs of `ssbv` (whole sign-off run 8) and `ssbv_lanes3` (run S4) started side by side on commit 001ca4e. The kernel stopped run 8 after 24 minutes, with lock, design, size, structure, bench, crossings, placement, antenna, grid, coverage and equivalence passed, because the first ECO layout's stage and checks ran beside the two runs and took the machine to 46.9 GB (run record R12). **Run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20, survivor 14 in the channel estimate), and its figures are in `runs/signoff.csv`. The record runs of `ssbv` again, of `ssbv_eco1` and of `ssbv_fast`, the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes over two hours alone.
-- Mutant 14 of S4's draw survives: bit 1 of the channel estimate's `top_bit` inverted (`ssbv_pbch_chest`), which no test catches yet.
+- Of the mended designs `ssbv` and `ssbv_lanes3` have passed a whole sign-off run, each a record run: **run 9 on F13 gave SIGNOFF PASS** (29 passed, 185 minutes, commit 10971e9; setup +0.322 ns, hold +0.048 ns, 162.0 mW, decode 11,062 cycles, mutants 27 of 30 and control 20 of 20, the kit's extra DRC rules clean) and **run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes, commit 001ca4e; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20). Their figures are in `runs/signoff.csv`. The record runs of `ssbv_eco1` (X22) and `ssbv_fast` (A8), the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. A first record run of the ECO (E9), started beside run 9, was stopped by the kernel when the machine's memory ran out, since each large sign-off process holds about 19 GB (run record R12); the four record and release runs of the large layouts must run one at a time, the derivative's at most beside one of them. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes three hours.
+- The channel estimate's `top_bit` fault (survivor 14 of S4, survivor 16 of run 9: bit 1 of the second input of one multiplexer of bits 8 to 15 inverted) is caught by the new case `faint_estimate` in run `halfframe`, which both record runs predate. The sign-off's function checks on the derivative with the case (run S5, `--only lock,design,bench,mutants`) caught all 30 of S4's draw. Bits 1 to 5 of that chain are reached by no case, since no SSB below -66 dBFS decodes reliably, and the faults at bits 8 to 15 rest on two decodes (test plan, Known misses and weaknesses). Run 9's survivors 9 and 25 are release 1.0's (test plan, Survivors).
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
-- The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, and 66 s in run S4's bench check, against 40 s. `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
+- The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, 66 s in run S4's bench check and 92 s in run 9's beside another whole run, against 40 s; `faint_estimate` adds 145,864 cycles to `halfframe` (the derivative's twelve runs took 53 s in S5's bench check). `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
 - `realign` meets each fate of the aligning peak once, on one stream, with sweeps shorter than a real SWEEP_PERIOD, and the EVM bounds rest on 144 SSBs of the decode model (test plan).
-- The kit's extra DRC rules and density rules have not run on the new layouts.
+- The kit's extra DRC rules ran clean on F13 (run 9) and L2 (S4) and have not run on X22 or A8; the density rules have run on none of the new layouts.
 
 ## Building and testing
 
