@@ -320,7 +320,13 @@ Run 9 gave SIGNOFF PASS in 185 minutes, 29 checks passed, and wrote the block's 
      - 11.76 m
      - 11.60 m
 
-Coverage was 99.6% of lines and 99.2% of branches, the static drop 0.075% (VDD) and 0.066% (VSS), and the port registers' skew 0.114 ns at most. The mutant check caught 27 of 30 over all modules and 20 of 20 control mutants. Survivors 9 and 25 are release 1.0's (Testbench, Survivors), and survivor 16 is the fault of S4's survivor 14 in the block's draw, bit 1 of a 4-bit multiplexer's second input in the chain that finds ``top_bit``. The case that catches it, ``faint_estimate`` (above), came after run 9 had started.
+Coverage was 99.6% of lines and 99.2% of branches, the static drop 0.075% (VDD) and 0.066% (VSS), and the port registers' skew 0.114 ns at most. The mutant check caught 27 of 30 over all modules and 20 of 20 control mutants. Survivors 9 and 25 are release 1.0's (Testbench, Survivors), and survivor 16 is the fault of S4's survivor 14 in the block's draw, bit 1 of a 4-bit multiplexer's second input in the chain that finds ``top_bit``. The case that catches it, ``faint_estimate`` (above), came after run 9 had started. The block's function checks on commit 60afdf0, which adds the case (run 10, ``signoff run signoff/ssbv.toml --only lock,design,bench,mutants -j 4``, 14 minutes beside the ECO's record run), caught it on the same draw, 28 of 30 with survivors 9 and 25 left:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 814 s
+   16,all,caught,"test=halfframe,seed=4","rtl/ssbv_pbch_chest.sv:108: bit 1 of the value after 'top_bit = 5'(bit_index);' inverted ..."
+
 
 Hand-off sets
 -------------
