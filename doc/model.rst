@@ -203,6 +203,15 @@ All cases use seed 5101 and are written by ``python3 tests/gen/ssb_gen.py``. The
      - 2
      - 8,192
      - SSBs at -42 and -48 dBFS, so that the FFT and the channel estimate work on small values
+   * - ``weak_pbch``
+     - 8
+     - 633
+     - 2, 3, 4, 6, 7, 6, 6, each cut from a stream of its own
+     - -4.1, +2.3
+     - 20
+     - 0
+     - 18,194
+     - PBCH data 27 to 32 dB below the DMRS, the CRC passing on part of the SSBs
    * - ``evm_lone_0``, ``evm_loaded_0``
      - 4
      - 713
@@ -245,6 +254,8 @@ Each case ends at least 2,000 samples after its last SSB, which is more than the
 The EVM cases test the EVM code at the four input sample phases that a PSS can take against the window samples. A spacing of 2,193 samples moves the PSS phase on by one from each SSB to the next, and the lead of 102 samples puts the first SSB at phase 0, where the peak window's *m*\ :sub:`0` is the first HB1 sample of the PSS's useful part (at phase 2 the peak falls one HB1 sample to either side, at phases 1 and 3 half a sample). The ``_lone`` cases have no neighbours, so each SSB stands alone on its carrier, and the ``_loaded`` cases fill subcarriers out to ±150 with QPSK at the SSB's power as the other cases do. Each pair is sent without noise or with white noise of 1% or 3% EVM (40 and 30.46 dB SNR). The four SSBs of a case carry beams 0 to 3 with their own offsets.
 
 In ``faint`` the case level is -44 dBFS and the second SSB is sent 6 dB below the first, so the SSBs land near -42 and -48 dBFS. At -48 dBFS the DMRS columns of the channel estimate stay below 1,024, so the estimate's scaling (PBCH decoding, Channel estimate) takes a shift that no SSB at -18 dBFS needs. The FFT's roundings weigh far more against such small values, so a fault of one LSB in the FFT unit moves the EVM code.
+
+``weak_pbch`` is cut from four streams of 32 SSBs each at L_max 8, generated with seeds of their own, whose PBCH data lie 27 to 32 dB below the DMRS. Seven of their SSBs are joined back to back, each with the 252 samples before it (702 before the first) and 48 after its symbol 3, so that every SSB keeps its own stream's noise and neighbours and the PSS stays at phase 0.
 
 ``faint_estimate`` goes further down. Its three SSBs are 6 dB apart, back to back as in the EVM cases, with a case level of -57.7 dBFS, so that they land near -54, -60 and -66 dBFS. On the RTL the largest component of the DMRS columns was 181, 95 and 52, so the highest set bit *p* of the estimate (PBCH decoding, Channel estimate) is 7, 6 and 5 and σ is 1, 2 and 3, where ``faint`` reaches only 9 and 8. Every bit of the chain that finds *p* above bit 5 then sees a zero, which no other case gives from bit 8 up. The noise is that of ``faint`` (30 dB SNR for the first SSB), so the weaker SSBs sit at 24 and 18 dB and the EVM codes (47, 93 and 187) stay inside the truth's band, about 1.4 times *E*\ :sub:`0`. The case was placed after the EVM cases in the generator's list, so that every earlier case keeps its seed and its files. An SSB at *p* = 4 was tried and left out (Testbench, Known misses and weaknesses).
 
