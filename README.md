@@ -27,6 +27,7 @@ Flow runs of the mended designs, at 8 threads from synthesis with the stage scri
 | Bank reads | each bank's clock ahead of its read register | | | lead +0.177 to +0.215 ns, read slack +0.233 to +0.364 ns |
 | Own checks | all pass with their bad inputs | floorplan and scan, routed layout, clocks, trunks, TopMetal2, pin order, cross-hold, equivalence, scan shift, four-state: pass | the same, pass | the same and the bank reads, pass |
 | Bench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 |
+| Whole sign-off | SIGNOFF PASS | record run 9, commit 10971e9: PASS, setup +0.322 ns, hold +0.048 ns, 162.0 mW, extra DRC rules clean | record run S4, commit 001ca4e: PASS, setup +0.418 ns, hold +0.054 ns, 93.93 mW | not run |
 
 ECO layout X22 (`ssbv_eco1`) on F13: setup +0.311 ns and hold +0.076 ns by the ECO stage, 0 routing violations, no released cell moved, 382 cone cells removed, and every ECO check passing with its bad inputs (register simulation against the patched synthesis, floorplan and scan, routed layout, clocks at every corner and mode with 2.625 ns of insertion and 0.498 / 0.292 / 0.211 ns of skew, trunks, TopMetal2, cross-clock hold 0.170 / 0.344 ns, equivalence, scan shift and the four-state run). The new `clk_cfg` registers of the ECO now stand by their module's released registers; on the first ECO layout on F13 they stood up to 1.2 mm from any `clk_cfg` net with room and the skew was 0.765 ns (run record R12).
 
