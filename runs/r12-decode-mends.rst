@@ -328,6 +328,8 @@ Coverage was 99.6% of lines and 99.2% of branches, the static drop 0.075% (VDD) 
    16,all,caught,"test=halfframe,seed=4","rtl/ssbv_pbch_chest.sv:108: bit 1 of the value after 'top_bit = 5'(bit_index);' inverted ..."
 
 
+The ECO's record run started again alone at 16:38 on commit 1a01650 (run E10, ``signoff run signoff/ssbv_eco1.toml --record -j 8``), with the new case in the ECO's bench. It passed lock, design, size, structure, bench, placement, crossings, antenna, parasitics, electrical, corners, slack, grid, frozen, exceptions, clocks, constrained, sdc, coverage, equivalence and LVS in its first 36 minutes. At 17:35 the kernel stopped its sign-off process, then at 23.1 GB, when its extra DRC rules (four KLayout groups of 3.8 to 6.1 GB), a timing session of 4.6 GB and the rest took the machine's memory; for the half hour before, a ``.ci/run`` in a memory group of 12 GB had run beside it until that group's limit stopped it in the block's routing. A stopped run records nothing. The ECO's sign-off process holds about 4 GB more than the block's, which loads one DEF where the ECO loads two, and the block's run 9 at ``-j 6`` came within 5.5 GB of the machine's limit alone. The ECO's record run therefore needs a machine of its own at ``-j 4``, or its extra rules in a run of their own (``--only drc``). X22 has no whole sign-off run yet.
+
 Hand-off sets
 -------------
 
