@@ -176,7 +176,7 @@ Closed for the mends (run record R12): the five mends in the block's RTL and in 
 
 Open for the mends:
 
-- Of the mended designs `ssbv` and `ssbv_lanes3` have passed a whole sign-off run, each a record run: **run 9 on F13 gave SIGNOFF PASS** (29 passed, 185 minutes, commit 10971e9; setup +0.322 ns, hold +0.048 ns, 162.0 mW, decode 11,062 cycles, mutants 27 of 30 and control 20 of 20, the kit's extra DRC rules clean) and **run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes, commit 001ca4e; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20). Their figures are in `runs/signoff.csv`. The record runs of `ssbv_eco1` (X22) and `ssbv_fast` (A8), the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. A first record run of the ECO (E9), started beside run 9, was stopped by the kernel when the machine's memory ran out, since each large sign-off process holds about 19 GB, and a second (E10) alone at `-j 8`, whose process held 23.1 GB beside its four groups of extra DRC rules, was stopped the same way 57 minutes in, after 22 checks had passed (run record R12). The record and release runs of the large layouts must run one at a time, the derivative's at most beside one of them, and the ECO's record run with its extra rules needs `-j 4` or its extra rules in a run of their own. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes three hours.
+- Of the mended designs `ssbv` and `ssbv_lanes3` have passed a whole sign-off run, each a record run: **run 9 on F13 gave SIGNOFF PASS** (29 passed, 185 minutes, commit 10971e9; setup +0.322 ns, hold +0.048 ns, 162.0 mW, decode 11,062 cycles, mutants 27 of 30 and control 20 of 20, the kit's extra DRC rules clean) and **run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes, commit 001ca4e; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20). Their figures are in `runs/signoff.csv`. The record runs of `ssbv_eco1` (X22) and `ssbv_fast` (A8), the clean-clone `make signoff` of all four and `.ci/run` on the final commit have not run. A first record run of the ECO (E9), started beside run 9, was stopped by the kernel when the machine's memory ran out, since each large sign-off process holds about 19 GB, and a second (E10) alone at `-j 8`, whose process held 23.1 GB beside its four groups of extra DRC rules, was stopped the same way 57 minutes in, after 21 checks had passed (run record R12). The record and release runs of the large layouts must run one at a time, the derivative's at most beside one of them, and the ECO's record run with its extra rules needs `-j 4` or its extra rules in a run of their own. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes three hours.
 - The channel estimate's `top_bit` fault (survivor 14 of S4, survivor 16 of run 9: bit 1 of the second input of one multiplexer of bits 8 to 15 inverted) is caught by the new case `faint_estimate` in run `halfframe`, which both record runs predate. The sign-off's function checks with the case (`--only lock,design,bench,mutants`) caught it on both draws: all 30 of S4's on the derivative (run S5), and 28 of 30 of run 9's on the block (run 10, survivors 9 and 25 left). Bits 1 to 5 of that chain are reached by no case, since no SSB below -66 dBFS decodes reliably, and the faults at bits 8 to 15 rest on two decodes (test plan, Known misses and weaknesses). Run 9's survivors 9 and 25 are release 1.0's (test plan, Survivors).
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, 66 s in run S4's bench check and 92 s in run 9's beside another whole run, against 40 s; `faint_estimate` adds 145,864 cycles to `halfframe` (the derivative's twelve runs took 53 s in S5's bench check). `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
