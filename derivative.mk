@@ -4,6 +4,10 @@
 # stay as they are, so releases 1.0 and 1.1 rebuild byte for byte.
 DERIVATIVE := $(patsubst $(DESIGN)_%,%,$(LEVEL))
 DERIVATIVE_PATCHES := eco/eco1/eco1.patch derivative/$(DERIVATIVE).patch
+# Under make ci and make signoff the derivative's make runs inside the block's,
+# which exports the block's layout settings. Only the level's own may reach its
+# stages, so the inherited ones are dropped before the level's file sets its own.
+unexport RELEASED_DIE PIN_ORDER CTS_NO_INVERTERS CTS_BUFFER_DISTANCE BANK_CLOCK_LEAD ROUTE_SETUP_MARGIN
 -include derivative/$(DERIVATIVE).mk
 LEVEL_MK := $(wildcard derivative/$(DERIVATIVE).mk)
 DERIVATIVE_SRC := $(BUILD)/src
