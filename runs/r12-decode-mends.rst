@@ -330,7 +330,7 @@ Coverage was 99.6% of lines and 99.2% of branches, the static drop 0.075% (VDD) 
 
 The ECO's record run started again alone at 16:38 on commit 1a01650 (run E10, ``signoff run signoff/ssbv_eco1.toml --record -j 8``), with the new case in the ECO's bench. It passed lock, design, size, structure, bench, placement, crossings, antenna, parasitics, electrical, corners, slack, grid, frozen, exceptions, clocks, constrained, sdc, coverage, equivalence and LVS in its first 36 minutes. At 17:35 the kernel stopped its sign-off process, then at 23.1 GB, when its extra DRC rules (four KLayout groups of 3.8 to 6.1 GB), a timing session of 4.6 GB and the rest took the machine's memory; for the half hour before, a ``.ci/run`` in a memory group of 12 GB had run beside it until that group's limit stopped it in the block's routing. A stopped run records nothing. The ECO's sign-off process holds about 4 GB more than the block's, which loads one DEF where the ECO loads two, and the block's run 9 at ``-j 6`` came within 5.5 GB of the machine's limit alone. The ECO's record run therefore needs a machine of its own at ``-j 4``, or its extra rules in a run of their own (``--only drc``). X22 has no whole sign-off run yet.
 
-``.ci/run`` passed in a clean clone of commit 8aa5458 with an empty home folder in 23 minutes 43 seconds, alone on the machine, with every target of ``make ci`` passing. Its F13 and X22 were byte for byte the working copy's (DEF 6d73572e, 2bf4df29), but its L2 and A8 were not (514b8dc9 and eeb5c38c): their clock trees differed (3,300 buffers against L2's 3,617). ``make ci`` and ``make signoff`` run the derivative's and the fast grade's make inside the block's, which exports the block's layout settings, so both had taken the block's ``CTS_BUFFER_DISTANCE`` of 800 um and the fast grade also ``CTS_NO_INVERTERS``. L2 and A8 were built by ``make LEVEL=...`` on its own, as their settings say. ``derivative.mk`` now drops the inherited settings before the level's own file sets its own (commit below), and in the clone ``make derivative-ci`` and ``make fast-ci`` with the fix rebuilt L2 and A8 from their placement byte for byte (3a62f5b1, 1f324e8c). A layout signed off through ``make signoff`` before this fix would therefore not have been the layout of the records.
+``.ci/run`` passed in a clean clone of commit 8aa5458 with an empty home folder in 23 minutes 43 seconds, alone on the machine, with every target of ``make ci`` passing. Its F13 and X22 were byte for byte the working copy's (DEF 6d73572e, 2bf4df29), but its L2 and A8 were not (514b8dc9 and eeb5c38c): their clock trees differed (3,300 buffers against L2's 3,617). ``make ci`` and ``make signoff`` run the derivative's and the fast grade's make inside the block's, which exports the block's layout settings, so both had taken the block's ``CTS_BUFFER_DISTANCE`` of 800 um and the fast grade also ``CTS_NO_INVERTERS``. L2 and A8 were built by ``make LEVEL=...`` on its own, as their settings say. ``derivative.mk`` now drops the inherited settings before the level's own file sets its own (commit d0b71a1), and in the clone ``make derivative-ci`` and ``make fast-ci`` with the fix rebuilt L2 and A8 from their placement byte for byte (3a62f5b1, 1f324e8c). A layout signed off through ``make signoff`` before this fix would therefore not have been the layout of the records.
 
 Hand-off sets
 -------------

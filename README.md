@@ -181,6 +181,7 @@ Open for the mends:
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, 66 s in run S4's bench check and 92 s in run 9's beside another whole run, against 40 s; `faint_estimate` adds 145,864 cycles to `halfframe` (the derivative's twelve runs took 53 s in S5's bench check). `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
 - `realign` meets each fate of the aligning peak once, on one stream, with sweeps shorter than a real SWEEP_PERIOD, and the EVM bounds rest on 144 SSBs of the decode model (test plan).
+- A stage's stamp holds the checksums of its input files, not the level's settings that reach it from the environment (such as `CTS_BUFFER_DISTANCE`), so a changed or inherited setting alone does not redo a stage; a build folder made before the fix of commit d0b71a1 by `make ci` may hold derivative layouts with the block's clock tree settings.
 - The kit's extra DRC rules ran clean on F13 (run 9) and L2 (S4) and have not run on X22 or A8; the density rules have run on none of the new layouts.
 
 ## Building and testing
