@@ -8,7 +8,7 @@ One multiplier serves everything. It takes at most one complex sample every seco
 Sequence of a decode
 --------------------
 
-The unit takes a trigger only while it is idle and the PBCH unit is not busy. From then on it runs these steps in order. Symbol *l* is transformed from the HB1 samples *m*\ :sub:`0` + 274 *l* - 8 to *m*\ :sub:`0` + 274 *l* + 247 (FFT below), and "waits for symbol *l*" means that it waits until sample *m*\ :sub:`0` + 274 *l* + 247 is in the ring.
+The unit takes a trigger only while it is idle and the PBCH unit is not busy. From then on it runs these steps in order. Symbol *l* is transformed from the HB1 samples *m*\ :sub:`0` + 274 *l* - 8 to *m*\ :sub:`0` + 274 *l* + 247 (FFT below; for the windows whose symbol 0 starts before HB1 output 0, see the interface description, Sample numbering), and "waits for symbol *l*" means that it waits until sample *m*\ :sub:`0` + 274 *l* + 247 is in the ring.
 
 .. list-table::
    :header-rows: 1

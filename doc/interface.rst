@@ -99,7 +99,7 @@ The DFE delivers one sample every 16.9 cycles on average. A sample that arrives 
 
 Counting starts when the core leaves reset. The *k*-th sample that enters the filters has input index *k* = 0, 1, 2 and so on. The first half-band stage (HB1) produces output *m* when input 2\ *m* + 1 arrives, and the second stage (HB2) produces window sample *n* when HB1 output 2\ *n* + 1 arrives. Window *n* is the 128 window samples *n* - 127 to *n*, and the observation sample that completes it is input 4\ *n* + 3. Window *n* is searched only when *n* is at least 127.
 
-HB1 output *m* is written to the capture ring, which holds the last 4,096 of them. Because HB2 has a delay of five HB1 samples, window *n* covers HB1 outputs 2\ *n* - 258 to 2\ *n* - 3. We call *m*\ :sub:`0` = 2\ *n* - 258 the PSS start of window *n*.
+HB1 output *m* is written to the capture ring, which holds the last 4,096 of them. Because HB2 has a delay of five HB1 samples, window *n* covers HB1 outputs 2\ *n* - 258 to 2\ *n* - 3. We call *m*\ :sub:`0` = 2\ *n* - 258 the PSS start of window *n*. For a peak in windows 127 to 132 (*m*\ :sub:`0` below 8) the decode reads ring words from before the core left reset, so the record's refinement, i_SSB, n_hf, CRC and EVM are free.
 
 PSS report
 ----------
