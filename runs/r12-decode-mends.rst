@@ -328,9 +328,56 @@ Coverage was 99.6% of lines and 99.2% of branches, the static drop 0.075% (VDD) 
    16,all,caught,"test=halfframe,seed=4","rtl/ssbv_pbch_chest.sv:108: bit 1 of the value after 'top_bit = 5'(bit_index);' inverted ..."
 
 
-The ECO's record run started again alone at 16:38 on commit 1a01650 (run E10, ``signoff run signoff/ssbv_eco1.toml --record -j 8``), with the new case in the ECO's bench. It passed lock, design, size, structure, bench, placement, crossings, antenna, parasitics, electrical, corners, slack, grid, frozen, exceptions, clocks, constrained, sdc, coverage, equivalence and LVS in its first 36 minutes. At 17:35 the kernel stopped its sign-off process, then at 23.1 GB, when its extra DRC rules (four KLayout groups of 3.8 to 6.1 GB), a timing session of 4.6 GB and the rest took the machine's memory; for the half hour before, a ``.ci/run`` in a memory group of 12 GB had run beside it until that group's limit stopped it in the block's routing. A stopped run records nothing. The ECO's sign-off process holds about 4 GB more than the block's, which loads one DEF where the ECO loads two, and the block's run 9 at ``-j 6`` came within 5.5 GB of the machine's limit alone. The ECO's record run therefore needs a machine of its own at ``-j 4``, or its extra rules in a run of their own (``--only drc``). X22 has no whole sign-off run yet.
+The ECO's record run started again alone at 16:38 on commit 1a01650 (run E10, ``signoff run signoff/ssbv_eco1.toml --record -j 8``), with the new case in the ECO's bench. It passed lock, design, size, structure, bench, placement, crossings, antenna, parasitics, electrical, corners, slack, grid, frozen, exceptions, clocks, constrained, sdc, coverage, equivalence and LVS in its first 36 minutes. At 17:35 the kernel stopped its sign-off process, then at 23.1 GB, when its extra DRC rules (four KLayout groups of 3.8 to 6.1 GB), a timing session of 4.6 GB and the rest took the machine's memory; for the half hour before, a ``.ci/run`` in a memory group of 12 GB had run beside it until that group's limit stopped it in the block's routing. A stopped run records nothing. The ECO's sign-off process holds about 4 GB more than the block's, which loads one DEF where the ECO loads two, and the block's run 9 at ``-j 6`` came within 5.5 GB of the machine's limit alone. The ECO's record run therefore needs a machine of its own at ``-j 4``, or its extra rules in a run of their own (``--only drc``).
+
+The ECO's record run then ran alone at ``-j 4`` on commit 2d1d6c2, whose RTL, testbench, patch and stage scripts are those of 60afdf0 (run E11, ``make eco-record SIGNOFF_FLAGS="-j 4"``, from 20:27). Its deck ran the kit's extra rules as well (862 rules). The machine's memory in use, sampled every 30 s, peaked at 45.0 GB of 47 GB at 21:13, with the sign-off process at 22.2 GB and three KLayout groups of the extra rules at 5.2 to 6.3 GB. From 23:55 a ``.ci/run`` ran beside it in a memory group of 16 GiB (below). E11 gave SIGNOFF PASS in 260 minutes, 30 checks passed, and wrote the ECO's 20 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 612 s
+   PASS  slack        30 of 30 items passed, 2396 s
+   PASS  clocks       16 of 16 items passed, 5681 s
+   PASS  ir           2 of 2 items passed, 6428 s
+   PASS  drc          3 of 3 items passed, 8170 s
+   PASS  gatesim      24 of 24 items passed, 15264 s
+   PASS  mutants      2 of 2 items passed, 15625 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS ssbv_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run E6 (X21, release 1.1)
+     - Run E11 (X22)
+   * - Setup slack, slow corner
+     - +0.462 ns
+     - +0.237 ns (``u_fft.u_nco.out_tag[1]`` to ``u_fft.u_butterfly.bank_q[1][3][18]``)
+   * - Hold slack, fast corner
+     - +0.042 ns
+     - +0.030 ns (``u_capture.write_word[62]`` to the ring's fourth macro)
+   * - Power on the workload, typical corner
+     - 157.5 mW
+     - 162.7 mW
+   * - Decode cycles (bench)
+     - 13,780
+     - 11,062
+   * - Synthesized cells (patched RTL)
+     - 147,933
+     - 150,677
+   * - Standard-cell area
+     - 3.07 mm2
+     - 3.10 mm2
+   * - Wire
+     - 12.17 m
+     - 11.97 m
+
+The frozen check found no released cell moved, resized, or any pin, pin order or outline changed, 2,125 cells added, 382 removed and 5,341 nets rerouted, within the ECO's goals. Coverage was 99.6% of lines and 99.2% of branches on the patched RTL, the static drop 0.075%, clock skew 0.296 ns and the port registers' skew 0.152 ns. The mutant check caught 28 of 30 over all modules and 20 of 20 control mutants (4 control mutants equivalent); survivors 9 and 25 are release 1.0's (Testbench, Survivors). The grid current check on E11's IR analysis passed with its self-tests: VDD at 21.5% and VSS at 24.2% of the derated limit, both on Metal1. With E11, the extra DRC rules have run clean on F13 (run 9), X22 (E11) and L2 (S4); they have not run on A8.
 
 ``.ci/run`` passed in a clean clone of commit 8aa5458 with an empty home folder in 23 minutes 43 seconds, alone on the machine, with every target of ``make ci`` passing. Its F13 and X22 were byte for byte the working copy's (DEF 6d73572e, 2bf4df29), but its L2 and A8 were not (514b8dc9 and eeb5c38c): their clock trees differed (3,300 buffers against L2's 3,617). ``make ci`` and ``make signoff`` run the derivative's and the fast grade's make inside the block's, which exports the block's layout settings, so both had taken the block's ``CTS_BUFFER_DISTANCE`` of 800 um and the fast grade also ``CTS_NO_INVERTERS``. L2 and A8 were built by ``make LEVEL=...`` on its own, as their settings say. ``derivative.mk`` now drops the inherited settings before the level's own file sets its own (commit d0b71a1), and in the clone ``make derivative-ci`` and ``make fast-ci`` with the fix rebuilt L2 and A8 from their placement byte for byte (3a62f5b1, 1f324e8c). A layout signed off through ``make signoff`` before this fix would therefore not have been the layout of the records.
+
+``.ci/run`` then passed in a clean clone of commit 2d1d6c2 with an empty home folder in 26 minutes 5 seconds (1,565 s), from 23:55, beside record run E11's gate-level simulation and mutants, in a memory group of 16 GiB, which it filled with file cache without any process being stopped. Every target of ``make ci`` passed, and the clone's F13, X22, L2 and A8 were byte for byte the working copy's (DEF 6d73572e, 2bf4df29, 3a62f5b1, 1f324e8c; routed netlists 0810118d, 9dc8c663, da7a9711, 592b3dd7).
 
 Hand-off sets
 -------------

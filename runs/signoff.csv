@@ -19,26 +19,26 @@ ssbv,setup_slack_ns,0.321823
 ssbv,synth_cells,148911
 ssbv,timed_endpoints,106199
 ssbv,wire_length_um,1.15979e+07
-ssbv_eco1,bench_decode_cycles,13780
+ssbv_eco1,bench_decode_cycles,11062
 ssbv_eco1,bench_fwd_max_cycles,3
 ssbv_eco1,bench_fwd_min_cycles,3
 ssbv_eco1,bench_hyp_per_window,18
 ssbv_eco1,bench_pss_cycles,43
-ssbv_eco1,cell_area_um2,3.06647e+06
+ssbv_eco1,cell_area_um2,3.09725e+06
 ssbv_eco1,core_area_um2,6.35789e+06
 ssbv_eco1,die_area_um2,6.51156e+06
 ssbv_eco1,die_aspect,1.99455
-ssbv_eco1,excepted_endpoints,396
+ssbv_eco1,excepted_endpoints,394
 ssbv_eco1,exceptions,10
-ssbv_eco1,hold_slack_ns,0.04184
+ssbv_eco1,hold_slack_ns,0.02997
 ssbv_eco1,max_delays_ns,23.076
 ssbv_eco1,multicycles,3
 ssbv_eco1,period_ns,7.692
-ssbv_eco1,power_mw,157.477
-ssbv_eco1,setup_slack_ns,0.461905
-ssbv_eco1,synth_cells,147933
-ssbv_eco1,timed_endpoints,105936
-ssbv_eco1,wire_length_um,1.21671e+07
+ssbv_eco1,power_mw,162.701
+ssbv_eco1,setup_slack_ns,0.236953
+ssbv_eco1,synth_cells,150677
+ssbv_eco1,timed_endpoints,106935
+ssbv_eco1,wire_length_um,1.19691e+07
 ssbv_fast,bench_decode_cycles,13806
 ssbv_fast,bench_fwd_max_cycles,3
 ssbv_fast,bench_fwd_min_cycles,3
