@@ -67,10 +67,14 @@ gds: $(BUILD)/6_final.gds
 PLACE_SCRIPT ?= flow/place.tcl
 
 # Stages are redone when the content of their inputs changes. Each stamp holds
-# the checksums of a stage's inputs and is rewritten only when they differ.
+# the checksums of a stage's inputs and, for the layout stages, the values of
+# the settings that reach them from the environment, and is rewritten only
+# when they differ.
+LAYOUT_SETTINGS := THREADS RELEASED_DIE PIN_ORDER CTS_NO_INVERTERS CTS_BUFFER_DISTANCE BANK_CLOCK_LEAD ROUTE_SETUP_MARGIN
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
 	@sha256sum $(1) > $@.new
+	@for name in $(2); do echo "setting $$name=$$(printenv $$name || echo '(unset)')"; done >> $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef
@@ -79,22 +83,22 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl tools/tools.mk $(LEVEL_MK) $(PIN_ORDER))
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/floorplan.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl tools/tools.mk $(LEVEL_MK) $(PIN_ORDER),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk $(LEVEL_MK))
+	$(call stamp,$< flow/setup.tcl flow/via_resistance.tcl flow/pdn.tcl flow/grade.tcl tools/tools.mk $(LEVEL_MK),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk $(LEVEL_MK) $(filter-out flow/place.tcl,$(PLACE_SCRIPT)))
+	$(call stamp,$< $(SDC_FILES) flow/setup.tcl flow/via_resistance.tcl flow/place.tcl flow/regions.tcl flow/plan_$(LEVEL).tcl flow/seed_units.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/unit_paths.tcl flow/unit_map.tcl tools/tools.mk $(LEVEL_MK) $(filter-out flow/place.tcl,$(PLACE_SCRIPT)),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/cts.tcl flow/bank_clock.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK))
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/cts.tcl flow/bank_clock.tcl flow/grade.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/route.tcl flow/route_layers.tcl flow/clock_nets.tcl tools/route_repair.tcl tools/trunk_layers.tcl tools/hooks.mk flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK))
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/route.tcl flow/route_layers.tcl flow/clock_nets.tcl tools/route_repair.tcl tools/trunk_layers.tcl tools/hooks.mk flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/finish.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK))
+	$(call stamp,$< $(SDC_FILES) flow/corners.tcl flow/via_resistance.tcl flow/finish.tcl flow/clock_report.tcl flow/stage_report.tcl tools/tools.mk $(LEVEL_MK),$(LAYOUT_SETTINGS))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
