@@ -379,6 +379,8 @@ The frozen check found no released cell moved, resized, or any pin, pin order or
 
 ``.ci/run`` then passed in a clean clone of commit 2d1d6c2 with an empty home folder in 26 minutes 5 seconds (1,565 s), from 23:55, beside record run E11's gate-level simulation and mutants, in a memory group of 16 GiB, which it filled with file cache without any process being stopped. Every target of ``make ci`` passed, and the clone's F13, X22, L2 and A8 were byte for byte the working copy's (DEF 6d73572e, 2bf4df29, 3a62f5b1, 1f324e8c; routed netlists 0810118d, 9dc8c663, da7a9711, 592b3dd7).
 
+A stage's stamp had held only the checksums of its input files, so a setting that reaches a stage from the environment could change without the stage being redone, as the inherited clock tree settings above had shown. The stamps of the layout stages, floorplan to finish, now also hold the values of ``THREADS``, ``RELEASED_DIE``, ``PIN_ORDER``, ``CTS_NO_INVERTERS``, ``CTS_BUFFER_DISTANCE``, ``BANK_CLOCK_LEAD`` and ``ROUTE_SETUP_MARGIN`` as the stage's commands see them (commit 578b9fa). On a scratch build folder the floorplan stamp differed from the one before in exactly its ``CTS_BUFFER_DISTANCE`` line when ``CTS_BUFFER_DISTANCE=700`` was given on the command line. ``.ci/run`` passed in a clean clone of commit 578b9fa with an empty home folder in 24 minutes 37 seconds (1,477 s), alone, in a memory group of 16 GiB; the clone's F13, X22, L2 and A8 and their routed netlists were byte for byte those above, and its stamps read ``CTS_BUFFER_DISTANCE=800`` for the block and ``(unset)`` for the derivative and the fast grade, ``CTS_NO_INVERTERS=(unset)`` for the fast grade. A build folder from before this commit redoes every layout stage once.
+
 Hand-off sets
 -------------
 

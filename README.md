@@ -172,7 +172,7 @@ Open for release 1.3:
 - Two whole sign-off runs of the large layouts side by side took the machine to 47.95 GB, and the kernel stopped one of them (R11, Memory). `make signoff` therefore runs the fast grade's release alone after the other three, which makes the release of all four longer than the four hours planned; with T2's 126 minutes after release 1.2's 195, it is about five and a half hours.
 - The test plan's known weakness of the trigger queue's replay bounds how much a later change may add to each SSB's decode (about 23 cycles; test plan, Known misses and weaknesses).
 
-Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A8 with every own check passing with its bad inputs; SIGNOFF PASS in record runs 9 (F13), E11 (X22) and S4 (L2); `.ci/run` in a clean clone of commit 2d1d6c2 with an empty home folder, rebuilding F13, X22, L2 and A8 byte for byte; case `faint_estimate` for the channel estimate's `top_bit` fault, which S4's and run 9's mutant checks had let survive, failing on each faulty copy and caught by the sign-off's mutant check in run S5; the fast grade's port buffers at their pins, after A7's views had missed the hand-off port check by 36 ps on `scan_in[0]` (A7's scan-in buffers stood up to 942 um inside the die); the hand-off sets of F13, L2, X22 and A8 with their port checks passing (largest difference 0.0185 ns, A8's 0.0029 ns).
+Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A8 with every own check passing with its bad inputs; SIGNOFF PASS in record runs 9 (F13), E11 (X22) and S4 (L2); `.ci/run` in clean clones of commits 2d1d6c2 and 578b9fa with an empty home folder, rebuilding F13, X22, L2 and A8 byte for byte; the layout stages' stamps, which now hold the level's settings from the environment (`THREADS`, `RELEASED_DIE`, `PIN_ORDER`, `CTS_NO_INVERTERS`, `CTS_BUFFER_DISTANCE`, `BANK_CLOCK_LEAD`, `ROUTE_SETUP_MARGIN`) beside their inputs' checksums, so that a changed or inherited setting redoes the stage (commit 578b9fa); case `faint_estimate` for the channel estimate's `top_bit` fault, which S4's and run 9's mutant checks had let survive, failing on each faulty copy and caught by the sign-off's mutant check in run S5; the fast grade's port buffers at their pins, after A7's views had missed the hand-off port check by 36 ps on `scan_in[0]` (A7's scan-in buffers stood up to 942 um inside the die); the hand-off sets of F13, L2, X22 and A8 with their port checks passing (largest difference 0.0185 ns, A8's 0.0029 ns).
 
 Open for the mends:
 
@@ -181,12 +181,12 @@ Open for the mends:
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, 66 s in run S4's bench check and 92 s in run 9's beside another whole run, against 40 s; `faint_estimate` adds 145,864 cycles to `halfframe` (the derivative's twelve runs took 53 s in S5's bench check). `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
 - `realign` meets each fate of the aligning peak once, on one stream, with sweeps shorter than a real SWEEP_PERIOD, and the EVM bounds rest on 144 SSBs of the decode model (test plan).
-- A stage's stamp holds the checksums of its input files, not the level's settings that reach it from the environment (such as `CTS_BUFFER_DISTANCE`), so a changed or inherited setting alone does not redo a stage; a build folder made before the fix of commit d0b71a1 by `make ci` may hold derivative layouts with the block's clock tree settings.
+- A build folder made by `make ci` before the fix of commit d0b71a1 may hold derivative layouts with the block's clock tree settings; since commit 578b9fa the layout stages' stamps hold the settings, so such a folder rebuilds them.
 - The kit's extra DRC rules ran clean on F13 (run 9), X22 (E11) and L2 (S4) and have not run on A8; the density rules have run on none of the new layouts.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the testbench's checks inside the block (`make bench-probes`, `tb/run_probes.sh`), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, the pin-order check against the released pins, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, the derivative's bench, flow to GDS and own checks (`make derivative-ci`), and the fast grade's (`make fast-ci`). `make gds` rebuilds the routed layout from a clean checkout in about ten minutes on 8 threads, on the released die with the released pins (`flow/ssbv.mk`), and repeats it byte for byte at the same thread count (L2 was built twice with the same DEF, run record R12). `.ci/run` passed in a clean clone of commit a7a1a9a with an empty home folder in 27 minutes 39 seconds on this machine, beside a whole sign-off run, with every ECO, derivative and fast grade check passing, and before that in a clone of commit cc55574 in 29 minutes 38 seconds; the clones' DEF and netlists of F12, X21, L1 and A6 were byte for byte those of the working copy (R11, CI). After the mends it passed in a clean clone of commit 8aa5458 in 23 minutes 43 seconds, where L2 and A8 came out different from the working copy's because the derivative's and fast grade's make inherited the block's clock tree settings; `derivative.mk` now drops them, and with that the clone rebuilt both byte for byte (run record R12). Since that fix `.ci/run` passed in a clean clone of commit 2d1d6c2 with an empty home folder in 26 minutes 5 seconds, beside a whole sign-off run in a memory group of 16 GiB, with F13, X22, L2 and A8 byte for byte the working copy's (run record R12).
+The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the testbench's checks inside the block (`make bench-probes`, `tb/run_probes.sh`), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, the pin-order check against the released pins, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, the derivative's bench, flow to GDS and own checks (`make derivative-ci`), and the fast grade's (`make fast-ci`). `make gds` rebuilds the routed layout from a clean checkout in about ten minutes on 8 threads, on the released die with the released pins (`flow/ssbv.mk`), and repeats it byte for byte at the same thread count (L2 was built twice with the same DEF, run record R12). `.ci/run` passed in a clean clone of commit a7a1a9a with an empty home folder in 27 minutes 39 seconds on this machine, beside a whole sign-off run, with every ECO, derivative and fast grade check passing, and before that in a clone of commit cc55574 in 29 minutes 38 seconds; the clones' DEF and netlists of F12, X21, L1 and A6 were byte for byte those of the working copy (R11, CI). After the mends it passed in a clean clone of commit 8aa5458 in 23 minutes 43 seconds, where L2 and A8 came out different from the working copy's because the derivative's and fast grade's make inherited the block's clock tree settings; `derivative.mk` now drops them, and with that the clone rebuilt both byte for byte (run record R12). Since that fix `.ci/run` passed in a clean clone of commit 2d1d6c2 with an empty home folder in 26 minutes 5 seconds, beside a whole sign-off run in a memory group of 16 GiB, and in a clean clone of commit 578b9fa, whose layout stamps hold the level's settings, in 24 minutes 37 seconds alone in the same memory group; both clones' F13, X22, L2 and A8 were byte for byte the working copy's (run record R12).
 
 `make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`, and byte for byte the same each time). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
 
