@@ -39,26 +39,26 @@ ssbv_eco1,setup_slack_ns,0.236953
 ssbv_eco1,synth_cells,150677
 ssbv_eco1,timed_endpoints,106935
 ssbv_eco1,wire_length_um,1.19691e+07
-ssbv_fast,bench_decode_cycles,13806
+ssbv_fast,bench_decode_cycles,9361
 ssbv_fast,bench_fwd_max_cycles,3
 ssbv_fast,bench_fwd_min_cycles,3
 ssbv_fast,bench_hyp_per_window,18
 ssbv_fast,bench_pss_cycles,50
-ssbv_fast,cell_area_um2,3.24599e+06
+ssbv_fast,cell_area_um2,3.29588e+06
 ssbv_fast,core_area_um2,6.68463e+06
 ssbv_fast,die_area_um2,6.84217e+06
 ssbv_fast,die_aspect,1.99443
-ssbv_fast,excepted_endpoints,394
+ssbv_fast,excepted_endpoints,392
 ssbv_fast,exceptions,10
-ssbv_fast,hold_slack_ns,0.041806
+ssbv_fast,hold_slack_ns,0.038498
 ssbv_fast,max_delays_ns,19.53
 ssbv_fast,multicycles,3
 ssbv_fast,period_ns,6.51
-ssbv_fast,power_mw,192.072
-ssbv_fast,setup_slack_ns,0.113104
-ssbv_fast,synth_cells,152628
-ssbv_fast,timed_endpoints,117023
-ssbv_fast,wire_length_um,1.18225e+07
+ssbv_fast,power_mw,199.355
+ssbv_fast,setup_slack_ns,0.234095
+ssbv_fast,synth_cells,154558
+ssbv_fast,timed_endpoints,118014
+ssbv_fast,wire_length_um,1.21988e+07
 ssbv_lanes3,bench_decode_cycles,11062
 ssbv_lanes3,bench_fwd_max_cycles,3
 ssbv_lanes3,bench_fwd_min_cycles,3
