@@ -381,6 +381,51 @@ The frozen check found no released cell moved, resized, or any pin, pin order or
 
 A stage's stamp had held only the checksums of its input files, so a setting that reaches a stage from the environment could change without the stage being redone, as the inherited clock tree settings above had shown. The stamps of the layout stages, floorplan to finish, now also hold the values of ``THREADS``, ``RELEASED_DIE``, ``PIN_ORDER``, ``CTS_NO_INVERTERS``, ``CTS_BUFFER_DISTANCE``, ``BANK_CLOCK_LEAD`` and ``ROUTE_SETUP_MARGIN`` as the stage's commands see them (commit 578b9fa). On a scratch build folder the floorplan stamp differed from the one before in exactly its ``CTS_BUFFER_DISTANCE`` line when ``CTS_BUFFER_DISTANCE=700`` was given on the command line. ``.ci/run`` passed in a clean clone of commit 578b9fa with an empty home folder in 24 minutes 37 seconds (1,477 s), alone, in a memory group of 16 GiB; the clone's F13, X22, L2 and A8 and their routed netlists were byte for byte those above, and its stamps read ``CTS_BUFFER_DISTANCE=800`` for the block and ``(unset)`` for the derivative and the fast grade, ``CTS_NO_INVERTERS=(unset)`` for the fast grade. A build folder from before this commit redoes every layout stage once.
 
+The fast grade's record run then ran alone at ``-j 8`` on commit 87b00a2, whose fast grade RTL, patches, testbench and stage scripts are those of A8 (run T4, ``make fast-record SIGNOFF_FLAGS="-j 8"``, from 02:04). The fast grade's configuration leaves the kit's extra DRC rules out (590 rules of the deck ran). The machine's memory in use, sampled every 30 s, peaked at 32.4 GB of 47 GB. T4 gave SIGNOFF PASS in 105 minutes (6,284 s), 29 checks passed, and wrote the fast grade's 20 figures to ``runs/signoff.csv`` (commit 3514ea2):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 156 s
+   PASS  slack        30 of 30 items passed, 750 s
+   PASS  clocks       16 of 16 items passed, 2192 s
+   PASS  drc          3 of 3 items passed, 3476 s
+   PASS  ir           2 of 2 items passed, 4643 s
+   PASS  gatesim      24 of 24 items passed, 6143 s
+   PASS  mutants      2 of 2 items passed, 6252 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS ssbv_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run T2 (A6, release 1.3)
+     - Run T4 (A8)
+   * - Setup slack, slow corner
+     - +0.113 ns
+     - +0.234 ns (``g_lane[4].u_lane.u_bank.u_macro/A_DOUT[31]`` to ``g_lane[4].u_lane.bank_rdata[31]``)
+   * - Hold slack, fast corner
+     - +0.042 ns
+     - +0.038 ns (``u_capture.write_word[15]`` to the ring's fourth macro)
+   * - Power on the workload, typical corner
+     - 192.1 mW
+     - 199.4 mW
+   * - Decode cycles (bench)
+     - 13,806
+     - 9,361
+   * - Synthesized cells
+     - 152,628
+     - 154,558
+   * - Standard-cell area
+     - 3.25 mm2
+     - 3.30 mm2
+   * - Wire
+     - 11.82 m
+     - 12.20 m
+
+Coverage was 99.6% of lines and 99.3% of branches on the fast grade's RTL, the static drop 0.094%, clock skew 0.324 ns and the port registers' skew 0.178 ns, with 0 routing violations on 188,006 signal nets and LVS clean over 382,560 instances. The mutant check caught 28 of 30 over all modules and 19 of 20 control mutants (2 control mutants equivalent); survivors 11, 26 and 104 are those of T2 that no test at the ports can catch (Testbench, Mutants on the fast grade). The bench check's twelve runs took 71 s against 40 s. The grid current check on T4's IR analysis passed with its self-tests (``make LEVEL=ssbv_fast check-current current-selftest CURRENT_IR=build/signoff/ssbv_fast_record``): VDD at 23.9% and VSS at 22.1% of the derated limit, both on Metal1.
+
 Hand-off sets
 -------------
 

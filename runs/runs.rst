@@ -156,7 +156,7 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 0
      - 0
      - 3.07
-     - R12: the mended RTL on F12's die with F12's pins, a clock tree of buffers
+     - R12: the mended RTL on F12's die with F12's pins, a clock tree of buffers; SIGNOFF PASS in record run 9 (setup +0.322 ns, hold +0.048 ns)
 
 The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9. Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
 
@@ -298,7 +298,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - not reported
      - 0
      - 3.10
-     - R12: the ECO on F13 with the new clk_cfg registers by their module's registers; every ECO check passes
+     - R12: the ECO on F13 with the new clk_cfg registers by their module's registers; every ECO check passes; SIGNOFF PASS in record run E11 (setup +0.237 ns, hold +0.030 ns)
 
 Derivative ssbv_lanes3
 ----------------------
@@ -428,4 +428,4 @@ Flow runs of the fast grade (run record R11), built with ``make LEVEL=ssbv_fast`
      - 0
      - 0
      - 3.30
-     - R12: A7 again with each port buffer at its pin; hand-off port check within 2.9 ps, where A7's missed by 36 ps on scan_in[0]
+     - R12: A7 again with each port buffer at its pin; hand-off port check within 2.9 ps, where A7's missed by 36 ps on scan_in[0]; SIGNOFF PASS in record run T4 (setup +0.234 ns, hold +0.038 ns)
