@@ -426,6 +426,28 @@ The fast grade's record run then ran alone at ``-j 8`` on commit 87b00a2, whose 
 
 Coverage was 99.6% of lines and 99.3% of branches on the fast grade's RTL, the static drop 0.094%, clock skew 0.324 ns and the port registers' skew 0.178 ns, with 0 routing violations on 188,006 signal nets and LVS clean over 382,560 instances. The mutant check caught 28 of 30 over all modules and 19 of 20 control mutants (2 control mutants equivalent); survivors 11, 26 and 104 are those of T2 that no test at the ports can catch (Testbench, Mutants on the fast grade). The bench check's twelve runs took 71 s against 40 s. The grid current check on T4's IR analysis passed with its self-tests (``make LEVEL=ssbv_fast check-current current-selftest CURRENT_IR=build/signoff/ssbv_fast_record``): VDD at 23.9% and VSS at 22.1% of the derated limit, both on Metal1.
 
+Release runs
+------------
+
+The release runs ran in the clean clone of commit 578b9fa whose ``.ci/run`` had built all four layouts with an empty home folder (above), brought to commit 3514ea2, which holds T4's figures, by ``git pull``; the commits between change ``runs/signoff.csv`` and documents only, so no stage was redone. Each ran alone on the machine with a new empty home folder.
+
+The fast grade's release run T5 (``make -j 2 fast-signoff SIGNOFF_FLAGS="-j 8"``, from 03:49, 115 minutes, 6,902 s) redid no layout stage (A8's DEF 1f324e8c and routed netlist 592b3dd7, the block's F13 6d73572e), ran every own check of the fast grade with its self-test beside the release run, built the hand-off set with its port check and self-test (largest difference 0.0029 ns), and then ran the grid current check on the release run's IR analysis:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 543 s
+   PASS  clocks       16 of 16 items passed, 2143 s
+   PASS  drc          3 of 3 items passed, 2155 s
+   PASS  ir           2 of 2 items passed, 3990 s
+   PASS  gatesim      24 of 24 items passed, 6165 s
+   PASS  mutants      2 of 2 items passed, 6405 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS current: every layer of VDD and VSS within 80% of the LEF limits at 199.4 mW
+
+Its figures were T4's to the last digit (setup +0.234 ns, hold +0.038 ns, 199.4 mW, decode 9,361 cycles). The release run's mutant draw caught 28 of 30 over all modules, with survivors 11 and 26, and 20 of 20 control mutants (3 equivalent). The lock check is not applicable in a clone outside the project's own folder; T4 passed it in the project's folder. The machine's memory in use peaked at 37.7 GB, with the sign-off process at 20.3 GB and three KLayout processes of the deck at 2.2 to 7.4 GB.
+
 Hand-off sets
 -------------
 
