@@ -448,6 +448,23 @@ The fast grade's release run T5 (``make -j 2 fast-signoff SIGNOFF_FLAGS="-j 8"``
 
 Its figures were T4's to the last digit (setup +0.234 ns, hold +0.038 ns, 199.4 mW, decode 9,361 cycles). The release run's mutant draw caught 28 of 30 over all modules, with survivors 11 and 26, and 20 of 20 control mutants (3 equivalent). The lock check is not applicable in a clone outside the project's own folder; T4 passed it in the project's folder. The machine's memory in use peaked at 37.7 GB, with the sign-off process at 20.3 GB and three KLayout processes of the deck at 2.2 to 7.4 GB.
 
+The derivative's release run S6 (``make -j 2 derivative-signoff SIGNOFF_FLAGS="-j 8"``, in the same clone at commit 3514ea2, from 05:43, 78 minutes, 4,699 s) then redid no layout stage either (L2's DEF 3a62f5b1 and routed netlist da7a9711), ran every own check of the derivative with its self-test beside the release run, built the hand-off set with its port check and self-test (largest difference 0.0170 ns), and ran the grid current check on the release run's IR analysis (VDD at 19.5% and VSS at 18.0% of the derated limit, both on Metal1):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 350 s
+   PASS  drc          3 of 3 items passed, 1383 s
+   PASS  clocks       16 of 16 items passed, 1541 s
+   PASS  ir           2 of 2 items passed, 2334 s
+   PASS  gatesim      24 of 24 items passed, 4565 s
+   PASS  mutants      2 of 2 items passed, 4579 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv_lanes3: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS current: every layer of VDD and VSS within 80% of the LEF limits at 93.9 mW
+
+Its figures were S4's (setup +0.418 ns, hold +0.054 ns, 93.93 mW, decode 11,062 cycles), and its mutant draw caught 30 of 30 over all modules (one set aside by the command's rule and redrawn, one equivalent) and 20 of 20 control mutants. The machine's memory in use peaked at 25.9 GB. The release runs of the block (``ssbv`` on F13) and of the ECO (``ssbv_eco1`` on X22) have not run after the mends; at T5's 115 minutes for a layout of the block's size, each alone, the two need about four hours.
+
 Hand-off sets
 -------------
 

@@ -338,7 +338,7 @@ Flow runs of the three-lane derivative (run record R10), built with ``make LEVEL
      - 0
      - 0
      - 2.21
-     - R12: the mended RTL on L1's die with L1's pins; SIGNOFF PASS in record run S4 (setup +0.418 ns, hold +0.054 ns)
+     - R12: the mended RTL on L1's die with L1's pins; SIGNOFF PASS in record run S4 (setup +0.418 ns, hold +0.054 ns) and release run S6
 
 Fast grade ssbv_fast
 --------------------
@@ -428,4 +428,4 @@ Flow runs of the fast grade (run record R11), built with ``make LEVEL=ssbv_fast`
      - 0
      - 0
      - 3.30
-     - R12: A7 again with each port buffer at its pin; hand-off port check within 2.9 ps, where A7's missed by 36 ps on scan_in[0]; SIGNOFF PASS in record run T4 (setup +0.234 ns, hold +0.038 ns)
+     - R12: A7 again with each port buffer at its pin; hand-off port check within 2.9 ps, where A7's missed by 36 ps on scan_in[0]; SIGNOFF PASS in record run T4 (setup +0.234 ns, hold +0.038 ns) and release run T5
