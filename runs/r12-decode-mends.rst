@@ -465,6 +465,8 @@ The derivative's release run S6 (``make -j 2 derivative-signoff SIGNOFF_FLAGS="-
 
 Its figures were S4's (setup +0.418 ns, hold +0.054 ns, 93.93 mW, decode 11,062 cycles), and its mutant draw caught 30 of 30 over all modules (one set aside by the command's rule and redrawn, one equivalent) and 20 of 20 control mutants. The machine's memory in use peaked at 25.9 GB. The release runs of the block (``ssbv`` on F13) and of the ECO (``ssbv_eco1`` on X22) have not run after the mends; at T5's 115 minutes for a layout of the block's size, each alone, the two need about four hours.
 
+``.ci/run`` in a clean clone of commit 08f284f with an empty home folder first stopped after 13 minutes, when the disk was full: the ECO stage could not write X22's SPEF (``RCX-0171 ... No space left on device``) and the fast grade's probe bench could not compile. Old clones and scratch build folders outside the project were removed, and ``.ci/run`` then passed in a new clean clone of 08f284f with an empty home folder in 24 minutes 21 seconds (1,461 s), alone, with every target of ``make ci`` passing and F13, X22, L2 and A8 and their routed netlists byte for byte those above (DEF 6d73572e, 2bf4df29, 3a62f5b1, 1f324e8c; netlists 0810118d, 9dc8c663, da7a9711, 592b3dd7).
+
 Hand-off sets
 -------------
 

@@ -186,7 +186,7 @@ Open for the mends:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the testbench's checks inside the block (`make bench-probes`, `tb/run_probes.sh`), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, the pin-order check against the released pins, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, the derivative's bench, flow to GDS and own checks (`make derivative-ci`), and the fast grade's (`make fast-ci`). `make gds` rebuilds the routed layout from a clean checkout in about ten minutes on 8 threads, on the released die with the released pins (`flow/ssbv.mk`), and repeats it byte for byte at the same thread count (L2 was built twice with the same DEF, run record R12). `.ci/run` passed in a clean clone of commit a7a1a9a with an empty home folder in 27 minutes 39 seconds on this machine, beside a whole sign-off run, with every ECO, derivative and fast grade check passing, and before that in a clone of commit cc55574 in 29 minutes 38 seconds; the clones' DEF and netlists of F12, X21, L1 and A6 were byte for byte those of the working copy (R11, CI). After the mends it passed in a clean clone of commit 8aa5458 in 23 minutes 43 seconds, where L2 and A8 came out different from the working copy's because the derivative's and fast grade's make inherited the block's clock tree settings; `derivative.mk` now drops them, and with that the clone rebuilt both byte for byte (run record R12). Since that fix `.ci/run` passed in a clean clone of commit 2d1d6c2 with an empty home folder in 26 minutes 5 seconds, beside a whole sign-off run in a memory group of 16 GiB, and in a clean clone of commit 578b9fa, whose layout stamps hold the level's settings, in 24 minutes 37 seconds alone in the same memory group; both clones' F13, X22, L2 and A8 were byte for byte the working copy's (run record R12).
+The test command is `make ci`, which `.ci/run` calls with three targets at a time. It runs the sign-off command's function checks (bench, mutants), the testbench's checks inside the block (`make bench-probes`, `tb/run_probes.sh`), the flow from synthesis to GDS, the early sign-off on the placed layout, the floorplan and scan check, the routed-layout check of both modes, the post-layout checks of clocks, trunks and TopMetal2 with their bad inputs, the pin-order check against the released pins, equivalence of the routed netlist, the scan shift through every chain of the routed netlist, the four-state simulation, and the hand-off set with its port-timing check and bad inputs. It then runs the ECO: the bench of the patched design, the ECO stage, and the ECO layout's own checks (`make eco-checks`), the test of the ECO plan's cone proof, the derivative's bench, flow to GDS and own checks (`make derivative-ci`), and the fast grade's (`make fast-ci`). `make gds` rebuilds the routed layout from a clean checkout in about ten minutes on 8 threads, on the released die with the released pins (`flow/ssbv.mk`), and repeats it byte for byte at the same thread count (L2 was built twice with the same DEF, run record R12). `.ci/run` passed in a clean clone of commit a7a1a9a with an empty home folder in 27 minutes 39 seconds on this machine, beside a whole sign-off run, with every ECO, derivative and fast grade check passing, and before that in a clone of commit cc55574 in 29 minutes 38 seconds; the clones' DEF and netlists of F12, X21, L1 and A6 were byte for byte those of the working copy (R11, CI). After the mends it passed in a clean clone of commit 8aa5458 in 23 minutes 43 seconds, where L2 and A8 came out different from the working copy's because the derivative's and fast grade's make inherited the block's clock tree settings; `derivative.mk` now drops them, and with that the clone rebuilt both byte for byte (run record R12). Since that fix `.ci/run` passed in a clean clone of commit 2d1d6c2 with an empty home folder in 26 minutes 5 seconds, beside a whole sign-off run in a memory group of 16 GiB, and in a clean clone of commit 578b9fa, whose layout stamps hold the level's settings, in 24 minutes 37 seconds alone in the same memory group, and in a clean clone of commit 08f284f in 24 minutes 21 seconds alone (after a first try that stopped on a full disk); each clone's F13, X22, L2 and A8 were byte for byte the working copy's (run record R12).
 
 `make eco` applies `eco/eco1/eco1.patch` to a copy in `build/ssbv_eco1/src`, synthesizes it, plans the change and runs the ECO stage on `build/ssbv/6_final.odb` into `build/ssbv_eco1` (about ten minutes on 8 threads after `make gds`, and byte for byte the same each time). `make eco-checks` runs the project's checks on the ECO layout, `make eco-handoff` builds release 1.1's hand-off set in `build/handoff_eco1`, and `make eco-handoff-compare` compares it with release 1.0's.
 
