@@ -3,7 +3,7 @@ Integrating the SSB verifier
 
 ``ssbv`` is delivered as a flat hard block of 3,603.84 x 1,806.84 um (6,511,562 um2) in IHP SG13G2. It has one supply pair on TopMetal2, signal pins on Metal2 and Metal3 along three edges, and two clocks from one source. This note tells the chip team what the block needs from its parent and which files describe it. Figures come from the runs named beside them. Flow run F12 is the released layout, built with the scripts of commit f7ebb2c (run record R7). Sign-off run 4b recorded its figures (run record R8), with a setup slack of 0.491 ns at the slow corner, a hold slack of 0.045 ns at the fast corner and 156.8 mW on the testbench's workload. Whole sign-off run 5, the release run, passed on the same layout (run record R8). Hand-off run H3 built and checked the hand-off set from F12 in a clean clone of commit d0a7fc3.
 
-The decode chain and sweep timer mends of run record R12 change the RTL of every release, and each was laid out again on its released die with its released pins: F13 for the block, X22 on F13 for release 1.1, L2 for release 1.2 and A8 for release 1.3. Their ports, pins, outline, supply and clocks are those of the releases below, and their own checks pass. The hand-off sets of F13, X22, L2 and A8 pass their port checks (run record R12). A8 places each port buffer at its pin before legalization. Each has passed a whole sign-off record run with SIGNOFF PASS (run 9 on F13, E11 on X22, S4 on L2 and T4 on A8, run record R12), and A8 and L2 have passed their release runs (T5, S6); the release runs of F13 and X22 have not run, so the figures in this note are still those of the released layouts.
+The decode chain and sweep timer mends of run record R12 change the RTL of every release, and each was laid out again on its released die with its released pins: F13 for the block, X22 on F13 for release 1.1, L2 for release 1.2 and A8 for release 1.3. Their ports, pins, outline, supply and clocks are those of the releases below, and their own checks pass. The hand-off sets of F13, X22, L2 and A8 pass their port checks (run record R12). A8 places each port buffer at its pin before legalization. Each has passed a whole sign-off record run with SIGNOFF PASS (run 9 on F13, E11 on X22, S4 on L2 and T4 on A8, run record R12), and each has passed its release run from a clean clone (run 11 on F13, E12 on X22, S6 on L2 and T5 on A8). The figures in the release sections below are still those of the released layouts; the mended layouts' figures are in run record R12.
 
 Release 1.1
 -----------

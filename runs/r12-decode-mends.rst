@@ -463,7 +463,41 @@ The derivative's release run S6 (``make -j 2 derivative-signoff SIGNOFF_FLAGS="-
    SIGNOFF PASS ssbv_lanes3: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    PASS current: every layer of VDD and VSS within 80% of the LEF limits at 93.9 mW
 
-Its figures were S4's (setup +0.418 ns, hold +0.054 ns, 93.93 mW, decode 11,062 cycles), and its mutant draw caught 30 of 30 over all modules (one set aside by the command's rule and redrawn, one equivalent) and 20 of 20 control mutants. The machine's memory in use peaked at 25.9 GB. The release runs of the block (``ssbv`` on F13) and of the ECO (``ssbv_eco1`` on X22) have not run after the mends; at T5's 115 minutes for a layout of the block's size, each alone, the two need about four hours.
+Its figures were S4's (setup +0.418 ns, hold +0.054 ns, 93.93 mW, decode 11,062 cycles), and its mutant draw caught 30 of 30 over all modules (one set aside by the command's rule and redrawn, one equivalent) and 20 of 20 control mutants. The machine's memory in use peaked at 25.9 GB. The block's and the ECO's release runs followed in the same clone, brought to commit 903d1e3 by ``git pull`` (the commits after 3514ea2 change documents only), alone on the machine with a new empty home folder: ``make -j 2 release-block SIGNOFF_FLAGS="-j 8"`` from 09:31, 201 minutes (12,069 s) in all, exit status 0. It redid no layout stage (F13's DEF 6d73572e and routed netlist 0810118d, X22's 2bf4df29 and 9dc8c663, by SHA-256).
+
+The block's release run, whole sign-off run 11, took 92 minutes (09:31 to 11:03). Beside it ran every own check of F13 with its self-test (floorplan and scan, routed layout, clocks, trunks, TopMetal2, pin order, equivalence, scan shift, four-state, the probe bench), the hand-off set with its port check and self-test (largest difference 0.0185 ns), the ECO's own checks on X22 with their self-tests (the register simulation of 24,265 registers against the patched synthesis, cross-clock hold 0.170 and 0.344 ns, clocks, trunks, equivalence) and the ECO's hand-off set and comparison with the block's. The grid current check then ran on run 11's IR analysis:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 477 s
+   PASS  drc          3 of 3 items passed, 2099 s
+   PASS  ir           2 of 2 items passed, 3680 s
+   PASS  routing      6 of 6 items passed, 5044 s
+   PASS  gatesim      24 of 24 items passed, 5395 s
+   PASS  mutants      2 of 2 items passed, 5490 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS current: every layer of VDD and VSS within 80% of the LEF limits at 162.0 mW
+
+Its figures were run 9's (setup +0.322 ns, hold +0.048 ns, 162.03 mW, decode 11,062 cycles). Its mutant draw caught 28 of 30 over all modules, with release 1.0's survivors 9 and 25, and 20 of 20 control mutants (4 equivalent). The grid current check gave VDD 21.5% and VSS 24.2% of the derated limit, both on Metal1.
+
+The ECO's release run E12 then took 107 minutes (11:04 to 12:51), followed by the grid current check on its IR analysis (VDD 21.5%, VSS 24.2%, both on Metal1):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 628 s
+   PASS  drc          3 of 3 items passed, 3197 s
+   PASS  ir           2 of 2 items passed, 4631 s
+   PASS  routing      6 of 6 items passed, 6088 s
+   PASS  mutants      2 of 2 items passed, 6386 s
+   PASS  gatesim      24 of 24 items passed, 6424 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ssbv_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS current: every layer of VDD and VSS within 80% of the LEF limits at 162.7 mW
+
+Its figures were E11's (setup +0.237 ns, hold +0.030 ns, 162.7 mW, decode 11,062 cycles), and its mutant draw caught 28 of 30 (survivors 9 and 25) and 20 of 20 control mutants (4 equivalent). A release run leaves the kit's extra DRC rules out; they ran clean on F13 in run 9 and on X22 in E11. The machine's memory in use, sampled every 15 s, peaked at 36.8 GB of 47 GB, in the ECO's run. With runs 11 and E12, every mended design has passed its release run from a clean clone; the whole ``make signoff`` of all four in one run has not run.
 
 ``.ci/run`` in a clean clone of commit 08f284f with an empty home folder first stopped after 13 minutes, when the disk was full: the ECO stage could not write X22's SPEF (``RCX-0171 ... No space left on device``) and the fast grade's probe bench could not compile. Old clones and scratch build folders outside the project were removed, and ``.ci/run`` then passed in a new clean clone of 08f284f with an empty home folder in 24 minutes 21 seconds (1,461 s), alone, with every target of ``make ci`` passing and F13, X22, L2 and A8 and their routed netlists byte for byte those above (DEF 6d73572e, 2bf4df29, 3a62f5b1, 1f324e8c; netlists 0810118d, 9dc8c663, da7a9711, 592b3dd7).
 

@@ -156,7 +156,7 @@ Each row is one run of the flow on the full design at LANES = 9 and 7.692 ns. Sl
      - 0
      - 0
      - 3.07
-     - R12: the mended RTL on F12's die with F12's pins, a clock tree of buffers; SIGNOFF PASS in record run 9 (setup +0.322 ns, hold +0.048 ns)
+     - R12: the mended RTL on F12's die with F12's pins, a clock tree of buffers; SIGNOFF PASS in record run 9 (setup +0.322 ns, hold +0.048 ns) and release run 11
 
 The commit messages from c041629 to f7ebb2c call F8, F9 and F12 flow runs 7, 8 and 9. Each run since F8 was built at 8 threads from synthesis, so that a later run repeats it exactly.
 
@@ -298,7 +298,7 @@ ECO layouts (run record R9) start from F12's final database and change only the 
      - not reported
      - 0
      - 3.10
-     - R12: the ECO on F13 with the new clk_cfg registers by their module's registers; every ECO check passes; SIGNOFF PASS in record run E11 (setup +0.237 ns, hold +0.030 ns)
+     - R12: the ECO on F13 with the new clk_cfg registers by their module's registers; every ECO check passes; SIGNOFF PASS in record run E11 (setup +0.237 ns, hold +0.030 ns) and release run E12
 
 Derivative ssbv_lanes3
 ----------------------

@@ -8,7 +8,7 @@ Four designs come from this repository: release 1.0 (`ssbv`, nine lanes), releas
 
 The RTL of all four designs carries the mends of run record R12. The FFT windows end 8 HB1 samples inside the cyclic prefix, and after the SSS search the FFT unit measures a fine frequency correction from the PSS and SSS, 548 samples apart, before it transforms the PBCH symbols, so that the EVM code follows the injected EVM at every PSS timing, alone and on a loaded carrier (PBCH decoding, Re-encoding and EVM). A zero sum gives phase 0, the sweep timer aligns to every peak that the peak tracker pushes, waiting or dropped, the fast grade counts only the windows that report, and the PBCH read register loads only in its capture cycle. The ID registers are unchanged, so software cannot tell the mended designs from the releases before them.
 
-Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A8 for `ssbv_fast` (run record R12). **Of the four, `ssbv` (record run 9 on F13, commit 10971e9), `ssbv_eco1` (record run E11 on X22, commit 2d1d6c2) `ssbv_lanes3` (record run S4 on L2, commit 001ca4e) and `ssbv_fast` (record run T4 on A8, commit 87b00a2) have whole sign-off runs with SIGNOFF PASS on the mended RTL. `ssbv_fast` and `ssbv_lanes3` are also signed off in their release runs T5 and S6 from a clean clone (commit 3514ea2); the release runs of `ssbv` and `ssbv_eco1` have not run.** The sections below give each release as it was signed off at its commit, before the mends.
+Every design was laid out again from these sources, on its released die with its released pins: flow run F13 for `ssbv`, ECO layout X22 on F13 for `ssbv_eco1`, L2 for `ssbv_lanes3` and A8 for `ssbv_fast` (run record R12). **Of the four, `ssbv` (record run 9 on F13, commit 10971e9), `ssbv_eco1` (record run E11 on X22, commit 2d1d6c2) `ssbv_lanes3` (record run S4 on L2, commit 001ca4e) and `ssbv_fast` (record run T4 on A8, commit 87b00a2) have whole sign-off runs with SIGNOFF PASS on the mended RTL. All four are also signed off in their release runs from a clean clone: `ssbv_fast` (T5) and `ssbv_lanes3` (S6) at commit 3514ea2, `ssbv` (run 11) and `ssbv_eco1` (E12) at commit 903d1e3.** The sections below give each release as it was signed off at its commit, before the mends.
 
 Flow runs of the mended designs, at 8 threads from synthesis with the stage scripts of commit 001ca4e, A8 with the fast grade's placement script of commit cf05557 (the flow's own figures and the project's own checks; the sign-off figures of run 9 for F13, of S4 for L2 and of T4 for A8 are in run record R12 and `runs/signoff.csv`):
 
@@ -172,11 +172,11 @@ Open for release 1.3:
 - Two whole sign-off runs of the large layouts side by side took the machine to 47.95 GB, and the kernel stopped one of them (R11, Memory). `make signoff` therefore runs the fast grade's release alone after the other three, which makes the release of all four longer than the four hours planned; with T2's 126 minutes after release 1.2's 195, it is about five and a half hours.
 - The test plan's known weakness of the trigger queue's replay bounds how much a later change may add to each SSB's decode (about 23 cycles; test plan, Known misses and weaknesses).
 
-Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A8 with every own check passing with its bad inputs; SIGNOFF PASS in record runs 9 (F13), E11 (X22), S4 (L2) and T4 (A8), with the grid current check on each run's IR analysis, and in the release runs T5 of the fast grade and S6 of the derivative from a clean clone; `.ci/run` in clean clones of commits 2d1d6c2 and 578b9fa with an empty home folder, rebuilding F13, X22, L2 and A8 byte for byte; the layout stages' stamps, which now hold the level's settings from the environment (`THREADS`, `RELEASED_DIE`, `PIN_ORDER`, `CTS_NO_INVERTERS`, `CTS_BUFFER_DISTANCE`, `BANK_CLOCK_LEAD`, `ROUTE_SETUP_MARGIN`) beside their inputs' checksums, so that a changed or inherited setting redoes the stage (commit 578b9fa); case `faint_estimate` for the channel estimate's `top_bit` fault, which S4's and run 9's mutant checks had let survive, failing on each faulty copy and caught by the sign-off's mutant check in run S5; the fast grade's port buffers at their pins, after A7's views had missed the hand-off port check by 36 ps on `scan_in[0]` (A7's scan-in buffers stood up to 942 um inside the die); the hand-off sets of F13, L2, X22 and A8 with their port checks passing (largest difference 0.0185 ns, A8's 0.0029 ns).
+Closed for the mends (run record R12): the five mends in the block's RTL and in the `eco1`, derivative and fast grade patches; a test for each inside the design file's twelve runs (the EVM cases at four PSS phases alone and loaded, without noise and at 1% and 3%, `zero_sums`, `realign`, the fast grade's `stop_count` and the PBCH read-register probe of `make bench-probes`), each seen to fail on the RTL before the mends, and all twelve runs of every design passing after them; `evm_square` moved to two SSBs whose EVM quotient stands on 63 and 64 squared, with the catch of the low multiplier bit confirmed on a faulty copy; the documents' new arithmetic, accuracy, cycle counts and register notes, and the interface and register notes' open cases; new layouts that keep each release's die and pins, with the pin-order check on every level; flow runs F13, L2 and A8 with every own check passing with its bad inputs; SIGNOFF PASS in record runs 9 (F13), E11 (X22), S4 (L2) and T4 (A8), with the grid current check on each run's IR analysis, and in the release runs 11 of the block, E12 of the ECO, S6 of the derivative and T5 of the fast grade from a clean clone; `.ci/run` in clean clones of commits 2d1d6c2 and 578b9fa with an empty home folder, rebuilding F13, X22, L2 and A8 byte for byte; the layout stages' stamps, which now hold the level's settings from the environment (`THREADS`, `RELEASED_DIE`, `PIN_ORDER`, `CTS_NO_INVERTERS`, `CTS_BUFFER_DISTANCE`, `BANK_CLOCK_LEAD`, `ROUTE_SETUP_MARGIN`) beside their inputs' checksums, so that a changed or inherited setting redoes the stage (commit 578b9fa); case `faint_estimate` for the channel estimate's `top_bit` fault, which S4's and run 9's mutant checks had let survive, failing on each faulty copy and caught by the sign-off's mutant check in run S5; the fast grade's port buffers at their pins, after A7's views had missed the hand-off port check by 36 ps on `scan_in[0]` (A7's scan-in buffers stood up to 942 um inside the die); the hand-off sets of F13, L2, X22 and A8 with their port checks passing (largest difference 0.0185 ns, A8's 0.0029 ns).
 
 Open for the mends:
 
-- Each mended design has passed a whole sign-off run, a record run: **run 9 on F13 gave SIGNOFF PASS** (29 passed, 185 minutes, commit 10971e9; setup +0.322 ns, hold +0.048 ns, 162.0 mW, decode 11,062 cycles, mutants 27 of 30 and control 20 of 20, the kit's extra DRC rules clean), **run E11 on X22 gave SIGNOFF PASS** (30 passed, 260 minutes alone at `-j 4`, commit 2d1d6c2; setup +0.237 ns, hold +0.030 ns, 162.7 mW, mutants 28 of 30 and control 20 of 20, the kit's extra DRC rules clean) and **run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes, commit 001ca4e; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20) and **run T4 on A8 gave SIGNOFF PASS** (29 passed, 105 minutes alone at `-j 8`, commit 87b00a2; setup +0.234 ns, hold +0.038 ns, 199.4 mW, decode 9,361 cycles, mutants 28 of 30 and control 19 of 20 with the known survivors 11, 26 and 104; the fast grade's configuration leaves the extra DRC rules out). Their figures are in `runs/signoff.csv`. The fast grade's release run T5 (`make -j 2 fast-signoff SIGNOFF_FLAGS="-j 8"`, 115 minutes alone) gave SIGNOFF PASS with its figures T4's to the last digit, and its own checks, hand-off port check and grid current check passed, in a clean clone of commit 578b9fa made by `.ci/run` with an empty home folder and brought to commit 3514ea2 (run record R12). In the same clone the derivative's release run S6 (`make -j 2 derivative-signoff SIGNOFF_FLAGS="-j 8"`, 78 minutes alone) then gave SIGNOFF PASS with S4's figures, mutants 30 of 30 and control 20 of 20, and its own checks, hand-off port check and grid current check passed. The release runs of `ssbv` and `ssbv_eco1`, and the whole `make signoff` of all four in one run, have not run. Two earlier record runs of the ECO (E9 beside run 9, E10 alone at `-j 8`) were stopped by the kernel when the machine's memory ran out; E11 at `-j 4` peaked at 45.0 GB of 47 GB with three groups of extra DRC rules beside its 22.2 GB sign-off process (run record R12). The record and release runs of the large layouts must run one at a time, the derivative's at most beside one of them, and the ECO's whole run with its extra rules needs `-j 4`. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes three hours.
+- Each mended design has passed a whole sign-off run, a record run: **run 9 on F13 gave SIGNOFF PASS** (29 passed, 185 minutes, commit 10971e9; setup +0.322 ns, hold +0.048 ns, 162.0 mW, decode 11,062 cycles, mutants 27 of 30 and control 20 of 20, the kit's extra DRC rules clean), **run E11 on X22 gave SIGNOFF PASS** (30 passed, 260 minutes alone at `-j 4`, commit 2d1d6c2; setup +0.237 ns, hold +0.030 ns, 162.7 mW, mutants 28 of 30 and control 20 of 20, the kit's extra DRC rules clean) and **run S4 on L2 gave SIGNOFF PASS** (29 passed, 169 minutes, commit 001ca4e; setup +0.418 ns, hold +0.054 ns, 93.93 mW, mutants 29 of 30 and control 20 of 20) and **run T4 on A8 gave SIGNOFF PASS** (29 passed, 105 minutes alone at `-j 8`, commit 87b00a2; setup +0.234 ns, hold +0.038 ns, 199.4 mW, decode 9,361 cycles, mutants 28 of 30 and control 19 of 20 with the known survivors 11, 26 and 104; the fast grade's configuration leaves the extra DRC rules out). Their figures are in `runs/signoff.csv`. The fast grade's release run T5 (`make -j 2 fast-signoff SIGNOFF_FLAGS="-j 8"`, 115 minutes alone) gave SIGNOFF PASS with its figures T4's to the last digit, and its own checks, hand-off port check and grid current check passed, in a clean clone of commit 578b9fa made by `.ci/run` with an empty home folder and brought to commit 3514ea2 (run record R12). In the same clone the derivative's release run S6 (`make -j 2 derivative-signoff SIGNOFF_FLAGS="-j 8"`, 78 minutes alone) then gave SIGNOFF PASS with S4's figures, mutants 30 of 30 and control 20 of 20, and its own checks, hand-off port check and grid current check passed. In the same clone, brought to commit 903d1e3, `make -j 2 release-block SIGNOFF_FLAGS="-j 8"` (201 minutes alone, memory peak 36.8 GB) gave SIGNOFF PASS in the block's release run 11 (29 passed, 92 minutes, run 9's figures, mutants 28 of 30 and control 20 of 20) and the ECO's release run E12 (30 passed, 107 minutes, E11's figures, mutants 28 of 30 and control 20 of 20), with every own check of F13 and X22, both hand-off port checks (0.0185 ns) and both grid current checks passing, and no layout stage redone (run record R12). The whole `make signoff` of all four in one run has not run. Two earlier record runs of the ECO (E9 beside run 9, E10 alone at `-j 8`) were stopped by the kernel when the machine's memory ran out; E11 at `-j 4` peaked at 45.0 GB of 47 GB with three groups of extra DRC rules beside its 22.2 GB sign-off process (run record R12). The record and release runs of the large layouts must run one at a time, the derivative's at most beside one of them, and the ECO's whole run with its extra rules needs `-j 4`. With the kit's extra DRC rules, which every non-release whole run of the block and the derivative applies, a whole run of the block takes three hours.
 - The channel estimate's `top_bit` fault (survivor 14 of S4, survivor 16 of run 9: bit 1 of the second input of one multiplexer of bits 8 to 15 inverted) is caught by the new case `faint_estimate` in run `halfframe`, which both record runs predate. The sign-off's function checks with the case (`--only lock,design,bench,mutants`) caught it on both draws: all 30 of S4's on the derivative (run S5), and 28 of 30 of run 9's on the block (run 10, survivors 9 and 25 left). Bits 1 to 5 of that chain are reached by no case, since no SSB below -66 dBFS decodes reliably, and the faults at bits 8 to 15 rest on two decodes (test plan, Known misses and weaknesses). Run 9's survivors 9 and 25 are release 1.0's (test plan, Survivors).
 - The ID registers do not change with the mends, so software cannot tell a mended design from the release before it.
 - The twelve runs take about 78 s of CPU time for release 1.1's design file on a shared machine, 66 s in run S4's bench check and 92 s in run 9's beside another whole run, against 40 s; `faint_estimate` adds 145,864 cycles to `halfframe` (the derivative's twelve runs took 53 s in S5's bench check). `tb/run_probes.sh` adds a build and the twelve runs again (7 minutes for the block, 14 for the fast grade).
